@@ -1,0 +1,121 @@
+.. ============================================================
+..  design_review.rst   Review findings on the design plan
+.. ============================================================
+
+=======================
+Gapan-DLU Design Review
+=======================
+
+The design plan was reviewed by reviewers who had no part in it and were
+given only the requirements and the plan. Each finding below carries the
+failing case that shows it, and every one was fixed in the Gapan-DLU Design
+Plan.
+
+No run exists yet. The last column names the testbench run or the flow and
+sign-off run that will show each fix.
+
+1 First Review
+==============
+
+The first review found the ten faults below.
+
+.. table:: Findings of the first review
+
+   ===  ============================================  ========  ============================================  =====================
+   ID   Failing case                                  Severity  Fix                                           Covered by
+   ===  ============================================  ========  ============================================  =====================
+   R1   One detection into an idle block. After the   high      The gate enable is the work request OR every  latency, cases (idle
+        last hypotheses issue the pipeline clock                valid bit of the gated stages, and the valid  gaps of 1 to 15
+        gate closes, up to 16 hypotheses (possibly              bits run on the free clock.                   cycles)
+        the peak) stay in the gated stages, and no
+        result leaves until the next packet.
+   R2   A peak at h = 0 or 1023 has one neighbour     medium    Refinement 0 with EDGE at either end of the   edges, malformed,
+        and took the other from the previous                    range and for a range of one. The first       cases
+        detection. A flat likelihood gave a zero                maximum wins, so an inner peak has a
+        denominator, and the divider returned an                denominator of at least 1 and a flat
+        unflagged refinement of half a bin.                     likelihood peaks at h_lo. Zero noise,
+                                                                malformed packets and aborts pass a skip
+                                                                token and are never swept.
+   R3   A ring update at h = 600 mixed two sets of    medium    Each detection keeps the copy in force when   config, resets
+        ratios in one sweep, stored detections were             its header was taken (current and previous
+        swept with ratios they were not measured                copies, one bit per slot). After rst_n the
+        with, and a core reset alone lost the                   core reloads from the ring with the input
+        programmed configuration.                               closed. S2 and S4 changed the crossing
+                                                                itself.
+   R4   With ratios limited to 4 no lane can stall    medium    Ratios in 4.16 format up to 16, legal above   stalls
+        at two lanes, so the stall logic is                     1. Lanes then stall above about 6 at two
+        unreachable and its mutants survive.                    lanes and about 3 at three.
+   R5   With m_axis_tready low for 1,330 cycles and   medium    The result queue gives credits to dlu_hyp,    backpressure
+        a full store, the peak tracker was                      and a sweep starts only with a queue entry
+        overwritten and a result lost.                          for every detection in flight.
+   R6   A memory test started during traffic raised   high      Grant at a packet boundary, input closed, an  mbist_traffic, mbist,
+        BIST_EN during a live read, against the                 ABORTED result for every stored detection,    tap
+        macro rule, overwrote the store and let                 enables low around each BIST_EN change, run
+        sweeps resume on test data with unflagged               held in the core domain, fail bits read
+        results. A trst_n during a run dropped                  after the synchronized done bit.
+        BIST_EN with writes active.
+   R7   tdo launched on the falling edge of a 40 ns   medium    Ring and TAP ports are timed in func and      signoff timing (shift
+        shift clock had about -2 ns of slack against            mbist only and are false paths in shift and   mode), chain shift
+        its 20 ns budget, and falling-edge flops                capture, with the tester reason written. The  simulation
+        behind a rising-edge flop lost a bit per                falling-edge flops were handled again in S5.
+        shift.
+   R8   The outline was sized from a netlist without  high      The core is sized from a scan-swapped         utilization script
+        scan flops. At 14.5 um2 per swap on about               netlist plus about 6% for trees and hold
+        4,500 flops, plus trees and hold cells,                 cells, measured on the routed design within
+        utilization lands near 58% to 59%.                      55% to 57% and corrected after the first
+                                                                full layout.
+   R9   SRAM input hold is up to 1.05 ns slow and     medium    SRAM clock branch 0.8 to 1.0 ns early at the  hold-buffer area
+        0.46 ns fast, not 0.85 ns. With a 0.5 ns                slow corner, delay cells shared ahead of the  script, sign-off
+        early SRAM clock about 1,150 delay cells                fanout of shared buses, SRAM hold cells       timing
+        (18,800 um2) would be needed, half the hold             under 4% of cell area.
+        budget.
+   R10  March C- on all twelve memories at once       medium    The test runs on part of the memories at a    mbist, MBIST on the
+        draws about 80 mW of SRAM power, 2.2 times              time, so its current stays at or below that   final netlist,
+        full-rate unfolding, and the workload power             of function (final grouping in S3). Power is  workload
+        was averaged over fill and drain.                       taken over the steady-state window of the
+                                                                workload only.
+   ===  ============================================  ========  ============================================  =====================
+
+2 Second Review
+===============
+
+The plan with the fixes of section 1 was reviewed again in the same way. All
+six cases below held and were fixed. Four of them change an earlier fix.
+S2 and S4 change that of R3, S3 that of R10 and S5 that of R7.
+
+.. table:: Findings of the second review
+
+   ==  ============================================  ========  ============================================  =====================
+   ID  Failing case                                  Severity  Fix                                           Covered by
+   ==  ============================================  ========  ============================================  =====================
+   S1  A 16-bit power over a 16-bit noise estimate   high      Scale every spectrum by min(n)/n_s in 1.15    cases, workload
+       spans about 32 bits but is stored in 16.                fixed point, so that every scaled bin fits
+       With integer storage and noise 20,000,                  16 bits.
+       powers of 59,000 (true) and 41,000 (false)
+       both store as 2, so the wrong hypothesis can
+       win.
+   S2  With a toggle crossing, a ring reset after    high      Four-phase level handshake that resets to     resets, config
+       an odd number of writes clears the toggle,              idle. The holding register is not reset and
+       and the running core takes this for an                  is rewritten only once the acknowledge is
+       update and loads a cleared or changing                  low.
+       holding register.
+   S3  Reading i + 1 while writing i lets a          medium    Strictly one operation per cycle on six       mbist, MBIST on the
+       coupling fault from i to i + 1 escape, which            memories at a time (0 to 5, then 6 to 11).    final netlist
+       is weaker than March C-. Strict order on one            That takes 2,560 cycles per half, 5,120 in
+       group of four at a time takes 7,680 cycles,             all, plus start and status.
+       over 6,000.
+   S4  With 16 slots under configuration A and B     medium    A later write is kept in a second register    config
+       current, C waits up to 62 us for its                    and offered next, and a newer one replaces
+       acknowledge, D arrives within 4 us, and with            it, so the latest write wins.
+       a toggle D cancels C, so neither takes
+       effect.
+   S5  The lockup latch ahead of the falling-edge    high      In test mode the TAP output register is       chain shift
+       flop at the head of the TAP segment acts on             clocked by the true tck through               simulation, tap
+       the same falling edge, so tester skew                   dlu_clock_mux. The instruction and data
+       decides the bit shifted.                                registers update on the rising edge.
+   S6  Reset synchronizers make the TAP and ring     medium    trst_n and ring_rst_n act directly and are    tap, resets, sign-off
+       miss two clock edges after release. After               released synchronously to their clocks, with  timing
+       tms 0, 1, 0, 0 the TAP is in Run-Test/Idle              recovery and removal timed against the 20 ns
+       instead of Shift-DR.                                    budget. rst_n keeps its synchronizer with a
+                                                               test bypass.
+   ==  ============================================  ========  ============================================  =====================

@@ -1,0 +1,445 @@
+.. ============================================================
+..  interface.rst   Ports, formats, registers and behaviour
+.. ============================================================
+
+=====================================
+Gapan-DLU Interface Specification
+=====================================
+
+The DLU (Doppler velocity unfolder) takes one detection at a time from the
+Doppler FFT and CFAR block, resolves its Doppler ambiguity from three folded
+spectra by maximum likelihood and returns one result beat per detection to
+the tracking DSP. This document gives everything that is seen at the ports and
+registers of the block, at the level needed to verify it. The arithmetic is
+bit exact, and the reference model in ``model/`` follows it.
+
+1 Ports
+=======
+
+All ports are listed below. Every input and output of the two streams passes
+through a register at the boundary.
+
+.. table:: Port list
+
+   =====================  =====  ======  =========  ==================================================
+   Port                   Dir    Width   Clock      Function
+   =====================  =====  ======  =========  ==================================================
+   ``clk``                in     1                  core clock, 133 MHz
+   ``rst_n``              in     1       async      core reset, active low
+   ``s_axis_tdata``       in     64      clk        spectrum input data
+   ``s_axis_tvalid``      in     1       clk        spectrum input valid
+   ``s_axis_tlast``       in     1       clk        last beat of a detection
+   ``s_axis_tready``      out    1       clk        spectrum input ready
+   ``m_axis_tdata``       out    64      clk        result data
+   ``m_axis_tvalid``      out    1       clk        result valid
+   ``m_axis_tlast``       out    1       clk        always 1 while ``m_axis_tvalid`` is 1
+   ``m_axis_tready``      in     1       clk        result ready
+   ``ring_clk``           in     1                  configuration ring clock, 20 MHz
+   ``ring_rst_n``         in     1       ring_clk   ring reset, active low
+   ``ring_en``            in     1       ring_clk   ring shift enable
+   ``ring_si``            in     1       ring_clk   ring serial input
+   ``ring_so``            out    1       ring_clk   ring serial output
+   ``tck``                in     1                  TAP clock, 20 MHz
+   ``trst_n``             in     1       tck        TAP reset, active low
+   ``tms``                in     1       tck        TAP mode select
+   ``tdi``                in     1       tck        TAP data input
+   ``tdo``                out    1       tck        TAP data output, changes on the falling edge
+   ``test_mode``          in     1       static     scan test mode
+   ``scan_en``            in     1       static     scan shift enable
+   ``scan_in``            in     8       all        scan chain inputs
+   ``scan_out``           out    8       all        scan chain outputs
+   =====================  =====  ======  =========  ==================================================
+
+The three clocks are asynchronous to one another. ``test_mode`` and
+``scan_en`` are 0 in functional operation and in memory BIST.
+
+2 Spectrum Input
+================
+
+2.1 Packet format
+-----------------
+
+A detection arrives as one AXI4-Stream packet of 97 beats. A beat is taken
+in a cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both 1.
+Beat 0 is the header. Beats 1 to 96 carry the three spectra in sub-frame
+order, 32 beats per sub-frame, four 16-bit unsigned power bins per beat in
+ascending bin order. ``s_axis_tlast`` is 1 on beat 96 only.
+
+The header fields are given in the table below.
+
+.. table:: Header beat (beat 0)
+
+   =======  =========  ============================================
+   Bits     Field      Meaning
+   =======  =========  ============================================
+   15:0     ``n0``     noise estimate of sub-frame 0, unsigned
+   31:16    ``n1``     noise estimate of sub-frame 1, unsigned
+   47:32    ``n2``     noise estimate of sub-frame 2, unsigned
+   57:48    ``range``  range index, passed to the result
+   63:58    ``angle``  angle index, passed to the result
+   =======  =========  ============================================
+
+In beat ``1 + 32s + k`` (sub-frame ``s``, 0 to 2, and ``k`` 0 to 31), bits
+``16j+15:16j`` hold bin ``4k + j`` of sub-frame ``s``.
+
+2.2 Noise scaling
+-----------------
+
+Each spectrum is scaled to the smallest of the three noise estimates, so
+that every scaled bin still fits in 16 bits and the three spectra carry
+weights proportional to their inverse noise. With ``m = min(n0, n1, n2)``
+the scale factor of sub-frame ``s`` is
+
+* ``f_s = 32768`` where ``n_s = m``,
+* ``f_s = floor(m * 32768 / n_s)`` otherwise,
+
+and each bin ``P`` of sub-frame ``s`` is stored as ``x = floor(P * f_s / 32768)``.
+A factor can be 0 (where ``n_s > 32768 m``), which removes that sub-frame from
+the sum.
+A common factor changes neither the position of the maximum nor the
+refinement, so the result is that of an exact inverse-noise weighting up to
+the rounding above.
+
+2.3 Flow control
+----------------
+
+``s_axis_tready`` is 0 while ``rst_n`` is asserted and after its release until
+the configuration has been loaded from the ring (section 5.4). It is also 0
+in these cases:
+
+* for up to 20 cycles after each header beat, while the scale factors are computed;
+* at a header beat while all 16 detection slots of the spectrum store are occupied;
+* from the grant of a memory BIST run until the run has ended (section 7.3).
+
+The source may present a beat in any cycle. No beat is lost or taken twice.
+
+2.4 Malformed packets
+---------------------
+
+A packet whose length is not 97 beats is flagged and not swept.
+
+* ``s_axis_tlast`` on beat ``k < 96`` ends the packet at beat ``k``. The next
+  beat is a header.
+* Beat 96 without ``s_axis_tlast``: the following beats are taken and
+  discarded up to and including the next beat with ``s_axis_tlast``. The
+  beat after that is a header.
+
+Both give a result with the ``LENGTH`` flag. A packet gives its result only
+once its ``s_axis_tlast`` beat has been taken. A header whose smallest noise
+estimate is 0 gives a result with the ``ZERO_NOISE`` flag, and its detection
+is not swept either. A malformed or zero-noise detection still takes a
+slot of the store and its result leaves in header order.
+
+3 Unfolding
+===========
+
+3.1 Hypotheses
+--------------
+
+Hypothesis ``h`` (0 to 1023) stands for a velocity of ``h - 512`` half-bins of
+the longest sub-frame. Every detection is swept over the hypothesis range
+``h_lo`` to ``h_last`` of its configuration, where ``h_last = h_hi`` if
+``h_hi >= h_lo``, else ``h_last = h_lo`` (a range of one).
+
+The position of hypothesis ``h`` in sub-frame ``s`` is computed from the
+ratio ``r_s`` (unsigned, 4 integer and 16 fraction bits) as
+
+* ``t = ((h - 512) * r_s) mod 2^24``,
+* ``q = floor(t / 2^11)``, a 13-bit value in units of 1/64 bin,
+* integer bin ``i = floor(q / 64)`` (0 to 127) and phase ``p = q mod 64``.
+
+3.2 Interpolation
+-----------------
+
+The interpolated power of sub-frame ``s`` at hypothesis ``h`` is
+
+``y = max(0, floor((c0(p) x[i-1] + c1(p) x[i] + c2(p) x[i+1] + c3(p) x[i+2] + 32) / 64))``
+
+where ``x[k]`` is stored bin ``k mod 128`` of that sub-frame and the
+coefficients are the four-tap Catmull-Rom kernel at ``u = p/64``, rounded to
+signed 8-bit integers as ``c_k(p) = floor(64 w_k(u) + 1/2)``:
+
+* ``w0 = (-u^3 + 2u^2 - u) / 2``
+* ``w1 = (3u^3 - 5u^2 + 2) / 2``
+* ``w2 = (-3u^3 + 4u^2 + u) / 2``
+* ``w3 = (u^3 - u^2) / 2``
+
+``y`` is at most 73,727 and has 17 bits. The likelihood of ``h`` is
+``L(h) = y0 + y1 + y2`` (19 bits).
+
+3.3 Peak and refinement
+-----------------------
+
+The peak ``h*`` is the first hypothesis in sweep order whose likelihood is
+the largest of the range, and ``L0 = L(h*)``.
+
+* If ``h* = h_lo`` or ``h* = h_last`` the refinement is 0 and the result
+  carries the ``EDGE`` flag. This covers a range of one and a flat likelihood,
+  whose peak is ``h_lo``.
+* Otherwise, with ``Lm = L(h* - 1)`` and ``Lp = L(h* + 1)``,
+  ``D = 2 L0 - Lm - Lp`` and ``N = Lp - Lm``. Because ``Lm < L0`` and
+  ``Lp <= L0``, ``D`` is at least 1 and ``|N| <= D``. The refinement is
+  ``frac = sign(N) * floor(|N| * 128 / D)``, from -127 to 128, in 1/256
+  half-bin. A zero denominator cannot occur here.
+
+The velocity is ``v = (h* - 512) * 256 + frac`` in 1/256 half-bin of the
+longest sub-frame. Neighbours are never taken across two detections.
+
+4 Result Output
+===============
+
+Each header gives exactly one result beat, and results leave in header
+order. ``m_axis_tlast`` is 1 on every beat. ``m_axis_tvalid`` and
+``m_axis_tdata`` hold their values until the beat is taken. No result is lost
+whatever the back-pressure on ``m_axis_tready``: the sweep waits instead.
+
+.. table:: Result beat
+
+   =======  ==============  ============================================================
+   Bits     Field           Meaning
+   =======  ==============  ============================================================
+   19:0     ``velocity``    ``v``, two's complement, 1/256 half-bin
+   38:20    ``peak``        ``L0``
+   48:39    ``range``       from the header
+   54:49    ``angle``       from the header
+   55       (reserved)      0
+   56       ``EDGE``        peak at either end of the range, refinement 0
+   57       ``LENGTH``      malformed packet, not swept
+   58       ``ZERO_NOISE``  smallest noise estimate was 0, not swept
+   59       ``ABORTED``     store cleared for a memory BIST run, not swept
+   63:60    (reserved)      0
+   =======  ==============  ============================================================
+
+A detection that is not swept (``LENGTH``, ``ZERO_NOISE`` or ``ABORTED``) has
+``velocity``, ``peak`` and ``EDGE`` at 0, and carries ``range`` and ``angle``
+from its header. An ``EDGE`` result carries ``peak = L0`` and
+``v = (h* - 512) * 256``. ``LENGTH`` and ``ZERO_NOISE`` can be
+set together. ``ABORTED`` is set alone.
+
+With two lanes and every ratio at most 1, a detection is swept in 512 cycles.
+The block takes one detection per 540 cycles or fewer under sustained input,
+and with the block otherwise idle a result leaves at most 560 cycles after
+the last beat of its detection.
+
+5 Configuration Ring
+====================
+
+5.1 Register
+------------
+
+The ring register holds the configuration below, 80 bits. The reset value is
+every ratio 1.0 and the full hypothesis range.
+
+.. table:: Ring register
+
+   =======  =========  ==========  ===========================================
+   Bits     Field      Reset       Meaning
+   =======  =========  ==========  ===========================================
+   19:0     ``r0``     0x10000     sub-frame 0 period over the longest, 4.16
+   39:20    ``r1``     0x10000     sub-frame 1 period over the longest, 4.16
+   59:40    ``r2``     0x10000     sub-frame 2 period over the longest, 4.16
+   69:60    ``h_lo``   0           first hypothesis of the sweep
+   79:70    ``h_hi``   1023        last hypothesis of the sweep
+   =======  =========  ==========  ===========================================
+
+A ratio above 1 stands for a sub-frame longer than the reference and is
+legal. The throughput figure of section 4 holds with every ratio at most 1.
+Larger ratios can stall a lane (section 8.1) and lengthen the sweep.
+
+5.2 Shift and update
+--------------------
+
+Signals are sampled on the rising edge of ``ring_clk``. In each cycle with
+``ring_en`` at 1 the shift register moves one place towards bit 0, taking
+``ring_si`` into bit 79. ``ring_so`` is bit 0 of the shift register. The
+first bit sent therefore ends in bit 0, and the bits shifted out are the
+earlier contents, so that blocks can be chained. The first rising edge with
+``ring_en`` at 0 after one or more shifts is an update: the shift register is
+taken as a new configuration. The shift register keeps its value, so that a
+further 80 shifts read back the last value written. Its reset value is the
+reset configuration.
+
+5.3 Transfer to the core
+------------------------
+
+The core keeps two copies of the configuration, the current one and the
+previous one, and marks each stored detection with the copy that was current
+when its header was taken. A detection is always swept with that copy.
+
+An update is offered to the core through a four-phase handshake, and its
+bits are held steady until the core acknowledges. The core takes it as soon
+as no stored detection uses the previous copy, and the taken value becomes the
+current copy. Detections whose headers are taken in the same cycle as the
+update, or later, use the new value.
+
+While an update waits for its acknowledge, a further update is kept in a
+second register and offered next. Each further update replaces the kept one,
+so the latest write always takes effect and the ones between may be skipped.
+
+5.4 Load after a core reset
+---------------------------
+
+After ``rst_n`` the core asks the ring to offer its configuration again, and
+holds ``s_axis_tready`` at 0 until it has taken it. The ring offers its kept
+update if there is one, else the configuration it offered last. After a ring
+reset the configuration offered last is the reset configuration. ``ring_clk``
+must therefore run for ``s_axis_tready`` to rise after ``rst_n``.
+
+6 TAP
+=====
+
+6.1 Controller and instructions
+-------------------------------
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. TDI
+and TMS are sampled on the rising edge of ``tck``, and ``tdo`` changes on the
+falling edge. ``tdo`` is 0 outside Shift-IR and Shift-DR. Capture-IR loads
+``0001``. The instruction and the data registers are updated in Update-IR and
+Update-DR, and the instruction takes effect from the next state.
+
+.. table:: Instructions
+
+   ========  ================  =======  =========================================
+   Code      Name              Length   Data register
+   ========  ================  =======  =========================================
+   ``0001``  ``IDCODE``        32       0x1D1A0001, loaded in Capture-DR
+   ``1000``  ``MBIST_CTRL``    1        bit 0: run request
+   ``1001``  ``MBIST_STATUS``  13       bit 0 done, bits 12:1 fail per memory
+   ``1111``  ``BYPASS``        1        0 loaded in Capture-DR
+   others    ``BYPASS``        1        as ``1111``
+   ========  ================  =======  =========================================
+
+Data registers shift towards bit 0, so bit 0 leaves on ``tdo`` first. The
+instruction register after ``trst_n`` or in Test-Logic-Reset is ``IDCODE``.
+The IDCODE holds version 1, part number 0xD1A0 and manufacturer field 0,
+which chip integration replaces with its own.
+
+6.2 Memory BIST registers
+-------------------------
+
+``MBIST_CTRL`` captures the present run request and sets it in Update-DR.
+A run starts when the core sees the request rise (section 7.3). Writing 0
+clears the request and has no other effect.
+
+``MBIST_STATUS`` is loaded in Capture-DR. Bit 0 is 1 once the last run has
+finished. Bits 12:1 are the fail bits of memories 0 to 11, and read 0 while
+bit 0 is 0. Memory ``4s + b`` is bank ``b`` of sub-frame ``s``. A fail bit is
+1 when any read of that memory in the run returned a wrong bit. The status
+reaches the TAP through a synchronizer and follows the core by up to three
+``tck`` cycles, so a status read within three ``tck`` cycles of a run request
+or of a core reset can show a mix of old and new bits. A run lasts far
+longer than that.
+
+7 Memories and Memory BIST
+==========================
+
+7.1 Spectrum store
+------------------
+
+The store has twelve two-port 256 x 32 SRAMs and holds 16 detections. Pair
+``j`` of sub-frame ``s`` (bins ``2j`` in bits 15:0 and ``2j+1`` in bits 31:16) of
+the detection in slot ``d`` lies in memory ``4s + (j mod 4)`` at address
+``16d + floor(j / 4)``. Port A writes and port B reads. A slot is written only
+while it is free of any sweep, and read only after its last beat is written,
+so the two ports never meet on one address.
+
+7.2 March C-
+------------
+
+A memory BIST run tests memories 0 to 5 and then 6 to 11, six at a time,
+with March C- on a solid background:
+``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``.
+Each operation of an element finishes before the next begins (one read or
+write per cycle on the six memories), writes go through port A's BIST pins
+and reads through port B's. The run takes at most 6,000 core cycles from the
+request to the done bit when the block is idle. Results aborted by a run
+must be taken at the result port before the run starts, so back-pressure
+there delays the run.
+
+7.3 Start, traffic and resets
+-----------------------------
+
+A rising run request is granted at the next packet boundary: at once if no
+packet is in progress, else after the beat with ``s_axis_tlast``. From the
+grant ``s_axis_tready`` is 0. Every detection then in the store, including one
+being swept, gives a result with the ``ABORTED`` flag, in header order, because
+the run overwrites the store. The run starts once these results have been
+handed to the result queue and no read is in flight. When it ends the done
+bit is set and ``s_axis_tready`` returns to 1.
+
+A ``trst_n`` during a run does not stop it, and the status can be read once
+the TAP is out of reset. A ``rst_n`` during a run stops it, and clears the
+done and fail bits.
+
+8 Internal Behaviour Seen at the Ports
+======================================
+
+8.1 Lanes and stalls
+--------------------
+
+The sweep handles ``LANES`` hypotheses per cycle (2 in this design). In each
+sub-frame the taps of all lanes must fall in a window of eight bins that
+starts with lane 0's first tap ``i - 1`` (modulo 128) rounded down to an even
+bin, and wraps modulo 128. A lane whose taps leave the
+window in any sub-frame waits, with every higher lane, and is taken as lane 0
+in the next cycle. Stalls change the cycle count only, never a result.
+
+8.2 Order where requests meet
+-----------------------------
+
+The table below lists every resource where two requests can meet, and the
+outcome.
+
+.. table:: Requests on one resource
+
+   ==================================  =================================================================
+   Meeting                             Outcome
+   ==================================  =================================================================
+   write and read on one SRAM address  cannot occur: a slot is never written and read at once (7.1)
+   ring update against a sweep         the sweep keeps its detection's copy; the update waits (5.3)
+   ring update against another update  the latest one wins (5.3)
+   MBIST request against traffic       granted at the packet boundary, stored detections aborted (7.3)
+   MBIST request against a run         a request that rises during a run starts nothing; the request
+                                       must fall and rise again after done
+   header against a full store         the header waits with ``s_axis_tready`` at 0 (2.3)
+   ==================================  =================================================================
+
+9 Resets
+========
+
+Each clock domain has its own reset. Each is asserted asynchronously.
+``rst_n`` is released into the core through a two-stage synchronizer.
+``ring_rst_n`` and ``trst_n`` act directly on their domains and must be
+released synchronously to ``ring_clk`` and ``tck`` with the port timing of
+those interfaces, so that the ring and the TAP act on the first rising edge
+after release.
+
+.. table:: Reset lengths and effects
+
+   ===============  =====================  ================================================================
+   Reset            Minimum length         Effect
+   ===============  =====================  ================================================================
+   ``rst_n``        4 ``clk`` cycles       core idle and store empty, results in flight lost
+   ..                                      ``s_axis_tready`` and ``m_axis_tvalid`` at 0
+   ..                                      MBIST run stopped, done and fail bits cleared
+   ..                                      configuration reloaded from the ring (5.4)
+   ``ring_rst_n``   2 ``ring_clk`` cycles  shift register and kept update back to reset values
+   ..                                      offer in progress withdrawn, core copies kept
+   ``trst_n``       2 ``tck`` cycles       TAP in Test-Logic-Reset with instruction ``IDCODE``
+   ..                                      run request cleared, a running MBIST continues
+   ===============  =====================  ================================================================
+
+The ring and TAP lengths let the core's synchronizers see the withdrawn
+handshake (a ``ring_clk`` or ``tck`` cycle is more than six ``clk`` cycles).
+A port is not ready for a transfer while the logic behind it is in reset:
+the first rising edge after ``ring_rst_n`` or ``trst_n`` is released already
+acts, and ``s_axis_tready`` rises only after the configuration reload.
+
+10 Test Modes
+=============
+
+With ``test_mode`` at 1 every clock gate is open, the core reset synchronizer
+is bypassed so that ``rst_n`` acts directly, the TAP's falling-edge output
+register is clocked on the rising edge of ``tck``, and the SRAM memory enables
+are held off. ``scan_en`` selects shift. In functional operation
+``scan_out`` is 0.

@@ -1,0 +1,488 @@
+.. ============================================================
+..  plan.rst   Design plan, floorplan and budgets of the DLU
+.. ============================================================
+
+=====================
+Gapan-DLU Design Plan
+=====================
+
+The DLU resolves the Doppler ambiguity of each radar detection. Three
+sub-frames with different chirp periods give three folded Doppler spectra of
+128 bins. The block steps through 1,024 velocity hypotheses, interpolates
+every spectrum at the bin that each hypothesis maps to, sums the three
+noise-scaled powers and reports the hypothesis with the largest sum after
+parabolic refinement. It lies between the Doppler FFT and CFAR block (west)
+and the tracking DSP (east), and the radar processor has one instance.
+
+The block is implemented flat as one level, ``dlu`` (top module ``dlu``,
+every other module ``dlu_*``), in IHP SG13G2 at 133 MHz. It contains about
+33,000 placed instances and twelve ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+two-port SRAMs. A partition would add boundary budgets without relieving any
+path. Ports, formats, registers and behaviour are given in the Gapan-DLU
+Interface Specification, and this plan does not repeat them.
+
+1 Units and Pipeline
+====================
+
+1.1 Units
+---------
+
+The RTL has one module per file. The units below are the whole design, with
+the region of the floorplan (section 3) that holds each.
+
+.. table:: Units
+
+   ====================  =============================================================  ===========
+   Module                Function                                                       Region
+   ====================  =============================================================  ===========
+   ``dlu_intake``        stream slave with skid buffer, header capture, scale factors,  west strip
+                         scaling multipliers, store write requests
+   ``dlu_store``         slot manager for 16 detections, header queue, write sequence   west strip
+   ``dlu_bank``          wrapper of one macro, read capture register, BIST compare      channel
+   ``dlu_sram_2p``       kit macro instance with unused pins tied                       channel
+   ``dlu_hyp``           hypothesis counter, bin and phase per lane and sub-frame,      spine
+                         window start, lane stall, result credits
+   ``dlu_xbar``          window crossbar of one sub-frame, four taps per lane           channel
+   ``dlu_interp``        four-tap interpolator with its 64 x 4 coefficient ROM          channel
+   ``dlu_likelihood``    sum of the three interpolated powers per lane                  spine
+   ``dlu_peak``          running maximum with both neighbours                           east strip
+   ``dlu_refine``        parabolic refinement with a serial divider, result record      east strip
+   ``dlu_result``        result queue and stream master                                 east strip
+   ``dlu_ring``          configuration ring, holding registers, core handshake          west strip
+   ``dlu_tap``           IEEE 1149.1 TAP with the memory BIST registers                 west strip
+   ``dlu_mbist``         March C- controller                                            west strip
+   ``dlu_clock_gate``    wrapper of ``sg13g2_slgcp_1``                                  everywhere
+   ``dlu_clock_mux``     inverted or true clock for the TAP output register             west strip
+   ``dlu_sync``          two-flop synchronizer                                          everywhere
+   ``dlu_reset_sync``    core reset synchronizer with test bypass                       west strip
+   ====================  =============================================================  ===========
+
+1.2 Pipeline
+------------
+
+Each cycle ``dlu_hyp`` issues the next ``LANES`` hypotheses of the sweep. The
+pipeline of one hypothesis has the stage budget below, 12 cycles in all. The
+stages that cross the floorplan (transport to a channel and back to the
+spine) have a register at each end.
+
+.. table:: Pipeline stage budget
+
+   ====================================================================  ======
+   Stage                                                                 Cycles
+   ====================================================================  ======
+   bin, phase, window and read addresses, then transport to the channel  2
+   SRAM read, then read data captured at the macro pins                  2
+   crossbar to the tap registers                                         1
+   interpolator (multiply, add, round)                                   3
+   transport to the spine, then likelihood sum                           2
+   lane maximum, then running maximum                                    2
+   ====================================================================  ======
+
+The running-maximum compare and update takes exactly one cycle. The peak
+tracker takes the first maximum in hypothesis order, within a cycle and
+across cycles, and keeps both neighbours of the maximum.
+
+The result queue gives credits to ``dlu_hyp``. A slot starts its sweep only
+when the queue has room for every detection already between ``dlu_hyp`` and
+``dlu_result``, so back-pressure on the result stream stops the sweep and
+never overwrites a result.
+
+1.3 Store layout
+----------------
+
+The twelve macros form three groups of four, one group per sub-frame, and
+the bin pairs of a spectrum are spread over the four banks of its group as
+given in the Interface Specification, section 7.1. Each input beat writes two
+words into two banks of one sub-frame through port A. A read window is four
+consecutive bin pairs, one from each bank, so every bank gets its own read
+address on port B. Read data is captured in ``dlu_bank`` beside the macro
+pins, which keeps the read data net short and gives the memory test its
+compare point with a single load on each output pin.
+
+Byte masks are tied high because every write is a full pair. ``A_DLY`` and
+``B_DLY`` are tied to 1. The macro allows no access in the cycle before and
+after a change of ``A_BIST_EN`` or ``B_BIST_EN``, so both memory enables are
+held low around every such change.
+
+1.4 Lanes
+---------
+
+``LANES`` is 2 in the plan, and 2 or 3 is accepted after trial synthesis.
+It is set once, after the first synthesis, to the value whose placed
+instance count lies nearest 33,000. Three lanes would add three
+interpolators and widen the crossbar and likelihood sum.
+
+Lane 0 never stalls, so the peak tracker sees hypotheses in order. The stall
+rule of the Interface Specification, section 8.1, is never met with every
+ratio at most 1, because consecutive hypotheses then lie at most half a bin
+apart. With ratios up to 16 (4.16 format) the stall path is reachable. Lane 1
+stalls when a ratio exceeds about 6 at ``LANES = 2``, and lane 2 when it
+exceeds about 3 at ``LANES = 3``.
+
+1.5 Scaling and flagged detections
+----------------------------------
+
+The intake scales every spectrum to the smallest of the three noise
+estimates, with the 1.15 fixed-point factor of the Interface Specification,
+section 2.2. A factor of at most 1 keeps every scaled bin within the 16 bits
+of a store word. The divisions take up to 20 cycles after the header,
+which the intake covers by holding ``s_axis_tready`` low.
+
+A detection with zero noise, a malformed packet or a detection aborted by a
+memory test is not swept. It still holds a slot, and a skip token passes
+down the pipeline in its place, so its flagged result leaves in header order
+without a sweep.
+
+A zero refinement denominator cannot occur inside the range. With the first
+maximum winning, the left neighbour of an inner peak is strictly smaller, so
+the denominator is at least 1. A flat likelihood has its peak at ``h_lo`` and
+is caught by the ``EDGE`` rule.
+
+1.6 Configuration transfer
+--------------------------
+
+The ring runs on ``ring_clk`` and offers an update to the core through a
+four-phase level handshake. The offered value stands in a holding register
+that is not reset, because a ring reset must never change bits that the core
+may be sampling. The handshake itself resets to idle. After a ring reset the
+holding register is rewritten on a clock edge only once the acknowledge is
+low. An update written while an earlier one awaits its acknowledge is kept in
+a second register and offered next, and a newer write replaces it, so the
+latest write wins.
+
+The core keeps the current and the previous configuration and one bit per
+slot that names the copy in force when the header was taken. It acknowledges
+an offer only when no stored detection uses the previous copy. With 16 slots
+under one configuration, an update can therefore wait about 16 detection
+times (about 62 us).
+
+1.7 Memory BIST
+---------------
+
+``dlu_mbist`` runs March C- on memories 0 to 5 and then on 6 to 11, strictly
+one operation per cycle on the six memories of a half. Each operation
+finishes before the next begins, so a coupling fault between neighbouring
+addresses cannot escape through an overlapped write and read. Writes go
+through ``A_BIST_*`` and reads through ``B_BIST_*``, which tests every cell
+through the write port and the read port used in functional operation. One
+access per memory per cycle keeps the SRAM current at or below the functional
+rate (section 5.5).
+
+A run starts only after the grant and abort of the Interface Specification,
+section 7.3, once no read is in flight. The controller leaves a guard cycle
+on either side of every BIST enable change. The run and its fail bits are
+held in the core domain, so a TAP reset does not stop it, and the TAP side
+captures the fail bits only after it has seen the synchronized done bit.
+
+2 Clocks, Resets and Timing Modes
+=================================
+
+2.1 Clocks
+----------
+
+The three clocks are asynchronous to one another. The clock names of the
+constraints equal the port names.
+
+.. table:: Clocks
+
+   ============  ========  =================  ================  ===============================
+   Clock         Period    Setup uncertainty  Hold uncertainty  Domain
+   ============  ========  =================  ================  ===============================
+   ``clk``       7.518 ns  0.2 ns             0.05 ns           everything except the two below
+   ``ring_clk``  50 ns     1.5 ns             0.05 ns           ring and its holding registers
+   ``tck``       50 ns     1.5 ns             0.05 ns           TAP and its data registers
+   ============  ========  =================  ================  ===============================
+
+Every crossing is either a two-flop synchronizer or a qualified crossing
+whose data is held steady by a handshake (configuration offer, memory test
+status).
+
+2.2 Resets
+----------
+
+Each domain has its own active-low reset, asserted asynchronously.
+``rst_n`` is released into the core through the two-stage synchronizer of
+``dlu_reset_sync``, which test mode bypasses. ``trst_n`` and ``ring_rst_n``
+act directly on their domains. They must be released synchronously to
+``tck`` and ``ring_clk`` within the 20 ns port budget, and their recovery and
+removal are timed like any other input. The TAP and the ring therefore act on
+the first rising edge after release. Minimum lengths and effects are given in
+the Interface Specification, section 9.
+
+2.3 Timing modes
+----------------
+
+Timing is signed off in the four modes below, at the slow corner
+(1.08 V, 125 C) for setup and hold and at the fast corner for hold, with
+extracted parasitics and 5% OCV.
+
+.. table:: Timing modes
+
+   ===========  =============  ===========  ==================================  =======================
+   Mode         ``test_mode``  ``scan_en``  Clock periods (ns)                  Timed ports
+   ===========  =============  ===========  ==================================  =======================
+   ``func``     0              0            clk 7.518, ring_clk 50, tck 50      streams, ring, TAP
+   ``shift``    1              1            all three 40                        streams, scan
+   ``capture``  1              0            all three 7.518                     streams
+   ``mbist``    0              0            clk 7.518, ring_clk 50, tck 50      streams, ring, TAP
+   ===========  =============  ===========  ==================================  =======================
+
+The stream ports have their budgets in every mode. The ring and TAP data
+ports are false paths in ``shift`` and ``capture``, because the tester holds
+them steady and strobes neither ``ring_so`` nor ``tdo`` while the chains
+shift or capture. The scan ports are false paths in every mode except
+``shift``, because ``scan_en`` is 0 and ``scan_out`` is strobed only while
+shifting. Each such line of the constraints carries its reason.
+
+The kit's fast SRAM view is characterized at 1.32 V and -55 C and the fast
+standard-cell view at 1.32 V and -40 C. The fast corner pairs the two.
+
+2.4 Clock structure
+-------------------
+
+The core clock enters at the south end of the spine. A trunk runs north up
+the spine and branches east and west into each channel, and from the channel
+ends into the west and east strips. The SRAM clock pins (``A_CLK``,
+``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK``) hang on a branch of their own,
+balanced 0.8 to 1.0 ns earlier than the registers at the slow corner. The
+early clock buys read-path slack (section 5.2) and covers most of the SRAM
+input hold (section 5.3). The SRAM input setup is negative in the slow
+Liberty view, so the input paths can give up that time.
+
+Clock gates stop the hypothesis, crossbar and interpolator pipeline, and the
+memory test controller outside a run. The enable of a pipeline gate is the OR
+of the unit's work request and every valid bit of the stages it clocks. The
+valid bits run on the free clock, so a pipeline always drains before its
+clock stops. In test mode every gate is open.
+
+``ring_clk`` and ``tck`` have small trees in the west strip. The TAP output
+register is clocked through ``dlu_clock_mux``, which passes the inverted
+``tck`` in functional operation and the true ``tck`` in test mode (section
+4). The TAP's instruction and data registers update on the rising edge.
+
+3 Floorplan
+===========
+
+3.1 Outline and macros
+----------------------
+
+The outline is a rectangle at 1.5:1, wide east-west, at 56% utilization.
+Utilization is the placed standard-cell area (no fill, decap or tap cells)
+plus the macro area over the core area. It is measured on the routed design
+and held within 55% to 57%. The size is derived in section 5.1.
+
+The macros block Metal1 to Metal4 and Metal5 is horizontal, so signals can
+cross a macro only east-west. All north-south traffic is kept in the three
+macro-free columns (west strip, spine, east strip), and read data runs
+east-west in the channels.
+
+* The macros stand in two columns of six with a vertical spine of about
+  80 um between them. The pins of a macro lie on one long edge and face a
+  channel.
+* Rows pair up around three horizontal channels, one per sub-frame group.
+  The upper row of a group is placed R0 (pins south) and the lower row MX
+  (pins north).
+* Groups abut back to back with a 10 um gap. The top row is flush with the
+  north core edge, which has no pins.
+
+Macro, placement and pin scripts find objects by query on group, bank and
+port names, never by lists of instances.
+
+3.2 Regions
+-----------
+
+The regions below hold the units of section 1.1.
+
+.. table:: Regions
+
+   ===========  ==============================================================================
+   Region       Contents
+   ===========  ==============================================================================
+   west strip   intake, store control, ring, TAP, memory test controller, core reset
+   channel      capture registers at the macro pins, crossbar and interpolators next to the
+                spine, write path entering from the west strip
+   spine        ``dlu_hyp`` and ``dlu_likelihood`` at the middle channel, core clock trunk
+   east strip   peak tracker, refinement, result queue
+   ===========  ==============================================================================
+
+3.3 Pins
+--------
+
+Pins are placed on the sides below.
+
+.. table:: Pin sides
+
+   ========  =================================================================
+   Side      Pins
+   ========  =================================================================
+   west      ``s_axis_*``, centred on the middle channel
+   east      ``m_axis_*``, centred on the middle channel
+   south     ``clk`` and ``rst_n`` at the south end of the spine
+   south     ring, TAP and scan ports under the west strip
+   north     none
+   ========  =================================================================
+
+3.4 Power grid
+--------------
+
+The grid has Metal1 rails along the rows, Metal5 horizontal straps that also
+run over the macros and connect to their Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``), TopMetal1 vertical straps and TopMetal2 horizontal
+straps. The macros' array supply is joined to ``VDD``. Signal routing stops
+at Metal5. Each rail is fed at five points on TopMetal2, one at the core
+centre and one at the centre of each quadrant, and these are the supply
+sources of the IR drop analysis (section 5.6).
+
+4 Test
+======
+
+Every flip-flop is a scan flip-flop in one of eight chains whose lengths
+differ by at most one flop. Flops are swapped after floorplanning and
+stitched in placement order after the first global placement. The ring and
+TAP flops form contiguous segments, so a chain changes clock domain as few
+times as possible. Every change of domain gets a lockup latch
+(``sg13g2_dllrq_1``, reset tied inactive) clocked by the launching clock.
+
+In test mode the TAP output register is clocked by the true ``tck`` through
+``dlu_clock_mux``. Every scan flop then shifts on a rising edge, and the
+lockup latches hold their data for half a cycle as intended. A falling-edge
+flop in a chain would act at the same edge as the latch ahead of it, and
+tester skew would decide the shifted bit.
+
+No chain ends on the first stage of a synchronizer, so ``scan_out`` is never
+driven by a flop that may go metastable in capture. The SRAM memory enables
+are held off in test mode, and the macros are tested by the memory BIST.
+
+With about 4,500 flops (estimate) a chain holds about 560 flops. A load and
+unload at 25 MHz therefore takes about 22.5 us per pattern.
+
+5 Derived Budgets
+=================
+
+The slow corner sets every budget below. No run exists yet, so every figure
+is an estimate or a plan. Section 5.7 names the run that will measure each.
+
+5.1 Core area and outline
+-------------------------
+
+The macro area is 12 x 96,267 um2 = 1,155,204 um2 (702.83 x 136.97 um each).
+The cell area is estimated at 600,000 um2. The estimate counts every flop
+as a scan flop, because each swap from ``sg13g2_dfrbpq_1`` to
+``sg13g2_sdfrbpq_1`` adds 14.5 um2 (about 65,000 um2 for 4,500 flops). It
+also adds about 6% for the clock tree, the ``scan_en`` tree and hold cells.
+
+At 56% the core area is (1,155,204 + 600,000) / 0.56 = 3,134,000 um2. At
+1.5:1 that gives an outline of about 2,168 x 1,446 um. With this outline the
+55% to 57% window accepts a cell area from about 569,000 to 631,000 um2, so
+the estimate may be off by about 5% before the outline must change. The
+first synthesis replaces the estimate, and the first full layout corrects it
+before the outline is frozen with the RTL.
+
+A column of six macros is 6 x 136.97 = 822 um high. With two 10 um gaps
+between groups, the three channels share 1,446 - 822 - 20 = 604 um, which
+gives a channel height of about 200 um. The two macro columns and the spine
+take 2 x 702.83 + 80 = 1,486 um of the width, which leaves about 680 um for
+the west and east strips together. The west strip, which holds more units,
+is planned at about 55% of it (about 375 um). The split is corrected from
+the cell area of the two strips after the first synthesis.
+
+5.2 SRAM read path
+------------------
+
+The SRAM read is the tightest path of the design. The kit's SRAM datasheet
+gives 5.32 ns from clock to read data at the slow corner. With the 5% derate
+that is 5.59 ns, and about 5.7 ns is planned to cover the clock slew at the
+macro pin and the load of the capture register. Setup uncertainty (0.2 ns)
+and the setup of a scan flop take about 0.45 ns more. Of the 7.518 ns period
+about 1.3 ns is left for the read data net, or about 2.1 ns with the SRAM
+clock 0.8 ns early. The capture register stands at the pins, so that net is
+short.
+
+5.3 SRAM input hold
+-------------------
+
+The slow Liberty view asks up to 1.05 ns of hold on ``A_DIN`` and
+``A_BIST_DIN`` (0.99 ns on ``A_ADDR``), and the fast view up to 0.46 ns. An
+SRAM clock 0.8 to 1.0 ns early makes every input change that much later
+relative to the macro's clock edge. Only the rest, about 0.25 ns plus hold
+uncertainty and OCV, must then come from the launching flop and its net.
+Inputs that are still short get delay cells, shared ahead of the fanout of
+shared buses (BIST pattern, write data) rather than one per pin.
+
+Hold buffers in every mode together must stay under 8% of cell area
+(about 48,000 um2 at the estimate). The SRAM inputs are planned under 4%
+(about 24,000 um2), which leaves the other half for the rest of the design.
+
+5.4 Throughput and latency
+--------------------------
+
+A sweep of 1,024 hypotheses on 2 lanes takes 512 cycles. With a few cycles
+to change slots, about 516 cycles per detection are planned under sustained
+input, against the limit of 540. The intake takes a packet in 97 beats plus
+up to 20 cycles for the scale factors, so the sweep and not the intake sets
+the rate. At ``LANES = 3`` a sweep takes 342 cycles.
+
+The latency from the last input beat to the result, with the block otherwise
+idle, is planned as below, against the limit of 560 cycles.
+
+.. table:: Planned result latency at ``LANES = 2``
+
+   ==========================================  ======
+   Step                                        Cycles
+   ==========================================  ======
+   intake, scaling and write of the last beat  4
+   slot ready to first hypothesis issued       2
+   sweep                                       512
+   pipeline (section 1.2)                      12
+   refinement with the serial divider          12
+   result queue and output register            3
+   total                                       545
+   ==========================================  ======
+
+5.5 Memory test time and current
+--------------------------------
+
+March C- has 10 operations per word. On 256 words, one operation per cycle,
+a half of six memories takes 2,560 cycles and both halves 5,120 cycles. The
+guard cycles around the BIST enable changes, the aborted results and the
+drain of reads in flight add less than 100 cycles, so about 5,200 cycles from
+the grant to the done bit are planned, against 6,000.
+
+The slow Liberty view gives 21.95 pJ per read and 28.01 pJ per write. Six
+writes per cycle at 133 MHz draw about 22 mW of SRAM power. Full-rate
+unfolding reads all twelve memories every cycle, which alone draws about
+35 mW, so the memory test stays inside the current that the grid is
+designed for.
+
+5.6 IR drop
+-----------
+
+The limit is 2% static drop per rail at 1.25 times the heavier of full-rate
+unfolding and random-fill scan shift. Static drop scales with current, so
+the limit equals 1.6% at that power itself. The functional power is taken
+from the sustained workload, averaged over its steady-state window only. A
+random-fill scan shift at 25 MHz is simulated on the final netlist, and if
+its power exceeds the functional one the grid is judged at that power. The
+drop is judged at the slow corner.
+
+5.7 Summary
+-----------
+
+The budgets and the runs that will measure them are listed below.
+
+.. table:: Budgets
+
+   ===============================  ======================  ========================  =============================
+   Item                             Limit                   Planned                   Measured by
+   ===============================  ======================  ========================  =============================
+   utilization, routed              55% to 57%              56%                       utilization script
+   outline                          1.5:1                   2,168 x 1,446 um          utilization script
+   SRAM read path, slow corner      no setup violation      2.1 ns for the data net   sign-off timing
+   hold buffer area, all modes      under 8% of cell area   SRAM inputs under 4%      hold-buffer area script
+   detection interval, sustained    at most 540 cycles      516 cycles                ``workload`` run
+   result latency, block idle       at most 560 cycles      545 cycles                ``latency`` run
+   memory test, grant to done       at most 6,000 cycles    5,200 cycles              ``mbist`` run, and MBIST on
+                                                                                      the final netlist
+   static IR drop per rail          1.6% at the heavier     within the limit          sign-off IR drop
+                                    power
+   ===============================  ======================  ========================  =============================
