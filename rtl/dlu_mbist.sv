@@ -88,10 +88,12 @@ module dlu_mbist (
   // ============================================================
 
   // The gate opens in the cycle of start and closes after the edge that
-  // ends busy, which takes the sequencer back to IDLE.
+  // ends busy, which takes the sequencer back to IDLE. It also stays open
+  // during reset, so the sequencer is cleared by a clock edge even where the
+  // reset never falls (a simulation that starts with rst_n already low).
   dlu_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (start | busy),
+    .enable    (start | busy | ~rst_n),
     .test_mode (test_mode),
     .gclk      (gclk)
   );
