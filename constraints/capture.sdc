@@ -1,0 +1,12 @@
+# ==============================================================
+#  capture.sdc   DLU constraints for scan capture
+# ==============================================================
+
+set test_mode_value 1
+set scan_en_value   0
+
+set clk_period  7.518
+set ring_period 7.518
+set tck_period  7.518
+
+source [file join [file dirname [info script]] dlu.sdc]

@@ -1,0 +1,12 @@
+# ==============================================================
+#  func.sdc   DLU constraints for functional operation
+# ==============================================================
+
+set test_mode_value 0
+set scan_en_value   0
+
+set clk_period  7.518
+set ring_period 50.0
+set tck_period  50.0
+
+source [file join [file dirname [info script]] dlu.sdc]

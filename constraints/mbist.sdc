@@ -1,0 +1,12 @@
+# ==============================================================
+#  mbist.sdc   DLU constraints for memory BIST
+# ==============================================================
+
+set test_mode_value 0
+set scan_en_value   0
+
+set clk_period  7.518
+set ring_period 50.0
+set tck_period  50.0
+
+source [file join [file dirname [info script]] dlu.sdc]

@@ -1,0 +1,12 @@
+# ==============================================================
+#  shift.sdc   DLU constraints for scan shift
+# ==============================================================
+
+set test_mode_value 1
+set scan_en_value   1
+
+set clk_period  40.0
+set ring_period 40.0
+set tck_period  40.0
+
+source [file join [file dirname [info script]] dlu.sdc]

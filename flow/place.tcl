@@ -1,0 +1,52 @@
+# ==============================================================
+#  place.tcl   Placement stage with scan stitching
+# ==============================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+load_stage pdn
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# --------------------------------------------------------------
+#  Ports and ties
+# --------------------------------------------------------------
+
+buffer_ports
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+
+# --------------------------------------------------------------
+#  Global placement
+# --------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# --------------------------------------------------------------
+#  Scan chains
+# --------------------------------------------------------------
+
+stitch_scan_chains $scan_chains [dict values $scan_flop_map] $lockup_latch $scan_out_gate \
+    $tie_high $sync_first_stage $flow_dir/scan_chains.txt
+remove_unloaded_ties
+global_connect
+
+# --------------------------------------------------------------
+#  Repair and legalization
+# --------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+save_stage place
+report_stage place

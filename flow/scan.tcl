@@ -1,0 +1,182 @@
+# ==============================================================
+#  scan.tcl   Scan flop swap and chain stitching
+# ==============================================================
+
+proc scan_port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "no port $name" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${name}_net"]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# --------------------------------------------------------------
+#  Swap
+# --------------------------------------------------------------
+
+proc swap_scan_flops {flop_map} {
+    set block  [ord::get_db_block]
+    set db     [ord::get_db]
+    set enable [scan_port_net scan_en]
+    set count  0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![dict exists $flop_map $name]} continue
+        set master [$db findMaster [dict get $flop_map $name]]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} { dict set pins [[$iterm getMTerm] getName] $net }
+        }
+        set inst_name [$inst getName]
+        odb::dbInst_destroy $inst
+        set scan_inst [odb::dbInst_create $block $master $inst_name]
+        dict for {pin net} $pins { [$scan_inst findITerm $pin] connect $net }
+        [$scan_inst findITerm SCE] connect $enable
+        incr count
+    }
+    puts "scan: $count flops swapped to scan flops"
+    return $count
+}
+
+# --------------------------------------------------------------
+#  Clock domains
+# --------------------------------------------------------------
+
+# The root port of a clock pin, followed back through buffers,
+# inverters, clock gates and the test-mode side (A1) of clock muxes,
+# as the clocks run while the chains shift.
+proc clock_root {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate; break }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set next ""
+        foreach pin {CLK A1 A} {
+            set term [$inst findITerm $pin]
+            if {$term ne "NULL" && [$term getNet] ne "NULL"} { set next $term; break }
+        }
+        if {$next eq ""} { return "" }
+        set iterm $next
+    }
+    return ""
+}
+
+# --------------------------------------------------------------
+#  Stitch
+# --------------------------------------------------------------
+
+# Flops are ordered by domain (TAP, ring, core) so that the slow
+# domains form contiguous segments, and within a domain along a
+# serpentine over vertical strips. The sequence is cut into chains
+# whose lengths differ by at most one.
+proc stitch_scan_chains {chain_count scan_masters latch_master gate_master tie_high first_stage_pattern order_file} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set die   [$block getDieArea]
+    set strip_width [expr {([$die xMax] - [$die xMin]) / double($chain_count)}]
+
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $scan_masters} continue
+        set root [clock_root [$inst findITerm CLK]]
+        lassign [$inst getLocation] x y
+        set strip [expr {int(($x - [$die xMin]) / $strip_width)}]
+        set height [expr {$strip % 2 ? -$y : $y}]
+        set rank [lsearch -exact {tck ring_clk clk} $root]
+        if {$rank < 0} { set rank 3 }
+        lappend flops [list $rank $strip $height $x $inst $root]
+    }
+    foreach key {3 2 1 0} { set flops [lsort -integer -index $key $flops] }
+
+    set total [llength $flops]
+    set base  [expr {$total / $chain_count}]
+    set extra [expr {$total % $chain_count}]
+
+    set enable [scan_port_net scan_en]
+    set tie_master [$db findMaster [lindex $tie_high 0]]
+    set order [open $order_file w]
+    set start 0
+    set latches 0
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+        set members [lrange $flops $start [expr {$start + $length - 1}]]
+        incr start $length
+
+        # A chain must not end on a synchronizer's first stage, whose
+        # output would then reach a port: trade it with its neighbour.
+        set last [lindex $members end 4]
+        if {[string match $first_stage_pattern [$last getName]]} {
+            set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+        }
+
+        puts $order "chain $chain length $length scan_in\[$chain\] scan_out\[$chain\]"
+        set previous [scan_port_net "scan_in\[$chain\]"]
+        set previous_root ""
+        set previous_clock ""
+        foreach member $members {
+            lassign $member rank strip height x inst root
+            if {$previous_root ne "" && $root ne $previous_root} {
+                set name "scan_lockup_${chain}_[incr latches]"
+                set latch [odb::dbInst_create $block [$db findMaster $latch_master] $name]
+                [$latch findITerm D] connect $previous
+                [$latch findITerm GATE_N] connect $previous_clock
+                set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+                set tie_net [odb::dbNet_create $block "${name}_reset_b"]
+                [$tie findITerm [lindex $tie_high 1]] connect $tie_net
+                [$latch findITerm RESET_B] connect $tie_net
+                set previous [odb::dbNet_create $block "${name}_q"]
+                [$latch findITerm Q] connect $previous
+                foreach cell [list $latch $tie] {
+                    $cell setLocation {*}[$inst getLocation]
+                    $cell setPlacementStatus PLACED
+                }
+                puts $order "  $name lockup $previous_root -> $root"
+            }
+            [$inst findITerm SCD] connect $previous
+            set previous [[$inst findITerm Q] getNet]
+            set previous_root $root
+            set previous_clock [[$inst findITerm CLK] getNet]
+            puts $order "  [$inst getName] $root"
+        }
+
+        # scan_out is 0 outside shift, as in the RTL: the chain end
+        # passes an AND gate with scan_en.
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        $port disconnect
+        set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
+        $port connect $out_net
+        set gate [odb::dbInst_create $block [$db findMaster $gate_master] "scan_out_gate_$chain"]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect $enable
+        [$gate findITerm X] connect $out_net
+        $gate setLocation {*}[$inst getLocation]
+        $gate setPlacementStatus PLACED
+    }
+    close $order
+    puts "scan: $total flops in $chain_count chains of $base to [expr {$base + ($extra ? 1 : 0)}], $latches lockup latches"
+}
+
+# Tie cells left without a load once the scan outputs are rewired.
+proc remove_unloaded_ties {} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+        set used 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { set used 1 }
+        }
+        if {!$used} { odb::dbInst_destroy $inst }
+    }
+}

@@ -1,0 +1,20 @@
+.. ============================================================
+..  runs.rst   Table of decisive layout runs
+.. ============================================================
+
+==========
+Run Table
+==========
+
+Every decisive run of the layout flow is listed below, newest last. Timing
+is at the slow corner with ideal clocks, 5% derates and 0.2 ns setup
+uncertainty. Area is the standard-cell area without fill, decap and tap.
+
+.. table:: Decisive runs
+
+   ====  ==================  =========  ========  =======  ========  ========  =====  ==========  ===========
+   Run   Design              Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cells (um2)  Record
+   ====  ==================  =========  ========  =======  ========  ========  =====  ==========  ===========
+   1     stand-in top        place      -2.587    -83.3    -0.209    n/a       n/a    324,426     none
+   2     dlu, LANES 2        place      +0.740    0.0      -0.455    n/a       n/a    710,568     001_place
+   ====  ==================  =========  ========  =======  ========  ========  =====  ==========  ===========
