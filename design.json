@@ -1,0 +1,110 @@
+{
+  "top": "dlu",
+  "files": [
+    "rtl/dlu_sync.sv",
+    "rtl/dlu_reset_sync.sv",
+    "rtl/dlu_clock_gate.sv",
+    "rtl/dlu_clock_mux.sv",
+    "rtl/dlu_sram_2p.sv",
+    "rtl/dlu_bank.sv",
+    "rtl/dlu_ring.sv",
+    "rtl/dlu_tap.sv",
+    "rtl/dlu_mbist.sv",
+    "rtl/dlu_intake.sv",
+    "rtl/dlu_store.sv",
+    "rtl/dlu_hyp.sv",
+    "rtl/dlu_xbar.sv",
+    "rtl/dlu_interp.sv",
+    "rtl/dlu_likelihood.sv",
+    "rtl/dlu_peak.sv",
+    "rtl/dlu_refine.sv",
+    "rtl/dlu_result.sv",
+    "rtl/dlu.sv"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dlu_tb",
+    "files": [
+      "tb/dlu_ref_pkg.sv",
+      "tb/dlu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=mbist",
+      "+test=mbist_traffic",
+      "+test=stalls",
+      "+test=edges",
+      "+test=backpressure",
+      "+test=config",
+      "+test=resets",
+      "+test=malformed",
+      "+test=tap",
+      "+test=cases"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/dlu_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_detection_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
