@@ -22,7 +22,13 @@ module dlu_reset_sync (
     end
   end
 
-  // Scan bypass: the tester drives the reset directly
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Scan bypass: the tester drives the reset directly. A mux cell, so that
+  // synthesis cannot build a glitching select out of gates.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

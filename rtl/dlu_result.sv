@@ -34,8 +34,8 @@ module dlu_result (
   logic [1:0]       tail;
   logic [1:0]       target;
   logic             pop;
-
-  assign room = ~used[tail];
+  logic [DEPTH-1:0] used_next;
+  logic [1:0]       tail_next;
 
   // Results complete in sweep order, so the oldest unfinished entry is the target
   always_comb begin
@@ -48,6 +48,28 @@ module dlu_result (
   end
 
   assign pop = used[head] & finished[head] & (~m_axis_tvalid | m_axis_tready);
+
+  // Room flag from the next state, so the launch decision in the spine
+  // sees a flop and not the queue pointers across the die
+  always_comb begin
+    used_next = used;
+    if (pop) begin
+      used_next[head] = 1'b0;
+    end
+    if (reserve) begin
+      used_next[tail] = 1'b1;
+    end
+  end
+
+  assign tail_next = reserve ? tail + 2'd1 : tail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room <= 1'b1;
+    end else begin
+      room <= ~used_next[tail_next];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
