@@ -34,8 +34,8 @@ The first review found the ten faults below.
         detection. A flat likelihood gave a zero                maximum wins, so an inner peak has a
         denominator, and the divider returned an                denominator of at least 1 and a flat
         unflagged refinement of half a bin.                     likelihood peaks at h_lo. Zero noise,
-                                                                malformed packets and aborts pass a skip
-                                                                token and are never swept.
+                                                                malformed packets and aborts reserve a
+                                                                complete queue entry and are never swept.
    R3   A ring update at h = 600 mixed two sets of    medium    Each detection keeps the copy in force when   config, resets
         ratios in one sweep, stored detections were             its header was taken (current and previous
         swept with ratios they were not measured                copies, one bit per slot). After rst_n the

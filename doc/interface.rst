@@ -441,5 +441,6 @@ acts, and ``s_axis_tready`` rises only after the configuration reload.
 With ``test_mode`` at 1 every clock gate is open, the core reset synchronizer
 is bypassed so that ``rst_n`` acts directly, the TAP's falling-edge output
 register is clocked on the rising edge of ``tck``, and the SRAM memory enables
-are held off. ``scan_en`` selects shift. In functional operation
-``scan_out`` is 0.
+are held off. ``scan_en`` selects shift. ``scan_out`` is only meaningful
+while the chains shift. The RTL ties it to 0, and in the netlist each bit is
+the last flop of its chain.

@@ -129,9 +129,16 @@ of a store word. The divisions take up to 20 cycles after the header,
 which the intake covers by holding ``s_axis_tready`` low.
 
 A detection with zero noise, a malformed packet or a detection aborted by a
-memory test is not swept. It still holds a slot, and a skip token passes
-down the pipeline in its place, so its flagged result leaves in header order
-without a sweep.
+memory test is not swept. It still holds a slot, and ``dlu_hyp`` reserves
+its entry in the result queue already complete, so its flagged result leaves
+in header order without a sweep. Every launch, swept or not, reserves its
+queue entry, which is the credit scheme that keeps back-pressure from losing
+a result.
+
+The start position of a sweep, ``((h_lo - 512) r_s) mod 2^24`` for each
+sub-frame, is computed once when a configuration is taken (a 10-cycle serial
+multiply) and kept with that configuration copy, so that a new sweep needs no
+set-up cycles.
 
 A zero refinement denominator cannot occur inside the range. With the first
 maximum winning, the left neighbour of an inner peak is strictly smaller, so
