@@ -4,13 +4,34 @@
 
 SYNTHESIS   = gatesyn tools/synth.tcl
 LAYOUT      = laypnr -no_splash -exit -threads $(THREADS)
-EQUIVALENCE = eqcheck
-REFERENCE   = gatesyn ref
 SIGNOFF     = signoff
 
+# Four-state simulation of the RTL with the kit's cell and memory models
+RESET_CHECK = poppy sim -f $(RESET_DIR)/files.f --top dlu_reset_check_tb --seed 1
+
+# --------------------------------------------------------------
+#  Equivalence
+# --------------------------------------------------------------
+
+# The reference is the RTL as word-level cells, written beside the
+# netlist copy one folder below the folder the check runs in.
+REFERENCE = gatesyn ref --top $(DESIGN_TOP) $(addprefix -G ,$(TOP_PARAMETERS)) -I rtl \
+            --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) $(addprefix --remove-port ,$(INSERTED_OUTPUTS)) \
+            --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES)
+
+EQUIVALENCE_BUDGET = 1200
+EQUIVALENCE_JOB    = sed -e 's|@TOP@|$(DESIGN_TOP)|' \
+                         -e "s|@LIBERTY@|'$(CELL_LIB_SLOW)', '$(SRAM_LIB_SLOW)'|" \
+                         -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(CLOCK_PORTS)))|" \
+                         -e "s|@CONSTANTS@|$(subst =,: ,$(subst $(space),$(comma) ,$(HELD_PORTS)))|" \
+                         -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' \
+                         tools/equivalence.yaml
+EQUIVALENCE        = eqcheck --config
+
 # Cells that synthesis and repair must not use: every register is
-# sg13g2_dfrbpq_1, so that each has a scan twin of its own size.
-DONT_USE_CELLS = sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 \
+# sg13g2_dfrbpq_1, so that each has a scan twin of its own size. The
+# latches are barred, and the delay cells stay free for hold repair.
+DONT_USE_CELLS = sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 \
                  sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* \
                  sg13g2_ebufn_* sg13g2_einvn_*
 
@@ -25,3 +46,11 @@ tools-present:
 	@for tool in $(REQUIRED_TOOLS); do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# --------------------------------------------------------------
+#  Netlist checks
+# --------------------------------------------------------------
+
+# Four-state netlist simulation with the kit's cell models and no
+# timing. Each check appends its own file list, which names the top.
+NETLIST_SIM = poppy sim -nospecify --threads 2 --build-threads 2 --seed $(NETCHECK_SEED) -f
