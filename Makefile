@@ -2,7 +2,8 @@
 #  Makefile   DLU synthesis and layout flow
 # ==============================================================
 
-FLOW_DIR    ?= build/flow
+BUILD_DIR   ?= build
+FLOW_DIR    ?= $(BUILD_DIR)/flow
 DESIGN_TOP  ?= dlu
 RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
 RTL_HEADERS ?= $(sort $(wildcard rtl/*.svh))
@@ -12,28 +13,52 @@ SDC_FILE    ?= constraints/flow.sdc
 CORE_WIDTH  ?=
 CORE_HEIGHT ?=
 
+# Cells come from the flow's platform, whose LEFs and Liberty are the
+# ones sign-off reads. The two-port memory is only in the kit.
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_DIR       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-TECH_LEF      = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF      = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+TECH_LEF      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF      = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_GDS      = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 SRAM_LEF      = $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-CELL_LIB_SLOW = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_GDS      = $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+CELL_LIB_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_LIB_SLOW = $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_LIB_FAST = $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 
 include tools/tools.mk
 
 TOP_PARAMETERS = $(if $(LANES),LANES=$(LANES))
 SYNTH_DIR      = $(FLOW_DIR)/synth
 
+CLOCK_PORTS      = clk ring_clk tck
+HELD_PORTS       = scan_en=0 test_mode=0
+INSERTED_OUTPUTS = scan_out
+EQUIVALENCE_DIR  = $(FLOW_DIR)/equivalence
+EQUIVALENCE_NET ?= $(FLOW_DIR)/place.v
+
+comma := ,
+space := $(subst x, ,x)
+
 export FLOW_DIR DESIGN_TOP RTL_FILES THREADS SDC_FILE CORE_WIDTH CORE_HEIGHT TOP_PARAMETERS SYNTH_DIR
-export TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_SLOW SRAM_LIB_SLOW DONT_USE_CELLS
+export PLATFORM_DIR TECH_LEF CELL_LEF CELL_GDS SRAM_LEF SRAM_GDS
+export CELL_LIB_SLOW CELL_LIB_FAST SRAM_LIB_SLOW SRAM_LIB_FAST DONT_USE_CELLS
+
+CELL_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS = $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+              $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+RESET_DIR   = $(BUILD_DIR)/reset_check
 
 KEY         = scripts/update_key
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON = flow/settings.tcl flow/common.tcl tools/tools.mk Makefile
 
-.PHONY: all synth floorplan pdn place ci-flow check-floorplan check-design equivalence early clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route final layout-signoff check-floorplan check-design \
+        ci-flow equivalence early reset-check ci ci-model ci-signoff clean FORCE
 
-all: place
+all: final
 
 # --------------------------------------------------------------
 #  Stages
@@ -43,6 +68,10 @@ synth:     $(SYNTH_DIR)/dlu.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn:       $(FLOW_DIR)/pdn.odb
 place:     $(FLOW_DIR)/place.odb
+cts:       $(FLOW_DIR)/cts.odb
+grt:       $(FLOW_DIR)/grt.odb
+route:     $(FLOW_DIR)/route.odb
+final:     $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/synth.key: FORCE
 	@$(KEY) $@ $(RTL_FILES) $(RTL_HEADERS) $(CONSTRAINTS) tools/synth.tcl $(FLOW_COMMON) -- $(TOP_PARAMETERS) $(DESIGN_TOP)
@@ -51,6 +80,7 @@ $(SYNTH_DIR)/dlu.v: $(FLOW_DIR)/synth.key
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIS) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -E "FLOW-040|FLOW-046" $(SYNTH_DIR)/synth.log || true
+	cp $(SYNTH_DIR)/dlu.v $(FLOW_DIR)/synth.v
 
 $(FLOW_DIR)/floorplan.key: $(SYNTH_DIR)/dlu.v FORCE
 	@$(KEY) $@ $(SYNTH_DIR)/dlu.v $(SDC_FILE) $(CONSTRAINTS) flow/floorplan.tcl flow/dlu/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) -- $(CORE_WIDTH) $(CORE_HEIGHT)
@@ -70,6 +100,37 @@ $(FLOW_DIR)/place.key: $(FLOW_DIR)/pdn.odb FORCE
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.key
 	$(LAYOUT) -log $(FLOW_DIR)/place.log flow/place.tcl > /dev/null
 	@cat $(FLOW_DIR)/reports/place/summary.txt
+
+$(FLOW_DIR)/cts.key: $(FLOW_DIR)/place.odb FORCE
+	@$(KEY) $@ $(FLOW_DIR)/place.def $(SDC_FILE) $(CONSTRAINTS) flow/cts.tcl $(FLOW_COMMON)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
+	$(LAYOUT) -log $(FLOW_DIR)/cts.log flow/cts.tcl > /dev/null
+	@cat $(FLOW_DIR)/reports/cts/summary.txt $(FLOW_DIR)/reports/cts/tree.txt
+
+$(FLOW_DIR)/grt.key: $(FLOW_DIR)/cts.odb FORCE
+	@$(KEY) $@ $(FLOW_DIR)/cts.def $(SDC_FILE) $(CONSTRAINTS) flow/grt.tcl $(FLOW_COMMON)
+
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key
+	$(LAYOUT) -log $(FLOW_DIR)/grt.log flow/grt.tcl > /dev/null
+	@cat $(FLOW_DIR)/reports/grt/summary.txt
+
+$(FLOW_DIR)/route.key: $(FLOW_DIR)/grt.odb FORCE
+	@$(KEY) $@ $(FLOW_DIR)/grt.def $(SDC_FILE) $(CONSTRAINTS) flow/route.tcl $(FLOW_COMMON)
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
+	$(LAYOUT) -log $(FLOW_DIR)/route.log flow/route.tcl > /dev/null
+	@cat $(FLOW_DIR)/reports/route/summary.txt
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/route.odb scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd out=$@ -rd top=$(DESIGN_TOP) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds="$(CELL_GDS) $(SRAM_GDS)" \
+	    -rd map=$(PLATFORM_DIR)/sg13g2.map > $(FLOW_DIR)/final_gds.log 2>&1 \
+	    || (grep -v "No mapping" $(FLOW_DIR)/final_gds.log | tail -5; rm -f $@; exit 1)
+	@grep "^merge_gds" $(FLOW_DIR)/final_gds.log
+
+layout-signoff: $(FLOW_DIR)/final.gds
+	$(SIGNOFF) run signoff/dlu.toml --only $(SIGNOFF_LAYOUT_CHECKS) --out $(BUILD_DIR)/signoff_layout
 
 # --------------------------------------------------------------
 #  Checks
@@ -96,10 +157,89 @@ check-design: $(FLOW_DIR)/place.odb
 
 ci-flow: check-design check-floorplan
 
+# The netlist after scan stitching against the RTL, in functional
+# mode. The check refuses paths through links and inputs in its own
+# folder, so it runs in the resolved folder with its inputs in in/.
+$(FLOW_DIR)/place.v: $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/final.v: $(FLOW_DIR)/route.odb
+
+equivalence: $(EQUIVALENCE_NET)
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	$(REFERENCE) > $(EQUIVALENCE_DIR)/reference.log 2>&1 || (tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1)
+	scripts/drop_ports $(EQUIVALENCE_NET) $(EQUIVALENCE_DIR)/in/net.v $(INSERTED_OUTPUTS)
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	$(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) job.yaml > run.log 2>&1; \
+	    status=$$?; tail -3 run.log; exit $$status
+
 early: $(FLOW_DIR)/place.odb
-	$(SIGNOFF) run signoff/dlu.toml --early $(FLOW_DIR)/place.def
+	$(SIGNOFF) run signoff/dlu.toml --early $(FLOW_DIR)/place.def --out $(BUILD_DIR)/signoff_early
+
+# Registers and outputs must leave X once the resets are released.
+# The file list is the design's own RTL followed by the kit's models.
+reset-check:
+	@mkdir -p $(RESET_DIR)
+	@python3 -c "import json; d = json.load(open('design.json')); \
+	    print('\n'.join(['+incdir+' + i for i in d['inc']] + ['-DFUNCTIONAL'] + d['files']))" > $(RESET_DIR)/files.f
+	@printf '%s\n' tests/reset/dlu_reset_check_tb.sv $(CELL_MODELS) $(SRAM_MODELS) >> $(RESET_DIR)/files.f
+	$(RESET_CHECK) > $(RESET_DIR)/sim.log 2>&1; status=$$?; tail -3 $(RESET_DIR)/sim.log; \
+	    [ $$status -eq 0 ] && [ "$$(tail -1 $(RESET_DIR)/sim.log)" = "XCHECK PASS" ]
+
+# --------------------------------------------------------------
+#  Continuous integration
+# --------------------------------------------------------------
+
+SIGNOFF_CI_CHECKS     ?= lock,design,bench
+SIGNOFF_LAYOUT_CHECKS ?= slack,electrical,clocks,placement,macros,grid,routing,antenna
+CI_STEPS = ci-model ci-signoff reset-check ci-flow equivalence early
+
+ci-model:
+	python3 model/test_model.py
+
+ci-signoff:
+	$(SIGNOFF) run signoff/dlu.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD_DIR)/signoff_ci
+
+# Every step runs, whatever the one before gave, and counts once.
+ci:
+	@mkdir -p $(BUILD_DIR)/ci
+	@passed=0; failed=0; rm -f $(BUILD_DIR)/ci/summary.txt; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; passed=$$((passed + 1)); \
+	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-4s  %-12s  %4d s\n' $$verdict $$step $$(( $$(date +%s) - start )) >> $(BUILD_DIR)/ci/summary.txt; \
+	done; \
+	echo "==== summary"; cat $(BUILD_DIR)/ci/summary.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# ==============================================================
+#  Netlist checks
+# ==============================================================
+
+NETLIST            ?= $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/place.v)
+SCAN_CHAINS        ?= $(FLOW_DIR)/scan_chains.txt
+NETCHECK_DIR       ?= $(BUILD_DIR)/netcheck
+NETCHECK_SEED      ?= 1
+MBIST_FAULT_MEMORY ?= 7
+MBIST_FAULT_PATH   ?= g_bank[$(MBIST_FAULT_MEMORY)].u_bank.u_sram.u_macro
+
+.PHONY: scan-check mbist-check
+
+scan-check:
+	@python3 scripts/scan_shift_check.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) \
+	    --bench tests/scan/dlu_scan_tb.sv --models $(CELL_MODELS) tb/sram_model.sv \
+	    --out $(NETCHECK_DIR)/scan -- $(NETLIST_SIM)
+
+mbist-check:
+	@python3 scripts/mbist_netlist_check.py --netlist $(NETLIST) --bench tests/mbist/dlu_mbist_tb.sv \
+	    --cell-models $(CELL_MODELS) --sram-models $(SRAM_MODELS) --fault-model tb/sram_model.sv \
+	    --fault-memory $(MBIST_FAULT_MEMORY) --fault-path '$(MBIST_FAULT_PATH)' \
+	    --out $(NETCHECK_DIR)/mbist -- $(NETLIST_SIM)

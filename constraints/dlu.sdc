@@ -86,38 +86,39 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # --------------------------------------------------------------
-#  Configuration ring (ring_clk)
+#  Configuration ring (ring_clk) and TAP (tck)
 # --------------------------------------------------------------
 
-# The tester holds the ring and TAP inputs steady and strobes
-# neither ring_so nor tdo while the chains shift or capture, so the
-# test modes give these ports no budget. A false path would leave
-# their registers unconstrained.
-set slow_budget [expr {$test_mode_value eq "1" ? 0.0 : 20.0}]
-
-set ring_clock [at_mean_arrival ring_clk]
-
+set ring_clock   [at_mean_arrival ring_clk]
 set ring_inputs  [get_ports {ring_rst_n ring_en ring_si}]
 set ring_outputs [get_ports ring_so]
 
-set_input_delay  {*}$ring_clock -max $slow_budget $ring_inputs
-set_input_delay  {*}$ring_clock -min 0.0          $ring_inputs
-set_output_delay {*}$ring_clock -max $slow_budget $ring_outputs
-set_output_delay {*}$ring_clock -min 0.0          $ring_outputs
+set tap_clock    [at_mean_arrival tck]
+set tap_inputs   [get_ports {trst_n tms tdi}]
+set tap_outputs  [get_ports tdo]
 
-# --------------------------------------------------------------
-#  TAP (tck)
-# --------------------------------------------------------------
+if {$test_mode_value eq "1"} {
+    # The tester holds the ring and TAP inputs steady and strobes
+    # neither ring_so nor tdo while the chains shift or capture. The
+    # ports are taken as asynchronous there, bounded by their own
+    # clock's period with no hold check.
+    foreach {period inputs outputs} [list $ring_period $ring_inputs $ring_outputs                                           $tck_period  $tap_inputs  $tap_outputs] {
+        set_max_delay -ignore_clock_latency $period -from $inputs
+        set_false_path -hold -from $inputs
+        set_max_delay -ignore_clock_latency $period -to $outputs
+        set_false_path -hold -to $outputs
+    }
+} else {
+    set_input_delay  {*}$ring_clock -max 20.0 $ring_inputs
+    set_input_delay  {*}$ring_clock -min 0.0  $ring_inputs
+    set_output_delay {*}$ring_clock -max 20.0 $ring_outputs
+    set_output_delay {*}$ring_clock -min 0.0  $ring_outputs
 
-set tap_clock [at_mean_arrival tck]
-
-set tap_inputs  [get_ports {trst_n tms tdi}]
-set tap_outputs [get_ports tdo]
-
-set_input_delay  {*}$tap_clock -max $slow_budget $tap_inputs
-set_input_delay  {*}$tap_clock -min 0.0          $tap_inputs
-set_output_delay {*}$tap_clock -max $slow_budget $tap_outputs
-set_output_delay {*}$tap_clock -min 0.0          $tap_outputs
+    set_input_delay  {*}$tap_clock -max 20.0 $tap_inputs
+    set_input_delay  {*}$tap_clock -min 0.0  $tap_inputs
+    set_output_delay {*}$tap_clock -max 20.0 $tap_outputs
+    set_output_delay {*}$tap_clock -min 0.0  $tap_outputs
+}
 
 # --------------------------------------------------------------
 #  Scan
@@ -133,9 +134,10 @@ if {$scan_en_value eq "1"} {
     set_output_delay {*}$core_clock -min 0.0  $scan_outputs
 } else {
     # Outside shift scan_out is held at 0 by scan_en, and scan_in
-    # reaches only SCD pins that capture nothing. scan_in keeps a zero
-    # delay so that those pins stay timed.
-    set_input_delay {*}$core_clock 0.0 [get_ports {scan_in[*]}]
+    # reaches only SCD pins that capture nothing. scan_in is bounded
+    # by one core period so that those pins stay timed.
+    set_max_delay -ignore_clock_latency $clk_period -from [get_ports {scan_in[*]}]
+    set_false_path -hold -from [get_ports {scan_in[*]}]
 }
 
 if {$scan_en_value eq ""} {

@@ -31,9 +31,14 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 # --------------------------------------------------------------
 
 stitch_scan_chains $scan_chains [dict values $scan_flop_map] $lockup_latch $scan_out_gate \
-    $tie_high $sync_first_stage $flow_dir/scan_chains.txt
+    $tie_high $sync_first_stage $flow_dir/scan_chains.txt $scan_port_buffer
 remove_unloaded_ties
 global_connect
+
+# Repair must keep the chain ends as stitched: the output gate, the
+# port buffers and the short net between gate and buffer.
+set_dont_touch [get_cells {scan_out_gate_* scan_in_*_buffer scan_out_*_buffer}]
+set_dont_touch [get_nets {scan_out_*_chain}]
 
 # --------------------------------------------------------------
 #  Repair and legalization

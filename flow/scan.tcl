@@ -2,6 +2,27 @@
 #  scan.tcl   Scan flop swap and chain stitching
 # ==============================================================
 
+# A buffer beside a scan port, between the port's net and the chain,
+# as buffer_ports gives the other ports before the chains exist.
+proc scan_port_buffer {name master} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set port_net [scan_port_net $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "[string map {[ _ ] {}} $name]_buffer"]
+    set inner_net [odb::dbNet_create $block "[string map {[ _ ] {}} $name]_chain"]
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm X] connect $inner_net
+    } else {
+        [$buffer findITerm X] connect $port_net
+        [$buffer findITerm A] connect $inner_net
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMax]
+    $buffer setPlacementStatus PLACED
+    return $inner_net
+}
+
 proc scan_port_net {name} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
@@ -80,7 +101,7 @@ proc clock_root {iterm} {
 # domains form contiguous segments, and within a domain along a
 # serpentine over vertical strips. The sequence is cut into chains
 # whose lengths differ by at most one.
-proc stitch_scan_chains {chain_count scan_masters latch_master gate_master tie_high first_stage_pattern order_file} {
+proc stitch_scan_chains {chain_count scan_masters latch_master gate_master tie_high first_stage_pattern order_file port_buffer} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
     set die   [$block getDieArea]
@@ -121,7 +142,7 @@ proc stitch_scan_chains {chain_count scan_masters latch_master gate_master tie_h
         }
 
         puts $order "chain $chain length $length scan_in\[$chain\] scan_out\[$chain\]"
-        set previous [scan_port_net "scan_in\[$chain\]"]
+        set previous [scan_port_buffer "scan_in\[$chain\]" $port_buffer]
         set previous_root ""
         set previous_clock ""
         foreach member $members {
@@ -151,20 +172,42 @@ proc stitch_scan_chains {chain_count scan_masters latch_master gate_master tie_h
         }
 
         # scan_out is 0 outside shift, as in the RTL: the chain end
-        # passes an AND gate with scan_en.
+        # passes an AND gate with scan_en, placed beside the port.
         set port [$block findBTerm "scan_out\[$chain\]"]
+        set tied_net [$port getNet]
         $port disconnect
-        set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
-        $port connect $out_net
+        remove_dead_drivers $tied_net
+        set out_net [scan_port_buffer "scan_out\[$chain\]" $port_buffer]
         set gate [odb::dbInst_create $block [$db findMaster $gate_master] "scan_out_gate_$chain"]
         [$gate findITerm A] connect $previous
         [$gate findITerm B] connect $enable
         [$gate findITerm X] connect $out_net
-        $gate setLocation {*}[$inst getLocation]
+        set box [$port getBBox]
+        $gate setLocation [$box xMin] [$box yMax]
         $gate setPlacementStatus PLACED
     }
     close $order
     puts "scan: $total flops in $chain_count chains of $base to [expr {$base + ($extra ? 1 : 0)}], $latches lockup latches"
+}
+
+# The cells that drove a scan output low before stitching, once the
+# port is taken off their net.
+proc remove_dead_drivers {net} {
+    set block [ord::get_db_block]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} return
+        set inst [[lindex $iterms 0] getInst]
+        set next "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set next [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} return
+        if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![[lindex [$net getITerms] 0] isOutputSignal]} return
+    }
 }
 
 # Tie cells left without a load once the scan outputs are rewired.

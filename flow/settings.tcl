@@ -6,13 +6,17 @@
 #  Kit
 # --------------------------------------------------------------
 
-set platform_dir   $env(FLOW_HOME)/platforms/ihp-sg13g2
+set platform_dir   $env(PLATFORM_DIR)
 
 set tech_lef       $env(TECH_LEF)
 set cell_lef       $env(CELL_LEF)
 set sram_lef       $env(SRAM_LEF)
 set cell_lib_slow  $env(CELL_LIB_SLOW)
 set sram_lib_slow  $env(SRAM_LIB_SLOW)
+set cell_lib_fast  $env(CELL_LIB_FAST)
+set sram_lib_fast  $env(SRAM_LIB_FAST)
+set cell_gds       $env(CELL_GDS)
+set sram_gds       $env(SRAM_GDS)
 
 set site           CoreSite
 set row_height     3.78
@@ -47,6 +51,7 @@ set scan_chains        8
 set scan_flop_map      {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set lockup_latch       sg13g2_dllrq_1
 set scan_out_gate      sg13g2_and2_1
+set scan_port_buffer   sg13g2_buf_2
 set tie_high           {sg13g2_tiehi L_HI}
 set sync_first_stage   {*stage1*}
 
@@ -66,17 +71,41 @@ set top2_pitch         75.6
 set top2_offset        13.6
 
 # --------------------------------------------------------------
-#  Routing
-# --------------------------------------------------------------
-
-set signal_layers      Metal2-Metal5
-set clock_layers       Metal3-Metal5
-set layer_adjustment   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-
-# --------------------------------------------------------------
 #  Placement
 # --------------------------------------------------------------
 
 set place_density      0.55
 set setup_margin       0.05
 set dont_use_cells     $env(DONT_USE_CELLS)
+
+# --------------------------------------------------------------
+#  Clock tree
+# --------------------------------------------------------------
+
+set cts_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer    sg13g2_buf_16
+set cts_cluster_size   8
+set cts_max_skew       0.15
+set sram_clock_pins    {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+set sram_clock_buffer  sg13g2_buf_8
+set sram_clock_delay   sg13g2_dlygate4sd3_1
+set sram_clock_lead    {0.8 1.0}
+set hold_margin        0.05
+set sram_hold_margin   0.1
+
+# Hold uncertainty of the SDC, to which the memories' margin is added
+set hold_uncertainty   0.05
+
+# --------------------------------------------------------------
+#  Routing
+# --------------------------------------------------------------
+
+set signal_layers      Metal2-Metal5
+set clock_layers       Metal3-Metal5
+set layer_adjustment   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_bottom_layer Metal1
+set route_top_layer    Metal5
+set route_time_limit   3600
+set antenna_diode      sg13g2_antennanp
+set antenna_margin     10
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -12,9 +12,15 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
 
 .. table:: Decisive runs
 
-   ====  ==================  =========  ========  =======  ========  ========  =====  ==========  ===========
-   Run   Design              Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cells (um2)  Record
-   ====  ==================  =========  ========  =======  ========  ========  =====  ==========  ===========
-   1     stand-in top        place      -2.587    -83.3    -0.209    n/a       n/a    324,426     none
-   2     dlu, LANES 2        place      +0.740    0.0      -0.455    n/a       n/a    710,568     001_place
-   ====  ==================  =========  ========  =======  ========  ========  =====  ==========  ===========
+   ===  ============  =====  ========  ========  =========  ========  ===  ===========  =========
+   Run  Design        Stage  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells (um2)  Record
+   ===  ============  =====  ========  ========  =========  ========  ===  ===========  =========
+   1    stand-in top  place  -2.587    -83.3     -0.209     n/a       n/a  324,426      none
+   2    dlu, LANES 2  place  +0.740    0.0       -0.455     n/a       n/a  710,568      001_place
+   3    dlu, LANES 2  route  +0.902    0.0       +0.076     0         0    726,852      002_route
+   ===  ============  =====  ========  ========  =========  ========  ===  ===========  =========
+
+From run 3 on, hold is read at the fast corner and setup at the slow one,
+with propagated clocks from the clock tree stage, and the routed figures
+are taken from extracted parasitics. Overflow counts tracks over the real
+capacity after global routing.

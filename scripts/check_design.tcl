@@ -21,10 +21,24 @@ read_sdc $sdc_file
 
 # An SDC line whose objects match nothing is only a warning to the
 # timer; make reads this log and fails on those warnings.
+# An endpoint that only a set_max_delay from an unclocked port
+# reaches (scan_in outside shift) is reported by check_setup, yet is
+# timed: it counts as constrained when a path to it exists.
 set unconstrained [with_output_to_variable report "check_setup -verbose -unconstrained_endpoints"]
-set lines [lsearch -all -inline -regexp [split $report \n] {\S}]
-verdict [expr {![llength $lines]}] constrained \
-    [expr {[llength $lines] ? [join [lrange $lines 0 5] " | "] : "check_setup finds no unconstrained endpoint"}]
+set loose {}
+set bounded 0
+foreach line [split $report \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [llength [find_timing_paths -to $pin -path_delay max]]} {
+        incr bounded
+        continue
+    }
+    lappend loose $name
+}
+verdict [expr {![llength $loose]}] constrained \
+    [expr {[llength $loose] ? [join [lrange $loose 0 5] " | "] : "no unconstrained endpoint ($bounded timed by a delay limit alone)"}]
 
 # --------------------------------------------------------------
 #  Supplies

@@ -215,6 +215,7 @@ proc scan_port_of {net} {
             if {[$iterm isOutputSignal]} continue
             set master [[[$iterm getInst] getMaster] getName]
             if {[string match sg13g2_buf_* $master]} { set next [[[$iterm getInst] findITerm X] getNet] }
+            if {[string match sg13g2_inv_* $master]} { set next [[[$iterm getInst] findITerm Y] getNet] }
         }
         if {$next eq ""} { return "" }
         set net $next

@@ -1,0 +1,48 @@
+# ==============================================================
+#  grt.tcl   Global routing stage with antenna repair
+# ==============================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage cts {slow fast}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+file mkdir $flow_dir/reports/grt
+
+# --------------------------------------------------------------
+#  Global route
+# --------------------------------------------------------------
+
+global_route -guide_file $flow_dir/grt.guide \
+    -congestion_report_file $flow_dir/reports/grt/congestion.rpt
+estimate_parasitics -global_routing
+
+# --------------------------------------------------------------
+#  Repair on global routes
+# --------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_hold
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/grt/congestion.rpt
+estimate_parasitics -global_routing
+
+# --------------------------------------------------------------
+#  Antennas
+# --------------------------------------------------------------
+
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_antennas -report_file $flow_dir/reports/grt/antenna.rpt
+
+estimate_parasitics -global_routing
+save_stage grt
+report_stage grt
+report_tree grt
