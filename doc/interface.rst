@@ -269,8 +269,9 @@ when its header was taken. A detection is always swept with that copy.
 An update is offered to the core through a four-phase handshake, and its
 bits are held steady until the core acknowledges. The core takes it as soon
 as no stored detection uses the previous copy, and the taken value becomes the
-current copy. Detections whose headers are taken in the same cycle as the
-update, or later, use the new value.
+current copy. A header counts as taken in the cycle of its handshake at the
+port. Detections whose headers are taken in the same cycle as the update, or
+later, use the new value.
 
 While an update waits for its acknowledge, a further update is kept in a
 second register and offered next. Each further update replaces the kept one,

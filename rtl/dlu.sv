@@ -132,6 +132,7 @@ module dlu #(
   logic [31:0] wr_data_even;
   logic [31:0] wr_data_odd;
   logic        intake_idle;
+  logic        header_held;
 
   logic        head_ready;
   logic [3:0]  head_slot;
@@ -158,6 +159,7 @@ module dlu #(
     .s_axis_tready   (s_axis_tready),
     .port_idle_next  (port_idle_next),
     .input_open_next (input_open_next),
+    .header_held     (header_held),
     .slot_free       (slot_free),
     .alloc_slot      (alloc_slot),
     .alloc           (alloc),
@@ -180,6 +182,7 @@ module dlu #(
     .cfg_valid       (cfg_valid),
     .cfg_data        (cfg_data),
     .cfg_take        (cfg_take),
+    .header_held     (header_held),
     .slot_free       (slot_free),
     .alloc_slot      (alloc_slot),
     .alloc           (alloc),

@@ -13,6 +13,7 @@ module dlu_intake (
 
   output logic        port_idle_next,
   input  logic        input_open_next,
+  output logic        header_held,
 
   input  logic        slot_free,
   input  logic [3:0]  alloc_slot,
@@ -65,7 +66,7 @@ module dlu_intake (
       skid_valid    <= 1'b0;
       in_packet     <= 1'b0;
     end else begin
-      s_axis_tready <= input_open_next & ~skid_valid_next;
+      s_axis_tready <= input_open_next & ~skid_valid_next & (~port_idle_next | header_room);
       skid_valid    <= skid_valid_next;
       in_packet     <= in_packet_next;
       if (pop) begin
@@ -89,6 +90,29 @@ module dlu_intake (
       skid_last <= s_axis_tlast;
     end
   end
+
+  // Headers taken at the port and not yet given a slot. A configuration
+  // update waits while one is held, so that the header keeps the copy
+  // that was current in the cycle of its handshake.
+  logic [1:0] headers_held;
+  logic [1:0] headers_held_next;
+  logic       header_room;
+
+  assign headers_held_next = headers_held + {1'b0, take & ~in_packet} - {1'b0, alloc};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      headers_held <= 2'd0;
+    end else begin
+      headers_held <= headers_held_next;
+    end
+  end
+
+  assign header_held = headers_held != 2'd0;
+
+  // The port takes a header only when its slot is already free, so that
+  // a full store holds the input off at the header beat
+  assign header_room = slot_free & ~alloc & (headers_held_next == 2'd0);
 
   // Packet sequencing
   state_t      state;
@@ -184,7 +208,10 @@ module dlu_intake (
         end
         DIVIDE: begin
           divide_count <= divide_count + 5'd1;
-          if (divide_count == 5'd16) begin
+          // A packet that ends on its first data beat is flagged and never
+          // swept, so its factors are not waited for. The next header then
+          // keeps its own 20-cycle bound.
+          if (divide_count == 5'd16 || (out_valid && out_last)) begin
             state <= DATA;
             beat  <= 7'd0;
           end

@@ -10,6 +10,7 @@ module dlu_store (
   input  logic [79:0] cfg_data,
   output logic        cfg_take,
 
+  input  logic        header_held,
   output logic        slot_free,
   output logic [3:0]  alloc_slot,
   input  logic        alloc,
@@ -139,7 +140,7 @@ module dlu_store (
     end
   end
 
-  assign cfg_take = cfg_valid & ~previous_used & ~preparing;
+  assign cfg_take = cfg_valid & ~previous_used & ~preparing & ~header_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
