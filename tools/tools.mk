@@ -38,6 +38,9 @@ DONT_USE_CELLS = sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_d
 # Timer warnings for SDC objects that match nothing
 UNMATCHED_MESSAGES = STA-03(49|51|63|66)|STA-0471| not found
 
+# Line of the repair logs that counts the hold buffers of one repair
+HOLD_REPAIR_MESSAGE = Inserted ([0-9]+) hold buffers
+
 # Tools that CI needs on the machine
 REQUIRED_TOOLS = gatesyn laypnr poppy eqcheck signoff openroad verilator yosys klayout
 
