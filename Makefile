@@ -23,8 +23,10 @@ CELL_GDS      = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 SRAM_LEF      = $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 SRAM_GDS      = $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 CELL_LIB_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_TYP  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CELL_LIB_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_LIB_SLOW = $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_LIB_TYP  = $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 SRAM_LIB_FAST = $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 
 include tools/tools.mk
@@ -43,7 +45,7 @@ space := $(subst x, ,x)
 
 export FLOW_DIR DESIGN_TOP RTL_FILES THREADS SDC_FILE CORE_WIDTH CORE_HEIGHT TOP_PARAMETERS SYNTH_DIR
 export PLATFORM_DIR TECH_LEF CELL_LEF CELL_GDS SRAM_LEF SRAM_GDS
-export CELL_LIB_SLOW CELL_LIB_FAST SRAM_LIB_SLOW SRAM_LIB_FAST DONT_USE_CELLS
+export CELL_LIB_SLOW CELL_LIB_TYP CELL_LIB_FAST SRAM_LIB_SLOW SRAM_LIB_TYP SRAM_LIB_FAST DONT_USE_CELLS
 
 CELL_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v
@@ -55,8 +57,8 @@ KEY         = scripts/update_key
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON = flow/settings.tcl flow/common.tcl tools/tools.mk Makefile
 
-.PHONY: all synth floorplan pdn place cts grt route final layout-signoff check-floorplan check-design \
-        ci-flow equivalence early reset-check ci ci-model ci-signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route final handoff layout-signoff check-floorplan check-routed \
+        hold-area clock-report check-design ci-flow equivalence early reset-check ci ci-model ci-signoff clean FORCE
 
 all: final
 
@@ -133,6 +135,45 @@ layout-signoff: $(FLOW_DIR)/final.gds
 	$(SIGNOFF) run signoff/dlu.toml --only $(SIGNOFF_LAYOUT_CHECKS) --out $(BUILD_DIR)/signoff_layout
 
 # --------------------------------------------------------------
+#  Hand-off views
+# --------------------------------------------------------------
+
+HANDOFF_DIR     = $(BUILD_DIR)/handoff
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_SDC_DIR = $(HANDOFF_DIR)/work/constraints
+
+# Each corner's view and parasitics come from a session of their own.
+# The views are written from the functional SDC without its
+# set_driving_cell lines, which would count the port driver into
+# every arc.
+handoff: $(FLOW_DIR)/final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_SDC_DIR) $(addprefix $(HANDOFF_DIR)/,gds lef lib spef sdc netlist test)
+	sed '/set_driving_cell/d' constraints/dlu.sdc > $(HANDOFF_SDC_DIR)/dlu.sdc
+	cp constraints/func.sdc $(HANDOFF_SDC_DIR)/func.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+	    echo "handoff: $$corner"; \
+	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC_DIR)/func.sdc \
+	        $(LAYOUT) -log $(HANDOFF_DIR)/work/$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
+	done
+	@for mode in $(MODES); do \
+	    HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) \
+	        $(LAYOUT) -log $(HANDOFF_DIR)/work/sdc_$$mode.log flow/handoff_sdc.tcl > /dev/null || exit 1; \
+	done
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds
+	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).v
+	cp $(SCAN_CHAINS) $(HANDOFF_DIR)/test/$(DESIGN_TOP)_scan_chains.txt
+	python3 scripts/bist_description.py --def $(FLOW_DIR)/final.def --tap rtl/dlu_tap.sv \
+	    --mbist rtl/dlu_mbist.sv --out $(HANDOFF_DIR)/test/$(DESIGN_TOP)_bist.rst
+	@missing=0; for file in gds/$(DESIGN_TOP).gds lef/$(DESIGN_TOP).lef netlist/$(DESIGN_TOP).v \
+	    $(foreach corner,$(HANDOFF_CORNERS),lib/$(DESIGN_TOP)_$(corner).lib spef/$(DESIGN_TOP)_$(corner).spef) \
+	    $(foreach mode,$(MODES),sdc/$(DESIGN_TOP)_$(mode).sdc) \
+	    test/$(DESIGN_TOP)_scan_chains.txt test/$(DESIGN_TOP)_bist.rst; do \
+	    if [ -s $(HANDOFF_DIR)/$$file ]; then echo "PASS handoff: $$file"; \
+	    else echo "FAIL handoff: $$file missing or empty"; missing=1; fi; \
+	done; [ $$missing -eq 0 ]
+
+# --------------------------------------------------------------
 #  Checks
 # --------------------------------------------------------------
 
@@ -140,6 +181,43 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	$(LAYOUT) -log $(FLOW_DIR)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null \
 	    || (grep -E "^(FAIL|PASS|ERROR)" $(FLOW_DIR)/check_floorplan.log; exit 1)
 	@grep -E "^(FAIL|PASS|note)" $(FLOW_DIR)/check_floorplan.log
+
+ROUTED_DEF  ?= $(FLOW_DIR)/final.def
+ROUTED_SPEF ?= $(FLOW_DIR)/route.spef
+
+# The same targets on the routed layout, where utilization counts
+# the clock tree, repair and hold buffers and must lie in 55-57%.
+check-routed: $(FLOW_DIR)/route.odb
+	@test -s $(ROUTED_DEF) || { echo "FAIL check_floorplan: $(ROUTED_DEF) missing"; exit 1; }
+	@CHECK_ROUTED=1 CHECK_DEF=$(ROUTED_DEF) $(LAYOUT) -log $(FLOW_DIR)/check_routed.log scripts/check_floorplan.tcl > /dev/null; \
+	    status=$$?; grep -E "^(FAIL|PASS|note)" $(FLOW_DIR)/check_routed.log; \
+	    grep -q "^PASS check_floorplan" $(FLOW_DIR)/check_routed.log && [ $$status -eq 0 ]
+
+# Every buffer that hold repair added, in any stage and for any mode,
+# is held to 8% of the standard-cell area.
+HOLD_AREA_LIMIT = 8
+HOLD_REPAIR_LOGS = $(foreach stage,place cts grt route,$(FLOW_DIR)/$(stage).log)
+
+hold-area: $(FLOW_DIR)/route.odb
+	@test -s $(ROUTED_DEF) || { echo "FAIL hold-area: $(ROUTED_DEF) missing"; exit 1; }
+	@CHECK_DEF=$(ROUTED_DEF) HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) HOLD_REPAIR_LOGS="$(HOLD_REPAIR_LOGS)" \
+	    HOLD_REPAIR_MESSAGE="$(HOLD_REPAIR_MESSAGE)" \
+	    $(LAYOUT) -log $(FLOW_DIR)/hold_area.log scripts/hold_area.tcl > /dev/null; \
+	    status=$$?; grep -E "^(FAIL|PASS)" $(FLOW_DIR)/hold_area.log; \
+	    grep -q "^PASS hold-area" $(FLOW_DIR)/hold_area.log && [ $$status -eq 0 ]
+
+# Instance count against the plan, and each clock tree's insertion
+# delay and skew at the slow and the fast corner.
+PLANNED_INSTANCES = 33000
+
+clock-report: $(FLOW_DIR)/route.odb
+	@status=0; for corner in slow fast; do \
+	    log=$(FLOW_DIR)/clock_report_$$corner.log; \
+	    CLOCK_CORNER=$$corner CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(ROUTED_SPEF) SDC_FILE=constraints/func.sdc \
+	        PLANNED_INSTANCES=$(PLANNED_INSTANCES) $(LAYOUT) -log $$log scripts/clock_report.tcl > /dev/null || status=1; \
+	    grep -E "^(FAIL|PASS)" $$log; \
+	    grep -q "^PASS clock-report" $$log || status=1; \
+	done; exit $$status
 
 # Timer warnings about objects that match nothing fail the check.
 UNMATCHED = $(UNMATCHED_MESSAGES)
@@ -216,7 +294,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(FLOW_DIR)
+	rm -rf $(FLOW_DIR) $(HANDOFF_DIR)
 
 FORCE:
 
@@ -231,7 +309,10 @@ NETCHECK_SEED      ?= 1
 MBIST_FAULT_MEMORY ?= 7
 MBIST_FAULT_PATH   ?= g_bank[$(MBIST_FAULT_MEMORY)].u_bank.u_sram.u_macro
 
-.PHONY: scan-check mbist-check
+SIGNOFF_DIR   ?= $(BUILD_DIR)/signoff
+POWER_SOURCES ?= $(FLOW_DIR)/power_sources.txt
+
+.PHONY: scan-check mbist-check scan-power
 
 scan-check:
 	@python3 scripts/scan_shift_check.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) \
@@ -243,3 +324,43 @@ mbist-check:
 	    --cell-models $(CELL_MODELS) --sram-models $(SRAM_MODELS) --fault-model tb/sram_model.sv \
 	    --fault-memory $(MBIST_FAULT_MEMORY) --fault-path '$(MBIST_FAULT_PATH)' \
 	    --out $(NETCHECK_DIR)/mbist -- $(NETLIST_SIM)
+
+# Random-fill scan shift at 25 MHz on the routed netlist, timed in
+# shift mode at the slow corner, against the functional power of the
+# last whole sign-off run. Where shift draws more, its supply drop is
+# held to 1.6% a rail (2% at 1.25 times the power).
+scan-power:
+	@python3 scripts/scan_power.py --netlist $(NETLIST) --def $(ROUTED_DEF) --spef $(ROUTED_SPEF) \
+	    --chains $(SCAN_CHAINS) --bench scripts/scan_power_tb.sv --models $(CELL_MODELS) tb/sram_model.sv \
+	    --sources $(POWER_SOURCES) --functional $(SIGNOFF_DIR) --layout "$(LAYOUT)" \
+	    --out $(NETCHECK_DIR)/scan_power -- $(NETLIST_SIM)
+
+# ==============================================================
+#  Sign-off
+# ==============================================================
+
+SIGNOFF_CHECKS = scan-check mbist-check reset-check check-routed hold-area scan-power clock-report
+
+.PHONY: signoff
+
+# The layout and the hand-off views are built first. Sign-off and the
+# checks that it does not make then run on them, each whatever the
+# one before gave, and every item counts once in the summary.
+signoff:
+	@mkdir -p $(BUILD_DIR)/signoff_summary
+	@summary=$(BUILD_DIR)/signoff_summary/summary.txt; rm -f $$summary; failed=0; \
+	item() { printf '%-4s  %-14s  %5d s  %s\n' $$1 $$2 $$3 "$$4" >> $$summary; [ $$1 = PASS ] || failed=$$((failed + 1)); }; \
+	start=$$(date +%s); echo "==== layout"; \
+	if $(MAKE) --no-print-directory final handoff; then built=1; item PASS layout $$(( $$(date +%s) - start )) "final.gds and build/handoff"; \
+	else built=0; item FAIL layout $$(( $$(date +%s) - start )) "flow or hand-off failed"; fi; \
+	for step in sign-off $(SIGNOFF_CHECKS); do \
+	    echo "==== $$step"; start=$$(date +%s); \
+	    if [ $$built -eq 0 ]; then item FAIL $$step 0 "not run, the layout failed"; continue; fi; \
+	    if [ $$step = sign-off ]; then command="$(SIGNOFF) run signoff/dlu.toml --out $(SIGNOFF_DIR)"; \
+	    else command="$(MAKE) --no-print-directory $$step"; fi; \
+	    if $$command; then item PASS $$step $$(( $$(date +%s) - start )) ""; \
+	    else item FAIL $$step $$(( $$(date +%s) - start )) "see its output above"; fi; \
+	done; \
+	echo "==== summary"; cat $$summary; \
+	echo "$$failed of $$(wc -l < $$summary) items failed"; \
+	[ $$failed -eq 0 ]

@@ -12,15 +12,21 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
 
 .. table:: Decisive runs
 
-   ===  ============  =====  ========  ========  =========  ========  ===  ===========  =========
+   ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
    Run  Design        Stage  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells (um2)  Record
-   ===  ============  =====  ========  ========  =========  ========  ===  ===========  =========
+   ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
    1    stand-in top  place  -2.587    -83.3     -0.209     n/a       n/a  324,426      none
    2    dlu, LANES 2  place  +0.740    0.0       -0.455     n/a       n/a  710,568      001_place
    3    dlu, LANES 2  route  +0.902    0.0       +0.076     0         0    726,852      002_route
-   ===  ============  =====  ========  ========  =========  ========  ===  ===========  =========
+   4    dlu, LANES 2  route  +0.902    0.0       +0.076     0         0    726,852      003_handoff
+   5    spine trunk   grt    +0.814    0.0       +0.079     n/a       n/a  n/a          004_clock_trunk
+   ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
 with propagated clocks from the clock tree stage, and the routed figures
 are taken from extracted parasitics. Overflow counts tracks over the real
 capacity after global routing.
+
+Run 4 is run 3 rebuilt from an empty build folder, with the hand-off views
+and the checks that sign-off does not make. Run 5 tried a clock trunk up
+the spine and was not adopted, since its skew on global routes was worse.

@@ -294,6 +294,31 @@ foreach bterm [$block getBTerms] {
 verdict [expr {$signal_top eq "Metal5" && $clock_top eq "Metal5" && !$high_wires}] routing_layers \
     "signal $signal_layers, clock $clock_layers, $high_wires signal pins above $signal_top"
 
+# On a routed layout no signal wire or via may use a layer above
+# the top signal layer. The DEF's NETS section is searched, since
+# the supply grid in SPECIALNETS uses the top metals.
+if {$routed} {
+    set handle [open $layout]
+    set text [read $handle]
+    close $handle
+    set start [string first "\nNETS " $text]
+    set end   [string first "\nEND NETS" $text $start]
+    if {$start < 0 || $end < 0} {
+        verdict 0 routed_layers "no NETS section in $layout"
+    } else {
+        set above [lmap layer [[[ord::get_db] getTech] getLayers] {
+            expr {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level ? [$layer getName] : [continue]}
+        }]
+        set nets [string range $text $start $end]
+        set count 0
+        foreach layer $above { incr count [regexp -all "\\m$layer\\M" $nets] }
+        set routed_wires [regexp -all {\+ ROUTED } $nets]
+        verdict [expr {$routed_wires > 0 && !$count}] routed_layers \
+            "$routed_wires routed nets, $count wire segments on [join $above {, }]"
+    }
+    unset -nocomplain text nets
+}
+
 if {$failures} {
     puts "FAIL check_floorplan: $failures failed on $layout"
     exit 1
