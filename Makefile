@@ -364,3 +364,13 @@ signoff:
 	echo "==== summary"; cat $$summary; \
 	echo "$$failed of $$(wc -l < $$summary) items failed"; \
 	[ $$failed -eq 0 ]
+
+# --------------------------------------------------------------
+#  Layout picture for the README
+# --------------------------------------------------------------
+
+.PHONY: picture
+picture: runs/layout.png
+
+runs/layout.png: $(FLOW_DIR)/final.gds scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(FLOW_DIR)/final.gds -rd png=$@

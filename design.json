@@ -76,7 +76,7 @@
       "+test=workload",
       "+test=latency",
       "+test=mbist",
-      "+test=mbist_traffic",
+      "+test=mbist_fault +fault_memory=g_bank[7].u_bank +fault_index=7",
       "+test=stalls",
       "+test=edges",
       "+test=backpressure",

@@ -323,7 +323,7 @@ A run starts when the core sees the request rise (section 7.3). Writing 0
 clears the request and has no other effect.
 
 ``MBIST_STATUS`` is loaded in Capture-DR. Bit 0 is 1 once the last run has
-finished. Bits 12:1 are the fail bits of memories 0 to 11, and read 0 while
+finished, and 0 while a run is in progress. Bits 12:1 are the fail bits of memories 0 to 11, and read 0 while
 bit 0 is 0. Memory ``4s + b`` is bank ``b`` of sub-frame ``s``. A fail bit is
 1 when any read of that memory in the run returned a wrong bit. The status
 reaches the TAP through a synchronizer and follows the core by up to three
@@ -370,7 +370,8 @@ bit is set and ``s_axis_tready`` returns to 1.
 
 A ``trst_n`` during a run does not stop it, and the status can be read once
 the TAP is out of reset. A ``rst_n`` during a run stops it, and clears the
-done and fail bits.
+done and fail bits. A run request that is still 1 when ``rst_n`` is released
+is seen as rising and starts a new run.
 
 8 Internal Behaviour Seen at the Ports
 ======================================
