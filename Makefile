@@ -268,9 +268,9 @@ reset-check:
 #  Continuous integration
 # --------------------------------------------------------------
 
-SIGNOFF_CI_CHECKS     ?= lock,design,bench
+SIGNOFF_CI_CHECKS     ?= lock,design,bench,coverage,mutants
 SIGNOFF_LAYOUT_CHECKS ?= slack,electrical,clocks,placement,macros,grid,routing,antenna
-CI_STEPS = ci-model ci-signoff reset-check ci-flow equivalence early
+CI_STEPS = ci-model ci-signoff reset-check ci-flow equivalence early scan-check mbist-check
 
 ci-model:
 	python3 model/test_model.py
