@@ -309,7 +309,7 @@ NETCHECK_SEED      ?= 1
 MBIST_FAULT_MEMORY ?= 7
 MBIST_FAULT_PATH   ?= g_bank[$(MBIST_FAULT_MEMORY)].u_bank.u_sram.u_macro
 
-SIGNOFF_DIR   ?= $(BUILD_DIR)/signoff
+SIGNOFF_DIR   ?= $(BUILD_DIR)/signoff/dlu
 POWER_SOURCES ?= $(FLOW_DIR)/power_sources.txt
 
 .PHONY: scan-check mbist-check scan-power
@@ -339,6 +339,9 @@ scan-power:
 #  Sign-off
 # ==============================================================
 
+# Extra options of the whole run, such as --record or -j
+SIGNOFF_FLAGS ?=
+
 SIGNOFF_CHECKS = scan-check mbist-check reset-check check-routed hold-area scan-power clock-report
 
 .PHONY: signoff
@@ -356,7 +359,7 @@ signoff:
 	for step in sign-off $(SIGNOFF_CHECKS); do \
 	    echo "==== $$step"; start=$$(date +%s); \
 	    if [ $$built -eq 0 ]; then item FAIL $$step 0 "not run, the layout failed"; continue; fi; \
-	    if [ $$step = sign-off ]; then command="$(SIGNOFF) run signoff/dlu.toml --out $(SIGNOFF_DIR)"; \
+	    if [ $$step = sign-off ]; then command="$(SIGNOFF) run signoff/dlu.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)"; \
 	    else command="$(MAKE) --no-print-directory $$step"; fi; \
 	    if $$command; then item PASS $$step $$(( $$(date +%s) - start )) ""; \
 	    else item FAIL $$step $$(( $$(date +%s) - start )) "see its output above"; fi; \

@@ -180,10 +180,12 @@ verdict [expr {![llength $misplaced]}] pin_sides \
 
 # A chain is followed from its scan_in port through scan flops (SCD
 # to Q) and lockup latches (D to Q) to the gate of its scan_out port.
-# Between them the search passes repair buffers and inverter pairs.
+# Between them the search passes repair buffers and inverter pairs. Repair
+# can hang a chain link deep in the inverter tree of a high-fanout net (ten
+# levels were seen), so the search goes up to 32 cells deep.
 proc next_stage {net} {
     set frontier [list [list $net 0]]
-    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $frontier]} {incr depth} {
         set following {}
         foreach item $frontier {
             lassign $item current parity
@@ -208,7 +210,7 @@ proc next_stage {net} {
 }
 
 proc scan_port_of {net} {
-    for {set depth 0} {$depth < 8} {incr depth} {
+    for {set depth 0} {$depth < 32} {incr depth} {
         foreach bterm [$net getBTerms] { return [$bterm getName] }
         set next ""
         foreach iterm [$net getITerms] {
