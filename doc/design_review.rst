@@ -119,3 +119,26 @@ S2 and S4 change that of R3, S3 that of R10 and S5 that of R7.
        instead of Shift-DR.                                    budget. rst_n keeps its synchronizer with a
                                                                test bypass.
    ==  ============================================  ========  ============================================  =====================
+
+3 Results
+=========
+
+Every test and run named in the two tables passed in the whole sign-off
+run 7 of the run table (runs/runs.rst), with the project's own checks
+that ``make signoff`` adds. The figures that the findings turn on are
+listed below.
+
+.. table:: Figures behind the findings
+
+   =======  ==========================================  ==============================
+   Finding  Figure                                      Run 7
+   =======  ==========================================  ==============================
+   R1       idle latency, last input beat to result     538 cycles (limit 560)
+   R5       results lost with m_axis_tready held low    none (backpressure run)
+   R8       routed utilization                          55.89% (band 55% to 57%)
+   R9       hold buffers over standard-cell area        0.081% (limit 8%)
+   R9       SRAM clock branch ahead of registers, slow  0.86 ns (planned 0.8 to 1.0)
+   R10, S3  March C-, request to input open, RTL        5,145 cycles (limit 6,000)
+   R10      random-fill shift power against workload    14.4 mW against 79.6 mW
+   S1       case scaling, true hypothesis chosen        every result matches the model
+   =======  ==========================================  ==============================

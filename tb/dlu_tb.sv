@@ -739,6 +739,7 @@ module dlu_tb;
   localparam logic [79:0] CONFIG_WORKLOAD = {10'd1023, 10'd0, 20'h0B000, 20'h0D000, 20'h10000};
   localparam logic [79:0] CONFIG_STALLS   = {10'd1023, 10'd0, 20'hFFFFF, 20'hB4000, 20'h78000};
   localparam logic [79:0] CONFIG_PARTIAL  = {10'd1023, 10'd0, 20'h6C000, 20'h60000, 20'h78000};
+  localparam logic [79:0] CONFIG_NARROW   = {10'd530, 10'd490, 20'h0B000, 20'h0D000, 20'h10000};
 
   task automatic send_random(int count, logic [79:0] cfg, int gap = 0);
     beat_t words [0:96];
@@ -987,6 +988,67 @@ module dlu_tb;
     sink_mode = SINK_READY;
     if (result_log.size() != count)
       fail($sformatf("%0d results for %0d detections", result_log.size(), count));
+
+    // Short batches held at the port, so that the last sweep of each one
+    // completes behind results that are already waiting
+    configure(CONFIG_NARROW);
+    for (int k = 0; k < 10; k++) begin
+      int sizes [0:9];
+      int unswept [0:9];
+      sizes   = '{3, 3, 2, 4, 3, 5, 1, 3, 3, 6};
+      unswept = '{-1, -1, 0, 1, 1, 2, -1, 0, 1, 4};
+      hold_batch(sizes[k], unswept[k], k % 2);
+    end
+
+    // rst_n while a result waits at the port and the next sweep runs
+    configure(CONFIG_WORKLOAD);
+    sink_mode = SINK_STOP;
+    send_random(3, CONFIG_WORKLOAD);
+    wait_valid(2000, "the first held result");
+    clk_wait(100);
+    core_reset(4);
+    wait_ready(400, "configuration reload");
+    clk_wait(700);
+    if (m_axis_tvalid !== 1'b0)
+      fail("m_axis_tvalid is 1 after rst_n with nothing sent since");
+    sink_mode = SINK_READY;
+    send_random(2, CONFIG_WORKLOAD);
+    drain(2 * 700);
+  endtask
+
+  task automatic wait_valid(longint limit, string what);
+    longint start;
+    start = cycle;
+    while (m_axis_tvalid !== 1'b1) begin
+      clk_wait(1);
+      if (cycle - start > limit) begin
+        fail($sformatf("timeout after %0d cycles waiting for m_axis_tvalid (%s)", limit, what));
+        finish_run();
+      end
+    end
+  endtask
+
+  // The sink stays stopped until every sweep of the batch has ended.
+  // Packet unswept_at has zero noise, or an early tlast if early_end.
+  task automatic hold_batch(int count, int unswept_at, bit early_end);
+    beat_t  words [0:96];
+    longint target;
+    target    = lasts_taken + count;
+    sink_mode = SINK_STOP;
+    for (int k = 0; k < count; k++) begin
+      random_detection(words, CONFIG_NARROW);
+      if (k == unswept_at && early_end) begin
+        send_malformed(words, 60, 0);
+      end else begin
+        if (k == unswept_at)
+          words[0][31:16] = 16'd0;
+        send(words);
+      end
+    end
+    wait_for(lasts_taken, target, count * 400 + 1000, "a held batch");
+    clk_wait(400);
+    sink_mode = SINK_READY;
+    drain(count * 400 + 1000);
   endtask
 
   // ==========================================================
@@ -1476,6 +1538,38 @@ module dlu_tb;
     mbist_check_status(1'b0, 12'd0, "after rst_n during a run");
     send_random(2, CONFIG_WORKLOAD);
     drain(2 * 700);
+
+    // rst_n during a run with the request left at 1 starts a new run.
+    mbist_request(1'b1);
+    repeat (40) tap_align();
+    clk_wait(3);
+    core_reset(4);
+    mbist_run_after_reset(12'd0);
+    mbist_request(1'b0);
+    send_random(2, CONFIG_WORKLOAD);
+    drain(2 * 700);
+  endtask
+
+  // Status reads start four tck cycles after the release, clear of the
+  // synchronizer, and poll until done. No traffic is sent meanwhile.
+  task automatic mbist_run_after_reset(logic [11:0] fails);
+    logic [12:0] status;
+    longint      released;
+    released = cycle;
+    repeat (4) tap_align();
+    mbist_check_status(1'b0, 12'd0, "in the run that follows rst_n");
+    do begin
+      if (cycle - released > MBIST_LIMIT + 1000) begin
+        fail("no memory BIST run after rst_n with the request still 1");
+        finish_run();
+      end
+      mbist_status(status);
+    end while (status[0] !== 1'b1);
+    if (cycle - released < MARCH_CYCLES)
+      fail($sformatf("done %0d cycles after rst_n, a March C- run needs %0d", cycle - released, MARCH_CYCLES));
+    if (status !== {fails, 1'b1})
+      fail($sformatf("MBIST_STATUS %013b after the run that follows rst_n, expected %013b", status, {fails, 1'b1}));
+    wait_ready(400, "the end of the run that follows rst_n");
   endtask
 
   task automatic test_mbist_fault();
@@ -1489,6 +1583,22 @@ module dlu_tb;
     mbist_request(1'b1);
     mbist_run_cycles(tap_update_time, cycles, low_cycles);
     mbist_check_status(1'b1, 12'(1) << index, "with a stuck bit planted");
+
+    // A second run clears done and the fail bits while it runs.
+    mbist_request(1'b0);
+    mbist_request(1'b1);
+    fork
+      mbist_run_cycles(tap_update_time, cycles, low_cycles);
+      begin
+        tap_align();
+        mbist_check_status(1'b0, 12'd0, "during a second run");
+      end
+    join
+    mbist_check_status(1'b1, 12'(1) << index, "after a second run");
+
+    // The request is still 1 at the release of rst_n.
+    core_reset(4);
+    mbist_run_after_reset(12'(1) << index);
     mbist_request(1'b0);
     core_reset(4);
     wait_ready(400, "configuration reload");
