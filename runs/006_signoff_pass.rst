@@ -1,0 +1,66 @@
+.. ============================================================
+..  006_signoff_pass.rst   Sign-off of the frozen RTL
+.. ============================================================
+
+=======================================
+Run 006: Sign-off of the Frozen RTL
+=======================================
+
+1 Runs
+======
+
+After the fixes of run 005 the layout was rebuilt by ``make signoff`` from
+the RTL of commit 6378a0e, which is the frozen RTL. Run 7 of the run table
+used the bench as it stood during its improvement against surviving
+mutants. Run 8 repeated the whole run on commit 6a25e7d with the finished
+bench and ``--record``, and its figures are the ones in runs/signoff.csv
+and in the README.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+           note: survivor 8 (all): rtl/dlu_interp.sv:20:
+           g_subframe[0].g_lane[0].u_interp.stage_valid is never reset
+           note: survivor 107 (control): rtl/dlu_bank.sv:48:
+           g_bank[7].u_bank.read_pending is never reset
+   PASS  drc          3 of 3 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF PASS dlu: 29 passed; not applicable: frozen, rebuilt, levels,
+           faults, record
+
+2 Layout Changes
+================
+
+The RTL fixes moved the layout a little: standard-cell area rose from
+726,852 to 732,856 um2 and the worst setup slack, in capture mode at the
+slow corner, fell from +0.746 to +0.541 ns. Repair hung one link of chain 7
+ten inverters deep in the fanout tree of ``u_store.current``. The chain
+shift simulation measured the chain at its listed length, and the routed
+floorplan check, which had stopped after eight cells, now follows up to 32.
+
+.. table:: Whole sign-off runs
+
+   =============================  ===========  ===========
+   Figure                         Run 6        Runs 7, 8
+   =============================  ===========  ===========
+   setup slack, worst (ns)        +0.746       +0.541
+   hold slack, worst (ns)         +0.073       +0.083
+   utilization                    55.71%       55.89%
+   power, workload window (mW)    79.8         79.6
+   IR drop, worse rail            0.98%        0.98%
+   bench, mutants                 failed       passed
+   verdict                        FAIL         PASS
+   =============================  ===========  ===========
+
+3 Surviving Mutants
+===================
+
+Two mutants survive, each a lost reset of a register on the free clock.
+``stage_valid`` of an interpolator is its input valid delayed by one and two
+cycles, and that valid is held at 0 by the reset, so the register clears
+within two cycles of the reset's start. ``read_pending`` of a bank is the
+read enable of the cycle before, which the reset also holds at 0, so it
+clears within one cycle. The specification's shortest core reset is
+four cycles, so neither register can hold a wrong value once the reset is
+released. The bench cannot reach them without breaking that minimum, and
+they stay listed as survivors.

@@ -1,0 +1,19 @@
+name,figure,value
+dlu,bench_detection_cycles,514
+dlu,bench_mbist_cycles,5145
+dlu,bench_result_latency_cycles,538
+dlu,bench_workload_end_ns,106275
+dlu,bench_workload_start_ns,32997
+dlu,cell_area_um2,732856
+dlu,core_area_um2,3.37829e+06
+dlu,die_area_um2,3.44143e+06
+dlu,excepted_endpoints,3698
+dlu,exceptions,14
+dlu,hold_slack_ns,0.082994
+dlu,max_delays_ns,47.518
+dlu,period_ns,7.518
+dlu,power_mw,79.5711
+dlu,setup_slack_ns,0.540803
+dlu,synth_cells,41922
+dlu,timed_endpoints,45082
+dlu,wire_length_um,3.08256e+06
