@@ -8,6 +8,7 @@ SIGNOFF     = signoff
 
 # Four-state simulation of the RTL with the kit's cell and memory models
 RESET_CHECK = poppy sim -f $(RESET_DIR)/files.f --top dlu_reset_check_tb --seed 1
+RESET_CHECK_NETLIST = poppy sim -nospecify -f $(RESET_DIR)/netlist.f --top dlu_reset_check_tb --seed 1
 
 # --------------------------------------------------------------
 #  Equivalence
