@@ -264,13 +264,21 @@ reset-check:
 	$(RESET_CHECK) > $(RESET_DIR)/sim.log 2>&1; status=$$?; tail -3 $(RESET_DIR)/sim.log; \
 	    [ $$status -eq 0 ] && [ "$$(tail -1 $(RESET_DIR)/sim.log)" = "XCHECK PASS" ]
 
+# The same check on a netlist, with the kit's cell models
+reset-check-netlist:
+	@mkdir -p $(RESET_DIR)
+	@test -f $(NETLIST) || { echo "reset-check-netlist: missing $(NETLIST)"; exit 1; }
+	@printf '%s\n' -DFUNCTIONAL $(NETLIST) tests/reset/dlu_reset_check_tb.sv $(CELL_MODELS) $(SRAM_MODELS) > $(RESET_DIR)/netlist.f
+	$(RESET_CHECK_NETLIST) > $(RESET_DIR)/netlist.log 2>&1; status=$$?; tail -3 $(RESET_DIR)/netlist.log; \
+	    [ $$status -eq 0 ] && [ "$$(tail -1 $(RESET_DIR)/netlist.log)" = "XCHECK PASS" ]
+
 # --------------------------------------------------------------
 #  Continuous integration
 # --------------------------------------------------------------
 
 SIGNOFF_CI_CHECKS     ?= lock,design,bench,coverage,mutants
 SIGNOFF_LAYOUT_CHECKS ?= slack,electrical,clocks,placement,macros,grid,routing,antenna
-CI_STEPS = ci-model ci-signoff reset-check ci-flow equivalence early scan-check mbist-check
+CI_STEPS = ci-model ci-signoff reset-check ci-flow equivalence early scan-check mbist-check reset-check-netlist
 
 ci-model:
 	python3 model/test_model.py
@@ -312,7 +320,7 @@ MBIST_FAULT_PATH   ?= g_bank[$(MBIST_FAULT_MEMORY)].u_bank.u_sram.u_macro
 SIGNOFF_DIR   ?= $(BUILD_DIR)/signoff/dlu
 POWER_SOURCES ?= $(FLOW_DIR)/power_sources.txt
 
-.PHONY: scan-check mbist-check scan-power
+.PHONY: scan-check mbist-check scan-power reset-check-netlist
 
 scan-check:
 	@python3 scripts/scan_shift_check.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) \
@@ -342,7 +350,7 @@ scan-power:
 # Extra options of the whole run, such as --record or -j
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_CHECKS = scan-check mbist-check reset-check check-routed hold-area scan-power clock-report
+SIGNOFF_CHECKS = scan-check mbist-check reset-check reset-check-netlist check-routed hold-area scan-power clock-report
 
 .PHONY: signoff
 
