@@ -159,8 +159,11 @@ not stop it, and a ``rst_n`` does.
 9 Hand-off Views
 ================
 
-The Makefile builds the views below from a clean checkout. Each is made from
-the same routed database.
+``make handoff`` builds the views below from a clean checkout into
+build/handoff, all from the same routed database. Each corner's timing view
+and parasitics come from a session with that corner's Liberty alone, and the
+timing views are written from the functional SDC without its driving-cell
+lines, so that the port driver is not counted into every arc.
 
 .. table:: Hand-off views
 
@@ -201,6 +204,12 @@ level.
 * The throughput of the Interface Specification, section 4, holds with every
   ratio at most 1. Larger ratios are legal but can stall a lane and lengthen
   the sweep.
-* The figures in these notes are planned or estimated until the sign-off runs
-  of the block have been made. Timing of the SRAMs rests on the kit's
-  Liberty views.
+* The timing views leave out exceptions written with ``-through`` or
+  ``-to``, so those paths are timed tighter at chip level than in the
+  block. The kit's extraction rules are nominal only, so the three SPEF
+  files carry the same RC. Timing of the SRAMs rests on the kit's Liberty
+  views.
+* The block's measured figures are those of the README, from the whole
+  sign-off run 8 (runs/runs.rst). Its static drop of 0.98% at 79.6 mW is
+  the block's own share and adds to the drop of the chip grid up to the
+  five TopMetal2 taps of each rail.

@@ -360,14 +360,16 @@ No chain ends on the first stage of a synchronizer, so ``scan_out`` is never
 driven by a flop that may go metastable in capture. The SRAM memory enables
 are held off in test mode, and the macros are tested by the memory BIST.
 
-With about 4,500 flops (estimate) a chain holds about 560 flops. A load and
-unload at 25 MHz therefore takes about 22.5 us per pattern.
+The design has 5,113 flops, so a chain holds 639 or 640 flops. A load and
+unload at 25 MHz therefore takes about 25.6 us per pattern.
 
 5 Derived Budgets
 =================
 
-The slow corner sets every budget below. No run exists yet, so every figure
-is an estimate or a plan. Section 5.7 names the run that will measure each.
+The slow corner sets every budget below. The figures of sections 5.1 to 5.6
+are the planning estimates made before the first synthesis. Section 5.7 names
+the run that measures each budget and gives its figure from the whole
+sign-off run 8 of the run table (runs/runs.rst).
 
 5.1 Core area and outline
 -------------------------
@@ -392,6 +394,15 @@ take 2 x 702.83 + 80 = 1,486 um of the width, which leaves about 680 um for
 the west and east strips together. The west strip, which holds more units,
 is planned at about 55% of it (about 375 um). The split is corrected from
 the cell area of the two strips after the first synthesis.
+
+The first synthesis at ``LANES = 2`` gave 592,489 um2 of cells with 5,110
+flops, so the scan swap adds 5,110 x 14.515 = 74,172 um2, for 666,662 um2.
+Placement repair alone added 6.5% of cell area in the trial run, so the
+allowance for trees, repair and hold cells was raised from 6% to 10%. The
+core is therefore (1,155,200 + 1.10 x 666,662) / 0.56 = 3,372,400 um2, an
+outline of 2,251.2 x 1,500.7 um on the row and site grid, with a west strip of 421 um,
+an east strip of 345 um and channels of 218 um. The routed cell area of
+732,856 um2 gives 55.89% (runs/006_signoff_pass.rst).
 
 5.2 SRAM read path
 ------------------
@@ -475,21 +486,23 @@ drop is judged at the slow corner.
 5.7 Summary
 -----------
 
-The budgets and the runs that will measure them are listed below.
+The budgets, their planned figures and the figures of run 8 are listed
+below. Utilization and outline come from the routed floorplan script, the
+read path from sign-off timing, hold area from the hold-buffer script, the
+cycle counts from the bench and the netlist BIST check, and the drop from
+sign-off.
 
 .. table:: Budgets
 
-   ===============================  ======================  ========================  =============================
-   Item                             Limit                   Planned                   Measured by
-   ===============================  ======================  ========================  =============================
-   utilization, routed              55% to 57%              56%                       utilization script
-   outline                          1.5:1                   2,168 x 1,446 um          utilization script
-   SRAM read path, slow corner      no setup violation      2.1 ns for the data net   sign-off timing
-   hold buffer area, all modes      under 8% of cell area   SRAM inputs under 4%      hold-buffer area script
-   detection interval, sustained    at most 540 cycles      516 cycles                ``workload`` run
-   result latency, block idle       at most 560 cycles      545 cycles                ``latency`` run
-   memory test, grant to done       at most 6,000 cycles    5,200 cycles              ``mbist`` run, and MBIST on
-                                                                                      the final netlist
-   static IR drop per rail          1.6% at the heavier     within the limit          sign-off IR drop
-                                    power
-   ===============================  ======================  ========================  =============================
+   =============================  =========================  =======================  =================================
+   Item                           Limit                      Planned                  Run 8
+   =============================  =========================  =======================  =================================
+   utilization, routed            55% to 57%                 56%                      55.89%
+   outline                        1.5:1                      2,168 x 1,446 um         2,251.2 x 1,500.7 um
+   SRAM read path, slow corner    no setup violation         2.1 ns for the data net  setup slack +0.541 ns (all paths)
+   hold buffer area, all modes    under 8% of cell area      SRAM inputs under 4%     0.081%
+   detection interval, sustained  at most 540 cycles         516 cycles               514 cycles
+   result latency, block idle     at most 560 cycles         545 cycles               538 cycles
+   memory test, request to done   at most 6,000 cycles       5,200 cycles             5,145 (RTL), 5,177 (netlist)
+   static IR drop per rail        1.6% at the heavier power  within the limit         0.98% at 79.6 mW
+   =============================  =========================  =======================  =================================
