@@ -53,6 +53,7 @@ module dlu_intake (
   logic        skid_valid_next;
   logic        in_packet;
   logic        in_packet_next;
+  logic        header_room;
 
   assign take = s_axis_tvalid & s_axis_tready;
   assign in_packet_next = take ? ~s_axis_tlast : in_packet;
@@ -96,7 +97,6 @@ module dlu_intake (
   // that was current in the cycle of its handshake.
   logic [1:0] headers_held;
   logic [1:0] headers_held_next;
-  logic       header_room;
 
   assign headers_held_next = headers_held + {1'b0, take & ~in_packet} - {1'b0, alloc};
 
