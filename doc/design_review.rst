@@ -124,14 +124,14 @@ S2 and S4 change that of R3, S3 that of R10 and S5 that of R7.
 =========
 
 Every test and run named in the two tables passed in the whole sign-off
-run 7 of the run table (runs/runs.rst), with the project's own checks
+run 9 of the run table (runs/runs.rst), with the project's own checks
 that ``make signoff`` adds. The figures that the findings turn on are
 listed below.
 
 .. table:: Figures behind the findings
 
    =======  ==========================================  ==============================
-   Finding  Figure                                      Run 7
+   Finding  Figure                                      Run 9
    =======  ==========================================  ==============================
    R1       idle latency, last input beat to result     538 cycles (limit 560)
    R5       results lost with m_axis_tready held low    none (backpressure run)

@@ -210,6 +210,6 @@ level.
   files carry the same RC. Timing of the SRAMs rests on the kit's Liberty
   views.
 * The block's measured figures are those of the README, from the whole
-  sign-off run 8 (runs/runs.rst). Its static drop of 0.98% at 79.6 mW is
+  sign-off run 9 (runs/runs.rst). Its static drop of 0.98% at 79.6 mW is
   the block's own share and adds to the drop of the chip grid up to the
   five TopMetal2 taps of each rail.

@@ -369,7 +369,7 @@ unload at 25 MHz therefore takes about 25.6 us per pattern.
 The slow corner sets every budget below. The figures of sections 5.1 to 5.6
 are the planning estimates made before the first synthesis. Section 5.7 names
 the run that measures each budget and gives its figure from the whole
-sign-off run 8 of the run table (runs/runs.rst).
+sign-off run 9 of the run table (runs/runs.rst).
 
 5.1 Core area and outline
 -------------------------
@@ -486,7 +486,7 @@ drop is judged at the slow corner.
 5.7 Summary
 -----------
 
-The budgets, their planned figures and the figures of run 8 are listed
+The budgets, their planned figures and the figures of run 9 are listed
 below. Utilization and outline come from the routed floorplan script, the
 read path from sign-off timing, hold area from the hold-buffer script, the
 cycle counts from the bench and the netlist BIST check, and the drop from
@@ -495,7 +495,7 @@ sign-off.
 .. table:: Budgets
 
    =============================  =========================  =======================  =================================
-   Item                           Limit                      Planned                  Run 8
+   Item                           Limit                      Planned                  Run 9
    =============================  =========================  =======================  =================================
    utilization, routed            55% to 57%                 56%                      55.89%
    outline                        1.5:1                      2,168 x 1,446 um         2,251.2 x 1,500.7 um

@@ -10,11 +10,14 @@ Run 006: Sign-off of the Frozen RTL
 ======
 
 After the fixes of run 005 the layout was rebuilt by ``make signoff`` from
-the RTL of commit 6378a0e, which is the frozen RTL. Run 7 of the run table
-used the bench as it stood during its improvement against surviving
-mutants. Run 8 repeated the whole run on commit 6a25e7d with the finished
-bench and ``--record``, and its figures are the ones in runs/signoff.csv
-and in the README.
+the RTL of commit 6378a0e. Run 7 of the run table used the bench as it
+stood during its improvement against surviving mutants, and run 8 repeated
+the whole run on commit 6a25e7d with that bench finished. Run 9, on commit
+d6b075b, moved one declaration of the intake ahead of its use, as
+synthesis had warned (SV-003), and repeated the whole run with
+``--record``. Its layout and figures equal those of run 8, and they are the
+ones in runs/signoff.csv and in the README. Commit d6b075b is the frozen
+RTL.
 
 .. code-block:: text
 
@@ -41,7 +44,7 @@ floorplan check, which had stopped after eight cells, now follows up to 32.
 .. table:: Whole sign-off runs
 
    =============================  ===========  ===========
-   Figure                         Run 6        Runs 7, 8
+   Figure                         Run 6        Runs 7 to 9
    =============================  ===========  ===========
    setup slack, worst (ns)        +0.746       +0.541
    hold slack, worst (ns)         +0.073       +0.083

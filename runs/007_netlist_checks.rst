@@ -42,7 +42,7 @@ Every bad input below failed the check as listed.
 3 Results on the Final Netlist
 ==============================
 
-On the routed netlist of run 8 the chain shift simulation measured every
+On the routed netlist of run 9 the chain shift simulation measured every
 chain at its listed length (seven of 639 flops and one of 640, two lockup
 latches in chain 0), with no unknown bit once the chains were flushed.
 Memory BIST took 5,177 core cycles from the TAP request to

@@ -23,6 +23,7 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    6    dlu, LANES 2  sign   +0.746    0.0       +0.073     0         0    726,852      005_first_signoff
    7    dlu, LANES 2  sign   +0.541    0.0       +0.083     0         0    732,856      006_signoff_pass
    8    dlu, LANES 2  sign   +0.541    0.0       +0.083     0         0    732,856      006_signoff_pass
+   9    dlu, LANES 2  sign   +0.541    0.0       +0.083     0         0    732,856      006_signoff_pass
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -39,5 +40,6 @@ slack is sign-off's own: the worst setup slack over every mode and corner
 (capture mode at the slow corner in both) and the worst hold slack (fast
 corner). Run 6 is the layout of run 3. Run 7 rebuilt the layout after the
 RTL fixes that run 6 called for, and run 8 repeated it with the finished
-bench on commit 6a25e7d and recorded its figures in runs/signoff.csv.
+bench on commit 6a25e7d. Run 9 repeated it on commit d6b075b, the frozen
+RTL, and recorded its figures in runs/signoff.csv.
 
