@@ -158,6 +158,7 @@ module dlu_tb;
   bit           aborting;
 
   longint       headers_taken;
+  longint       results_seen;
   longint       lasts_taken;
   longint       beats_taken;
   longint       last_beat_cycle;
@@ -230,6 +231,7 @@ module dlu_tb;
     if (verbose)
       $display("result %0d: %016h at cycle %0d", result_log.size(), data, cycle);
     result_log.push_back(data);
+    results_seen++;
     result_cycle_log.push_back(cycle);
     result_time_log.push_back($realtime);
 
@@ -1079,6 +1081,7 @@ module dlu_tb;
     logic [79:0] values [0:7];
     int          first_index;
     int          count;
+    longint      older;
 
     for (int k = 0; k < 8; k++)
       values[k] = random_config();
@@ -1155,6 +1158,21 @@ module dlu_tb;
     ring_settle();
     send_random(3, CONFIG_WORKLOAD);
     drain(3 * 700);
+
+    // Sustained traffic across two writes: once every detection on the
+    // older copy has left, the second write is taken at once.
+    configure(values[1]);
+    count = 60;
+    older = headers_taken;
+    send_random(count, CONFIG_WORKLOAD);
+    wait_for(headers_taken, older + 20, 20000, "a full store");
+    ring_write(values[2]);
+    ring_settle();
+    older = headers_taken;
+    wait_for(results_seen, older + 1, 20000, "the detections on the older copy");
+    ring_write(values[3]);
+    ring_settle();
+    drain(count * 700);
 
     // rst_n alone: the reload gives the ring's value.
     clk_wait(5);
@@ -1743,6 +1761,7 @@ module dlu_tb;
     aborted_count        = 0;
     aborting             = 1'b0;
     headers_taken        = 0;
+    results_seen         = 0;
     lasts_taken          = 0;
     beats_taken          = 0;
     last_beat_cycle      = 0;
