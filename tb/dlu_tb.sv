@@ -743,6 +743,10 @@ module dlu_tb;
   localparam logic [79:0] CONFIG_PARTIAL  = {10'd1023, 10'd0, 20'h6C000, 20'h60000, 20'h78000};
   localparam logic [79:0] CONFIG_NARROW   = {10'd530, 10'd490, 20'h0B000, 20'h0D000, 20'h10000};
 
+  // One shift towards bit 0 turns the first value into the second.
+  localparam logic [79:0] CONFIG_DOUBLED  = {10'd1022, 10'd0, 20'h0B000, 20'h0D000, 20'h10000};
+  localparam logic [79:0] CONFIG_HALVED   = {10'd511, 10'd0, 20'h05800, 20'h06800, 20'h08000};
+
   task automatic send_random(int count, logic [79:0] cfg, int gap = 0);
     beat_t words [0:96];
     for (int k = 0; k < count; k++) begin
@@ -1157,6 +1161,15 @@ module dlu_tb;
       fail($sformatf("ring read-back %020h after ring_rst_n, expected the reset value", shifted_out));
     ring_settle();
     send_random(3, CONFIG_WORKLOAD);
+    drain(3 * 700);
+
+    // A one-bit write straight after a full one is kept while the first
+    // is offered, and ends as the current copy.
+    ring_align();
+    ring_shift(CONFIG_DOUBLED, 80, shifted_out);
+    ring_shift(CONFIG_HALVED, 1, shifted_out);
+    ring_settle();
+    send_random(3, CONFIG_HALVED);
     drain(3 * 700);
 
     // Sustained traffic across two writes: once every detection on the
