@@ -67,3 +67,12 @@ clears within one cycle. The specification's shortest core reset is
 four cycles, so neither register can hold a wrong value once the reset is
 released. The bench cannot reach them without breaking that minimum, and
 they stay listed as survivors.
+
+With the default draw the bench catches 29 of 30 mutants over all modules
+and 19 of 20 in control logic. A second draw (``--seed 2``) gave 28 of 30
+and 16 of 20, above both bars. Its survivors are lost resets of ``room``,
+``cycle_valid`` and the ``read_pending`` of bank 1, which reload during any
+legal reset as above. The others are ``read_pending`` of bank 4 stuck at 1
+and ``b_men`` stuck at 1, which load or enable nothing that a read does
+not already load, and the MBIST clock gate's test pin stuck at 1, which
+leaves the idle sequencer idle. No third draw was tried.
