@@ -102,3 +102,11 @@ max    = 560
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max    = 6000
+
+# Outline at 56% utilization, fixed at RTL freeze: 732,856 um2 of
+# standard cells and 1,155,200 um2 of memories over 0.56 give a core
+# of 3,371,500 um2, 2,249 x 1,499 um at 1.5:1, and the die adds the
+# core margin on each side.
+[[goal]]
+figure = "die_area_um2"
+max    = 3450000
