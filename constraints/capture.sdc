@@ -2,6 +2,7 @@
 #  capture.sdc   DLU constraints for scan capture
 # ==============================================================
 
+set sdc_mode        capture
 set test_mode_value 1
 set scan_en_value   0
 

@@ -2,8 +2,8 @@
 #  dlu.sdc   DLU constraints shared by every mode
 # ==============================================================
 #
-# A mode file sets test_mode_value, scan_en_value and the three
-# periods before it sources this file.
+# A mode file sets sdc_mode, test_mode_value, scan_en_value and the
+# three periods before it sources this file.
 
 source /opt/signoff/sdc.tcl
 
@@ -127,11 +127,24 @@ if {$test_mode_value eq "1"} {
 set scan_inputs  [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-if {$scan_en_value eq "1"} {
-    set_input_delay  {*}$core_clock -max 20.0 $scan_inputs
-    set_input_delay  {*}$core_clock -min 0.0  $scan_inputs
+if {$sdc_mode eq "shift"} {
+    # scan_en is left free in shift, so that its tree to every SE pin
+    # is timed against the port budget like scan_in. Chain 0 starts
+    # with the TAP's flops, so its input counts from tck.
+    set tap_chain_input [get_ports {scan_in[0]}]
+    set core_chain_inputs [get_ports {scan_en scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+    set_input_delay  {*}$tap_clock  -max 20.0 $tap_chain_input
+    set_input_delay  {*}$tap_clock  -min 0.0  $tap_chain_input
+    set_input_delay  {*}$core_clock -max 20.0 $core_chain_inputs
+    set_input_delay  {*}$core_clock -min 0.0  $core_chain_inputs
     set_output_delay {*}$core_clock -max 20.0 $scan_outputs
     set_output_delay {*}$core_clock -min 0.0  $scan_outputs
+
+    # The tester strobes scan_out only once scan_en has been steady for
+    # a whole shift cycle, so a change of scan_en has two cycles to pass
+    # the output gates. The scan testbench asserts this at every strobe.
+    set_multicycle_path -setup 2 -from [get_ports scan_en] -to $scan_outputs
+    set_multicycle_path -hold  1 -from [get_ports scan_en] -to $scan_outputs
 } else {
     # Outside shift scan_out is held at 0 by scan_en, and scan_in
     # reaches only SCD pins that capture nothing. scan_in is bounded
@@ -140,7 +153,7 @@ if {$scan_en_value eq "1"} {
     set_false_path -hold -from [get_ports {scan_in[*]}]
 }
 
-if {$scan_en_value eq ""} {
+if {$sdc_mode eq "flow"} {
     # The layout flow leaves scan_en free, so that its tree is built
     # and shift paths are repaired at the core period. Its own budget
     # belongs to the shift mode.
@@ -151,13 +164,43 @@ if {$scan_en_value eq ""} {
 #  Clock domain crossings
 # --------------------------------------------------------------
 
-# Every crossing between the core and the ring or the TAP passes a
-# dlu_sync pair or a holding register qualified by one. The wire
-# from the launching register is bounded by one core period, and the
-# hold check across the unrelated edges is removed.
-foreach other {ring_clk tck} {
-    set_max_delay -ignore_clock_latency $clk_period -from [get_clocks $other] -to [get_clocks clk]
-    set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks $other]
-    set_false_path -hold -from [get_clocks $other] -to [get_clocks clk]
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks $other]
+if {$sdc_mode eq "shift"} {
+    # The tester shifts with one waveform on clk, ring_clk and tck, so
+    # the chain links between them are synchronous paths. Its pin skew
+    # between the three clocks is added to their uncertainty.
+    set tester_skew 1.0
+    foreach from {clk ring_clk tck} {
+        foreach to {clk ring_clk tck} {
+            if {$from eq $to} continue
+            set setup_uncertainty [expr {$to eq "clk" ? 0.2 : 1.5}]
+            set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {$setup_uncertainty + $tester_skew}]
+            set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold  [expr {0.05 + $tester_skew}]
+        }
+    }
+
+    # The functional crossings stay asynchronous. Their D inputs are
+    # not selected while scan_en is high, and capture pulses one domain
+    # at a time, so their hold across the clocks is never used. Each
+    # endpoint below is the first stage of a dlu_sync pair or a register
+    # loaded from a qualified holding register.
+    set core_from_ring [get_pins {u_ring.u_req_sync.stage1*/D u_store.ratio*/D u_store.first*/D
+                                  u_store.last*/D u_store.multiplier*/D u_store.short_range*/D}]
+    set core_from_tap  [get_pins {u_tap.u_request_sync.stage1*/D}]
+    set ring_from_core [get_pins {u_ring.u_ack_sync.stage1*/D u_ring.u_reload_sync.stage1*/D}]
+    set tap_from_core  [get_pins {u_tap.u_done_sync.stage1*/D u_tap.dr*/D}]
+    set_false_path -hold -from [get_clocks ring_clk] -to $core_from_ring
+    set_false_path -hold -from [get_clocks tck]      -to $core_from_tap
+    set_false_path -hold -from [get_clocks clk]      -to $ring_from_core
+    set_false_path -hold -from [get_clocks clk]      -to $tap_from_core
+} else {
+    # Every crossing between the core and the ring or the TAP passes a
+    # dlu_sync pair or a holding register qualified by one. The wire
+    # from the launching register is bounded by one core period, and
+    # the hold check across the unrelated edges is removed.
+    foreach other {ring_clk tck} {
+        set_max_delay -ignore_clock_latency $clk_period -from [get_clocks $other] -to [get_clocks clk]
+        set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks $other]
+        set_false_path -hold -from [get_clocks $other] -to [get_clocks clk]
+        set_false_path -hold -from [get_clocks clk] -to [get_clocks $other]
+    }
 }

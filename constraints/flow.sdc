@@ -2,6 +2,7 @@
 #  flow.sdc   DLU constraints for layout, test pins free
 # ==============================================================
 
+set sdc_mode        flow
 set test_mode_value ""
 set scan_en_value   ""
 

@@ -2,6 +2,7 @@
 #  func.sdc   DLU constraints for functional operation
 # ==============================================================
 
+set sdc_mode        func
 set test_mode_value 0
 set scan_en_value   0
 

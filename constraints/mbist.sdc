@@ -2,6 +2,7 @@
 #  mbist.sdc   DLU constraints for memory BIST
 # ==============================================================
 
+set sdc_mode        mbist
 set test_mode_value 0
 set scan_en_value   0
 

@@ -2,8 +2,9 @@
 #  shift.sdc   DLU constraints for scan shift
 # ==============================================================
 
+set sdc_mode        shift
 set test_mode_value 1
-set scan_en_value   1
+set scan_en_value   ""
 
 set clk_period  40.0
 set ring_period 40.0

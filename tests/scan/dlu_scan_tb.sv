@@ -62,6 +62,13 @@ module dlu_scan_tb;
 
   always #(HALF) shift_clock = ~shift_clock;
 
+  // The shift constraints give scan_en two cycles to reach scan_out,
+  // so scan_out is strobed only after a whole cycle of steady scan_en.
+  realtime scan_en_changed = -1.0e9;
+
+  always @(scan_en)
+    scan_en_changed = $realtime;
+
   int               expected [CHAINS];
   int               cycles;
   logic [CHAINS-1:0] sent [];
@@ -127,6 +134,8 @@ module dlu_scan_tb;
       @(negedge shift_clock);
       scan_in <= sent[k];
       #(HALF - 5.0);
+      strobe_after_steady_enable : assert (scan_en === 1'b1 && $realtime - scan_en_changed >= 2.0 * HALF)
+        else $error("SCAN FAIL: scan_out strobed %0.1f ns after scan_en changed", $realtime - scan_en_changed);
       seen[k] = scan_out;
     end
 
