@@ -35,6 +35,20 @@ proc scan_port_net {name} {
     return $net
 }
 
+# The net behind an input port's own buffer. The scan output gates
+# join scan_en there, since a gate on the port's net leaves the port
+# without a buffer of its own.
+proc buffered_input_net {name} {
+    set loads  [[scan_port_net $name] getITerms]
+    set buffer [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf* [[$buffer getMaster] getName]]} {
+        error "port $name has no buffer of its own"
+    }
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+}
+
 # --------------------------------------------------------------
 #  Swap
 # --------------------------------------------------------------
@@ -124,7 +138,7 @@ proc stitch_scan_chains {chain_count scan_masters latch_master gate_master tie_h
     set base  [expr {$total / $chain_count}]
     set extra [expr {$total % $chain_count}]
 
-    set enable [scan_port_net scan_en]
+    set enable [buffered_input_net scan_en]
     set tie_master [$db findMaster [lindex $tie_high 0]]
     set order [open $order_file w]
     set start 0
