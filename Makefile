@@ -57,7 +57,7 @@ KEY         = scripts/update_key
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON = flow/settings.tcl flow/common.tcl tools/tools.mk Makefile
 
-.PHONY: all synth floorplan pdn place cts grt route final handoff layout-signoff check-floorplan check-routed \
+.PHONY: all synth floorplan pdn place cts grt route final handoff layout-signoff check-floorplan check-routed chain-crossings \
         hold-area clock-report check-design ci-flow equivalence early reset-check ci ci-model ci-signoff clean FORCE
 
 all: final
@@ -219,6 +219,18 @@ clock-report: $(FLOW_DIR)/route.odb
 	    grep -q "^PASS clock-report" $$log || status=1; \
 	done; exit $$status
 
+# Every scan link that changes clock domain, timed in shift at the
+# slow and the fast corner: a lockup latch on the launching clock,
+# and no negative slack into it or out of it.
+chain-crossings: $(FLOW_DIR)/route.odb
+	@status=0; for corner in slow fast; do \
+	    log=$(FLOW_DIR)/chain_crossings_$$corner.log; \
+	    CHECK_CORNER=$$corner CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(ROUTED_SPEF) SDC_FILE=constraints/shift.sdc \
+	        SCAN_CHAINS=$(SCAN_CHAINS) $(LAYOUT) -log $$log scripts/chain_crossings.tcl > /dev/null || status=1; \
+	    grep -E "^(FAIL|PASS|note)" $$log | sed "s/^/$$corner: /"; \
+	    grep -q "^PASS chain-crossings" $$log || status=1; \
+	done; exit $$status
+
 # Timer warnings about objects that match nothing fail the check.
 UNMATCHED = $(UNMATCHED_MESSAGES)
 MODES = func shift capture mbist
@@ -350,7 +362,7 @@ scan-power:
 # Extra options of the whole run, such as --record or -j
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_CHECKS = scan-check mbist-check reset-check reset-check-netlist check-routed hold-area scan-power clock-report
+SIGNOFF_CHECKS = scan-check mbist-check reset-check reset-check-netlist check-routed hold-area scan-power clock-report chain-crossings
 
 .PHONY: signoff
 
