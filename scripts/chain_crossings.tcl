@@ -119,6 +119,41 @@ dict for {chain data} $order {
     }
 }
 
+# --------------------------------------------------------------
+#  Scan enable
+# --------------------------------------------------------------
+
+# Worst slack into the SE pins, and the longest or shortest delay
+# from the port to any of them, which sets the tester's timing.
+proc enable_paths {kind} {
+    set paths [find_timing_paths -from [get_ports scan_en] -to [get_pins -hierarchical */SCE] -path_delay $kind \
+                   -group_path_count 100000 -endpoint_path_count 1]
+    if {[llength $paths] == 0} { return {} }
+    set slack [get_property [lindex $paths 0] slack]
+    set extreme ""
+    foreach path $paths {
+        set slack [expr {min($slack, [get_property $path slack])}]
+        set points [get_property $path points]
+        set delay [expr {[get_property $path arrival] - [get_property [lindex $points 0] arrival]}]
+        if {$extreme eq "" || ($kind eq "max" ? $delay > $extreme : $delay < $extreme)} {
+            set extreme $delay
+            set endpoint [get_full_name [get_property $path endpoint]]
+        }
+    }
+    list $slack $extreme $endpoint [llength $paths]
+}
+
+foreach kind {max min} check {setup hold} word {longest shortest} {
+    set found [enable_paths $kind]
+    if {$found eq {}} {
+        verdict 0 scan_en "no $check path timed from scan_en to an SE pin"
+        continue
+    }
+    lassign $found slack delay endpoint count
+    verdict [expr {$slack >= 0}] scan_en [format "%s %+.3f ns over %d SE pins, %s delay from the port %.3f ns to %s" \
+        $check $slack $count $word $delay $endpoint]
+}
+
 puts [format "note: %d lockup latches in %d chains at the %s corner" $latches [dict size $order] $corner]
 if {$failures} {
     puts "FAIL chain-crossings: $failures problems"
