@@ -45,7 +45,7 @@ through a register at the boundary.
    ``tdi``                in     1       tck        TAP data input
    ``tdo``                out    1       tck        TAP data output, changes on the falling edge
    ``test_mode``          in     1       static     scan test mode
-   ``scan_en``            in     1       static     scan shift enable
+   ``scan_en``            in     1       clk        scan shift enable, see section 10.1
    ``scan_in``            in     8       all        scan chain inputs
    ``scan_out``           out    8       all        scan chain outputs
    =====================  =====  ======  =========  ==================================================
@@ -443,6 +443,51 @@ acts, and ``s_axis_tready`` rises only after the configuration reload.
 With ``test_mode`` at 1 every clock gate is open, the core reset synchronizer
 is bypassed so that ``rst_n`` acts directly, the TAP's falling-edge output
 register is clocked on the rising edge of ``tck``, and the SRAM memory enables
-are held off. ``scan_en`` selects shift. ``scan_out`` is only meaningful
-while the chains shift. The RTL ties it to 0, and in the netlist each bit is
-the last flop of its chain.
+are held off. ``scan_en`` at 1 selects shift and at 0 capture. The RTL ties
+``scan_out`` to 0. In the netlist each bit is the last cell of its chain
+gated by ``scan_en``, so it is 0 whenever ``scan_en`` is 0.
+
+10.1 Shift
+----------
+
+The tester shifts with one waveform on ``clk``, ``ring_clk`` and ``tck``: a
+period of 40 ns (25 MHz), all three rising together at the start of the
+cycle and falling at 20 ns. The block tolerates a skew of up to 1.0 ns
+between the three clock pins in either direction, which the shift
+constraints add to the uncertainty of every path between two of the clocks.
+Chain 0 passes from the TAP's flops to the ring's and then to the core's,
+with a lockup latch at each change of clock, and chains 1 to 7 contain core
+flops only.
+
+The timing of the scan ports is given below relative to the rising clock
+edge. ``scan_in[0]`` counts from ``tck``, the other inputs and every output
+from ``clk``.
+
+.. table:: Scan port timing in shift
+
+   =================  =========================================================
+   Port               Requirement
+   =================  =========================================================
+   ``scan_in``        changes between 0 and 20 ns after an edge, taken at the next
+   ``scan_en``        changes between 0 and 20 ns after an edge, so at least 20 ns
+                      before the next edge that must see it
+   ``scan_out``       valid 20 ns before an edge, held until that edge
+   =================  =========================================================
+
+``scan_out`` must be strobed only once ``scan_en`` has been steady for a
+whole cycle, because a change of ``scan_en`` is allowed two cycles to reach
+the output gates. The first strobe after capture therefore comes one cycle
+after ``scan_en`` rises. ``test_mode`` is held at 1 for the whole pattern set.
+
+10.2 Capture
+------------
+
+Capture runs at 133 MHz with ``scan_en`` at 0, and each pattern captures
+one clock domain only. The test program pulses one of ``clk``, ``ring_clk``
+and ``tck`` in the capture cycle and holds the other two low. Paths between
+two domains are timed without hold in capture, because the three clock trees
+are not balanced against each other. With one domain pulsed, a crossing path
+is launched by the last shift edge of its own domain and never by an edge
+near the capture pulse, so no captured value rests on an unchecked hold
+time. Masking the crossing endpoints instead would need the list of them in
+the test program, which pulsing one domain avoids.
