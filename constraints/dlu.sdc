@@ -154,10 +154,12 @@ if {$sdc_mode eq "shift"} {
 }
 
 if {$sdc_mode eq "flow"} {
-    # The layout flow leaves scan_en free, so that its tree is built
-    # and shift paths are repaired at the core period. Its own budget
-    # belongs to the shift mode.
-    set_false_path -from [get_ports scan_en]
+    # The layout flow leaves scan_en free, so that shift paths are
+    # repaired at the core period. Its tree is held to a delay limit
+    # here, so that repair builds a tree and not a chain; the budget
+    # itself belongs to the shift mode, and its hold to the ECO.
+    set_max_delay 5.0 -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
 }
 
 # --------------------------------------------------------------
