@@ -162,7 +162,8 @@ handoff: $(FLOW_DIR)/final.gds
 	done
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds
 	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).v
-	cp $(SCAN_CHAINS) $(HANDOFF_DIR)/test/$(DESIGN_TOP)_scan_chains.txt
+	python3 scripts/scan_view.py --netlist $(FLOW_DIR)/final.v --def $(FLOW_DIR)/final.def --chains $(SCAN_CHAINS) \
+	    --liberty $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) --out $(HANDOFF_DIR)/test/$(DESIGN_TOP)_scan_chains.txt
 	python3 scripts/bist_description.py --def $(FLOW_DIR)/final.def --tap rtl/dlu_tap.sv \
 	    --mbist rtl/dlu_mbist.sv --out $(HANDOFF_DIR)/test/$(DESIGN_TOP)_bist.rst
 	@missing=0; for file in gds/$(DESIGN_TOP).gds lef/$(DESIGN_TOP).lef netlist/$(DESIGN_TOP).v \
