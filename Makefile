@@ -145,7 +145,8 @@ HANDOFF_SDC_DIR = $(HANDOFF_DIR)/work/constraints
 # Each corner's view and parasitics come from a session of their own.
 # The views are written from the functional SDC without its
 # set_driving_cell lines, which would count the port driver into
-# every arc.
+# every arc. The BIST description takes the run length from the
+# netlist BIST check, so that check runs first.
 handoff: $(FLOW_DIR)/final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_SDC_DIR) $(addprefix $(HANDOFF_DIR)/,gds lef lib spef sdc netlist test)
@@ -164,8 +165,11 @@ handoff: $(FLOW_DIR)/final.gds
 	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).v
 	python3 scripts/scan_view.py --netlist $(FLOW_DIR)/final.v --def $(FLOW_DIR)/final.def --chains $(SCAN_CHAINS) \
 	    --liberty $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) --out $(HANDOFF_DIR)/test/$(DESIGN_TOP)_scan_chains.txt
-	python3 scripts/bist_description.py --def $(FLOW_DIR)/final.def --tap rtl/dlu_tap.sv \
-	    --mbist rtl/dlu_mbist.sv --out $(HANDOFF_DIR)/test/$(DESIGN_TOP)_bist.rst
+	$(MAKE) --no-print-directory mbist-check NETLIST=$(FLOW_DIR)/final.v
+	python3 scripts/bist_description.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v \
+	    --tap rtl/dlu_tap.sv --mbist rtl/dlu_mbist.sv --top rtl/dlu.sv --store rtl/dlu_store.sv \
+	    --clock-mux rtl/dlu_clock_mux.sv --bench tests/mbist/dlu_mbist_tb.sv --check-dir $(NETCHECK_DIR)/mbist \
+	    --design design.json --out $(HANDOFF_DIR)/test/$(DESIGN_TOP)_bist.rst
 	@missing=0; for file in gds/$(DESIGN_TOP).gds lef/$(DESIGN_TOP).lef netlist/$(DESIGN_TOP).v \
 	    $(foreach corner,$(HANDOFF_CORNERS),lib/$(DESIGN_TOP)_$(corner).lib spef/$(DESIGN_TOP)_$(corner).spef) \
 	    $(foreach mode,$(MODES),sdc/$(DESIGN_TOP)_$(mode).sdc) \
