@@ -110,3 +110,39 @@ scheme = "other"
 from   = ["tms", "tdi", "ring_si", "ring_en"]
 modes  = ["capture"]
 reason = "the tester holds the ring and TAP inputs steady while the chains capture"
+
+# --------------------------------------------------------------
+#  Faults
+# --------------------------------------------------------------
+
+[[fault]]
+name    = "scan_inputs_swapped"
+build   = "python3 tests/cases/faults/swap_scan_inputs.py"
+command = "make scan-check"
+says    = "chain 3: measured 638, listed 639"
+
+[[fault]]
+name    = "error_lines_swapped"
+build   = "python3 tests/cases/faults/swap_error_lines.py"
+command = "make mbist-check"
+says    = "fail 000001000000, expected done 1 fail 000010000000"
+
+[[fault]]
+name    = "result_valid_reset_rtl"
+patch   = "tests/cases/faults/result_valid_reset.patch"
+command = "make reset-check"
+says    = "tvalid=x tlast=x"
+
+[[fault]]
+name    = "result_valid_reset_netlist"
+build   = "python3 tests/cases/faults/hold_result_valid.py"
+command = "make reset-check-netlist"
+says    = "tvalid=x tlast=x"
+
+# The placed layout is brought up to date first, so that a stage
+# rebuilt by the check cannot undo the damage.
+[[fault]]
+name    = "lockup_latch_bypassed"
+build   = "make THREADS=4 place && python3 tests/cases/faults/bypass_lockup.py"
+command = "make THREADS=4 check-floorplan"
+says    = "without a lockup latch"
