@@ -11,8 +11,8 @@ given only the requirements and the plan. Each finding below carries the
 failing case that shows it, and every one was fixed in the Gapan-DLU Design
 Plan.
 
-No run exists yet. The last column names the testbench run or the flow and
-sign-off run that will show each fix.
+The last column names the testbench run or the flow and sign-off run that
+shows each fix.
 
 1 First Review
 ==============
@@ -48,10 +48,10 @@ The first review found the ten faults below.
    R5   With m_axis_tready low for 1,330 cycles and   medium    The result queue gives credits to dlu_hyp,    backpressure
         a full store, the peak tracker was                      and a sweep starts only with a queue entry
         overwritten and a result lost.                          for every detection in flight.
-   R6   A memory test started during traffic raised   high      Grant at a packet boundary, input closed, an  mbist_traffic, mbist,
-        BIST_EN during a live read, against the                 ABORTED result for every stored detection,    tap
-        macro rule, overwrote the store and let                 enables low around each BIST_EN change, run
-        sweeps resume on test data with unflagged               held in the core domain, fail bits read
+   R6   A memory test started during traffic raised   high      Grant at a packet boundary, input closed, an  mbist (a run in
+        BIST_EN during a live read, against the                 ABORTED result for every stored detection,    mid-traffic), tap,
+        macro rule, overwrote the store and let                 enables low around each BIST_EN change, run   SRAM usage rules
+        sweeps resume on test data with unflagged               held in the core domain, fail bits read       of the memory model
         results. A trst_n during a run dropped                  after the synchronized done bit.
         BIST_EN with writes active.
    R7   tdo launched on the falling edge of a 40 ns   medium    Ring and TAP ports are timed in func and      signoff timing (shift
