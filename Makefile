@@ -141,23 +141,37 @@ layout-signoff: $(FLOW_DIR)/final.gds
 HANDOFF_DIR     = $(BUILD_DIR)/handoff
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SDC_DIR = $(HANDOFF_DIR)/work/constraints
+HANDOFF_VIEWS   = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_TOP)_$(mode)_$(corner)))
+RC_RULES        = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+OPENROAD        = openroad -no_splash -exit -threads $(THREADS)
 
-# Each corner's view and parasitics come from a session of their own.
-# The views are written from the functional SDC without its
-# set_driving_cell lines, which would count the port driver into
+# Parasitics are extracted once with sign-off's rules and scaled to
+# each corner. Every timing view then comes from a session of its own
+# with one mode and one corner, written from the mode's SDC without
+# its set_driving_cell lines, which would count the port driver into
 # every arc.
 handoff: $(FLOW_DIR)/final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_SDC_DIR) $(addprefix $(HANDOFF_DIR)/,gds lef lib spef sdc netlist test)
 	sed '/set_driving_cell/d' constraints/dlu.sdc > $(HANDOFF_SDC_DIR)/dlu.sdc
-	cp constraints/func.sdc $(HANDOFF_SDC_DIR)/func.sdc
-	@for corner in $(HANDOFF_CORNERS); do \
-	    echo "handoff: $$corner"; \
-	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC_DIR)/func.sdc \
-	        $(LAYOUT) -log $(HANDOFF_DIR)/work/$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
-	done
+	cp $(foreach mode,$(MODES),constraints/$(mode).sdc) $(HANDOFF_SDC_DIR)/
+	@start=$$(date +%s.%N); \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" RC_RULES=$(RC_RULES) \
+	    $(OPENROAD) -log $(HANDOFF_DIR)/work/parasitics.log flow/handoff_rc.tcl > /dev/null \
+	    || { tail -5 $(HANDOFF_DIR)/work/parasitics.log; exit 1; }; \
+	echo "handoff: parasitics $$(echo "$$(date +%s.%N) $$start" | awk '{printf "%.1f", $$1 - $$2}') s"
+	@for mode in $(MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    start=$$(date +%s.%N); \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
+	        $(LAYOUT) -log $(HANDOFF_DIR)/work/$${mode}_$$corner.log flow/handoff.tcl > /dev/null \
+	        || { tail -5 $(HANDOFF_DIR)/work/$${mode}_$$corner.log; exit 1; }; \
+	    echo "handoff: $$mode $$corner $$(echo "$$(date +%s.%N) $$start" | awk '{printf "%.1f", $$1 - $$2}') s"; \
+	done; done
+	HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) -log $(HANDOFF_DIR)/work/abstract.log flow/handoff_lef.tcl > /dev/null
+	python3 scripts/abstract_supply.py --lef $(HANDOFF_DIR)/work/$(DESIGN_TOP)_abstract.lef --def $(ROUTED_DEF) \
+	    --sources $(POWER_SOURCES) --top $(DESIGN_TOP) --out $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef
 	@for mode in $(MODES); do \
-	    HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) \
+	    HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_slow_1p08V_125C.spef \
 	        $(LAYOUT) -log $(HANDOFF_DIR)/work/sdc_$$mode.log flow/handoff_sdc.tcl > /dev/null || exit 1; \
 	done
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds
@@ -166,7 +180,8 @@ handoff: $(FLOW_DIR)/final.gds
 	python3 scripts/bist_description.py --def $(FLOW_DIR)/final.def --tap rtl/dlu_tap.sv \
 	    --mbist rtl/dlu_mbist.sv --out $(HANDOFF_DIR)/test/$(DESIGN_TOP)_bist.rst
 	@missing=0; for file in gds/$(DESIGN_TOP).gds lef/$(DESIGN_TOP).lef netlist/$(DESIGN_TOP).v \
-	    $(foreach corner,$(HANDOFF_CORNERS),lib/$(DESIGN_TOP)_$(corner).lib spef/$(DESIGN_TOP)_$(corner).spef) \
+	    $(foreach view,$(HANDOFF_VIEWS),lib/$(view).lib) \
+	    $(foreach corner,$(HANDOFF_CORNERS),spef/$(DESIGN_TOP)_$(corner).spef) \
 	    $(foreach mode,$(MODES),sdc/$(DESIGN_TOP)_$(mode).sdc) \
 	    test/$(DESIGN_TOP)_scan_chains.txt test/$(DESIGN_TOP)_bist.rst; do \
 	    if [ -s $(HANDOFF_DIR)/$$file ]; then echo "PASS handoff: $$file"; \

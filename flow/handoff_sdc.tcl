@@ -6,10 +6,11 @@ source [file join [file dirname [info script]] common.tcl]
 
 set mode        $env(HANDOFF_MODE)
 set handoff_dir $env(HANDOFF_DIR)
+set spef        $env(HANDOFF_SPEF)
 
 read_libraries slow
-read_db $flow_dir/route.odb
-read_spef $flow_dir/route.spef
+read_def $flow_dir/final.def
+read_spef $spef
 
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
