@@ -234,6 +234,34 @@ clock-report: $(FLOW_DIR)/route.odb
 	    grep -q "^PASS clock-report" $$log || status=1; \
 	done; exit $$status
 
+# Every view against the flat block, mode by mode and corner by
+# corner, each side in a session of its own. VIEW_LIB_DIR can point
+# at other views.
+VIEWS_CHECK_DIR = $(BUILD_DIR)/check_views
+VIEW_LIB_DIR   ?= $(HANDOFF_DIR)/lib
+
+.PHONY: check-views
+
+check-views:
+	@rm -rf $(VIEWS_CHECK_DIR); mkdir -p $(VIEWS_CHECK_DIR); status=0; empty=0; \
+	for mode in $(MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    for side in block view; do \
+	        VIEW_SIDE=$$side VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_WORK=$(VIEWS_CHECK_DIR) \
+	        VIEW_SDC=constraints/$$mode.sdc CHECK_DEF=$(ROUTED_DEF) \
+	        VIEW_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$$corner.spef \
+	        VIEW_LIB=$(VIEW_LIB_DIR)/$(DESIGN_TOP)_$${mode}_$$corner.lib \
+	            $(LAYOUT) -log $(VIEWS_CHECK_DIR)/$${mode}_$${corner}_$$side.log scripts/check_views.tcl > /dev/null \
+	            || { status=1; break; }; \
+	    done; \
+	    log=$(VIEWS_CHECK_DIR)/$${mode}_$${corner}_view.log; \
+	    grep -hE "^(FAIL|PASS|note)" $(VIEWS_CHECK_DIR)/$${mode}_$${corner}_*.log; \
+	    grep -qE "^(PASS|FAIL)" $$log 2>/dev/null \
+	        || { echo "FAIL check-views: $$mode $$corner gave no result"; status=1; empty=$$((empty + 1)); }; \
+	done; done; \
+	echo "check-views: $$(cat $(VIEWS_CHECK_DIR)/*_view.log 2>/dev/null | grep -c '^PASS') passed," \
+	    "$$(( $$(cat $(VIEWS_CHECK_DIR)/*.log 2>/dev/null | grep -c '^FAIL') + empty )) failed"; \
+	exit $$status
+
 # Timer warnings about objects that match nothing fail the check.
 UNMATCHED = $(UNMATCHED_MESSAGES)
 MODES = func shift capture mbist
@@ -365,7 +393,8 @@ scan-power:
 # Extra options of the whole run, such as --record or -j
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_CHECKS = scan-check mbist-check reset-check reset-check-netlist check-routed hold-area scan-power clock-report
+SIGNOFF_CHECKS = scan-check mbist-check reset-check reset-check-netlist check-routed hold-area scan-power clock-report \
+                 check-views
 
 .PHONY: signoff
 
