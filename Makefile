@@ -240,7 +240,7 @@ clock-report: $(FLOW_DIR)/route.odb
 VIEWS_CHECK_DIR = $(BUILD_DIR)/check_views
 VIEW_LIB_DIR   ?= $(HANDOFF_DIR)/lib
 
-.PHONY: check-views
+.PHONY: check-views check-abstract
 
 check-views:
 	@rm -rf $(VIEWS_CHECK_DIR); mkdir -p $(VIEWS_CHECK_DIR); status=0; empty=0; \
@@ -261,6 +261,14 @@ check-views:
 	echo "check-views: $$(cat $(VIEWS_CHECK_DIR)/*_view.log 2>/dev/null | grep -c '^PASS') passed," \
 	    "$$(( $$(cat $(VIEWS_CHECK_DIR)/*.log 2>/dev/null | grep -c '^FAIL') + empty )) failed"; \
 	exit $$status
+
+# The abstract against the routed DEF, the GDS and sign-off's feed
+# points
+STREAM_MAP = $(PLATFORM_DIR)/sg13g2.map
+
+check-abstract:
+	@python3 scripts/check_abstract.py --lef $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef --def $(ROUTED_DEF) \
+	    --gds $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds --map $(STREAM_MAP) --config signoff/dlu.toml --top $(DESIGN_TOP)
 
 # Timer warnings about objects that match nothing fail the check.
 UNMATCHED = $(UNMATCHED_MESSAGES)
@@ -394,7 +402,7 @@ scan-power:
 SIGNOFF_FLAGS ?=
 
 SIGNOFF_CHECKS = scan-check mbist-check reset-check reset-check-netlist check-routed hold-area scan-power clock-report \
-                 check-views
+                 check-views check-abstract
 
 .PHONY: signoff
 
