@@ -188,6 +188,12 @@ handoff: $(FLOW_DIR)/final.gds
 	    else echo "FAIL handoff: $$file missing or empty"; missing=1; fi; \
 	done; [ $$missing -eq 0 ]
 
+.PHONY: pin-table
+
+# The pin table of the documents, regenerated from the routed DEF
+pin-table: $(FLOW_DIR)/final.gds
+	python3 scripts/pin_table.py --def $(ROUTED_DEF) --out doc/pins.rst
+
 # --------------------------------------------------------------
 #  Checks
 # --------------------------------------------------------------
