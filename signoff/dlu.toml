@@ -110,3 +110,13 @@ scheme = "other"
 from   = ["tms", "tdi", "ring_si", "ring_en"]
 modes  = ["capture"]
 reason = "the tester holds the ring and TAP inputs steady while the chains capture"
+
+# --------------------------------------------------------------
+#  Faults
+# --------------------------------------------------------------
+
+[[fault]]
+name    = "slow_view_arc"
+build   = "python3 tests/cases/faults/slow_view_arc.py"
+command = "make check-views"
+says    = "FAIL check-views: func slow_1p08V_125C m_axis_tvalid late arrival"
