@@ -3,7 +3,6 @@
 # ==============================================================
 
 import argparse
-import re
 import sys
 import tomllib
 
