@@ -141,24 +141,39 @@ layout-signoff: $(FLOW_DIR)/final.gds
 HANDOFF_DIR     = $(BUILD_DIR)/handoff
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SDC_DIR = $(HANDOFF_DIR)/work/constraints
+HANDOFF_VIEWS   = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_TOP)_$(mode)_$(corner)))
+RC_RULES        = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+OPENROAD        = openroad -no_splash -exit -threads $(THREADS)
 
-# Each corner's view and parasitics come from a session of their own.
-# The views are written from the functional SDC without its
-# set_driving_cell lines, which would count the port driver into
-# every arc. The BIST description takes the run length from the
-# netlist BIST check, so that check runs first.
+# Parasitics are extracted once with sign-off's rules and scaled to
+# each corner. Every timing view then comes from a session of its own
+# with one mode and one corner, written from the mode's SDC without
+# its set_driving_cell lines, which would count the port driver into
+# every arc.
+# The BIST description takes the run length from the netlist BIST
+# check, so that check runs first.
 handoff: $(FLOW_DIR)/final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_SDC_DIR) $(addprefix $(HANDOFF_DIR)/,gds lef lib spef sdc netlist test)
 	sed '/set_driving_cell/d' constraints/dlu.sdc > $(HANDOFF_SDC_DIR)/dlu.sdc
-	cp constraints/func.sdc $(HANDOFF_SDC_DIR)/func.sdc
-	@for corner in $(HANDOFF_CORNERS); do \
-	    echo "handoff: $$corner"; \
-	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC_DIR)/func.sdc \
-	        $(LAYOUT) -log $(HANDOFF_DIR)/work/$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
-	done
+	cp $(foreach mode,$(MODES),constraints/$(mode).sdc) $(HANDOFF_SDC_DIR)/
+	@start=$$(date +%s.%N); \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" RC_RULES=$(RC_RULES) \
+	    $(OPENROAD) -log $(HANDOFF_DIR)/work/parasitics.log flow/handoff_rc.tcl > /dev/null \
+	    || { tail -5 $(HANDOFF_DIR)/work/parasitics.log; exit 1; }; \
+	echo "handoff: parasitics $$(echo "$$(date +%s.%N) $$start" | awk '{printf "%.1f", $$1 - $$2}') s"
+	@for mode in $(MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    start=$$(date +%s.%N); \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
+	        $(LAYOUT) -log $(HANDOFF_DIR)/work/$${mode}_$$corner.log flow/handoff.tcl > /dev/null \
+	        || { tail -5 $(HANDOFF_DIR)/work/$${mode}_$$corner.log; exit 1; }; \
+	    echo "handoff: $$mode $$corner $$(echo "$$(date +%s.%N) $$start" | awk '{printf "%.1f", $$1 - $$2}') s"; \
+	done; done
+	HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) -log $(HANDOFF_DIR)/work/abstract.log flow/handoff_lef.tcl > /dev/null
+	python3 scripts/abstract_supply.py --lef $(HANDOFF_DIR)/work/$(DESIGN_TOP)_abstract.lef --def $(ROUTED_DEF) \
+	    --sources $(POWER_SOURCES) --top $(DESIGN_TOP) --out $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef
 	@for mode in $(MODES); do \
-	    HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) \
+	    HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_slow_1p08V_125C.spef \
 	        $(LAYOUT) -log $(HANDOFF_DIR)/work/sdc_$$mode.log flow/handoff_sdc.tcl > /dev/null || exit 1; \
 	done
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds
@@ -171,12 +186,19 @@ handoff: $(FLOW_DIR)/final.gds
 	    --clock-mux rtl/dlu_clock_mux.sv --bench tests/mbist/dlu_mbist_tb.sv --check-dir $(NETCHECK_DIR)/mbist \
 	    --design design.json --out $(HANDOFF_DIR)/test/$(DESIGN_TOP)_bist.rst
 	@missing=0; for file in gds/$(DESIGN_TOP).gds lef/$(DESIGN_TOP).lef netlist/$(DESIGN_TOP).v \
-	    $(foreach corner,$(HANDOFF_CORNERS),lib/$(DESIGN_TOP)_$(corner).lib spef/$(DESIGN_TOP)_$(corner).spef) \
+	    $(foreach view,$(HANDOFF_VIEWS),lib/$(view).lib) \
+	    $(foreach corner,$(HANDOFF_CORNERS),spef/$(DESIGN_TOP)_$(corner).spef) \
 	    $(foreach mode,$(MODES),sdc/$(DESIGN_TOP)_$(mode).sdc) \
 	    test/$(DESIGN_TOP)_scan_chains.txt test/$(DESIGN_TOP)_bist.rst; do \
 	    if [ -s $(HANDOFF_DIR)/$$file ]; then echo "PASS handoff: $$file"; \
 	    else echo "FAIL handoff: $$file missing or empty"; missing=1; fi; \
 	done; [ $$missing -eq 0 ]
+
+.PHONY: pin-table
+
+# The pin table of the documents, regenerated from the routed DEF
+pin-table: $(FLOW_DIR)/final.gds
+	python3 scripts/pin_table.py --def $(ROUTED_DEF) --out doc/pins.rst
 
 # --------------------------------------------------------------
 #  Checks
@@ -235,6 +257,42 @@ chain-crossings: $(FLOW_DIR)/route.odb
 	    grep -E "^(FAIL|PASS|note)" $$log | sed "s/^/$$corner: /"; \
 	    grep -q "^PASS chain-crossings" $$log || status=1; \
 	done; exit $$status
+
+# Every view against the flat block, mode by mode and corner by
+# corner, each side in a session of its own. VIEW_LIB_DIR can point
+# at other views.
+VIEWS_CHECK_DIR = $(BUILD_DIR)/check_views
+VIEW_LIB_DIR   ?= $(HANDOFF_DIR)/lib
+
+.PHONY: check-views check-abstract
+
+check-views:
+	@rm -rf $(VIEWS_CHECK_DIR); mkdir -p $(VIEWS_CHECK_DIR); status=0; empty=0; \
+	for mode in $(MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    for side in block view; do \
+	        VIEW_SIDE=$$side VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_WORK=$(VIEWS_CHECK_DIR) \
+	        VIEW_SDC=constraints/$$mode.sdc CHECK_DEF=$(ROUTED_DEF) \
+	        VIEW_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$$corner.spef \
+	        VIEW_LIB=$(VIEW_LIB_DIR)/$(DESIGN_TOP)_$${mode}_$$corner.lib \
+	            $(LAYOUT) -log $(VIEWS_CHECK_DIR)/$${mode}_$${corner}_$$side.log scripts/check_views.tcl > /dev/null \
+	            || { status=1; break; }; \
+	    done; \
+	    log=$(VIEWS_CHECK_DIR)/$${mode}_$${corner}_view.log; \
+	    grep -hE "^(FAIL|PASS|note)" $(VIEWS_CHECK_DIR)/$${mode}_$${corner}_*.log; \
+	    grep -qE "^(PASS|FAIL)" $$log 2>/dev/null \
+	        || { echo "FAIL check-views: $$mode $$corner gave no result"; status=1; empty=$$((empty + 1)); }; \
+	done; done; \
+	echo "check-views: $$(cat $(VIEWS_CHECK_DIR)/*_view.log 2>/dev/null | grep -c '^PASS') passed," \
+	    "$$(( $$(cat $(VIEWS_CHECK_DIR)/*.log 2>/dev/null | grep -c '^FAIL') + empty )) failed"; \
+	exit $$status
+
+# The abstract against the routed DEF, the GDS and sign-off's feed
+# points
+STREAM_MAP = $(PLATFORM_DIR)/sg13g2.map
+
+check-abstract:
+	@python3 scripts/check_abstract.py --lef $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef --def $(ROUTED_DEF) \
+	    --gds $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds --map $(STREAM_MAP) --config signoff/dlu.toml --top $(DESIGN_TOP)
 
 # Timer warnings about objects that match nothing fail the check.
 UNMATCHED = $(UNMATCHED_MESSAGES)
@@ -367,7 +425,8 @@ scan-power:
 # Extra options of the whole run, such as --record or -j
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_CHECKS = scan-check mbist-check reset-check reset-check-netlist check-routed hold-area scan-power clock-report chain-crossings
+SIGNOFF_CHECKS = scan-check mbist-check reset-check reset-check-netlist check-routed hold-area scan-power clock-report \
+                 chain-crossings check-views check-abstract
 
 .PHONY: signoff
 

@@ -146,3 +146,9 @@ name    = "lockup_latch_bypassed"
 build   = "make THREADS=4 place && python3 tests/cases/faults/bypass_lockup.py"
 command = "make THREADS=4 check-floorplan"
 says    = "without a lockup latch"
+
+[[fault]]
+name    = "slow_view_arc"
+build   = "python3 tests/cases/faults/slow_view_arc.py"
+command = "make check-views"
+says    = "FAIL check-views: func slow_1p08V_125C m_axis_tvalid late arrival"
