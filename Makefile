@@ -247,12 +247,14 @@ clock-report: $(FLOW_DIR)/route.odb
 	done; exit $$status
 
 # Every scan link that changes clock domain, timed in shift at the
-# slow and the fast corner: a lockup latch on the launching clock,
-# and no negative slack into it or out of it.
-chain-crossings: $(FLOW_DIR)/route.odb
+# slow and the fast corner with the hand-off parasitics, which are
+# scaled as sign-off scales them: a lockup latch on the launching
+# clock, and no negative slack into it or out of it.
+chain-crossings:
 	@status=0; for corner in slow fast; do \
 	    log=$(FLOW_DIR)/chain_crossings_$$corner.log; \
-	    CHECK_CORNER=$$corner CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(ROUTED_SPEF) SDC_FILE=constraints/shift.sdc \
+	    spef=$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$$(echo $(HANDOFF_CORNERS) | tr ' ' '\n' | grep "^$$corner").spef; \
+	    CHECK_CORNER=$$corner CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$$spef SDC_FILE=constraints/shift.sdc \
 	        SCAN_CHAINS=$(SCAN_CHAINS) $(LAYOUT) -log $$log scripts/chain_crossings.tcl > /dev/null || status=1; \
 	    grep -E "^(FAIL|PASS|note)" $$log | sed "s/^/$$corner: /"; \
 	    grep -q "^PASS chain-crossings" $$log || status=1; \
