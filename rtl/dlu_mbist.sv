@@ -132,7 +132,6 @@ module dlu_mbist (
       element     <= 3'd0;
       second      <= 1'b0;
       drain_count <= 2'd0;
-      bist_en     <= '0;
       bist_write  <= 1'b0;
       bist_read   <= 1'b0;
       bist_addr   <= 8'd0;
@@ -145,8 +144,7 @@ module dlu_mbist (
           end
         end
         ARM: begin
-          bist_en <= LOW_HALF;
-          state   <= LEAD;
+          state <= LEAD;
         end
         LEAD: begin
           element    <= 3'd0;
@@ -174,12 +172,10 @@ module dlu_mbist (
           if (drain_count != 2'd0) begin
             drain_count <= drain_count - 2'd1;
           end else if (!half) begin
-            half    <= 1'b1;
-            bist_en <= HIGH_HALF;
-            state   <= LEAD;
+            half  <= 1'b1;
+            state <= LEAD;
           end else begin
-            bist_en <= '0;
-            state   <= FINISH;
+            state <= FINISH;
           end
         end
         FINISH: begin
@@ -189,6 +185,20 @@ module dlu_mbist (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // BIST_EN of each half
+  // A reset in a run clears the BIST read and write at once but BIST_EN
+  // only at the next edge, so that the access of the cycle before is
+  // not followed by an enable change. The gate stays open during reset.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      bist_en <= '0;
+    end else if (state == ARM) begin
+      bist_en <= LOW_HALF;
+    end else if (state == DRAIN && drain_count == 2'd0) begin
+      bist_en <= half ? '0 : HIGH_HALF;
     end
   end
 
