@@ -370,8 +370,11 @@ bit is set and ``s_axis_tready`` returns to 1.
 
 A ``trst_n`` during a run does not stop it, and the status can be read once
 the TAP is out of reset. A ``rst_n`` during a run stops it, and clears the
-done and fail bits. A run request that is still 1 when ``rst_n`` is released
-is seen as rising and starts a new run.
+done and fail bits. The BIST reads and writes stop at once, and the memories
+leave BIST mode at the next ``clk`` edge, so that no access falls in the
+cycle before that change, as the macro's datasheet requires. A run request
+that is still 1 when ``rst_n`` is released is seen as rising and starts a
+new run.
 
 8 Internal Behaviour Seen at the Ports
 ======================================
