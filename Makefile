@@ -55,7 +55,8 @@ RESET_DIR   = $(BUILD_DIR)/reset_check
 
 KEY         = scripts/update_key
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
-FLOW_COMMON = flow/settings.tcl flow/common.tcl tools/tools.mk Makefile
+BLOCK_FLOW  = flow/$(DESIGN_TOP)
+FLOW_COMMON = flow/settings.tcl flow/common.tcl $(BLOCK_FLOW)/setup.tcl tools/tools.mk Makefile
 
 .PHONY: all synth floorplan pdn place cts grt route final handoff layout-signoff check-floorplan check-routed \
         hold-area clock-report check-design ci-flow equivalence early reset-check ci ci-model ci-signoff clean FORCE
@@ -85,7 +86,7 @@ $(SYNTH_DIR)/dlu.v: $(FLOW_DIR)/synth.key
 	cp $(SYNTH_DIR)/dlu.v $(FLOW_DIR)/synth.v
 
 $(FLOW_DIR)/floorplan.key: $(SYNTH_DIR)/dlu.v FORCE
-	@$(KEY) $@ $(SYNTH_DIR)/dlu.v $(SDC_FILE) $(CONSTRAINTS) flow/floorplan.tcl flow/dlu/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) -- $(CORE_WIDTH) $(CORE_HEIGHT)
+	@$(KEY) $@ $(SYNTH_DIR)/dlu.v $(SDC_FILE) $(CONSTRAINTS) flow/floorplan.tcl $(BLOCK_FLOW)/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) -- $(CORE_WIDTH) $(CORE_HEIGHT)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.key
 	$(LAYOUT) -log $(FLOW_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
@@ -104,7 +105,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.key
 	@cat $(FLOW_DIR)/reports/place/summary.txt
 
 $(FLOW_DIR)/cts.key: $(FLOW_DIR)/place.odb FORCE
-	@$(KEY) $@ $(FLOW_DIR)/place.def $(SDC_FILE) $(CONSTRAINTS) flow/cts.tcl $(FLOW_COMMON)
+	@$(KEY) $@ $(FLOW_DIR)/place.def $(SDC_FILE) $(CONSTRAINTS) flow/cts.tcl $(BLOCK_FLOW)/clock.tcl $(FLOW_COMMON)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
 	$(LAYOUT) -log $(FLOW_DIR)/cts.log flow/cts.tcl > /dev/null

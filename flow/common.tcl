@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set flow_dir    $env(FLOW_DIR)
 set design_top  $env(DESIGN_TOP)
 set sdc_file    $env(SDC_FILE)
+set block_dir   [file join [file dirname [info script]] $design_top]
 
 # From the clock tree on, both corners are loaded so that hold is
 # repaired at the fast one.

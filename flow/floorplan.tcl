@@ -14,7 +14,7 @@ read_constraints
 #  Outline and macros
 # --------------------------------------------------------------
 
-source [file join [file dirname [info script]] dlu floorplan.tcl]
+source [file join $block_dir floorplan.tcl]
 
 # --------------------------------------------------------------
 #  Scan swap

@@ -41,7 +41,8 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # The memories bring VDD!, VDDARRAY! and VSS! up on Metal4 columns.
 # Metal5 straps across each memory pick them up and join the core
 # grid on TopMetal1.
-define_pdn_grid -macro -name memory -cells [list RM_IHPSG13_2P_256x32_c2_bm_bist] \
+set memory_masters [lsort -unique [lmap inst [get_cells -filter "ref_name =~ $macro_pattern" *] { get_property $inst ref_name }]]
+define_pdn_grid -macro -name memory -cells $memory_masters \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
 
 add_pdn_stripe -grid memory -layer Metal5 -width $metal5_width -pitch 18.9 -offset 4.0

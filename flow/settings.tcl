@@ -1,5 +1,5 @@
 # ==============================================================
-#  settings.tcl   Flow settings by stage
+#  settings.tcl   Flow settings by stage, then the block's own
 # ==============================================================
 
 # --------------------------------------------------------------
@@ -23,37 +23,14 @@ set row_height     3.78
 set site_width     0.48
 
 # --------------------------------------------------------------
-#  Floorplan
-# --------------------------------------------------------------
-
-set core_aspect        1.5
-set core_utilization   0.56
-set cell_growth        0.10
-set core_width         $env(CORE_WIDTH)
-set core_height        $env(CORE_HEIGHT)
-set die_margin_x       9.60
-set die_margin_y       7.56
-
-set spine_width        80.0
-set group_gap          10.0
-set west_share         0.55
-set macro_halo         5.0
-set macro_pattern      {RM_IHPSG13_2P_*}
-
-set pin_layer_horizontal  Metal3
-set pin_layer_vertical    Metal2
-
-# --------------------------------------------------------------
 #  Scan
 # --------------------------------------------------------------
 
-set scan_chains        8
 set scan_flop_map      {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set lockup_latch       sg13g2_dllrq_1
 set scan_out_gate      sg13g2_and2_1
 set scan_port_buffer   sg13g2_buf_2
 set tie_high           {sg13g2_tiehi L_HI}
-set sync_first_stage   {*stage1*}
 
 # --------------------------------------------------------------
 #  Power grid
@@ -71,30 +48,10 @@ set top2_pitch         75.6
 set top2_offset        13.6
 
 # --------------------------------------------------------------
-#  Placement
+#  Cells barred from use
 # --------------------------------------------------------------
 
-set place_density      0.55
-set setup_margin       0.05
 set dont_use_cells     $env(DONT_USE_CELLS)
-
-# --------------------------------------------------------------
-#  Clock tree
-# --------------------------------------------------------------
-
-set cts_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer    sg13g2_buf_16
-set cts_cluster_size   8
-set cts_max_skew       0.15
-set sram_clock_pins    {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
-set sram_clock_buffer  sg13g2_buf_8
-set sram_clock_delay   sg13g2_dlygate4sd3_1
-set sram_clock_lead    {0.8 1.0}
-set hold_margin        0.05
-set sram_hold_margin   0.1
-
-# Hold uncertainty of the SDC, to which the memories' margin is added
-set hold_uncertainty   0.05
 
 # --------------------------------------------------------------
 #  Routing
@@ -109,3 +66,9 @@ set route_time_limit   3600
 set antenna_diode      sg13g2_antennanp
 set antenna_margin     10
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# --------------------------------------------------------------
+#  Block
+# --------------------------------------------------------------
+
+source [file join [file dirname [info script]] $env(DESIGN_TOP) setup.tcl]
