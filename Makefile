@@ -58,7 +58,7 @@ CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 BLOCK_FLOW  = flow/$(DESIGN_TOP)
 FLOW_COMMON = flow/settings.tcl flow/common.tcl $(BLOCK_FLOW)/setup.tcl tools/tools.mk Makefile
 
-.PHONY: all synth floorplan pdn place cts grt route final handoff layout-signoff check-floorplan check-routed \
+.PHONY: all synth floorplan pdn place cts grt route eco final handoff layout-signoff check-floorplan check-routed \
         hold-area clock-report check-design ci-flow equivalence early reset-check ci ci-model ci-signoff clean FORCE
 
 all: final
@@ -74,6 +74,7 @@ place:     $(FLOW_DIR)/place.odb
 cts:       $(FLOW_DIR)/cts.odb
 grt:       $(FLOW_DIR)/grt.odb
 route:     $(FLOW_DIR)/route.odb
+eco:       $(FLOW_DIR)/eco.odb
 final:     $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/synth.key: FORCE
@@ -125,7 +126,14 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
 	$(LAYOUT) -log $(FLOW_DIR)/route.log flow/route.tcl > /dev/null
 	@cat $(FLOW_DIR)/reports/route/summary.txt
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/route.odb scripts/merge_gds.py
+$(FLOW_DIR)/eco.key: $(FLOW_DIR)/route.odb FORCE
+	@$(KEY) $@ $(FLOW_DIR)/route.def $(FLOW_DIR)/scan_chains.txt $(CONSTRAINTS) flow/eco.tcl $(BLOCK_FLOW)/eco.tcl $(FLOW_COMMON)
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key
+	$(LAYOUT) -log $(FLOW_DIR)/eco.log flow/eco.tcl > /dev/null
+	@cat $(FLOW_DIR)/reports/eco/summary.txt
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/eco.odb scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd out=$@ -rd top=$(DESIGN_TOP) \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds="$(CELL_GDS) $(SRAM_GDS)" \
 	    -rd map=$(PLATFORM_DIR)/sg13g2.map > $(FLOW_DIR)/final_gds.log 2>&1 \
@@ -184,11 +192,11 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	@grep -E "^(FAIL|PASS|note)" $(FLOW_DIR)/check_floorplan.log
 
 ROUTED_DEF  ?= $(FLOW_DIR)/final.def
-ROUTED_SPEF ?= $(FLOW_DIR)/route.spef
+ROUTED_SPEF ?= $(FLOW_DIR)/final.spef
 
 # The same targets on the routed layout, where utilization counts
 # the clock tree, repair and hold buffers and must lie in 55-57%.
-check-routed: $(FLOW_DIR)/route.odb
+check-routed: $(FLOW_DIR)/eco.odb
 	@test -s $(ROUTED_DEF) || { echo "FAIL check_floorplan: $(ROUTED_DEF) missing"; exit 1; }
 	@CHECK_ROUTED=1 CHECK_DEF=$(ROUTED_DEF) $(LAYOUT) -log $(FLOW_DIR)/check_routed.log scripts/check_floorplan.tcl > /dev/null; \
 	    status=$$?; grep -E "^(FAIL|PASS|note)" $(FLOW_DIR)/check_routed.log; \
@@ -197,9 +205,9 @@ check-routed: $(FLOW_DIR)/route.odb
 # Every buffer that hold repair added, in any stage and for any mode,
 # is held to 8% of the standard-cell area.
 HOLD_AREA_LIMIT = 8
-HOLD_REPAIR_LOGS = $(foreach stage,place cts grt route,$(FLOW_DIR)/$(stage).log)
+HOLD_REPAIR_LOGS = $(foreach stage,place cts grt route eco,$(FLOW_DIR)/$(stage).log)
 
-hold-area: $(FLOW_DIR)/route.odb
+hold-area: $(FLOW_DIR)/eco.odb
 	@test -s $(ROUTED_DEF) || { echo "FAIL hold-area: $(ROUTED_DEF) missing"; exit 1; }
 	@CHECK_DEF=$(ROUTED_DEF) HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) HOLD_REPAIR_LOGS="$(HOLD_REPAIR_LOGS)" \
 	    HOLD_REPAIR_MESSAGE="$(HOLD_REPAIR_MESSAGE)" \
@@ -211,7 +219,7 @@ hold-area: $(FLOW_DIR)/route.odb
 # delay and skew at the slow and the fast corner.
 PLANNED_INSTANCES = 33000
 
-clock-report: $(FLOW_DIR)/route.odb
+clock-report: $(FLOW_DIR)/eco.odb
 	@status=0; for corner in slow fast; do \
 	    log=$(FLOW_DIR)/clock_report_$$corner.log; \
 	    CLOCK_CORNER=$$corner CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(ROUTED_SPEF) SDC_FILE=constraints/func.sdc \
@@ -240,7 +248,7 @@ ci-flow: check-design check-floorplan
 # mode. The check refuses paths through links and inputs in its own
 # folder, so it runs in the resolved folder with its inputs in in/.
 $(FLOW_DIR)/place.v: $(FLOW_DIR)/place.odb
-$(FLOW_DIR)/final.v: $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/final.v: $(FLOW_DIR)/eco.odb
 
 equivalence: $(EQUIVALENCE_NET)
 	rm -rf $(EQUIVALENCE_DIR)

@@ -16,7 +16,7 @@ read_lef $sram_lef
 set kind [string toupper [lindex [split $corner _] 0]]
 read_liberty $env(CELL_LIB_$kind)
 read_liberty $env(SRAM_LIB_$kind)
-read_db $flow_dir/route.odb
+read_db $flow_dir/final.odb
 
 # --------------------------------------------------------------
 #  Parasitics

@@ -8,8 +8,8 @@ set mode        $env(HANDOFF_MODE)
 set handoff_dir $env(HANDOFF_DIR)
 
 read_libraries slow
-read_db $flow_dir/route.odb
-read_spef $flow_dir/route.spef
+read_db $flow_dir/final.odb
+read_spef $flow_dir/final.spef
 
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc

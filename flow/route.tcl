@@ -1,5 +1,5 @@
 # ==============================================================
-#  route.tcl   Detailed routing stage, fill and final files
+#  route.tcl   Detailed routing stage and fill
 # ==============================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -35,8 +35,6 @@ check_antennas -report_file $flow_dir/reports/route/antenna.rpt
 # --------------------------------------------------------------
 
 save_stage route
-file copy -force $flow_dir/route.def $flow_dir/final.def
-file copy -force $flow_dir/route.v   $flow_dir/final.v
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/route.spef
