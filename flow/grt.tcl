@@ -19,8 +19,7 @@ file mkdir $flow_dir/reports/grt
 #  Global route
 # --------------------------------------------------------------
 
-global_route -guide_file $flow_dir/grt.guide \
-    -congestion_report_file $flow_dir/reports/grt/congestion.rpt
+global_route -congestion_report_file $flow_dir/reports/grt/congestion.rpt
 estimate_parasitics -global_routing
 
 # --------------------------------------------------------------
@@ -42,6 +41,9 @@ estimate_parasitics -global_routing
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_antennas -report_file $flow_dir/reports/grt/antenna.rpt
 
+# The guides are written once repair has settled the nets, since a
+# buffer that repair removes leaves a guide for a net that is gone.
+write_guides $flow_dir/grt.guide
 estimate_parasitics -global_routing
 save_stage grt
 report_stage grt

@@ -13,6 +13,7 @@ set cts_max_skew       0.15
 set sram_clock_pins    {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set sram_clock_buffer  sg13g2_buf_8
 set sram_clock_delay   sg13g2_dlygate4sd3_1
+set sram_clock_fine_delay sg13g2_buf_16
 set sram_clock_lead    {0.8 1.0}
 
 # --------------------------------------------------------------
@@ -130,6 +131,17 @@ proc balance_memory_branch {root_net root_x root_y sram_pins} {
         set root_net $delay_net
         detailed_placement
         estimate_parasitics -placement
+
+        # A delay cell that overshoots the band is swapped for a buffer,
+        # whose smaller step ends the loop inside it or above it.
+        set lead [expr {[mean_arrival $register_pins slow] - [mean_arrival $sram_pins slow]}]
+        if {$lead < $lead_min} {
+            set cell [[lindex [$delay_net getITerms] 0] getInst]
+            foreach iterm [$delay_net getITerms] { if {[$iterm isOutputSignal]} { set cell [$iterm getInst] } }
+            $cell swapMaster [[ord::get_db] findMaster $::sram_clock_fine_delay]
+            detailed_placement
+            estimate_parasitics -placement
+        }
     }
     if {$lead < $lead_min} { puts [format "cts: warning, memory clock leads by only %.3f ns" $lead] }
 }
