@@ -106,14 +106,14 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.key
 	@cat $(FLOW_DIR)/reports/place/summary.txt
 
 $(FLOW_DIR)/cts.key: $(FLOW_DIR)/place.odb FORCE
-	@$(KEY) $@ $(FLOW_DIR)/place.def $(SDC_FILE) $(CONSTRAINTS) flow/cts.tcl $(BLOCK_FLOW)/clock.tcl $(FLOW_COMMON)
+	@$(KEY) $@ $(FLOW_DIR)/place.def $(SDC_FILE) $(CONSTRAINTS) flow/cts.tcl flow/scan.tcl $(BLOCK_FLOW)/clock.tcl $(FLOW_COMMON)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
 	$(LAYOUT) -log $(FLOW_DIR)/cts.log flow/cts.tcl > /dev/null
 	@cat $(FLOW_DIR)/reports/cts/summary.txt $(FLOW_DIR)/reports/cts/tree.txt
 
 $(FLOW_DIR)/grt.key: $(FLOW_DIR)/cts.odb FORCE
-	@$(KEY) $@ $(FLOW_DIR)/cts.def $(SDC_FILE) $(CONSTRAINTS) flow/grt.tcl $(FLOW_COMMON)
+	@$(KEY) $@ $(FLOW_DIR)/cts.def $(SDC_FILE) $(CONSTRAINTS) flow/grt.tcl flow/scan.tcl $(FLOW_COMMON)
 
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key
 	$(LAYOUT) -log $(FLOW_DIR)/grt.log flow/grt.tcl > /dev/null
@@ -127,7 +127,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
 	@cat $(FLOW_DIR)/reports/route/summary.txt
 
 $(FLOW_DIR)/eco.key: $(FLOW_DIR)/route.odb FORCE
-	@$(KEY) $@ $(FLOW_DIR)/route.def $(FLOW_DIR)/scan_chains.txt $(CONSTRAINTS) flow/eco.tcl $(BLOCK_FLOW)/eco.tcl $(FLOW_COMMON)
+	@$(KEY) $@ $(FLOW_DIR)/route.def $(FLOW_DIR)/scan_chains.txt $(CONSTRAINTS) flow/eco.tcl flow/scan.tcl $(BLOCK_FLOW)/eco.tcl $(FLOW_COMMON)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key
 	$(LAYOUT) -log $(FLOW_DIR)/eco.log flow/eco.tcl > /dev/null

@@ -3,6 +3,7 @@
 # ==============================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 source [file join $block_dir clock.tcl]
 
 load_stage place {slow fast}
@@ -43,6 +44,8 @@ balance_memory_branch $root_net $root_x $root_y $sram_pins
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+restore_scan_links $flow_dir/scan_chains.txt $fanout_limit
+estimate_parasitics -placement
 set area_before_hold [rsz::design_area]
 repair_hold
 set hold_area [expr {[rsz::design_area] - $area_before_hold}]

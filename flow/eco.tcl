@@ -3,6 +3,7 @@
 # ==============================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 source [file join $block_dir eco.tcl]
 
 set report_dir $flow_dir/reports/eco
@@ -175,6 +176,7 @@ if {![llength $repairs]} {
     if {"setup" in $repairs} {
         repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
     }
+    restore_scan_links $flow_dir/scan_chains.txt $fanout_limit
     if {"hold" in $repairs} {
         repair_timing -hold -hold_margin $eco_hold_margin
     }

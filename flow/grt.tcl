@@ -3,6 +3,7 @@
 # ==============================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 load_stage cts {slow fast}
 set ::clock_tree_built 1
@@ -30,6 +31,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+restore_scan_links $flow_dir/scan_chains.txt $fanout_limit
 repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/grt/congestion.rpt

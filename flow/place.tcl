@@ -47,6 +47,7 @@ set_dont_touch [get_nets {scan_out_*_chain}]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+restore_scan_links $flow_dir/scan_chains.txt $fanout_limit
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring

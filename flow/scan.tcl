@@ -1,5 +1,5 @@
 # ==============================================================
-#  scan.tcl   Scan flop swap and chain stitching
+#  scan.tcl   Scan flop swap, chain stitching and link upkeep
 # ==============================================================
 
 # A buffer beside a scan port, between the port's net and the chain,
@@ -222,4 +222,106 @@ proc remove_unloaded_ties {} {
         }
         if {!$used} { odb::dbInst_destroy $inst }
     }
+}
+
+# --------------------------------------------------------------
+#  Links
+# --------------------------------------------------------------
+
+# Each link of the chain order file as {source sink pin}. A source is
+# a scan_in port, a flop or a lockup latch, and a sink is a flop's
+# SCD, a latch's D or the A pin of a chain's output gate.
+proc read_scan_links {order_file} {
+    set links  {}
+    set chain  ""
+    set source ""
+    set number 0
+    set handle [open $order_file]
+    while {[gets $handle line] >= 0} {
+        incr number
+        if {[regexp {^chain (\d+) length \d+ (scan_in\[\d+\]) scan_out\[\d+\]$} $line -> next port]} {
+            if {$chain ne ""} { lappend links [list $source scan_out_gate_$chain A] }
+            set chain $next
+            set source $port
+        } elseif {$chain ne "" && [regexp {^  (\S+) lockup \S+ -> \S+$} $line -> name]} {
+            lappend links [list $source $name D]
+            set source $name
+        } elseif {$chain ne "" && [regexp {^  (\S+) \S+$} $line -> name]} {
+            lappend links [list $source $name SCD]
+            set source $name
+        } else {
+            close $handle
+            error "$order_file:$number: unparsed line"
+        }
+    }
+    close $handle
+    if {$chain eq ""} { error "$order_file: no chain" }
+    lappend links [list $source scan_out_gate_$chain A]
+    return $links
+}
+
+proc scan_link_cell {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "scan link cell $name not in the layout" }
+    return $inst
+}
+
+# A flop's or latch's output net, or the net behind a port's buffer
+proc scan_link_source {source} {
+    if {[[ord::get_db_block] findBTerm $source] ne "NULL"} {
+        return [[[scan_link_cell "[string map {[ _ ] {}} $source]_buffer"] findITerm X] getNet]
+    }
+    [[scan_link_cell $source] findITerm Q] getNet
+}
+
+# Repair buffers a flop's output net with the next scan input on it,
+# and each later repair can hang the link deeper (ten cells were
+# seen). After every setup and design repair the links are therefore
+# put back on their source's own net, ahead of hold repair. A link
+# buffer of its own for every flop would cost about 5% of the cell
+# area, and repair still moved such dont_touch loads when it split a
+# fanout. Cells that serve the link alone, such as hold buffers and
+# repeaters, stay with it.
+proc restore_scan_links {order_file fanout_limit} {
+    set restored 0
+    set full 0
+    foreach link [read_scan_links $order_file] {
+        lassign $link source sink pin
+        set source_net [scan_link_source $source]
+        set top  [[scan_link_cell $sink] findITerm $pin]
+        set move $top
+        set inverted 0
+        for {set depth 0} {$depth < 64} {incr depth} {
+            set net [$top getNet]
+            if {$net eq $source_net} { set move ""; break }
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+            }
+            if {$driver eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+            set cell [$driver getInst]
+            set master [[$cell getMaster] getName]
+            if {[string match sg13g2_inv_* $master]} {
+                set inverted [expr {!$inverted}]
+            } elseif {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+                break
+            }
+            set top [$cell findITerm A]
+            if {!$inverted} { set move $top }
+        }
+        if {$move eq ""} continue
+
+        # The source net keeps to the fanout limit: a link whose
+        # source is full stays where repair put it, and is counted.
+        if {[llength [$source_net getITerms]] - 1 >= $fanout_limit} {
+            incr full
+            continue
+        }
+        set old_net [$move getNet]
+        $move disconnect
+        $move connect $source_net
+        remove_dead_drivers $old_net
+        incr restored
+    }
+    puts "scan: $restored links put back on their source, $full left behind a full source net"
 }

@@ -31,6 +31,10 @@ set lockup_latch       sg13g2_dllrq_1
 set scan_out_gate      sg13g2_and2_1
 set scan_port_buffer   sg13g2_buf_2
 set tie_high           {sg13g2_tiehi L_HI}
+set scan_link_depth    2
+
+# Liberty's default_max_fanout
+set fanout_limit       8
 
 # --------------------------------------------------------------
 #  Power grid

@@ -278,6 +278,65 @@ verdict [expr {[llength $lengths] == $scan_chains && $spread <= 1 && ![llength $
     [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$scan_chains chains of [lsort -integer -unique $lengths] flops, $chained of $flop_total scan flops chained, $plain plain flops"}]
 
 # --------------------------------------------------------------
+#  Scan links
+# --------------------------------------------------------------
+
+# Each link of the chain order file is followed back from its scan
+# input to the source that the file gives it. At most two cells may
+# stand between them, hold buffers and repeaters included. A scan_in
+# port's own buffer counts as one.
+set chain_file [expr {[info exists env(CHECK_CHAINS)] && $env(CHECK_CHAINS) ne "" ? $env(CHECK_CHAINS) : "$env(FLOW_DIR)/scan_chains.txt"}]
+
+proc link_depth {source sink pin} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $sink]
+    if {$inst eq "NULL"} { return "no cell $sink" }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} { return "$sink/$pin unconnected" }
+    for {set depth 0} {$depth <= 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $source} { return $depth }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "no driver of [$net getName]" }
+        set cell [$driver getInst]
+        if {[$cell getName] eq $source} { return $depth }
+        set input [$cell findITerm A]
+        set master [[$cell getMaster] getName]
+        if {$input eq "NULL" || !([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+                                  [string match sg13g2_dlygate* $master])} {
+            return "reaches [$cell getName] ($master), not $source"
+        }
+        set net [$input getNet]
+    }
+    return "more than 32 cells from $source"
+}
+
+if {[catch {read_scan_links $chain_file} links]} {
+    verdict 0 scan_links "cannot read the chain order: $links"
+} else {
+    set depths {}
+    set faults {}
+    foreach link $links {
+        lassign $link source sink pin
+        set depth [link_depth $source $sink $pin]
+        if {![string is integer -strict $depth]} {
+            lappend faults "$source -> $sink: $depth"
+            continue
+        }
+        dict incr depths $depth
+        if {$depth > $scan_link_depth} { lappend faults "$source -> $sink/$pin through $depth cells" }
+    }
+    set spread [join [lmap {depth count} [lsort -integer -stride 2 $depths] { expr {"$count at $depth"} }] ", "]
+    verdict [expr {![llength $faults] && [dict size $depths]}] scan_links \
+        [expr {[llength $faults] ? "[llength $faults] of [llength $links] links ($spread): [join [lrange $faults 0 4] {; }]" :
+               "[llength $links] links of $chain_file, cells between source and scan input: $spread (limit $scan_link_depth)"}]
+}
+
+# --------------------------------------------------------------
 #  Routing layers
 # --------------------------------------------------------------
 
