@@ -48,6 +48,7 @@ restore_scan_links $flow_dir/scan_chains.txt $fanout_limit
 estimate_parasitics -placement
 set area_before_hold [rsz::design_area]
 repair_hold
+fold_scan_links $flow_dir/scan_chains.txt $scan_link_depth $scan_hold_cell $hold_margin $fanout_limit
 set hold_area [expr {[rsz::design_area] - $area_before_hold}]
 detailed_placement
 check_placement -verbose

@@ -179,6 +179,7 @@ if {![llength $repairs]} {
     restore_scan_links $flow_dir/scan_chains.txt $fanout_limit
     if {"hold" in $repairs} {
         repair_timing -hold -hold_margin $eco_hold_margin
+        fold_scan_links $flow_dir/scan_chains.txt $scan_link_depth $scan_hold_cell $eco_hold_margin $fanout_limit
     }
 
     # Only new and resized cells are legalized: every other cell is

@@ -33,6 +33,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 restore_scan_links $flow_dir/scan_chains.txt $fanout_limit
 repair_hold
+fold_scan_links $flow_dir/scan_chains.txt $scan_link_depth $scan_hold_cell $hold_margin $fanout_limit
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/grt/congestion.rpt
 estimate_parasitics -global_routing

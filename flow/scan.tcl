@@ -325,3 +325,77 @@ proc restore_scan_links {order_file fanout_limit} {
     }
     puts "scan: $restored links put back on their source, $full left behind a full source net"
 }
+
+# Hold repair can string three or more buffers of sg13g2_buf_1 on one
+# link, each worth 0.04 to 0.1 ns at the fast corner, or put one in
+# front of both a link and other loads. Where a link passes its depth
+# limit, the hold buffers of its own are taken out, the link is put
+# back on its source, and up to two delay cells are added in front of
+# the scan input, the second only while it still misses the hold
+# margin. Repeaters of long links stay.
+proc fold_scan_links {order_file depth_limit delay_cell hold_margin fanout_limit} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set folded 0
+    set stuck  0
+    foreach link [read_scan_links $order_file] {
+        lassign $link source sink pin
+        set source_net [scan_link_source $source]
+        set sink_pin [[scan_link_cell $sink] findITerm $pin]
+        lassign [scan_link_path $sink_pin $source_net] own depth
+        set allowed [expr {$depth_limit - ([$block findBTerm $source] ne "NULL")}]
+        if {$depth eq "" || $depth <= $allowed} continue
+
+        set holds [lmap cell $own { expr {[regexp {^hold\d+$} [$cell getName]] ? $cell : [continue]} }]
+        set room  [expr {$allowed - [llength $own] + [llength $holds]}]
+        if {$room < 1} { incr stuck; continue }
+        if {[llength $holds]} { remove_buffers [get_cells [lmap cell $holds { $cell getName }]] }
+
+        lassign [scan_link_path $sink_pin $source_net] own depth
+        set top [expr {[llength $own] ? [[lindex $own end] findITerm A] : $sink_pin}]
+        if {[$top getNet] ne $source_net} {
+            if {[llength [$source_net getITerms]] - 1 >= $fanout_limit} { incr stuck; continue }
+            set old_net [$top getNet]
+            $top disconnect
+            $top connect $source_net
+            remove_dead_drivers $old_net
+        }
+
+        set load [get_pins -quiet "$sink/$pin"]
+        if {![llength $load]} { error "scan: no timing pin $sink/$pin" }
+        lassign [[scan_link_cell $sink] getLocation] x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        for {set count 0} {$count < $room} {incr count} {
+            insert_buffer -buffer_cell $delay_cell -load_pins $load -buffer_name scan_hold -location $location
+            if {[get_property $load slack_min] >= $hold_margin} break
+        }
+        incr folded
+    }
+    puts "scan: $folded links over the depth limit took delay cells for their hold buffers, $stuck could not"
+}
+
+# The cells that serve a link alone, from its scan input upwards, and
+# the number of cells up to its source, empty where the source is
+# not reached through buffers and inverters.
+proc scan_link_path {sink_pin source_net} {
+    set own {}
+    set shared 0
+    set top $sink_pin
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$top getNet]
+        if {$net eq $source_net} { return [list $own $depth] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || [llength [$net getBTerms]]} break
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        set buffer [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+        if {!$buffer && ![string match sg13g2_inv_* $master]} break
+        if {[llength [$net getITerms]] != 2 || !$buffer} { set shared 1 }
+        if {!$shared} { lappend own $cell }
+        set top [$cell findITerm A]
+    }
+    list $own ""
+}
