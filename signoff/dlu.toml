@@ -152,3 +152,11 @@ name    = "slow_view_arc"
 build   = "python3 tests/cases/faults/slow_view_arc.py"
 command = "make check-views"
 says    = "FAIL check-views: func slow_1p08V_125C m_axis_tvalid late arrival"
+
+# The routed layout is brought up to date first, so that a stage
+# rebuilt by the check cannot undo the damage.
+[[fault]]
+name    = "lockup_latch_skipped_routed"
+build   = "make THREADS=4 final && python3 tests/cases/faults/skip_lockup_routed.py"
+command = "make THREADS=4 chain-crossings"
+says    = "FAIL chain 0 scan_lockup"
