@@ -134,6 +134,16 @@ proc stitch_scan_chains {chain_count scan_masters latch_master gate_master tie_h
     }
     foreach key {3 2 1 0} { set flops [lsort -integer -index $key $flops] }
 
+    # A synchronizer's first stage must not be the last flop of a domain,
+    # where it would also drive a lockup latch: trade it with the flop
+    # before it.
+    for {set index 1} {$index < [llength $flops] - 1} {incr index} {
+        set flop [lindex $flops $index]
+        if {[lindex $flop 0] == [lindex $flops [expr {$index + 1}] 0]} continue
+        if {![string match $first_stage_pattern [[lindex $flop 4] getName]]} continue
+        set flops [lreplace $flops [expr {$index - 1}] $index $flop [lindex $flops [expr {$index - 1}]]]
+    }
+
     set total [llength $flops]
     set base  [expr {$total / $chain_count}]
     set extra [expr {$total % $chain_count}]
