@@ -102,14 +102,14 @@ reason = "core reset, released through dlu_reset_sync"
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "ring_rst_n", "trst_n"]
-modes  = ["capture"]
-reason = "test mode bypasses the reset synchronizer and the tester holds every reset inactive during capture"
+modes  = ["capture", "shift"]
+reason = "test mode bypasses the reset synchronizer and the tester holds every reset inactive during shift and capture"
 
 [[crossing]]
 scheme = "other"
 from   = ["tms", "tdi", "ring_si", "ring_en"]
-modes  = ["capture"]
-reason = "the tester holds the ring and TAP inputs steady while the chains capture"
+modes  = ["capture", "shift"]
+reason = "the tester holds the ring and TAP inputs steady while the chains shift and capture"
 
 # --------------------------------------------------------------
 #  Faults
