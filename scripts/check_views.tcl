@@ -63,10 +63,14 @@ proc port_time {port direction delay} {
     if {$direction eq "input"} {
         set ends [find_timing_paths -from [get_ports $port] -path_delay $delay -group_path_count 1]
     } else {
-        set ends [find_timing_paths -to [get_ports $port] -path_delay $delay -group_path_count 1]
+        set ends [find_timing_paths -to [get_ports $port] -path_delay $delay -group_path_count 20 -endpoint_path_count 20]
     }
     set worst ""
     foreach end $ends {
+        # An output is compared on its clock-to-output paths. The path
+        # from scan_en to scan_out has two cycles in the block, which
+        # the view cannot carry.
+        if {$direction eq "output" && [[get_property $end startpoint] is_top_level_port]} continue
         set slack [get_property $end slack]
         if {![string is double -strict $slack] || abs($slack) > 1e6} continue
         if {$worst eq "" || $slack < [get_property $worst slack]} { set worst $end }
