@@ -148,8 +148,11 @@ if {$sdc_mode eq "shift"} {
 } else {
     # Outside shift scan_out is held at 0 by scan_en, and scan_in
     # reaches only SCD pins that capture nothing. scan_in is bounded
-    # by one core period so that those pins stay timed.
-    set_max_delay -ignore_clock_latency $clk_period -from [get_ports {scan_in[*]}]
+    # by one core period so that those pins stay timed. The layout flow
+    # gives it the 20 ns that shift leaves it instead, so that repair
+    # does not speed up the long wires from the pins to the chains.
+    set scan_in_bound [expr {$sdc_mode eq "flow" ? 20.0 : $clk_period}]
+    set_max_delay -ignore_clock_latency $scan_in_bound -from [get_ports {scan_in[*]}]
     set_false_path -hold -from [get_ports {scan_in[*]}]
 }
 

@@ -36,9 +36,11 @@ remove_unloaded_ties
 global_connect
 
 # Repair must keep the chain ends as stitched: the output gate, the
-# port buffers and the short net between gate and buffer.
+# port buffers, the short net between gate and buffer, and the wire
+# from each input buffer to its chain's first flop, which the 16x
+# buffer drives alone however far the chain starts from its pin.
 set_dont_touch [get_cells {scan_out_gate_* scan_in_*_buffer scan_out_*_buffer}]
-set_dont_touch [get_nets {scan_out_*_chain}]
+set_dont_touch [get_nets {scan_out_*_chain scan_in_*_chain}]
 
 # --------------------------------------------------------------
 #  Repair and legalization

@@ -29,7 +29,7 @@ set site_width     0.48
 set scan_flop_map      {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set lockup_latch       sg13g2_dllrq_1
 set scan_out_gate      sg13g2_and2_1
-set scan_port_buffer   sg13g2_buf_8
+set scan_port_buffer   sg13g2_buf_16
 set tie_high           {sg13g2_tiehi L_HI}
 set scan_link_depth    2
 set scan_hold_cell     sg13g2_dlygate4sd3_1
