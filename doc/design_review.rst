@@ -120,25 +120,73 @@ S2 and S4 change that of R3, S3 that of R10 and S5 that of R7.
                                                                test bypass.
    ==  ============================================  ========  ============================================  =====================
 
-3 Results
+3 Closure Review
+================
+
+The routed block was read again for what a physical design engineer taking
+the hand-off would find in the constraints, the flow, the run records and
+the worst paths. The faults below were found, and each was fixed at its
+cause. The last three were found while fixing the first ones.
+
+.. table:: Findings of the closure review
+
+   ==  ============================================  ========  ============================================  =====================
+   ID  Failing case                                  Severity  Fix                                           Covered by
+   ==  ============================================  ========  ============================================  =====================
+   C1  Shift hold across the three clocks was        high      In shift the three clocks are synchronous     sign-off slack
+       removed in every mode, so a missing or                  with 1.0 ns of tester skew as uncertainty,    (shift), make
+       misclocked lockup latch would pass. With a              and only the functional crossing endpoints    chain-crossings,
+       lockup bypassed, hold passed at +0.17 ns                keep a hold exception, named by pin.          run 008
+       or was not checked.
+   C2  scan_en was constant in every mode and a      medium    Timed as an input with its 20 ns budget in    sign-off slack
+       false path in the flow, so its tree was                 shift, the scan_out gates moved behind its    (shift), make
+       timed nowhere. It was a chain of about 40               port buffer, and the flow holds the tree to   chain-crossings,
+       cells, 12.4 ns long.                                    5 ns. The ECO stage repairs its hold.         run 008
+   C3  The memory model had no usage rules, so a     medium    The model reports the datasheet's rules as    bench, mutants,
+       memory enable stuck at 1 went unseen and no             bench errors. The rule found a real fault     run 010
+       check held the enables low around BIST_EN.              (C7).
+   C4  No ECO stage, and no setup, floorplan,        medium    flow/dlu holds the block's setup, floorplan,  make signoff, run
+       clock and ECO files per block.                          clock and ECO files. The ECO stage repairs    011
+                                                               every mode at both corners on the routed
+                                                               database and reroutes only touched nets.
+   C5  Repair hung a scan link ten inverters deep    low       Links are put back on their flop after each   make check-routed,
+       in a functional fanout tree.                            repair, and the floorplan check fails on a    run 012
+                                                               link deeper than two cells.
+   C6  The review table and integration notes        low       Brought in line with the design and runs.     this document
+       named a replaced run and estimated chain
+       lengths.
+   C7  A core reset in a memory test run cleared     medium    BIST_EN now clears one edge after the BIST    bench (mbist),
+       BIST_EN right after a cycle with a BIST                 read and write.                               run 010
+       access, against the macro's datasheet.
+   C8  A path from scan_en through the output        low       Two shift cycles from scan_en to scan_out,    scan bench
+       gates to scan_out had 40 ns of port budget              and the tester strobes scan_out only after    assertion, run 008
+       in a 40 ns cycle.                                       a whole cycle of steady scan_en.
+   ==  ============================================  ========  ============================================  =====================
+
+4 Results
 =========
 
-Every test and run named in the two tables passed in the whole sign-off
-run 9 of the run table (runs/runs.rst), with the project's own checks
-that ``make signoff`` adds. The figures that the findings turn on are
-listed below.
+Every test and run named in the three tables passed in the whole sign-off
+run 15 of the run table (runs/runs.rst, commit 838c8ec), with the
+project's own checks that ``make signoff`` adds. The figures that the
+findings turn on are listed below.
 
 .. table:: Figures behind the findings
 
    =======  ==========================================  ==============================
-   Finding  Figure                                      Run 9
+   Finding  Figure                                      Run 15
    =======  ==========================================  ==============================
    R1       idle latency, last input beat to result     538 cycles (limit 560)
    R5       results lost with m_axis_tready held low    none (backpressure run)
-   R8       routed utilization                          55.89% (band 55% to 57%)
-   R9       hold buffers over standard-cell area        0.081% (limit 8%)
-   R9       SRAM clock branch ahead of registers, slow  0.86 ns (planned 0.8 to 1.0)
+   R8       routed utilization                          55.97% (band 55% to 57%)
+   R9       hold buffers over standard-cell area        0.292% (limit 8%)
+   R9       SRAM clock branch ahead of registers, slow  0.94 ns (planned 0.8 to 1.0)
    R10, S3  March C-, request to input open, RTL        5,145 cycles (limit 6,000)
-   R10      random-fill shift power against workload    14.4 mW against 79.6 mW
+   R10      random-fill shift power against workload    14.7 mW against 80.0 mW
    S1       case scaling, true hypothesis chosen        every result matches the model
+   C1       shift hold with 1.0 ns clock skew, fast     +0.088 ns
+   C1       hold with a lockup latch bypassed, fast     -0.76 ns (check fails)
+   C2       scan_en to SE pins, longest, slow           5.417 ns (budget 20 ns)
+   C3, C7   memory usage rule errors in the bench       none (12 on the old RTL)
+   C5       scan links deeper than two cells            0 of 5,123 (14 before)
    =======  ==========================================  ==============================

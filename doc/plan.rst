@@ -369,7 +369,7 @@ unload at 25 MHz therefore takes about 25.6 us per pattern.
 The slow corner sets every budget below. The figures of sections 5.1 to 5.6
 are the planning estimates made before the first synthesis. Section 5.7 names
 the run that measures each budget and gives its figure from the whole
-sign-off run 9 of the run table (runs/runs.rst).
+sign-off run 15 of the run table (runs/runs.rst).
 
 5.1 Core area and outline
 -------------------------
@@ -486,7 +486,7 @@ drop is judged at the slow corner.
 5.7 Summary
 -----------
 
-The budgets, their planned figures and the figures of run 9 are listed
+The budgets, their planned figures and the figures of run 15 are listed
 below. Utilization and outline come from the routed floorplan script, the
 read path from sign-off timing, hold area from the hold-buffer script, the
 cycle counts from the bench and the netlist BIST check, and the drop from
@@ -495,14 +495,14 @@ sign-off.
 .. table:: Budgets
 
    =============================  =========================  =======================  =================================
-   Item                           Limit                      Planned                  Run 9
+   Item                           Limit                      Planned                  Run 15
    =============================  =========================  =======================  =================================
-   utilization, routed            55% to 57%                 56%                      55.89%
+   utilization, routed            55% to 57%                 56%                      55.97%
    outline                        1.5:1                      2,168 x 1,446 um         2,251.2 x 1,500.7 um
-   SRAM read path, slow corner    no setup violation         2.1 ns for the data net  setup slack +0.541 ns (all paths)
-   hold buffer area, all modes    under 8% of cell area      SRAM inputs under 4%     0.081%
+   SRAM read path, slow corner    no setup violation         2.1 ns for the data net  setup slack +1.020 ns (all paths)
+   hold buffer area, all modes    under 8% of cell area      SRAM inputs under 4%     0.292%
    detection interval, sustained  at most 540 cycles         516 cycles               514 cycles
    result latency, block idle     at most 560 cycles         545 cycles               538 cycles
    memory test, request to done   at most 6,000 cycles       5,200 cycles             5,145 (RTL), 5,177 (netlist)
-   static IR drop per rail        1.6% at the heavier power  within the limit         0.98% at 79.6 mW
+   static IR drop per rail        1.6% at the heavier power  within the limit         0.98% at 80.0 mW
    =============================  =========================  =======================  =================================

@@ -101,7 +101,27 @@ them against the 50 ns ring clock, so no stage before the ECO repairs
 them, and the rebuilt placement lengthened the second. The flow's own
 worst setup after routing rose from +0.634 to +0.926 ns.
 
-5 Open Points
+5 Links From the Scan Inputs
+============================
+
+Once the shift constraints and the 8x scan port buffer had moved the
+placement, the link from ``scan_in[7]`` to the first flop of chain 7,
+3.2 mm away in the east strip, came out three cells deep at placement
+(the port buffer and two repeaters that repair had hung on it), and the
+placed check in CI failed on it:
+
+.. code-block:: text
+
+   FAIL scan_links: 1 of 5123 links (5057 at 0, 61 at 1, 4 at 2, 1 at 3):
+        scan_in[7] -> u_result.record\[2\]\[3\]$_DFFE_PP_/SCD through 3 cells
+
+The scan input buffers are now 16x, and the nets from them to the chains
+are dont_touch, so that repair leaves those wires alone. With that the
+placed layout has 5,050 links at 0 cells, 71 at 1 and 2 at 2, and the
+routed one 4,995, 115 and 13, and the ECO stage finds no slew or
+capacitance miss on them.
+
+6 Open Points
 =============
 
 No source net at the fanout limit was met in any run, and the

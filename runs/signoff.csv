@@ -4,16 +4,17 @@ dlu,bench_mbist_cycles,5145
 dlu,bench_result_latency_cycles,538
 dlu,bench_workload_end_ns,106275
 dlu,bench_workload_start_ns,32997
-dlu,cell_area_um2,732856
+dlu,cell_area_um2,735761
 dlu,core_area_um2,3.37829e+06
 dlu,die_area_um2,3.44143e+06
-dlu,excepted_endpoints,3698
-dlu,exceptions,14
-dlu,hold_slack_ns,0.082994
+dlu,excepted_endpoints,3521
+dlu,exceptions,20
+dlu,hold_slack_ns,0.088064
 dlu,max_delays_ns,47.518
+dlu,multicycles,3
 dlu,period_ns,7.518
-dlu,power_mw,79.5711
-dlu,setup_slack_ns,0.540803
-dlu,synth_cells,41922
-dlu,timed_endpoints,45082
-dlu,wire_length_um,3.08256e+06
+dlu,power_mw,80.0431
+dlu,setup_slack_ns,1.0201
+dlu,synth_cells,41952
+dlu,timed_endpoints,50147
+dlu,wire_length_um,3.00373e+06
