@@ -1,5 +1,5 @@
 .. ============================================================
-..  integration.rst   Notes for the chip integration team
+..  integration.rst   Datasheet for chip integration and test
 .. ============================================================
 
 ===========================
@@ -8,92 +8,168 @@ Gapan-DLU Integration Notes
 
 The DLU is a hard block of the radar processor, placed between the Doppler
 FFT and CFAR block (west) and the tracking DSP (east). It is delivered as a
-routed macro of about 2,168 x 1,446 um (estimated, frozen after the first
-full layout) that contains about 33,000 cells and twelve two-port SRAMs. Its
-ports and behaviour are given in the Gapan-DLU Interface Specification, and
-its floorplan and budgets in the Gapan-DLU Design Plan.
+routed macro of 2,270.40 x 1,515.78 um (3,441,427 um2) that contains
+49,257 placed instances and twelve two-port SRAMs. Its ports and
+behaviour are given in the Gapan-DLU Interface Specification, and its
+floorplan and budgets in the Gapan-DLU Design Plan. Unless a figure names
+another run, the measured figures below come from the whole sign-off run
+15 of the run table (runs/runs.rst) on commit 838c8ec.
 
-1 Clocks
+1 Outline and Pins
+==================
+
+The core is 2,251.20 x 1,500.66 um, with a margin of 9.60 um on the west
+and east sides and 7.56 um on the south and north sides to the block edge.
+The stream input lies on the west side and the result output on the east
+side, both centred on the block's middle channel. The ring, TAP, scan and
+test ports lie on the south side under the west part of the block, and
+``clk`` and ``rst_n`` at the south end of the block's central spine. The
+north side has no pins. Every signal pin is a Metal2 or Metal3 shape at the
+block edge. The table of section 1.1 gives each pin's position, and the LEF
+abstract holds the same shapes.
+
+1.1 Pin table
+-------------
+
+.. include:: pins.rst
+
+2 Clocks
 ========
 
-The block needs three free-running clocks. No phase relation between them is
-assumed, and every crossing is synchronized inside the block. The
-frequencies in each mode are listed below.
+The block needs three free-running clocks, each from a source of the chip.
+No phase relation between them is assumed in function, and every crossing
+is synchronized inside the block. The frequencies in each mode are listed
+below.
 
 .. table:: Clock frequencies
 
-   ============  ========  ======  =======  ==========================
-   Clock         Function  Shift   Capture  Relation
-   ============  ========  ======  =======  ==========================
-   ``clk``       133 MHz   25 MHz  133 MHz  asynchronous to the others
-   ``ring_clk``  20 MHz    25 MHz  133 MHz  asynchronous to the others
-   ``tck``       20 MHz    25 MHz  133 MHz  asynchronous to the others
-   ============  ========  ======  =======  ==========================
+   ============  ========  ======  =======  =====================  ==========================
+   Clock         Function  Shift   Capture  Source                 Relation in function
+   ============  ========  ======  =======  =====================  ==========================
+   ``clk``       133 MHz   25 MHz  133 MHz  chip core clock        asynchronous to the others
+   ``ring_clk``  20 MHz    25 MHz  133 MHz  configuration master   asynchronous to the others
+   ``tck``       20 MHz    25 MHz  133 MHz  chip TAP controller    asynchronous to the others
+   ============  ========  ======  =======  =====================  ==========================
 
 The core clock must be running in every mode. ``ring_clk`` must also run
 whenever the core leaves reset, because the core takes its configuration
 from the ring before it accepts the first packet.
 
+2.1 Clock trees and the memory branch
+-------------------------------------
+
+Each clock has its own tree inside the block, from its pin at the south
+edge. The core tree runs up the central spine and into the channels between
+the memory rows. The SRAM clock pins hang on a branch of their own that
+reaches them 0.8 to 1.0 ns ahead of the core registers at the slow corner
+(0.94 ns measured). The branch assumes only that ``clk`` arrives at
+its pin with the slew that the Liberty model states. It takes read-path
+slack and SRAM input hold from the early clock, so it must not be balanced
+away at chip level. The insertion delay of each tree at the port registers
+is given in the timing views.
+
+2.2 Port budgets
+----------------
+
 The budgets below are the share of the clock period that the chip may use
 outside the block. They count from the mean clock arrival at the block's port
-registers, which the Liberty model gives as the insertion delay. The chip's
+registers, which the timing views give as the insertion delay. The chip's
 flops at the two stream interfaces should be balanced to that arrival.
 
-.. table:: Port budgets
+.. table:: Port budgets by mode
 
-   =================================================  ======  ========================
-   Ports                                              Budget  Modes
-   =================================================  ======  ========================
-   ``s_axis_*``                                       3.4 ns  all
-   ``m_axis_*``                                       3.8 ns  all
-   ring ports, ``tms``, ``tdi``, ``tdo``, ``trst_n``  20 ns   function and memory test
-   ``scan_*``                                         20 ns   shift
-   =================================================  ======  ========================
+   =================================================  ===============  ===============  ===============  ===============
+   Ports                                              func             mbist            capture          shift
+   =================================================  ===============  ===============  ===============  ===============
+   ``s_axis_*``                                       3.4 ns           3.4 ns           3.4 ns           3.4 ns
+   ``m_axis_*``                                       3.8 ns           3.8 ns           3.8 ns           3.8 ns
+   ring ports, ``tms``, ``tdi``, ``tdo``, ``trst_n``  20 ns            20 ns            held steady      held steady
+   ``scan_*``                                         not used         not used         not used         20 ns
+   ``test_mode``                                      0                0                1                1
+   =================================================  ===============  ===============  ===============  ===============
 
 Every input is characterized as driven by ``sg13g2_buf_2``, and every output
 as driving 20 fF.
 
-2 Resets
+3 Resets
 ========
 
-Each clock domain has its own active-low reset, and the minimum lengths and
-effects are given in the Interface Specification, section 9. ``rst_n`` can
-be asserted and released at any time, because it is synchronized inside the
-block. ``trst_n`` and ``ring_rst_n`` act directly, so the chip must release
-each synchronously to its own clock within the 20 ns port budget, for
-example from a flop on ``tck`` or ``ring_clk``. Their recovery and removal
-are timed in the block's constraints on that assumption.
+Each clock domain has its own active-low reset, with the minimum lengths
+below (Interface Specification, section 9). ``rst_n`` can be asserted and
+released at any time, because it is synchronized inside the block.
+``trst_n`` and ``ring_rst_n`` act directly, so the chip must release each
+synchronously to its own clock within the 20 ns port budget, for example
+from a flop on ``tck`` or ``ring_clk``. Their recovery and removal are timed
+in the block's constraints on that assumption.
 
-After ``rst_n`` the input stays closed until the configuration has been
-reloaded from the ring (Interface Specification, section 5.4). The resets
-may be released together or in any order. In test mode ``rst_n`` bypasses
-its synchronizer and is controlled by the tester.
+.. table:: Reset lengths
 
-3 Supply
-========
+   ===============  =====================
+   Reset            Minimum length
+   ===============  =====================
+   ``rst_n``        4 ``clk`` cycles
+   ``ring_rst_n``   2 ``ring_clk`` cycles
+   ``trst_n``       2 ``tck`` cycles
+   ===============  =====================
+
+The resets may be released together or in any order. After ``rst_n`` the
+input stays closed until the configuration has been reloaded from the ring
+(Interface Specification, section 5.4). In test mode ``rst_n`` bypasses its
+synchronizer and is controlled by the tester.
+
+4 Power
+=======
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. The array supply
 of the SRAMs is joined to ``VDD`` inside the block. Each rail must be fed on
-TopMetal2 at five points, one at the centre of the block and one at the
-centre of each quadrant, at the positions of the LEF abstract. The block
-uses every routing layer up to Metal5 and has its own straps on Metal5,
-TopMetal1 and TopMetal2, so the chip grid connects to the block on
-TopMetal2 at the feed points.
+TopMetal2 at the five taps below, one at the centre of the core and one at
+the centre of each quadrant, where the LEF abstract has the supply pins.
+Coordinates are in um from the block's lower left corner.
 
-The block's static IR drop limit (Gapan-DLU Design Plan, section 5.6) is
-counted from these feed points. The drop of the chip grid up to the feed
-points adds to it and must come out of the chip's own share.
+.. table:: Supply taps on TopMetal2
 
-4 Pins
-======
+   ==========  ===========  ===========  ===========  ===========
+   Tap         VDD x        VDD y        VSS x        VSS y
+   ==========  ===========  ===========  ===========  ===========
+   centre      1135.200     739.360      1135.200     777.160
+   south-west  572.400      361.360      572.400      399.160
+   south-east  1698.000     361.360      1698.000     399.160
+   north-west  572.400      1117.360     572.400      1155.160
+   north-east  1698.000     1117.360     1698.000     1155.160
+   ==========  ===========  ===========  ===========  ===========
 
-The stream input lies on the west side and the result output on the east
-side, both centred on the block's middle channel. The ring, TAP and scan
-ports lie on the south side under the west part of the block, and ``clk``
-and ``rst_n`` at the south end of the block's central spine. The north side
-has no pins. The exact positions are those of the LEF abstract.
+The supply current below is taken at 1.25 times the heavier of full-rate
+unfolding and random-fill scan shift, which is unfolding.
 
-5 Configuration Ring
+.. table:: Supply figures
+
+   ===========================================  ====================  ===========================
+   Figure                                       Value                 Source
+   ===========================================  ====================  ===========================
+   power, full-rate unfolding, slow corner      80.0 mW               sign-off power, workload
+   power, random-fill scan shift at 25 MHz      14.7 mW               make scan-power
+   current per rail at 1.25 times unfolding     92.6 mA               at 1.08 V
+   static IR drop per rail at unfolding power   0.98%                 sign-off ir, worst rail
+   static IR drop at 1.25 times that power      1.22%                 of the chip's 2% budget
+   ===========================================  ====================  ===========================
+
+The drop is the block's own, counted from the five taps. The drop of the
+chip grid up to the taps adds to it and must come out of the rest of the 2%
+budget.
+
+5 Layers, Keep-outs and Halos
+=============================
+
+Signal routing uses Metal2 to Metal5 (clock nets Metal3 to Metal5), with
+Metal1 inside the cells. The block has its own power straps on Metal5,
+TopMetal1 and TopMetal2, so the chip may route over the block only on
+TopMetal2 between the block's straps, and must join the block's supply only
+at the taps of section 4. The LEF abstract blocks Metal1 to Metal5 over the
+whole block and TopMetal1 and TopMetal2 over the straps. No cell is placed
+within 5 um of an SRAM inside the block. The block needs no keep-out of its
+own at chip level beyond the usual spacing of the pin layers at its edge.
+
+6 Configuration Ring
 ====================
 
 The ring is a daisy chain. ``ring_so`` of the block drives ``ring_si`` of the
@@ -109,7 +185,7 @@ reaches the core. It can wait up to about 62 us while stored detections still
 use the previous one, and a write made meanwhile replaces the waiting one
 (Interface Specification, section 5.3).
 
-6 TAP
+7 TAP
 =====
 
 The block has its own IEEE 1149.1 TAP with a 4-bit instruction register
@@ -120,35 +196,108 @@ add it. The manufacturer field of the IDCODE is 0 and is replaced by the
 chip's own. The value is a constant in the netlist, so it must be given to
 the block team before the netlist is handed off.
 
-7 Scan
+8 Test
 ======
 
-The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
-about 560 flops each (estimated), with lockup latches wherever a chain
-changes clock domain. ``test_mode`` and ``scan_en`` are static and 0 in
-function and during the memory test. ``test_mode`` at 1 opens every clock
-gate, bypasses the core reset synchronizer, clocks the TAP output register
-on the rising edge and holds the SRAM enables off. The SRAMs are therefore
-not covered by scan, but by the memory test. ``scan_out`` is 0 in
-functional operation.
+8.1 Modes and pin settings
+--------------------------
 
-Shift runs at 25 MHz on all three clocks, and capture at 133 MHz on all
-three. The ring and TAP data ports are not timed in shift or capture and
-must be held steady by the tester there. The chain order is delivered as a
-view (section 9).
+The block is tested by full scan in eight chains and by March C- on its
+memories. The pin settings of each mode are given below.
 
-8 Memory Test
-=============
+.. table:: Test modes
+
+   =========  =============  ===========  =================================  ===============================
+   Mode       ``test_mode``  ``scan_en``  Clocks                             Resets
+   =========  =============  ===========  =================================  ===============================
+   func       0              0            free running, section 2            as section 3
+   shift      1              1            one 40 ns waveform on all three    held inactive (1)
+   capture    1              0            one domain pulsed per pattern      held inactive (1)
+   mbist      0              0            free running, ``clk`` at 133 MHz   ``rst_n`` inactive
+   =========  =============  ===========  =================================  ===============================
+
+``test_mode`` at 1 opens every clock gate, bypasses the core reset
+synchronizer, clocks the TAP output register on the rising edge and holds
+the SRAM enables off. The SRAMs are therefore not covered by scan, but by
+the memory test. ``scan_out`` is 0 whenever ``scan_en`` is 0. The ring and
+TAP data ports are not timed in shift or capture and must be held steady by
+the tester there.
+
+8.2 Chains
+----------
+
+The eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Chain 0 holds
+the TAP's flops, then the ring's and then core flops, with a lockup latch
+at each change of clock. Chains 1 to 7 hold core flops only. The lengths
+below were measured by the chain shift simulation on the final netlist
+(``make scan-check``), and the scan view of section 9 lists every cell in
+shift order with its clock and edge.
+
+.. table:: Scan chains
+
+   =====  ===========  ==============
+   Chain  Flops        Lockup latches
+   =====  ===========  ==============
+   0      640          2
+   1-7    639          0
+   =====  ===========  ==============
+
+8.3 Shift waveform
+------------------
+
+The tester shifts at 25 MHz with one waveform on ``clk``, ``ring_clk`` and
+``tck``. All three rise together at the start of the 40 ns cycle and fall at
+20 ns. The block tolerates a skew of up to 1.0 ns between the three clock
+pins, which the shift constraints add to the uncertainty of every path
+between two of the clocks. ``scan_in`` changes between 0 and 20 ns after a
+rising edge and is taken at the next, and ``scan_out`` is valid 20 ns before
+each rising edge. ``scan_in[0]`` counts from ``tck`` and the other scan
+ports from ``clk``.
+
+``scan_en`` must change at least 20 ns before the rising edge that must see
+it, and ``scan_out`` may be strobed only once ``scan_en`` has been steady for
+a whole cycle. The first strobe after capture therefore comes one cycle
+after ``scan_en`` rises. The measured delay from the ``scan_en`` pin to the
+5,113 scan enable pins is 0.651 ns at the shortest (fast corner) and
+5.417 ns at the longest (slow corner).
+
+8.4 Capture
+-----------
+
+Capture runs at 133 MHz with ``scan_en`` at 0, and each pattern captures one
+clock domain only. The test program pulses one of ``clk``, ``ring_clk`` and
+``tck`` in the capture cycle and holds the other two low. Paths between two
+domains are timed without hold in capture, because the three trees are not
+balanced against each other, so a capture pulse on two domains at once
+could take a value that changes within its hold time. With one domain
+pulsed, every crossing path is launched by the last shift edge of its own
+domain. Masking the crossing endpoints would serve as well, but needs their
+list in the test program.
+
+8.5 Reset order in test
+-----------------------
+
+Before the first pattern ``trst_n`` and ``ring_rst_n`` are pulsed for their
+minimum length with the clocks running, and ``rst_n`` for 4 ``clk`` cycles,
+after which all three are held inactive with ``test_mode`` at 1. A reset
+pulsed during a pattern is not supported.
+
+8.6 Memory test
+---------------
 
 The SRAMs are tested by March C- in the block, run through the TAP with
 ``test_mode`` and ``scan_en`` at 0 and every clock running. A run is made as
-follows:
+follows (the BIST description of section 9 gives every TAP state and
+register value):
 
-#. Load instruction ``MBIST_CTRL`` and write 1 to its data register.
-#. Load ``MBIST_STATUS`` and read it until the done bit is 1. The run takes
-   at most 6,000 ``clk`` cycles (about 45 us) from its grant, which waits
-   for the end of a packet in progress.
-#. Read the fail bits of the twelve memories from bits 12:1.
+#. Load instruction ``MBIST_CTRL`` (``1000``) and write 1 to its 1-bit data
+   register.
+#. Load ``MBIST_STATUS`` (``1001``) and read its 13 bits until the done bit
+   (bit 0) is 1. The run takes at most 6,000 ``clk`` cycles from its grant,
+   which waits for the end of a packet in progress. It took 5,177 cycles on
+   the final netlist (``make mbist-check``).
+#. Read the fail bits of the twelve memories from bits 12:1, memory m on
+   bit m + 1.
 #. Write 0 to ``MBIST_CTRL`` before a further run.
 
 The run overwrites the spectrum store. Every stored detection returns a
@@ -160,33 +309,68 @@ not stop it, and a ``rst_n`` does.
 ================
 
 ``make handoff`` builds the views below from a clean checkout into
-build/handoff, all from the same routed database. Each corner's timing view
-and parasitics come from a session with that corner's Liberty alone, and the
-timing views are written from the functional SDC without its driving-cell
+build/handoff, all from the routed database after the ECO stage. The
+parasitics are extracted once with the rules that sign-off uses and scaled
+as sign-off scales them (capacitance times 1.12 at the slow corner and 0.88
+at the fast one). Each timing view comes from a session of its own with one
+mode and one corner, written from the mode's SDC without its driving-cell
 lines, so that the port driver is not counted into every arc.
+``make check-views`` compares port paths of every view with the flat block
+(section 10), and ``make check-abstract`` compares the abstract with the
+DEF, the GDS and the supply taps.
 
 .. table:: Hand-off views
 
    ====================  ==========================================================
    View                  Content
    ====================  ==========================================================
-   routed GDS            full layout, merged with the kit's cell and macro layouts
-   LEF abstract          outline, pins, routing obstructions on Metal1 to Metal5,
-                         supply pins on TopMetal2
-   Liberty timing model  one per corner (slow, typical, fast), with the clock
+   gds/dlu.gds           full layout, merged with the kit's cell and SRAM layouts
+   lef/dlu.lef           outline, signal pins, obstructions on Metal1 to Metal5 and
+                         over the TopMetal1 and TopMetal2 straps, supply pins on
+                         TopMetal2 at the five taps of each rail
+   lib/dlu_MODE_CORNER   timing view for each mode (func, shift, capture, mbist)
+                         and corner (slow, typical, fast), with the clock
                          insertion delay at the port registers
-   netlist               gate-level Verilog with scan flops, lockup latches and the
+   netlist/dlu.v         gate-level Verilog with scan flops, lockup latches and the
                          SRAM instances
-   SPEF                  parasitics of the routed block, one per extraction corner
-   SDC                   one per timing mode (``func``, ``shift``, ``capture``,
-                         ``mbist``), with the reason of every exception
-   scan chain order      the eight chains in shift order with their ports, lockup
-                         latches and clock domains
-   BIST description      instruction codes, register layout, memory numbering,
-                         algorithm and run procedure
+   spef/dlu_CORNER       parasitics of the routed block at each corner
+   sdc/dlu_MODE          constraints of each mode, with the reason of every
+                         exception
+   test/dlu_scan_chains  the eight chains in shift order with their ports, and
+                         each cell with its type, clock and active edge or level
+   test/dlu_bist.rst     TAP instructions and codes, the run and read-out
+                         sequence, the run length and the fail bit of each SRAM
    ====================  ==========================================================
 
-10 Known Limits
+10 Estimates and Checks Not Run
+===============================
+
+The figures below rest on the SRAMs' abstract or on nominal rules, and are
+estimates.
+
+* The SRAMs are black boxes in DRC and LVS: their layout is the kit's and
+  was not checked, and only their pins are compared.
+* Density rules were not run, and the block has no metal fill.
+* The kit's extraction rules are nominal only. Sign-off and the timing
+  views take the maximum and minimum RC as the nominal capacitance times
+  1.12 and 0.88.
+* The SRAM power in the workload figure comes from the kit's Liberty
+  view, and the static drop inside each SRAM is not analysed (only its
+  supply pins are fed).
+* The timing views agree with the flat block within 10 ps on the port
+  paths that ``make check-views`` compares (the largest difference was
+  +9.0 ps), but they cannot carry every exception. A
+  ``set_max_delay -ignore_clock_latency`` from a port (``rst_n``,
+  ``scan_in`` outside shift, ring ports in test modes) becomes a setup
+  arc that already counts the clock insertion, so the chip would give such
+  a port up to 1.4 ns (slow corner) more than the block allows. A
+  ``set_max_delay -to`` an output is dropped, so ``tdo`` in test modes is
+  timed 0.7 ns tighter than in the block. Case analysis is fixed when a
+  view is written, so each mode needs its own view. The tables are
+  written without the constraints' derates, so the chip must apply its
+  5% late and early derate to the block instance as well.
+
+11 Known Limits
 ===============
 
 The limits below follow from the design and should be allowed for at chip
@@ -204,12 +388,3 @@ level.
 * The throughput of the Interface Specification, section 4, holds with every
   ratio at most 1. Larger ratios are legal but can stall a lane and lengthen
   the sweep.
-* The timing views leave out exceptions written with ``-through`` or
-  ``-to``, so those paths are timed tighter at chip level than in the
-  block. The kit's extraction rules are nominal only, so the three SPEF
-  files carry the same RC. Timing of the SRAMs rests on the kit's Liberty
-  views.
-* The block's measured figures are those of the README, from the whole
-  sign-off run 9 (runs/runs.rst). Its static drop of 0.98% at 79.6 mW is
-  the block's own share and adds to the drop of the chip grid up to the
-  five TopMetal2 taps of each rail.
