@@ -24,6 +24,13 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    7    dlu, LANES 2  sign   +0.541    0.0       +0.083     0         0    732,856      006_signoff_pass
    8    dlu, LANES 2  sign   +0.541    0.0       +0.083     0         0    732,856      006_signoff_pass
    9    dlu, LANES 2  sign   +0.541    0.0       +0.083     0         0    732,856      006_signoff_pass
+   10   shift clocks  sign   +0.541    0.0       -0.273     0         n/a  732,856      008_shift_timing
+   11   ECO stage     eco    +0.447    0.0       +0.082     0         0    732,856      011_eco_stage
+   12   scan links    sign   +0.326    0.0       +0.088     0         n/a  733,132      012_scan_links
+   13   views         route  +0.541    0.0       +0.083     0         0    732,856      013_views
+   14   faults        route  +0.541    0.0       +0.083     0         0    732,856      015_faults
+   15   closure       sign   +1.020    0.0       +0.088     0         0    735,761      009_closure_signoff
+   16   release 1.0   sign   +1.020    0.0       +0.088     0         0    735,761      014_release
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -43,3 +50,10 @@ RTL fixes that run 6 called for, and run 8 repeated it with the finished
 bench on commit 6a25e7d. Run 9 repeated it on commit d6b075b, the frozen
 RTL, and recorded its figures in runs/signoff.csv.
 
+Run 10 timed the layout of run 9 with the new shift constraints (sign-off
+timing groups only), whose hold miss the ECO stage then repaired. Runs 11
+and 12 are the ECO stage and the scan link fix on the layouts of their
+commits, 13 and 14 built the hand-off views and planted the project's
+faults on the layout of run 9. Run 15 is the whole ``make signoff`` from
+an empty build folder on the closed design, and run 16 the release run
+on the same build.
