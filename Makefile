@@ -30,6 +30,7 @@ SRAM_LIB_TYP  = $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1
 SRAM_LIB_FAST = $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 
 include tools/tools.mk
+include eco/result_sequence/eco.mk
 
 TOP_PARAMETERS = $(if $(LANES),LANES=$(LANES))
 SYNTH_DIR      = $(FLOW_DIR)/synth

@@ -207,7 +207,7 @@ whatever the back-pressure on ``m_axis_tready``: the sweep waits instead.
    57       ``LENGTH``      malformed packet, not swept
    58       ``ZERO_NOISE``  smallest noise estimate was 0, not swept
    59       ``ABORTED``     store cleared for a memory BIST run, not swept
-   63:60    (reserved)      0
+   63:60    ``sequence``    result number modulo 16 (release 1.1), 0 in release 1.0
    =======  ==============  ============================================================
 
 A detection that is not swept (``LENGTH``, ``ZERO_NOISE`` or ``ABORTED``) has
@@ -215,6 +215,15 @@ A detection that is not swept (``LENGTH``, ``ZERO_NOISE`` or ``ABORTED``) has
 from its header. An ``EDGE`` result carries ``peak = L0`` and
 ``v = (h* - 512) * 256``. ``LENGTH`` and ``ZERO_NOISE`` can be
 set together. ``ABORTED`` is set alone.
+
+From release 1.1, ``sequence`` is the number of result beats taken since the
+end of the last core reset, modulo 16, so that a lost or repeated beat can be
+seen downstream. The first beat after a core reset carries 0, and the count
+wraps from 15 to 0. Every result is counted, including ``LENGTH``,
+``ZERO_NOISE`` and ``ABORTED`` ones, and the field holds with the rest of
+the beat while ``m_axis_tready`` is 0. Only ``rst_n`` clears the count. A
+``ring_rst_n`` or ``trst_n`` alone and a memory BIST run leave it counting.
+In release 1.0 the field is reserved and always 0.
 
 With two lanes and every ratio at most 1, a detection is swept in 512 cycles.
 The block takes one detection per 540 cycles or fewer under sustained input,
@@ -425,6 +434,7 @@ after release.
    Reset            Minimum length         Effect
    ===============  =====================  ================================================================
    ``rst_n``        4 ``clk`` cycles       core idle and store empty, results in flight lost
+   ..                                      result ``sequence`` back to 0 (release 1.1)
    ..                                      ``s_axis_tready`` and ``m_axis_tvalid`` at 0
    ..                                      MBIST run stopped, done and fail bits cleared
    ..                                      configuration reloaded from the ring (5.4)
