@@ -39,3 +39,75 @@ sdc  = ["constraints/mbist.sdc"]
 [[macro]]
 name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["build/eco1/src/tb/sram_model.sv"]
+
+# --------------------------------------------------------------
+#  Scan
+# --------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# --------------------------------------------------------------
+#  Power
+# --------------------------------------------------------------
+
+[power]
+mode     = "func"
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# Five TopMetal2 taps per rail from the chip grid: the core centre and
+# each quadrant centre, on the straps that flow/pdn.tcl places there
+sources.VDD = [["TopMetal2", 1135.200, 739.360], ["TopMetal2", 572.400, 361.360], ["TopMetal2", 1698.000, 361.360], ["TopMetal2", 572.400, 1117.360], ["TopMetal2", 1698.000, 1117.360]]
+sources.VSS = [["TopMetal2", 1135.200, 777.160], ["TopMetal2", 572.400, 399.160], ["TopMetal2", 1698.000, 399.160], ["TopMetal2", 572.400, 1155.160], ["TopMetal2", 1698.000, 1155.160]]
+
+# --------------------------------------------------------------
+#  Structure
+# --------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next"
+
+# --------------------------------------------------------------
+#  Clock domain crossings
+# --------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.req", "u_ring.ack", "u_ring.reload", "u_tap.request", "u_mbist.done"]
+reason = "handshake levels between the core and the ring or the TAP, each through dlu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.hold"]
+reason = "the holding register stays steady while it is offered and is loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.fail"]
+reason = "fail bits stay steady once a run is done and are captured only after the synchronized done"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "core reset, released through dlu_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n", "trst_n"]
+modes  = ["capture", "shift"]
+reason = "test mode bypasses the reset synchronizer and the tester holds every reset inactive during shift and capture"
+
+[[crossing]]
+scheme = "other"
+from   = ["tms", "tdi", "ring_si", "ring_en"]
+modes  = ["capture", "shift"]
+reason = "the tester holds the ring and TAP inputs steady while the chains shift and capture"
+
