@@ -163,7 +163,67 @@ cause. The last three were found while fixing the first ones.
        in a 40 ns cycle.                                       a whole cycle of steady scan_en.
    ==  ============================================  ========  ============================================  =====================
 
-4 Results
+4 Release 1.0 Review
+====================
+
+The released layout was read again before the first functional ECO. The
+findings below were made on the clean rebuild of release 1.0 (commit
+49f2ab0). The layout is frozen, so F1 stays in release 1.0 and in the
+ECO built on it.
+
+.. table:: Findings on release 1.0
+
+   ==  ============================================  ========  ============================================  =====================
+   ID  Failing case                                  Severity  Fix                                           Covered by
+   ==  ============================================  ========  ============================================  =====================
+   F1  The core reset from u_reset_sync.stage2 to    medium    None in the frozen layout, where recovery     sign-off slack
+       u_store.occupied[*]/RESET_B is a string of              passes by +2.76 ns. The next layout holds     (recovery, func,
+       about 20 repair buffers (load_slew*,                    the reset tree to a delay limit in the        slow), README open
+       rebuffer*), 4.07 ns long and ending in                  layout constraints, as C2 did for scan_en,    points
+       sg13g2_buf_1 cells that drive fanout 8 at               so that repair builds a tree.
+       0.34 ns slew (func, slow). A one-period
+       bound let repair string buffers, as it did
+       for scan_en in C2.
+   F2  The README picture draws every routed wire,   low       The picture shows macros, cell placement and  runs/layout.png
+       so macros, channels and cell area cannot be             the top straps, with signal wires left out,
+       told apart at README scale.                             and marks the cells that an ECO added.
+   F3  A checkout of main shows no release tag,      low       The README names each release by its commit   README, section 3
+       since only the branch is delivered.                     as well as by its tag.
+   ==  ============================================  ========  ============================================  =====================
+
+5 ECO 1 Review
+==============
+
+The result sequence number of release 1.1 was reviewed as a change to the
+interface and to ``dlu_result``, with the requirements, the plan, the
+interface specification and the RTL patch. No fault was shown in the
+numbering at reservation. Cases with reserve, pop, abort and complete in
+one cycle, an abort with entries in every state, core resets at every point
+of a transfer, memory test requests with a full queue and a held port, ring
+and TAP resets, and the wrap were worked by hand and simulated. The faults
+below were found in the change as it stood and in the specification.
+
+.. table:: Findings of the ECO 1 review
+
+   ==  ============================================  ========  ============================================  =====================
+   ID  Failing case                                  Severity  Fix                                           Covered by
+   ==  ============================================  ========  ============================================  =====================
+   E1  With only the RTL patch applied, the          high      The test patch gives the model and the        bench (every run),
+       released bench and model still expect bits              testbench the field, and the bench checks     mutants, runs
+       63:60 at 0, so every run with more than one             it on every beat. Directed runs cover the     seq_wrap to
+       beat after a reset fails, and nothing                   wrap, each reset alone in mid-traffic,        seq_mbist
+       checks the new field.                                   back-pressure and a memory test run.
+   E2  "The number of result beats taken since the   low       Reworded as the number of beats taken         this document
+       last core reset" gives 1 for the first beat             before this one.
+       read literally, against the 0 of the next
+       sentence.
+   P1  Section 7.2 said that aborted results must    low       Section 7.2 now agrees with 7.3 and the       bench (mbist),
+       be taken at the port before a run starts.               RTL: the run waits for the queue, not the     this document
+       The RTL starts the run once they are in the             port.
+       result queue, as section 7.3 says.
+   ==  ============================================  ========  ============================================  =====================
+
+6 Results
 =========
 
 Every test and run named in the three tables passed in the whole sign-off

@@ -216,9 +216,9 @@ from its header. An ``EDGE`` result carries ``peak = L0`` and
 ``v = (h* - 512) * 256``. ``LENGTH`` and ``ZERO_NOISE`` can be
 set together. ``ABORTED`` is set alone.
 
-From release 1.1, ``sequence`` is the number of result beats taken since the
-end of the last core reset, modulo 16, so that a lost or repeated beat can be
-seen downstream. The first beat after a core reset carries 0, and the count
+From release 1.1, ``sequence`` is the number of result beats taken before
+this one since the end of the last core reset, modulo 16, so that a lost or
+repeated beat can be seen downstream. The first beat after a core reset carries 0, and the count
 wraps from 15 to 0. Every result is counted, including ``LENGTH``,
 ``ZERO_NOISE`` and ``ABORTED`` ones, and the field holds with the rest of
 the beat while ``m_axis_tready`` is 0. Only ``rst_n`` clears the count. A
@@ -362,9 +362,9 @@ with March C- on a solid background:
 Each operation of an element finishes before the next begins (one read or
 write per cycle on the six memories), writes go through port A's BIST pins
 and reads through port B's. The run takes at most 6,000 core cycles from the
-request to the done bit when the block is idle. Results aborted by a run
-must be taken at the result port before the run starts, so back-pressure
-there delays the run.
+request to the done bit when the block is idle. A run starts once the
+results that it aborts are in the result queue (7.3), so back-pressure at the
+result port delays it only while the queue and the output register are full.
 
 7.3 Start, traffic and resets
 -----------------------------
