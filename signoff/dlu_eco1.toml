@@ -12,6 +12,57 @@ def   = "build/eco1/flow/final.def"
 gds   = "build/eco1/flow/final.gds"
 
 # --------------------------------------------------------------
+#  Frozen layout
+# --------------------------------------------------------------
+
+# The ECO starts from release 1.0's routed layout after its own ECO
+# stage, the database that its GDS is streamed from.
+[frozen]
+start  = "build/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "the new sequence flops hang on leaves of the clk tree, and the old next-state gates of record bits 63:60 are removed as dead logic"
+
+# --------------------------------------------------------------
+#  Targets
+# --------------------------------------------------------------
+
+# Bounds from the patch, before the first ECO run. The cones of the
+# 20 changed registers (sequence_number[3:0] and record[0..3][63:60])
+# in the resynthesized netlist hold 178 cells: 21 buffers, which the
+# import passes through, 1 tie, which matches the records' own, 13
+# gates equal to release gates and 143 new gates. With the 4 new
+# flops the import adds 147 cells. Clock and scan add none, since the
+# flops hang on existing leaves and all links stay in the clk domain.
+# Repair is allowed 28 more: two delay cells on each of the 8 new
+# scan links, and a buffer for each of the 5 loads that land on a
+# signal whose nets are all at the fanout limit, with 7 to spare.
+[[goal]]
+figure = "cells_added"
+max    = 175
+
+# The 16 old next-state gates of record bits 63:60 (8 sg13g2_and2_1,
+# 8 sg13g2_nor2b_1) drive nothing else, and 4 link buffers may be
+# folded away by hold repair.
+[[goal]]
+figure = "cells_removed"
+max    = 20
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# The import changes the pins of 279 nets (143 new, 136 release nets
+# that gain or lose a load) and removes the 16 old next-state nets.
+# Clock, scan enable and reset leaves take up to 4 each, and the 4
+# chain insertions change 8 links. Repair is allowed 30 nets (a new
+# and a split net for each buffer), and the router 10% of the rest
+# for neighbours that it moves.
+[[goal]]
+figure = "nets_rerouted"
+max    = 380
+
+# --------------------------------------------------------------
 #  Modes
 # --------------------------------------------------------------
 
