@@ -20,8 +20,10 @@ gds   = "build/eco1/flow/final.gds"
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the new sequence flops hang on leaves of the clk tree, and the old next-state gates of record bits 63:60 are removed as dead logic"
+except = ["u_result.sequence_number*",
+          "_71088_", "_71089_", "_71090_", "_71091_", "_71234_", "_71235_", "_71236_", "_71237_",
+          "_71384_", "_71385_", "_71386_", "_71387_", "_71519_", "_71520_", "_71521_", "_71522_"]
+reason = "the four sequence_number flops are new sinks on leaves of the clk tree, and the 16 gates that loaded 0 into record bits 63:60 (8 sg13g2_and2_1, 8 sg13g2_nor2b_1) drive nothing once those bits load the sequence number, so they are removed as dead logic"
 
 # --------------------------------------------------------------
 #  Targets
