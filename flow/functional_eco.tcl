@@ -1061,6 +1061,11 @@ puts $summary "eco1: [llength $targets] changed registers, [llength $new_registe
 puts $summary "eco1: $added_count cells added, [llength $lost] removed, [llength $resized] resized, [llength $moved] moved, [llength $rerouted] nets routed again, $drc routing violations"
 puts $summary "eco1: added [join [lmap {master names} $added { expr {"[llength $names] $master"} }] {, }]"
 puts $summary "eco1: repaired [expr {[llength $repairs] ? [join $repairs {, }] : {nothing}}]"
+set worst [lindex [lsort -real -index {1 0} [lmap {scene figures} $edited { list $scene $figures }]] 0]
+puts $summary [format "eco1: before repair, worst setup %.3f ns (%s), worst hold %.3f ns, %d slew, %d capacitance, %d fanout violations over all scenes" \
+    [lindex $worst 1 0] [lindex $worst 0] \
+    [tcl::mathfunc::min {*}[lmap {scene figures} $edited { lindex $figures 1 }]] \
+    {*}[lmap index {2 3 4} { tcl::mathop::+ {*}[lmap {scene figures} $edited { lindex $figures $index }] }]]
 puts $summary [format "%-8s %-6s  %-17s  %-17s  %-11s  %-11s  %-11s" mode corner "setup (ns)" "hold (ns)" slew capacitance fanout]
 puts $summary [format "%-8s %-6s  %8s %8s  %8s %8s  %5s %5s  %5s %5s  %5s %5s" "" "" before after before after before after before after before after]
 foreach mode $eco_modes {
