@@ -235,12 +235,19 @@ proc signal_copies {root} {
     return $copies
 }
 
-# The copy of a signal with room under the fanout limit that is
-# driven nearest to a place, or the nearest copy if all are full
-proc pick_copy {root place} {
+# Release nets of the same function as a signal, each with its
+# buffered copies
+proc signal_nets {signal} {
+    set roots [expr {[dict exists $::equal_roots $signal] ? [dict get $::equal_roots $signal] : [list $signal]}]
+    lsort -unique [concat {*}[lmap root $roots { signal_copies $root }]]
+}
+
+# The net of a signal with room under the fanout limit that is
+# driven nearest to a place, or the nearest net if all are full
+proc pick_copy {signal place} {
     set best ""
     set best_full ""
-    foreach net [signal_copies $root] {
+    foreach net [signal_nets $signal] {
         set from [driver_place $net]
         set length [expr {$from eq "" ? 0 : [distance $from $place]}]
         if {$best_full eq "" || $length < [lindex $best_full 1]} { set best_full [list $net $length] }
@@ -304,6 +311,35 @@ dict for {name cell} $netlist {
         if {[pin_direction $master $pin] eq "OUTPUT"} { dict set drivers $net [list $name $pin] }
     }
 }
+
+# --------------------------------------------------------------
+#  Functional match
+# --------------------------------------------------------------
+
+# Nets of the new cones are matched by function to release nets, by
+# random simulation of both netlists with registers, ports and
+# memory outputs as free inputs. Each cone stops at the nets that the
+# release already has, and sign-off's equivalence check proves it.
+write_verilog $work_dir/start.v
+set match_file $work_dir/cone_match.txt
+set output [exec python3 [file join [file dirname [info script]] .. scripts cone_match.py] \
+    --layout $work_dir/start.v --netlist $env(ECO_NETLIST) --liberty $cell_lib_slow \
+    --registers {*}$eco_registers --clock-pin $eco_clock_pin --out $match_file 2>@1]
+regsub -all -line {^cone_match: } $output "eco1: " output
+puts $output
+set match_record [lrange [split [string trim $output] \n] end-1 end]
+
+set equal_nets {}
+set complement_nets {}
+set handle [open $match_file]
+while {[gets $handle line] >= 0} {
+    set nets [lassign $line net decision]
+    switch $decision {
+        exact    { dict set equal_nets $net $nets }
+        inverted { dict set complement_nets $net $nets }
+    }
+}
+close $handle
 
 set targets {}
 foreach name [dict keys $netlist] {
@@ -408,13 +444,18 @@ dict for {name inst} $new_names { dict set reference $inst [dict get $reference 
 #  Cones
 # --------------------------------------------------------------
 
-# A signal of the new netlist as a layout net: a register's output,
-# a port, a release gate of the same function on the same signals,
-# or a new gate. Buffers of the new netlist are passed through, and a
-# tie becomes a tie cell of its own at each load.
+# A signal of the new netlist as a layout net: a release net of the
+# same function, an inverter on a release net of the opposite one, a
+# register's output, a port or a new gate. Buffers of the new netlist
+# are passed through, and a tie becomes a tie cell of its own at each
+# load.
 proc signal_of {net} {
     if {[dict exists $::signals $net]} { return [dict get $::signals $net] }
-    if {![dict exists $::drivers $net]} {
+    if {[dict exists $::equal_nets $net]} {
+        set signal [release_signal [dict get $::equal_nets $net]]
+    } elseif {[dict exists $::complement_nets $net]} {
+        set signal [build_inverter $net [release_signal [dict get $::complement_nets $net]]]
+    } elseif {![dict exists $::drivers $net]} {
         set bterm [$::block findBTerm $net]
         if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "eco1: $net is neither driven nor a port" }
         set signal [$bterm getNet]
@@ -437,58 +478,36 @@ proc signal_of {net} {
     return $signal
 }
 
-proc family {master} {
-    regsub {_\d+$} $master {}
+# Equal release nets as one signal, named by the first one's root
+proc release_signal {names} {
+    set roots {}
+    foreach name $names {
+        set net [$::block findNet [layout_name $name]]
+        if {$net eq "NULL"} { error "eco1: release net $name is not in the layout" }
+        lappend roots [signal_root $net]
+    }
+    set roots [lsort -unique $roots]
+    set signal [lindex $roots 0]
+    dict set ::equal_roots $signal $roots
+    return $signal
 }
 
-# Inputs as a key that is the same for any order of pins that a
-# gate's function does not tell apart
-proc input_key {master inputs} {
-    set gate [family $master]
-    if {[regexp {^sg13g2_(and|nand|or|nor|xor|xnor)\d$} $gate]} {
-        return [lsort [dict values $inputs]]
-    }
-    if {[regexp {^sg13g2_[ao](\d)(\d)(oi|ai|o|a)?$} $gate -> first second]} {
-        set groups {}
-        foreach group {A B} size [list $first $second] {
-            if {$size > 1} {
-                lappend groups [lsort [lmap index [lrange {1 2 3 4} 0 $size-1] { dict get $inputs $group$index }]]
-            } else {
-                lappend groups [dict get $inputs ${group}1]
-            }
-        }
-        return [expr {$first == $second ? [lsort $groups] : $groups}]
-    }
-    lsort -stride 2 -index 0 $inputs
+proc same_signal {net signal} {
+    expr {[signal_root $net] in [signal_nets $signal]}
 }
 
-# A release cell of the same function whose inputs carry the same
-# signals, as far as the function can tell
-proc find_twin {master inputs} {
-    if {[lsearch -index 0 [dict values $inputs] tie] >= 0} { return "" }
-    set key [input_key $master $inputs]
-    set first [lindex $inputs 1]
-    foreach net [signal_copies $first] {
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set candidate [[$inst getMaster] getName]
-            if {[family $candidate] ne [family $master]} continue
-            set found {}
-            set output ""
-            foreach pin [$inst getITerms] {
-                set name [[$pin getMTerm] getName]
-                if {[$pin isOutputSignal]} {
-                    set output [$pin getNet]
-                } elseif {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-                    dict set found $name [signal_root [$pin getNet]]
-                }
-            }
-            if {[dict size $found] != [dict size $inputs] || $output eq "" || $output eq "NULL"} continue
-            if {[input_key $candidate $found] eq $key} { return $output }
-        }
-    }
-    return ""
+proc build_inverter {net signal} {
+    lassign [dict get $::drivers $net] name
+    set number [incr ::eco_count]
+    set inst [odb::dbInst_create $::block [$::db findMaster $::eco_inverter] "${::eco_prefix}_cell_$number"]
+    set place [mean_place [dict get $::reference $name]]
+    dict set ::reference $inst [list $place]
+    set output [odb::dbNet_create $::block "${::eco_prefix}_net_${number}_Y"]
+    [$inst findITerm Y] connect $output
+    connect_signal [$inst findITerm A] $signal $place
+    lappend ::new_cells $inst
+    incr ::built
+    return $output
 }
 
 proc connect_signal {iterm signal place} {
@@ -512,11 +531,6 @@ proc build_gate {name output_pin} {
     dict for {pin net} $pins {
         if {[pin_direction $master $pin] ne "OUTPUT"} { dict set inputs $pin [signal_of $net] }
     }
-    set twin [find_twin $master $inputs]
-    if {$twin ne ""} {
-        incr ::merged
-        return $twin
-    }
     set number [incr ::eco_count]
     set inst [odb::dbInst_create $::block [$::db findMaster $master] "${::eco_prefix}_cell_$number"]
     set place [mean_place [dict get $::reference $name]]
@@ -538,8 +552,8 @@ proc build_gate {name output_pin} {
 }
 
 set signals     {}
+set equal_roots {}
 set swept       {}
-set merged      0
 set built       0
 set eco_count   0
 set full_copies 0
@@ -556,7 +570,7 @@ foreach name $targets {
         set iterm  [$inst findITerm $pin]
         set current [$iterm getNet]
         if {$current ne "NULL"} {
-            if {[lindex $signal 0] ne "tie" && [signal_root $current] eq $signal} continue
+            if {[lindex $signal 0] ne "tie" && [same_signal $current $signal]} continue
             set driver [net_driver [signal_root $current]]
             if {[lindex $signal 0] eq "tie" && $driver ne "" && [[[$driver getInst] getMaster] getName] eq [lindex $signal 1]} continue
             $iterm disconnect
@@ -566,7 +580,7 @@ foreach name $targets {
         incr rewired
     }
 }
-puts "eco1: cones of [llength $targets] registers: $built gates added, $merged merged with release gates, $rewired register inputs rewired"
+puts "eco1: cones of [llength $targets] registers: $built gates added, $rewired register inputs rewired"
 if {$full_copies} { puts "eco1: $full_copies loads put on a signal whose nets were all at the fanout limit" }
 
 # --------------------------------------------------------------
@@ -1057,7 +1071,8 @@ foreach name $rerouted { puts $changes "rerouted $name" }
 close $changes
 
 set summary [open $report_dir/summary.txt w]
-puts $summary "eco1: [llength $targets] changed registers, [llength $new_registers] of them new; cones gave $built gates, $merged merged with release gates"
+puts $summary "eco1: [llength $targets] changed registers, [llength $new_registers] of them new; $built gates built"
+foreach line $match_record { puts $summary $line }
 puts $summary "eco1: $added_count cells added, [llength $lost] removed, [llength $resized] resized, [llength $moved] moved, [llength $rerouted] nets routed again, $drc routing violations"
 puts $summary "eco1: added [join [lmap {master names} $added { expr {"[llength $names] $master"} }] {, }]"
 puts $summary "eco1: repaired [expr {[llength $repairs] ? [join $repairs {, }] : {nothing}}]"

@@ -47,7 +47,7 @@ eco1: $(ECO1_FLOW)/final.gds
 # order, which stay as the release flow wrote them.
 $(ECO1_FLOW)/eco1.key: eco1-synth $(FLOW_DIR)/final.gds FORCE
 	@$(KEY) $@ $(FLOW_DIR)/final.def $(FLOW_DIR)/scan_chains.txt $(ECO1_FLOW)/synth.v $(CONSTRAINTS) \
-	    flow/functional_eco.tcl flow/scan.tcl $(BLOCK_FLOW)/eco.tcl $(ECO1_SETTINGS) $(FLOW_COMMON)
+	    flow/functional_eco.tcl flow/scan.tcl scripts/cone_match.py $(BLOCK_FLOW)/eco.tcl $(ECO1_SETTINGS) $(FLOW_COMMON)
 
 $(ECO1_FLOW)/final.odb: $(ECO1_FLOW)/eco1.key
 	FLOW_DIR=$(ECO1_FLOW) ECO_START=$(FLOW_DIR)/final.odb ECO_CHAINS=$(FLOW_DIR)/scan_chains.txt \

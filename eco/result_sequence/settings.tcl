@@ -17,6 +17,10 @@ set eco_registers {
 # Prefix of every cell and net that the stage adds
 set eco_prefix      eco1
 
+# A cone net whose complement alone is in the release gets this
+# inverter on the release net.
+set eco_inverter    sg13g2_inv_1
+
 # --------------------------------------------------------------
 #  Clock and scan
 # --------------------------------------------------------------
