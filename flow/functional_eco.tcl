@@ -43,7 +43,11 @@ set dbu   [$block getDbUnitsPerMicron]
 define_process_corner -ext_model_index 0 X
 
 # The cut resistances are changed for the extraction alone, so that
-# the saved database keeps the technology as it was read.
+# the saved database keeps the technology as it was read. Each
+# extraction is read under a name of its own and the scenes are
+# defined on it again: once repair has estimated parasitics from the
+# global route, a SPEF read again under the old name leaves those
+# estimates in force.
 proc extract_corners {name} {
     set tech [ord::get_db_tech]
     set kept {}
@@ -60,8 +64,14 @@ proc extract_corners {name} {
     foreach corner $::eco_corners {
         set scaled $::work_dir/${name}_$corner.spef
         scale_capacitance $typical $scaled [dict get $::eco_capacitance $corner]
-        read_spef -name $corner $scaled
+        read_spef -name ${name}_$corner $scaled
         file delete $scaled
+    }
+    foreach mode $::eco_modes {
+        foreach corner $::eco_corners {
+            define_scene ${mode}_$corner -mode $mode -spef ${name}_$corner \
+                -liberty [list [set ::cell_lib_$corner] [set ::sram_lib_$corner]]
+        }
     }
     return $typical
 }
@@ -84,8 +94,6 @@ proc scale_capacitance {source target factor} {
     if {!$found} { error "eco1: no *C_UNIT line in $source" }
 }
 
-extract_corners start
-
 # --------------------------------------------------------------
 #  Modes and scenes
 # --------------------------------------------------------------
@@ -93,11 +101,8 @@ extract_corners start
 set ::clock_tree_built 1
 foreach mode $eco_modes {
     set_mode $mode
-    foreach corner $eco_corners {
-        define_scene ${mode}_$corner -mode $mode -spef $corner \
-            -liberty [list [set cell_lib_$corner] [set sram_lib_$corner]]
-    }
 }
+extract_corners start
 foreach mode $eco_modes {
     read_sdc -mode $mode $sdc_dir/$mode.sdc
 }
@@ -973,7 +978,7 @@ proc route_touched {cells_before nets_before} {
 
 lassign [route_touched $cells_start $nets_start] touched drc
 set rerouted $touched
-set typical [extract_corners eco1]
+set typical [extract_corners routed]
 set edited [scene_figures]
 
 # --------------------------------------------------------------
@@ -1024,7 +1029,7 @@ if {![llength $repairs]} {
     legalize_cells $repaired
     lassign [route_touched $cells_before $nets_before] touched drc
     set rerouted [lsort -unique [concat $rerouted $touched]]
-    set typical [extract_corners eco1]
+    set typical [extract_corners repaired]
     set after [scene_figures]
 }
 
