@@ -250,9 +250,17 @@ proc signal_nets {signal} {
 # The net of a signal with room under the fanout limit that is
 # driven nearest to a place, or the nearest net if all are full
 proc pick_copy {signal place} {
+    nearest_net [signal_nets $signal] $place
+}
+
+# A port's own net is taken only when no other net carries the
+# signal, because sign-off wants a buffer between a port and logic.
+proc nearest_net {nets place} {
+    set inside [lmap net $nets { expr {[llength [$net getBTerms]] ? [continue] : $net} }]
+    if {[llength $inside]} { set nets $inside }
     set best ""
     set best_full ""
-    foreach net [signal_nets $signal] {
+    foreach net $nets {
         set from [driver_place $net]
         set length [expr {$from eq "" ? 0 : [distance $from $place]}]
         if {$best_full eq "" || $length < [lindex $best_full 1]} { set best_full [list $net $length] }
@@ -914,10 +922,21 @@ proc assign_chains {flops chains used} {
 }
 
 set chains [read_chains $env(ECO_CHAINS)]
-set enable [scan_port_net scan_en]
+# Scan enable comes from the leaves of its own tree, the nets that
+# already drive the scan enable of release flops. The port reaches
+# that tree through a hold delay cell, which signal_copies does not
+# pass.
+set enable_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters || $inst in $new_registers} continue
+    set net [[$inst findITerm SCE] getNet]
+    if {$net ne "NULL"} { dict set enable_nets $net 1 }
+}
 set insertions {}
 foreach flop $new_registers {
-    [$flop findITerm SCE] connect [pick_copy [signal_root $enable] [center $flop]]
+    set net [nearest_net [dict keys $enable_nets] [center $flop]]
+    [$flop findITerm SCE] connect $net
+    puts [format "eco1: %s scan enable on %s (%d loads)" [$flop getName] [$net getName] [net_loads $net]]
     foreach chain $eco_scan_chains {
         set members [lindex $chains [lsearch -index {0 0} $chains $chain] 1]
         dict set insertions $flop $chain [best_insertion $members $flop $eco_clock_port]
