@@ -31,6 +31,7 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    14   faults        route  +0.541    0.0       +0.083     0         0    732,856      015_faults
    15   closure       sign   +1.020    0.0       +0.088     0         0    735,761      009_closure_signoff
    16   release 1.0   sign   +1.020    0.0       +0.088     0         0    735,761      014_release
+   17   ECO 1         eco    +1.020    0.0       +0.088     n/a       n/a  736,213      016_eco1_layout
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -57,3 +58,7 @@ commits, 13 and 14 built the hand-off views and planted the project's
 faults on the layout of run 9. Run 15 is the whole ``make signoff`` from
 an empty build folder on the closed design, and run 16 the release run
 on the same build.
+
+Run 17 is the functional ECO 1 stage on the release layout, timed by
+sign-off's layout checks alone (no DRC, LVS or bench), whose slack and
+area it gives.
