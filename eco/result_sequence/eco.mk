@@ -7,7 +7,7 @@ ECO1_SRC     = $(ECO1_DIR)/src
 ECO1_PATCHES = $(sort $(wildcard eco/result_sequence/*.patch))
 ECO1_BASE    = rtl tb model tests design.json
 
-.PHONY: eco1-sources
+.PHONY: eco1-sources eco1-model
 
 # The patched copy of the release 1.0 sources. rtl/, tb/, model/ and
 # tests/ stay as released, and the copy is made again whenever a
@@ -22,4 +22,11 @@ $(ECO1_SRC)/applied.txt: $(ECO1_PATCHES) $(shell find $(ECO1_BASE) -type f 2>/de
 	    echo "apply $$patch"; \
 	    patch -p1 --no-backup-if-mismatch -s -d $(ECO1_SRC) < $$patch || exit 1; \
 	done
+	@# test.patch changes the model and the case generator; the case files
+	@# of the copy are written afresh, with the sequence in every result.
+	cd $(ECO1_SRC) && python3 model/gen_cases.py
 	@printf '%s\n' $(ECO1_PATCHES) > $@
+
+# The patched model's self-test, run in the copy
+eco1-model: eco1-sources
+	cd $(ECO1_SRC) && python3 model/test_model.py
