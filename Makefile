@@ -52,7 +52,7 @@ CELL_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v
 SRAM_MODELS = $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
               $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-RESET_DIR   = $(BUILD_DIR)/reset_check
+RESET_DIR  ?= $(BUILD_DIR)/reset_check
 
 KEY         = scripts/update_key
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
@@ -148,7 +148,8 @@ layout-signoff: $(FLOW_DIR)/final.gds
 #  Hand-off views
 # --------------------------------------------------------------
 
-HANDOFF_DIR     = $(BUILD_DIR)/handoff
+HANDOFF_DIR    ?= $(BUILD_DIR)/handoff
+HANDOFF_LAYOUT ?= $(FLOW_DIR)/final.gds
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SDC_DIR = $(HANDOFF_DIR)/work/constraints
 HANDOFF_VIEWS   = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_TOP)_$(mode)_$(corner)))
@@ -162,7 +163,7 @@ OPENROAD        = openroad -no_splash -exit -threads $(THREADS)
 # every arc.
 # The BIST description takes the run length from the netlist BIST
 # check, so that check runs first.
-handoff: $(FLOW_DIR)/final.gds
+handoff: $(HANDOFF_LAYOUT)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_SDC_DIR) $(addprefix $(HANDOFF_DIR)/,gds lef lib spef sdc netlist test)
 	sed '/set_driving_cell/d' constraints/dlu.sdc > $(HANDOFF_SDC_DIR)/dlu.sdc
@@ -192,9 +193,10 @@ handoff: $(FLOW_DIR)/final.gds
 	    --liberty $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) --out $(HANDOFF_DIR)/test/$(DESIGN_TOP)_scan_chains.txt
 	$(MAKE) --no-print-directory mbist-check NETLIST=$(FLOW_DIR)/final.v
 	python3 scripts/bist_description.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v \
-	    --tap rtl/dlu_tap.sv --mbist rtl/dlu_mbist.sv --top rtl/dlu.sv --store rtl/dlu_store.sv \
-	    --clock-mux rtl/dlu_clock_mux.sv --bench tests/mbist/dlu_mbist_tb.sv --check-dir $(NETCHECK_DIR)/mbist \
-	    --design design.json --out $(HANDOFF_DIR)/test/$(DESIGN_TOP)_bist.rst
+	    --tap $(SOURCE_ROOT)rtl/dlu_tap.sv --mbist $(SOURCE_ROOT)rtl/dlu_mbist.sv --top $(SOURCE_ROOT)rtl/dlu.sv \
+	    --store $(SOURCE_ROOT)rtl/dlu_store.sv --clock-mux $(SOURCE_ROOT)rtl/dlu_clock_mux.sv \
+	    --bench $(SOURCE_ROOT)tests/mbist/dlu_mbist_tb.sv --check-dir $(NETCHECK_DIR)/mbist \
+	    --design $(DESIGN_JSON) --out $(HANDOFF_DIR)/test/$(DESIGN_TOP)_bist.rst
 	@missing=0; for file in gds/$(DESIGN_TOP).gds lef/$(DESIGN_TOP).lef netlist/$(DESIGN_TOP).v \
 	    $(foreach view,$(HANDOFF_VIEWS),lib/$(view).lib) \
 	    $(foreach corner,$(HANDOFF_CORNERS),spef/$(DESIGN_TOP)_$(corner).spef) \
@@ -219,12 +221,13 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	    || (grep -E "^(FAIL|PASS|ERROR)" $(FLOW_DIR)/check_floorplan.log; exit 1)
 	@grep -E "^(FAIL|PASS|note)" $(FLOW_DIR)/check_floorplan.log
 
-ROUTED_DEF  ?= $(FLOW_DIR)/final.def
-ROUTED_SPEF ?= $(FLOW_DIR)/final.spef
+ROUTED_DEF   ?= $(FLOW_DIR)/final.def
+ROUTED_SPEF  ?= $(FLOW_DIR)/final.spef
+ROUTED_STAGE ?= $(FLOW_DIR)/eco.odb
 
 # The same targets on the routed layout, where utilization counts
 # the clock tree, repair and hold buffers and must lie in 55-57%.
-check-routed: $(FLOW_DIR)/eco.odb
+check-routed: $(ROUTED_STAGE)
 	@test -s $(ROUTED_DEF) || { echo "FAIL check_floorplan: $(ROUTED_DEF) missing"; exit 1; }
 	@CHECK_ROUTED=1 CHECK_DEF=$(ROUTED_DEF) $(LAYOUT) -log $(FLOW_DIR)/check_routed.log scripts/check_floorplan.tcl > /dev/null; \
 	    status=$$?; grep -E "^(FAIL|PASS|note)" $(FLOW_DIR)/check_routed.log; \
@@ -232,10 +235,10 @@ check-routed: $(FLOW_DIR)/eco.odb
 
 # Every buffer that hold repair added, in any stage and for any mode,
 # is held to 8% of the standard-cell area.
-HOLD_AREA_LIMIT = 8
-HOLD_REPAIR_LOGS = $(foreach stage,place cts grt route eco,$(FLOW_DIR)/$(stage).log)
+HOLD_AREA_LIMIT   = 8
+HOLD_REPAIR_LOGS ?= $(foreach stage,place cts grt route eco,$(FLOW_DIR)/$(stage).log)
 
-hold-area: $(FLOW_DIR)/eco.odb
+hold-area: $(ROUTED_STAGE)
 	@test -s $(ROUTED_DEF) || { echo "FAIL hold-area: $(ROUTED_DEF) missing"; exit 1; }
 	@CHECK_DEF=$(ROUTED_DEF) HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) HOLD_REPAIR_LOGS="$(HOLD_REPAIR_LOGS)" \
 	    HOLD_REPAIR_MESSAGE="$(HOLD_REPAIR_MESSAGE)" \
@@ -247,7 +250,7 @@ hold-area: $(FLOW_DIR)/eco.odb
 # delay and skew at the slow and the fast corner.
 PLANNED_INSTANCES = 33000
 
-clock-report: $(FLOW_DIR)/eco.odb
+clock-report: $(ROUTED_STAGE)
 	@status=0; for corner in slow fast; do \
 	    log=$(FLOW_DIR)/clock_report_$$corner.log; \
 	    CLOCK_CORNER=$$corner CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(ROUTED_SPEF) SDC_FILE=constraints/func.sdc \
@@ -273,7 +276,7 @@ chain-crossings:
 # Every view against the flat block, mode by mode and corner by
 # corner, each side in a session of its own. VIEW_LIB_DIR can point
 # at other views.
-VIEWS_CHECK_DIR = $(BUILD_DIR)/check_views
+VIEWS_CHECK_DIR ?= $(BUILD_DIR)/check_views
 VIEW_LIB_DIR   ?= $(HANDOFF_DIR)/lib
 
 .PHONY: check-views check-abstract
@@ -300,11 +303,12 @@ check-views:
 
 # The abstract against the routed DEF, the GDS and sign-off's feed
 # points
-STREAM_MAP = $(PLATFORM_DIR)/sg13g2.map
+STREAM_MAP      = $(PLATFORM_DIR)/sg13g2.map
+SIGNOFF_CONFIG ?= signoff/dlu.toml
 
 check-abstract:
 	@python3 scripts/check_abstract.py --lef $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef --def $(ROUTED_DEF) \
-	    --gds $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds --map $(STREAM_MAP) --config signoff/dlu.toml --top $(DESIGN_TOP)
+	    --gds $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds --map $(STREAM_MAP) --config $(SIGNOFF_CONFIG) --top $(DESIGN_TOP)
 
 # Timer warnings about objects that match nothing fail the check.
 UNMATCHED = $(UNMATCHED_MESSAGES)
@@ -343,11 +347,16 @@ early: $(FLOW_DIR)/place.odb
 
 # Registers and outputs must leave X once the resets are released.
 # The file list is the design's own RTL followed by the kit's models.
+# A patched copy of the sources is checked with SOURCE_ROOT set to its
+# folder, with a trailing slash, and DESIGN_JSON to its description.
+SOURCE_ROOT ?=
+DESIGN_JSON ?= design.json
+
 reset-check:
 	@mkdir -p $(RESET_DIR)
-	@python3 -c "import json; d = json.load(open('design.json')); \
+	@python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); \
 	    print('\n'.join(['+incdir+' + i for i in d['inc']] + ['-DFUNCTIONAL'] + d['files']))" > $(RESET_DIR)/files.f
-	@printf '%s\n' tests/reset/dlu_reset_check_tb.sv $(CELL_MODELS) $(SRAM_MODELS) >> $(RESET_DIR)/files.f
+	@printf '%s\n' $(SOURCE_ROOT)tests/reset/dlu_reset_check_tb.sv $(CELL_MODELS) $(SRAM_MODELS) >> $(RESET_DIR)/files.f
 	$(RESET_CHECK) > $(RESET_DIR)/sim.log 2>&1; status=$$?; tail -3 $(RESET_DIR)/sim.log; \
 	    [ $$status -eq 0 ] && [ "$$(tail -1 $(RESET_DIR)/sim.log)" = "XCHECK PASS" ]
 
@@ -355,7 +364,8 @@ reset-check:
 reset-check-netlist:
 	@mkdir -p $(RESET_DIR)
 	@test -f $(NETLIST) || { echo "reset-check-netlist: missing $(NETLIST)"; exit 1; }
-	@printf '%s\n' -DFUNCTIONAL $(NETLIST) tests/reset/dlu_reset_check_tb.sv $(CELL_MODELS) $(SRAM_MODELS) > $(RESET_DIR)/netlist.f
+	@printf '%s\n' -DFUNCTIONAL $(NETLIST) $(SOURCE_ROOT)tests/reset/dlu_reset_check_tb.sv $(CELL_MODELS) $(SRAM_MODELS) \
+	    > $(RESET_DIR)/netlist.f
 	$(RESET_CHECK_NETLIST) > $(RESET_DIR)/netlist.log 2>&1; status=$$?; tail -3 $(RESET_DIR)/netlist.log; \
 	    [ $$status -eq 0 ] && [ "$$(tail -1 $(RESET_DIR)/netlist.log)" = "XCHECK PASS" ]
 
@@ -411,12 +421,12 @@ POWER_SOURCES ?= $(FLOW_DIR)/power_sources.txt
 
 scan-check:
 	@python3 scripts/scan_shift_check.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) \
-	    --bench tests/scan/dlu_scan_tb.sv --models $(CELL_MODELS) tb/sram_model.sv \
+	    --bench $(SOURCE_ROOT)tests/scan/dlu_scan_tb.sv --models $(CELL_MODELS) $(SOURCE_ROOT)tb/sram_model.sv \
 	    --out $(NETCHECK_DIR)/scan -- $(NETLIST_SIM)
 
 mbist-check:
-	@python3 scripts/mbist_netlist_check.py --netlist $(NETLIST) --bench tests/mbist/dlu_mbist_tb.sv \
-	    --cell-models $(CELL_MODELS) --sram-models $(SRAM_MODELS) --fault-model tb/sram_model.sv \
+	@python3 scripts/mbist_netlist_check.py --netlist $(NETLIST) --bench $(SOURCE_ROOT)tests/mbist/dlu_mbist_tb.sv \
+	    --cell-models $(CELL_MODELS) --sram-models $(SRAM_MODELS) --fault-model $(SOURCE_ROOT)tb/sram_model.sv \
 	    --fault-memory $(MBIST_FAULT_MEMORY) --fault-path '$(MBIST_FAULT_PATH)' \
 	    --out $(NETCHECK_DIR)/mbist -- $(NETLIST_SIM)
 
@@ -426,7 +436,7 @@ mbist-check:
 # held to 1.6% a rail (2% at 1.25 times the power).
 scan-power:
 	@python3 scripts/scan_power.py --netlist $(NETLIST) --def $(ROUTED_DEF) --spef $(ROUTED_SPEF) \
-	    --chains $(SCAN_CHAINS) --bench scripts/scan_power_tb.sv --models $(CELL_MODELS) tb/sram_model.sv \
+	    --chains $(SCAN_CHAINS) --bench scripts/scan_power_tb.sv --models $(CELL_MODELS) $(SOURCE_ROOT)tb/sram_model.sv \
 	    --sources $(POWER_SOURCES) --functional $(SIGNOFF_DIR) --layout "$(LAYOUT)" \
 	    --out $(NETCHECK_DIR)/scan_power -- $(NETLIST_SIM)
 
