@@ -474,6 +474,40 @@ signoff:
 	echo "$$failed of $$(wc -l < $$summary) items failed"; \
 	[ $$failed -eq 0 ]
 
+# ==============================================================
+#  ECO 1
+# ==============================================================
+
+# The project's checks on the ECO layout, which the eco1 target of
+# eco/result_sequence/eco.mk writes into ECO1_FLOW. Each check runs in
+# a make of its own with the ECO's folders, sources and configuration,
+# and waits for no stage of the release flow. Hold repair counts the
+# release's repair logs, on whose routed database the ECO is made,
+# and the ECO stage's own log.
+# Where the ECO stage writes no SPEF of its own, the checks read the
+# nominal extraction of its hand-off views.
+ECO1_FLOW         = $(ECO1_DIR)/flow
+ECO1_HANDOFF      = $(ECO1_DIR)/handoff
+ECO1_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dlu_eco1
+ECO1_SPEF         = $(firstword $(wildcard $(ECO1_FLOW)/final.spef) $(ECO1_HANDOFF)/work/nominal.spef)
+
+ECO1_OVERRIDES = FLOW_DIR=$(ECO1_FLOW) NETLIST=$(ECO1_FLOW)/final.v ROUTED_SPEF=$(ECO1_SPEF) \
+                 HANDOFF_DIR=$(ECO1_HANDOFF) SIGNOFF_DIR=$(ECO1_SIGNOFF_DIR) SIGNOFF_CONFIG=signoff/dlu_eco1.toml \
+                 SOURCE_ROOT=$(ECO1_SRC)/ DESIGN_JSON=eco/result_sequence/design.json \
+                 NETCHECK_DIR=$(ECO1_DIR)/netcheck RESET_DIR=$(ECO1_DIR)/reset_check \
+                 VIEWS_CHECK_DIR=$(ECO1_DIR)/check_views \
+                 HOLD_REPAIR_LOGS="$(HOLD_REPAIR_LOGS) $(ECO1_FLOW)/eco1.log" \
+                 ROUTED_STAGE= HANDOFF_LAYOUT=
+
+ECO1_TARGETS = $(addprefix eco1-,handoff $(SIGNOFF_CHECKS))
+
+.PHONY: $(ECO1_TARGETS)
+
+$(ECO1_TARGETS): eco1-%: eco1-sources
+	@$(MAKE) --no-print-directory $* $(ECO1_OVERRIDES)
+
+eco1-handoff eco1-check-routed eco1-hold-area eco1-clock-report: $(ECO1_FLOW)/final.gds
+
 # --------------------------------------------------------------
 #  Layout picture for the README
 # --------------------------------------------------------------
