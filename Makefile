@@ -501,12 +501,18 @@ ECO1_OVERRIDES = FLOW_DIR=$(ECO1_FLOW) NETLIST=$(ECO1_FLOW)/final.v ROUTED_SPEF=
 
 ECO1_TARGETS = $(addprefix eco1-,handoff $(SIGNOFF_CHECKS))
 
-.PHONY: $(ECO1_TARGETS)
+.PHONY: $(ECO1_TARGETS) eco1-compare-abstract
 
 $(ECO1_TARGETS): eco1-%: eco1-sources
 	@$(MAKE) --no-print-directory $* $(ECO1_OVERRIDES)
 
 eco1-handoff eco1-check-routed eco1-hold-area eco1-clock-report: $(ECO1_FLOW)/final.gds
+
+# The ECO's abstract against the release's. The target builds nothing,
+# so that a damaged abstract is compared as it is.
+eco1-compare-abstract:
+	@python3 scripts/compare_abstract.py --reference $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef \
+	    --abstract $(ECO1_HANDOFF)/lef/$(DESIGN_TOP).lef --top $(DESIGN_TOP)
 
 # --------------------------------------------------------------
 #  Layout picture for the README

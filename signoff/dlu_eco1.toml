@@ -111,3 +111,13 @@ from   = ["tms", "tdi", "ring_si", "ring_en"]
 modes  = ["capture", "shift"]
 reason = "the tester holds the ring and TAP inputs steady while the chains shift and capture"
 
+
+# --------------------------------------------------------------
+#  Faults
+# --------------------------------------------------------------
+
+[[fault]]
+name    = "abstract_pin_moved"
+build   = "python3 tests/cases/faults/move_abstract_pin.py"
+command = "make eco1-compare-abstract"
+says    = "FAIL compare-abstract: pin m_axis_tvalid lacks Metal3"
