@@ -452,23 +452,29 @@ SIGNOFF_CHECKS = scan-check mbist-check reset-check reset-check-netlist check-ro
 
 .PHONY: signoff
 
-# The layout and the hand-off views are built first. Sign-off and the
-# checks that it does not make then run on them, each whatever the
-# one before gave, and every item counts once in the summary.
+# Release 1.0 and then ECO 1 on it. Each layout and its hand-off views
+# are built first, and sign-off and the checks that it does not make
+# then run on them, each whatever the one before gave. Every item
+# counts once in the summary, under its configuration.
 signoff:
 	@mkdir -p $(BUILD_DIR)/signoff_summary
-	@summary=$(BUILD_DIR)/signoff_summary/summary.txt; rm -f $$summary; failed=0; \
-	item() { printf '%-4s  %-14s  %5d s  %s\n' $$1 $$2 $$3 "$$4" >> $$summary; [ $$1 = PASS ] || failed=$$((failed + 1)); }; \
-	start=$$(date +%s); echo "==== layout"; \
-	if $(MAKE) --no-print-directory final handoff; then built=1; item PASS layout $$(( $$(date +%s) - start )) "final.gds and build/handoff"; \
-	else built=0; item FAIL layout $$(( $$(date +%s) - start )) "flow or hand-off failed"; fi; \
-	for step in sign-off $(SIGNOFF_CHECKS); do \
-	    echo "==== $$step"; start=$$(date +%s); \
-	    if [ $$built -eq 0 ]; then item FAIL $$step 0 "not run, the layout failed"; continue; fi; \
-	    if [ $$step = sign-off ]; then command="$(SIGNOFF) run signoff/dlu.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)"; \
-	    else command="$(MAKE) --no-print-directory $$step"; fi; \
-	    if $$command; then item PASS $$step $$(( $$(date +%s) - start )) ""; \
-	    else item FAIL $$step $$(( $$(date +%s) - start )) "see its output above"; fi; \
+	@summary=$(BUILD_DIR)/signoff_summary/summary.txt; rm -f $$summary; failed=0; built=1; \
+	item() { printf '%-4s  %-8s  %-19s  %5d s  %s\n' $$1 $$2 $$3 $$4 "$$5" >> $$summary; [ $$1 = PASS ] || failed=$$((failed + 1)); }; \
+	for config in dlu dlu_eco1; do \
+	    if [ $$config = dlu ]; then layout="final handoff"; prefix=; out=$(SIGNOFF_DIR); extra=; \
+	    else layout="eco1-sources eco1 eco1-handoff"; prefix=eco1-; out=$(ECO1_SIGNOFF_DIR); extra=compare-abstract; fi; \
+	    echo "==== $$config layout"; start=$$(date +%s); \
+	    if [ $$built -eq 0 ]; then item FAIL $$config layout 0 "not run, the release layout failed"; \
+	    elif $(MAKE) --no-print-directory $$layout; then item PASS $$config layout $$(( $$(date +%s) - start )) "$$layout"; \
+	    else built=0; item FAIL $$config layout $$(( $$(date +%s) - start )) "flow or hand-off failed"; fi; \
+	    for step in sign-off $(SIGNOFF_CHECKS) $$extra; do \
+	        echo "==== $$config $$step"; start=$$(date +%s); \
+	        if [ $$built -eq 0 ]; then item FAIL $$config $$step 0 "not run, the layout failed"; continue; fi; \
+	        if [ $$step = sign-off ]; then command="$(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $$out"; \
+	        else command="$(MAKE) --no-print-directory $$prefix$$step"; fi; \
+	        if $$command; then item PASS $$config $$step $$(( $$(date +%s) - start )) ""; \
+	        else item FAIL $$config $$step $$(( $$(date +%s) - start )) "see its output above"; fi; \
+	    done; \
 	done; \
 	echo "==== summary"; cat $$summary; \
 	echo "$$failed of $$(wc -l < $$summary) items failed"; \
