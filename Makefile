@@ -60,7 +60,7 @@ BLOCK_FLOW  = flow/$(DESIGN_TOP)
 FLOW_COMMON = flow/settings.tcl flow/common.tcl $(BLOCK_FLOW)/setup.tcl tools/tools.mk Makefile
 
 .PHONY: all synth floorplan pdn place cts grt route eco final handoff layout-signoff check-floorplan check-routed chain-crossings \
-        hold-area clock-report check-design ci-flow equivalence early reset-check ci ci-model ci-signoff clean FORCE
+        hold-area clock-report check-design ci-flow equivalence early reset-check ci ci-model ci-signoff ci-eco1 clean FORCE
 
 all: final
 
@@ -375,13 +375,17 @@ reset-check-netlist:
 
 SIGNOFF_CI_CHECKS     ?= lock,design,bench,coverage,mutants
 SIGNOFF_LAYOUT_CHECKS ?= slack,electrical,clocks,placement,macros,grid,routing,antenna
-CI_STEPS = ci-model ci-signoff reset-check ci-flow equivalence early scan-check mbist-check reset-check-netlist
+CI_STEPS = ci-model ci-signoff ci-eco1 reset-check ci-flow equivalence early scan-check mbist-check reset-check-netlist
 
 ci-model:
 	python3 model/test_model.py
 
 ci-signoff:
 	$(SIGNOFF) run signoff/dlu.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD_DIR)/signoff_ci
+
+# The same front end on the patched copy of ECO 1
+ci-eco1: eco1-sources
+	$(SIGNOFF) run signoff/dlu_eco1.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD_DIR)/signoff_eco1_ci
 
 # Every step runs, whatever the one before gave, and counts once.
 ci:
