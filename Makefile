@@ -511,7 +511,7 @@ ECO1_OVERRIDES = FLOW_DIR=$(ECO1_FLOW) NETLIST=$(ECO1_FLOW)/final.v ROUTED_SPEF=
 
 ECO1_TARGETS = $(addprefix eco1-,handoff $(SIGNOFF_CHECKS))
 
-.PHONY: $(ECO1_TARGETS) eco1-compare-abstract
+.PHONY: $(ECO1_TARGETS) eco1-compare-abstract eco1-picture
 
 $(ECO1_TARGETS): eco1-%: eco1-sources
 	@$(MAKE) --no-print-directory $* $(ECO1_OVERRIDES)
@@ -533,3 +533,10 @@ picture: runs/layout.png
 
 runs/layout.png: $(FLOW_DIR)/final.gds scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(FLOW_DIR)/final.gds -rd png=$@
+
+# The ECO layout, with the cells that the release's DEF lacks marked
+eco1-picture: runs/eco1_layout.png
+
+runs/eco1_layout.png: $(ECO1_FLOW)/final.gds scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(ECO1_FLOW)/final.gds -rd png=$@ \
+	    -rd def=$(ECO1_FLOW)/final.def -rd base_def=$(FLOW_DIR)/final.def
