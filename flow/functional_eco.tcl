@@ -128,7 +128,7 @@ proc scene_figures {} {
 set before [scene_figures]
 
 # --------------------------------------------------------------
-#  Layout helpers
+#  Layout procedures
 # --------------------------------------------------------------
 
 # Cells by master and place, nets by the pins they join
