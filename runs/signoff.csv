@@ -18,3 +18,22 @@ dlu,setup_slack_ns,1.0201
 dlu,synth_cells,41952
 dlu,timed_endpoints,50147
 dlu,wire_length_um,3.00373e+06
+dlu_eco1,bench_detection_cycles,514
+dlu_eco1,bench_mbist_cycles,5145
+dlu_eco1,bench_result_latency_cycles,538
+dlu_eco1,bench_workload_end_ns,106275
+dlu_eco1,bench_workload_start_ns,32997
+dlu_eco1,cell_area_um2,736213
+dlu_eco1,core_area_um2,3.37829e+06
+dlu_eco1,die_area_um2,3.44143e+06
+dlu_eco1,excepted_endpoints,3537
+dlu_eco1,exceptions,20
+dlu_eco1,hold_slack_ns,0.08818
+dlu_eco1,max_delays_ns,47.518
+dlu_eco1,multicycles,3
+dlu_eco1,period_ns,7.518
+dlu_eco1,power_mw,80.0503
+dlu_eco1,setup_slack_ns,1.0201
+dlu_eco1,synth_cells,41936
+dlu_eco1,timed_endpoints,50199
+dlu_eco1,wire_length_um,3.00967e+06
