@@ -13,7 +13,9 @@ routed macro of 2,270.40 x 1,515.78 um (3,441,427 um2) that contains
 behaviour are given in the Gapan-DLU Interface Specification, and its
 floorplan and budgets in the Gapan-DLU Design Plan. Unless a figure names
 another run, the measured figures below come from the whole sign-off run
-15 of the run table (runs/runs.rst) on commit 838c8ec.
+15 of the run table (runs/runs.rst) on commit 838c8ec. Release 1.1 adds a
+result sequence number by a functional ECO on the same layout, with
+49,284 placed instances, and section 12 lists what changed for the chip.
 
 1 Outline and Pins
 ==================
@@ -229,18 +231,20 @@ the tester there.
 The eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Chain 0 holds
 the TAP's flops, then the ring's and then core flops, with a lockup latch
 at each change of clock. Chains 1 to 7 hold core flops only. The lengths
-below were measured by the chain shift simulation on the final netlist
-(``make scan-check``), and the scan view of section 9 lists every cell in
-shift order with its clock and edge.
+below were measured by the chain shift simulation on the final netlist of
+each release (``make scan-check`` and ``make eco1-scan-check``), and the
+scan view of section 9 lists every cell in shift order with its clock and
+edge.
 
 .. table:: Scan chains
 
-   =====  ===========  ==============
-   Chain  Flops        Lockup latches
-   =====  ===========  ==============
-   0      640          2
-   1-7    639          0
-   =====  ===========  ==============
+   =====  ===========  ===========  ==============
+   Chain  Release 1.0  Release 1.1  Lockup latches
+   =====  ===========  ===========  ==============
+   0      640          640          2
+   1-3    639          639          0
+   4-7    639          640          0
+   =====  ===========  ===========  ==============
 
 8.3 Shift waveform
 ------------------
@@ -388,3 +392,37 @@ level.
 * The throughput of the Interface Specification, section 4, holds with every
   ratio at most 1. Larger ratios are legal but can stall a lane and lengthen
   the sweep.
+
+12 Release 1.1
+==============
+
+Release 1.1 adds the result ``sequence`` in bits 63:60 of the result beat
+(Interface Specification, section 4), where release 1.0 gives 0. It was
+made as a functional ECO on the routed layout of release 1.0, and the
+whole sign-off run 19 (commit 03f1e56) signs off both. The changes seen
+by the chip are listed below.
+
+.. table:: Changes from release 1.0 to 1.1
+
+   ======================  ======================================================
+   Item                    Release 1.1
+   ======================  ======================================================
+   ports and pin shapes    unchanged, ``make eco1-compare-abstract`` compares the
+                           LEF with release 1.0's pin by pin
+   outline and abstract    unchanged (2,270.40 x 1,515.78 um), supply pins at the
+                           same taps
+   port timing             unchanged within the views' 10 ps comparison, since the
+                           output register of ``m_axis_tdata`` is the release's
+   timing views, SPEF      renewed from the ECO layout (build/eco1/handoff)
+   netlist, GDS            renewed, 43 cells added and 16 removed, nothing moved
+   scan chains             chains 4 to 7 hold 640 flops, chain order otherwise
+                           unchanged (scan view renewed)
+   memory BIST             unchanged, 5,177 cycles on the ECO netlist
+   power and drop          80.05 mW at the workload, 0.98% static drop per rail
+   ======================  ======================================================
+
+A design that checks ``sequence`` must take the first beat after a core
+reset as 0, and must not expect the count to restart after a ring or TAP
+reset or a memory test run. Tests written for release 1.0 that compare
+whole result beats must mask bits 63:60.
+

@@ -506,3 +506,66 @@ sign-off.
    memory test, request to done   at most 6,000 cycles       5,200 cycles             5,145 (RTL), 5,177 (netlist)
    static IR drop per rail        1.6% at the heavier power  within the limit         0.98% at 80.0 mW
    =============================  =========================  =======================  =================================
+
+In run 19 the ECO layout of release 1.1 (section 6) gives the figures of
+the table, except utilization, which rises to 55.99%.
+
+6 ECO 1: Result Sequence Number
+===============================
+
+Release 1.1 numbers the result beats (Interface Specification, section 4)
+as a functional ECO on the routed layout of release 1.0. The RTL, the
+testbench and the flow scripts of release 1.0 are kept as they are, so
+that ``make`` still rebuilds its database, and the change is a patch in
+eco/result_sequence/ that make applies to a copy of the sources.
+
+6.1 Numbering
+-------------
+
+``dlu_result`` gives each queue entry its number when the entry is
+reserved. A 4-bit counter, cleared by the core reset, advances on every
+reservation. Every launch reserves exactly one entry (section 1.5), entries
+leave in reservation order, and only a core reset empties the queue, which
+clears the counter at the same time. The number given at reservation is
+therefore the number of beats taken before this one. An entry that a
+memory test aborts keeps its number. The ring and TAP resets do not reach
+the queue.
+
+Release 1.0 already holds bits 63:60 of each of the four record entries
+and of the output register as flops that load 0. The patch only changes
+what the record bits load and adds the four counter flops, so the output
+register, its timing and the scan cells of the record are unchanged.
+
+6.2 Layout change
+-----------------
+
+The patched copy is synthesized with the release's script. The fan-in
+cones of the 20 changed registers (the counter and record bits 63:60) are
+taken into the release database by register name. A cone stops at the
+first net whose function equals that of a net of the release layout, found
+by random simulation of both netlists over the register and port values
+and proved by sign-off's register-by-register equivalence check. The old
+next-state gates of the record bits are then dead and are removed.
+
+New cells are placed in free sites next to their loads with every cell of
+the release locked. The new flops hang on the nearest leaf of the ``clk``
+tree that stays within the fanout limit of 8, and are scan flops stitched
+into chains 1 to 7 next to their place. With four new flops and chains 1
+to 7 at 639 flops, each of four chains takes one, so that the lengths
+still differ by at most one.
+
+The bounds of the ECO's sign-off were derived from the cones of the
+resynthesized netlist before the first layout run, and are listed below.
+
+.. table:: ECO 1 bounds
+
+   ==============  =====  ===========================================================
+   Figure          Bound  Derivation
+   ==============  =====  ===========================================================
+   cells added     175    143 cone gates and 4 flops, with 28 for repair (two delay
+                          cells on each of 8 new scan links, 5 buffers, 7 spare)
+   cells removed   20     16 old next-state gates and 4 scan link buffers
+   cells moved     0      nothing of the release moves
+   nets rerouted   380    315 nets whose pins change, 30 for repair, 10% for
+                          neighbours that the router moves
+   ==============  =====  ===========================================================

@@ -31,7 +31,10 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    14   faults        route  +0.541    0.0       +0.083     0         0    732,856      015_faults
    15   closure       sign   +1.020    0.0       +0.088     0         0    735,761      009_closure_signoff
    16   release 1.0   sign   +1.020    0.0       +0.088     0         0    735,761      014_release
-   17   ECO 1         eco    +1.020    0.0       +0.088     n/a       n/a  736,213      016_eco1_layout
+   17   ECO 1 first   eco    +0.889    0.0       +0.093     n/a       0    n/a          016_eco1_layout
+   18   ECO 1 cut     eco    +1.020    0.0       +0.088     n/a       n/a  736,213      016_eco1_layout
+   19   both, whole   sign   +1.020    0.0       +0.088     0         0    736,213      017_eco1_signoff
+   20   release 1.1   sign   +1.020    0.0       +0.088     0         0    736,213      017_eco1_signoff
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -62,3 +65,13 @@ on the same build.
 Run 17 is the functional ECO 1 stage on the release layout, timed by
 sign-off's layout checks alone (no DRC, LVS or bench), whose slack and
 area it gives.
+
+Runs 17 and 18 are the functional ECO stage of release 1.1 on the routed
+layout of release 1.0, judged by sign-off subsets on the ECO layout. Run
+17 copied the whole cones and missed the bound on rerouted nets (388
+against 380), and run 18 cut the cones at release nets of equal function
+(runs/016_eco1_layout.rst). Run 19 is the whole ``make signoff`` from an
+empty build folder on commit 03f1e56, which signs off release 1.0 and
+then ECO 1, and run 20 the release run of ECO 1 on the same build. Their
+figures in the table are those of the ECO layout. Release 1.0 in run 19
+gave the figures of run 15.
