@@ -92,4 +92,8 @@ The mutant draw of the ECO placed no mutant in the new sequence logic,
 so the directed sequence runs of the bench stand for it. The ECO's
 mutant run has three survivors in release logic (two lost resets and
 ``u_peak.previous_final[0]`` inverted on its hold path), where the
-release's own draw has two.
+release's own draw has two. The third cannot be reached within the
+specification, since ``cycle_valid`` never drops inside a sweep and a held
+value reaches the left neighbour only on a sweep's first cycle, an
+``EDGE`` result that does not read it. A copy of the patched RTL with that
+mutant passed all twelve bench runs.
