@@ -156,6 +156,12 @@ HANDOFF_VIEWS   = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(
 RC_RULES        = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 OPENROAD        = openroad -no_splash -exit -threads $(THREADS)
 
+.PHONY: handoff-views
+
+# The views of both releases: release 1.0 in build/handoff and the
+# ECO 1 layout of release 1.1 in build/eco1/handoff
+handoff: handoff-views eco1-handoff
+
 # Parasitics are extracted once with sign-off's rules and scaled to
 # each corner. Every timing view then comes from a session of its own
 # with one mode and one corner, written from the mode's SDC without
@@ -163,7 +169,7 @@ OPENROAD        = openroad -no_splash -exit -threads $(THREADS)
 # every arc.
 # The BIST description takes the run length from the netlist BIST
 # check, so that check runs first.
-handoff: $(HANDOFF_LAYOUT)
+handoff-views: $(HANDOFF_LAYOUT)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_SDC_DIR) $(addprefix $(HANDOFF_DIR)/,gds lef lib spef sdc netlist test)
 	sed '/set_driving_cell/d' constraints/dlu.sdc > $(HANDOFF_SDC_DIR)/dlu.sdc
@@ -465,7 +471,7 @@ signoff:
 	@summary=$(BUILD_DIR)/signoff_summary/summary.txt; rm -f $$summary; failed=0; built=1; \
 	item() { printf '%-4s  %-8s  %-19s  %5d s  %s\n' $$1 $$2 $$3 $$4 "$$5" >> $$summary; [ $$1 = PASS ] || failed=$$((failed + 1)); }; \
 	for config in dlu dlu_eco1; do \
-	    if [ $$config = dlu ]; then layout="final handoff"; prefix=; out=$(SIGNOFF_DIR); extra=; \
+	    if [ $$config = dlu ]; then layout="final handoff-views"; prefix=; out=$(SIGNOFF_DIR); extra=; \
 	    else layout="eco1-sources eco1 eco1-handoff"; prefix=eco1-; out=$(ECO1_SIGNOFF_DIR); extra=compare-abstract; fi; \
 	    echo "==== $$config layout"; start=$$(date +%s); \
 	    if [ $$built -eq 0 ]; then item FAIL $$config layout 0 "not run, the release layout failed"; \
@@ -509,14 +515,17 @@ ECO1_OVERRIDES = FLOW_DIR=$(ECO1_FLOW) NETLIST=$(ECO1_FLOW)/final.v ROUTED_SPEF=
                  HOLD_REPAIR_LOGS="$(HOLD_REPAIR_LOGS) $(ECO1_FLOW)/eco1.log" \
                  ROUTED_STAGE= HANDOFF_LAYOUT=
 
-ECO1_TARGETS = $(addprefix eco1-,handoff $(SIGNOFF_CHECKS))
+ECO1_TARGETS = $(addprefix eco1-,$(SIGNOFF_CHECKS))
 
-.PHONY: $(ECO1_TARGETS) eco1-compare-abstract eco1-picture
+.PHONY: $(ECO1_TARGETS) eco1-handoff eco1-compare-abstract eco1-picture
 
 $(ECO1_TARGETS): eco1-%: eco1-sources
 	@$(MAKE) --no-print-directory $* $(ECO1_OVERRIDES)
 
-eco1-handoff eco1-check-routed eco1-hold-area eco1-clock-report: $(ECO1_FLOW)/final.gds
+eco1-handoff: eco1-sources $(ECO1_FLOW)/final.gds
+	@$(MAKE) --no-print-directory handoff-views $(ECO1_OVERRIDES)
+
+eco1-check-routed eco1-hold-area eco1-clock-report: $(ECO1_FLOW)/final.gds
 
 # The ECO's abstract against the release's. The target builds nothing,
 # so that a damaged abstract is compared as it is.

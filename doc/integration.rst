@@ -312,8 +312,10 @@ not stop it, and a ``rst_n`` does.
 9 Hand-off Views
 ================
 
-``make handoff`` builds the views below from a clean checkout into
-build/handoff, all from the routed database after the ECO stage. The
+``make handoff`` builds the views below from a clean checkout, those of
+release 1.1 into build/eco1/handoff from the layout of the functional ECO
+(section 12) and those of release 1.0 into build/handoff from the routed
+database after the release's ECO stage. The
 parasitics are extracted once with the rules that sign-off uses and scaled
 as sign-off scales them (capacitance times 1.12 at the slow corner and 0.88
 at the fast one). Each timing view comes from a session of its own with one
