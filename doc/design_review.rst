@@ -229,7 +229,7 @@ below were found in the change as it stood and in the specification.
 Every test and run named in the first three tables passed in the whole
 sign-off run 15 of the run table (runs/runs.rst, commit 838c8ec), with the
 project's own checks that ``make signoff`` adds. They passed again in run
-19 (commit 03f1e56), which also signed off release 1.1 with the tests of
+21 (commit 434f00a), which also signed off release 1.1 with the tests of
 the ECO 1 findings. F1 stays open in both releases. The figures that the
 findings turn on are listed below.
 
@@ -252,5 +252,5 @@ findings turn on are listed below.
    C3, C7   memory usage rule errors in the bench       none (12 on the old RTL)
    C5       scan links deeper than two cells            0 of 5,123 (14 before)
    F1       core reset to occupancy flops, func slow    4.07 ns, recovery +2.76 ns
-   E1       sequence faults caught by the bench         9 of 9 (run 19: bench passes)
+   E1       sequence faults caught by the bench         9 of 9 (run 21: bench passes)
    =======  ==========================================  ==============================

@@ -401,7 +401,7 @@ level.
 Release 1.1 adds the result ``sequence`` in bits 63:60 of the result beat
 (Interface Specification, section 4), where release 1.0 gives 0. It was
 made as a functional ECO on the routed layout of release 1.0, and the
-whole sign-off run 19 (commit 03f1e56) signs off both. The changes seen
+whole sign-off run 21 (commit 434f00a) signs off both. The changes seen
 by the chip are listed below.
 
 .. table:: Changes from release 1.0 to 1.1

@@ -507,7 +507,7 @@ sign-off.
    static IR drop per rail        1.6% at the heavier power  within the limit         0.98% at 80.0 mW
    =============================  =========================  =======================  =================================
 
-In run 19 the ECO layout of release 1.1 (section 6) gives the figures of
+In run 21 the ECO layout of release 1.1 (section 6) gives the figures of
 the table, except utilization, which rises to 55.99%.
 
 6 ECO 1: Result Sequence Number

@@ -6,22 +6,25 @@
 Run 017: Sign-off of Release 1.0 and ECO 1
 ==========================================
 
-1 Run
-=====
+1 Runs
+======
 
-Run 19 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from an empty
-build folder on commit 03f1e56. It rebuilds release 1.0 from the RTL to
+Run 21 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from an empty
+build folder on commit 434f00a. It rebuilds release 1.0 from the RTL to
 the GDS and its hand-off views, signs it off with signoff/dlu.toml and
 runs the project's checks on it. It then applies the ECO 1 patches to a
 copy of the sources, synthesizes the copy, runs the ECO stage on the
 release's routed database, writes the ECO's hand-off views, signs the
 ECO off with signoff/dlu_eco1.toml and runs the project's checks on the
-ECO layout. Commit 678b62f was made while the run went on. It changed
-only the tool table in tools/README.rst, which no stage reads.
+ECO layout. Run 22 is ``signoff run signoff/dlu_eco1.toml --release`` on
+the build of run 21, which compares the figures with runs/signoff.csv and
+plants the ECO's fault (the abstract comparison with one pin shape
+moved).
 
-Run 20 is ``signoff run signoff/dlu_eco1.toml --release`` on the build of
-run 19, which compares the figures with runs/signoff.csv and plants the
-ECO's fault (the abstract comparison with one pin shape moved).
+Runs 19 and 20 were the same two runs on commit 03f1e56 and gave the
+same verdicts, and every figure of both reports equalled those of runs 21
+and 22. The commits between them made ``make handoff`` write the views of
+release 1.1 too, which changed the Makefile and so reran every stage.
 
 2 Results
 =========
@@ -31,31 +34,31 @@ is below.
 
 .. code-block:: text
 
-   PASS  dlu       layout                  88 s  final handoff
-   PASS  dlu       sign-off              1023 s
+   PASS  dlu       layout                  97 s  final handoff-views
+   PASS  dlu       sign-off              1052 s
    PASS  dlu       scan-check ... check-abstract  (11 items)
    PASS  dlu_eco1  layout                  74 s  eco1-sources eco1 eco1-handoff
-   PASS  dlu_eco1  sign-off              1024 s
+   PASS  dlu_eco1  sign-off              1062 s
    PASS  dlu_eco1  scan-check ... check-abstract  (11 items)
    PASS  dlu_eco1  compare-abstract         0 s
    0 of 27 items failed
 
-The lines of the ECO's sign-off that concern the change are below.
+The lines of the ECO's sign-off in run 21 that concern the change are below.
 
 .. code-block:: text
 
-   PASS  equiv        6 of 6 items passed, 73 s
-   PASS  frozen       7 of 7 items passed, 121 s
+   PASS  equiv        6 of 6 items passed, 79 s
+   PASS  frozen       7 of 7 items passed, 107 s
            note: placement: frozen.except allows 16 changes
            note: clock_tree: frozen.except allows 4 changes
-   PASS  bench        17 of 17 items passed, 79 s
-   PASS  mutants      2 of 2 items passed, 269 s
-   PASS  drc          3 of 3 items passed, 1018 s
+   PASS  bench        17 of 17 items passed, 89 s
+   PASS  mutants      2 of 2 items passed, 261 s
+   PASS  drc          3 of 3 items passed, 1054 s
    PASS  goals        8 of 8 items passed, 0 s
    PASS  faults       1 of 1 items passed, 2 s
    SIGNOFF PASS dlu_eco1: 31 passed; not applicable: rebuilt, levels, record
 
-The release run printed the following.
+The release run 22 printed the following.
 
 .. code-block:: text
 
@@ -64,9 +67,9 @@ The release run printed the following.
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS dlu_eco1: 32 passed; not applicable: rebuilt, levels
 
-The table compares the two layouts in run 19.
+The table compares the two layouts in run 21.
 
-.. table:: Release 1.0 and 1.1 in run 19
+.. table:: Release 1.0 and 1.1 in run 21
 
    ===================================  ============  ============
    Figure                               Release 1.0   Release 1.1
@@ -87,7 +90,7 @@ The table compares the two layouts in run 19.
 3 Not Covered
 =============
 
-The release run leaves out the kit's extra DRC rules, which run 19 ran.
+The release run leaves out the kit's extra DRC rules, which run 21 ran.
 The mutant draw of the ECO placed no mutant in the new sequence logic,
 so the directed sequence runs of the bench stand for it. The ECO's
 mutant run has three survivors in release logic (two lost resets and

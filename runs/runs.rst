@@ -35,6 +35,8 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    18   ECO 1 cut     eco    +1.020    0.0       +0.088     n/a       n/a  736,213      016_eco1_layout
    19   both, whole   sign   +1.020    0.0       +0.088     0         0    736,213      017_eco1_signoff
    20   release 1.1   sign   +1.020    0.0       +0.088     0         0    736,213      017_eco1_signoff
+   21   both, whole   sign   +1.020    0.0       +0.088     0         0    736,213      017_eco1_signoff
+   22   release 1.1   sign   +1.020    0.0       +0.088     0         0    736,213      017_eco1_signoff
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -74,4 +76,6 @@ against 380), and run 18 cut the cones at release nets of equal function
 empty build folder on commit 03f1e56, which signs off release 1.0 and
 then ECO 1, and run 20 the release run of ECO 1 on the same build. Their
 figures in the table are those of the ECO layout. Release 1.0 in run 19
-gave the figures of run 15.
+gave the figures of run 15. Runs 21 and 22 repeat 19 and 20 on commit
+434f00a, after which ``make handoff`` also writes the views of release
+1.1.
