@@ -30,7 +30,6 @@ SRAM_LIB_TYP  = $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1
 SRAM_LIB_FAST = $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 
 include tools/tools.mk
-include eco/result_sequence/eco.mk
 
 TOP_PARAMETERS = $(if $(LANES),LANES=$(LANES))
 SYNTH_DIR      = $(FLOW_DIR)/synth
@@ -60,7 +59,7 @@ BLOCK_FLOW  = flow/$(DESIGN_TOP)
 FLOW_COMMON = flow/settings.tcl flow/common.tcl $(BLOCK_FLOW)/setup.tcl tools/tools.mk Makefile
 
 .PHONY: all synth floorplan pdn place cts grt route eco final handoff layout-signoff check-floorplan check-routed chain-crossings \
-        hold-area clock-report check-design ci-flow equivalence early reset-check ci ci-model ci-signoff ci-eco1 clean FORCE
+        hold-area clock-report check-design ci-flow equivalence early reset-check ci ci-model ci-signoff clean FORCE
 
 all: final
 
@@ -158,9 +157,7 @@ OPENROAD        = openroad -no_splash -exit -threads $(THREADS)
 
 .PHONY: handoff-views
 
-# The views of both releases: release 1.0 in build/handoff and the
-# ECO 1 layout of release 1.1 in build/eco1/handoff
-handoff: handoff-views eco1-handoff
+handoff: handoff-views
 
 # Parasitics are extracted once with sign-off's rules and scaled to
 # each corner. Every timing view then comes from a session of its own
@@ -381,17 +378,13 @@ reset-check-netlist:
 
 SIGNOFF_CI_CHECKS     ?= lock,design,bench,coverage,mutants
 SIGNOFF_LAYOUT_CHECKS ?= slack,electrical,clocks,placement,macros,grid,routing,antenna
-CI_STEPS = ci-model ci-signoff ci-eco1 reset-check ci-flow equivalence early scan-check mbist-check reset-check-netlist
+CI_STEPS = ci-model ci-signoff reset-check ci-flow equivalence early scan-check mbist-check reset-check-netlist
 
 ci-model:
 	python3 model/test_model.py
 
 ci-signoff:
 	$(SIGNOFF) run signoff/dlu.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD_DIR)/signoff_ci
-
-# The same front end on the patched copy of ECO 1
-ci-eco1: eco1-sources
-	$(SIGNOFF) run signoff/dlu_eco1.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD_DIR)/signoff_eco1_ci
 
 # Every step runs, whatever the one before gave, and counts once.
 ci:
@@ -462,76 +455,27 @@ SIGNOFF_CHECKS = scan-check mbist-check reset-check reset-check-netlist check-ro
 
 .PHONY: signoff
 
-# Release 1.0 and then ECO 1 on it. Each layout and its hand-off views
-# are built first, and sign-off and the checks that it does not make
-# then run on them, each whatever the one before gave. Every item
-# counts once in the summary, under its configuration.
+# The layout and its hand-off views are built first, and sign-off and
+# the checks that it does not make then run on them, each whatever the
+# one before gave. Every item counts once in the summary.
 signoff:
 	@mkdir -p $(BUILD_DIR)/signoff_summary
 	@summary=$(BUILD_DIR)/signoff_summary/summary.txt; rm -f $$summary; failed=0; built=1; \
-	item() { printf '%-4s  %-8s  %-19s  %5d s  %s\n' $$1 $$2 $$3 $$4 "$$5" >> $$summary; [ $$1 = PASS ] || failed=$$((failed + 1)); }; \
-	for config in dlu dlu_eco1; do \
-	    if [ $$config = dlu ]; then layout="final handoff-views"; prefix=; out=$(SIGNOFF_DIR); extra=; \
-	    else layout="eco1-sources eco1 eco1-handoff"; prefix=eco1-; out=$(ECO1_SIGNOFF_DIR); extra=compare-abstract; fi; \
-	    echo "==== $$config layout"; start=$$(date +%s); \
-	    if [ $$built -eq 0 ]; then item FAIL $$config layout 0 "not run, the release layout failed"; \
-	    elif $(MAKE) --no-print-directory $$layout; then item PASS $$config layout $$(( $$(date +%s) - start )) "$$layout"; \
-	    else built=0; item FAIL $$config layout $$(( $$(date +%s) - start )) "flow or hand-off failed"; fi; \
-	    for step in sign-off $(SIGNOFF_CHECKS) $$extra; do \
-	        echo "==== $$config $$step"; start=$$(date +%s); \
-	        if [ $$built -eq 0 ]; then item FAIL $$config $$step 0 "not run, the layout failed"; continue; fi; \
-	        if [ $$step = sign-off ]; then command="$(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $$out"; \
-	        else command="$(MAKE) --no-print-directory $$prefix$$step"; fi; \
-	        if $$command; then item PASS $$config $$step $$(( $$(date +%s) - start )) ""; \
-	        else item FAIL $$config $$step $$(( $$(date +%s) - start )) "see its output above"; fi; \
-	    done; \
+	item() { printf '%-4s  %-19s  %5d s  %s\n' $$1 $$2 $$3 "$$4" >> $$summary; [ $$1 = PASS ] || failed=$$((failed + 1)); }; \
+	echo "==== layout"; start=$$(date +%s); \
+	if $(MAKE) --no-print-directory final handoff-views; then item PASS layout $$(( $$(date +%s) - start )) "final handoff-views"; \
+	else built=0; item FAIL layout $$(( $$(date +%s) - start )) "flow or hand-off failed"; fi; \
+	for step in sign-off $(SIGNOFF_CHECKS); do \
+	    echo "==== $$step"; start=$$(date +%s); \
+	    if [ $$built -eq 0 ]; then item FAIL $$step 0 "not run, the layout failed"; continue; fi; \
+	    if [ $$step = sign-off ]; then command="$(SIGNOFF) run signoff/dlu.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)"; \
+	    else command="$(MAKE) --no-print-directory $$step"; fi; \
+	    if $$command; then item PASS $$step $$(( $$(date +%s) - start )) ""; \
+	    else item FAIL $$step $$(( $$(date +%s) - start )) "see its output above"; fi; \
 	done; \
 	echo "==== summary"; cat $$summary; \
 	echo "$$failed of $$(wc -l < $$summary) items failed"; \
 	[ $$failed -eq 0 ]
-
-# ==============================================================
-#  ECO 1
-# ==============================================================
-
-# The project's checks on the ECO layout, which the eco1 target of
-# eco/result_sequence/eco.mk writes into ECO1_FLOW. Each check runs in
-# a make of its own with the ECO's folders, sources and configuration,
-# and waits for no stage of the release flow. Hold repair counts the
-# release's repair logs, on whose routed database the ECO is made,
-# and the ECO stage's own log.
-# Where the ECO stage writes no SPEF of its own, the checks read the
-# nominal extraction of its hand-off views.
-ECO1_FLOW         = $(ECO1_DIR)/flow
-ECO1_HANDOFF      = $(ECO1_DIR)/handoff
-ECO1_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dlu_eco1
-ECO1_SPEF         = $(firstword $(wildcard $(ECO1_FLOW)/final.spef) $(ECO1_HANDOFF)/work/nominal.spef)
-
-ECO1_OVERRIDES = FLOW_DIR=$(ECO1_FLOW) NETLIST=$(ECO1_FLOW)/final.v ROUTED_SPEF=$(ECO1_SPEF) \
-                 HANDOFF_DIR=$(ECO1_HANDOFF) SIGNOFF_DIR=$(ECO1_SIGNOFF_DIR) SIGNOFF_CONFIG=signoff/dlu_eco1.toml \
-                 SOURCE_ROOT=$(ECO1_SRC)/ DESIGN_JSON=eco/result_sequence/design.json \
-                 NETCHECK_DIR=$(ECO1_DIR)/netcheck RESET_DIR=$(ECO1_DIR)/reset_check \
-                 VIEWS_CHECK_DIR=$(ECO1_DIR)/check_views \
-                 HOLD_REPAIR_LOGS="$(HOLD_REPAIR_LOGS) $(ECO1_FLOW)/eco1.log" \
-                 ROUTED_STAGE= HANDOFF_LAYOUT=
-
-ECO1_TARGETS = $(addprefix eco1-,$(SIGNOFF_CHECKS))
-
-.PHONY: $(ECO1_TARGETS) eco1-handoff eco1-compare-abstract eco1-picture
-
-$(ECO1_TARGETS): eco1-%: eco1-sources
-	@$(MAKE) --no-print-directory $* $(ECO1_OVERRIDES)
-
-eco1-handoff: eco1-sources $(ECO1_FLOW)/final.gds
-	@$(MAKE) --no-print-directory handoff-views $(ECO1_OVERRIDES)
-
-eco1-check-routed eco1-hold-area eco1-clock-report: $(ECO1_FLOW)/final.gds
-
-# The ECO's abstract against the release's. The target builds nothing,
-# so that a damaged abstract is compared as it is.
-eco1-compare-abstract:
-	@python3 scripts/compare_abstract.py --reference $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef \
-	    --abstract $(ECO1_HANDOFF)/lef/$(DESIGN_TOP).lef --top $(DESIGN_TOP)
 
 # --------------------------------------------------------------
 #  Layout picture for the README
@@ -542,10 +486,3 @@ picture: runs/layout.png
 
 runs/layout.png: $(FLOW_DIR)/final.gds scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(FLOW_DIR)/final.gds -rd png=$@
-
-# The ECO layout, with the cells that the release's DEF lacks marked
-eco1-picture: runs/eco1_layout.png
-
-runs/eco1_layout.png: $(ECO1_FLOW)/final.gds scripts/layout_picture.py
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(ECO1_FLOW)/final.gds -rd png=$@ \
-	    -rd def=$(ECO1_FLOW)/final.def -rd base_def=$(FLOW_DIR)/final.def

@@ -75,15 +75,15 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=mbist",
+      "+test=mbist+seq_mbist",
       "+test=mbist_fault +fault_memory=g_bank[7].u_bank +fault_index=7",
       "+test=stalls",
       "+test=edges",
-      "+test=backpressure",
-      "+test=config",
-      "+test=resets",
-      "+test=malformed",
-      "+test=tap",
+      "+test=backpressure+seq_hold",
+      "+test=config+seq_ring_reset",
+      "+test=resets+seq_core_reset",
+      "+test=malformed+seq_wrap",
+      "+test=tap+seq_tap_reset",
       "+test=cases"
     ]
   },

@@ -20,6 +20,12 @@ buffer_ports
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 
+# Timing-driven placement may put an inverter in place of a port's
+# buffer. The scan output gates join scan_en behind its own buffer, so
+# that buffer stays until the chains are stitched.
+set scan_en_buffer [[[lindex [[scan_port_net scan_en] getITerms] 0] getInst] getName]
+set_dont_touch [get_cells $scan_en_buffer]
+
 # --------------------------------------------------------------
 #  Global placement
 # --------------------------------------------------------------
@@ -34,6 +40,7 @@ stitch_scan_chains $scan_chains [dict values $scan_flop_map] $lockup_latch $scan
     $tie_high $sync_first_stage $flow_dir/scan_chains.txt $scan_port_buffer
 remove_unloaded_ties
 global_connect
+unset_dont_touch [get_cells $scan_en_buffer]
 
 # Repair must keep the chain ends as stitched: the output gate, the
 # port buffers, the short net between gate and buffer, and the wire

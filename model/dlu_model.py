@@ -47,6 +47,12 @@ FLAG_LENGTH = 1 << 57
 FLAG_ZERO_NOISE = 1 << 58
 FLAG_ABORTED = 1 << 59
 
+# Release 1.1: bits 63:60 count the result beats taken since the end of
+# the last core reset, modulo 16.
+SEQUENCE_SHIFT = 60
+SEQUENCE_MODULO = 16
+SEQUENCE_MASK = (SEQUENCE_MODULO - 1) << SEQUENCE_SHIFT
+
 RATIO_ONE = 0x10000
 
 
@@ -209,10 +215,22 @@ def find_peak(values, config):
 #  Result beat
 # ------------------------------------------------------------
 
-def pack_result(velocity=0, peak=0, range_index=0, angle=0, flags=0):
+def pack_result(velocity=0, peak=0, range_index=0, angle=0, flags=0, sequence=0):
     assert -(1 << 19) <= velocity < 1 << 19 and 0 <= peak < 1 << 19
+    assert 0 <= sequence < SEQUENCE_MODULO
     return ((velocity & 0xFFFFF) | (peak << 20) | (range_index << 39)
-            | (angle << 49) | flags)
+            | (angle << 49) | flags | (sequence << SEQUENCE_SHIFT))
+
+
+def with_sequence(beat, taken_before):
+    """The beat as it leaves after taken_before beats since the last core reset."""
+    return (beat & ~SEQUENCE_MASK) | (taken_before % SEQUENCE_MODULO) << SEQUENCE_SHIFT
+
+
+def number_results(results, taken_before=0):
+    """Gives each result in port order its sequence. Every result counts,
+    whatever its flags; taken_before is the count since the last core reset."""
+    return [with_sequence(beat, taken_before + n) for n, beat in enumerate(results)]
 
 
 def unpack_result(beat):
@@ -228,19 +246,22 @@ def unpack_result(beat):
         "length": (beat >> 57) & 1,
         "zero_noise": (beat >> 58) & 1,
         "aborted": (beat >> 59) & 1,
-        "reserved": (beat >> 55) & 1 | (beat >> 60),
+        "sequence": (beat >> SEQUENCE_SHIFT) & (SEQUENCE_MODULO - 1),
+        "reserved": (beat >> 55) & 1,
     }
 
 
-def aborted_result(header):
+def aborted_result(header, sequence=0):
     _, range_index, angle = parse_header(header)
-    return pack_result(range_index=range_index, angle=angle, flags=FLAG_ABORTED)
+    return pack_result(range_index=range_index, angle=angle, flags=FLAG_ABORTED, sequence=sequence)
 
 
 # ------------------------------------------------------------
 #  Detection
 # ------------------------------------------------------------
 
+# The result of one detection, with sequence 0: its place in the stream
+# gives the sequence (number_results).
 def process_detection(beats, config):
     noise, range_index, angle = parse_header(beats[0])
 
@@ -269,8 +290,10 @@ def split_packets(stream):
     return packets
 
 
-def process_stream(stream, config):
-    return [process_detection(packet, config) for packet in split_packets(stream)]
+# Results of a stream sent after a core reset, numbered from taken_before
+def process_stream(stream, config, taken_before=0):
+    return number_results([process_detection(packet, config) for packet in split_packets(stream)],
+                          taken_before)
 
 
 # ------------------------------------------------------------

@@ -323,6 +323,23 @@ def random_case(seed, count, zero_ratio):
     return config, packets
 
 
+# Enough results to wrap the sequence twice (release 1.1), on a narrow range
+# so that each sweep is short. Flagged results stand at and around each
+# wrap, since every result counts.
+def case_sequence():
+    rng = random.Random(1012)
+    config = Config(WORKLOAD_RATIOS, 505, 515)
+    means = (700, 900, 1100)
+    flagged = {14: (51, means), 15: (97, (0, 900, 1100)), 16: (99, means),
+               31: (40, (700, 0, 1100)), 32: (1, means), 33: (97, (700, 900, 0))}
+    packets = []
+    for n in range(36):
+        length, noise = flagged.get(n, (model.BEATS, means))
+        spectra = folded_target(rng, config, rng.uniform(-8.0, 8.0), means, 25.0)
+        packets.append(packet(random_header(rng, noise), spectra, length, fill=rng))
+    return config, packets
+
+
 def case_random_a():
     return random_case(1010, 6, False)
 
@@ -343,6 +360,7 @@ CASES = {
     "scaling": case_scaling,
     "random_a": case_random_a,
     "random_b": case_random_b,
+    "sequence": case_sequence,
 }
 
 

@@ -78,6 +78,50 @@ def test_result_packing():
     fields = model.unpack_result(model.pack_result(-33000, 1234, 5, 6, model.FLAG_LENGTH))
     assert (fields["velocity"], fields["peak"], fields["range"], fields["angle"]) == (-33000, 1234, 5, 6)
     assert fields["length"] == 1 and fields["edge"] == 0 and fields["reserved"] == 0
+    assert fields["sequence"] == 0
+    fields = model.unpack_result(model.pack_result(5, 6, 7, 8, model.FLAG_ABORTED, sequence=15))
+    assert fields["sequence"] == 15 and fields["aborted"] == 1 and fields["reserved"] == 0
+    assert (fields["velocity"], fields["peak"], fields["range"], fields["angle"]) == (5, 6, 7, 8)
+
+
+# ------------------------------------------------------------
+#  Result sequence (release 1.1)
+# ------------------------------------------------------------
+
+def test_sequence_field():
+    beat = model.pack_result(-1, 0x7FFFF, 0x3FF, 0x3F, model.FLAG_EDGE, sequence=15)
+    assert beat == 0xF17FFFFFFFFFFFFF
+    assert model.with_sequence(beat, 0) == 0x017FFFFFFFFFFFFF
+    assert model.with_sequence(beat, 16) == 0x017FFFFFFFFFFFFF
+    assert model.with_sequence(beat, 37) == 0x517FFFFFFFFFFFFF
+    try:
+        model.pack_result(sequence=16)
+    except AssertionError:
+        pass
+    else:
+        raise AssertionError("sequence 16 packed")
+    header = model.make_header((1, 2, 3), 0x155, 0x2A)
+    assert model.aborted_result(header, 9) == model.with_sequence(model.aborted_result(header), 9)
+    assert model.unpack_result(model.aborted_result(header, 9))["sequence"] == 9
+
+
+def test_sequence_counts_every_result():
+    # Good, LENGTH, ZERO_NOISE and both, 40 results: wraps twice.
+    good = detection((50, 50, 50), hand_spectra())
+    zero = detection((50, 0, 50), hand_spectra(), 7, 3)
+    packets = [good, good[:1], zero, zero[:60], good + [0, 0]] * 8
+    stream = [beat for beats in packets for beat in stream_of(beats)]
+    plain = [model.process_detection(beats, HAND_CONFIG) for beats in packets]
+    for taken_before in (0, 5, 16, 33):
+        results = model.process_stream(stream, HAND_CONFIG, taken_before)
+        assert len(results) == 40
+        for n, (beat, alone) in enumerate(zip(results, plain)):
+            fields = model.unpack_result(beat)
+            assert fields["sequence"] == (taken_before + n) % 16
+            assert beat & ~model.SEQUENCE_MASK == alone
+            assert model.unpack_result(alone)["sequence"] == 0
+    assert [model.unpack_result(b)["sequence"] for b in model.number_results(plain[:18])] \
+        == list(range(16)) + [0, 1]
 
 
 # ------------------------------------------------------------
@@ -176,6 +220,20 @@ def test_case_files_current():
     for name, text in expected.items():
         with open(os.path.join(directory, name)) as handle:
             assert handle.read() == text, f"tests/cases/{name} is stale"
+
+
+def test_case_sequences():
+    # Each case starts after a core reset: result n carries n mod 16.
+    wraps = 0
+    for name in gen_cases.CASES:
+        results = [int(line, 16) for line in gen_cases.render(name)[f"{name}.results.hex"].split()]
+        assert [r >> model.SEQUENCE_SHIFT for r in results] == [n % 16 for n in range(len(results))], name
+        wraps += len(results) // 16
+    assert wraps >= 4
+    flags = [model.unpack_result(int(line, 16))
+             for line in gen_cases.render("sequence")["sequence.results.hex"].split()]
+    for n in (14, 15, 16, 31, 32, 33):
+        assert flags[n]["length"] or flags[n]["zero_noise"], n
 
 
 # ------------------------------------------------------------

@@ -2,7 +2,7 @@
 #  layout_picture.py   PNG picture of the routed layout
 # ============================================================
 #
-# Run by make picture and make eco1-picture. Signal wires are left out.
+# Run by make picture. Signal wires are left out.
 # Given def and base_def, the cells that def adds are marked.
 
 import os

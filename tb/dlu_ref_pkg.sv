@@ -13,6 +13,10 @@ package dlu_ref_pkg;
   localparam int FLAG_ZERO_NOISE = 58;
   localparam int FLAG_ABORTED    = 59;
 
+  // Release 1.1: bits 63:60 carry the number of result beats taken since
+  // the end of the last core reset, modulo 16.
+  localparam int SEQUENCE_LSB    = 60;
+
   localparam logic [79:0] RESET_CONFIG = {10'd1023, 10'd0, 20'h10000, 20'h10000, 20'h10000};
 
   typedef logic [63:0] beat_t;
@@ -171,6 +175,17 @@ package dlu_ref_pkg;
     velocity      = 20'((h_peak - 512) * 256 + frac);
     result[19:0]  = velocity;
     result[38:20] = 19'(l0);
+    return result;
+  endfunction
+
+  // ----------------------------------------------------------
+  //  Sequence of a result beat (release 1.1)
+  // ----------------------------------------------------------
+
+  // unfold and flagged give the beat of one detection with sequence 0;
+  // its place at the port gives the sequence.
+  function automatic beat_t with_sequence(beat_t result, longint taken_before);
+    result[SEQUENCE_LSB +: 4] = 4'(taken_before);
     return result;
   endfunction
 
