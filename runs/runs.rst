@@ -64,10 +64,6 @@ faults on the layout of run 9. Run 15 is the whole ``make signoff`` from
 an empty build folder on the closed design, and run 16 the release run
 on the same build.
 
-Run 17 is the functional ECO 1 stage on the release layout, timed by
-sign-off's layout checks alone (no DRC, LVS or bench), whose slack and
-area it gives.
-
 Runs 17 and 18 are the functional ECO stage of release 1.1 on the routed
 layout of release 1.0, judged by sign-off subsets on the ECO layout. Run
 17 copied the whole cones and missed the bound on rerouted nets (388
