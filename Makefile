@@ -265,6 +265,18 @@ clock-report: $(ROUTED_STAGE)
 	    grep -q "^PASS clock-report" $$log || status=1; \
 	done; exit $$status
 
+# Standard-cell area of the routed layout by class and by unit. The
+# synthesized netlist tells synthesis cells from those that the layout
+# flow inserted or resized.
+AREA_NETLIST ?= $(firstword $(wildcard $(SYNTH_DIR)/dlu.v) $(FLOW_DIR)/synth.v)
+AREA_DIR     ?= $(FLOW_DIR)/reports/area
+
+.PHONY: area-report
+
+area-report:
+	python3 scripts/area_breakdown.py --synth $(AREA_NETLIST) --def $(ROUTED_DEF) --lef $(CELL_LEF) $(SRAM_LEF) \
+	    --out $(AREA_DIR)
+
 # Every scan link that changes clock domain, timed in shift at the
 # slow and the fast corner with the hand-off parasitics, which are
 # scaled as sign-off scales them: a lockup latch on the launching
