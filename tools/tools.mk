@@ -11,6 +11,19 @@ RESET_CHECK = poppy sim -f $(RESET_DIR)/files.f --top dlu_reset_check_tb --seed 
 RESET_CHECK_NETLIST = poppy sim -nospecify -f $(RESET_DIR)/netlist.f --top dlu_reset_check_tb --seed 1
 
 # --------------------------------------------------------------
+#  Workload activity
+# --------------------------------------------------------------
+
+# Four-state RTL run of the bench, once whole for the window's markers,
+# then counting from $(1) to $(2) ps into the SAIF $(3) of the scope.
+# The second run is stopped at the window's end and so exits with 1:
+# make checks the SAIF's duration instead. Without +vcd_arrays the
+# SAIF leaves out unpacked arrays and with them many registers.
+WORKLOAD_SIM    = poppy sim --threads $(THREADS) --build-threads $(THREADS) --seed 1 --top $(BENCH_TOP)
+WORKLOAD_WINDOW = $(WORKLOAD_SIM) +vcd_arrays --activity-scope $(subst /,.,$(ACTIVITY_SCOPE)) \
+                  --activity-from $(1) -timeout $(2) --activity $(3)
+
+# --------------------------------------------------------------
 #  Equivalence
 # --------------------------------------------------------------
 
