@@ -277,6 +277,46 @@ area-report:
 	python3 scripts/area_breakdown.py --synth $(AREA_NETLIST) --def $(ROUTED_DEF) --lef $(CELL_LEF) $(SRAM_LEF) \
 	    --out $(AREA_DIR)
 
+# Workload power of a layout stage at sign-off's power corner and mode,
+# with the activity of the RTL bench over the workload window that the
+# bench announces. Place and cts take placement parasitics, grt its
+# global routes, and the routed stages their SPEF. The target builds
+# no stage.
+ACTIVITY_DIR   ?= $(BUILD_DIR)/activity
+ACTIVITY_SCOPE  = dlu_tb/dut
+BENCH_TOP       = dlu_tb
+WORKLOAD_SAIF   = $(ACTIVITY_DIR)/workload.saif
+BENCH_SOURCES   = tb/dlu_ref_pkg.sv tb/dlu_tb.sv
+POWER_STAGE    ?= grt
+POWER_SPEF     ?= $(if $(filter final,$(POWER_STAGE)),$(ROUTED_SPEF),$(FLOW_DIR)/$(POWER_STAGE).spef)
+POWER_SDC       = constraints/func.sdc
+
+.PHONY: power-estimate
+
+$(WORKLOAD_SAIF): $(RTL_FILES) $(RTL_HEADERS) $(BENCH_SOURCES) tb/sram_model.sv scripts/flat_saif.py
+	@mkdir -p $(ACTIVITY_DIR)
+	@printf '%s\n' +incdir+rtl +incdir+tb -DFUNCTIONAL $(RTL_FILES) $(CELL_MODELS) tb/sram_model.sv $(BENCH_SOURCES) \
+	    > $(ACTIVITY_DIR)/files.f
+	$(WORKLOAD_SIM) -f $(ACTIVITY_DIR)/files.f +test=workload > $(ACTIVITY_DIR)/workload.log 2>&1 \
+	    || { tail -5 $(ACTIVITY_DIR)/workload.log; exit 1; }
+	@start=$$(sed -n 's/^FIGURE workload_start_ns //p' $(ACTIVITY_DIR)/workload.log); \
+	end=$$(sed -n 's/^FIGURE workload_end_ns //p' $(ACTIVITY_DIR)/workload.log); \
+	[ -n "$$start" ] && [ -n "$$end" ] || { echo "activity: no workload window in $(ACTIVITY_DIR)/workload.log"; exit 1; }; \
+	echo "activity: workload window $$start to $$end ns"; \
+	rm -f $(ACTIVITY_DIR)/window.saif; \
+	$(call WORKLOAD_WINDOW,$$((start * 1000)),$$((end * 1000)),$(ACTIVITY_DIR)/window.saif) \
+	    -f $(ACTIVITY_DIR)/files.f +test=workload > $(ACTIVITY_DIR)/window.log 2>&1; \
+	python3 scripts/flat_saif.py --saif $(ACTIVITY_DIR)/window.saif --scope $(ACTIVITY_SCOPE) \
+	    --window-ps $$(( (end - start) * 1000 )) --out $@
+
+power-estimate: $(WORKLOAD_SAIF)
+	@test -s $(FLOW_DIR)/$(POWER_STAGE).odb || { echo "power-estimate: $(FLOW_DIR)/$(POWER_STAGE).odb missing"; exit 1; }
+	POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(WORKLOAD_SAIF) POWER_SCOPE=$(ACTIVITY_SCOPE) POWER_SPEF=$(POWER_SPEF) \
+	    POWER_SDC=$(POWER_SDC) POWER_REPORT=$(FLOW_DIR)/reports/power_$(POWER_STAGE).txt \
+	    $(LAYOUT) -log $(FLOW_DIR)/power_$(POWER_STAGE).log scripts/power_estimate.tcl > /dev/null \
+	    || { grep -E "^Error|ERROR" $(FLOW_DIR)/power_$(POWER_STAGE).log | tail -5; exit 1; }
+	@grep "^power_estimate" $(FLOW_DIR)/power_$(POWER_STAGE).log
+
 # Every scan link that changes clock domain, timed in shift at the
 # slow and the fast corner with the hand-off parasitics, which are
 # scaled as sign-off scales them: a lockup latch on the launching
