@@ -8,6 +8,7 @@ import csv
 import os
 import re
 import sys
+from collections import Counter
 
 # --------------------------------------------------------------
 #  Classes
@@ -109,7 +110,18 @@ def read_def(path):
         fail(f"{path}: unparsed text after the last component")
     if len(instances) != declared:
         fail(f"{path}: {len(instances)} components, the header declares {declared}")
-    return instances
+
+    # Buffers and inverters drive clock nets from their X or Y pins.
+    nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M)
+    if not nets:
+        fail(f"{path}: no NETS section")
+    clock_drivers = set()
+    for statement in nets.group(1).split(";")[:-1]:
+        if re.search(r"\+ USE CLOCK\b", statement):
+            for name, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement):
+                if pin in ("X", "Y"):
+                    clock_drivers.add(unescape(name))
+    return instances, clock_drivers
 
 
 def read_netlist(path, sizes):
@@ -119,25 +131,70 @@ def read_netlist(path, sizes):
         fail(f"{path}: {error.strerror}")
     keywords = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
     instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+    connection = re.compile(r"\.\w+\(\s*(\\\S+|[^()\s]+)\s*\)")
     cells = {}
+    connections = {}
+    name = None
     for number, line in enumerate(lines, 1):
         match = instance.match(line)
-        if not match or match.group(1) in keywords:
-            continue
-        master, name = match.group(1), unescape(match.group(2))
-        if master not in sizes:
-            fail(f"{path}:{number}: instance {name} of unknown master {master}")
-        cells[name] = master
+        if match and match.group(1) not in keywords:
+            master, name = match.group(1), unescape(match.group(2))
+            if master not in sizes:
+                fail(f"{path}:{number}: instance {name} of unknown master {master}")
+            cells[name] = master
+            connections[name] = []
+        elif name:
+            connections[name] += [unescape(net) for net in connection.findall(line)]
+            if line.strip() == ");":
+                name = None
     if not cells:
         fail(f"{path}: no cell instances")
-    return cells
+    return cells, connections
+
+
+def unit_name(name):
+    return re.sub(r"\[\d+\]", "[*]", name.split(".", 1)[0])
+
+
+# Synthesis names most cells by number. Each such cell is given the unit
+# that most of its nets lead to, counting net names and the cells already
+# placed, round by round outwards from the named registers.
+def attribute(cells, connections):
+    votes = {}
+    units = {}
+    for name, nets in connections.items():
+        for net in nets:
+            if "." in net:
+                votes.setdefault(net, Counter())[unit_name(net)] += 1
+        if "." in name:
+            units[name] = unit_name(name)
+    for name, unit in units.items():
+        for net in connections[name]:
+            votes.setdefault(net, Counter())[unit] += 1
+    open_cells = [name for name in cells if name not in units and AUTO_NAME.match(name)]
+    while open_cells:
+        placed = {}
+        for name in open_cells:
+            total = Counter()
+            for net in connections[name]:
+                total.update(votes.get(net, {}))
+            if total:
+                placed[name] = min(total.items(), key=lambda item: (-item[1], item[0]))[0]
+        if not placed:
+            break
+        for name, unit in placed.items():
+            units[name] = unit
+            for net in connections[name]:
+                votes.setdefault(net, Counter())[unit] += 1
+        open_cells = [name for name in open_cells if name not in placed]
+    return units
 
 
 # --------------------------------------------------------------
 #  Classification
 # --------------------------------------------------------------
 
-def classify(name, master, synthesized):
+def classify(name, master, synthesized, clock_drivers):
     if master.startswith("sg13g2_fill_"):
         return "fill"
     if master.startswith("sg13g2_decap_"):
@@ -166,6 +223,8 @@ def classify(name, master, synthesized):
         return "scan stitching"
     if name.startswith(("clkbuf", "clkload", "sram_clock_")):
         return "clock tree"
+    if name in clock_drivers and BUFFER.match(master):
+        return "clock tree"
     if name.startswith("hold"):
         return "hold cells"
     if re.match(r"(input|output)\d+$", name):
@@ -179,7 +238,7 @@ def unit_of(name, cell_class):
     if name.startswith("scan_"):
         return UNNAMED["scan stitching"]
     if "." in name:
-        return re.sub(r"\[\d+\]", "[*]", name.split(".", 1)[0])
+        return unit_name(name)
     if cell_class in UNNAMED and (cell_class not in CLASSES[4:7] or AUTO_NAME.match(name)):
         return UNNAMED[cell_class]
     return "dlu (top level)"
@@ -207,11 +266,13 @@ def main():
     args = parser.parse_args()
 
     sizes = read_lef(args.lef)
-    synthesized = read_netlist(args.synth, sizes)
-    instances = read_def(args.layout)
+    synthesized, connections = read_netlist(args.synth, sizes)
+    attributed = attribute(synthesized, connections)
+    instances, clock_drivers = read_def(args.layout)
 
     by_class = {label: [0, 0.0] for label in CLASSES + OUTSIDE}
     by_unit = {}
+    by_attributed = {}
     macros = [0, 0.0]
     cell_sum = 0.0
     for name, master in instances.items():
@@ -222,35 +283,43 @@ def main():
             macros[0] += 1
             macros[1] += area
             continue
-        cell_class = classify(name, master, synthesized)
+        cell_class = classify(name, master, synthesized, clock_drivers)
         by_class[cell_class][0] += 1
         by_class[cell_class][1] += area
         if cell_class in OUTSIDE:
             continue
         cell_sum += area
-        unit = by_unit.setdefault(unit_of(name, cell_class), [0, 0.0])
-        unit[0] += 1
-        unit[1] += area
+        unit_row = unit_of(name, cell_class)
+        for table_rows, row in ((by_unit, unit_row), (by_attributed, attributed.get(name, unit_row))):
+            entry = table_rows.setdefault(row, [0, 0.0])
+            entry[0] += 1
+            entry[1] += area
 
     count = sum(by_class[label][0] for label in CLASSES)
     area = sum(by_class[label][1] for label in CLASSES)
-    unit_area = sum(value[1] for value in by_unit.values())
-    if abs(area - cell_sum) > 1e-3 or abs(unit_area - cell_sum) > 1e-3:
-        fail(f"class sum {area:.3f} um2 or unit sum {unit_area:.3f} um2 differs from the DEF's {cell_sum:.3f} um2")
+    for label, rows in (("class", by_class), ("unit", by_unit), ("attributed unit", by_attributed)):
+        rows_area = sum(value[1] for key, value in rows.items() if key not in OUTSIDE)
+        if abs(rows_area - cell_sum) > 1e-3:
+            fail(f"{label} sum {rows_area:.3f} um2 differs from the DEF's {cell_sum:.3f} um2")
 
     # Units first by area, then the rows of cells without a unit name
     inserted = set(UNNAMED.values())
-    named = sorted((key for key in by_unit if key not in inserted), key=lambda key: -by_unit[key][1])
-    unnamed = [key for key in dict.fromkeys(UNNAMED.values()) if key in by_unit]
+    def ordered(rows):
+        named = sorted((key for key in rows if key not in inserted), key=lambda key: -rows[key][1])
+        return named + [key for key in dict.fromkeys(UNNAMED.values()) if key in rows]
 
     class_rows = [(label, *by_class[label]) for label in CLASSES]
-    unit_rows = [(label, *by_unit[label]) for label in named + unnamed]
+    unit_rows = [(label, *by_unit[label]) for label in ordered(by_unit)]
+    attributed_rows = [(label, *by_attributed[label]) for label in ordered(by_attributed)]
     outside_rows = [(label, *by_class[label]) for label in OUTSIDE]
 
     lines = [f"design   {os.path.basename(args.layout)}", f"netlist  {os.path.basename(args.synth)}", ""]
     lines += table("Standard-cell area by class", class_rows, count, area)
     lines += [""]
     lines += table("Standard-cell area by unit", unit_rows, count, area)
+    lines += [""]
+    lines += table("Standard-cell area by unit, numbered synthesis cells attributed through their nets",
+                   attributed_rows, count, area)
     lines += ["", "Outside the total", "-----------------"]
     for label, cells, cells_area in outside_rows + [("macros", *macros)]:
         lines.append(f"{label:36s} {cells:8d} {cells_area:12.1f}")
@@ -263,7 +332,9 @@ def main():
     with open(os.path.join(args.out, "area.csv"), "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["table", "row", "cells", "area_um2"])
-        for name, rows in (("class", class_rows), ("unit", unit_rows), ("outside", outside_rows + [("macros", *macros)])):
+        tables = (("class", class_rows), ("unit", unit_rows), ("attributed unit", attributed_rows),
+                  ("outside", outside_rows + [("macros", *macros)]))
+        for name, rows in tables:
             for label, cells, cells_area in rows:
                 writer.writerow([name, label, cells, f"{cells_area:.3f}"])
     sys.stdout.write(text)
