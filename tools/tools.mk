@@ -16,9 +16,10 @@ RESET_CHECK_NETLIST = poppy sim -nospecify -f $(RESET_DIR)/netlist.f --top dlu_r
 
 # Four-state RTL run of the bench, once whole for the window's markers,
 # then counting from $(1) to $(2) ps into the SAIF $(3) of the scope.
-# The second run is stopped at the window's end and so exits with 1:
-# make checks the SAIF's duration instead. Without +vcd_arrays the
-# SAIF leaves out unpacked arrays and with them many registers.
+# The second run is stopped at the window's end, where the simulator
+# exits with 1, so make checks the SAIF's duration instead. Without
+# +vcd_arrays the SAIF leaves out unpacked arrays and with them many
+# registers.
 WORKLOAD_SIM    = poppy sim --threads $(THREADS) --build-threads $(THREADS) --seed 1 --top $(BENCH_TOP)
 WORKLOAD_WINDOW = $(WORKLOAD_SIM) +vcd_arrays --activity-scope $(subst /,.,$(ACTIVITY_SCOPE)) \
                   --activity-from $(1) -timeout $(2) --activity $(3)
