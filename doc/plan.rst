@@ -569,3 +569,185 @@ resynthesized netlist before the first layout run, and are listed below.
    nets rerouted   380    315 nets whose pins change, 30 for repair, 10% for
                           neighbours that the router moves
    ==============  =====  ===========================================================
+
+7 Release 2.0: Area and Power Recovery
+======================================
+
+Release 2.0 implements the block again from the RTL, with the function of
+release 1.1 (the result sequence number is part of ``dlu_result``), and
+gives the setup slack of release 1.1 back as area and power. Every target
+of the specification stays as it is. The three goals below are added to
+signoff/dlu.toml.
+
+.. table:: Goals of release 2.0
+
+   =================  ============  ==============================================
+   Figure             Limit         Derivation
+   =================  ============  ==============================================
+   ``cell_area_um2``  662,500 um2   release 1.1 (736,213 um2) less 10%
+   ``power_mw``       72.0 mW       release 1.1 (80.05 mW) less 10%, same
+                                    workload, mode and corner
+   ``die_area_um2``   3,310,000 um2 outline for 662,500 um2 of cells (section 7.4)
+   =================  ============  ==============================================
+
+7.1 Starting point
+------------------
+
+Run 23 of the run table builds release 1.1's RTL with the flow of release
+1.0 to a routed layout (runs/018_release2_start.rst). Its standard-cell
+area and workload power are split below. Area classes come from
+``make area-report`` on the routed DEF and the synthesized netlist, power
+groups from sign-off's power report (each instance's power, grouped by
+cell kind).
+
+.. table:: Standard-cell area of run 23 by class
+
+   ===================================  ======  ===========  =====
+   Class                                Cells   Area (um2)   Share
+   ===================================  ======  ===========  =====
+   scan flops                           5,117   324,950      44.1%
+   logic from synthesis                 28,493  284,264      38.6%
+   buffers and inverters, synthesis     4,013   21,876       3.0%
+   cells resized by repair              443     4,460        0.6%
+   buffers from repair                  6,469   48,497       6.6%
+   logic from repair                    671     6,858        0.9%
+   port buffers                         143     1,074        0.1%
+   clock tree                           927     19,928       2.7%
+   hold cells                           259     1,934        0.3%
+   tie cells                            3,019   21,911       3.0%
+   clock gates, lockups, scan, antenna  38      1,201        0.2%
+   total                                49,592  736,953
+   ===================================  ======  ===========  =====
+
+The sub-frame datapath (crossbars and interpolators) holds about 36% of
+the area, and intake, ``dlu_hyp``, the store and the banks' capture
+registers about 10% each. Of the 5,117 flops, 2,293 load through an
+enable, which synthesis builds as a recirculating multiplexer in front of
+each flop: 681 in the store, 388 in the intake, 384 read capture
+registers in the banks, 335 in the result queue, 166 in the ring and the
+rest in refinement, peak tracker, ``dlu_hyp``, TAP and memory test.
+2,079 tie cells hold memory pins, each pin with its own cell, and the
+rest hold the reset pins of flops without a reset.
+
+.. table:: Workload power of run 23 by group
+
+   ===================================  ==========  =====
+   Group                                Power (mW)  Share
+   ===================================  ==========  =====
+   macros                               35.00       43.6%
+   registers                            26.65       33.2%
+   clock network                        11.37       14.2%
+   combinational                        7.20        9.0%
+   total                                80.22
+   ===================================  ==========  =====
+
+The macro figure is almost exactly twelve reads a cycle (12 x 21.95 pJ at
+133 MHz is 35.0 mW): in release 1.1 every bank of every sub-frame is read
+on every cycle of a sweep. The register figure is mostly clock-pin power,
+about 5.2 uW a flop, and the flops that load through an enable take it on
+every cycle whether they load or not.
+
+7.2 Levers
+----------
+
+Each lever below is derived from the two tables and judged at placement
+or global route on the flow's own area, timing and power reports
+(``make area-report`` and ``make power-estimate``). The power estimate
+takes the workload's activity from the RTL bench and lets the timer
+propagate the rest, which overstates combinational power. Run 23 gives
+95.0 mW at global route against sign-off's 80.22 mW, with registers,
+clock network and macros within 8% of sign-off and combinational power
+3.3 times sign-off's, so levers are compared on the first three groups
+and on the total scaled by 0.844. A routed sign-off run confirms the
+chosen set.
+
+.. table:: Levers and expected savings
+
+   ==  ============================================  ===============  ===============
+   ID  Lever                                         Area (um2)       Power (mW)
+   ==  ============================================  ===============  ===============
+   L1  Read a bank only when its word changes        +1,000           -29
+   L2  Enable registers behind clock gates           -20,000          -6 to -9
+   L3  Tie cells shared by nearby pins               -15,000 to       0
+                                                     -18,000
+   L4  Repair toward area, no buffer strings         -10,000 to       -1
+                                                     -20,000
+   L5  Pipeline registers the period does not need   see below        see below
+   ==  ============================================  ===============  ===============
+
+L1. A read window is four consecutive bin pairs, one in each bank of a
+sub-frame group, and a bank's address changes only when the window start
+passes it. A sweep moves the window by half a bin to one and a half bins
+a cycle, so each bank's word stays the same for several cycles. The
+capture register in ``dlu_bank`` keeps the last word read, so a bank is
+read again only when its next address differs from its last one. The
+first cycle of a sweep and the first cycle after a gap read every bank,
+since a slot may have been written since. In the RTL bench's workload
+run the reads fall from 172,032 to 18,256 (10.6%), which takes the macro
+group from 35.0 mW to about 4 mW. Twelve 8-bit address compares cost
+about 1,000 um2.
+
+L2. A flop that loads through an enable pays a multiplexer of 9 to 11
+um2 and clock-pin power on every cycle. Registers that share an enable
+and hold eight flops or more are clocked through ``dlu_clock_gate``
+instead, with the gate opened by ``test_mode`` in shift and capture. At
+about 2,000 such flops this saves about 20,000 um2 for some 40 gates of
+31 um2 each. The flops of the store, result queue, ring and intake load
+on a few cycles of each detection, so most of their clock-pin power goes,
+about 6 to 9 mW with their share of the clock tree.
+
+L3. The layout flow gives each tied pin its own tie cell. A tie cell may
+drive up to eight pins that lie within a few rows of it, which removes
+about seven of every eight (2,500 cells, 18,000 um2). The memory pins of
+one macro lie along one edge and are the bulk of them.
+
+L4. Repair adds 59,800 um2 (buffers, resized cells and repair logic) and
+the tree 19,900 um2. Liberty's fanout limit of 8 needs a buffer tree on
+every net with more loads, but repair to the setup margin also strings
+buffers on paths with slack. Repair is held to the margin of release
+1.0, with no buffer added on a path of positive slack and cells sized
+down where the slack allows. The expected saving is 10,000 to 20,000 um2.
+
+L5. A pipeline register can go only where the logic on both sides meets
+the period with margin at placement, and the detection interval and
+latency stay within their limits. The latency of release 1.1 is 538
+cycles against 560, so a stage removed only shortens it. The stages of
+section 1.2 that cross the floorplan keep their registers at both ends.
+Candidates are judged from the slack of run 23 and taken only with the
+bench passing unchanged.
+
+L1 to L4 are expected to give about 50,000 um2 and 36 mW, which meets
+the power goal on their own. The area goal needs about 74,500 um2, so it
+rests on L4 reaching its upper figure or on L5. No function is cut, and
+no unit or macro shrinks.
+
+7.3 Core reset tree
+-------------------
+
+The core reset leaves ``u_reset_sync.stage2`` for every flop of the core
+domain with a reset. In release 1.0 only the one-period recovery bound
+applied, and repair built a string of about 20 buffers, 4.07 ns long
+(Gapan-DLU Design Review, F1). The layout constraints give the reset net
+a delay limit of 2.0 ns from the synchronizer to every reset pin, as they
+do for ``scan_en``, so that repair builds a tree. About 300 flops of
+the core domain take the reset, so a tree of fanout 8 is three levels
+deep. The sign-off
+modes keep the one-period bound.
+
+7.4 Outline, macros, pins and taps
+----------------------------------
+
+The outline stays a 1.5:1 rectangle at 56% utilization, with the twelve
+macros (1,155,199 um2), the spine, the groups and channels, and the pin
+sides of section 3, derived again by the floorplan script from the new
+cell area. At the goal of 662,500 um2 the core is (1,155,199 + 662,500) /
+0.56 = 3,245,900 um2, 2,206.6 x 1,471.0 um, and release 1.0's core
+margins of 9.60 um a side in x and 7.56 um in y give a die of about
+3,307,800 um2. The floorplan script sizes the core from the synthesized
+area plus the scan swap and an allowance for the tree, repair and hold
+cells, which is set from the growth measured in the run that confirms
+the levers, so that the routed utilization lands within 55% to 57%.
+
+The five TopMetal2 feed points of each rail stay at the core centre and
+the four quadrant centres of the new outline, on the straps that the grid
+script places there, and sign-off's sources follow them.

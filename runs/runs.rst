@@ -37,6 +37,7 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    20   release 1.1   sign   +1.020    0.0       +0.088     0         0    736,213      017_eco1_signoff
    21   both, whole   sign   +1.020    0.0       +0.088     0         0    736,213      017_eco1_signoff
    22   release 1.1   sign   +1.020    0.0       +0.088     0         0    736,213      017_eco1_signoff
+   23   2.0 start     sign   +0.424    0.0       +0.087     0         n/a  736,950      018_release2_start
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -75,3 +76,7 @@ figures in the table are those of the ECO layout. Release 1.0 in run 19
 gave the figures of run 15. Runs 21 and 22 repeat 19 and 20 on commit
 434f00a, after which ``make handoff`` also writes the views of release
 1.1.
+
+Run 23 builds release 1.1's RTL, with the sequence number folded in,
+through release 1.0's flow, as the starting point of release 2.0. It was
+judged by sign-off's power, drop, slack, placement and clock checks only.

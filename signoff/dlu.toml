@@ -66,6 +66,26 @@ sources.VDD = [["TopMetal2", 1135.200, 739.360], ["TopMetal2", 572.400, 361.360]
 sources.VSS = [["TopMetal2", 1135.200, 777.160], ["TopMetal2", 572.400, 399.160], ["TopMetal2", 1698.000, 399.160], ["TopMetal2", 572.400, 1155.160], ["TopMetal2", 1698.000, 1155.160]]
 
 # --------------------------------------------------------------
+#  Goals of release 2.0
+# --------------------------------------------------------------
+
+# Release 1.1 less 10% (Gapan-DLU Design Plan, section 7)
+[[goal]]
+figure = "cell_area_um2"
+max    = 662500
+
+[[goal]]
+figure = "power_mw"
+max    = 72.0
+
+# 662,500 um2 of cells and the twelve macros at 56% utilization and
+# 1.5:1, with release 1.0's core margins. It joins the locked limits
+# after the RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max    = 3310000
+
+# --------------------------------------------------------------
 #  Structure
 # --------------------------------------------------------------
 
