@@ -223,7 +223,51 @@ below were found in the change as it stood and in the specification.
        result queue, as section 7.3 says.
    ==  ============================================  ========  ============================================  =====================
 
-6 Results
+6 Release 2.0 Review
+====================
+
+Section 7 of the plan, which turns the slack of release 1.1 into area and
+power, was reviewed before any RTL change by a reviewer who was given only
+the requirements and the plan. The findings below were made on that
+section. The plan was corrected for each, and the last column names the
+run or test that covers it.
+
+.. table:: Findings of the release 2.0 review
+
+   ====  ============================================  ========  ============================================  =====================
+   ID    Failing case                                  Severity  Fix                                           Covered by
+   ====  ============================================  ========  ============================================  =====================
+   R2-1  L1 to L4 give at most 57,000 um2 against the  medium    The plan states that L5 must give 17,500 to   sign-off goals
+         74,500 um2 that the area goal needs, so the             30,500 um2 whatever L4 gives, and that the    (cell_area_um2,
+         goal cannot rest on L4 alone, and 680,000               die goal holds only with the cell area goal.  die_area_um2)
+         um2 of cells would need a die of 3,339,000
+         um2 against 3,310,000.
+   R2-2  L4 sizes down and unbuffers a path on the     medium    L5 is judged on a placement with L4's repair  run record of the
+         slack of run 23, and L5 then merges stages              settings.                                     lever runs
+         on the same slack, so the merged path fails
+         only after routing.
+   R2-3  A gated read capture register whose gate      medium    The gate of the capture registers opens on    bench (mbist,
+         opens only on functional reads keeps the old            the same read_pending that loaded them, which mbist_fault),
+         word during a March C- read through the BIST            counts BIST reads as well.                    netlist BIST check
+         port, so a stuck cell passes.                                                                         with a planted fault
+   R2-4  After L1 a memory test run or a               medium    The plan bounds both by release 1.1's         sign-off ir, run 21
+         configuration with large ratios draws more              functional current, at which the grid
+         current than the workload, so a drop judged             dropped 0.98%.
+         at the workload's power understates them.
+   R2-5  Section 7.3 counts about 300 reset flops,     low       No fault: 4,769 of the 5,117 flops have no    reset tree report
+         which looks like too few for 5,117 flops.               reset and tie the pin high. The plan now
+                                                                 gives both counts.
+   R2-6  "No buffer on a path of positive slack"       low       The rule applies to setup repair only.        sign-off electrical,
+         would also forbid repeaters for slew and                Repair of slew, capacitance, fanout and hold  slack
+         capacitance and every hold cell.                        is unchanged.
+   R2-7  Gates forced open by test_mode in capture     low       None. The new gates follow the existing ones  README open points
+         hide the enables of about 2,000 flops from              and the test scheme of section 4, and the
+         stuck-at test.                                          specification sets no fault coverage.
+   R2-8  Tie sharing bounded by rows only could join   low       Sharing is bounded to a square of 50 um and   sign-off electrical
+         memory pins hundreds of um apart.                       to eight pins.
+   ====  ============================================  ========  ============================================  =====================
+
+7 Results
 =========
 
 Every test and run named in the first three tables passed in the whole

@@ -627,7 +627,7 @@ each flop: 681 in the store, 388 in the intake, 384 read capture
 registers in the banks, 335 in the result queue, 166 in the ring and the
 rest in refinement, peak tracker, ``dlu_hyp``, TAP and memory test.
 2,079 tie cells hold memory pins, each pin with its own cell, and the
-rest hold the reset pins of flops without a reset.
+other 940 hold the reset pins of the 4,769 flops that have no reset.
 
 .. table:: Workload power of run 23 by group
 
@@ -697,29 +697,43 @@ on a few cycles of each detection, so most of their clock-pin power goes,
 about 6 to 9 mW with their share of the clock tree.
 
 L3. The layout flow gives each tied pin its own tie cell. A tie cell may
-drive up to eight pins that lie within a few rows of it, which removes
-about seven of every eight (2,500 cells, 18,000 um2). The memory pins of
-one macro lie along one edge and are the bulk of them.
+drive up to eight pins of the same value that lie in one square of 50 um,
+and moves to their centre. The memory pins of one macro lie along one
+edge and are the bulk of them. The flops without a reset lie further
+apart, so their ties are shared less. On the placed database of run 23
+the sharing leaves 1,353 of the 3,019 tie cells and gives back 12,092
+um2, with no new slew, capacitance or fanout violation.
 
 L4. Repair adds 59,800 um2 (buffers, resized cells and repair logic) and
 the tree 19,900 um2. Liberty's fanout limit of 8 needs a buffer tree on
 every net with more loads, but repair to the setup margin also strings
-buffers on paths with slack. Repair is held to the margin of release
-1.0, with no buffer added on a path of positive slack and cells sized
-down where the slack allows. The expected saving is 10,000 to 20,000 um2.
+buffers on paths with slack. Setup repair is held to the margin of
+release 1.0, adds no buffer on a path of positive slack and sizes cells
+down where the slack allows. Repair of slew, capacitance, fanout and
+hold stays as it is. The expected saving is 10,000 to 20,000 um2.
 
 L5. A pipeline register can go only where the logic on both sides meets
 the period with margin at placement, and the detection interval and
 latency stay within their limits. The latency of release 1.1 is 538
 cycles against 560, so a stage removed only shortens it. The stages of
 section 1.2 that cross the floorplan keep their registers at both ends.
-Candidates are judged from the slack of run 23 and taken only with the
-bench passing unchanged.
+Candidates are taken only with the bench passing unchanged, and are
+judged on a placement with L4's repair settings, since L4 spends the same
+slack.
 
-L1 to L4 are expected to give about 50,000 um2 and 36 mW, which meets
-the power goal on their own. The area goal needs about 74,500 um2, so it
-rests on L4 reaching its upper figure or on L5. No function is cut, and
-no unit or macro shrinks.
+L1 to L4 are expected to give 44,000 to 57,000 um2 and 36 to 39 mW,
+which meets the power goal on their own. The area goal needs 74,500 um2,
+so L5 must give the other 17,500 to 30,500 um2, about 275 to 480 scan
+flops, whatever L4 gives. The die goal follows the cell area (section
+7.4). No function is cut, and no unit or macro shrinks.
+
+After L1 a sweep draws far less macro current than a memory test run,
+which writes or reads six memories on every cycle (section 5.5), and a
+configuration with large ratios moves the window faster and reads more
+banks than the workload does. Neither exceeds release 1.1's functional
+current, in which every bank was read on every cycle, and the grid of
+release 1.1 dropped 0.98% at that power (run 21) against 1.6%. Sign-off
+judges the drop of release 2.0 at its own workload power.
 
 7.3 Core reset tree
 -------------------
@@ -729,9 +743,10 @@ domain with a reset. In release 1.0 only the one-period recovery bound
 applied, and repair built a string of about 20 buffers, 4.07 ns long
 (Gapan-DLU Design Review, F1). The layout constraints give the reset net
 a delay limit of 2.0 ns from the synchronizer to every reset pin, as they
-do for ``scan_en``, so that repair builds a tree. About 300 flops of
-the core domain take the reset, so a tree of fanout 8 is three levels
-deep. The sign-off
+do for ``scan_en``, so that repair builds a tree. Of the 5,117 flops, 348
+have a reset and the others tie their reset pins high. About 300 of the
+348 are in the core domain, so a tree of fanout 8 is three levels deep,
+and it must reach from the west strip to the east strip. The sign-off
 modes keep the one-period bound.
 
 7.4 Outline, macros, pins and taps
@@ -741,9 +756,11 @@ The outline stays a 1.5:1 rectangle at 56% utilization, with the twelve
 macros (1,155,199 um2), the spine, the groups and channels, and the pin
 sides of section 3, derived again by the floorplan script from the new
 cell area. At the goal of 662,500 um2 the core is (1,155,199 + 662,500) /
-0.56 = 3,245,900 um2, 2,206.6 x 1,471.0 um, and release 1.0's core
-margins of 9.60 um a side in x and 7.56 um in y give a die of about
-3,307,800 um2. The floorplan script sizes the core from the synthesized
+0.56 = 3,245,900 um2, 2,206.6 x 1,471.0 um, snapped to 389 rows
+(1,470.42 um), and release 1.0's core margins of 9.60 um a side in x and
+7.56 um in y give a die of about 3,307,800 um2. A cell area of 680,000
+um2 would need a die of about 3,339,000 um2, so the die goal holds only
+with the cell area goal. The floorplan script sizes the core from the synthesized
 area plus the scan swap and an allowance for the tree, repair and hold
 cells, which is set from the growth measured in the run that confirms
 the levers, so that the routed utilization lands within 55% to 57%.
