@@ -276,6 +276,19 @@ chain-crossings:
 	    grep -q "^PASS chain-crossings" $$log || status=1; \
 	done; exit $$status
 
+# The core reset from the synchronizer's second stage, timed at the
+# slow corner in func: buffer depth, worst slew and the delay to the
+# farthest reset pin, which must stay within the limit below.
+RESET_TREE_LIMIT ?= 2.5
+
+.PHONY: reset-tree-report
+
+reset-tree-report:
+	@CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(ROUTED_SPEF) SDC_FILE=constraints/func.sdc RESET_TREE_LIMIT=$(RESET_TREE_LIMIT) \
+	    $(LAYOUT) -log $(FLOW_DIR)/reset_tree.log scripts/reset_tree.tcl > /dev/null; \
+	    status=$$?; grep -E "^(reset tree|FAIL|PASS)" $(FLOW_DIR)/reset_tree.log; \
+	    grep -q "^PASS reset-tree" $(FLOW_DIR)/reset_tree.log && [ $$status -eq 0 ]
+
 # Every view against the flat block, mode by mode and corner by
 # corner, each side in a session of its own. VIEW_LIB_DIR can point
 # at other views.
