@@ -163,6 +163,13 @@ if {$sdc_mode eq "flow"} {
     # itself belongs to the shift mode, and its hold to the ECO.
     set_max_delay 5.0 -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
+
+    # The core reset leaves the synchronizer for about 200 reset pins
+    # all over the die. One core period let repair string some twenty
+    # buffers in series (4.1 ns, 0.39 ns slew at the last flop), so the
+    # flow bounds it here and repair builds a tree. Sign-off keeps the
+    # recovery and removal checks at the core period.
+    set_max_delay 3.0 -from [get_cells {u_reset_sync.stage2*}]
 }
 
 # --------------------------------------------------------------
