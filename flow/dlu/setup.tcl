@@ -38,6 +38,7 @@ set place_density      0.55
 set setup_margin       0.05
 set hold_margin        0.05
 set sram_hold_margin   0.1
+set tie_span           20.0
 
 # Hold uncertainty of the SDC, to which the memories' margin is added
 set hold_uncertainty   0.05
