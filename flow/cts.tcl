@@ -23,7 +23,7 @@ detach_memory_clocks
 set_max_fanout $cts_cluster_size [current_design]
 
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+    -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_slew $cts_max_slew
 
 # --------------------------------------------------------------
 #  Memory clock branch

@@ -6,10 +6,11 @@
 #  Tree settings
 # --------------------------------------------------------------
 
-set cts_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer    sg13g2_buf_16
 set cts_cluster_size   8
 set cts_max_skew       0.15
+set cts_max_slew       0.15
 set sram_clock_pins    {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set sram_clock_buffer  sg13g2_buf_8
 set sram_clock_delay   sg13g2_dlygate4sd3_1
