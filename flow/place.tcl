@@ -21,10 +21,13 @@ repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 
 # Timing-driven placement may put an inverter in place of a port's
-# buffer. The scan output gates join scan_en behind its own buffer, so
-# that buffer stays until the chains are stitched.
+# buffer, or a pair of inverters ahead of it. The scan output gates join
+# scan_en behind its own buffer, so that buffer and the port's net stay
+# until the chains are stitched.
+set scan_en_net [get_nets [[scan_port_net scan_en] getName]]
 set scan_en_buffer [[[lindex [[scan_port_net scan_en] getITerms] 0] getInst] getName]
 set_dont_touch [get_cells $scan_en_buffer]
+set_dont_touch $scan_en_net
 
 # --------------------------------------------------------------
 #  Global placement
@@ -41,6 +44,7 @@ stitch_scan_chains $scan_chains [dict values $scan_flop_map] $lockup_latch $scan
 remove_unloaded_ties
 global_connect
 unset_dont_touch [get_cells $scan_en_buffer]
+unset_dont_touch $scan_en_net
 
 # Repair must keep the chain ends as stitched: the output gate, the
 # port buffers, the short net between gate and buffer, and the wire

@@ -341,9 +341,15 @@ proc restore_scan_links {order_file fanout_limit} {
             incr full
             continue
         }
+        # A chain's scan output gate is dont_touch, which also bars
+        # reconnecting its input, so the mark is lifted for the move.
+        set cell [$move getInst]
+        set kept [$cell isDoNotTouch]
+        $cell setDoNotTouch 0
         set old_net [$move getNet]
         $move disconnect
         $move connect $source_net
+        $cell setDoNotTouch $kept
         remove_dead_drivers $old_net
         incr restored
     }
