@@ -30,6 +30,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -recover_power 100 -setup_margin $recover_margin
 restore_scan_links $flow_dir/scan_chains.txt $fanout_limit
 repair_hold
 fold_scan_links $flow_dir/scan_chains.txt $scan_link_depth $scan_hold_cell $hold_margin $fanout_limit

@@ -36,6 +36,7 @@ set sync_first_stage   {*stage1*}
 
 set place_density      0.55
 set setup_margin       0.05
+set recover_margin     0.25
 set hold_margin        0.05
 set sram_hold_margin   0.1
 set tie_span           20.0
