@@ -372,6 +372,9 @@ proc fold_scan_links {order_file depth_limit delay_cell hold_margin fanout_limit
         lassign $link source sink pin
         set source_net [scan_link_source $source]
         set sink_pin [[scan_link_cell $sink] findITerm $pin]
+        if {[$block findBTerm $source] ne "NULL"} {
+            incr folded [fold_port_holds $source $sink $pin $depth_limit $delay_cell $hold_margin]
+        }
         lassign [scan_link_path $sink_pin $source_net] own depth
         set allowed [expr {$depth_limit - ([$block findBTerm $source] ne "NULL")}]
         if {$depth eq "" || $depth <= $allowed} continue
@@ -402,6 +405,55 @@ proc fold_scan_links {order_file depth_limit delay_cell hold_margin fanout_limit
         incr folded
     }
     puts "scan: $folded links over the depth limit took delay cells for their hold buffers, $stuck could not"
+}
+
+# Hold repair in the ECO stage can put buffers between a scan_in
+# port and its own buffer, since the net behind that buffer is
+# dont_touch. Where these pass the depth limit, they give way to
+# delay cells in the same place.
+proc fold_port_holds {port sink pin depth_limit delay_cell hold_margin} {
+    set block  [ord::get_db_block]
+    set buffer [scan_link_cell "[string map {[ _ ] {}} $port]_buffer"]
+    set port_net [[$block findBTerm $port] getNet]
+    set top [$buffer findITerm A]
+    set holds {}
+    while {[$top getNet] ne $port_net} {
+        set net [$top getNet]
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || [llength [$net getITerms]] != 2 || ![regexp {^hold\d+$} [$driver getName]]} { return 0 }
+        lappend holds $driver
+        set top [$driver findITerm A]
+    }
+    if {[llength $holds] + 1 <= $depth_limit} { return 0 }
+
+    # remove_buffers leaves a buffer that a port drives, so each is
+    # taken out by hand: its load goes back onto its input net.
+    set kept [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
+    foreach cell $holds {
+        set output ""
+        foreach iterm [$cell getITerms] { if {[$iterm isOutputSignal]} { set output [$iterm getNet] } }
+        set input [[$cell findITerm A] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $cell} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+    }
+    set load [get_pins -quiet "$sink/$pin"]
+    set input [get_pins "[$buffer getName]/A"]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$buffer getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    for {set count 1} {$count < $depth_limit} {incr count} {
+        insert_buffer -buffer_cell $delay_cell -load_pins $input -buffer_name scan_hold -location $location
+        if {[get_property $load slack_min] >= $hold_margin} break
+    }
+    $buffer setDoNotTouch $kept
+    return 1
 }
 
 # The cells that serve a link alone, from its scan input upwards, and
