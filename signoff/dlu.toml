@@ -62,8 +62,8 @@ to_ns    = "workload_end_ns"
 
 # Five TopMetal2 taps per rail from the chip grid: the core centre and
 # each quadrant centre, on the straps that flow/pdn.tcl places there
-sources.VDD = [["TopMetal2", 1135.200, 739.360], ["TopMetal2", 572.400, 361.360], ["TopMetal2", 1698.000, 361.360], ["TopMetal2", 572.400, 1117.360], ["TopMetal2", 1698.000, 1117.360]]
-sources.VSS = [["TopMetal2", 1135.200, 777.160], ["TopMetal2", 572.400, 399.160], ["TopMetal2", 1698.000, 399.160], ["TopMetal2", 572.400, 1155.160], ["TopMetal2", 1698.000, 1155.160]]
+sources.VDD = [["TopMetal2", 1123.680, 739.360], ["TopMetal2", 566.640, 361.360], ["TopMetal2", 1680.720, 361.360], ["TopMetal2", 566.640, 1117.360], ["TopMetal2", 1680.720, 1117.360]]
+sources.VSS = [["TopMetal2", 1123.680, 777.160], ["TopMetal2", 566.640, 399.160], ["TopMetal2", 1680.720, 399.160], ["TopMetal2", 566.640, 1155.160], ["TopMetal2", 1680.720, 1155.160]]
 
 # --------------------------------------------------------------
 #  Structure

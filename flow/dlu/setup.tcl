@@ -7,8 +7,10 @@
 # --------------------------------------------------------------
 
 set core_aspect        1.5
+# Clock tree, repair and hold cells added 4.9% to the scan-swapped
+# netlist's cell area on the routed layout.
 set core_utilization   0.56
-set cell_growth        0.10
+set cell_growth        0.05
 set core_width         $env(CORE_WIDTH)
 set core_height        $env(CORE_HEIGHT)
 set die_margin_x       9.60
