@@ -279,7 +279,7 @@ chain-crossings:
 # The core reset from the synchronizer's second stage, timed at the
 # slow corner in func: buffer depth, worst slew and the delay to the
 # farthest reset pin, which must stay within the limit below.
-RESET_TREE_LIMIT ?= 2.5
+RESET_TREE_LIMIT ?= 2.0
 
 .PHONY: reset-tree-report
 

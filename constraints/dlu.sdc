@@ -167,8 +167,11 @@ if {$sdc_mode eq "flow"} {
     # The core reset leaves the synchronizer for about 200 reset pins
     # all over the die. One core period let repair string some twenty
     # buffers in series (4.1 ns, 0.39 ns slew at the last flop), so the
-    # flow bounds it here and repair builds a tree. Sign-off keeps the
-    # recovery and removal checks at the core period.
+    # flow bounds it here and repair builds a tree. The 3.0 ns count
+    # from the clock edge at stage2 and hold clock-to-Q, recovery and
+    # uncertainty, which leaves about 2.0 ns for the tree. A tighter
+    # bound gave repair a deeper tree, not a faster one. Sign-off keeps
+    # the recovery and removal checks at the core period.
     set_max_delay 3.0 -from [get_cells {u_reset_sync.stage2*}]
 }
 
