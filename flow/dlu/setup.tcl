@@ -7,8 +7,10 @@
 # --------------------------------------------------------------
 
 set core_aspect        1.5
+# Clock tree, repair and hold cells added 4.9% to the scan-swapped
+# netlist's cell area on the routed layout.
 set core_utilization   0.56
-set cell_growth        0.10
+set cell_growth        0.05
 set core_width         $env(CORE_WIDTH)
 set core_height        $env(CORE_HEIGHT)
 set die_margin_x       9.60
@@ -36,8 +38,10 @@ set sync_first_stage   {*stage1*}
 
 set place_density      0.55
 set setup_margin       0.05
+set recover_margin     0.25
 set hold_margin        0.05
 set sram_hold_margin   0.1
+set tie_span           20.0
 
 # Hold uncertainty of the SDC, to which the memories' margin is added
 set hold_uncertainty   0.05
