@@ -96,7 +96,7 @@ module dlu_hyp #(
       rd_en <= '0;
     end else begin
       valid <= {valid[7:1], busy};
-      rd_en <= {12{valid[1]}};
+      rd_en <= {12{valid[1]}} & ({12{side_1[1] | ~valid[2]}} | rd_new);
     end
   end
 
@@ -211,17 +211,27 @@ module dlu_hyp #(
   end
 
   // Stage 2: read addresses to the banks
+  logic [95:0]   rd_addr_next;
+  logic [11:0]   rd_new;
   logic [XW-1:0] window_2;
   logic [XW-1:0] window_3;
   logic [XW-1:0] window_4;
   logic [SW-1:0] side_delay [2:8];
 
-  always_ff @(posedge gclk) begin
+  // A bank's capture register keeps the last word read, so a bank is
+  // read again only when its address changes. The first cycle of a
+  // sweep and the first cycle after a gap read every bank.
+  always_comb begin
     for (int s = 0; s < 3; s++) begin
       for (int b = 0; b < 4; b++) begin
-        rd_addr[8*(4*s+b) +: 8] <= {slot, pair_1[s][5:2] + {3'd0, 2'(b) < pair_1[s][1:0]}};
+        rd_addr_next[8*(4*s+b) +: 8] = {slot, pair_1[s][5:2] + {3'd0, 2'(b) < pair_1[s][1:0]}};
+        rd_new[4*s+b] = rd_addr_next[8*(4*s+b) +: 8] != rd_addr[8*(4*s+b) +: 8];
       end
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    rd_addr <= rd_addr_next;
     window_2 <= window_1;
     window_3 <= window_2;
     window_4 <= window_3;
