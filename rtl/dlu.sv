@@ -305,7 +305,7 @@ module dlu #(
   for (genvar s = 0; s < 3; s++) begin : g_subframe
     logic [LANES-1:0]    tap_valid;
     logic [64*LANES-1:0] taps;
-    logic [6*LANES-1:0]  tap_phase;
+    logic [32*LANES-1:0] coefficients;
 
     dlu_xbar #(
       .LANES (LANES)
@@ -320,8 +320,8 @@ module dlu #(
       .offset    (xbar_offset[3*LANES*s +: 3*LANES]),
       .phase     (xbar_phase[6*LANES*s +: 6*LANES]),
       .tap_valid (tap_valid),
-      .taps      (taps),
-      .tap_phase (tap_phase)
+      .taps         (taps),
+      .coefficients (coefficients)
     );
 
     for (genvar k = 0; k < LANES; k++) begin : g_lane
@@ -330,8 +330,8 @@ module dlu #(
         .rst_n     (core_rst_n),
         .test_mode (test_mode),
         .valid     (tap_valid[k]),
-        .taps      (taps[64*k +: 64]),
-        .tap_phase (tap_phase[6*k +: 6]),
+        .taps         (taps[64*k +: 64]),
+        .coefficients (coefficients[32*k +: 32]),
         .power     (power[17*(LANES*s+k) +: 17])
       );
     end

@@ -85,7 +85,7 @@ module dlu_hyp #(
   end
 
   // Pipeline valid bits run on the free clock
-  logic [8:1] valid;
+  logic [7:1] valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,7 +95,7 @@ module dlu_hyp #(
       valid <= '0;
       rd_en <= '0;
     end else begin
-      valid <= {valid[7:1], busy};
+      valid <= {valid[6:1], busy};
       rd_en <= {12{valid[1]}} & ({12{side_1[1] | ~valid[2]}} | rd_new);
     end
   end
@@ -104,7 +104,7 @@ module dlu_hyp #(
 
   dlu_clock_gate u_gate (
     .clk       (clk),
-    .enable    (sweep_start | busy | (|valid[7:1])),
+    .enable    (sweep_start | busy | (|valid[6:1])),
     .test_mode (test_mode),
     .gclk      (gclk)
   );
@@ -216,7 +216,7 @@ module dlu_hyp #(
   logic [XW-1:0] window_2;
   logic [XW-1:0] window_3;
   logic [XW-1:0] window_4;
-  logic [SW-1:0] side_delay [2:8];
+  logic [SW-1:0] side_delay [2:7];
 
   // A bank's capture register keeps the last word read, so a bank is
   // read again only when its address changes. The first cycle of a
@@ -236,20 +236,20 @@ module dlu_hyp #(
     window_3 <= window_2;
     window_4 <= window_3;
     side_delay[2] <= side_1;
-    for (int n = 3; n <= 8; n++) begin
+    for (int n = 3; n <= 7; n++) begin
       side_delay[n] <= side_delay[n-1];
     end
   end
 
-  // Stage 4 meets the capture registers, stage 8 the interpolator outputs
+  // Stage 4 meets the capture registers, stage 7 the interpolator outputs
   assign xbar_valid = valid[4];
   assign xbar_rotate = window_4[5:0];
   assign xbar_offset = window_4[6 +: 9*LANES];
   assign xbar_phase = window_4[6 + 9*LANES +: 18*LANES];
   assign xbar_lanes = side_delay[4][SW-1 -: LANES];
 
-  assign side_valid = valid[8];
-  assign {side_lanes, side_hypothesis, side_first, side_last} = side_delay[8];
+  assign side_valid = valid[7];
+  assign {side_lanes, side_hypothesis, side_first, side_last} = side_delay[7];
 
   assign reading = busy | (|valid[3:1]);
 

@@ -8,47 +8,34 @@ module dlu_interp (
   input  logic        test_mode,
   input  logic        valid,
   input  logic [63:0] taps,
-  input  logic [5:0]  tap_phase,
+  input  logic [31:0] coefficients,
   output logic [16:0] power
 );
 
-`include "dlu_interp_rom.svh"
-
-  logic [2:1] stage_valid;
-  logic       gclk;
+  logic stage_valid;
+  logic gclk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= '0;
+      stage_valid <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[1], valid};
+      stage_valid <= valid;
     end
   end
 
   dlu_clock_gate u_gate (
     .clk       (clk),
-    .enable    (valid | (|stage_valid)),
+    .enable    (valid | stage_valid),
     .test_mode (test_mode),
     .gclk      (gclk)
   );
-
-  // Coefficients
-  logic signed [7:0]  coefficient [4];
-  logic        [15:0] sample [4];
-
-  always_ff @(posedge gclk) begin
-    for (int n = 0; n < 4; n++) begin
-      coefficient[n] <= dlu_interp_coeff(tap_phase, 2'(n));
-      sample[n]      <= taps[16*n +: 16];
-    end
-  end
 
   // Products
   logic signed [24:0] product [4];
 
   always_ff @(posedge gclk) begin
     for (int n = 0; n < 4; n++) begin
-      product[n] <= signed'({1'b0, sample[n]}) * coefficient[n];
+      product[n] <= signed'({1'b0, taps[16*n +: 16]}) * signed'(coefficients[8*n +: 8]);
     end
   end
 

@@ -16,8 +16,10 @@ module dlu_xbar #(
   input  logic [6*LANES-1:0]   phase,
   output logic [LANES-1:0]     tap_valid,
   output logic [64*LANES-1:0]  taps,
-  output logic [6*LANES-1:0]   tap_phase
+  output logic [32*LANES-1:0]  coefficients
 );
+
+`include "dlu_interp_rom.svh"
 
   logic gclk;
 
@@ -48,13 +50,14 @@ module dlu_xbar #(
     end
   end
 
+  // The coefficients are looked up here, beside the taps they weight
   always_ff @(posedge gclk) begin
     for (int k = 0; k < LANES; k++) begin
       for (int n = 0; n < 4; n++) begin
         taps[64*k + 16*n +: 16] <= window[offset[3*k +: 3] + 3'(n)];
+        coefficients[32*k + 8*n +: 8] <= dlu_interp_coeff(phase[6*k +: 6], 2'(n));
       end
     end
-    tap_phase <= phase;
   end
 
 endmodule
