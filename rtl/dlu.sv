@@ -153,6 +153,7 @@ module dlu #(
   dlu_intake u_intake (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tlast    (s_axis_tlast),
@@ -179,6 +180,7 @@ module dlu #(
   dlu_store u_store (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .cfg_valid       (cfg_valid),
     .cfg_data        (cfg_data),
     .cfg_take        (cfg_take),
@@ -417,6 +419,7 @@ module dlu #(
   dlu_result u_result (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .reserve           (reserve),
     .reserve_done      (reserve_done),
     .reserve_flags     (reserve_flags),

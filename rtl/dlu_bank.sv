@@ -24,6 +24,7 @@ module dlu_bank (
 
   logic [31:0] macro_dout;
   logic        read_pending;
+  logic        capture_clk;
 
   dlu_sram_2p u_sram (
     .clk        (clk),
@@ -53,11 +54,17 @@ module dlu_bank (
     end
   end
 
+  // Functional and BIST reads both open the gate of the capture register
+  dlu_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (read_pending),
+    .test_mode (test_mode),
+    .gclk      (capture_clk)
+  );
+
   // Only this register loads the macro output, to keep the read path short
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rd_data <= macro_dout;
-    end
+  always_ff @(posedge capture_clk) begin
+    rd_data <= macro_dout;
   end
 
   // BIST compare

@@ -86,6 +86,7 @@ module dlu_hyp #(
 
   // Pipeline valid bits run on the free clock
   logic [7:1] valid;
+  logic [11:0] rd_new;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -212,7 +213,6 @@ module dlu_hyp #(
 
   // Stage 2: read addresses to the banks
   logic [95:0]   rd_addr_next;
-  logic [11:0]   rd_new;
   logic [XW-1:0] window_2;
   logic [XW-1:0] window_3;
   logic [XW-1:0] window_4;

@@ -5,6 +5,7 @@
 module dlu_intake (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic [63:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
@@ -78,18 +79,41 @@ module dlu_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic out_load;
+  logic out_clk;
+  logic skid_load;
+  logic skid_clk;
+
+  assign out_load = (pop & skid_valid) | (take & (pop | ~out_valid));
+  assign skid_load = take & out_valid & ~pop;
+
+  dlu_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (out_load),
+    .test_mode (test_mode),
+    .gclk      (out_clk)
+  );
+
+  dlu_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .test_mode (test_mode),
+    .gclk      (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (pop && skid_valid) begin
       out_data <= skid_data;
       out_last <= skid_last;
-    end else if (take && (pop || !out_valid)) begin
+    end else begin
       out_data <= s_axis_tdata;
       out_last <= s_axis_tlast;
     end
-    if (take && out_valid && !pop) begin
-      skid_data <= s_axis_tdata;
-      skid_last <= s_axis_tlast;
-    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= s_axis_tdata;
+    skid_last <= s_axis_tlast;
   end
 
   // Headers taken at the port and not yet given a slot. A configuration
@@ -174,14 +198,24 @@ module dlu_intake (
   end
 
   // Header and factor registers
+  logic header_clk;
+
+  dlu_clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (alloc),
+    .test_mode (test_mode),
+    .gclk      (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    noise[0]   <= out_data[15:0];
+    noise[1]   <= out_data[31:16];
+    noise[2]   <= out_data[47:32];
+    zero_noise <= header_zero;
+    slot       <= alloc_slot;
+  end
+
   always_ff @(posedge clk) begin
-    if (alloc) begin
-      noise[0]   <= out_data[15:0];
-      noise[1]   <= out_data[31:16];
-      noise[2]   <= out_data[47:32];
-      zero_noise <= header_zero;
-      slot       <= alloc_slot;
-    end
     if (state == DIVIDE && divide_count == 5'd16) begin
       factor_current <= factor[0];
     end else if (state == DATA && pop && beat == 7'd31) begin
@@ -262,12 +296,19 @@ module dlu_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      wr_addr      <= {slot, beat[4:1]};
-      wr_data_even <= {scaled[1], scaled[0]};
-      wr_data_odd  <= {scaled[3], scaled[2]};
-    end
+  logic write_clk;
+
+  dlu_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write),
+    .test_mode (test_mode),
+    .gclk      (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    wr_addr      <= {slot, beat[4:1]};
+    wr_data_even <= {scaled[1], scaled[0]};
+    wr_data_odd  <= {scaled[3], scaled[2]};
   end
 
   // Slot completion, one cycle after the last write is registered

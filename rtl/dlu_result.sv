@@ -5,6 +5,7 @@
 module dlu_result (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        reserve,
   input  logic        reserve_done,
@@ -134,10 +135,17 @@ module dlu_result (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      m_axis_tdata <= record[head];
-    end
+  logic output_clk;
+
+  dlu_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (pop),
+    .test_mode (test_mode),
+    .gclk      (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    m_axis_tdata <= record[head];
   end
 
   assign m_axis_tlast = m_axis_tvalid;
