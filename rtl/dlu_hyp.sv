@@ -85,7 +85,7 @@ module dlu_hyp #(
   end
 
   // Pipeline valid bits run on the free clock
-  logic [7:1] valid;
+  logic [7:1]  valid;
   logic [11:0] rd_new;
 
   always_ff @(posedge clk or negedge rst_n) begin
