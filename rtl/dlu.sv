@@ -74,6 +74,7 @@ module dlu #(
     .ring_si    (ring_si),
     .ring_so    (ring_so),
     .clk        (clk),
+    .test_mode  (test_mode),
     .rst_n      (core_rst_n),
     .cfg_valid  (cfg_valid),
     .cfg_data   (cfg_data),
@@ -385,6 +386,7 @@ module dlu #(
   ) u_peak (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .abort           (abort),
     .likelihood      (likelihood),
     .valid           (likelihood_valid),

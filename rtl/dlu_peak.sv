@@ -7,6 +7,7 @@ module dlu_peak #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
   input  logic                abort,
   input  logic [19*LANES-1:0] likelihood,
   input  logic                valid,
@@ -107,16 +108,39 @@ module dlu_peak #(
 
   assign better = cycle_first | (cycle_peak > peak);
 
+  logic cycle_clk;
+  logic better_clk;
+
+  dlu_clock_gate u_cycle_gate (
+    .clk       (clk),
+    .enable    (cycle_valid),
+    .test_mode (test_mode),
+    .gclk      (cycle_clk)
+  );
+
+  dlu_clock_gate u_better_gate (
+    .clk       (clk),
+    .enable    (cycle_valid & better),
+    .test_mode (test_mode),
+    .gclk      (better_clk)
+  );
+
+  always_ff @(posedge cycle_clk) begin
+    previous_final <= cycle_final;
+  end
+
+  always_ff @(posedge better_clk) begin
+    peak            <= cycle_peak;
+    peak_hypothesis <= cycle_hypothesis;
+    left            <= cycle_left_inside ? cycle_left : previous_final;
+    at_first        <= cycle_at_first;
+  end
+
   always_ff @(posedge clk) begin
     if (cycle_valid) begin
-      previous_final <= cycle_final;
       if (better) begin
-        peak            <= cycle_peak;
-        peak_hypothesis <= cycle_hypothesis;
-        left            <= cycle_left_inside ? cycle_left : previous_final;
-        right           <= cycle_right;
-        right_pending   <= ~cycle_right_inside;
-        at_first        <= cycle_at_first;
+        right         <= cycle_right;
+        right_pending <= ~cycle_right_inside;
       end else if (right_pending) begin
         right         <= cycle_lane0;
         right_pending <= 1'b0;

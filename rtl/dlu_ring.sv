@@ -10,6 +10,7 @@ module dlu_ring (
   output logic        ring_so,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   output logic        cfg_valid,
   output logic [79:0] cfg_data,
   input  logic        cfg_take
@@ -43,15 +44,28 @@ module dlu_ring (
   // ============================================================
 
   // Shift register
+  logic shift_clk;
+
+  dlu_clock_gate u_shift_gate (
+    .clk       (ring_clk),
+    .enable    (ring_en),
+    .test_mode (test_mode),
+    .gclk      (shift_clk)
+  );
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      shift    <= RESET_CONFIG;
       shifting <= 1'b0;
     end else begin
       shifting <= ring_en;
-      if (ring_en) begin
-        shift <= {ring_si, shift[79:1]};
-      end
+    end
+  end
+
+  always_ff @(posedge shift_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      shift <= RESET_CONFIG;
+    end else begin
+      shift <= {ring_si, shift[79:1]};
     end
   end
 
@@ -59,10 +73,17 @@ module dlu_ring (
   assign update  = shifting & ~ring_en;
 
   // Kept update
-  always_ff @(posedge ring_clk) begin
-    if (update) begin
-      kept <= shift;
-    end
+  logic kept_clk;
+
+  dlu_clock_gate u_kept_gate (
+    .clk       (ring_clk),
+    .enable    (update),
+    .test_mode (test_mode),
+    .gclk      (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk) begin
+    kept <= shift;
   end
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -116,12 +137,20 @@ module dlu_ring (
   // core may still take the offer until its synchronizer sees req fall, so
   // an asynchronous reload of hold could hand it a torn value. INIT rewrites
   // hold on a clock edge once the handshake is idle.
-  always_ff @(posedge ring_clk) begin
-    if (state == INIT && !ack_sync) begin
-      hold <= RESET_CONFIG;
-    end else if (state == IDLE && kept_valid) begin
-      hold <= kept;
-    end
+  logic hold_init;
+  logic hold_clk;
+
+  assign hold_init = (state == INIT) & ~ack_sync;
+
+  dlu_clock_gate u_hold_gate (
+    .clk       (ring_clk),
+    .enable    (hold_init | ((state == IDLE) & kept_valid)),
+    .test_mode (test_mode),
+    .gclk      (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold <= hold_init ? RESET_CONFIG : kept;
   end
 
   dlu_sync #(
