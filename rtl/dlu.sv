@@ -74,6 +74,7 @@ module dlu #(
     .ring_si    (ring_si),
     .ring_so    (ring_so),
     .clk        (clk),
+    .test_mode  (test_mode),
     .rst_n      (core_rst_n),
     .cfg_valid  (cfg_valid),
     .cfg_data   (cfg_data),
@@ -153,6 +154,7 @@ module dlu #(
   dlu_intake u_intake (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tlast    (s_axis_tlast),
@@ -179,6 +181,7 @@ module dlu #(
   dlu_store u_store (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .cfg_valid       (cfg_valid),
     .cfg_data        (cfg_data),
     .cfg_take        (cfg_take),
@@ -305,7 +308,7 @@ module dlu #(
   for (genvar s = 0; s < 3; s++) begin : g_subframe
     logic [LANES-1:0]    tap_valid;
     logic [64*LANES-1:0] taps;
-    logic [6*LANES-1:0]  tap_phase;
+    logic [32*LANES-1:0] coefficients;
 
     dlu_xbar #(
       .LANES (LANES)
@@ -320,8 +323,8 @@ module dlu #(
       .offset    (xbar_offset[3*LANES*s +: 3*LANES]),
       .phase     (xbar_phase[6*LANES*s +: 6*LANES]),
       .tap_valid (tap_valid),
-      .taps      (taps),
-      .tap_phase (tap_phase)
+      .taps         (taps),
+      .coefficients (coefficients)
     );
 
     for (genvar k = 0; k < LANES; k++) begin : g_lane
@@ -330,8 +333,8 @@ module dlu #(
         .rst_n     (core_rst_n),
         .test_mode (test_mode),
         .valid     (tap_valid[k]),
-        .taps      (taps[64*k +: 64]),
-        .tap_phase (tap_phase[6*k +: 6]),
+        .taps         (taps[64*k +: 64]),
+        .coefficients (coefficients[32*k +: 32]),
         .power     (power[17*(LANES*s+k) +: 17])
       );
     end
@@ -383,6 +386,7 @@ module dlu #(
   ) u_peak (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .abort           (abort),
     .likelihood      (likelihood),
     .valid           (likelihood_valid),
@@ -417,6 +421,7 @@ module dlu #(
   dlu_result u_result (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .reserve           (reserve),
     .reserve_done      (reserve_done),
     .reserve_flags     (reserve_flags),

@@ -85,7 +85,8 @@ module dlu_hyp #(
   end
 
   // Pipeline valid bits run on the free clock
-  logic [8:1] valid;
+  logic [7:1]  valid;
+  logic [11:0] rd_new;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,8 +96,8 @@ module dlu_hyp #(
       valid <= '0;
       rd_en <= '0;
     end else begin
-      valid <= {valid[7:1], busy};
-      rd_en <= {12{valid[1]}};
+      valid <= {valid[6:1], busy};
+      rd_en <= {12{valid[1]}} & ({12{side_1[1] | ~valid[2]}} | rd_new);
     end
   end
 
@@ -104,7 +105,7 @@ module dlu_hyp #(
 
   dlu_clock_gate u_gate (
     .clk       (clk),
-    .enable    (sweep_start | busy | (|valid[7:1])),
+    .enable    (sweep_start | busy | (|valid[6:1])),
     .test_mode (test_mode),
     .gclk      (gclk)
   );
@@ -211,35 +212,44 @@ module dlu_hyp #(
   end
 
   // Stage 2: read addresses to the banks
+  logic [95:0]   rd_addr_next;
   logic [XW-1:0] window_2;
   logic [XW-1:0] window_3;
   logic [XW-1:0] window_4;
-  logic [SW-1:0] side_delay [2:8];
+  logic [SW-1:0] side_delay [2:7];
 
-  always_ff @(posedge gclk) begin
+  // A bank's capture register keeps the last word read, so a bank is
+  // read again only when its address changes. The first cycle of a
+  // sweep and the first cycle after a gap read every bank.
+  always_comb begin
     for (int s = 0; s < 3; s++) begin
       for (int b = 0; b < 4; b++) begin
-        rd_addr[8*(4*s+b) +: 8] <= {slot, pair_1[s][5:2] + {3'd0, 2'(b) < pair_1[s][1:0]}};
+        rd_addr_next[8*(4*s+b) +: 8] = {slot, pair_1[s][5:2] + {3'd0, 2'(b) < pair_1[s][1:0]}};
+        rd_new[4*s+b] = rd_addr_next[8*(4*s+b) +: 8] != rd_addr[8*(4*s+b) +: 8];
       end
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    rd_addr <= rd_addr_next;
     window_2 <= window_1;
     window_3 <= window_2;
     window_4 <= window_3;
     side_delay[2] <= side_1;
-    for (int n = 3; n <= 8; n++) begin
+    for (int n = 3; n <= 7; n++) begin
       side_delay[n] <= side_delay[n-1];
     end
   end
 
-  // Stage 4 meets the capture registers, stage 8 the interpolator outputs
+  // Stage 4 meets the capture registers, stage 7 the interpolator outputs
   assign xbar_valid = valid[4];
   assign xbar_rotate = window_4[5:0];
   assign xbar_offset = window_4[6 +: 9*LANES];
   assign xbar_phase = window_4[6 + 9*LANES +: 18*LANES];
   assign xbar_lanes = side_delay[4][SW-1 -: LANES];
 
-  assign side_valid = valid[8];
-  assign {side_lanes, side_hypothesis, side_first, side_last} = side_delay[8];
+  assign side_valid = valid[7];
+  assign {side_lanes, side_hypothesis, side_first, side_last} = side_delay[7];
 
   assign reading = busy | (|valid[3:1]);
 
