@@ -24,36 +24,30 @@ module dlu_likelihood #(
 
   localparam int SW = LANES + 12;
 
-  logic [1:0]          stage_valid;
-  logic [51*LANES-1:0] power_1;
-  logic [SW-1:0]       side_1;
-  logic [SW-1:0]       side_2;
+  logic          stage_valid;
+  logic [SW-1:0] side_1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= '0;
+      stage_valid <= 1'b0;
     end else if (abort) begin
-      stage_valid <= '0;
+      stage_valid <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[0], valid};
+      stage_valid <= valid;
     end
   end
 
-  // Transport
-  always_ff @(posedge clk) begin
-    power_1 <= power;
-    side_1  <= {lanes, hypothesis, first, last};
-  end
-
-  // Sum per lane, power laid out as sub-frame s, lane k at 17 * (LANES * s + k)
+  // Sum per lane, power laid out as sub-frame s, lane k at 17 * (LANES * s + k).
+  // The interpolators stand beside the spine, so the powers come
+  // straight from their output registers.
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
-      likelihood[19*k +: 19] <= 19'(power_1[17*k +: 17]) + 19'(power_1[17*(LANES+k) +: 17]) + 19'(power_1[17*(2*LANES+k) +: 17]);
+      likelihood[19*k +: 19] <= 19'(power[17*k +: 17]) + 19'(power[17*(LANES+k) +: 17]) + 19'(power[17*(2*LANES+k) +: 17]);
     end
-    side_2 <= side_1;
+    side_1 <= {lanes, hypothesis, first, last};
   end
 
-  assign out_valid = stage_valid[1];
-  assign {out_lanes, out_hypothesis, out_first, out_last} = side_2;
+  assign out_valid = stage_valid;
+  assign {out_lanes, out_hypothesis, out_first, out_last} = side_1;
 
 endmodule
