@@ -99,7 +99,7 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.key
 	$(LAYOUT) -log $(FLOW_DIR)/pdn.log flow/pdn.tcl > /dev/null
 
 $(FLOW_DIR)/place.key: $(FLOW_DIR)/pdn.odb FORCE
-	@$(KEY) $@ $(FLOW_DIR)/pdn.def $(SDC_FILE) $(CONSTRAINTS) flow/place.tcl flow/scan.tcl flow/share_ties.tcl $(FLOW_COMMON)
+	@$(KEY) $@ $(FLOW_DIR)/pdn.def $(SDC_FILE) $(CONSTRAINTS) flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.key
 	$(LAYOUT) -log $(FLOW_DIR)/place.log flow/place.tcl > /dev/null

@@ -117,7 +117,6 @@ foreach inst $macros {
     }
 }
 puts "ties: $shared_ties memory tie cells removed"
-source [file join [file dirname [info script]] share_ties.tcl]
 repair_timing -setup -setup_margin $setup_margin
 restore_scan_links $flow_dir/scan_chains.txt $fanout_limit
 set_placement_padding -global -left 1 -right 1

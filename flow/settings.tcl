@@ -31,7 +31,6 @@ set lockup_latch       sg13g2_dllrq_1
 set scan_out_gate      sg13g2_and2_1
 set scan_port_buffer   sg13g2_buf_16
 set tie_high           {sg13g2_tiehi L_HI}
-set tie_share_distance 50.0
 set scan_link_depth    2
 set scan_hold_cell     sg13g2_dlygate4sd3_1
 
