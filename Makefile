@@ -516,7 +516,7 @@ scan-power:
 SIGNOFF_FLAGS ?=
 
 SIGNOFF_CHECKS = scan-check mbist-check reset-check reset-check-netlist check-routed hold-area scan-power clock-report \
-                 chain-crossings check-views check-abstract
+                 chain-crossings check-views check-abstract reset-tree-report area-report
 
 .PHONY: signoff
 
