@@ -38,6 +38,10 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    21   both, whole   sign   +1.020    0.0       +0.088     0         0    736,213      017_eco1_signoff
    22   release 1.1   sign   +1.020    0.0       +0.088     0         0    736,213      017_eco1_signoff
    23   2.0 start     sign   +0.424    0.0       +0.087     0         n/a  736,950      018_release2_start
+   24   2.0 flow      sign   +0.178    0.0       +0.085     0         0    701,714      019_layout_area
+   25   2.0 levers    sign   +0.353    0.0       +0.086     0         0    664,018      020_release2_levers
+   26   likelihood    route  +0.389    0.0       +0.085     0         0    657,642      020_release2_levers
+   27   RTL freeze    route  +0.249    0.0       +0.064     0         0    660,008      020_release2_levers
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -80,3 +84,8 @@ gave the figures of run 15. Runs 21 and 22 repeat 19 and 20 on commit
 Run 23 builds release 1.1's RTL, with the sequence number folded in,
 through release 1.0's flow, as the starting point of release 2.0. It was
 judged by sign-off's power, drop, slack, placement and clock checks only.
+
+Run 24 is the last trial of the layout flow toward the area of release
+2.0 on release 1.1's RTL, judged by a sign-off subset (trial 11 of
+runs/019_layout_area.rst). Runs 25 to 27 add the RTL levers, run 25 judged
+by a sign-off subset and runs 26 and 27 by the flow's own reports only.
