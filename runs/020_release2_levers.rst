@@ -38,8 +38,7 @@ the mutant check before it was merged.
 2 Runs
 ======
 
-Run 25 holds L1, L2 without the ring and peak groups' successor changes
-of run 26, and the first L5 stage. Run 26 adds the likelihood stage and a
+Run 25 holds L1, L2 and the interpolator stage of L5. Run 26 adds the likelihood stage and a
 second tie rule that shares the tie cells of the reset pins of flops
 without a reset within 50 um squares. Run 27 takes that rule back, since
 repair had already left those pins 560 tie cells and the squares split
