@@ -308,7 +308,7 @@ module dlu #(
   for (genvar s = 0; s < 3; s++) begin : g_subframe
     logic [LANES-1:0]    tap_valid;
     logic [64*LANES-1:0] taps;
-    logic [32*LANES-1:0] coefficients;
+    logic [20*LANES-1:0] coefficients;
 
     dlu_xbar #(
       .LANES (LANES)
@@ -334,7 +334,7 @@ module dlu #(
         .test_mode (test_mode),
         .valid     (tap_valid[k]),
         .taps         (taps[64*k +: 64]),
-        .coefficients (coefficients[32*k +: 32]),
+        .coefficients (coefficients[20*k +: 20]),
         .power     (power[17*(LANES*s+k) +: 17])
       );
     end

@@ -8,7 +8,7 @@ module dlu_interp (
   input  logic        test_mode,
   input  logic        valid,
   input  logic [63:0] taps,
-  input  logic [31:0] coefficients,
+  input  logic [19:0] coefficients,
   output logic [16:0] power
 );
 
@@ -30,19 +30,21 @@ module dlu_interp (
     .gclk      (gclk)
   );
 
-  // Products
-  logic signed [24:0] product [4];
+  // Products, the outer two as magnitudes
+  logic [18:0] outer_product [2];
+  logic [21:0] inner_product [2];
 
   always_ff @(posedge gclk) begin
-    for (int n = 0; n < 4; n++) begin
-      product[n] <= signed'({1'b0, taps[16*n +: 16]}) * signed'(coefficients[8*n +: 8]);
-    end
+    outer_product[0] <= taps[15:0] * coefficients[2:0];
+    outer_product[1] <= taps[63:48] * coefficients[5:3];
+    inner_product[0] <= taps[31:16] * coefficients[12:6];
+    inner_product[1] <= taps[47:32] * coefficients[19:13];
   end
 
   // Sum, round and clamp at zero
   logic signed [26:0] sum;
 
-  assign sum = 27'(product[0]) + 27'(product[1]) + 27'(product[2]) + 27'(product[3]) + 27'sd32;
+  assign sum = 27'(inner_product[0]) + 27'(inner_product[1]) - 27'(outer_product[0]) - 27'(outer_product[1]) + 27'sd32;
 
   always_ff @(posedge gclk) begin
     power <= sum[26] ? 17'd0 : sum[22:6];

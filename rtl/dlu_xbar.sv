@@ -16,7 +16,7 @@ module dlu_xbar #(
   input  logic [6*LANES-1:0]   phase,
   output logic [LANES-1:0]     tap_valid,
   output logic [64*LANES-1:0]  taps,
-  output logic [32*LANES-1:0]  coefficients
+  output logic [20*LANES-1:0]  coefficients
 );
 
 `include "dlu_interp_rom.svh"
@@ -50,13 +50,28 @@ module dlu_xbar #(
     end
   end
 
-  // The coefficients are looked up here, beside the taps they weight
+  // The coefficients are looked up here, beside the taps they weight.
+  // Kernel weights 0 and 3 are never positive and weights 1 and 2 never
+  // negative, so the outer taps keep the magnitude of their coefficient
+  // (at most 5) in 3 bits and the inner taps the value (at most 64) in 7.
+  logic [7:0] negated [LANES][2];
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      negated[k][0] = -dlu_interp_coeff(phase[6*k +: 6], 2'd0);
+      negated[k][1] = -dlu_interp_coeff(phase[6*k +: 6], 2'd3);
+    end
+  end
+
   always_ff @(posedge gclk) begin
     for (int k = 0; k < LANES; k++) begin
       for (int n = 0; n < 4; n++) begin
         taps[64*k + 16*n +: 16] <= window[offset[3*k +: 3] + 3'(n)];
-        coefficients[32*k + 8*n +: 8] <= dlu_interp_coeff(phase[6*k +: 6], 2'(n));
       end
+      coefficients[20*k +: 3]      <= negated[k][0][2:0];
+      coefficients[20*k + 3 +: 3]  <= negated[k][1][2:0];
+      coefficients[20*k + 6 +: 7]  <= 7'(dlu_interp_coeff(phase[6*k +: 6], 2'd1));
+      coefficients[20*k + 13 +: 7] <= 7'(dlu_interp_coeff(phase[6*k +: 6], 2'd2));
     end
   end
 
