@@ -212,7 +212,9 @@ module dlu_hyp #(
   end
 
   // Stage 2: read addresses to the banks
-  logic [95:0]   rd_addr_next;
+  logic [3:0]    word [12];
+  logic [3:0]    read_word [12];
+  logic [3:0]    read_slot;
   logic [XW-1:0] window_2;
   logic [XW-1:0] window_3;
   logic [XW-1:0] window_4;
@@ -224,14 +226,15 @@ module dlu_hyp #(
   always_comb begin
     for (int s = 0; s < 3; s++) begin
       for (int b = 0; b < 4; b++) begin
-        rd_addr_next[8*(4*s+b) +: 8] = {slot, pair_1[s][5:2] + {3'd0, 2'(b) < pair_1[s][1:0]}};
-        rd_new[4*s+b] = rd_addr_next[8*(4*s+b) +: 8] != rd_addr[8*(4*s+b) +: 8];
+        word[4*s+b] = pair_1[s][5:2] + {3'd0, 2'(b) < pair_1[s][1:0]};
+        rd_new[4*s+b] = word[4*s+b] != read_word[4*s+b];
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    rd_addr <= rd_addr_next;
+    read_slot <= slot;
+    read_word <= word;
     window_2 <= window_1;
     window_3 <= window_2;
     window_4 <= window_3;
@@ -239,6 +242,12 @@ module dlu_hyp #(
     for (int n = 3; n <= 7; n++) begin
       side_delay[n] <= side_delay[n-1];
     end
+  end
+
+  // Every bank reads from the same slot, and a new slot always starts
+  // with a sweep's first cycle, so only the words are compared
+  for (genvar m = 0; m < 12; m++) begin : g_address
+    assign rd_addr[8*m +: 8] = {read_slot, read_word[m]};
   end
 
   // Stage 4 meets the capture registers, stage 7 the interpolator outputs
