@@ -181,7 +181,6 @@ module dlu #(
   dlu_store u_store (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
     .cfg_valid       (cfg_valid),
     .cfg_data        (cfg_data),
     .cfg_take        (cfg_take),

@@ -85,8 +85,9 @@ module dlu_hyp #(
   end
 
   // Pipeline valid bits run on the free clock
-  logic [7:1]  valid;
-  logic [11:0] rd_new;
+  logic [7:1]    valid;
+  logic [11:0]   rd_new;
+  logic [SW-1:0] side_1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -197,7 +198,6 @@ module dlu_hyp #(
   // Stage 1: window and taps
   logic [5:0]    pair_1 [3];
   logic [XW-1:0] window_1;
-  logic [SW-1:0] side_1;
 
   always_ff @(posedge gclk) begin
     for (int s = 0; s < 3; s++) begin

@@ -5,7 +5,6 @@
 module dlu_store (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
 
   input  logic        cfg_valid,
   input  logic [79:0] cfg_data,
@@ -105,31 +104,16 @@ module dlu_store (
       end
     end
     if (alloc) begin
-      written[write_pointer] <= 1'b0;
-      aborted[write_pointer] <= aborting;
-      copy[write_pointer]    <= current ^ cfg_take;
+      written[write_pointer]     <= 1'b0;
+      aborted[write_pointer]     <= aborting;
+      copy[write_pointer]        <= current ^ cfg_take;
+      range_index[write_pointer] <= alloc_range;
+      angle[write_pointer]       <= alloc_angle;
     end
     if (complete) begin
       written[complete_slot] <= 1'b1;
       length[complete_slot]  <= complete_length;
       zero[complete_slot]    <= complete_zero;
-    end
-  end
-
-  // Range and angle of each slot behind a gate of its own
-  for (genvar i = 0; i < 16; i++) begin : g_slot
-    logic slot_clk;
-
-    dlu_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (alloc & (write_pointer == 4'(i))),
-      .test_mode (test_mode),
-      .gclk      (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      range_index[i] <= alloc_range;
-      angle[i]       <= alloc_angle;
     end
   end
 
@@ -191,48 +175,25 @@ module dlu_store (
     end
   end
 
-  // Each copy is loaded behind its own gates: the configuration when it
-  // is taken, the start positions then and while they are formed.
-  for (genvar c = 0; c < 2; c++) begin : g_copy
-    logic taken;
-    logic config_clk;
-    logic start_clk;
-
-    assign taken = cfg_take & (current == 1'(1 - c));
-
-    dlu_clock_gate u_config_gate (
-      .clk       (clk),
-      .enable    (taken),
-      .test_mode (test_mode),
-      .gclk      (config_clk)
-    );
-
-    dlu_clock_gate u_start_gate (
-      .clk       (clk),
-      .enable    (taken | (preparing & (current == 1'(c)))),
-      .test_mode (test_mode),
-      .gclk      (start_clk)
-    );
-
-    always_ff @(posedge config_clk) begin
-      ratio[c][0]    <= cfg_data[19:0];
-      ratio[c][1]    <= cfg_data[39:20];
-      ratio[c][2]    <= cfg_data[59:40];
-      first[c]       <= cfg_data[69:60];
-      last[c]        <= (cfg_data[79:70] >= cfg_data[69:60]) ? cfg_data[79:70] : cfg_data[69:60];
-      short_range[c] <= (cfg_data[79:70] < cfg_data[69:60]) | (span[9:6] == 4'd0);
-    end
-
-    always_ff @(posedge start_clk) begin
+  always_ff @(posedge clk) begin
+    if (cfg_take) begin
+      ratio[~current][0] <= cfg_data[19:0];
+      ratio[~current][1] <= cfg_data[39:20];
+      ratio[~current][2] <= cfg_data[59:40];
+      first[~current]    <= cfg_data[69:60];
+      last[~current]     <= (cfg_data[79:70] >= cfg_data[69:60]) ? cfg_data[79:70] : cfg_data[69:60];
+      short_range[~current] <= (cfg_data[79:70] < cfg_data[69:60]) | (span[9:6] == 4'd0);
       for (int s = 0; s < 3; s++) begin
-        if (taken) begin
-          start[c][s] <= 24'd0;
-        end else if (!multiplier[9]) begin
-          start[c][s] <= {start[c][s][22:0], 1'b0};
+        start[~current][s] <= 24'd0;
+      end
+    end else if (preparing) begin
+      for (int s = 0; s < 3; s++) begin
+        if (!multiplier[9]) begin
+          start[current][s] <= {start[current][s][22:0], 1'b0};
         end else if (prepare_bit == 4'd9) begin
-          start[c][s] <= {start[c][s][22:0], 1'b0} - {4'd0, ratio[c][s]};
+          start[current][s] <= {start[current][s][22:0], 1'b0} - {4'd0, ratio[current][s]};
         end else begin
-          start[c][s] <= {start[c][s][22:0], 1'b0} + {4'd0, ratio[c][s]};
+          start[current][s] <= {start[current][s][22:0], 1'b0} + {4'd0, ratio[current][s]};
         end
       end
     end
