@@ -62,8 +62,8 @@ to_ns    = "workload_end_ns"
 
 # Five TopMetal2 taps per rail from the chip grid: the core centre and
 # each quadrant centre, on the straps that flow/pdn.tcl places there
-sources.VDD = [["TopMetal2", 1106.640, 739.360], ["TopMetal2", 558.120, 361.360], ["TopMetal2", 1655.160, 361.360], ["TopMetal2", 558.120, 1117.360], ["TopMetal2", 1655.160, 1117.360]]
-sources.VSS = [["TopMetal2", 1106.640, 701.560], ["TopMetal2", 558.120, 399.160], ["TopMetal2", 1655.160, 399.160], ["TopMetal2", 558.120, 1079.560], ["TopMetal2", 1655.160, 1079.560]]
+sources.VDD = [["TopMetal2", 1086.960, 739.360], ["TopMetal2", 548.280, 361.360], ["TopMetal2", 1625.640, 361.360], ["TopMetal2", 548.280, 1117.360], ["TopMetal2", 1625.640, 1117.360]]
+sources.VSS = [["TopMetal2", 1086.960, 701.560], ["TopMetal2", 548.280, 399.160], ["TopMetal2", 1625.640, 399.160], ["TopMetal2", 548.280, 1079.560], ["TopMetal2", 1625.640, 1079.560]]
 
 # --------------------------------------------------------------
 #  Goals of release 2.0
@@ -139,7 +139,7 @@ reason = "the tester holds the ring and TAP inputs steady while the chains shift
 name    = "scan_inputs_swapped"
 build   = "python3 tests/cases/faults/swap_scan_inputs.py"
 command = "make scan-check"
-says    = "chain 3: measured 569, listed 570"
+says    = "chain 3: measured 541, listed 542"
 
 [[fault]]
 name    = "error_lines_swapped"
