@@ -44,28 +44,15 @@ module dlu_ring (
   // ============================================================
 
   // Shift register
-  logic shift_clk;
-
-  dlu_clock_gate u_shift_gate (
-    .clk       (ring_clk),
-    .enable    (ring_en),
-    .test_mode (test_mode),
-    .gclk      (shift_clk)
-  );
-
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
+      shift    <= RESET_CONFIG;
       shifting <= 1'b0;
     end else begin
       shifting <= ring_en;
-    end
-  end
-
-  always_ff @(posedge shift_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      shift <= RESET_CONFIG;
-    end else begin
-      shift <= {ring_si, shift[79:1]};
+      if (ring_en) begin
+        shift <= {ring_si, shift[79:1]};
+      end
     end
   end
 
