@@ -38,12 +38,15 @@ the region of the floorplan (section 3) that holds each.
    ``dlu_intake``        stream slave with skid buffer, header capture, scale factors,  west strip
                          scaling multipliers, store write requests
    ``dlu_store``         slot manager for 16 detections, header queue, write sequence   west strip
-   ``dlu_bank``          wrapper of one macro, read capture register, BIST compare      channel
+   ``dlu_bank``          wrapper of one macro, gated read capture register, BIST        channel
+                         compare
    ``dlu_sram_2p``       kit macro instance with unused pins tied                       channel
    ``dlu_hyp``           hypothesis counter, bin and phase per lane and sub-frame,      spine
-                         window start, lane stall, result credits
-   ``dlu_xbar``          window crossbar of one sub-frame, four taps per lane           channel
-   ``dlu_interp``        four-tap interpolator with its 64 x 4 coefficient ROM          channel
+                         window start, read enable per bank, lane stall, result
+                         credits
+   ``dlu_xbar``          window crossbar of one sub-frame, four taps and their          channel
+                         coefficients (64 x 4 ROM) per lane
+   ``dlu_interp``        four-tap interpolator                                          channel
    ``dlu_likelihood``    sum of the three interpolated powers per lane                  spine
    ``dlu_peak``          running maximum with both neighbours                           east strip
    ``dlu_refine``        parabolic refinement with a serial divider, result record      east strip
@@ -51,7 +54,7 @@ the region of the floorplan (section 3) that holds each.
    ``dlu_ring``          configuration ring, holding registers, core handshake          west strip
    ``dlu_tap``           IEEE 1149.1 TAP with the memory BIST registers                 west strip
    ``dlu_mbist``         March C- controller                                            west strip
-   ``dlu_clock_gate``    wrapper of ``sg13g2_slgcp_1``                                  everywhere
+   ``dlu_clock_gate``    wrapper of ``sg13g2_slgcp_1``, 53 instances                    everywhere
    ``dlu_clock_mux``     inverted or true clock for the TAP output register             west strip
    ``dlu_sync``          two-flop synchronizer                                          everywhere
    ``dlu_reset_sync``    core reset synchronizer with test bypass                       west strip
@@ -61,7 +64,7 @@ the region of the floorplan (section 3) that holds each.
 ------------
 
 Each cycle ``dlu_hyp`` issues the next ``LANES`` hypotheses of the sweep. The
-pipeline of one hypothesis has the stage budget below, 12 cycles in all. The
+pipeline of one hypothesis has the stage budget below, 10 cycles in all. The
 stages that cross the floorplan (transport to a channel and back to the
 spine) have a register at each end.
 
@@ -72,11 +75,18 @@ spine) have a register at each end.
    ====================================================================  ======
    bin, phase, window and read addresses, then transport to the channel  2
    SRAM read, then read data captured at the macro pins                  2
-   crossbar to the tap registers                                         1
-   interpolator (multiply, add, round)                                   3
-   transport to the spine, then likelihood sum                           2
+   crossbar to the tap registers, coefficient lookup                     1
+   interpolator (multiply, then add and round)                           2
+   likelihood sum at the spine                                           1
    lane maximum, then running maximum                                    2
    ====================================================================  ======
+
+The crossbar looks up the four coefficients of each lane beside its taps,
+so the interpolator multiplies the tap and coefficient registers directly.
+The interpolator output registers stand next to the spine and feed the
+likelihood sum without a transport register. Release 1.0 and 1.1 had 12
+stages, with a sample register in the interpolator and a transport
+register ahead of the sum.
 
 The running-maximum compare and update takes exactly one cycle. The peak
 tracker takes the first maximum in hypothesis order, within a cycle and
@@ -98,6 +108,16 @@ consecutive bin pairs, one from each bank, so every bank gets its own read
 address on port B. Read data is captured in ``dlu_bank`` beside the macro
 pins, which keeps the read data net short and gives the memory test its
 compare point with a single load on each output pin.
+
+A bank is read only when its word changes. A sweep moves the window by half
+a bin to one and a half bins a cycle, so each bank keeps its address for
+several cycles. ``dlu_hyp`` compares the next read address of each bank
+with its last one and enables the read only on a difference. The capture
+register keeps the last word, because its clock gate opens only on the
+cycle after a read (functional or BIST). The first cycle of a sweep and
+the first cycle after a gap read every bank, since the slot may have been
+written in between. Release 1.0 and 1.1 read every bank on every cycle of
+a sweep.
 
 Byte masks are tied high because every write is a full pair. ``A_DLY`` and
 ``B_DLY`` are tied to 1. The macro allows no access in the cycle before and
@@ -216,6 +236,13 @@ removal are timed like any other input. The TAP and the ring therefore act on
 the first rising edge after release. Minimum lengths and effects are given in
 the Interface Specification, section 9.
 
+The core reset runs from ``u_reset_sync.stage2`` to every core flop with a
+reset as a buffer tree. The layout constraints bound each path from stage2
+to 3.0 ns, which leaves about 2.0 ns for the tree after clock-to-Q, recovery
+and uncertainty, and ``make reset-tree-report`` fails when the routed tree
+takes more than 2.0 ns from stage2's Q to its farthest reset pin (func mode,
+slow corner). The sign-off modes keep the one-period recovery bound.
+
 2.3 Timing modes
 ----------------
 
@@ -260,7 +287,29 @@ Clock gates stop the hypothesis, crossbar and interpolator pipeline, and the
 memory test controller outside a run. The enable of a pipeline gate is the OR
 of the unit's work request and every valid bit of the stages it clocks. The
 valid bits run on the free clock, so a pipeline always drains before its
-clock stops. In test mode every gate is open.
+clock stops.
+
+Registers that load on an enable are clocked through gates of their own
+instead of recirculating their value. The table lists them.
+
+.. table:: Gated registers
+
+   ==================  ==================================  ===========================
+   Unit                Registers                           Gate opens on
+   ==================  ==================================  ===========================
+   ``dlu_bank``        read capture register               a functional or BIST read
+   ``dlu_store``       range and angle, one gate per slot  header taken into the slot
+   ``dlu_store``       configuration copy, start position  configuration taken, start
+                       (two gates per copy)                position being formed
+   ``dlu_intake``      output, skid, header, write data    a load of that register
+   ``dlu_result``      output data register                a beat popped from the queue
+   ``dlu_peak``        running maximum, previous final     a better value, a valid cycle
+   ``dlu_ring``        shift, kept and holding registers   ``ring_en``, an update, a new
+                       (on ``ring_clk``)                   offer or the reload after reset
+   ==================  ==================================  ===========================
+
+With the 11 pipeline and test gates the block has 53 clock gates. In test
+mode every gate is open.
 
 ``ring_clk`` and ``tck`` have small trees in the west strip. The TAP output
 register is clocked through ``dlu_clock_mux``, which passes the inverted
@@ -360,16 +409,19 @@ No chain ends on the first stage of a synchronizer, so ``scan_out`` is never
 driven by a flop that may go metastable in capture. The SRAM memory enables
 are held off in test mode, and the macros are tested by the memory BIST.
 
-The design has 5,113 flops, so a chain holds 639 or 640 flops. A load and
-unload at 25 MHz therefore takes about 25.6 us per pattern.
+The design has 4,561 flops, so chain 0 holds 571 flops and the other
+chains 570 each. A load and unload at 25 MHz therefore takes 571 cycles,
+about 22.8 us per pattern (640 cycles and 25.6 us in release 1.1).
 
 5 Derived Budgets
 =================
 
 The slow corner sets every budget below. The figures of sections 5.1 to 5.6
-are the planning estimates made before the first synthesis. Section 5.7 names
+are the planning estimates made before the first synthesis, and section 5.1
+ends with the outline that each release derived from its own synthesis. Section 5.7 names
 the run that measures each budget and gives its figure from the whole
-sign-off run 15 of the run table (runs/runs.rst).
+sign-off runs 15 (release 1.0) and 28 (release 2.0) of the run table
+(runs/runs.rst).
 
 5.1 Core area and outline
 -------------------------
@@ -395,14 +447,21 @@ the west and east strips together. The west strip, which holds more units,
 is planned at about 55% of it (about 375 um). The split is corrected from
 the cell area of the two strips after the first synthesis.
 
-The first synthesis at ``LANES = 2`` gave 592,489 um2 of cells with 5,110
-flops, so the scan swap adds 5,110 x 14.515 = 74,172 um2, for 666,662 um2.
-Placement repair alone added 6.5% of cell area in the trial run, so the
-allowance for trees, repair and hold cells was raised from 6% to 10%. The
-core is therefore (1,155,200 + 1.10 x 666,662) / 0.56 = 3,372,400 um2, an
-outline of 2,251.2 x 1,500.7 um on the row and site grid, with a west strip of 421 um,
-an east strip of 345 um and channels of 218 um. The routed cell area of
-732,856 um2 gives 55.89% (runs/006_signoff_pass.rst).
+Release 1.0 sized the core from its first synthesis with an allowance of
+10% for trees, repair and hold cells, which gave 2,251.2 x 1,500.7 um
+(runs/006_signoff_pass.rst). Release 2.0 takes the growth measured on the
+routed layout of the flow's final trial (4.9%, runs/019_layout_area.rst)
+as ``cell_growth`` 0.05.
+
+In run 28 synthesis gave 543,794 um2 of cells with 4,561 flops, and the
+scan swap adds 4,561 x 14.515 = 66,204 um2, for 609,998 um2. The floorplan
+script therefore targets a core of (1,155,200 + 1.05 x 609,998) / 0.56 =
+3,206,600 um2. On the row and site grid that is 2,194.08 x 1,462.86 um
+(387 rows, 3,209,632 um2), and the die margins of 9.60 um in x and 7.56 um
+in y give a die of 2,213.28 x 1,477.98 um (3,271,184 um2). The free width
+of 708.42 um splits into a west strip of 389.28 um and an east strip of
+319.09 um, and the channels are 203.23 um high. The routed utilization is
+given in section 5.7.
 
 5.2 SRAM read path
 ------------------
@@ -451,11 +510,14 @@ idle, is planned as below, against the limit of 560 cycles.
    intake, scaling and write of the last beat  4
    slot ready to first hypothesis issued       2
    sweep                                       512
-   pipeline (section 1.2)                      12
+   pipeline (section 1.2)                      10
    refinement with the serial divider          12
    result queue and output register            3
-   total                                       545
+   total                                       543
    ==========================================  ======
+
+The bench measured 536 cycles in run 28, and 538 in release 1.1, whose
+pipeline had 12 stages.
 
 5.5 Memory test time and current
 --------------------------------
@@ -467,10 +529,15 @@ drain of reads in flight add less than 100 cycles, so about 5,200 cycles from
 the grant to the done bit are planned, against 6,000.
 
 The slow Liberty view gives 21.95 pJ per read and 28.01 pJ per write. Six
-writes per cycle at 133 MHz draw about 22 mW of SRAM power. Full-rate
-unfolding reads all twelve memories every cycle, which alone draws about
-35 mW, so the memory test stays inside the current that the grid is
-designed for.
+writes per cycle at 133 MHz draw about 22 mW of SRAM power. Release 1.0
+and 1.1 read all twelve memories on every cycle of a sweep, about 35 mW,
+and the grid was judged at that current. A sweep now reads a bank only
+when its word changes (section 1.3). In the RTL bench's workload run the
+reads fall from 172,032 to 18,256, and sign-off gives the macros 0.55 mW
+of the workload power in run 28. A memory test run therefore draws far
+more SRAM current than a sweep, and a configuration with large ratios
+reads more banks than the workload, but neither exceeds the 35 mW of
+reading every bank on every cycle.
 
 5.6 IR drop
 -----------
@@ -486,29 +553,31 @@ drop is judged at the slow corner.
 5.7 Summary
 -----------
 
-The budgets, their planned figures and the figures of run 15 are listed
-below. Utilization and outline come from the routed floorplan script, the
+The budgets, their planned figures and the figures of runs 15 and 28 are
+listed below. Utilization and outline come from the routed floorplan script, the
 read path from sign-off timing, hold area from the hold-buffer script, the
 cycle counts from the bench and the netlist BIST check, and the drop from
 sign-off.
 
 .. table:: Budgets
 
-   =============================  =========================  =======================  =================================
-   Item                           Limit                      Planned                  Run 15
-   =============================  =========================  =======================  =================================
-   utilization, routed            55% to 57%                 56%                      55.97%
-   outline                        1.5:1                      2,168 x 1,446 um         2,251.2 x 1,500.7 um
-   SRAM read path, slow corner    no setup violation         2.1 ns for the data net  setup slack +1.020 ns (all paths)
-   hold buffer area, all modes    under 8% of cell area      SRAM inputs under 4%     0.292%
-   detection interval, sustained  at most 540 cycles         516 cycles               514 cycles
-   result latency, block idle     at most 560 cycles         545 cycles               538 cycles
-   memory test, request to done   at most 6,000 cycles       5,200 cycles             5,145 (RTL), 5,177 (netlist)
-   static IR drop per rail        1.6% at the heavier power  within the limit         0.98% at 80.0 mW
-   =============================  =========================  =======================  =================================
+   =============================  =========================  =======================  =================================  =================================
+   Item                           Limit                      Planned                  Run 15                             Run 28
+   =============================  =========================  =======================  =================================  =================================
+   utilization, routed            55% to 57%                 56%                      55.97%                             56.56%
+   outline                        1.5:1                      2,168 x 1,446 um         2,251.2 x 1,500.7 um               2,194.08 x 1,462.86 um
+   SRAM read path, slow corner    no setup violation         2.1 ns for the data net  setup slack +1.020 ns (all paths)  setup slack +0.361 ns (all paths)
+   hold buffer area, all modes    under 8% of cell area      SRAM inputs under 4%     0.292%                             0.595%
+   detection interval, sustained  at most 540 cycles         516 cycles               514 cycles                         514 cycles
+   result latency, block idle     at most 560 cycles         545 cycles               538 cycles                         536 cycles
+   memory test, request to done   at most 6,000 cycles       5,200 cycles             5,145 (RTL), 5,177 (netlist)       5,145 (RTL), 5,177 (netlist)
+   static IR drop per rail        1.6% at the heavier power  within the limit         0.98% at 80.0 mW                   0.52% at 31.9 mW
+   =============================  =========================  =======================  =================================  =================================
 
 In run 21 the ECO layout of release 1.1 (section 6) gives the figures of
-the table, except utilization, which rises to 55.99%.
+run 15, except utilization, which rises to 55.99%. The outline of run 28 is
+the core of section 5.1, and its planned figures are those of release 1.0
+except the latency of section 5.4 (543 cycles).
 
 6 ECO 1: Result Sequence Number
 ===============================
@@ -581,14 +650,14 @@ signoff/dlu.toml.
 
 .. table:: Goals of release 2.0
 
-   =================  ============  ==============================================
-   Figure             Limit         Derivation
-   =================  ============  ==============================================
-   ``cell_area_um2``  662,500 um2   release 1.1 (736,213 um2) less 10%
-   ``power_mw``       72.0 mW       release 1.1 (80.05 mW) less 10%, same
-                                    workload, mode and corner
-   ``die_area_um2``   3,310,000 um2 outline for 662,500 um2 of cells (section 7.4)
-   =================  ============  ==============================================
+   =================  =============  ==============================================
+   Figure             Limit          Derivation
+   =================  =============  ==============================================
+   ``cell_area_um2``  662,500 um2    release 1.1 (736,213 um2) less 10%
+   ``power_mw``       72.0 mW        release 1.1 (80.05 mW) less 10%, same
+                                     workload, mode and corner
+   ``die_area_um2``   3,310,000 um2  outline for 662,500 um2 of cells (section 7.4)
+   =================  =============  ==============================================
 
 7.1 Starting point
 ------------------
@@ -768,3 +837,137 @@ the levers, so that the routed utilization lands within 55% to 57%.
 The five TopMetal2 feed points of each rail stay at the core centre and
 the four quadrant centres of the new outline, on the straps that the grid
 script places there, and sign-off's sources follow them.
+
+7.5 Results
+-----------
+
+Run 28 of the run table is the whole ``make signoff`` from an empty build
+folder on commit bd4090f, with the RTL frozen at commit 3c080e4. Sign-off
+met all three goals of release 2.0, and the figures below set it against
+release 1.1 (run 21). Area classes come from ``make area-report`` on the
+routed DEF, power groups from sign-off's instance power report, grouped as
+in section 7.1, and the reset tree from ``make reset-tree-report``.
+
+.. table:: Release 2.0 against release 1.1
+
+   ======================================  ===================  ===================
+   Figure                                  Release 1.1          Run 28
+   ======================================  ===================  ===================
+   standard-cell area                      736,213 um2          660,008 um2
+   workload power                          80.05 mW             31.91 mW
+   die area                                3,441,427 um2        3,271,184 um2
+   die                                     2,270.40 x 1,515.78  2,213.28 x 1,477.98
+                                           um                   um
+   utilization, routed                     55.99%               56.56%
+   placed instances                        49,284               44,403
+   flops                                   5,117                4,561
+   clock gates                             11                   53
+   wire length                             3.010 m              3.014 m
+   setup slack, func, slow                 +1.078 ns            +0.361 ns
+   setup slack, capture, slow              +1.020 ns            +0.361 ns
+   setup slack, mbist, slow                at least +1.020 ns   +0.361 ns
+   setup slack, shift, slow                +13.523 ns           +12.568 ns
+   hold slack, shift, fast                 +0.088 ns            +0.088 ns
+   hold slack, func, capture, mbist, fast  at least +0.088 ns   +0.092 ns
+   static IR drop, worst rail              0.98%                0.52%
+   ======================================  ===================  ===================
+
+The standard-cell area of run 28 is split below by the classes of section
+7.1, with run 23 beside it.
+
+.. table:: Standard-cell area by class, run 23 and run 28 (um2)
+
+   ===================================  ======  ========  ======  ========
+   Class                                Cells   Area      Cells   Area
+                                        run 23  run 23    run 28  run 28
+   ===================================  ======  ========  ======  ========
+   scan flops                           5,117   324,950   4,561   289,642
+   logic from synthesis                 28,493  284,264   27,459  273,396
+   buffers and inverters, synthesis     4,013   21,876    3,235   17,611
+   cells resized by repair              443     4,460     441     3,754
+   buffers from repair                  6,469   48,497    5,725   42,098
+   logic from repair                    671     6,858     228     2,333
+   port buffers                         143     1,074     145     1,091
+   clock tree                           927     19,928    967     15,849
+   hold cells                           259     1,934     469     3,847
+   tie cells                            3,019   21,911    1,077   7,816
+   clock gates, lockups, scan, antenna  38      1,201     84      2,573
+   total                                49,592  736,953   44,391  660,008
+   ===================================  ======  ========  ======  ========
+
+The workload power of run 28 is split below in the same groups, with run
+23 standing in for release 1.1.
+
+.. table:: Workload power by group (mW)
+
+   ===============  ======  ======
+   Group            Run 23  Run 28
+   ===============  ======  ======
+   macros           35.00   0.55
+   registers        26.65   17.51
+   clock network    11.37   6.38
+   combinational    7.20    7.48
+   total            80.22   31.91
+   ===============  ======  ======
+
+Each lever is set against its expected saving below. The measured effect
+is the change of the area classes and power groups that the lever acts on,
+from run 23 to run 28, so a class that two levers share carries both.
+
+.. table:: Levers, expected and measured
+
+   ==  ============================  ============================  ===================================================
+   ID  Lever                         Expected                      Measured, run 23 to run 28
+   ==  ============================  ============================  ===================================================
+   L1  read a bank only when its     +1,000 um2, -29 mW            macros 35.00 to 0.55 mW, the compares not
+       word changes                                                separable from ``dlu_hyp``
+   L2  enabled registers behind      -20,000 um2, -6 to -9 mW      53 gates (1,635 um2), registers -9.14 mW and clock
+       clock gates                                                 network -4.99 mW together with L4 and L5
+   L3  shared tie cells              -15,000 to -18,000 um2        tie cells 3,019 to 1,077, -14,095 um2
+   L4  repair toward area            -10,000 to -20,000 um2        repair, resized cells and clock tree -15,709 um2
+   L5  pipeline registers removed    -17,500 to -30,500 um2        flops 5,117 to 4,561, scan flops -35,308 um2
+   ==  ============================  ============================  ===================================================
+
+Synthesis logic fell by 10,868 um2, which holds the multiplexers that L2
+removed, the compares that L1 added and the logic that L5 moved. L5 took
+out the interpolator's sample stage and the likelihood's transport
+register and shortened the pipeline to 10 cycles (section 1.2), and
+setup still has +0.361 ns at the slow corner. L3 shares the memory ties
+only, with up to eight pins of one value within 20 um along a memory
+edge. Sharing the ties of the reset pins of flops without a reset was
+tried on the same rule within 50 um squares and taken back, since it made
+the tie area larger.
+
+The core reset tree, bounded in the layout constraints to 3.0 ns from
+``u_reset_sync.stage2`` (section 2.2), is set against the tree of run 23
+below.
+
+.. table:: Core reset tree, routed, func, slow corner
+
+   ===========================  ===================  ===================
+   Figure                       Run 23               Run 28
+   ===========================  ===================  ===================
+   buffers in the tree          110                  102
+   depth (buffers to a sink)    19                   13
+   worst slew                   0.391 ns             0.327 ns
+   stage2 Q to farthest pin     4.129 ns             1.991 ns
+   sinks (reset pins)           213 (209)            206 (201)
+   report (limit 2.0 ns)        FAIL                 PASS
+   ===========================  ===================  ===================
+
+All three goals are met. The cell area is 660,008 um2 against 662,500, the
+power 31.91 mW against 72.0 and the die 3,271,184 um2 against 3,310,000.
+The power goal is met by a wide margin, since the macros fell far below
+the estimate of about 4 mW in section 7.2. The cell area goal is met by
+2,492 um2 only, and its margin rests on L5.
+
+Run 28 did not sign off as a whole. Sign-off's RTL check could not read
+the design. Its first reader left the coefficient ROM, now in
+``dlu_xbar``, as a memory cell that no library holds, and its second
+stopped on a syntax error in rtl/dlu_interp_rom.svh (line 406). The
+timing views failed ``make check-views`` on ``ring_si`` by 17.7 to
+21.8 ps against 10 ps in every mode and corner, and sign-off's planted
+view fault could not run for the same reason. Every other check of
+sign-off and of ``make signoff`` passed. Gates forced open by
+``test_mode`` still hide their enables from stuck-at test (Gapan-DLU
+Design Review, R2-7).
