@@ -7,20 +7,20 @@ Gapan-DLU Integration Notes
 ===========================
 
 The DLU is a hard block of the radar processor, placed between the Doppler
-FFT and CFAR block (west) and the tracking DSP (east). It is delivered as a
-routed macro of 2,270.40 x 1,515.78 um (3,441,427 um2) that contains
-49,257 placed instances and twelve two-port SRAMs. Its ports and
+FFT and CFAR block (west) and the tracking DSP (east). Release 2.0 is
+delivered as a routed macro of 2,213.28 x 1,477.98 um (3,271,184 um2) that
+contains 44,403 placed instances and twelve two-port SRAMs. Its ports and
 behaviour are given in the Gapan-DLU Interface Specification, and its
 floorplan and budgets in the Gapan-DLU Design Plan. Unless a figure names
 another run, the measured figures below come from the whole sign-off run
-15 of the run table (runs/runs.rst) on commit 838c8ec. Release 1.1 adds a
-result sequence number by a functional ECO on the same layout, with
-49,284 placed instances, and section 12 lists what changed for the chip.
+28 of the run table (runs/runs.rst) on commit bd4090f. Release 2.0 has the
+function of release 1.1 and a new layout, section 13 lists what changed
+for the chip, and section 12 what release 1.1 changed from release 1.0.
 
 1 Outline and Pins
 ==================
 
-The core is 2,251.20 x 1,500.66 um, with a margin of 9.60 um on the west
+The core is 2,194.08 x 1,462.86 um, with a margin of 9.60 um on the west
 and east sides and 7.56 um on the south and north sides to the block edge.
 The stream input lies on the west side and the result output on the east
 side, both centred on the block's middle channel. The ring, TAP, scan and
@@ -64,7 +64,7 @@ Each clock has its own tree inside the block, from its pin at the south
 edge. The core tree runs up the central spine and into the channels between
 the memory rows. The SRAM clock pins hang on a branch of their own that
 reaches them 0.8 to 1.0 ns ahead of the core registers at the slow corner
-(0.94 ns measured). The branch assumes only that ``clk`` arrives at
+(0.90 ns measured). The branch assumes only that ``clk`` arrives at
 its pin with the slew that the Liberty model states. It takes read-path
 slack and SRAM input hold from the early clock, so it must not be balanced
 away at chip level. The insertion delay of each tree at the port registers
@@ -133,11 +133,11 @@ Coordinates are in um from the block's lower left corner.
    ==========  ===========  ===========  ===========  ===========
    Tap         VDD x        VDD y        VSS x        VSS y
    ==========  ===========  ===========  ===========  ===========
-   centre      1135.200     739.360      1135.200     777.160
-   south-west  572.400      361.360      572.400      399.160
-   south-east  1698.000     361.360      1698.000     399.160
-   north-west  572.400      1117.360     572.400      1155.160
-   north-east  1698.000     1117.360     1698.000     1155.160
+   centre      1106.640     739.360      1106.640     701.560
+   south-west  558.120      361.360      558.120      399.160
+   south-east  1655.160     361.360      1655.160     399.160
+   north-west  558.120      1117.360     558.120      1079.560
+   north-east  1655.160     1117.360     1655.160     1079.560
    ==========  ===========  ===========  ===========  ===========
 
 The supply current below is taken at 1.25 times the heavier of full-rate
@@ -148,14 +148,17 @@ unfolding and random-fill scan shift, which is unfolding.
    ===========================================  ====================  ===========================
    Figure                                       Value                 Source
    ===========================================  ====================  ===========================
-   power, full-rate unfolding, slow corner      80.0 mW               sign-off power, workload
-   power, random-fill scan shift at 25 MHz      14.7 mW               make scan-power
-   current per rail at 1.25 times unfolding     92.6 mA               at 1.08 V
-   static IR drop per rail at unfolding power   0.98%                 sign-off ir, worst rail
-   static IR drop at 1.25 times that power      1.22%                 of the chip's 2% budget
+   power, full-rate unfolding, slow corner      31.9 mW               sign-off power, workload
+   power, random-fill scan shift at 25 MHz      13.3 mW               make scan-power
+   current per rail at 1.25 times unfolding     36.9 mA               at 1.08 V
+   static IR drop per rail at unfolding power   0.52%                 sign-off ir, worst rail
+   static IR drop at 1.25 times that power      0.65%                 of the chip's 2% budget
    ===========================================  ====================  ===========================
 
-The drop is the block's own, counted from the five taps. The drop of the
+The workload reads a memory only when its word changes. A memory test run
+draws more SRAM current than the workload, at most that of reading all
+twelve memories every cycle, at which release 1.1 dropped 0.98% at
+80.0 mW. The drop is the block's own, counted from the five taps. The drop of the
 chip grid up to the taps adds to it and must come out of the rest of the 2%
 budget.
 
@@ -232,19 +235,19 @@ The eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Chain 0 holds
 the TAP's flops, then the ring's and then core flops, with a lockup latch
 at each change of clock. Chains 1 to 7 hold core flops only. The lengths
 below were measured by the chain shift simulation on the final netlist of
-each release (``make scan-check`` and ``make eco1-scan-check``), and the
-scan view of section 9 lists every cell in shift order with its clock and
+each release (``make scan-check``, and ``make eco1-scan-check`` for
+release 1.1), and the scan view of section 9 lists every cell in shift order with its clock and
 edge.
 
 .. table:: Scan chains
 
-   =====  ===========  ===========  ==============
-   Chain  Release 1.0  Release 1.1  Lockup latches
-   =====  ===========  ===========  ==============
-   0      640          640          2
-   1-3    639          639          0
-   4-7    639          640          0
-   =====  ===========  ===========  ==============
+   =====  ===========  ===========  ===========  ==============
+   Chain  Release 1.0  Release 1.1  Release 2.0  Lockup latches
+   =====  ===========  ===========  ===========  ==============
+   0      640          640          571          2
+   1-3    639          639          570          0
+   4-7    639          640          570          0
+   =====  ===========  ===========  ===========  ==============
 
 8.3 Shift waveform
 ------------------
@@ -262,8 +265,8 @@ ports from ``clk``.
 it, and ``scan_out`` may be strobed only once ``scan_en`` has been steady for
 a whole cycle. The first strobe after capture therefore comes one cycle
 after ``scan_en`` rises. The measured delay from the ``scan_en`` pin to the
-5,113 scan enable pins is 0.651 ns at the shortest (fast corner) and
-5.417 ns at the longest (slow corner).
+4,561 scan enable pins is 0.779 ns at the shortest (fast corner) and
+6.222 ns at the longest (slow corner).
 
 8.4 Capture
 -----------
@@ -312,10 +315,8 @@ not stop it, and a ``rst_n`` does.
 9 Hand-off Views
 ================
 
-``make handoff`` builds the views below from a clean checkout, those of
-release 1.1 into build/eco1/handoff from the layout of the functional ECO
-(section 12) and those of release 1.0 into build/handoff from the routed
-database after the release's ECO stage. The
+``make handoff`` builds the views below from a clean checkout into
+build/handoff, from the routed database after the ECO stage. The
 parasitics are extracted once with the rules that sign-off uses and scaled
 as sign-off scales them (capacitance times 1.12 at the slow corner and 0.88
 at the fast one). Each timing view comes from a session of its own with one
@@ -364,12 +365,14 @@ estimates.
   view, and the static drop inside each SRAM is not analysed (only its
   supply pins are fed).
 * The timing views agree with the flat block within 10 ps on the port
-  paths that ``make check-views`` compares (the largest difference was
-  +9.0 ps), but they cannot carry every exception. A
+  paths that ``make check-views`` compares, except ``ring_si``, whose
+  required times differ by +17.7 to +21.8 ps in every mode and corner
+  (12 of 144 comparisons failed in run 28). The views cannot carry every
+  exception. A
   ``set_max_delay -ignore_clock_latency`` from a port (``rst_n``,
   ``scan_in`` outside shift, ring ports in test modes) becomes a setup
   arc that already counts the clock insertion, so the chip would give such
-  a port up to 1.4 ns (slow corner) more than the block allows. A
+  a port up to 1.8 ns (slow corner) more than the block allows. A
   ``set_max_delay -to`` an output is dropped, so ``tdo`` in test modes is
   timed 0.7 ns tighter than in the block. Case analysis is fixed when a
   view is written, so each mode needs its own view. The tables are
@@ -428,3 +431,51 @@ reset as 0, and must not expect the count to restart after a ring or TAP
 reset or a memory test run. Tests written for release 1.0 that compare
 whole result beats must mask bits 63:60.
 
+13 Release 2.0
+==============
+
+Release 2.0 is implemented again from the RTL, with the function of
+release 1.1 (the result sequence number is part of ``dlu_result``), and
+gives the setup slack of release 1.1 back as area and power (Gapan-DLU
+Design Plan, section 7). Ports, formats, port budgets and the test
+scheme are those of release 1.1. The changes seen by the chip are listed
+below, with the figures of the whole sign-off run 28 (commit bd4090f).
+
+.. table:: Changes from release 1.1 to 2.0
+
+   ======================  ======================================================
+   Item                    Release 2.0
+   ======================  ======================================================
+   outline                 2,213.28 x 1,477.98 um (3,271,184 um2), core
+                           2,194.08 x 1,462.86 um, same margins
+   pin positions           moved with the outline, on the same sides and layers
+                           (section 1.1)
+   supply taps             moved to the centres of the new core and its quadrants
+                           (section 4)
+   abstract                renewed, ``make check-abstract`` passes against the
+                           DEF, the GDS and the taps
+   scan chains             chain 0 holds 571 flops and chains 1 to 7 hold 570, with
+                           the same 2 lockup latches (scan view renewed)
+   power and drop          31.9 mW at the workload, 0.52% static drop on the worst
+                           rail, random-fill shift 13.3 mW
+   result latency          536 cycles with the block idle (538 in release 1.1),
+                           interval 514 cycles as before
+   memory BIST             unchanged, 5,177 cycles on the final netlist
+   timing views            renewed, within 10 ps of the block except ``ring_si``
+                           (up to 21.8 ps, section 10)
+   netlist, GDS, SPEF      renewed, 44,403 placed instances (49,284 in 1.1)
+   ======================  ======================================================
+
+Run 28 did not give SIGNOFF PASS. Sign-off's RTL check could not read the
+coefficient ROM in its new place in ``dlu_xbar``, and the ``ring_si``
+difference failed ``make check-views`` and with it sign-off's planted
+view fault. Every other check passed.
+
+Releases 1.0 and 1.1 are rebuilt from commit 434f00a in a fresh clone in a
+folder of its own, with a build folder of their own::
+
+    git clone <repo> dlu-1.1 && cd dlu-1.1 && git checkout 434f00a
+    mkdir -p /var/cache/dlu-1.1 && ln -s /var/cache/dlu-1.1 build
+    make signoff THREADS=8
+
+That rebuild was not run again for release 2.0.
