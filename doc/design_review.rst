@@ -169,7 +169,7 @@ cause. The last three were found while fixing the first ones.
 The released layout was read again before the first functional ECO. The
 findings below were made on the clean rebuild of release 1.0 (commit
 49f2ab0). The layout is frozen, so F1 stays in release 1.0 and in the
-ECO built on it.
+ECO built on it. Release 2.0, laid out again from the RTL, closes it.
 
 .. table:: Findings on release 1.0
 
@@ -190,6 +190,24 @@ ECO built on it.
    F3  A checkout of main shows no release tag,      low       The README names each release by its commit   README, section 3
        since only the branch is delivered.                     as well as by its tag.
    ==  ============================================  ========  ============================================  =====================
+
+In release 2.0 the layout constraints bound the core reset to 3.0 ns from
+``u_reset_sync.stage2``, and ``make reset-tree-report`` holds the routed
+tree to 2.0 ns from stage2's Q to the farthest reset pin. The tree of run
+28 is set against that of run 23, release 1.1's RTL through release 1.0's
+flow, below.
+
+.. table:: F1, core reset tree, func, slow corner
+
+   ===========================  ===================  ===================
+   Figure                       Run 23               Run 28
+   ===========================  ===================  ===================
+   buffers in the tree          110                  102
+   depth (buffers to a sink)    19                   13
+   worst slew                   0.391 ns             0.327 ns
+   stage2 Q to farthest pin     4.129 ns             1.991 ns
+   report (limit 2.0 ns)        FAIL                 PASS
+   ===========================  ===================  ===================
 
 5 ECO 1 Review
 ==============
@@ -229,8 +247,8 @@ below were found in the change as it stood and in the specification.
 Section 7 of the plan, which turns the slack of release 1.1 into area and
 power, was reviewed before any RTL change by a reviewer who was given only
 the requirements and the plan. The findings below were made on that
-section. The plan was corrected for each, and the last column names the
-run or test that covers it.
+section. The plan was corrected for each, and the last column names what
+covered it in the whole sign-off run 28.
 
 .. table:: Findings of the release 2.0 review
 
@@ -239,32 +257,33 @@ run or test that covers it.
    ====  ============================================  ========  ============================================  =====================
    R2-1  L1 to L4 give at most 57,000 um2 against the  medium    The plan states that L5 must give 17,500 to   sign-off goals
          74,500 um2 that the area goal needs, so the             30,500 um2 whatever L4 gives, and that the    (cell_area_um2,
-         goal cannot rest on L4 alone, and 680,000               die goal holds only with the cell area goal.  die_area_um2)
-         um2 of cells would need a die of 3,339,000
+         goal cannot rest on L4 alone, and 680,000               die goal holds only with the cell area goal.  die_area_um2),
+         um2 of cells would need a die of 3,339,000                                                            make area-report
          um2 against 3,310,000.
-   R2-2  L4 sizes down and unbuffers a path on the     medium    L5 is judged on a placement with L4's repair  run record of the
-         slack of run 23, and L5 then merges stages              settings.                                     lever runs
-         on the same slack, so the merged path fails
-         only after routing.
+   R2-2  L4 sizes down and unbuffers a path on the     medium    L5 is judged on a placement with L4's repair  sign-off slack
+         slack of run 23, and L5 then merges stages              settings.                                     (routed, every mode
+         on the same slack, so the merged path fails                                                           and corner), lever
+         only after routing.                                                                                   runs 25 to 27
    R2-3  A gated read capture register whose gate      medium    The gate of the capture registers opens on    bench (mbist,
-         opens only on functional reads keeps the old            the same read_pending that loaded them, which mbist_fault),
-         word during a March C- read through the BIST            counts BIST reads as well.                    netlist BIST check
+         opens only on functional reads keeps the old            the same read_pending that loaded them,       mbist_fault),
+         word during a March C- read through the BIST            which counts BIST reads as well.              make mbist-check
          port, so a stuck cell passes.                                                                         with a planted fault
-   R2-4  After L1 a memory test run or a               medium    The plan bounds both by release 1.1's         sign-off ir, run 21
-         configuration with large ratios draws more              functional current, at which the grid
+   R2-4  After L1 a memory test run or a               medium    The plan bounds both by release 1.1's         sign-off ir, make
+         configuration with large ratios draws more              functional current, at which the grid         scan-power, run 21
          current than the workload, so a drop judged             dropped 0.98%.
          at the workload's power understates them.
-   R2-5  Section 7.3 counts about 300 reset flops,     low       No fault: 4,769 of the 5,117 flops have no    reset tree report
-         which looks like too few for 5,117 flops.               reset and tie the pin high. The plan now
-                                                                 gives both counts.
+   R2-5  Section 7.3 counts about 300 reset flops,     low       No fault: 4,769 of the 5,117 flops have no    make
+         which looks like too few for 5,117 flops.               reset and tie the pin high. The plan now      reset-tree-report
+                                                                 gives both counts.                            (sinks)
    R2-6  "No buffer on a path of positive slack"       low       The rule applies to setup repair only.        sign-off electrical,
          would also forbid repeaters for slew and                Repair of slew, capacitance, fanout and hold  slack
          capacitance and every hold cell.                        is unchanged.
-   R2-7  Gates forced open by test_mode in capture     low       None. The new gates follow the existing ones  README open points
-         hide the enables of about 2,000 flops from              and the test scheme of section 4, and the
+   R2-7  Gates forced open by test_mode in capture     low       None. The new gates follow the existing ones  not covered (open,
+         hide the enables of about 2,000 flops from              and the test scheme of section 4, and the     plan, section 7.5)
          stuck-at test.                                          specification sets no fault coverage.
    R2-8  Tie sharing bounded by rows only could join   low       Sharing is bounded to a square of 50 um and   sign-off electrical
-         memory pins hundreds of um apart.                       to eight pins.
+         memory pins hundreds of um apart.                       to eight pins.                                (fanout, slew,
+                                                                                                               capacitance)
    ====  ============================================  ========  ============================================  =====================
 
 7 Results
@@ -274,27 +293,38 @@ Every test and run named in the first three tables passed in the whole
 sign-off run 15 of the run table (runs/runs.rst, commit 838c8ec), with the
 project's own checks that ``make signoff`` adds. They passed again in run
 21 (commit 434f00a), which also signed off release 1.1 with the tests of
-the ECO 1 findings. F1 stays open in both releases. The figures that the
-findings turn on are listed below.
+the ECO 1 findings. F1 stays open in both releases. The whole sign-off
+run 28 (commit bd4090f) built release 2.0 and closed F1. It met the goals
+of section 6 and passed every test and run named in the tables. Two
+other checks failed in it. Sign-off's RTL check could not read the
+coefficient ROM in ``dlu_xbar``, and ``make check-views`` failed on
+``ring_si`` by up to 21.8 ps against 10 ps, which also stopped
+sign-off's planted view fault.
+The figures that the findings turn on are listed below, with run 28
+beside run 15.
 
 .. table:: Figures behind the findings
 
-   =======  ==========================================  ==============================
-   Finding  Figure                                      Run 15
-   =======  ==========================================  ==============================
-   R1       idle latency, last input beat to result     538 cycles (limit 560)
-   R5       results lost with m_axis_tready held low    none (backpressure run)
-   R8       routed utilization                          55.97% (band 55% to 57%)
-   R9       hold buffers over standard-cell area        0.292% (limit 8%)
-   R9       SRAM clock branch ahead of registers, slow  0.94 ns (planned 0.8 to 1.0)
-   R10, S3  March C-, request to input open, RTL        5,145 cycles (limit 6,000)
-   R10      random-fill shift power against workload    14.7 mW against 80.0 mW
-   S1       case scaling, true hypothesis chosen        every result matches the model
-   C1       shift hold with 1.0 ns clock skew, fast     +0.088 ns
-   C1       hold with a lockup latch bypassed, fast     -0.76 ns (check fails)
-   C2       scan_en to SE pins, longest, slow           5.417 ns (budget 20 ns)
-   C3, C7   memory usage rule errors in the bench       none (12 on the old RTL)
-   C5       scan links deeper than two cells            0 of 5,123 (14 before)
-   F1       core reset to occupancy flops, func slow    4.07 ns, recovery +2.76 ns
-   E1       sequence faults caught by the bench         9 of 9 (run 21: bench passes)
-   =======  ==========================================  ==============================
+   =======  ==========================================  ==============================  ==============================
+   Finding  Figure                                      Run 15                          Run 28
+   =======  ==========================================  ==============================  ==============================
+   R1       idle latency, last input beat to result     538 cycles (limit 560)          536 cycles
+   R5       results lost with m_axis_tready held low    none (backpressure run)         none
+   R8       routed utilization                          55.97% (band 55% to 57%)        56.56%
+   R9       hold buffers over standard-cell area        0.292% (limit 8%)               0.595%
+   R9       SRAM clock branch ahead of registers, slow  0.94 ns (planned 0.8 to 1.0)    0.90 ns
+   R10, S3  March C-, request to input open, RTL        5,145 cycles (limit 6,000)      5,145 cycles
+   R10      random-fill shift power against workload    14.7 mW against 80.0 mW         13.3 mW against 31.9 mW
+   S1       case scaling, true hypothesis chosen        every result matches the model  every result matches the model
+   C1       shift hold with 1.0 ns clock skew, fast     +0.088 ns                       +0.088 ns
+   C1       hold with a lockup latch bypassed, fast     -0.76 ns (check fails)          check fails (planted fault)
+   C2       scan_en to SE pins, longest, slow           5.417 ns (budget 20 ns)         6.222 ns
+   C3, C7   memory usage rule errors in the bench       none (12 on the old RTL)        none
+   C5       scan links deeper than two cells            0 of 5,123 (14 before)          0 of 4,571
+   F1       core reset, stage2 to farthest pin, slow    4.07 ns, recovery +2.76 ns      1.991 ns (limit 2.0 ns)
+   E1       sequence faults caught by the bench         9 of 9 (run 21: bench passes)   bench passes
+   R2-1     cell area and die against the goals         n/a                             660,008 and 3,271,184 um2
+   R2-3     stuck bit planted in memory 7, netlist      n/a                             flagged alone, 5,177 cycles
+   R2-4     static IR drop, worst rail, workload        n/a                             0.52% at 31.9 mW
+   R2-5     reset tree sinks (reset pins)               n/a                             206 (201)
+   =======  ==========================================  ==============================  ==============================
