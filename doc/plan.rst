@@ -113,8 +113,8 @@ A bank is read only when its word changes. A sweep moves the window by half
 a bin to one and a half bins a cycle, so each bank keeps its address for
 several cycles. ``dlu_hyp`` compares the next read address of each bank
 with its last one and enables the read only on a difference. The capture
-register keeps the last word, because its clock gate opens only on the
-cycle after a read (functional or BIST). The first cycle of a sweep and
+register keeps the last word, because its clock gate opens only for a
+pending read, functional or BIST. The first cycle of a sweep and
 the first cycle after a gap read every bank, since the slot may have been
 written in between. Release 1.0 and 1.1 read every bank on every cycle of
 a sweep.
