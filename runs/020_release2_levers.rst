@@ -42,7 +42,7 @@ Run 25 holds L1, L2 and the interpolator stage of L5. Run 26 adds the likelihood
 second tie rule that shares the tie cells of the reset pins of flops
 without a reset within 50 um squares. Run 27 takes that rule back, since
 repair had already left those pins 560 tie cells and the squares split
-them into 793. The RTL was frozen at commit 3c080e4 after run 27.
+them into 793.
 
 .. table:: Lever runs, routed cell area by class (um2)
 
@@ -102,6 +102,8 @@ a few cycles of each sweep.
 Run 27 gives 660,008 um2 of cells, 2,492 um2 under the goal of 662,500,
 with flow slack of +0.249 ns at detailed route and +0.300 ns (func,
 capture and mbist, slow corner) and +0.087 ns of hold after the ECO
-stage. Runs 26 and 27 were not run through sign-off, which run 28 does
-for the frozen RTL. The margin on cell area is small, and is held by the
-flow giving the same layout for the same inputs at a fixed thread count.
+stage. Runs 26 and 27 were not run through sign-off. A margin of 0.4% on
+cell area would not have held through a later fix of the layout or RTL,
+and the whole sign-off run 28 on this RTL then failed on two checks
+(runs/021_release2_signoff.rst), so the RTL was changed again before the
+freeze.
