@@ -42,6 +42,9 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    25   2.0 levers    sign   +0.353    0.0       +0.086     0         0    664,018      020_release2_levers
    26   likelihood    route  +0.389    0.0       +0.085     0         0    657,642      020_release2_levers
    27   RTL freeze    route  +0.249    0.0       +0.064     0         0    660,008      020_release2_levers
+   28   2.0 whole     sign   +0.361    0.0       +0.088     0         0    660,008      021_release2_signoff
+   29   widths        sign   +0.204    0.0       +0.084     0         0    586,120      021_release2_signoff
+   30   store clock   sign   +0.340    0.0       +0.091     0         0    593,780      021_release2_signoff
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -89,3 +92,8 @@ Run 24 is the last trial of the layout flow toward the area of release
 2.0 on release 1.1's RTL, judged by a sign-off subset (trial 11 of
 runs/019_layout_area.rst). Runs 25 to 27 add the RTL levers, run 25 judged
 by a sign-off subset and runs 26 and 27 by the flow's own reports only.
+
+Run 28 is the whole ``make signoff`` from an empty build folder on commit
+bd4090f, which failed sign-off's rtl and faults checks. Runs 29 and 30 are
+sign-off subsets on the RTL changes that followed, and run 31 the whole
+sign-off of release 2.0 on commit b30e2c1.
