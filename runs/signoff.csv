@@ -1,23 +1,23 @@
 name,figure,value
 dlu,bench_detection_cycles,514
 dlu,bench_mbist_cycles,5145
-dlu,bench_result_latency_cycles,538
-dlu,bench_workload_end_ns,106275
-dlu,bench_workload_start_ns,32997
-dlu,cell_area_um2,735761
-dlu,core_area_um2,3.37829e+06
-dlu,die_area_um2,3.44143e+06
-dlu,excepted_endpoints,3521
+dlu,bench_result_latency_cycles,536
+dlu,bench_workload_end_ns,106260
+dlu,bench_workload_start_ns,32982
+dlu,cell_area_um2,590939
+dlu,core_area_um2,3.09504e+06
+dlu,die_area_um2,3.15549e+06
+dlu,excepted_endpoints,3189
 dlu,exceptions,20
-dlu,hold_slack_ns,0.088064
+dlu,hold_slack_ns,0.077593
 dlu,max_delays_ns,47.518
 dlu,multicycles,3
 dlu,period_ns,7.518
-dlu,power_mw,80.0431
-dlu,setup_slack_ns,1.0201
-dlu,synth_cells,41952
-dlu,timed_endpoints,50147
-dlu,wire_length_um,3.00373e+06
+dlu,power_mw,31.591
+dlu,setup_slack_ns,0.223724
+dlu,synth_cells,34118
+dlu,timed_endpoints,43279
+dlu,wire_length_um,2.68123e+06
 dlu_eco1,bench_detection_cycles,514
 dlu_eco1,bench_mbist_cycles,5145
 dlu_eco1,bench_result_latency_cycles,538
