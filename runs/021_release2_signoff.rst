@@ -68,3 +68,92 @@ rtl check, which passed.
 
 After run 30 the ring's shift register went back to its free clock as
 well, and the RTL was frozen at commit b30e2c1.
+
+3 Run 31
+========
+
+Run 31 is the whole ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+from an empty build folder on commit b30e2c1, the frozen RTL. Sign-off
+gave SIGNOFF PASS with 30 checks passed, and every item of ``make
+signoff`` passed.
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 452 s
+   PASS  drc          3 of 3 items passed, 1257 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 34 s
+   figures: ... cell_area_um2=5.9094e+05 wire_length_um=2.6812e+06 power_mw=31.591 period_ns=7.518
+            setup_slack_ns=0.22372 hold_slack_ns=0.077593 ...
+   SIGNOFF PASS dlu: 30 passed; not applicable: frozen, rebuilt, levels, record
+   0 of 15 items failed
+
+Three mutants survive, each a lost reset of a valid or pending bit that
+the first clock after a reset of the specified length clears. They are
+listed in tb/pending with the bench's other open items.
+
+The tables below set run 31 against release 1.1. Release 1.1's
+layout is gone from the build folders, so its area by class, power by
+group and slack by mode are those of run 23, which built release 1.1's
+RTL with release 1.0's flow and differs from release 1.1 only in
+placement (736,950 against 736,213 um2, 80.22 against 80.05 mW).
+
+.. table:: Cell area by class (um2)
+
+   =================================  ==========  ==========
+   Class                              Run 23      Run 31
+   =================================  ==========  ==========
+   scan flops                         324,950     275,417
+   synthesis logic                    284,264     233,858
+   synthesis buffers and inverters    21,876      18,463
+   cells resized by repair            4,460       2,107
+   repair buffers                     48,497      37,175
+   repair logic                       6,858       0
+   clock tree                         19,928      12,244
+   hold cells                         1,934       1,245
+   tie cells                          21,911      7,504
+   clock gates                        339         987
+   ports, scan stitching, latches     1,936       1,940
+   total                              736,953     590,939
+   =================================  ==========  ==========
+
+.. table:: Workload power by group, sign-off (mW)
+
+   ===============  ======  ======
+   Group            Run 23  Run 31
+   ===============  ======  ======
+   macros           35.00   0.55
+   registers        26.65   18.66
+   clock network    11.32   6.32
+   combinational    7.26    6.06
+   total            80.22   31.59
+   ===============  ======  ======
+
+.. table:: Release 2.0 against release 1.1
+
+   =====================================  ======================  ======================
+   Figure                                 Release 1.1             Release 2.0, run 31
+   =====================================  ======================  ======================
+   standard-cell area                     736,213 um2             590,939 um2
+   die                                    2,270.40 x 1,515.78 um  2,173.92 x 1,451.52 um
+   die area                               3,441,427 um2           3,155,490 um2
+   utilization, routed                    55.99%                  56.42%
+   setup, func / capture / mbist, slow    +0.820 / +0.424 /       +0.224 / +0.224 /
+   (run 23 for release 1.1)               +0.820 ns               +0.224 ns
+   setup, shift, slow                     +13.450 ns (run 23)     +13.271 ns
+   hold, every mode, fast                 +0.087 ns (run 23)      +0.078 ns
+   placed instances                       49,284                  38,948
+   flops                                  5,121                   4,337
+   wire length                            3,009,670 um            2,681,235 um
+   workload power                         80.05 mW                31.59 mW
+   static drop, worst rail                0.98%                   0.48%
+   reset tree buffers, depth              110, 19 (run 23)        96, 10
+   reset tree worst slew                  0.391 ns (run 23)       0.339 ns
+   stage2 Q to farthest reset pin         4.129 ns (run 23)       1.813 ns
+   =====================================  ======================  ======================
+
+The worst setup path of run 31 is the intake's scaling multiplier, from
+``u_intake.out_data`` to ``u_intake.wr_data_even``, and the worst hold
+path an input budget, ``s_axis_tdata`` into the skid register. The
+macros draw 0.55 mW, since sign-off's memory power follows the read and
+write enables, which now toggle on a few cycles of each sweep.
