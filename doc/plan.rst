@@ -42,11 +42,11 @@ the region of the floorplan (section 3) that holds each.
                          compare
    ``dlu_sram_2p``       kit macro instance with unused pins tied                       channel
    ``dlu_hyp``           hypothesis counter, bin and phase per lane and sub-frame,      spine
-                         window start, read enable per bank, lane stall, result
-                         credits
+                         window start, read slot and word per bank, read enable per
+                         bank, lane stall, result credits
    ``dlu_xbar``          window crossbar of one sub-frame, four taps and their          channel
-                         coefficients (64 x 4 ROM) per lane
-   ``dlu_interp``        four-tap interpolator                                          channel
+                         coefficients (64 x 4 ROM, 20 bits) per lane
+   ``dlu_interp``        four-tap interpolator, unsigned multipliers                    channel
    ``dlu_likelihood``    sum of the three interpolated powers per lane                  spine
    ``dlu_peak``          running maximum with both neighbours                           east strip
    ``dlu_refine``        parabolic refinement with a serial divider, result record      east strip
@@ -54,7 +54,7 @@ the region of the floorplan (section 3) that holds each.
    ``dlu_ring``          configuration ring, holding registers, core handshake          west strip
    ``dlu_tap``           IEEE 1149.1 TAP with the memory BIST registers                 west strip
    ``dlu_mbist``         March C- controller                                            west strip
-   ``dlu_clock_gate``    wrapper of ``sg13g2_slgcp_1``, 53 instances                    everywhere
+   ``dlu_clock_gate``    wrapper of ``sg13g2_slgcp_1``, 32 instances                    everywhere
    ``dlu_clock_mux``     inverted or true clock for the TAP output register             west strip
    ``dlu_sync``          two-flop synchronizer                                          everywhere
    ``dlu_reset_sync``    core reset synchronizer with test bypass                       west strip
@@ -83,6 +83,12 @@ spine) have a register at each end.
 
 The crossbar looks up the four coefficients of each lane beside its taps,
 so the interpolator multiplies the tap and coefficient registers directly.
+The Catmull-Rom weights of the two outer taps are never positive and those
+of the two inner taps never negative. The crossbar therefore registers a
+3-bit magnitude for each outer weight (at most 5) and a 7-bit value for
+each inner one (at most 64), 20 bits a lane in place of 32. The
+interpolator multiplies without sign, with products of 19, 22, 22 and 19
+bits, and subtracts the two outer products from the sum.
 The interpolator output registers stand next to the spine and feed the
 likelihood sum without a transport register. Release 1.0 and 1.1 had 12
 stages, with a sample register in the interpolator and a transport
@@ -111,13 +117,15 @@ compare point with a single load on each output pin.
 
 A bank is read only when its word changes. A sweep moves the window by half
 a bin to one and a half bins a cycle, so each bank keeps its address for
-several cycles. ``dlu_hyp`` compares the next read address of each bank
-with its last one and enables the read only on a difference. The capture
-register keeps the last word, because its clock gate opens only for a
-pending read, functional or BIST. The first cycle of a sweep and
-the first cycle after a gap read every bank, since the slot may have been
-written in between. Release 1.0 and 1.1 read every bank on every cycle of
-a sweep.
+several cycles. ``dlu_hyp`` compares the next word of each bank with its
+last one and enables the read only on a difference. The capture register
+keeps the last word, because its clock gate opens only for a pending read,
+functional or BIST. The first cycle of a sweep and the first cycle after a
+gap read every bank, since the slot may have been written in between.
+Every bank reads from the same slot, and a new slot always begins with the
+first cycle of a sweep, so the twelve read addresses share one 4-bit slot
+register and only the words are compared. Release 1.0 and 1.1 read every
+bank on every cycle of a sweep.
 
 Byte masks are tied high because every write is a full pair. ``A_DLY`` and
 ``B_DLY`` are tied to 1. The macro allows no access in the cycle before and
@@ -298,18 +306,21 @@ instead of recirculating their value. The table lists them.
    Unit                Registers                           Gate opens on
    ==================  ==================================  ===========================
    ``dlu_bank``        read capture register               a functional or BIST read
-   ``dlu_store``       range and angle, one gate per slot  header taken into the slot
-   ``dlu_store``       configuration copy, start position  configuration taken, start
-                       (two gates per copy)                position being formed
    ``dlu_intake``      output, skid, header, write data    a load of that register
    ``dlu_result``      output data register                a beat popped from the queue
    ``dlu_peak``        running maximum, previous final     a better value, a valid cycle
-   ``dlu_ring``        shift, kept and holding registers   ``ring_en``, an update, a new
-                       (on ``ring_clk``)                   offer or the reload after reset
+   ``dlu_ring``        kept and holding registers (on      an update, a new offer or the
+                       ``ring_clk``)                       reload after reset
    ==================  ==================================  ===========================
 
-With the 11 pipeline and test gates the block has 53 clock gates. In test
-mode every gate is open.
+With the 11 pipeline and test gates the block has 32 clock gates. In test
+mode every gate is open. The store's slot fields and configuration copies
+stay on the free clock and load through an enable, because sign-off's RTL
+reader builds an array written from several gated processes as a memory
+that it cannot map. The ring's shift register also stays on the free
+``ring_clk``, because a gate in front of it moves the required time of
+``ring_si`` in the timing views by about 20 ps against the block, over the
+10 ps that ``make check-views`` allows (section 7.5).
 
 ``ring_clk`` and ``tck`` have small trees in the west strip. The TAP output
 register is clocked through ``dlu_clock_mux``, which passes the inverted
@@ -409,9 +420,9 @@ No chain ends on the first stage of a synchronizer, so ``scan_out`` is never
 driven by a flop that may go metastable in capture. The SRAM memory enables
 are held off in test mode, and the macros are tested by the memory BIST.
 
-The design has 4,561 flops, so chain 0 holds 571 flops and the other
-chains 570 each. A load and unload at 25 MHz therefore takes 571 cycles,
-about 22.8 us per pattern (640 cycles and 25.6 us in release 1.1).
+The design has 4,337 flops, so chain 0 holds 543 flops and the other
+chains 542 each. A load and unload at 25 MHz therefore takes 543 cycles,
+about 21.7 us per pattern (640 cycles and 25.6 us in release 1.1).
 
 5 Derived Budgets
 =================
@@ -420,7 +431,7 @@ The slow corner sets every budget below. The figures of sections 5.1 to 5.6
 are the planning estimates made before the first synthesis, and section 5.1
 ends with the outline that each release derived from its own synthesis. Section 5.7 names
 the run that measures each budget and gives its figure from the whole
-sign-off runs 15 (release 1.0) and 28 (release 2.0) of the run table
+sign-off runs 15 (release 1.0) and 31 (release 2.0) of the run table
 (runs/runs.rst).
 
 5.1 Core area and outline
@@ -453,14 +464,14 @@ Release 1.0 sized the core from its first synthesis with an allowance of
 routed layout of the flow's final trial (4.9%, runs/019_layout_area.rst)
 as ``cell_growth`` 0.05.
 
-In run 28 synthesis gave 543,794 um2 of cells with 4,561 flops, and the
-scan swap adds 4,561 x 14.515 = 66,204 um2, for 609,998 um2. The floorplan
-script therefore targets a core of (1,155,200 + 1.05 x 609,998) / 0.56 =
-3,206,600 um2. On the row and site grid that is 2,194.08 x 1,462.86 um
-(387 rows, 3,209,632 um2), and the die margins of 9.60 um in x and 7.56 um
-in y give a die of 2,213.28 x 1,477.98 um (3,271,184 um2). The free width
-of 708.42 um splits into a west strip of 389.28 um and an east strip of
-319.09 um, and the channels are 203.23 um high. The routed utilization is
+In run 31 synthesis gave 489,752 um2 of cells with 4,337 flops, and the
+scan swap adds 4,337 x 14.515 = 62,952 um2, for 552,704 um2. The floorplan
+script therefore targets a core of (1,155,200 + 1.05 x 552,704) / 0.56 =
+3,099,200 um2. On the row and site grid that is 2,154.72 x 1,436.40 um
+(380 rows, 3,095,040 um2), and the die margins of 9.60 um in x and 7.56 um
+in y give a die of 2,173.92 x 1,451.52 um (3,155,488 um2). The free width
+of 669.06 um splits into a west strip of 367.68 um and an east strip of
+301.33 um, and the channels are 195.67 um high. The routed utilization is
 given in section 5.7.
 
 5.2 SRAM read path
@@ -516,7 +527,7 @@ idle, is planned as below, against the limit of 560 cycles.
    total                                       543
    ==========================================  ======
 
-The bench measured 536 cycles in run 28, and 538 in release 1.1, whose
+The bench measured 536 cycles in run 31, and 538 in release 1.1, whose
 pipeline had 12 stages.
 
 5.5 Memory test time and current
@@ -534,7 +545,7 @@ and 1.1 read all twelve memories on every cycle of a sweep, about 35 mW,
 and the grid was judged at that current. A sweep now reads a bank only
 when its word changes (section 1.3). In the RTL bench's workload run the
 reads fall from 172,032 to 18,256, and sign-off gives the macros 0.55 mW
-of the workload power in run 28. A memory test run therefore draws far
+of the workload power in run 31. A memory test run therefore draws far
 more SRAM current than a sweep, and a configuration with large ratios
 reads more banks than the workload, but neither exceeds the 35 mW of
 reading every bank on every cycle.
@@ -553,7 +564,7 @@ drop is judged at the slow corner.
 5.7 Summary
 -----------
 
-The budgets, their planned figures and the figures of runs 15 and 28 are
+The budgets, their planned figures and the figures of runs 15 and 31 are
 listed below. Utilization and outline come from the routed floorplan script, the
 read path from sign-off timing, hold area from the hold-buffer script, the
 cycle counts from the bench and the netlist BIST check, and the drop from
@@ -562,20 +573,20 @@ sign-off.
 .. table:: Budgets
 
    =============================  =========================  =======================  =================================  =================================
-   Item                           Limit                      Planned                  Run 15                             Run 28
+   Item                           Limit                      Planned                  Run 15                             Run 31
    =============================  =========================  =======================  =================================  =================================
-   utilization, routed            55% to 57%                 56%                      55.97%                             56.56%
-   outline                        1.5:1                      2,168 x 1,446 um         2,251.2 x 1,500.7 um               2,194.08 x 1,462.86 um
-   SRAM read path, slow corner    no setup violation         2.1 ns for the data net  setup slack +1.020 ns (all paths)  setup slack +0.361 ns (all paths)
-   hold buffer area, all modes    under 8% of cell area      SRAM inputs under 4%     0.292%                             0.595%
+   utilization, routed            55% to 57%                 56%                      55.97%                             56.42%
+   outline                        1.5:1                      2,168 x 1,446 um         2,251.2 x 1,500.7 um               2,154.72 x 1,436.40 um
+   SRAM read path, slow corner    no setup violation         2.1 ns for the data net  setup slack +1.020 ns (all paths)  setup slack +0.224 ns (all paths)
+   hold buffer area, all modes    under 8% of cell area      SRAM inputs under 4%     0.292%                             0.211%
    detection interval, sustained  at most 540 cycles         516 cycles               514 cycles                         514 cycles
    result latency, block idle     at most 560 cycles         545 cycles               538 cycles                         536 cycles
    memory test, request to done   at most 6,000 cycles       5,200 cycles             5,145 (RTL), 5,177 (netlist)       5,145 (RTL), 5,177 (netlist)
-   static IR drop per rail        1.6% at the heavier power  within the limit         0.98% at 80.0 mW                   0.52% at 31.9 mW
+   static IR drop per rail        1.6% at the heavier power  within the limit         0.98% at 80.0 mW                   0.48% at 31.6 mW
    =============================  =========================  =======================  =================================  =================================
 
 In run 21 the ECO layout of release 1.1 (section 6) gives the figures of
-run 15, except utilization, which rises to 55.99%. The outline of run 28 is
+run 15, except utilization, which rises to 55.99%. The outline of run 31 is
 the core of section 5.1, and its planned figures are those of release 1.0
 except the latency of section 5.4 (543 cycles).
 
@@ -841,102 +852,159 @@ script places there, and sign-off's sources follow them.
 7.5 Results
 -----------
 
-Run 28 of the run table is the whole ``make signoff`` from an empty build
-folder on commit bd4090f, with the RTL frozen at commit 3c080e4. Sign-off
-met all three goals of release 2.0, and the figures below set it against
-release 1.1 (run 21). Area classes come from ``make area-report`` on the
-routed DEF, power groups from sign-off's instance power report, grouped as
-in section 7.1, and the reset tree from ``make reset-tree-report``.
+Run 31 of the run table is the whole ``make signoff`` from an empty build
+folder on commit b30e2c1, at which the RTL is frozen. Sign-off passed as a
+whole and met all three goals of release 2.0, and every check that
+``make signoff`` adds passed. The figures below set it against release 1.1
+(run 21). Area classes come from ``make area-report`` on the routed DEF,
+power groups from sign-off's instance power report, grouped as in section
+7.1, and the reset tree from ``make reset-tree-report``. The release run 32
+on the same build is recorded in runs/021_release2_signoff.rst.
 
 .. table:: Release 2.0 against release 1.1
 
    ======================================  ===================  ===================
-   Figure                                  Release 1.1          Run 28
+   Figure                                  Release 1.1          Run 31
    ======================================  ===================  ===================
-   standard-cell area                      736,213 um2          660,008 um2
-   workload power                          80.05 mW             31.91 mW
-   die area                                3,441,427 um2        3,271,184 um2
-   die                                     2,270.40 x 1,515.78  2,213.28 x 1,477.98
+   standard-cell area                      736,213 um2          590,939 um2
+   workload power                          80.05 mW             31.59 mW
+   die area                                3,441,427 um2        3,155,488 um2
+   die                                     2,270.40 x 1,515.78  2,173.92 x 1,451.52
                                            um                   um
-   utilization, routed                     55.99%               56.56%
-   placed instances                        49,284               44,403
-   flops                                   5,117                4,561
-   clock gates                             11                   53
-   wire length                             3.010 m              3.014 m
-   setup slack, func, slow                 +1.078 ns            +0.361 ns
-   setup slack, capture, slow              +1.020 ns            +0.361 ns
-   setup slack, mbist, slow                at least +1.020 ns   +0.361 ns
-   setup slack, shift, slow                +13.523 ns           +12.568 ns
-   hold slack, shift, fast                 +0.088 ns            +0.088 ns
-   hold slack, func, capture, mbist, fast  at least +0.088 ns   +0.092 ns
-   static IR drop, worst rail              0.98%                0.52%
+   utilization, routed                     55.99%               56.42%
+   placed instances                        49,284               38,948
+   flops                                   5,117                4,337
+   clock gates                             11                   32
+   wire length                             3.010 m              2.681 m
+   setup slack, func, slow                 +1.078 ns            +0.224 ns
+   setup slack, capture, slow              +1.020 ns            +0.224 ns
+   setup slack, mbist, slow                at least +1.020 ns   +0.224 ns
+   setup slack, shift, slow                +13.523 ns           +13.271 ns
+   hold slack, shift, fast                 +0.088 ns            +0.078 ns
+   hold slack, func, capture, mbist, fast  at least +0.088 ns   +0.078 ns
+   static IR drop, worst rail              0.98%                0.48%
    ======================================  ===================  ===================
 
-The standard-cell area of run 28 is split below by the classes of section
-7.1, with run 23 beside it.
+The worst setup path of run 31 runs inside the intake, from
+``u_intake.out_data`` to the write data register, in func, capture and
+mbist alike. The standard-cell area of run 31 is split below by the
+classes of section 7.1, with run 23 beside it.
 
-.. table:: Standard-cell area by class, run 23 and run 28 (um2)
+.. table:: Standard-cell area by class, run 23 and run 31 (um2)
 
    ===================================  ======  ========  ======  ========
    Class                                Cells   Area      Cells   Area
-                                        run 23  run 23    run 28  run 28
+                                        run 23  run 23    run 31  run 31
    ===================================  ======  ========  ======  ========
-   scan flops                           5,117   324,950   4,561   289,642
-   logic from synthesis                 28,493  284,264   27,459  273,396
-   buffers and inverters, synthesis     4,013   21,876    3,235   17,611
-   cells resized by repair              443     4,460     441     3,754
-   buffers from repair                  6,469   48,497    5,725   42,098
-   logic from repair                    671     6,858     228     2,333
-   port buffers                         143     1,074     145     1,091
-   clock tree                           927     19,928    967     15,849
-   hold cells                           259     1,934     469     3,847
-   tie cells                            3,019   21,911    1,077   7,816
-   clock gates, lockups, scan, antenna  38      1,201     84      2,573
-   total                                49,592  736,953   44,391  660,008
+   scan flops                           5,117   324,950   4,337   275,417
+   logic from synthesis                 28,493  284,264   23,383  233,858
+   buffers and inverters, synthesis     4,013   21,876    3,390   18,463
+   cells resized by repair              443     4,460     237     2,107
+   buffers from repair                  6,469   48,497    5,340   37,175
+   logic from repair                    671     6,858     0       0
+   port buffers                         143     1,074     144     1,083
+   clock tree                           927     19,928    845     12,244
+   hold cells                           259     1,934     168     1,245
+   tie cells                            3,019   21,911    1,034   7,504
+   clock gates, lockups, scan, antenna  38      1,201     58      1,843
+   total                                49,592  736,953   38,936  590,939
    ===================================  ======  ========  ======  ========
 
-The workload power of run 28 is split below in the same groups, with run
+The workload power of run 31 is split below in the same groups, with run
 23 standing in for release 1.1.
 
 .. table:: Workload power by group (mW)
 
    ===============  ======  ======
-   Group            Run 23  Run 28
+   Group            Run 23  Run 31
    ===============  ======  ======
    macros           35.00   0.55
-   registers        26.65   17.51
-   clock network    11.37   6.38
-   combinational    7.20    7.48
-   total            80.22   31.91
+   registers        26.65   18.66
+   clock network    11.37   6.32
+   combinational    7.20    6.06
+   total            80.22   31.59
    ===============  ======  ======
 
-Each lever is set against its expected saving below. The measured effect
-is the change of the area classes and power groups that the lever acts on,
-from run 23 to run 28, so a class that two levers share carries both.
+Two changes were made to the RTL after the review of this section
+(Gapan-DLU Design Review, section 6) and are listed below as L6 and L7.
+The levers as first built (run 27, runs/020_release2_levers.rst) left
+only 0.4% of margin on cell area, and the whole sign-off run 28 on them
+(commit bd4090f) failed on two checks. Sign-off's RTL reader built the
+store's slot and copy arrays, which several gated processes wrote, as
+memories that it cannot map. The planted view fault could not run,
+because ``make check-views`` failed. With the ring's shift register
+behind a clock gate, the timing views gave ``ring_si`` a required time
+about 20 ps off the block's, against 10 ps.
+
+* L6. The Catmull-Rom weights of the outer taps are never positive and
+  those of the inner taps never negative, so the crossbar registers 20
+  bits of coefficients a lane in place of 32 and the interpolator's
+  multipliers lose their sign (section 1.2). Synthesis fell from 543,579
+  to 484,622 um2, with 180 flops fewer.
+* L7. One 4-bit slot register serves all twelve read addresses (section
+  1.3). Synthesis fell to 481,568 um2, with 44 flops fewer.
+* The store's slot fields and configuration copies went back to the free
+  clock with enables, which costs 6,546 um2 in synthesis, and sign-off's
+  RTL check then passed (run 30).
+* The ring's shift register went back to its free ``ring_clk``, and
+  ``make check-views`` then passed all 144 comparisons (run 31). The
+  ring's kept and holding registers keep their gates.
+
+The runs on the way to the frozen RTL are listed below. Runs 29 and 30
+were sign-off subsets, run 30 with the RTL check. Setup slack is taken at
+the slow corner and hold slack at the fast corner.
+
+.. table:: Runs toward the frozen RTL
+
+   ===  ========================================  ===========  ========  =========  =========
+   Run  RTL                                       Cell area    Power     Setup      Hold
+   ===  ========================================  ===========  ========  =========  =========
+   29   L6 and L7, with the store and ring gates  586,120 um2  28.58 mW  +0.204 ns  +0.084 ns
+   30   store on the free clock                   593,780 um2  31.6 mW   +0.340 ns  +0.091 ns
+   31   ring shift register on its free clock     590,939 um2  31.59 mW  +0.224 ns  +0.078 ns
+   ===  ========================================  ===========  ========  =========  =========
+
+Run 30 draws 3.0 mW more than run 29, which is about what the store's
+gates had saved. Each lever is set
+against its expected saving below. The measured effect is the change of
+the area classes and power groups that the lever acts on, from run 23 to
+run 31, so a class that several levers share carries them all.
 
 .. table:: Levers, expected and measured
 
    ==  ============================  ============================  ===================================================
-   ID  Lever                         Expected                      Measured, run 23 to run 28
+   ID  Lever                         Expected                      Measured, run 23 to run 31
    ==  ============================  ============================  ===================================================
    L1  read a bank only when its     +1,000 um2, -29 mW            macros 35.00 to 0.55 mW, the compares not
        word changes                                                separable from ``dlu_hyp``
-   L2  enabled registers behind      -20,000 um2, -6 to -9 mW      53 gates (1,635 um2), registers -9.14 mW and clock
-       clock gates                                                 network -4.99 mW together with L4 and L5
-   L3  shared tie cells              -15,000 to -18,000 um2        tie cells 3,019 to 1,077, -14,095 um2
-   L4  repair toward area            -10,000 to -20,000 um2        repair, resized cells and clock tree -15,709 um2
-   L5  pipeline registers removed    -17,500 to -30,500 um2        flops 5,117 to 4,561, scan flops -35,308 um2
+   L2  enabled registers behind      -20,000 um2, -6 to -9 mW      21 enable gates kept, 32 gates in all (987 um2),
+       clock gates                                                 registers -7.99 mW and clock network -5.05 mW
+                                                                   together with L4 to L7
+   L2  store slot fields and         part of L2                    taken back, since sign-off's RTL reader cannot
+       configuration copies gated                                  map the arrays, +6,546 um2 in synthesis
+   L2  ring shift register gated     part of L2                    taken back, since the views moved ``ring_si`` by
+                                                                   about 20 ps
+   L3  shared tie cells              -15,000 to -18,000 um2        tie cells 3,019 to 1,034, -14,407 um2
+   L4  repair toward area            -10,000 to -20,000 um2        repair, resized cells and clock tree -28,217 um2
+   L5  pipeline registers removed    -17,500 to -30,500 um2        two stages, 420 flops (run 25) and 116 flops
+                                                                   (run 26)
+   L6  coefficient and product       not planned                   180 flops, synthesis -58,957 um2
+       widths
+   L7  one slot register for the     not planned                   44 flops, synthesis -3,054 um2
+       read addresses
    ==  ============================  ============================  ===================================================
 
-Synthesis logic fell by 10,868 um2, which holds the multiplexers that L2
-removed, the compares that L1 added and the logic that L5 moved. L5 took
-out the interpolator's sample stage and the likelihood's transport
-register and shortened the pipeline to 10 cycles (section 1.2), and
-setup still has +0.361 ns at the slow corner. L3 shares the memory ties
-only, with up to eight pins of one value within 20 um along a memory
-edge. Sharing the ties of the reset pins of flops without a reset was
-tried on the same rule within 50 um squares and taken back, since it made
-the tie area larger.
+L5, L6 and L7 together take the flops from 5,117 to 4,337 and the scan
+flop class down by 49,533 um2. Synthesis logic fell by 50,406 um2, which
+holds the multiplexers that L2 removed, the compares that L1 added, the
+logic that L5 moved and the narrower multipliers of L6. L5 took out the
+interpolator's sample stage and the likelihood's transport register and
+shortened the pipeline to 10 cycles (section 1.2), and setup still has
++0.224 ns at the slow corner. L3 shares the memory ties only, with up to
+eight pins of one value within 20 um along a memory edge. Sharing the
+ties of the reset pins of flops without a reset was tried on the same
+rule within 50 um squares and taken back, since it made the tie area
+larger.
 
 The core reset tree, bounded in the layout constraints to 3.0 ns from
 ``u_reset_sync.stage2`` (section 2.2), is set against the tree of run 23
@@ -945,29 +1013,19 @@ below.
 .. table:: Core reset tree, routed, func, slow corner
 
    ===========================  ===================  ===================
-   Figure                       Run 23               Run 28
+   Figure                       Run 23               Run 31
    ===========================  ===================  ===================
-   buffers in the tree          110                  102
-   depth (buffers to a sink)    19                   13
-   worst slew                   0.391 ns             0.327 ns
-   stage2 Q to farthest pin     4.129 ns             1.991 ns
+   buffers in the tree          110                  96
+   depth (buffers to a sink)    19                   10
+   worst slew                   0.391 ns             0.339 ns
+   stage2 Q to farthest pin     4.129 ns             1.813 ns
    sinks (reset pins)           213 (209)            206 (201)
    report (limit 2.0 ns)        FAIL                 PASS
    ===========================  ===================  ===================
 
-All three goals are met. The cell area is 660,008 um2 against 662,500, the
-power 31.91 mW against 72.0 and the die 3,271,184 um2 against 3,310,000.
-The power goal is met by a wide margin, since the macros fell far below
-the estimate of about 4 mW in section 7.2. The cell area goal is met by
-2,492 um2 only, and its margin rests on L5.
-
-Run 28 did not sign off as a whole. Sign-off's RTL check could not read
-the design. Its first reader left the coefficient ROM, now in
-``dlu_xbar``, as a memory cell that no library holds, and its second
-stopped on a syntax error in rtl/dlu_interp_rom.svh (line 406). The
-timing views failed ``make check-views`` on ``ring_si`` by 17.7 to
-21.8 ps against 10 ps in every mode and corner, and sign-off's planted
-view fault could not run for the same reason. Every other check of
-sign-off and of ``make signoff`` passed. Gates forced open by
-``test_mode`` still hide their enables from stuck-at test (Gapan-DLU
-Design Review, R2-7).
+All three goals are met. The cell area is 590,939 um2 against 662,500,
+which leaves 71,561 um2 (10.8%). The power is 31.59 mW against 72.0 and
+the die 3,155,488 um2 against 3,310,000. The power goal is met by a wide
+margin, since the macros fell far below the estimate of about 4 mW in
+section 7.2. Gates forced open by ``test_mode`` still hide their enables
+from stuck-at test (Gapan-DLU Design Review, R2-7).
