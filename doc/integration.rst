@@ -8,19 +8,19 @@ Gapan-DLU Integration Notes
 
 The DLU is a hard block of the radar processor, placed between the Doppler
 FFT and CFAR block (west) and the tracking DSP (east). Release 2.0 is
-delivered as a routed macro of 2,213.28 x 1,477.98 um (3,271,184 um2) that
-contains 44,403 placed instances and twelve two-port SRAMs. Its ports and
+delivered as a routed macro of 2,173.92 x 1,451.52 um (3,155,488 um2) that
+contains 38,948 placed instances and twelve two-port SRAMs. Its ports and
 behaviour are given in the Gapan-DLU Interface Specification, and its
 floorplan and budgets in the Gapan-DLU Design Plan. Unless a figure names
 another run, the measured figures below come from the whole sign-off run
-28 of the run table (runs/runs.rst) on commit bd4090f. Release 2.0 has the
+31 of the run table (runs/runs.rst) on commit b30e2c1. Release 2.0 has the
 function of release 1.1 and a new layout, section 13 lists what changed
 for the chip, and section 12 what release 1.1 changed from release 1.0.
 
 1 Outline and Pins
 ==================
 
-The core is 2,194.08 x 1,462.86 um, with a margin of 9.60 um on the west
+The core is 2,154.72 x 1,436.40 um, with a margin of 9.60 um on the west
 and east sides and 7.56 um on the south and north sides to the block edge.
 The stream input lies on the west side and the result output on the east
 side, both centred on the block's middle channel. The ring, TAP, scan and
@@ -133,11 +133,11 @@ Coordinates are in um from the block's lower left corner.
    ==========  ===========  ===========  ===========  ===========
    Tap         VDD x        VDD y        VSS x        VSS y
    ==========  ===========  ===========  ===========  ===========
-   centre      1106.640     739.360      1106.640     701.560
-   south-west  558.120      361.360      558.120      399.160
-   south-east  1655.160     361.360      1655.160     399.160
-   north-west  558.120      1117.360     558.120      1079.560
-   north-east  1655.160     1117.360     1655.160     1079.560
+   centre      1086.960     739.360      1086.960     701.560
+   south-west  548.280      361.360      548.280      399.160
+   south-east  1625.640     361.360      1625.640     399.160
+   north-west  548.280      1117.360     548.280      1079.560
+   north-east  1625.640     1117.360     1625.640     1079.560
    ==========  ===========  ===========  ===========  ===========
 
 The supply current below is taken at 1.25 times the heavier of full-rate
@@ -148,11 +148,11 @@ unfolding and random-fill scan shift, which is unfolding.
    ===========================================  ====================  ===========================
    Figure                                       Value                 Source
    ===========================================  ====================  ===========================
-   power, full-rate unfolding, slow corner      31.9 mW               sign-off power, workload
-   power, random-fill scan shift at 25 MHz      13.3 mW               make scan-power
-   current per rail at 1.25 times unfolding     36.9 mA               at 1.08 V
-   static IR drop per rail at unfolding power   0.52%                 sign-off ir, worst rail
-   static IR drop at 1.25 times that power      0.65%                 of the chip's 2% budget
+   power, full-rate unfolding, slow corner      31.6 mW               sign-off power, workload
+   power, random-fill scan shift at 25 MHz      12.0 mW               make scan-power
+   current per rail at 1.25 times unfolding     36.6 mA               at 1.08 V
+   static IR drop per rail at unfolding power   0.48%                 sign-off ir, worst rail
+   static IR drop at 1.25 times that power      0.59%                 of the chip's 2% budget
    ===========================================  ====================  ===========================
 
 The workload reads a memory only when its word changes. A memory test run
@@ -244,9 +244,9 @@ edge.
    =====  ===========  ===========  ===========  ==============
    Chain  Release 1.0  Release 1.1  Release 2.0  Lockup latches
    =====  ===========  ===========  ===========  ==============
-   0      640          640          571          2
-   1-3    639          639          570          0
-   4-7    639          640          570          0
+   0      640          640          543          2
+   1-3    639          639          542          0
+   4-7    639          640          542          0
    =====  ===========  ===========  ===========  ==============
 
 8.3 Shift waveform
@@ -265,8 +265,8 @@ ports from ``clk``.
 it, and ``scan_out`` may be strobed only once ``scan_en`` has been steady for
 a whole cycle. The first strobe after capture therefore comes one cycle
 after ``scan_en`` rises. The measured delay from the ``scan_en`` pin to the
-4,561 scan enable pins is 0.779 ns at the shortest (fast corner) and
-6.222 ns at the longest (slow corner).
+4,337 scan enable pins is 0.808 ns at the shortest (fast corner) and
+6.031 ns at the longest (slow corner).
 
 8.4 Capture
 -----------
@@ -364,15 +364,13 @@ estimates.
 * The SRAM power in the workload figure comes from the kit's Liberty
   view, and the static drop inside each SRAM is not analysed (only its
   supply pins are fed).
-* The timing views agree with the flat block within 10 ps on the port
-  paths that ``make check-views`` compares, except ``ring_si``, whose
-  required times differ by +17.7 to +21.8 ps in every mode and corner
-  (12 of 144 comparisons failed in run 28). The views cannot carry every
-  exception. A
-  ``set_max_delay -ignore_clock_latency`` from a port (``rst_n``,
-  ``scan_in`` outside shift, ring ports in test modes) becomes a setup
-  arc that already counts the clock insertion, so the chip would give such
-  a port up to 1.8 ns (slow corner) more than the block allows. A
+* The timing views agree with the flat block within 10 ps on the 144
+  port paths that ``make check-views`` compares. The views cannot carry
+  every exception. A ``set_max_delay -ignore_clock_latency`` from a port
+  (``rst_n``, ``scan_in`` outside shift, ring ports in test modes)
+  becomes a setup arc that already counts the clock insertion, so the
+  chip would give such a port up to 1.4 ns (slow corner) more than the
+  block allows. A
   ``set_max_delay -to`` an output is dropped, so ``tdo`` in test modes is
   timed 0.7 ns tighter than in the block. Case analysis is fixed when a
   view is written, so each mode needs its own view. The tables are
@@ -439,37 +437,36 @@ release 1.1 (the result sequence number is part of ``dlu_result``), and
 gives the setup slack of release 1.1 back as area and power (Gapan-DLU
 Design Plan, section 7). Ports, formats, port budgets and the test
 scheme are those of release 1.1. The changes seen by the chip are listed
-below, with the figures of the whole sign-off run 28 (commit bd4090f).
+below, with the figures of the whole sign-off run 31 (commit b30e2c1).
 
 .. table:: Changes from release 1.1 to 2.0
 
    ======================  ======================================================
    Item                    Release 2.0
    ======================  ======================================================
-   outline                 2,213.28 x 1,477.98 um (3,271,184 um2), core
-                           2,194.08 x 1,462.86 um, same margins
+   outline                 2,173.92 x 1,451.52 um (3,155,488 um2), core
+                           2,154.72 x 1,436.40 um, same margins
    pin positions           moved with the outline, on the same sides and layers
                            (section 1.1)
    supply taps             moved to the centres of the new core and its quadrants
                            (section 4)
    abstract                renewed, ``make check-abstract`` passes against the
                            DEF, the GDS and the taps
-   scan chains             chain 0 holds 571 flops and chains 1 to 7 hold 570, with
+   scan chains             chain 0 holds 543 flops and chains 1 to 7 hold 542, with
                            the same 2 lockup latches (scan view renewed)
-   power and drop          31.9 mW at the workload, 0.52% static drop on the worst
-                           rail, random-fill shift 13.3 mW
+   power and drop          31.6 mW at the workload, 0.48% static drop on the worst
+                           rail, random-fill shift 12.0 mW
    result latency          536 cycles with the block idle (538 in release 1.1),
                            interval 514 cycles as before
    memory BIST             unchanged, 5,177 cycles on the final netlist
-   timing views            renewed, within 10 ps of the block except ``ring_si``
-                           (up to 21.8 ps, section 10)
-   netlist, GDS, SPEF      renewed, 44,403 placed instances (49,284 in 1.1)
+   timing views            renewed, within 10 ps of the block on every compared
+                           port path (section 10)
+   netlist, GDS, SPEF      renewed, 38,948 placed instances (49,284 in 1.1)
    ======================  ======================================================
 
-Run 28 did not give SIGNOFF PASS. Sign-off's RTL check could not read the
-coefficient ROM in its new place in ``dlu_xbar``, and the ``ring_si``
-difference failed ``make check-views`` and with it sign-off's planted
-view fault. Every other check passed.
+Run 31 gave SIGNOFF PASS, and every check that ``make signoff`` adds
+passed. The release run 32 on the same build is recorded in
+runs/021_release2_signoff.rst.
 
 Releases 1.0 and 1.1 are rebuilt from commit 434f00a in a fresh clone in a
 folder of its own, with a build folder of their own::
