@@ -194,18 +194,18 @@ ECO built on it. Release 2.0, laid out again from the RTL, closes it.
 In release 2.0 the layout constraints bound the core reset to 3.0 ns from
 ``u_reset_sync.stage2``, and ``make reset-tree-report`` holds the routed
 tree to 2.0 ns from stage2's Q to the farthest reset pin. The tree of run
-28 is set against that of run 23, release 1.1's RTL through release 1.0's
+31 is set against that of run 23, release 1.1's RTL through release 1.0's
 flow, below.
 
 .. table:: F1, core reset tree, func, slow corner
 
    ===========================  ===================  ===================
-   Figure                       Run 23               Run 28
+   Figure                       Run 23               Run 31
    ===========================  ===================  ===================
-   buffers in the tree          110                  102
-   depth (buffers to a sink)    19                   13
-   worst slew                   0.391 ns             0.327 ns
-   stage2 Q to farthest pin     4.129 ns             1.991 ns
+   buffers in the tree          110                  96
+   depth (buffers to a sink)    19                   10
+   worst slew                   0.391 ns             0.339 ns
+   stage2 Q to farthest pin     4.129 ns             1.813 ns
    report (limit 2.0 ns)        FAIL                 PASS
    ===========================  ===================  ===================
 
@@ -248,7 +248,9 @@ Section 7 of the plan, which turns the slack of release 1.1 into area and
 power, was reviewed before any RTL change by a reviewer who was given only
 the requirements and the plan. The findings below were made on that
 section. The plan was corrected for each, and the last column names what
-covered it in the whole sign-off run 28.
+covered it in the whole sign-off run 31. The width and slot changes that
+the plan lists as L6 and L7 (Gapan-DLU Design Plan, section 7.5) were
+made after this review and were not reviewed.
 
 .. table:: Findings of the release 2.0 review
 
@@ -263,7 +265,8 @@ covered it in the whole sign-off run 28.
    R2-2  L4 sizes down and unbuffers a path on the     medium    L5 is judged on a placement with L4's repair  sign-off slack
          slack of run 23, and L5 then merges stages              settings.                                     (routed, every mode
          on the same slack, so the merged path fails                                                           and corner), lever
-         only after routing.                                                                                   runs 25 to 27
+         only after routing.                                                                                   runs 25 to 27 and
+                                                                                                               29 to 31
    R2-3  A gated read capture register whose gate      medium    The gate of the capture registers opens on    bench (mbist,
          opens only on functional reads keeps the old            the same read_pending that loaded them,       mbist_fault),
          word during a March C- read through the BIST            which counts BIST reads as well.              make mbist-check
@@ -294,37 +297,39 @@ sign-off run 15 of the run table (runs/runs.rst, commit 838c8ec), with the
 project's own checks that ``make signoff`` adds. They passed again in run
 21 (commit 434f00a), which also signed off release 1.1 with the tests of
 the ECO 1 findings. F1 stays open in both releases. The whole sign-off
-run 28 (commit bd4090f) built release 2.0 and closed F1. It met the goals
-of section 6 and passed every test and run named in the tables. Two
-other checks failed in it. Sign-off's RTL check could not read the
-coefficient ROM in ``dlu_xbar``, and ``make check-views`` failed on
-``ring_si`` by up to 21.8 ps against 10 ps, which also stopped
-sign-off's planted view fault.
-The figures that the findings turn on are listed below, with run 28
-beside run 15.
+run 31 (commit b30e2c1) built release 2.0 from its frozen RTL and closed
+F1. It passed sign-off and every check that ``make signoff`` adds, met
+the goals of section 6 and passed every test and run named in the
+tables. The earlier run 28 (commit bd4090f) had failed on two checks.
+Sign-off's RTL reader built the store's gated slot and copy arrays as
+memories that it cannot map, and ``make check-views`` found ``ring_si``
+about 20 ps off the block with the ring's shift register gated, which
+also stopped sign-off's planted view fault. Both registers were put
+back on their free clocks before the freeze. The figures that the
+findings turn on are listed below, with run 31 beside run 15.
 
 .. table:: Figures behind the findings
 
    =======  ==========================================  ==============================  ==============================
-   Finding  Figure                                      Run 15                          Run 28
+   Finding  Figure                                      Run 15                          Run 31
    =======  ==========================================  ==============================  ==============================
    R1       idle latency, last input beat to result     538 cycles (limit 560)          536 cycles
    R5       results lost with m_axis_tready held low    none (backpressure run)         none
-   R8       routed utilization                          55.97% (band 55% to 57%)        56.56%
-   R9       hold buffers over standard-cell area        0.292% (limit 8%)               0.595%
+   R8       routed utilization                          55.97% (band 55% to 57%)        56.42%
+   R9       hold buffers over standard-cell area        0.292% (limit 8%)               0.211%
    R9       SRAM clock branch ahead of registers, slow  0.94 ns (planned 0.8 to 1.0)    0.90 ns
    R10, S3  March C-, request to input open, RTL        5,145 cycles (limit 6,000)      5,145 cycles
-   R10      random-fill shift power against workload    14.7 mW against 80.0 mW         13.3 mW against 31.9 mW
+   R10      random-fill shift power against workload    14.7 mW against 80.0 mW         12.0 mW against 31.6 mW
    S1       case scaling, true hypothesis chosen        every result matches the model  every result matches the model
-   C1       shift hold with 1.0 ns clock skew, fast     +0.088 ns                       +0.088 ns
+   C1       shift hold with 1.0 ns clock skew, fast     +0.088 ns                       +0.078 ns
    C1       hold with a lockup latch bypassed, fast     -0.76 ns (check fails)          check fails (planted fault)
-   C2       scan_en to SE pins, longest, slow           5.417 ns (budget 20 ns)         6.222 ns
+   C2       scan_en to SE pins, longest, slow           5.417 ns (budget 20 ns)         6.031 ns
    C3, C7   memory usage rule errors in the bench       none (12 on the old RTL)        none
-   C5       scan links deeper than two cells            0 of 5,123 (14 before)          0 of 4,571
-   F1       core reset, stage2 to farthest pin, slow    4.07 ns, recovery +2.76 ns      1.991 ns (limit 2.0 ns)
+   C5       scan links deeper than two cells            0 of 5,123 (14 before)          0 of 4,347
+   F1       core reset, stage2 to farthest pin, slow    4.07 ns, recovery +2.76 ns      1.813 ns (limit 2.0 ns)
    E1       sequence faults caught by the bench         9 of 9 (run 21: bench passes)   bench passes
-   R2-1     cell area and die against the goals         n/a                             660,008 and 3,271,184 um2
+   R2-1     cell area and die against the goals         n/a                             590,939 and 3,155,488 um2
    R2-3     stuck bit planted in memory 7, netlist      n/a                             flagged alone, 5,177 cycles
-   R2-4     static IR drop, worst rail, workload        n/a                             0.52% at 31.9 mW
+   R2-4     static IR drop, worst rail, workload        n/a                             0.48% at 31.6 mW
    R2-5     reset tree sinks (reset pins)               n/a                             206 (201)
    =======  ==========================================  ==============================  ==============================
