@@ -925,9 +925,9 @@ The workload power of run 31 is split below in the same groups, with run
    total            80.22   31.59
    ===============  ======  ======
 
-Two changes were made to the RTL after the review of this section
-(Gapan-DLU Design Review, section 6) and are listed below as L6 and L7.
-The levers as first built (run 27, runs/020_release2_levers.rst) left
+The RTL changed four times after the review of this section (Gapan-DLU
+Design Review, section 6) and before the freeze. Two changes are new
+levers, L6 and L7, and two take gates of L2 back. The levers as first built (run 27, runs/020_release2_levers.rst) left
 only 0.4% of margin on cell area, and the whole sign-off run 28 on them
 (commit bd4090f) failed on two checks. Sign-off's RTL reader built the
 store's slot and copy arrays, which several gated processes wrote, as
