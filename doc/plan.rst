@@ -873,7 +873,7 @@ on the same build is recorded in runs/021_release2_signoff.rst.
                                            um                   um
    utilization, routed                     55.99%               56.42%
    placed instances                        49,284               38,948
-   flops                                   5,117                4,337
+   flops                                   5,121                4,337
    clock gates                             11                   32
    wire length                             3.010 m              2.681 m
    setup slack, func, slow                 +1.078 ns            +0.224 ns
