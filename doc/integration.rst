@@ -235,9 +235,9 @@ The eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Chain 0 holds
 the TAP's flops, then the ring's and then core flops, with a lockup latch
 at each change of clock. Chains 1 to 7 hold core flops only. The lengths
 below were measured by the chain shift simulation on the final netlist of
-each release (``make scan-check``, and ``make eco1-scan-check`` for
-release 1.1), and the scan view of section 9 lists every cell in shift order with its clock and
-edge.
+each release (``make scan-check``, and ``make eco1-scan-check`` of commit
+434f00a for release 1.1), and the scan view of section 9 lists every cell
+in shift order with its clock and edge.
 
 .. table:: Scan chains
 
@@ -404,6 +404,9 @@ Release 1.1 adds the result ``sequence`` in bits 63:60 of the result beat
 made as a functional ECO on the routed layout of release 1.0, and the
 whole sign-off run 21 (commit 434f00a) signs off both. The changes seen
 by the chip are listed below.
+
+The make targets and build folders named in the table are those of
+commit 434f00a, from which release 1.1 is rebuilt (section 13).
 
 .. table:: Changes from release 1.0 to 1.1
 

@@ -597,7 +597,9 @@ Release 1.1 numbers the result beats (Interface Specification, section 4)
 as a functional ECO on the routed layout of release 1.0. The RTL, the
 testbench and the flow scripts of release 1.0 are kept as they are, so
 that ``make`` still rebuilds its database, and the change is a patch in
-eco/result_sequence/ that make applies to a copy of the sources.
+eco/result_sequence/ of commit 434f00a that make applies to a copy of the
+sources. Release 2.0 has the numbering in ``dlu_result`` itself (section
+7).
 
 6.1 Numbering
 -------------
