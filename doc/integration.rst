@@ -468,8 +468,8 @@ below, with the figures of the whole sign-off run 31 (commit b30e2c1).
    ======================  ======================================================
 
 Run 31 gave SIGNOFF PASS, and every check that ``make signoff`` adds
-passed. The release run 32 on the same build is recorded in
-runs/021_release2_signoff.rst.
+passed. The release run 32 on the same build also gave SIGNOFF PASS
+(runs/021_release2_signoff.rst).
 
 Releases 1.0 and 1.1 are rebuilt from commit 434f00a in a fresh clone in a
 folder of its own, with a build folder of their own::

@@ -861,7 +861,7 @@ whole and met all three goals of release 2.0, and every check that
 (run 21). Area classes come from ``make area-report`` on the routed DEF,
 power groups from sign-off's instance power report, grouped as in section
 7.1, and the reset tree from ``make reset-tree-report``. The release run 32
-on the same build is recorded in runs/021_release2_signoff.rst.
+on the same build also gave SIGNOFF PASS (runs/021_release2_signoff.rst).
 
 .. table:: Release 2.0 against release 1.1
 

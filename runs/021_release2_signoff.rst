@@ -157,3 +157,22 @@ The worst setup path of run 31 is the intake's scaling multiplier, from
 path an input budget, ``s_axis_tdata`` into the skid register. The
 macros draw 0.55 mW, since sign-off's memory power follows the read and
 write enables, which now toggle on a few cycles of each sweep.
+
+4 Run 32
+========
+
+Run 32 is the release run ``signoff run signoff/dlu.toml --release`` on
+the build of run 31. It gave SIGNOFF PASS with 31 checks passed: the
+record check found the 21 recorded figures within 2% of runs/signoff.csv,
+and each of the project's seven planted faults failed the check or test
+that it names.
+
+.. code-block:: text
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 26 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS dlu: 31 passed; not applicable: frozen, rebuilt, levels
+
+As sign-off does for a release of over 10,000 cells, the release run left
+out the kit's extra DRC rules, which run 31 included.

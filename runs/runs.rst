@@ -45,6 +45,8 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    28   2.0 whole     sign   +0.361    0.0       +0.088     0         0    660,008      021_release2_signoff
    29   widths        sign   +0.204    0.0       +0.084     0         0    586,120      021_release2_signoff
    30   store clock   sign   +0.340    0.0       +0.091     0         0    593,780      021_release2_signoff
+   31   release 2.0   sign   +0.224    0.0       +0.078     0         0    590,939      021_release2_signoff
+   32   2.0 release   sign   +0.224    0.0       +0.078     0         0    590,939      021_release2_signoff
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -95,5 +97,6 @@ by a sign-off subset and runs 26 and 27 by the flow's own reports only.
 
 Run 28 is the whole ``make signoff`` from an empty build folder on commit
 bd4090f, which failed sign-off's rtl and faults checks. Runs 29 and 30 are
-sign-off subsets on the RTL changes that followed, and run 31 the whole
-sign-off of release 2.0 on commit b30e2c1.
+sign-off subsets on the RTL changes that followed, run 31 the whole
+sign-off of release 2.0 on commit b30e2c1, and run 32 the release run on
+the same build.
