@@ -75,3 +75,9 @@ outputs and 4,910 named nets, and the timer's propagation on the rest.
 Propagated activity overstates combinational power by 3.3 times, and 7.5
 times on XOR cells. Sign-off over the global-route estimate is 0.844, and
 that factor calibrates the later estimates.
+
+Both reports were seen to fail on bad input before use. ``make
+area-report`` stopped on a copy of the DEF with one master renamed
+(``instance _37596_ of unknown master sg13g2_inv_99``) and on a malformed
+component line, and ``make power-estimate`` stopped on a missing stage
+database and on a scope that holds no nets.
