@@ -103,10 +103,10 @@ max    = 560
 figure = "bench_max_mbist_cycles"
 max    = 6000
 
-# Outline at 56% utilization, fixed at RTL freeze: 732,856 um2 of
-# standard cells and 1,155,200 um2 of memories over 0.56 give a core
-# of 3,371,500 um2, 2,249 x 1,499 um at 1.5:1, and the die adds the
-# core margin on each side.
+# Outline at 56% utilization, fixed at the RTL freeze of release 2.0:
+# 590,939 um2 of standard cells and 1,155,199 um2 of memories on a core
+# of 2,154.72 x 1,436.40 um (56.42%) at 1.5:1, and the core margin on
+# each side give a die of 2,173.92 x 1,451.52 um, 3,155,490 um2.
 [[goal]]
 figure = "die_area_um2"
-max    = 3450000
+max    = 3160000

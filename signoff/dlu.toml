@@ -78,13 +78,6 @@ max    = 662500
 figure = "power_mw"
 max    = 72.0
 
-# 662,500 um2 of cells and the twelve macros at 56% utilization and
-# 1.5:1, with release 1.0's core margins. It joins the locked limits
-# after the RTL freeze.
-[[goal]]
-figure = "die_area_um2"
-max    = 3310000
-
 # --------------------------------------------------------------
 #  Structure
 # --------------------------------------------------------------
