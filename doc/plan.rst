@@ -1031,3 +1031,240 @@ the die 3,155,488 um2 against 3,310,000. The power goal is met by a wide
 margin, since the macros fell far below the estimate of about 4 mW in
 section 7.2. Gates forced open by ``test_mode`` still hide their enables
 from stuck-at test (Gapan-DLU Design Review, R2-7).
+
+8 Release 2.1: Spare Cells, Scan Enable Tree and Test Enable
+=============================================================
+
+Release 2.1 implements release 2.0's function again on release 2.0's
+outline, so that a later change can be made in the metal layers alone.
+It adds groups of spare cells, builds the ``scan_en`` net as a shallow
+tree, and takes the clock gates' test enable from ``scan_en``. The
+outline, the core, the macro places, the pins and the supply feed
+points are release 2.0's, and the goals of section 7 stay, with the die
+held to at most 3,160,000 um2 by the locked limits.
+
+.. table:: Targets of release 2.1
+
+   =====================  ================================  ==============================================
+   Figure                 Limit                             Source
+   =====================  ================================  ==============================================
+   ``die_area_um2``       3,160,000 um2                     release 2.0's outline, 2,173.92 x 1,451.52 um
+   ``cell_area_um2``      662,500 um2                       section 7, unchanged
+   ``power_mw``           72.0 mW                           section 7, unchanged
+   routed utilization     55% to 57%                        specification; 547,100 to 608,900 um2 of cells
+   ``scan_en`` tree       760 buffers, 8 levels, 5.0 ns     section 8.4
+   spare cells            1% to 2% of the cells             section 8.3
+   =====================  ================================  ==============================================
+
+8.1 Outline, pins and taps
+--------------------------
+
+The floorplan takes the core of 2,154.72 x 1,436.40 um as fixed figures
+(the Makefile's ``CORE_WIDTH`` and ``CORE_HEIGHT``) instead of sizing it
+from the synthesized area, so that the die is 2,173.92 x 1,451.52 um
+whatever the netlist gives. The macro rows, the spine and the channels
+follow from the outline as in section 3 and land where they were in
+release 2.0. The pins are no longer placed by the pin placer: a
+generated script puts each signal pin at release 2.0's layer and
+centre, read from the pin table of release 2.0 (doc/pins.rst at commit
+b30e2c1), so that the pin table of release 2.1 can be compared line by
+line. The power grid is drawn from the core's figures, so its straps,
+and the five TopMetal2 feed points of each rail in signoff/dlu.toml,
+stay where they were.
+
+On this core of 3,095,041 um2 with 1,155,199 um2 of macros, 55% to 57%
+of routed utilization allows 547,100 to 608,900 um2 of standard cells.
+Release 2.0 has 590,939 um2. The budget of section 8.3 and 8.4 keeps
+release 2.1 within about 600,000 um2.
+
+8.2 Clock gate test enable
+--------------------------
+
+The 32 clock gates of section 2.4 take their test enable (``SCE`` of
+``sg13g2_slgcp_1``) from ``scan_en`` instead of ``test_mode``. This is
+the only RTL change of release 2.1: ``dlu_clock_gate`` names the pin
+``test_enable`` and each unit that holds a gate takes ``scan_en`` down
+to it.
+
+.. table:: Clock gates by mode, release 2.0 and 2.1
+
+   ===========  ========  =========  ========================  ========================
+   Mode         t. mode   scan_en    gate in release 2.0       gate in release 2.1
+   ===========  ========  =========  ========================  ========================
+   ``func``     0         0          functional enable         functional enable
+   ``mbist``    0         0          functional enable         functional enable
+   ``shift``    1         1          open                      open
+   ``capture``  1         0          open                      functional enable
+   ===========  ========  =========  ========================  ========================
+
+In function and memory test nothing changes, since ``scan_en`` is 0
+there as ``SCE`` was. In shift every gate is still open, so every chain
+shifts as before. In capture a gated register now loads only where its
+enable, computed from the scanned state and the inputs, is 1, so the
+enable logic and the gate itself are tested. The memories stay disabled
+in test mode as before, so the bank capture register loads the macro's
+held output where ``read_pending`` is 1; a test pattern treats that
+register's next state as unknown, as it did in release 2.0 with the
+gate open.
+
+Timing at the mode changes: ``scan_en`` now reaches 32 more pins, the
+gates' ``SCE``. In shift the clock gating check from ``scan_en`` to each
+``SCE`` is timed like the SE pins, against the 20 ns input budget. When
+``scan_en`` falls before a capture pulse, each gate must see the fall
+before the clock's rising edge; this is the same gating setup check in
+shift mode. In capture mode ``scan_en`` is a constant 0, so the gates are
+timed on their functional enable, as in function.
+
+The scan bench gains a capture test (section 8.5).
+
+8.3 Spare cells
+---------------
+
+A metal-only change needs cells that are already on the die. The
+groups hold what a small logic fix uses: inverters to flip a polarity,
+NAND2 and NOR2 to add a term, AOI21 and OAI21 to fold a term into an
+existing cone, a MUX2 to select between an old and a new value, a buffer
+to drive a long added wire, and a flop for a fix that needs state.
+
+.. table:: Spare group
+
+   ======================  ======  ===========  ============================
+   Cell                    Count   Area (um2)   Use
+   ======================  ======  ===========  ============================
+   ``sg13g2_inv_1``        2       10.89        polarity
+   ``sg13g2_nand2_1``      1       7.26         AND or OR term
+   ``sg13g2_nor2_1``       1       7.26         AND or OR term
+   ``sg13g2_a21oi_1``      1       9.07         term into a cone
+   ``sg13g2_o21ai_1``      1       9.07         term into a cone
+   ``sg13g2_mux2_1``       1       18.14        select old or new value
+   ``sg13g2_buf_4``        1       14.52        repeater for an added wire
+   ``sg13g2_sdfrbpq_1``    1       63.50        state, on a scan chain
+   ``sg13g2_tielo``        2       14.52        ties for the inputs
+   ``sg13g2_tiehi``        1       7.26         ties, flop reset held off
+   total                   12      161.48
+   ======================  ======  ===========  ============================
+
+The 16 data inputs of the gates and the flop's D input are tied through
+the group's own tie cells, at most 8 pins to a tie cell, and the flop's
+reset pin is held inactive by the tie-high cell. Gate outputs are left
+open. The flop takes the core clock from the tree, its scan enable from
+the ``scan_en`` tree, and is stitched into a chain like any scan flop,
+since the specification asks for full scan. Its output drives only the
+next flop's scan input.
+
+Pitch. A fix joins a net to a spare and the spare to the loads, so it
+adds at most twice the distance from the fix to the nearest group. At
+the slow corner a drive-1 gate costs about 4.3 ns/pF (``sg13g2_nand2_1``,
+Liberty table) and a routed signal wire about 0.173 fF/um (the
+platform's wire model), that is 0.75 ps for each um of added wire. A
+fix may spend 5% of the 7.518 ns period, 0.376 ns, in added wire, which
+allows 500 um, so every point of the standard-cell area must lie within
+250 um (Manhattan) of a group. Groups on a grid of 200 um over the core,
+each one that falls on a macro moved up or down its column to the
+nearest standard-cell rows, leave no point farther than 225 um (a
+sampled estimate on release 2.0's macro places).
+
+Number and area. That grid gives about 74 groups: 74 x 161.48 = 11,950
+um2, 2.0% of release 2.0's cells, and 74 flops. The chains then hold
+4,411 flops, 552 and 551 a chain, and a load takes 9 cycles more
+(552 cycles, 22.1 us at 25 MHz).
+
+Placement. A script in the placement stage creates the groups before
+global placement, on free sites that it finds by querying the rows
+and the placed instances near each grid point, and fixes them. Every
+spare is named ``spare_<group>_<cell>``. Gates and ties are
+``dont_touch`` from their creation; the flops are left free for the
+tree builder, which refuses a ``dont_touch`` sink, and become
+``dont_touch`` once the tree is built. ``make handoff`` writes the
+table of groups, places and cells from the routed database.
+
+8.4 ``scan_en`` tree
+--------------------
+
+Release 2.0's ``scan_en`` reached about 4,370 pins through 963 buffers
+at placement and 1,213 after the ECO stage's hold repair in shift, 23 to
+27 deep, because repair buffered the net for fanout and delay alone. In
+release 2.1 the placement stage builds the tree by script after the
+chains are stitched, and repair leaves it alone.
+
+The pins are 4,337 flop SE pins, 74 spare flop SE pins, 32 clock gate
+``SCE`` pins and 8 scan output gates, about 4,450. Of these, the 297 SE
+pins of the ``tck`` (48) and ``ring_clk`` (249) flops and the ring's
+clock gates form a branch of their own. The rest form the core branch.
+Each branch is cut by recursive bisection at the median of the longer
+side into clusters of at most 8 pins, with a buffer at each cluster's
+centre, and the buffers are clustered the same way, level by level,
+until at most 8 drivers remain, which the port buffer drives.
+
+.. table:: Planned ``scan_en`` tree
+
+   =============  ======  ==========================================
+   Branch         Pins    Buffers by level (leaf first)
+   =============  ======  ==========================================
+   core           4,150   519, 65, 9, 2 (4 levels)
+   tck and ring   300     38, 5, 1 (3 levels), and the delay head
+   total          4,450   639 and the delay head, at most 7 levels
+   =============  ======  ==========================================
+
+In shift the tester's 1.0 ns of pin skew is added to the hold
+uncertainty between the three clocks (section 2.3), and ``scan_en``
+is timed from the core clock. Hold into the SE pins of the ``tck`` and
+``ring_clk`` registers then needs about 1.0 ns more than the core pins
+(run 008 missed by 0.478 ns at ``u_tap.state[2]`` with a slower tree). A
+chain of ``sg13g2_dlygate4sd3_1`` cells, about 0.3 ns each at the fast
+corner and 0.7 ns at the slow one, stands at the head of that branch
+only; the placement stage takes the count from the fast corner's hold
+in shift and prints it. With three cells the branch is 6 levels deep and
+takes about 2.1 ns at the slow corner ahead of its 3 levels, within the
+5.0 ns bound of the layout constraints. The tree's buffers are about
+4,600 um2 against about 8,000 um2 in release 2.0.
+
+The run record gives the buffer count, the depth, the worst slew and the
+earliest and latest arrival at an SE pin, before and after, from a
+report that reads the routed database as ``make reset-tree-report`` does.
+
+8.5 Bench
+---------
+
+The bench counts each bank's reads in every sweep and fails on a read
+whose address equals the bank's last read in that sweep, other than a
+sweep's first cycle and the first cycle after a gap. A fault whose patch
+reads every bank on every cycle of a sweep must fail it. The scan bench
+gains the capture test of section 8.2: a pattern that holds a gated
+register's enable low keeps that register's value through the capture,
+and one that sets the enable loads it; a fault that puts the gates'
+test enable back on ``test_mode`` in the routed netlist must fail it.
+
+8.6 Macro power
+---------------
+
+Sign-off gave the twelve macros 0.55 mW in release 2.0, against about
+3.7 mW of reads (18,256 reads at 21.95 pJ in the workload's 14,336
+cycles) expected in section 7.2. ``B_MEN`` and ``B_REN`` are both driven
+by the bank's read enable, and a power analysis that takes the
+probability of the Liberty condition ``B_MEN & !B_WEN & B_REN`` as the
+product of its pins' duties counts a read at about 1.1% of the cycles,
+where the bank reads on 10.6%. Writes on ``A_CLK`` are counted the same
+way. The workload's macro power is therefore also computed from the
+bench's read and write counts and the Liberty energies of sign-off's
+power corner and given beside sign-off's figure; the chip's power
+budget takes the larger.
+
+8.7 What could go wrong
+-----------------------
+
+* Spare flops on the chains: sign-off's logic checks compare the final
+  netlist in function, where ``scan_en`` is 0 and a spare flop's output
+  reaches only a scan input, so they add no function. If a check cannot
+  take them, the groups are built without flops, and a later change
+  that needs state must use a spare flop built then, which is no longer
+  metal-only.
+* The capture mode's clock gates now close: a capture pulse that reaches
+  a gate whose enable is 0 does nothing, which is the intent; the
+  bank capture register's next state is not predictable in capture.
+* The tree script fixes the ``scan_en`` wiring before repair. Repair may
+  not resize or buffer its nets, so the tree must meet the slew and
+  fanout limits by itself: buffers of drive 2 at the leaves, 4 and 8
+  above, each net under 8 loads.
+* The outline is fixed, so a larger netlist raises utilization: above
+  608,900 um2 the 57% limit fails, and the spare count must fall first.
