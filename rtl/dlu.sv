@@ -74,7 +74,7 @@ module dlu #(
     .ring_si    (ring_si),
     .ring_so    (ring_so),
     .clk        (clk),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .rst_n      (core_rst_n),
     .cfg_valid  (cfg_valid),
     .cfg_data   (cfg_data),
@@ -98,7 +98,7 @@ module dlu #(
   dlu_mbist u_mbist (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .start        (mbist_start),
     .busy         (),
     .done         (mbist_done),
@@ -154,7 +154,7 @@ module dlu #(
   dlu_intake u_intake (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tlast    (s_axis_tlast),
@@ -243,7 +243,7 @@ module dlu #(
   ) u_hyp (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .head_ready      (head_ready),
     .head_slot       (head_slot),
     .head_length     (head_length),
@@ -281,6 +281,7 @@ module dlu #(
       .clk          (clk),
       .rst_n        (core_rst_n),
       .test_mode    (test_mode),
+      .scan_en      (scan_en),
       .wr_en        (wr_en[m]),
       .wr_addr      (wr_addr),
       .wr_data      ((m % 2 == 0) ? wr_data_even : wr_data_odd),
@@ -314,7 +315,7 @@ module dlu #(
     ) u_xbar (
       .clk       (clk),
       .rst_n     (core_rst_n),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .valid     (xbar_valid),
       .lanes     (xbar_lanes),
       .words     (rd_data[128*s +: 128]),
@@ -330,7 +331,7 @@ module dlu #(
       dlu_interp u_interp (
         .clk       (clk),
         .rst_n     (core_rst_n),
-        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .valid     (tap_valid[k]),
         .taps         (taps[64*k +: 64]),
         .coefficients (coefficients[20*k +: 20]),
@@ -385,7 +386,7 @@ module dlu #(
   ) u_peak (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .abort           (abort),
     .likelihood      (likelihood),
     .valid           (likelihood_valid),
@@ -420,7 +421,7 @@ module dlu #(
   dlu_result u_result (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .reserve           (reserve),
     .reserve_done      (reserve_done),
     .reserve_flags     (reserve_flags),

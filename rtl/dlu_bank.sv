@@ -6,6 +6,7 @@ module dlu_bank (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -56,10 +57,10 @@ module dlu_bank (
 
   // Functional and BIST reads both open the gate of the capture register
   dlu_clock_gate u_capture_gate (
-    .clk       (clk),
-    .enable    (read_pending),
-    .test_mode (test_mode),
-    .gclk      (capture_clk)
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
   );
 
   // Only this register loads the macro output, to keep the read path short

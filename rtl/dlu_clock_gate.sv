@@ -5,14 +5,14 @@
 module dlu_clock_gate (
   input  logic clk,
   input  logic enable,
-  input  logic test_mode,
+  input  logic test_enable,
   output logic gclk
 );
 
   sg13g2_slgcp_1 u_cell (
     .CLK  (clk),
     .GATE (enable),
-    .SCE  (test_mode),
+    .SCE  (test_enable),
     .GCLK (gclk)
   );
 

@@ -7,7 +7,7 @@ module dlu_hyp #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
 
   input  logic                   head_ready,
   input  logic [3:0]             head_slot,
@@ -105,10 +105,10 @@ module dlu_hyp #(
   logic gclk;
 
   dlu_clock_gate u_gate (
-    .clk       (clk),
-    .enable    (sweep_start | busy | (|valid[6:1])),
-    .test_mode (test_mode),
-    .gclk      (gclk)
+    .clk         (clk),
+    .enable      (sweep_start | busy | (|valid[6:1])),
+    .test_enable (scan_en),
+    .gclk        (gclk)
   );
 
   // Lane positions

@@ -5,7 +5,7 @@
 module dlu_intake (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic [63:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
@@ -88,17 +88,17 @@ module dlu_intake (
   assign skid_load = take & out_valid & ~pop;
 
   dlu_clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (out_load),
-    .test_mode (test_mode),
-    .gclk      (out_clk)
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gclk        (out_clk)
   );
 
   dlu_clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (skid_load),
-    .test_mode (test_mode),
-    .gclk      (skid_clk)
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gclk        (skid_clk)
   );
 
   always_ff @(posedge out_clk) begin
@@ -201,10 +201,10 @@ module dlu_intake (
   logic header_clk;
 
   dlu_clock_gate u_header_gate (
-    .clk       (clk),
-    .enable    (alloc),
-    .test_mode (test_mode),
-    .gclk      (header_clk)
+    .clk         (clk),
+    .enable      (alloc),
+    .test_enable (scan_en),
+    .gclk        (header_clk)
   );
 
   always_ff @(posedge header_clk) begin
@@ -299,10 +299,10 @@ module dlu_intake (
   logic write_clk;
 
   dlu_clock_gate u_write_gate (
-    .clk       (clk),
-    .enable    (write),
-    .test_mode (test_mode),
-    .gclk      (write_clk)
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
   );
 
   always_ff @(posedge write_clk) begin

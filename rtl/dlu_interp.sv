@@ -5,7 +5,7 @@
 module dlu_interp (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        valid,
   input  logic [63:0] taps,
   input  logic [19:0] coefficients,
@@ -24,10 +24,10 @@ module dlu_interp (
   end
 
   dlu_clock_gate u_gate (
-    .clk       (clk),
-    .enable    (valid | stage_valid),
-    .test_mode (test_mode),
-    .gclk      (gclk)
+    .clk         (clk),
+    .enable      (valid | stage_valid),
+    .test_enable (scan_en),
+    .gclk        (gclk)
   );
 
   // Products, the outer two as magnitudes

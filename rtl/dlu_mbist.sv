@@ -5,7 +5,7 @@
 module dlu_mbist (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        start,
   output logic        busy,
   output logic        done,
@@ -92,10 +92,10 @@ module dlu_mbist (
   // during reset, so the sequencer is cleared by a clock edge even where the
   // reset never falls (a simulation that starts with rst_n already low).
   dlu_clock_gate u_clock_gate (
-    .clk       (clk),
-    .enable    (start | busy | ~rst_n),
-    .test_mode (test_mode),
-    .gclk      (gclk)
+    .clk         (clk),
+    .enable      (start | busy | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (gclk)
   );
 
   // Next operation

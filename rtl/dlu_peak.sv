@@ -7,7 +7,7 @@ module dlu_peak #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                test_mode,
+  input  logic                scan_en,
   input  logic                abort,
   input  logic [19*LANES-1:0] likelihood,
   input  logic                valid,
@@ -112,17 +112,17 @@ module dlu_peak #(
   logic better_clk;
 
   dlu_clock_gate u_cycle_gate (
-    .clk       (clk),
-    .enable    (cycle_valid),
-    .test_mode (test_mode),
-    .gclk      (cycle_clk)
+    .clk         (clk),
+    .enable      (cycle_valid),
+    .test_enable (scan_en),
+    .gclk        (cycle_clk)
   );
 
   dlu_clock_gate u_better_gate (
-    .clk       (clk),
-    .enable    (cycle_valid & better),
-    .test_mode (test_mode),
-    .gclk      (better_clk)
+    .clk         (clk),
+    .enable      (cycle_valid & better),
+    .test_enable (scan_en),
+    .gclk        (better_clk)
   );
 
   always_ff @(posedge cycle_clk) begin

@@ -5,7 +5,7 @@
 module dlu_result (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        reserve,
   input  logic        reserve_done,
@@ -138,10 +138,10 @@ module dlu_result (
   logic output_clk;
 
   dlu_clock_gate u_output_gate (
-    .clk       (clk),
-    .enable    (pop),
-    .test_mode (test_mode),
-    .gclk      (output_clk)
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gclk        (output_clk)
   );
 
   always_ff @(posedge output_clk) begin

@@ -10,7 +10,7 @@ module dlu_ring (
   output logic        ring_so,
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   output logic        cfg_valid,
   output logic [79:0] cfg_data,
   input  logic        cfg_take
@@ -63,10 +63,10 @@ module dlu_ring (
   logic kept_clk;
 
   dlu_clock_gate u_kept_gate (
-    .clk       (ring_clk),
-    .enable    (update),
-    .test_mode (test_mode),
-    .gclk      (kept_clk)
+    .clk         (ring_clk),
+    .enable      (update),
+    .test_enable (scan_en),
+    .gclk        (kept_clk)
   );
 
   always_ff @(posedge kept_clk) begin
@@ -130,10 +130,10 @@ module dlu_ring (
   assign hold_init = (state == INIT) & ~ack_sync;
 
   dlu_clock_gate u_hold_gate (
-    .clk       (ring_clk),
-    .enable    (hold_init | ((state == IDLE) & kept_valid)),
-    .test_mode (test_mode),
-    .gclk      (hold_clk)
+    .clk         (ring_clk),
+    .enable      (hold_init | ((state == IDLE) & kept_valid)),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
   );
 
   always_ff @(posedge hold_clk) begin

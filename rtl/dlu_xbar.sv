@@ -7,7 +7,7 @@ module dlu_xbar #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 test_mode,
+  input  logic                 scan_en,
   input  logic                 valid,
   input  logic [LANES-1:0]     lanes,
   input  logic [127:0]         words,
@@ -24,10 +24,10 @@ module dlu_xbar #(
   logic gclk;
 
   dlu_clock_gate u_gate (
-    .clk       (clk),
-    .enable    (valid),
-    .test_mode (test_mode),
-    .gclk      (gclk)
+    .clk         (clk),
+    .enable      (valid),
+    .test_enable (scan_en),
+    .gclk        (gclk)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
