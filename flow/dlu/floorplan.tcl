@@ -146,18 +146,6 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 #  Pins
 # --------------------------------------------------------------
 
-# The streams enter and leave at the middle channel, where the
-# sweep reads the store. Everything slow sits under the west strip,
-# and the core clock and reset come up the spine.
-lassign $channel_box(1) channel_bottom channel_top
-set stream_region [format "%.2f-%.2f" [expr {$channel_bottom + 10}] [expr {$channel_top - 10}]]
-set west_region   [format "%.2f-%.2f" [expr {$die_margin_x + 10}] [expr {$column_west - 10}]]
-set spine_region  [format "%.2f-%.2f" [expr {$spine_west + 10}] [expr {$spine_east - 10}]]
-
-set_io_pin_constraint -region left:$stream_region   -pin_names [get_ports {s_axis_*}]
-set_io_pin_constraint -region right:$stream_region  -pin_names [get_ports {m_axis_*}]
-set_io_pin_constraint -region bottom:$spine_region  -pin_names [get_ports {clk rst_n}]
-set_io_pin_constraint -region bottom:$west_region   -pin_names [get_ports {ring_* tck trst_n tms tdi tdo test_mode scan_*}]
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -exclude top:* -min_distance 2 -min_distance_in_tracks
+# The chip is planned around release 2.0's pins, so every signal pin
+# stands at the layer and centre of its pin table.
+source [file join [file dirname [info script]] pins.tcl]
