@@ -22,8 +22,12 @@ detach_memory_clocks
 # The Liberty fanout limit of 8 holds on clock nets too.
 set_max_fanout $cts_cluster_size [current_design]
 
+# The tree builder refuses a sink that may not be touched, so the
+# spare flops are free while it runs.
+unset_dont_touch [get_cells spare_*_flop]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_slew $cts_max_slew
+set_dont_touch [get_cells spare_*_flop]
 
 # --------------------------------------------------------------
 #  Memory clock branch

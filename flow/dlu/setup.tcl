@@ -32,6 +32,41 @@ set pin_layer_vertical    Metal2
 set scan_chains        8
 set sync_first_stage   {*stage1*}
 
+# scan_en tree, leaf buffers first. The delay cells at the head of
+# the tck and ring_clk branch cover the tester's 1.0 ns clock skew
+# in shift.
+set enable_buffers     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
+set enable_port_buffer sg13g2_buf_16
+set enable_delay_cell  sg13g2_dlygate4sd3_1
+set enable_delay_count 2
+set enable_slow_roots  {tck ring_clk}
+set enable_repeat_length 2000
+
+# --------------------------------------------------------------
+#  Spare cells
+# --------------------------------------------------------------
+
+# A group every 200 um keeps an added wire under 500 um. The names
+# flop, tiehi and the tielo cells are used by flow/spares.tcl.
+set spare_pitch        200.0
+set spare_clearance    15.0
+set spare_cells {
+    inv_1  sg13g2_inv_1
+    inv_2  sg13g2_inv_1
+    nand2  sg13g2_nand2_1
+    nor2   sg13g2_nor2_1
+    aoi21  sg13g2_a21oi_1
+    oai21  sg13g2_o21ai_1
+    mux2   sg13g2_mux2_1
+    buf    sg13g2_buf_4
+    flop   sg13g2_sdfrbpq_1
+}
+set spare_ties {
+    tielo_1  sg13g2_tielo
+    tielo_2  sg13g2_tielo
+    tiehi    sg13g2_tiehi
+}
+
 # --------------------------------------------------------------
 #  Placement and repair
 # --------------------------------------------------------------
