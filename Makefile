@@ -10,8 +10,9 @@ RTL_HEADERS ?= $(sort $(wildcard rtl/*.svh))
 LANES       ?= 2
 THREADS     ?= 8
 SDC_FILE    ?= constraints/flow.sdc
-CORE_WIDTH  ?=
-CORE_HEIGHT ?=
+# Release 2.0's core, which the chip is planned around
+CORE_WIDTH  ?= 2154.72
+CORE_HEIGHT ?= 1436.40
 
 # Cells come from the flow's platform, whose LEFs and Liberty are the
 # ones sign-off reads. The two-port memory is only in the kit.
@@ -87,7 +88,7 @@ $(SYNTH_DIR)/dlu.v: $(FLOW_DIR)/synth.key
 	cp $(SYNTH_DIR)/dlu.v $(FLOW_DIR)/synth.v
 
 $(FLOW_DIR)/floorplan.key: $(SYNTH_DIR)/dlu.v FORCE
-	@$(KEY) $@ $(SYNTH_DIR)/dlu.v $(SDC_FILE) $(CONSTRAINTS) flow/floorplan.tcl $(BLOCK_FLOW)/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) -- $(CORE_WIDTH) $(CORE_HEIGHT)
+	@$(KEY) $@ $(SYNTH_DIR)/dlu.v $(SDC_FILE) $(CONSTRAINTS) flow/floorplan.tcl $(BLOCK_FLOW)/floorplan.tcl $(BLOCK_FLOW)/pins.tcl flow/scan.tcl $(FLOW_COMMON) -- $(CORE_WIDTH) $(CORE_HEIGHT)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.key
 	$(LAYOUT) -log $(FLOW_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
@@ -99,7 +100,7 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.key
 	$(LAYOUT) -log $(FLOW_DIR)/pdn.log flow/pdn.tcl > /dev/null
 
 $(FLOW_DIR)/place.key: $(FLOW_DIR)/pdn.odb FORCE
-	@$(KEY) $@ $(FLOW_DIR)/pdn.def $(SDC_FILE) $(CONSTRAINTS) flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
+	@$(KEY) $@ $(FLOW_DIR)/pdn.def $(SDC_FILE) $(CONSTRAINTS) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/scan_enable.tcl $(FLOW_COMMON)
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.key
 	$(LAYOUT) -log $(FLOW_DIR)/place.log flow/place.tcl > /dev/null
@@ -209,11 +210,16 @@ handoff-views: $(HANDOFF_LAYOUT)
 	    else echo "FAIL handoff: $$file missing or empty"; missing=1; fi; \
 	done; [ $$missing -eq 0 ]
 
-.PHONY: pin-table
+.PHONY: pin-table pin-places
 
 # The pin table of the documents, regenerated from the routed DEF
 pin-table: $(FLOW_DIR)/final.gds
 	python3 scripts/pin_table.py --def $(ROUTED_DEF) --out doc/pins.rst
+
+# The floorplan's pin script, regenerated from the committed pin table
+pin-places:
+	python3 scripts/pin_places.py --table doc/pins.rst --out $(BLOCK_FLOW)/pins.tcl \
+	    --source "doc/pins.rst of commit a9a9485, the layout of release 2.0 (run 31)"
 
 # --------------------------------------------------------------
 #  Checks
@@ -340,6 +346,26 @@ reset-tree-report:
 	    $(LAYOUT) -log $(FLOW_DIR)/reset_tree.log scripts/reset_tree.tcl > /dev/null; \
 	    status=$$?; grep -E "^(reset tree|FAIL|PASS)" $(FLOW_DIR)/reset_tree.log; \
 	    grep -q "^PASS reset-tree" $(FLOW_DIR)/reset_tree.log && [ $$status -eq 0 ]
+
+# The scan_en tree in shift, with the per-corner SPEF of the hand-off:
+# buffers behind the port buffer, levels, fanout, worst slew, and the
+# earliest (fast) and latest (slow) arrival at an SE pin from the port.
+ENABLE_TREE_BUFFERS ?= 760
+ENABLE_TREE_LEVELS  ?= 8
+ENABLE_TREE_DELAY   ?= 5.0
+
+.PHONY: scan-enable-report
+
+scan-enable-report:
+	@status=0; for corner in slow fast; do \
+	    log=$(FLOW_DIR)/scan_enable_tree_$$corner.log; \
+	    spef=$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$$(echo $(HANDOFF_CORNERS) | tr ' ' '\n' | grep "^$$corner").spef; \
+	    CHECK_CORNER=$$corner CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$$spef SDC_FILE=constraints/shift.sdc \
+	        ENABLE_TREE_BUFFERS=$(ENABLE_TREE_BUFFERS) ENABLE_TREE_LEVELS=$(ENABLE_TREE_LEVELS) \
+	        ENABLE_TREE_DELAY=$(ENABLE_TREE_DELAY) $(LAYOUT) -log $$log scripts/scan_enable_tree.tcl > /dev/null || status=1; \
+	    grep -E "^(scan enable tree|FAIL|PASS)" $$log; \
+	    grep -q "^PASS scan-enable-tree" $$log || status=1; \
+	done; exit $$status
 
 # Every view against the flat block, mode by mode and corner by
 # corner, each side in a session of its own. VIEW_LIB_DIR can point
@@ -516,7 +542,7 @@ scan-power:
 SIGNOFF_FLAGS ?=
 
 SIGNOFF_CHECKS = scan-check mbist-check reset-check reset-check-netlist check-routed hold-area scan-power clock-report \
-                 chain-crossings check-views check-abstract reset-tree-report area-report
+                 chain-crossings check-views check-abstract reset-tree-report scan-enable-report area-report
 
 .PHONY: signoff
 
