@@ -276,6 +276,15 @@ shift or capture. The scan ports are false paths in every mode except
 ``shift``, because ``scan_en`` is 0 and ``scan_out`` is strobed only while
 shifting. Each such line of the constraints carries its reason.
 
+The tester drives ``clk``, ``ring_clk`` and ``tck`` from one waveform in
+shift and capture, with up to 1.0 ns of skew between the three pins,
+which the shift constraints add to the uncertainty between the clocks.
+It changes ``scan_en`` only while every clock is low, at least 20 ns
+(half the shift period) before the next rising edge of any clock, and
+pulses the capture clocks only after that edge's shift cycle has ended.
+The shift mode's input budget on ``scan_en`` times this change to every
+SE pin and clock gate.
+
 The kit's fast SRAM view is characterized at 1.32 V and -55 C and the fast
 standard-cell view at 1.32 V and -40 C. The fast corner pairs the two.
 
@@ -313,8 +322,9 @@ instead of recirculating their value. The table lists them.
                        ``ring_clk``)                       reload after reset
    ==================  ==================================  ===========================
 
-With the 11 pipeline and test gates the block has 32 clock gates. In test
-mode every gate is open. The store's slot fields and configuration copies
+With the 11 pipeline and test gates the block has 32 clock gates. Every
+gate is open while ``scan_en`` is 1 (from release 2.1; up to release 2.0
+``test_mode`` opened them, section 8.2). The store's slot fields and configuration copies
 stay on the free clock and load through an enable, because sign-off's RTL
 reader builds an array written from several gated processes as a memory
 that it cannot map. The ring's shift register also stays on the free
@@ -825,7 +835,7 @@ domain with a reset. In release 1.0 only the one-period recovery bound
 applied, and repair built a string of about 20 buffers, 4.07 ns long
 (Gapan-DLU Design Review, F1). The layout constraints give the reset net
 a delay limit of 2.0 ns from the synchronizer to every reset pin, as they
-do for ``scan_en``, so that repair builds a tree. Of the 5,117 flops, 348
+give ``scan_en`` a limit of 5.0 ns, so that repair builds a tree. Of the 5,117 flops, 348
 have a reset and the others tie their reset pins high. About 300 of the
 348 are in the core domain, so a tree of fanout 8 is three levels deep,
 and it must reach from the west strip to the east strip. The sign-off
@@ -1238,17 +1248,39 @@ test enable back on ``test_mode`` in the routed netlist must fail it.
 8.6 Macro power
 ---------------
 
-Sign-off gave the twelve macros 0.55 mW in release 2.0, against about
-3.7 mW of reads (18,256 reads at 21.95 pJ in the workload's 14,336
-cycles) expected in section 7.2. ``B_MEN`` and ``B_REN`` are both driven
-by the bank's read enable, and a power analysis that takes the
-probability of the Liberty condition ``B_MEN & !B_WEN & B_REN`` as the
-product of its pins' duties counts a read at about 1.1% of the cycles,
-where the bank reads on 10.6%. Writes on ``A_CLK`` are counted the same
-way. The workload's macro power is therefore also computed from the
-bench's read and write counts and the Liberty energies of sign-off's
-power corner and given beside sign-off's figure; the chip's power
-budget takes the larger.
+Sign-off's power check gave the twelve macros 0.55 mW of the 31.59 mW
+of run 31 (release 2.0), against about 4 mW expected in section 7.2.
+The clock pins of ``RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib``
+charge a read (21.95 pJ) only under ``B_MEN & !B_WEN & B_REN`` and a
+write (28.01 pJ) only under ``A_MEN & A_WEN & !A_REN``, and the timer
+takes the probability of such a condition as the product of the pins'
+duties. ``dlu_bank`` drives both enables of a port from one signal, so
+in bank 0 the read condition is counted on 1.6% of the cycles instead of
+the 12.7% on which it holds, and the write condition on 0.01% instead
+of 1.0%. This was shown on one macro by timing it alone with sign-off's
+Liberty and bank 0's activity, which gave the same internal power to
+the last digit.
+
+.. table:: Macro power of the workload window of run 31
+
+   ==========================  ===============  =============  ==========
+   Part                        Count            Energy         Power
+   ==========================  ===============  =============  ==========
+   reads                       12,388           21.9513 pJ     3.71 mW
+   writes                      1,152            28.0075 pJ     0.44 mW
+   other pins, nets, leakage                                   0.09 mW
+   total, from counts                                          4.24 mW
+   total, sign-off                                             0.55 mW
+   ==========================  ===============  =============  ==========
+
+The window of 73,278 ns holds 12,388 reads and 1,152 writes, counted in
+the RTL bench. The bench has written its last beat 19.5 us into the
+window, so at a sustained input rate, with 652 reads and 192 writes per
+514-cycle detection, the macros draw about 5.2 mW (3.70 mW of reads and
+1.39 mW of writes). With the counted figure the workload power of run 31
+would be 35.3 mW. The chip's power budget should take 5.2 mW for the
+macros, and sign-off's figure is given beside it in the README and the
+integration notes.
 
 8.7 What could go wrong
 -----------------------
