@@ -88,7 +88,8 @@ while {[llength $pending]} {
     }
 }
 
-set port_arrival [arrival $port max]
+set port_early [arrival $port min]
+set port_late  [arrival $port max]
 set enable_pins 0
 set deepest 0
 set earliest ""
@@ -101,9 +102,9 @@ foreach item $sinks {
     incr enable_pins
     set early [arrival $pin min]
     set late  [arrival $pin max]
-    if {$early eq "" || $late eq "" || $port_arrival eq ""} { incr untimed; continue }
-    set early [expr {$early - $port_arrival}]
-    set late  [expr {$late - $port_arrival}]
+    if {$early eq "" || $late eq "" || $port_early eq "" || $port_late eq ""} { incr untimed; continue }
+    set early [expr {$early - $port_early}]
+    set late  [expr {$late - $port_late}]
     if {$earliest eq "" || $early < [lindex $earliest 0]} { set earliest [list $early [get_full_name $pin]] }
     if {$latest eq "" || $late > [lindex $latest 0]} { set latest [list $late [get_full_name $pin]] }
 }
