@@ -200,20 +200,29 @@ handoff-views: $(HANDOFF_LAYOUT)
 	    --store $(SOURCE_ROOT)rtl/dlu_store.sv --clock-mux $(SOURCE_ROOT)rtl/dlu_clock_mux.sv \
 	    --bench $(SOURCE_ROOT)tests/mbist/dlu_mbist_tb.sv --check-dir $(NETCHECK_DIR)/mbist \
 	    --design $(DESIGN_JSON) --out $(HANDOFF_DIR)/test/$(DESIGN_TOP)_bist.rst
+	$(MAKE) --no-print-directory spare-table SPARE_TABLE=$(HANDOFF_DIR)/spare_cells.rst
 	@missing=0; for file in gds/$(DESIGN_TOP).gds lef/$(DESIGN_TOP).lef netlist/$(DESIGN_TOP).v \
 	    $(foreach view,$(HANDOFF_VIEWS),lib/$(view).lib) \
 	    $(foreach corner,$(HANDOFF_CORNERS),spef/$(DESIGN_TOP)_$(corner).spef) \
 	    $(foreach mode,$(MODES),sdc/$(DESIGN_TOP)_$(mode).sdc) \
-	    test/$(DESIGN_TOP)_scan_chains.txt test/$(DESIGN_TOP)_bist.rst; do \
+	    test/$(DESIGN_TOP)_scan_chains.txt test/$(DESIGN_TOP)_bist.rst spare_cells.rst spare_cells.csv; do \
 	    if [ -s $(HANDOFF_DIR)/$$file ]; then echo "PASS handoff: $$file"; \
 	    else echo "FAIL handoff: $$file missing or empty"; missing=1; fi; \
 	done; [ $$missing -eq 0 ]
 
-.PHONY: pin-table
+.PHONY: pin-table spare-table
 
 # The pin table of the documents, regenerated from the routed DEF
 pin-table: $(FLOW_DIR)/final.gds
 	python3 scripts/pin_table.py --def $(ROUTED_DEF) --out doc/pins.rst
+
+# The spare cell groups of the routed DEF, as a table and a CSV beside
+# it. The target builds no stage.
+SPARE_TABLE ?= $(HANDOFF_DIR)/spare_cells.rst
+
+spare-table:
+	@python3 scripts/spare_table.py --def $(ROUTED_DEF) --lef $(CELL_LEF) $(SRAM_LEF) --chains $(SCAN_CHAINS) \
+	    --out $(SPARE_TABLE)
 
 # --------------------------------------------------------------
 #  Checks

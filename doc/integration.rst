@@ -347,6 +347,8 @@ DEF, the GDS and the supply taps.
                          each cell with its type, clock and active edge or level
    test/dlu_bist.rst     TAP instructions and codes, the run and read-out
                          sequence, the run length and the fail bit of each SRAM
+   spare_cells.rst       place and orientation of each spare cell group and its
+                         flop's scan chain, also as spare_cells.csv
    ====================  ==========================================================
 
 10 Estimates and Checks Not Run
