@@ -3,7 +3,8 @@
 # ============================================================
 #
 # Run by make picture. Signal wires are left out.
-# Given def and base_def, the cells that def adds are marked.
+# Given def, the spare cell groups that it places are outlined, and
+# given base_def as well, the cells that def adds are marked.
 
 import os
 import re
@@ -28,14 +29,17 @@ for path in (gds, def_file, base_def):
         fail(f"missing input {path}")
 if not gds or not png:
     fail("gds and png must be given")
-if (def_file is None) != (base_def is None):
-    fail("def and base_def go together")
+if base_def is not None and def_file is None:
+    fail("base_def needs def")
 
 # Masters left out of the cell area and of the added cells
 FILLERS = re.compile(r"^sg13g2_(fill|decap)")
 MACRO_PREFIX = "RM_IHPSG13"
 TOP_METALS = {"TopMetal1": (126, 0), "TopMetal2": (134, 0)}
 MARK_UM = 24.0
+SPARE_MARK_UM = 30.0
+SPARE_LINE_UM = 6.0
+SPARE_NAME = re.compile(r"^spare_(\d+)_")
 
 
 # --------------------------------------------------------------
@@ -73,9 +77,19 @@ def components(path):
 
 
 added = []
+spares = {}
 if def_file:
-    base = components(base_def)
     current = components(def_file)
+    for name, value in current.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            spares.setdefault(int(match.group(1)), []).append(value)
+    if spares:
+        print(f"layout_picture: {len(spares)} spare groups in {def_file}")
+    else:
+        print(f"layout_picture: no spare cells in {def_file}")
+if base_def:
+    base = components(base_def)
     added = [value for name, value in sorted(current.items()) if name not in base and not FILLERS.match(value[0])]
     removed = sum(1 for name, value in base.items() if name not in current and not FILLERS.match(value[0]))
     print(f"layout_picture: {len(added)} cells added, {removed} removed against {base_def}")
@@ -129,6 +143,22 @@ for _, x, y in added:
     marks.insert(pya.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
 add("added", marks)
 
+# Each group is outlined by a square of at least SPARE_MARK_UM that
+# holds its whole row of cells.
+line = int(SPARE_LINE_UM / dbu)
+frames = pya.Region()
+for group in spares.values():
+    boxes = pya.Box()
+    for master, x, y in group:
+        corner = pya.Point(int(x / dbu), int(y / dbu))
+        master_cell = source.cell(master)
+        size = master_cell.bbox() if master_cell else pya.Box()
+        boxes += pya.Box(corner, corner + pya.Vector(size.width(), size.height()))
+    half = max(int(SPARE_MARK_UM / dbu), boxes.width(), boxes.height()) // 2 + line
+    square = pya.Box(boxes.center().x - half, boxes.center().y - half, boxes.center().x + half, boxes.center().y + half)
+    frames.insert(pya.Region(square) - pya.Region(square.enlarged(-line, -line)))
+add("spares", frames)
+
 
 # --------------------------------------------------------------
 #  Drawing
@@ -142,6 +172,7 @@ styles = [
     ("TopMetal1", 0xf2b45a, 0xf2b45a),
     ("TopMetal2", 0x6fbf7f, 0x6fbf7f),
     ("added",     0xe00000, 0x600000),
+    ("spares",    0xd000d0, 0xd000d0),
 ]
 
 view = pya.LayoutView()
