@@ -30,6 +30,8 @@ CLASSES = [
     "tie cells",
     "antenna diodes",
     "scan stitching",
+    "scan_en tree",
+    "spare cells",
 ]
 OUTSIDE = ["fill", "decap", "tap"]
 
@@ -46,11 +48,14 @@ UNNAMED = {
     "tie cells": "ties",
     "antenna diodes": "antenna diodes",
     "scan stitching": "scan stitching",
+    "scan_en tree": "scan_en tree",
+    "spare cells": "spare cells",
 }
 
 BUFFER = re.compile(r"sg13g2_(buf|inv)_\d+$")
 DELAY = re.compile(r"sg13g2_dlygate\w+$")
 AUTO_NAME = re.compile(r"_\d+_(_\d+)?$")
+SCAN_ENABLE_TREE = re.compile(r"scan_en_((core|slow)_\d+_\d+|delay_\d+)$")
 
 
 def fail(message):
@@ -201,6 +206,13 @@ def classify(name, master, synthesized, clock_drivers):
         return "decap"
     if "tap" in master.lower() or name.upper().startswith("TAP_"):
         return "tap"
+
+    # Spares and the scan_en tree go by name, ahead of the classes
+    # that their masters and the scan_ prefix would give.
+    if name.startswith("spare_"):
+        return "spare cells"
+    if SCAN_ENABLE_TREE.match(name):
+        return "scan_en tree"
     if master == "sg13g2_antennanp":
         return "antenna diodes"
     if master.startswith("sg13g2_sdfrbpq_"):
@@ -235,6 +247,8 @@ def classify(name, master, synthesized, clock_drivers):
 
 
 def unit_of(name, cell_class):
+    if cell_class in ("spare cells", "scan_en tree"):
+        return UNNAMED[cell_class]
     if name.startswith("scan_"):
         return UNNAMED["scan stitching"]
     if "." in name:
