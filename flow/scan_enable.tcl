@@ -51,7 +51,7 @@ proc enable_branch {branch items masters size top_size} {
         foreach cluster [enable_clusters $items $size] {
             set name "scan_en_${branch}_${level}_$index"
             set buffer [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block "${name}_out"]
             foreach item $cluster {
                 set iterm [lindex $item 2]
                 $iterm disconnect
@@ -111,7 +111,7 @@ proc build_scan_enable_tree {masters size delay_master delay_count slow_roots po
     for {set index 0} {$index < $delay_count} {incr index} {
         set cell [odb::dbInst_create $block $master "scan_en_delay_$index"]
         [$cell findITerm A] connect $previous
-        set previous [odb::dbNet_create $block "scan_en_delay_$index"]
+        set previous [odb::dbNet_create $block "scan_en_delay_${index}_out"]
         [$cell findITerm X] connect $previous
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
@@ -149,7 +149,7 @@ proc repeat_scan_enable_nets {max_length} {
     set held {}
     foreach net [$block getNets] {
         set name [$net getName]
-        set upper [expr {$net eq $root_net || [regexp {^scan_en_(core|slow)_([2-9]|[1-9]\d+)_\d+$} $name]}]
+        set upper [expr {$net eq $root_net || [regexp {^scan_en_(core|slow)_([2-9]|[1-9]\d+)_\d+_out$} $name]}]
         if {$upper || [$net isDoNotTouch]} continue
         $net setDoNotTouch 1
         lappend held $net

@@ -160,7 +160,7 @@ proc spare_group {index row left cells ties clock_net enable_net} {
     set per_tie [expr {int(ceil([llength $inputs] / double([llength $low_ties])))}]
     set position 0
     foreach name $low_ties {
-        set net [odb::dbNet_create $block "spare_${index}_$name"]
+        set net [odb::dbNet_create $block "spare_${index}_${name}_out"]
         [[dict get $made $name] findITerm L_LO] connect $net
         foreach iterm [lrange $inputs $position [expr {$position + $per_tie - 1}]] { $iterm connect $net }
         incr position $per_tie
