@@ -380,9 +380,19 @@ proc fold_scan_links {order_file depth_limit delay_cell hold_margin fanout_limit
         if {$depth eq "" || $depth <= $allowed} continue
 
         set holds [lmap cell $own { expr {[regexp {^hold\d+$} [$cell getName]] ? $cell : [continue]} }]
-        set room  [expr {$allowed - [llength $own] + [llength $holds]}]
-        if {$room < 1} { incr stuck; continue }
+        set others [lmap cell $own { expr {[regexp {^hold\d+$} [$cell getName]] ? [continue] : $cell} }]
+
+        # Setup repair can string more buffers than the limit on a
+        # link of its own: the surplus nearest the sink goes.
+        set surplus [expr {[llength $others] - $allowed}]
+        if {$surplus > 0} {
+            remove_buffers [get_cells [lmap cell [lrange $others 0 [expr {$surplus - 1}]] { $cell getName }]]
+            set others [lrange $others $surplus end]
+        }
+        set room [expr {$allowed - [llength $others]}]
+        if {$room < 1 && [llength $holds]} { incr stuck; continue }
         if {[llength $holds]} { remove_buffers [get_cells [lmap cell $holds { $cell getName }]] }
+        if {$room < 1} { incr folded; continue }
 
         lassign [scan_link_path $sink_pin $source_net] own depth
         set top [expr {[llength $own] ? [[lindex $own end] findITerm A] : $sink_pin}]

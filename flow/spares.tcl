@@ -3,9 +3,10 @@
 # ==============================================================
 
 # Group centres on a square grid over the core. A centre that falls
-# on a macro or its halo moves up or down its column to the nearest
-# point with standard-cell rows, and one that lands within half a
-# pitch of an earlier centre is dropped.
+# on a macro, or within the clearance above or below it where its pins
+# are, moves up or down its column to the nearest point with
+# standard-cell rows, and one that lands within half a pitch of an
+# earlier centre is dropped.
 proc spare_centres {pitch clearance} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -17,8 +18,7 @@ proc spare_centres {pitch clearance} {
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        lappend blocked [list [expr {[$box xMin] - $keep}] [expr {[$box yMin] - $keep}] \
-                              [expr {[$box xMax] + $keep}] [expr {[$box yMax] + $keep}]]
+        lappend blocked [list [$box xMin] [expr {[$box yMin] - $keep}] [$box xMax] [expr {[$box yMax] + $keep}]]
     }
     set low_y  [expr {[$core yMin] + $keep}]
     set high_y [expr {[$core yMax] - $keep}]
