@@ -29,6 +29,20 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_slew $cts_max_slew
 set_dont_touch [get_cells spare_*_flop]
 
+# Each root buffer moves to its clock pin, so that the port drives a
+# short wire. The timing views lump a port's load, and a root placed
+# 340 um up the west strip put tck's arcs 10 ps off the block.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+foreach port {clk ring_clk tck} {
+    set loads [[[$block findBTerm $port] getNet] getITerms]
+    if {[llength $loads] != 1} { error "clock port $port drives [llength $loads] pins, not its root buffer alone" }
+    set root [[lindex $loads 0] getInst]
+    set pin  [[$block findBTerm $port] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
+    $root setLocation $x [$core yMin]
+}
+
 # --------------------------------------------------------------
 #  Memory clock branch
 # --------------------------------------------------------------
