@@ -55,7 +55,7 @@ UNNAMED = {
 BUFFER = re.compile(r"sg13g2_(buf|inv)_\d+$")
 DELAY = re.compile(r"sg13g2_dlygate\w+$")
 AUTO_NAME = re.compile(r"_\d+_(_\d+)?$")
-SCAN_ENABLE_TREE = re.compile(r"scan_en_((core|slow)_\d+_\d+|delay_\d+)$")
+SCAN_ENABLE_TREE = re.compile(r"scan_en_((core|slow)_\d+_\d+|delay_\d+|repeat_\d+)$")
 
 
 def fail(message):
