@@ -38,6 +38,27 @@ proc enable_pin_location {iterm} {
     list $x $y
 }
 
+proc enable_spread {buffer parent_x parent_y} {
+    set children {}
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match scan_en_* [[$iterm getInst] getName]]} {
+            lappend children [$iterm getInst]
+        }
+    }
+    if {![llength $children]} return
+    set x 0
+    set y 0
+    foreach child $children {
+        lassign [$child getLocation] child_x child_y
+        incr x $child_x
+        incr y $child_y
+    }
+    set x [expr {($x / [llength $children] + $parent_x) / 2}]
+    set y [expr {($y / [llength $children] + $parent_y) / 2}]
+    $buffer setLocation $x $y
+    foreach child $children { enable_spread $child $x $y }
+}
+
 # Buffers the load pins level by level, the leaves first, until at
 # most top_size drivers remain. Returns their input pins as items.
 proc enable_branch {branch items masters size top_size} {
@@ -121,16 +142,21 @@ proc build_scan_enable_tree {masters size delay_master delay_count slow_roots po
         if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
         $iterm connect $previous
     }
-    # The core branch's top buffers move halfway toward the port
-    # buffer, which shortens the longest net of the tree.
-    lassign [$port_buffer getLocation] root_x root_y
     foreach item $core_top {
         set iterm [lindex $item 2]
         if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
         $iterm connect $root_net
-        set buffer [$iterm getInst]
-        lassign [$buffer getLocation] x y
-        $buffer setLocation [expr {($x + $root_x) / 2}] [expr {($y + $root_y) / 2}]
+    }
+
+    # Every buffer above the leaves moves halfway from the centre of
+    # its loads toward its driver, so that the way from the port to a
+    # far corner is shared out over the levels.
+    lassign [$port_buffer getLocation] root_x root_y
+    foreach item $core_top {
+        enable_spread [[lindex $item 2] getInst] $root_x $root_y
+    }
+    foreach item $slow_top {
+        enable_spread [[lindex $item 2] getInst] $x $y
     }
     puts "scan enable: port buffer drives [llength [$root_net getITerms]] pins less its own"
 }
