@@ -158,20 +158,19 @@ if {$sdc_mode eq "shift"} {
 
 if {$sdc_mode eq "flow"} {
     # The layout flow leaves scan_en free, so that shift paths are
-    # repaired at the core period. Its tree is held to a delay limit
-    # here, so that repair builds a tree and not a chain; the budget
-    # itself belongs to the shift mode, and its hold to the ECO.
+    # repaired at the core period. The placement stage builds its tree
+    # and holds it from repair, and the limit here keeps the tree's
+    # delay in view; the budget itself belongs to the shift mode.
     set_max_delay 5.0 -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
 
     # The core reset leaves the synchronizer for about 200 reset pins
-    # all over the die. One core period let repair string some twenty
-    # buffers in series (4.1 ns, 0.39 ns slew at the last flop), so the
-    # flow bounds it here and repair builds a tree. The 3.0 ns count
-    # from the clock edge at stage2 and hold clock-to-Q, recovery and
-    # uncertainty, which leaves about 2.0 ns for the tree. A tighter
-    # bound gave repair a deeper tree, not a faster one. Sign-off keeps
-    # the recovery and removal checks at the core period.
+    # all over the die. The placement stage builds its tree, since
+    # repair under a bound gave 1.8 to 2.2 ns from run to run against
+    # the 2.0 ns of the plan. The 3.0 ns count from the clock edge at
+    # stage2 and hold clock-to-Q, recovery and uncertainty, which
+    # leaves about 2.0 ns for the tree. Sign-off keeps the recovery and
+    # removal checks at the core period.
     set_max_delay 3.0 -from [get_cells {u_reset_sync.stage2*}]
 }
 

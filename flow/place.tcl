@@ -37,10 +37,12 @@ set_dont_touch $scan_en_net
 
 place_spare_groups $spare_pitch $spare_clearance $spare_cells $spare_ties clk
 
-# The scan enable gets a tree of its own after stitching, so timing
-# driven placement must not buffer it first.
+# The scan enable and the core reset get trees of their own after
+# stitching, so timing driven placement must not buffer them first.
 set scan_en_loads [get_nets [[buffered_input_net scan_en] getName]]
 set_dont_touch $scan_en_loads
+set core_reset [get_nets -of_objects [get_pins $reset_source/X]]
+set_dont_touch $core_reset
 
 # --------------------------------------------------------------
 #  Global placement
@@ -48,6 +50,7 @@ set_dont_touch $scan_en_loads
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 unset_dont_touch $scan_en_loads
+unset_dont_touch $core_reset
 
 # --------------------------------------------------------------
 #  Scan chains
@@ -68,6 +71,12 @@ build_scan_enable_tree $enable_buffers $fanout_limit $enable_delay_cell $enable_
 estimate_parasitics -placement
 repeat_scan_enable_nets $enable_repeat_length
 hold_scan_enable_tree
+
+# --------------------------------------------------------------
+#  Core reset tree
+# --------------------------------------------------------------
+
+build_reset_tree $reset_source $reset_buffers $fanout_limit
 global_connect
 
 # The spare flops are wired now, so repair may not change them

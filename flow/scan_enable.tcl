@@ -1,11 +1,11 @@
 # ==============================================================
-#  scan_enable.tcl   Buffer tree of the scan enable net
+#  scan_enable.tcl   Buffer trees of the scan enable and core reset
 # ==============================================================
 
 # Cuts the items (x y payload) into clusters of at most size items,
 # as few as the count allows, by halving at the median of the longer
 # side.
-proc enable_clusters {items size} {
+proc tree_clusters {items size} {
     set count [llength $items]
     if {$count <= $size} { return [list $items] }
 
@@ -17,11 +17,11 @@ proc enable_clusters {items size} {
 
     set clusters [expr {($count + $size - 1) / $size}]
     set first [expr {($clusters / 2) * $size}]
-    return [concat [enable_clusters [lrange $sorted 0 [expr {$first - 1}]] $size] \
-                   [enable_clusters [lrange $sorted $first end] $size]]
+    return [concat [tree_clusters [lrange $sorted 0 [expr {$first - 1}]] $size] \
+                   [tree_clusters [lrange $sorted $first end] $size]]
 }
 
-proc enable_centre {items} {
+proc tree_centre {items} {
     set count [llength $items]
     set x 0
     set y 0
@@ -32,16 +32,19 @@ proc enable_centre {items} {
     list [expr {$x / $count}] [expr {$y / $count}]
 }
 
-proc enable_pin_location {iterm} {
+proc tree_pin_location {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} { lassign [[$iterm getInst] getLocation] x y }
     list $x $y
 }
 
-proc enable_spread {buffer parent_x parent_y} {
+# Every buffer above the leaves moves halfway from the centre of its
+# loads toward its driver, so that the way from the root to a far
+# corner is shared out over the levels.
+proc tree_spread {prefix buffer parent_x parent_y} {
     set children {}
     foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [string match scan_en_* [[$iterm getInst] getName]]} {
+        if {[$iterm isInputSignal] && [string match ${prefix}_* [[$iterm getInst] getName]]} {
             lappend children [$iterm getInst]
         }
     }
@@ -56,12 +59,12 @@ proc enable_spread {buffer parent_x parent_y} {
     set x [expr {($x / [llength $children] + $parent_x) / 2}]
     set y [expr {($y / [llength $children] + $parent_y) / 2}]
     $buffer setLocation $x $y
-    foreach child $children { enable_spread $child $x $y }
+    foreach child $children { tree_spread $prefix $child $x $y }
 }
 
 # Buffers the load pins level by level, the leaves first, until at
 # most top_size drivers remain. Returns their input pins as items.
-proc enable_branch {branch items masters size top_size} {
+proc tree_levels {prefix items masters size top_size} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
     set level 0
@@ -69,8 +72,8 @@ proc enable_branch {branch items masters size top_size} {
         set master [$db findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
         set next {}
         set index 0
-        foreach cluster [enable_clusters $items $size] {
-            set name "scan_en_${branch}_${level}_$index"
+        foreach cluster [tree_clusters $items $size] {
+            set name "${prefix}_${level}_$index"
             set buffer [odb::dbInst_create $block $master $name]
             set net [odb::dbNet_create $block "${name}_out"]
             foreach item $cluster {
@@ -79,14 +82,14 @@ proc enable_branch {branch items masters size top_size} {
                 $iterm connect $net
             }
             [$buffer findITerm X] connect $net
-            lassign [enable_centre $cluster] x y
+            lassign [tree_centre $cluster] x y
             $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
             $buffer setPlacementStatus PLACED
             set input [$buffer findITerm A]
             lappend next [list $x $y $input]
             incr index
         }
-        puts "scan enable: $branch level $level, [llength $next] buffers"
+        puts "tree: $prefix level $level, [llength $next] buffers"
         set items $next
         incr level
     }
@@ -110,7 +113,7 @@ proc build_scan_enable_tree {masters size delay_master delay_count slow_roots po
     set slow {}
     foreach iterm [$root_net getITerms] {
         if {![$iterm isInputSignal]} continue
-        lassign [enable_pin_location $iterm] x y
+        lassign [tree_pin_location $iterm] x y
         set clock [[$iterm getInst] findITerm CLK]
         set root [expr {$clock eq "NULL" ? "" : [clock_root $clock]}]
         if {$root in $slow_roots} {
@@ -121,13 +124,13 @@ proc build_scan_enable_tree {masters size delay_master delay_count slow_roots po
     }
     puts "scan enable: [llength $core] core pins, [llength $slow] tck and ring_clk pins"
 
-    set core_top [enable_branch core $core $masters $size [expr {$size - 1}]]
-    set slow_top [enable_branch slow $slow $masters $size 1]
+    set core_top [tree_levels scan_en_core $core $masters $size [expr {$size - 1}]]
+    set slow_top [tree_levels scan_en_slow $slow $masters $size 1]
 
     # Delay head of the slow branch, from the port buffer's net
     if {![llength $slow_top]} { error "scan enable: no pin clocked by $slow_roots" }
     set previous $root_net
-    lassign [enable_centre $slow_top] x y
+    lassign [tree_centre $slow_top] x y
     set master [$db findMaster $delay_master]
     for {set index 0} {$index < $delay_count} {incr index} {
         set cell [odb::dbInst_create $block $master "scan_en_delay_$index"]
@@ -148,15 +151,12 @@ proc build_scan_enable_tree {masters size delay_master delay_count slow_roots po
         $iterm connect $root_net
     }
 
-    # Every buffer above the leaves moves halfway from the centre of
-    # its loads toward its driver, so that the way from the port to a
-    # far corner is shared out over the levels.
     lassign [$port_buffer getLocation] root_x root_y
     foreach item $core_top {
-        enable_spread [[lindex $item 2] getInst] $root_x $root_y
+        tree_spread scan_en [[lindex $item 2] getInst] $root_x $root_y
     }
     foreach item $slow_top {
-        enable_spread [[lindex $item 2] getInst] $x $y
+        tree_spread scan_en [[lindex $item 2] getInst] $x $y
     }
     puts "scan enable: port buffer drives [llength [$root_net getITerms]] pins less its own"
 }
@@ -214,4 +214,40 @@ proc hold_scan_enable_tree {} {
     }
     $root_net setDoNotTouch 1
     [[lindex [[scan_port_net scan_en] getITerms] 0] getInst] setDoNotTouch 1
+}
+
+# The core reset leaves the synchronizer's bypass mux for every reset
+# pin of the core domain through a tree of fanout 8 below one root
+# buffer beside the mux. Repair leaves it as built.
+proc build_reset_tree {source_pattern masters size} {
+    set block [ord::get_db_block]
+    set mux [$block findInst $source_pattern]
+    if {$mux eq "NULL"} { error "reset tree: no $source_pattern" }
+    set root_net [[$mux findITerm X] getNet]
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [tree_pin_location $iterm] x y
+        lappend loads [list $x $y $iterm]
+    }
+    puts "reset tree: [llength $loads] pins"
+
+    set top [tree_levels core_reset $loads $masters $size 1]
+    set iterm [lindex $top 0 2]
+    $iterm connect $root_net
+    lassign [$mux getLocation] mux_x mux_y
+    [$iterm getInst] setLocation $mux_x $mux_y
+    foreach child_iterm [[[[$iterm getInst] findITerm X] getNet] getITerms] {
+        set child [$child_iterm getInst]
+        if {[$child_iterm isInputSignal] && [string match core_reset_* [$child getName]]} {
+            tree_spread core_reset $child $mux_x $mux_y
+        }
+    }
+
+    foreach inst [$block getInsts] {
+        if {![string match core_reset_* [$inst getName]]} continue
+        $inst setDoNotTouch 1
+        [[$inst findITerm X] getNet] setDoNotTouch 1
+    }
+    $root_net setDoNotTouch 1
 }

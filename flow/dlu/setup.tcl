@@ -42,6 +42,10 @@ set enable_delay_count 2
 set enable_slow_roots  {tck ring_clk}
 set enable_repeat_length 2000
 
+# Core reset tree from the synchronizer's bypass mux
+set reset_source       u_reset_sync.u_bypass
+set reset_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # --------------------------------------------------------------
 #  Spare cells
 # --------------------------------------------------------------
