@@ -108,6 +108,8 @@ module dlu_tb;
   endtask
 
   task automatic finish_run();
+    -> memory_report;
+    wait (memory_reported);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -400,12 +402,143 @@ module dlu_tb;
 
   always @(posedge clk) begin
     cycle++;
+    edge_time = $realtime;
     #(0.2 * period_ns);
     source_step();
     sink_step();
     #(0.2 * period_ns);
     sample_step();
+    memory_step();
   end
+
+  // ==========================================================
+  //  Memory reads
+  // ==========================================================
+
+  // Each bank's rd_en and rd_addr reach its macro as B_MEN, B_REN and
+  // B_ADDR, and the macro model logs the edge and address of every
+  // functional read and the edge of every write. A bank reads again
+  // only when its word changes, except in the first cycle of a sweep and
+  // the first cycle after a gap, where dlu_hyp reads every bank. Such a
+  // cycle is the only one in which all twelve banks read after a cycle
+  // without any read, so it is recognized at the pins. A sweep keeps its
+  // slot in rd_addr[7:4], so a restart on the same slot resumes it.
+  localparam int BANKS = sram_access_pkg::BANKS;
+
+  realtime          edge_time;
+  logic [BANKS-1:0] reads_before;
+  bit               sweep_open;
+  int               sweep_count;
+  logic [3:0]       sweep_slot;
+  logic [7:0]       last_address [BANKS];
+  int               sweep_reads  [BANKS];
+  longint           read_total   [BANKS];
+  longint           write_total  [BANKS];
+
+  task automatic memory_reset();
+    reads_before = '0;
+    sweep_open   = 1'b0;
+    sweep_count  = 0;
+    sweep_slot   = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      last_address[b] = '0;
+      sweep_reads[b]  = 0;
+      read_total[b]   = 0;
+      write_total[b]  = 0;
+    end
+  endtask
+
+  task automatic memory_models_present();
+    for (int b = 0; b < BANKS; b++)
+      if (!sram_access_pkg::present[b])
+        fail($sformatf("READ FAIL: no memory model logs the accesses of bank %0d", b));
+  endtask
+
+  // The models register their banks at time 0
+  initial begin
+    edge_time = -1.0;
+    memory_reset();
+    #1;
+    memory_models_present();
+  end
+
+  task automatic sweep_end();
+    string counts;
+    if (sweep_open && verbose) begin
+      counts = "";
+      for (int b = 0; b < BANKS; b++)
+        counts = {counts, $sformatf(" %0d", sweep_reads[b])};
+      $display("sweep %0d, slot %0d: reads per bank%s", sweep_count, sweep_slot, counts);
+    end
+    for (int b = 0; b < BANKS; b++)
+      sweep_reads[b] = 0;
+    sweep_open = 1'b0;
+  endtask
+
+  task automatic memory_step();
+    logic [BANKS-1:0] reading;
+    logic [7:0]       address;
+    bit               restart;
+
+    // Core reset ends every sweep
+    if (rst_n !== 1'b1) begin
+      sweep_end();
+      reads_before = '0;
+      return;
+    end
+
+    for (int b = 0; b < BANKS; b++) begin
+      reading[b] = (sram_access_pkg::read_time[b] == edge_time);
+      if (sram_access_pkg::write_time[b] == edge_time)
+        write_total[b]++;
+    end
+
+    restart = (&reading) && (reads_before == '0);
+    if (restart && !(sweep_open && sram_access_pkg::read_address[0][7:4] == sweep_slot)) begin
+      sweep_end();
+      sweep_open = 1'b1;
+      sweep_count++;
+      sweep_slot = sram_access_pkg::read_address[0][7:4];
+    end
+
+    for (int b = 0; b < BANKS; b++) begin
+      if (!reading[b])
+        continue;
+      address = sram_access_pkg::read_address[b];
+      if (!sweep_open)
+        fail($sformatf("READ FAIL: bank %0d read address %0d outside a sweep", b, address));
+      else if (!restart && address == last_address[b])
+        fail($sformatf("READ FAIL: bank %0d read address %0d again in sweep %0d", b, address, sweep_count));
+      last_address[b] = address;
+      sweep_reads[b]++;
+      read_total[b]++;
+    end
+    reads_before = reading;
+  endtask
+
+  // Totals come from a process of their own, since the simulator
+  // inlines finish_run into every test and the copies add up.
+  event memory_report;
+  bit   memory_reported = 1'b0;
+
+  always @(memory_report) begin
+    sweep_end();
+    memory_totals();
+    memory_reported = 1'b1;
+  end
+
+  task automatic memory_totals();
+    longint reads;
+    longint writes;
+    reads  = 0;
+    writes = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      $display("memory bank %2d: %6d reads %6d writes", b, read_total[b], write_total[b]);
+      reads  += read_total[b];
+      writes += write_total[b];
+    end
+    $display("memory total:   %6d reads %6d writes in %0d sweeps", reads, writes, sweep_count);
+  endtask
 
   // Test threads act at 0.3 of the period, after the driver has taken
   // account of the edge and before the monitor samples the outputs.

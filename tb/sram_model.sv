@@ -1,8 +1,20 @@
 // ============================================================
-//  sram_model.sv   Two-port 256x32 SRAM with rules and faults
+//  sram_model.sv   Two-port 256x32 SRAM with rules, faults and access log
 // ============================================================
 
 `timescale 1ns/1ps
+
+// Latest functional access of each store bank, for the testbench
+package sram_access_pkg;
+
+  localparam int BANKS = 12;
+
+  bit         present      [BANKS] = '{default: 1'b0};
+  realtime    read_time    [BANKS] = '{default: -1.0};
+  logic [7:0] read_address [BANKS] = '{default: 8'd0};
+  realtime    write_time   [BANKS] = '{default: -1.0};
+
+endpackage
 
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input  logic        A_CLK,
@@ -100,6 +112,33 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
                  fault_bit, fault_address, fault_value, path);
     end
     fault_mask = faulty ? (32'd1 << fault_bit) : 32'd0;
+  end
+
+  // ----------------------------------------------------------
+  //  Access log
+  // ----------------------------------------------------------
+
+  // The bank is the number after g_bank in the instance path, found in
+  // the RTL hierarchy and in the flattened names of a netlist alike.
+  int bank = -1;
+
+  initial begin
+    string path;
+    int    start;
+    path  = letters_and_digits($sformatf("%m"));
+    start = -1;
+    for (int k = 0; k + 5 <= path.len(); k++)
+      if (start < 0 && path.substr(k, k + 4) == "gbank")
+        start = k + 5;
+    if (start >= 0 && start < path.len() && path[start] >= "0" && path[start] <= "9") begin
+      bank = 0;
+      for (int k = start; k < path.len() && path[k] >= "0" && path[k] <= "9"; k++)
+        bank = 10 * bank + (path[k] - "0");
+    end
+    if (bank >= 0 && bank < sram_access_pkg::BANKS)
+      sram_access_pkg::present[bank] = 1'b1;
+    else
+      bank = -1;
   end
 
   function automatic logic [31:0] stored(logic [7:0] address, logic [31:0] word);
@@ -252,6 +291,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       a_read_time = $realtime;
     a_time = $realtime;
     a_edges++;
+    if (bank >= 0 && A_BIST_EN === 1'b0 && a_write)
+      sram_access_pkg::write_time[bank] = $realtime;
 
     if (a_edges >= 2 && b_edges >= 2 && collision()) begin
       violation(collision_text());
@@ -297,6 +338,10 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       b_read_time = $realtime;
     b_time = $realtime;
     b_edges++;
+    if (bank >= 0 && B_BIST_EN === 1'b0 && b_read) begin
+      sram_access_pkg::read_time[bank]    = $realtime;
+      sram_access_pkg::read_address[bank] = b_addr;
+    end
 
     if (a_edges >= 2 && b_edges >= 2 && collision()) begin
       violation(collision_text());
