@@ -1825,8 +1825,8 @@ module dlu_tb;
     int           first_result;
     source_beat_t beat;
 
-    // The ECO bench runs on a copy of the sources, whose case files carry
-    // the sequence: +case_dir names their folder.
+    // Case files are read from tests/cases, or from the folder that
+    // +case_dir names.
     base = "tests/cases";
     void'($value$plusargs("case_dir=%s", base));
     base = {base, "/", name};
