@@ -173,3 +173,8 @@ name    = "lockup_latch_skipped_routed"
 build   = "make THREADS=4 final && python3 tests/cases/faults/skip_lockup_routed.py"
 command = "make THREADS=4 chain-crossings"
 says    = "FAIL chain 0 scan_lockup"
+
+[[fault]]
+name    = "read_every_cycle"
+patch   = "tests/cases/faults/read_every_cycle.patch"
+fails   = "bench"
