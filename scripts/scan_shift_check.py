@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================
-#  scan_shift_check.py   Scan shift simulation of every chain
+#  scan_shift_check.py   Scan shift and capture simulation of every chain
 # ==============================================================
 
 import argparse
@@ -94,17 +94,56 @@ if listed_latches != latches:
     problems.append(f"lockup latches: {len(listed_latches)} listed, {len(latches)} in the netlist")
 
 # --------------------------------------------------------------
+#  Capture flops
+# --------------------------------------------------------------
+
+# The capture test loads the result output register, which is gated on
+# pop = used[head] & finished[head] & (~m_axis_tvalid | m_axis_tready),
+# and record[0], which it loads from at head 0. A flop that resets to 1
+# may hold its value inverted, so it cannot take a pattern bit as is.
+capture_roles = [
+    ("data",     re.compile(r"u_result\.m_axis_tdata\[(\d+)\]$")),
+    ("record",   re.compile(r"u_result\.record\[0\]\[(\d+)\]$")),
+    ("used",     re.compile(r"u_result\.used\[(\d+)\]$")),
+    ("finished", re.compile(r"u_result\.finished\[(\d+)\]$")),
+    ("head",     re.compile(r"u_result\.head\[(\d+)\]$")),
+    ("valid",    re.compile(r"u_result\.m_axis_tvalid()$")),
+]
+
+placed = []
+for index, chain in enumerate(chains):
+    for position, flop in enumerate(chain["flops"]):
+        base, _, kind = flop.partition("$")
+        for role, pattern in capture_roles:
+            if match := pattern.match(base):
+                if re.search(r"_[PN]{2}1", kind):
+                    problems.append(f"capture test: {flop} resets to 1")
+                placed.append((role, int(match.group(1) or 0), index, position))
+
+roles = collections.Counter(role for role, *_ in placed)
+if not (roles["data"] > 0 and roles["record"] == roles["data"] and roles["valid"] == 1
+        and roles["used"] == roles["finished"] == 2 ** roles["head"] > 1):
+    problems.append("capture test: the chains hold " +
+                    ", ".join(f"{roles[role]} {role}" for role, _ in capture_roles) +
+                    " flops of u_result, not a whole output register and gate enable")
+
+# --------------------------------------------------------------
 #  Simulation
 # --------------------------------------------------------------
 
 os.makedirs(args.out, exist_ok=True)
 files = os.path.join(args.out, "files.f")
 log = os.path.join(args.out, "sim.log")
+capture = os.path.join(args.out, "capture.txt")
+with open(capture, "w") as out:
+    for role, bit, index, position in placed:
+        out.write(f"{role} {bit} {index} {position}\n")
 with open(files, "w") as out:
     out.write("\n".join([args.bench, args.netlist] + args.models) + "\n")
     out.write("--top dlu_scan_tb\n")
     for index, chain in enumerate(chains):
         out.write(f"+length{index}={chain['length']}\n")
+    out.write(f"+capture={capture}\n")
 
 start = time.time()
 try:
@@ -118,7 +157,9 @@ except OSError as error:
 seconds = time.time() - start
 
 result_line = re.compile(r"SCAN chain (\d+) measured (-?\d+) expected (\d+) unknown (\d+) (ok|MISMATCH)$")
+capture_line = re.compile(r"SCAN capture (hold|load): (.*) (ok|MISMATCH)$")
 measured = {}
+captured = {}
 passed = False
 for line in open(log):
     line = line.rstrip("\n")
@@ -127,6 +168,10 @@ for line in open(log):
     if match := result_line.match(line):
         index, length, expected, unknown = map(int, match.groups()[:4])
         measured[index] = (length, expected, unknown, match.group(5))
+    elif match := capture_line.match(line):
+        captured[match.group(1)] = (match.group(2), match.group(3))
+        if match.group(3) != "ok":
+            problems.append(line)
     elif line == "SCAN PASS":
         passed = True
     elif not re.match(r"SCAN (shifted \d+ cycles$|chains differ|FAIL)", line):
@@ -140,6 +185,8 @@ if not passed:
     problems.append("no SCAN PASS from the bench")
 if sorted(measured) != list(range(len(chains))):
     problems.append(f"results for chains {sorted(measured)}, expected 0 to {len(chains) - 1}")
+if sorted(captured) != ["hold", "load"]:
+    problems.append(f"capture results for {sorted(captured)}, expected hold and load")
 
 # --------------------------------------------------------------
 #  Report
@@ -152,6 +199,9 @@ for index, chain in enumerate(chains):
         problems.append(f"chain {index}: measured {length}, listed {chain['length']}, {unknown} unknown bits")
     print(f"{index:>5}  {chain['length']:>6}  {str(length):>8}  {len(chain['latches']):>7}  {str(unknown):>13}  {result}")
 
+for pattern, (text, result) in sorted(captured.items()):
+    print(f"capture {pattern}: {text} {result}")
+
 lengths = [measured[index][0] for index in measured if measured[index][0] > 0]
 if not lengths or max(lengths) - min(lengths) > 1:
     problems.append(f"measured lengths {min(lengths, default=0)} to {max(lengths, default=0)} differ by more than one")
@@ -159,6 +209,7 @@ if not lengths or max(lengths) - min(lengths) > 1:
 for problem in problems:
     print(f"  {problem}")
 summary = (f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
-           f"{len(listed_latches)} lockup latches, {seconds:.0f} s, {args.netlist}")
+           f"{len(listed_latches)} lockup latches, capture test of u_result.m_axis_tdata, "
+           f"{seconds:.0f} s, {args.netlist}")
 count = f"{len(problems)} problem{'s' if len(problems) > 1 else ''}"
 verdict(not problems, summary if not problems else f"{count}, {summary}")

@@ -4,7 +4,8 @@
 
 `timescale 1ns/1ps
 
-// Latest functional access of each store bank, for the testbench
+// Latest functional access of each store bank and latest edge with a
+// memory enable pin high, for the testbenches
 package sram_access_pkg;
 
   localparam int BANKS = 12;
@@ -13,6 +14,7 @@ package sram_access_pkg;
   realtime    read_time    [BANKS] = '{default: -1.0};
   logic [7:0] read_address [BANKS] = '{default: 8'd0};
   realtime    write_time   [BANKS] = '{default: -1.0};
+  realtime    enable_time  [BANKS] = '{default: -1.0};
 
 endpackage
 
@@ -293,6 +295,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     a_edges++;
     if (bank >= 0 && A_BIST_EN === 1'b0 && a_write)
       sram_access_pkg::write_time[bank] = $realtime;
+    if (bank >= 0 && (A_MEN === 1'b1 || A_BIST_MEN === 1'b1))
+      sram_access_pkg::enable_time[bank] = $realtime;
 
     if (a_edges >= 2 && b_edges >= 2 && collision()) begin
       violation(collision_text());
@@ -342,6 +346,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       sram_access_pkg::read_time[bank]    = $realtime;
       sram_access_pkg::read_address[bank] = b_addr;
     end
+    if (bank >= 0 && (B_MEN === 1'b1 || B_BIST_MEN === 1'b1))
+      sram_access_pkg::enable_time[bank] = $realtime;
 
     if (a_edges >= 2 && b_edges >= 2 && collision()) begin
       violation(collision_text());
