@@ -178,3 +178,9 @@ says    = "FAIL chain 0 scan_lockup"
 name    = "read_every_cycle"
 patch   = "tests/cases/faults/read_every_cycle.patch"
 fails   = "bench"
+
+[[fault]]
+name    = "gates_on_test_mode"
+build   = "python3 tests/cases/faults/gates_on_test_mode.py"
+command = "make scan-check"
+says    = "u_result.m_axis_tdata kept 0 of 64 bits"
