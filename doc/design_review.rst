@@ -289,7 +289,77 @@ made after this review and were not reviewed.
                                                                                                                capacitance)
    ====  ============================================  ========  ============================================  =====================
 
-7 Results
+7 Release 2.1 Review
+====================
+
+Section 8 of the plan, which adds spare cells, a built ``scan_en`` tree
+and the clock gates' test enable on ``scan_en``, was reviewed before the
+RTL and layout changes were merged, by a reviewer given only the
+requirements and the plan. Its findings are R3-1 to R3-11. G1 to G6 are
+the findings of the release review of release 2.0. The last column names
+what covers each in the whole sign-off run 39, or says that it is open.
+
+.. table:: Findings of the release 2.1 review
+
+   =====  ============================================  ========  ============================================  =====================
+   ID     Failing case                                  Severity  Fix                                           Covered by
+   =====  ============================================  ========  ============================================  =====================
+   R3-1   The gates now see ``scan_en`` change at       high      The tester's sequence is stated: ``scan_en``  sign-off slack
+          every shift and capture boundary, and no                changes only with every clock low, 20 ns      (shift, gating checks
+          tester sequence is given, so a capture edge             before the next edge, and capture pulses      from ``scan_en``);
+          inside a latch window could clip a pulse.               follow a full shift cycle (plan 2.3). The     capture test in make
+                                                                  shift mode times this change at every gate.   scan-check. No SDF
+                                                                                                                simulation (open)
+   R3-2   The bank capture registers load unknown       medium    The plan and the integration notes name the   not covered (open,
+          data where ``read_pending`` is 1, so their              384 bits as unknown after a capture. No       no fault grading)
+          gates' enables are only possibly detected.              fault grading or X mask list was made.
+   R3-3   The delay head was set before the tree        high      The count is set from the routed shift hold   make chain-crossings
+          existed, and three cells give less than the             at every SE pin, at the fast corner: +0.184   (scan_en hold, fast),
+          1.0 ns the plan asks.                                   ns with two cells in run 38.                  sign-off slack
+   R3-4   7.3 seems to give ``scan_en`` 2.0 ns, the     medium    7.3 now says 5.0 ns for ``scan_en``. The      make
+          target of 760 buffers and 8 levels is not               tree report fails over 760 buffers, 8         scan-enable-report
+          the plan's 639 and 7, and the tree's area               levels or 5.0 ns. The area estimate was       
+          estimate is too low.                                    corrected to the 10,600 um2 built.            
+   R3-5   Groups moved off a macro land at its pins     medium    Moved groups go to the middle of a channel,   sign-off slack and
+          or in the 10 um gaps, and the distance is               and the distance map was taken on the routed  routing, spare
+          counted across macros.                                  layout (200 um at most). Crossing a macro     distance in the run
+                                                                  column is left to Metal5 (plan 8.3).          record
+   R3-6   A fix may spend 0.376 ns of wire, more than   medium    None. A change on a path with less slack      not covered (open,
+          the worst slack of release 2.0.                         than its added wire needs the group's         no trial fix)
+                                                                  buffer or a resize. No trial change was
+                                                                  made.
+   R3-7   Spare flops may join the ``tck`` and ring     medium    They are core clock flops and join the core   make scan-check,
+          segments and add lockups, and the plan                  segment. All spare cells are fixed; only      make spare-table
+          calls them fixed and free at once.                      ``dont_touch`` is lifted for the tree.        (2 lockups, 58 groups)
+   R3-8   Spares are 2.0% of the cells, a tie feeds     low       58 groups, 1.5% of the cell area. Gate        make area-report,
+          9 pins, and spares need a written reason.               inputs take two tie-low cells of 8 pins.      make spare-table
+                                                                  The plan gives the reason.                    (tie fanout)
+   R3-9   A pin coordinate list is not a script that    medium    The pins are the chip's, like the outline.    make pin-table
+          finds objects, and reads git history.                   The script is generated from the committed    (no change against
+                                                                  table, with no history needed.                release 2.0), make
+                                                                                                                check-abstract
+   R3-10  Power goal and drop still use sign-off's      low       The count-based macro power (5.2 mW at a      not covered (open,
+          0.55 mW of macro power.                                 sustained rate) is given beside sign-off's.   estimate only)
+                                                                  The drop scales to about 0.55%, against
+                                                                  1.6%, and was not run with it.
+   R3-11  Sections 2.4 and 4 are stale and the skew     low       Sections 2.3, 2.4 and 4 were brought up to    documents
+          has no source.                                          date.
+   G1     Sign-off gives the macros 0.55 mW where the   medium    The product of duties was shown on one        plan 8.6, README,
+          bench's reads need about 4 mW.                          macro. Counted figures go beside sign-off's.  integration notes
+   G2     The ``scan_en`` tree has 1,213 buffers at a   medium    The placement stage builds a tree of fanout   make
+          depth of 23 to 27.                                      8 with a delay head on the slow branch.       scan-enable-report
+   G3     The layout has no spare cells, so a later     medium    58 spare groups, fixed and kept by repair.    make spare-table,
+          fix needs every mask.                                                                                 make handoff
+   G4     Gates opened by ``test_mode`` in capture      low       The test enable is ``scan_en``; the scan      make scan-check
+          hide their enables from test (R2-7).                    bench's capture test shows it, and fails      (capture test), fault
+                                                                  with the enable back on ``test_mode``.        gates_on_test_mode
+   G5     runs/019 names the layout tool and quotes     low       The record says "the layout tool"; the        documents
+          a message by number outside tools/.                     messages are in tools/README.rst.
+   G6     The memory-tie block is 55 lines of dense     low       Rewritten as plain commands; on release       placed DEF equal to
+          database code.                                          2.0's inputs the placed DEF is unchanged.     run 31's
+   =====  ============================================  ========  ============================================  =====================
+
+8 Results
 =========
 
 Every test and run named in the first three tables passed in the whole

@@ -155,6 +155,14 @@ unfolding and random-fill scan shift, which is unfolding.
    static IR drop at 1.25 times that power      0.59%                 of the chip's 2% budget
    ===========================================  ====================  ===========================
 
+Sign-off's power check counts the macros at 0.55 mW, because it takes the
+probability of a read or write condition of the memories' Liberty as the
+product of its pins' duties, while both enables of a port are one signal.
+The reads and writes counted in the workload give 4.24 mW over sign-off's
+window, and 5.2 mW at a sustained input rate (Gapan-DLU Design Plan,
+section 8.6). The chip's power budget should take the block at sign-off's
+figure plus 4.7 mW.
+
 The workload reads a memory only when its word changes. A memory test run
 draws more SRAM current than the workload, at most that of reading all
 twelve memories every cycle, at which release 1.1 dropped 0.98% at
@@ -221,9 +229,11 @@ memories. The pin settings of each mode are given below.
    mbist      0              0            free running, ``clk`` at 133 MHz   ``rst_n`` inactive
    =========  =============  ===========  =================================  ===============================
 
-``test_mode`` at 1 opens every clock gate, bypasses the core reset
-synchronizer, clocks the TAP output register on the rising edge and holds
-the SRAM enables off. The SRAMs are therefore not covered by scan, but by
+``test_mode`` at 1 bypasses the core reset synchronizer, clocks the TAP
+output register on the rising edge and holds the SRAM enables off.
+``scan_en`` at 1 opens every clock gate (from release 2.1; up to release
+2.0 ``test_mode`` opened them), so in capture a gated register loads
+only where its functional enable is 1. The SRAMs are therefore not covered by scan, but by
 the memory test. ``scan_out`` is 0 whenever ``scan_en`` is 0. The ring and
 TAP data ports are not timed in shift or capture and must be held steady by
 the tester there.
@@ -241,13 +251,17 @@ in shift order with its clock and edge.
 
 .. table:: Scan chains
 
-   =====  ===========  ===========  ===========  ==============
-   Chain  Release 1.0  Release 1.1  Release 2.0  Lockup latches
-   =====  ===========  ===========  ===========  ==============
-   0      640          640          543          2
-   1-3    639          639          542          0
-   4-7    639          640          542          0
-   =====  ===========  ===========  ===========  ==============
+   =====  ===========  ===========  ===========  ===========  ==============
+   Chain  Release 1.0  Release 1.1  Release 2.0  Release 2.1  Lockup latches
+   =====  ===========  ===========  ===========  ===========  ==============
+   0      640          640          543          550          2
+   1-2    639          639          542          550          0
+   3      639          639          542          549          0
+   4-7    639          640          542          549          0
+   =====  ===========  ===========  ===========  ===========  ==============
+
+In release 2.1 each chain also holds the spare flops of the groups on its
+stretch of the core segment (58 in all, section 15).
 
 8.3 Shift waveform
 ------------------
@@ -264,9 +278,12 @@ ports from ``clk``.
 ``scan_en`` must change at least 20 ns before the rising edge that must see
 it, and ``scan_out`` may be strobed only once ``scan_en`` has been steady for
 a whole cycle. The first strobe after capture therefore comes one cycle
-after ``scan_en`` rises. The measured delay from the ``scan_en`` pin to the
-4,337 scan enable pins is 0.808 ns at the shortest (fast corner) and
-6.031 ns at the longest (slow corner).
+after ``scan_en`` rises. ``scan_en`` changes only while every clock is
+low, and the first capture pulse follows a whole shift cycle after it
+falls. In release 2.1 the delay from the ``scan_en`` pin to the 4,427
+scan enable and clock gate test pins is 0.500 ns at the shortest (fast
+corner) and 2.496 ns at the longest (slow corner), through a tree of
+653 buffers at most 8 deep (release 2.0: 0.808 and 6.031 ns).
 
 8.4 Capture
 -----------
@@ -280,6 +297,11 @@ could take a value that changes within its hold time. With one domain
 pulsed, every crossing path is launched by the last shift edge of its own
 domain. Masking the crossing endpoints would serve as well, but needs their
 list in the test program.
+
+The SRAMs are disabled in test mode, so the twelve bank capture registers
+(``g_bank[*].u_bank.rd_data``, 12 x 32 bits) load the memories' held
+output in a capture where their enable ``read_pending`` is 1. The test
+program must treat their captured values as unknown.
 
 8.5 Reset order in test
 -----------------------
@@ -481,3 +503,77 @@ folder of its own, with a build folder of their own::
     make signoff THREADS=8
 
 That rebuild was not run again for release 2.0.
+
+14 Release 2.1
+==============
+
+Release 2.1 implements release 2.0's function again on release 2.0's
+outline, pins and supply taps, with spare cells for changes in the metal
+layers alone (Gapan-DLU Design Plan, section 8). The changes seen by the
+chip are listed below, with the figures of the whole sign-off run 39.
+
+.. table:: Changes from release 2.0 to 2.1
+
+   ======================  ======================================================
+   Item                    Release 2.1
+   ======================  ======================================================
+   outline, pins, taps     unchanged: 2,173.92 x 1,451.52 um, every pin at its
+                           release 2.0 layer and place, the same five taps a rail
+   abstract                same size and pins; ``make check-abstract`` passes
+   clock gates in test     test enable on ``scan_en`` in place of ``test_mode``:
+                           open in shift, on their functional enables in capture
+                           (section 8.1)
+   scan chains             chains 0 to 2 hold 550 flops and chains 3 to 7 hold
+                           549, with 58 spare flops and the same 2 lockup latches
+                           (scan view renewed)
+   ``scan_en`` tree        653 buffers, at most 8 deep, 0.500 to 2.496 ns from
+                           the pin (section 8.3)
+   spare cells             58 groups with a table in the hand-off (section 15)
+   macro power             sign-off 0.55 mW, counted 4.24 mW in the workload
+                           window, 5.2 mW sustained (section 4)
+   netlist, GDS, SPEF,     renewed
+   timing views
+   ======================  ======================================================
+
+Release 2.0 is rebuilt from commit b30e2c1 in a fresh clone in a folder
+of its own, with a build folder of its own::
+
+    git clone <repo> dlu-2.0 && cd dlu-2.0 && git checkout b30e2c1
+    mkdir -p /var/cache/dlu-2.0 && ln -s /var/cache/dlu-2.0 build
+    make signoff THREADS=8 && make handoff THREADS=8
+
+That rebuild was not run again for release 2.1.
+
+15 Spare Cells and Metal-only Changes
+=====================================
+
+The core holds 58 groups of spare cells, each on one row and fixed in
+place. A group contains two inverters, a NAND2, a NOR2, an AOI21, an
+OAI21, a MUX2, a buffer of drive 4 and a scan flop with reset
+(``sg13g2_sdfrbpq_1``), with two tie-low cells that hold the gates'
+inputs and a tie-high cell that holds the flop's data and reset. Gate
+outputs are open. The flop is clocked by the core clock tree, takes its
+scan enable from the ``scan_en`` tree and is stitched into a chain.
+Instance names are ``spare_<group>_<cell>``. The hand-off table
+spare_cells.rst (and .csv) gives each group's place, orientation and
+cells, and the chain and position of its flop. No point of the
+standard-cell area lies farther than 200 um from a group.
+
+A change in the metal layers alone is made on the routed database as
+follows.
+
+#. Choose the nearest group with the cells the change needs, from the
+   spare cell table.
+#. Disconnect the inputs that the change uses from the group's tie nets,
+   and connect them and the gate outputs to the changed nets. A spare
+   flop's data input leaves the tie-high net; its reset stays there
+   unless the change needs the core reset. Its output already drives the
+   next flop's scan input, which stays connected.
+#. Remove the wires of every net whose pins changed, route those nets
+   again incrementally with every other wire kept, and run fill and
+   the sign-off checks. Sign-off's ``[frozen]`` check with
+   ``keep = ["base_layers"]`` against the released database shows that
+   the cells and their places are unchanged.
+#. A change that uses a spare flop changes the scan view: the flop's
+   position in its chain stays, but the test program must treat its
+   captured value as new logic.
