@@ -65,54 +65,75 @@ repair_design
 # --------------------------------------------------------------
 
 # Repair gives nearly every constant pin of a memory a tie cell of its
-# own, some 170 a memory. Pins of one value that lie within
-# $tie_span um along the edge share one tie up to the fanout limit, and
-# the shared nets are kept whole from here on.
+# own, some 170 a memory. Pins of one value that lie within $tie_span
+# um along the edge share one tie up to the fanout limit, and the
+# shared nets are kept whole from here on.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set span  [expr {round($tie_span * $dbu)}]
 set shared_ties 0
-set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
-foreach inst $macros {
-    set pins {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
-        set ties [lmap item [$net getITerms] {
-            expr {[$item isOutputSignal] && [string match sg13g2_tie* [[[$item getInst] getMaster] getName]] ? $item : [continue]}
-        }]
+
+# The memories are listed first, since tie cells go as the loop runs
+set memories {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend memories $inst }
+}
+
+foreach memory $memories {
+    # Input pins driven by a tie cell alone, by kind of tie
+    set tied [dict create]
+    foreach pin [$memory getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || ![$pin isInputSignal]} continue
+        set ties {}
+        foreach other [$net getITerms] {
+            set kind [[[$other getInst] getMaster] getName]
+            if {[$other isOutputSignal] && [string match sg13g2_tie* $kind]} { lappend ties $kind }
+        }
         if {[llength $ties] != 1} continue
-        set box [$iterm getBBox]
-        dict lappend pins [[[lindex $ties 0] getInst] getMaster] [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
+        set box [$pin getBBox]
+        dict lappend tied [lindex $ties 0] [list [expr {([$box xMin] + [$box xMax]) / 2}] $pin]
     }
-    dict for {master members} $pins {
-        set group {}
-        foreach member [concat [lsort -integer -index 0 $members] {{"" ""}}] {
-            lassign $member x iterm
-            if {[llength $group] && ($x eq "" || [llength $group] == $fanout_limit
-                || $x - [lindex $group 0 0] > $tie_span * $dbu)} {
-                set keep [[lindex $group 0 1] getNet]
-                foreach item [lrange $group 1 end] {
-                    set old [[lindex $item 1] getNet]
-                    if {$old eq $keep} continue
-                    [lindex $item 1] disconnect
-                    [lindex $item 1] connect $keep
-                    if {[llength [$old getITerms]] == 1} {
-                        odb::dbInst_destroy [[lindex [$old getITerms] 0] getInst]
-                        odb::dbNet_destroy $old
-                        incr shared_ties
-                    }
-                }
-                set centre [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
-                foreach item [$keep getITerms] {
-                    if {[$item isOutputSignal]} {
-                        set tie [$item getInst]
-                        $tie setLocation [expr {$centre - [[$tie getMaster] getWidth] / 2}] [lindex [$tie getLocation] 1]
-                    }
-                }
-                $keep setDoNotTouch 1
-                set group {}
+
+    dict for {kind pins} $tied {
+        # Runs of pins from west to east
+        set runs {}
+        set run {}
+        foreach pin [lsort -integer -index 0 $pins] {
+            set full [expr {[llength $run] == $fanout_limit}]
+            set far  [expr {[llength $run] && [lindex $pin 0] - [lindex $run 0 0] > $span}]
+            if {$full || $far} {
+                lappend runs $run
+                set run {}
             }
-            if {$x ne ""} { lappend group $member }
+            lappend run $pin
+        }
+        lappend runs $run
+
+        foreach run $runs {
+            # The run's first tie serves all its pins
+            set kept [[lindex $run 0 1] getNet]
+            foreach member [lrange $run 1 end] {
+                set pin [lindex $member 1]
+                set old [$pin getNet]
+                if {$old eq $kept} continue
+                $pin disconnect
+                $pin connect $kept
+                if {[llength [$old getITerms]] == 1} {
+                    odb::dbInst_destroy [[lindex [$old getITerms] 0] getInst]
+                    odb::dbNet_destroy $old
+                    incr shared_ties
+                }
+            }
+
+            # and moves to the run's middle
+            set middle [expr {([lindex $run 0 0] + [lindex $run end 0]) / 2}]
+            foreach item [$kept getITerms] {
+                if {![$item isOutputSignal]} continue
+                set tie [$item getInst]
+                $tie setLocation [expr {$middle - [[$tie getMaster] getWidth] / 2}] [lindex [$tie getLocation] 1]
+            }
+            $kept setDoNotTouch 1
         }
     }
 }
