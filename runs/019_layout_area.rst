@@ -44,7 +44,7 @@ given beside it.
 
 Tie cells. Repair gave nearly every constant memory pin a tie of its own
 (2,079 ties for 2,760 pins), and neither ``share_tie_cells`` nor the merge
-in ``repair_design`` joins them, since laypnr parts any tie net into a
+in ``repair_design`` joins them, since the layout tool parts any tie net into a
 block that carries wire. The placement now joins pins of one value that lie
 within 20 um along a memory edge, up to the fanout limit of 8, centres the
 tie under them and keeps each such net dont_touch from then on. This
@@ -80,7 +80,7 @@ flow constraints (slow corner for setup, both corners for hold after the
 tree), and the ECO columns are the stage's worst setup at the slow corner
 and worst hold at the fast corner over the four modes, after its repair.
 Global route overflow was 0 in every run after the router's own reroute
-(GRT-0752 reports 52 before it in each, run 23 included), and detailed
+(52 overflowed edges were reported before it in each, run 23 included), and detailed
 routing left 0 violations.
 
 .. table:: Run table
@@ -107,7 +107,7 @@ routing left 0 violations.
    =====  =====  ===========  ========  ========  =========  ========  ========  ===================================
 
 Trial 2 changed nothing: both tie commands keep the memory ties apart
-(RSZ-9912). Trial 3 saved 2,100 um2 by turning off laypnr's repairs
+(tools/README.rst, log excerpts). Trial 3 saved 2,100 um2 by turning off the layout tool's repairs
 against crosstalk on resets and memory inputs, and was not kept, since it
 removes protection from the reset nets for little area. Trial 4 left the
 synthesis buffers in place and needed 3,552 new ones. Synthesis at high
