@@ -4,6 +4,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] scan_enable.tcl]
 
 load_stage pdn
 
@@ -30,10 +32,25 @@ set_dont_touch [get_cells $scan_en_buffer]
 set_dont_touch $scan_en_net
 
 # --------------------------------------------------------------
+#  Spare cells
+# --------------------------------------------------------------
+
+place_spare_groups $spare_pitch $spare_clearance $spare_cells $spare_ties clk
+
+# The scan enable and the core reset get trees of their own after
+# stitching, so timing driven placement must not buffer them first.
+set scan_en_loads [get_nets [[buffered_input_net scan_en] getName]]
+set_dont_touch $scan_en_loads
+set core_reset [get_nets -of_objects [get_pins $reset_source/X]]
+set_dont_touch $core_reset
+
+# --------------------------------------------------------------
 #  Global placement
 # --------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+unset_dont_touch $scan_en_loads
+unset_dont_touch $core_reset
 
 # --------------------------------------------------------------
 #  Scan chains
@@ -42,9 +59,28 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 stitch_scan_chains $scan_chains [dict values $scan_flop_map] $lockup_latch $scan_out_gate \
     $tie_high $sync_first_stage $flow_dir/scan_chains.txt $scan_port_buffer
 remove_unloaded_ties
-global_connect
 unset_dont_touch [get_cells $scan_en_buffer]
 unset_dont_touch $scan_en_net
+
+# --------------------------------------------------------------
+#  Scan enable tree
+# --------------------------------------------------------------
+
+build_scan_enable_tree $enable_buffers $fanout_limit $enable_delay_cell $enable_delay_count $enable_slow_roots \
+    $enable_port_buffer
+estimate_parasitics -placement
+repeat_scan_enable_nets $enable_repeat_length
+hold_scan_enable_tree
+
+# --------------------------------------------------------------
+#  Core reset tree
+# --------------------------------------------------------------
+
+build_reset_tree $reset_source $reset_buffers $fanout_limit
+global_connect
+
+# The spare flops are wired now, so repair may not change them
+set_dont_touch [get_cells spare_*_flop]
 
 # Repair must keep the chain ends as stitched: the output gate, the
 # port buffers, the short net between gate and buffer, and the wire

@@ -132,7 +132,7 @@ reason = "the tester holds the ring and TAP inputs steady while the chains shift
 name    = "scan_inputs_swapped"
 build   = "python3 tests/cases/faults/swap_scan_inputs.py"
 command = "make scan-check"
-says    = "chain 3: measured 541, listed 542"
+says    = "chain 3: measured 548, listed 549"
 
 [[fault]]
 name    = "error_lines_swapped"
@@ -173,3 +173,14 @@ name    = "lockup_latch_skipped_routed"
 build   = "make THREADS=4 final && python3 tests/cases/faults/skip_lockup_routed.py"
 command = "make THREADS=4 chain-crossings"
 says    = "FAIL chain 0 scan_lockup"
+
+[[fault]]
+name    = "read_every_cycle"
+patch   = "tests/cases/faults/read_every_cycle.patch"
+fails   = "bench"
+
+[[fault]]
+name    = "gates_on_test_mode"
+build   = "python3 tests/cases/faults/gates_on_test_mode.py"
+command = "make scan-check"
+says    = "u_result.m_axis_tdata kept 0 of 64 bits"
