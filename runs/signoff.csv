@@ -4,20 +4,20 @@ dlu,bench_mbist_cycles,5145
 dlu,bench_result_latency_cycles,536
 dlu,bench_workload_end_ns,106260
 dlu,bench_workload_start_ns,32982
-dlu,cell_area_um2,590939
+dlu,cell_area_um2,606607
 dlu,core_area_um2,3.09504e+06
 dlu,die_area_um2,3.15549e+06
-dlu,excepted_endpoints,3189
+dlu,excepted_endpoints,3193
 dlu,exceptions,20
-dlu,hold_slack_ns,0.077593
+dlu,hold_slack_ns,0.024336
 dlu,max_delays_ns,47.518
 dlu,multicycles,3
 dlu,period_ns,7.518
-dlu,power_mw,31.591
-dlu,setup_slack_ns,0.223724
-dlu,synth_cells,34118
-dlu,timed_endpoints,43279
-dlu,wire_length_um,2.68123e+06
+dlu,power_mw,32.3328
+dlu,setup_slack_ns,0.181185
+dlu,synth_cells,34109
+dlu,timed_endpoints,43603
+dlu,wire_length_um,2.69922e+06
 dlu_eco1,bench_detection_cycles,514
 dlu_eco1,bench_mbist_cycles,5145
 dlu_eco1,bench_result_latency_cycles,538
