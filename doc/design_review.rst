@@ -378,6 +378,16 @@ also stopped sign-off's planted view fault. Both registers were put
 back on their free clocks before the freeze. The figures that the
 findings turn on are listed below, with run 31 beside run 15.
 
+The whole sign-off run 39 (commit 5f2fabb) built release 2.1 from its
+frozen RTL (commit 69b2e0d). It passed sign-off and every check that
+``make signoff`` adds, the goals of section 6 and the locked outline
+goal, and every test and run that the last column of section 7 names.
+R3-1 (simulation with delays), R3-2, R3-6 and R3-10 stay open as that
+column says. Before run 39, runs 33 to 38 failed on the net names of
+the new trees, a scan link three cells deep, the timing views of
+``tck`` (10.6 ps) and the depth of the ``scan_en`` tree and the core
+reset tree, each mended in the flow (runs/022_release21_layout.rst).
+
 .. table:: Figures behind the findings
 
    =======  ==========================================  ==============================  ==============================

@@ -7,15 +7,16 @@ Gapan-DLU Integration Notes
 ===========================
 
 The DLU is a hard block of the radar processor, placed between the Doppler
-FFT and CFAR block (west) and the tracking DSP (east). Release 2.0 is
+FFT and CFAR block (west) and the tracking DSP (east). Release 2.1 is
 delivered as a routed macro of 2,173.92 x 1,451.52 um (3,155,488 um2) that
-contains 38,948 placed instances and twelve two-port SRAMs. Its ports and
+contains 39,344 placed instances and twelve two-port SRAMs. Its ports and
 behaviour are given in the Gapan-DLU Interface Specification, and its
 floorplan and budgets in the Gapan-DLU Design Plan. Unless a figure names
 another run, the measured figures below come from the whole sign-off run
-31 of the run table (runs/runs.rst) on commit b30e2c1. Release 2.0 has the
-function of release 1.1 and a new layout, section 13 lists what changed
-for the chip, and section 12 what release 1.1 changed from release 1.0.
+39 of the run table (runs/runs.rst) on commit 5f2fabb. Release 2.1 has the
+function, outline and pins of release 2.0. Section 14 lists what changed
+for the chip, section 13 what release 2.0 changed from release 1.1, and
+section 12 what release 1.1 changed from release 1.0.
 
 1 Outline and Pins
 ==================
@@ -64,7 +65,7 @@ Each clock has its own tree inside the block, from its pin at the south
 edge. The core tree runs up the central spine and into the channels between
 the memory rows. The SRAM clock pins hang on a branch of their own that
 reaches them 0.8 to 1.0 ns ahead of the core registers at the slow corner
-(0.90 ns measured). The branch assumes only that ``clk`` arrives at
+(0.85 ns measured). The branch assumes only that ``clk`` arrives at
 its pin with the slew that the Liberty model states. It takes read-path
 slack and SRAM input hold from the early clock, so it must not be balanced
 away at chip level. The insertion delay of each tree at the port registers
@@ -148,11 +149,11 @@ unfolding and random-fill scan shift, which is unfolding.
    ===========================================  ====================  ===========================
    Figure                                       Value                 Source
    ===========================================  ====================  ===========================
-   power, full-rate unfolding, slow corner      31.6 mW               sign-off power, workload
+   power, full-rate unfolding, slow corner      32.3 mW               sign-off power, workload
    power, random-fill scan shift at 25 MHz      12.0 mW               make scan-power
-   current per rail at 1.25 times unfolding     36.6 mA               at 1.08 V
+   current per rail at 1.25 times unfolding     37.4 mA               at 1.08 V
    static IR drop per rail at unfolding power   0.48%                 sign-off ir, worst rail
-   static IR drop at 1.25 times that power      0.59%                 of the chip's 2% budget
+   static IR drop at 1.25 times that power      0.60%                 of the chip's 2% budget
    ===========================================  ====================  ===========================
 
 Sign-off's power check counts the macros at 0.55 mW, because it takes the
@@ -386,8 +387,9 @@ estimates.
   views take the maximum and minimum RC as the nominal capacitance times
   1.12 and 0.88.
 * The SRAM power in the workload figure comes from the kit's Liberty
-  view, and the static drop inside each SRAM is not analysed (only its
-  supply pins are fed).
+  view, whose read and write energies sign-off weighs by the product of
+  the enable pins' duties, which undercounts them (section 4). The static
+  drop inside each SRAM is not analysed (only its supply pins are fed).
 * The timing views agree with the flat block within 10 ps on the 144
   port paths that ``make check-views`` compares. The views cannot carry
   every exception. A ``set_max_delay -ignore_clock_latency`` from a port

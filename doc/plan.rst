@@ -1353,3 +1353,39 @@ covers it. The sections above were corrected for them: the tester's
 sequence around capture (section 2.3), the gates' test enable in
 section 2.4, the reset bound's wording in section 7.3, the spare
 groups' clearance from the macros' pins, the ties and the delay count.
+
+8.9 Results
+-----------
+
+Run 39 of the run table is the whole ``make signoff`` from an empty build
+folder on commit 5f2fabb, with the RTL frozen at commit 69b2e0d.
+Sign-off passed as a whole with the goals of section 7 and the locked
+outline goal, and every check that ``make signoff`` adds passed,
+``make scan-enable-report`` among them (runs/023_release21_signoff.rst).
+The figures below set it against release 2.0 (run 31).
+
+.. table:: Release 2.1 against release 2.0
+
+   ======================================  ===================  ===================
+   Figure                                  Run 31               Run 39
+   ======================================  ===================  ===================
+   standard-cell area                      590,939 um2          606,607 um2
+   of which spare cells                    none                 9,366 um2 (1.54%)
+   of which the ``scan_en`` tree           in repair buffers    10,444 um2
+   routed utilization                      56.42%               56.92%
+   workload power, sign-off                31.59 mW             32.33 mW
+   macro power, counted                    4.24 mW              4.24 mW
+   setup, slow / hold, fast                +0.224 / +0.078 ns   +0.181 / +0.024 ns
+   ``scan_en`` cells and depth             1,353, 35            653, 8
+   ``scan_en`` latest arrival, slow        6.081 ns             2.545 ns
+   core reset, stage2 to farthest pin      1.813 ns             1.286 ns
+   scan chains                             542 to 543           549 to 550
+   placed instances                        38,948               39,344
+   ======================================  ===================  ===================
+
+The cell area rose by 15,668 um2 against the 18,000 um2 that section 8.1
+allowed, and the spare cells took 1.5% of the cells against the 1% to 2%
+of section 8.3. The ``scan_en`` tree's area is about 10,400 um2, more than
+the 4,600 um2 first estimated (section 8.4). Hold buffers grew from 168 to
+372 cells (0.59% of the cell area). The worst hold slack, +0.024 ns, is
+one functional path at the fast corner.

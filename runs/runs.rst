@@ -47,6 +47,14 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    30   store clock   sign   +0.340    0.0       +0.091     0         0    593,780      021_release2_signoff
    31   release 2.0   sign   +0.224    0.0       +0.078     0         0    590,939      021_release2_signoff
    32   2.0 release   sign   +0.224    0.0       +0.078     0         0    590,939      021_release2_signoff
+   33   2.1 trees     route  +0.031    0.0       +0.032     0         0    606,681      022_release21_layout
+   34   net names     route  +0.031    0.0       +0.032     0         0    606,681      022_release21_layout
+   35   spare places  route  +0.116    0.0       +0.051     0         0    605,139      022_release21_layout
+   36   clock roots   route  +0.143    0.0       +0.070     0         0    607,575      022_release21_layout
+   37   tree spread   route  +0.002    0.0       +0.037     0         0    606,940      022_release21_layout
+   38   reset tree    route  +0.085    0.0       +0.024     0         0    606,607      022_release21_layout
+   39   release 2.1   sign   +0.181    0.0       +0.024     0         0    606,607      023_release21_signoff
+   40   2.1 release   sign   +0.181    0.0       +0.024     0         0    606,607      023_release21_signoff
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -99,4 +107,11 @@ Run 28 is the whole ``make signoff`` from an empty build folder on commit
 bd4090f, which failed sign-off's rtl and faults checks. Runs 29 and 30 are
 sign-off subsets on the RTL changes that followed, run 31 the whole
 sign-off of release 2.0 on commit b30e2c1, and run 32 the release run on
+the same build.
+
+Runs 33 to 38 are release 2.1's layout on release 2.0's outline and pins,
+each judged by the ECO stage's own timing (the columns above), the
+project's checks and a sign-off subset without faults and record
+(runs/022_release21_layout.rst). Run 39 is the whole ``make signoff`` from
+an empty build folder on commit 5f2fabb, and run 40 the release run on
 the same build.
