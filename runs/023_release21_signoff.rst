@@ -41,7 +41,15 @@ size and the same port shapes on all 164 signal pins.
 ========
 
 Run 40 is ``signoff run signoff/dlu.toml --release`` on the build of run
-39. RELEASE_RESULT
+39. It ended with SIGNOFF PASS: 31 checks passed, the record's 21
+figures within 2% of runs/signoff.csv and the nine planted faults
+caught. As for every release of over 10,000 cells, sign-off left out the
+kit's extra DRC rules there; run 39 included them.
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS dlu: 31 passed; not applicable: frozen, rebuilt, levels
 
 3 Release 2.1 against Release 2.0
 =================================
