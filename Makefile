@@ -586,3 +586,4 @@ picture: runs/layout.png
 
 runs/layout.png: $(FLOW_DIR)/final.gds scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(FLOW_DIR)/final.gds -rd def=$(ROUTED_DEF) -rd png=$@
+include eco/config_bit/eco.mk
