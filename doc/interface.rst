@@ -202,7 +202,7 @@ whatever the back-pressure on ``m_axis_tready``: the sweep waits instead.
    38:20    ``peak``        ``L0``
    48:39    ``range``       from the header
    54:49    ``angle``       from the header
-   55       (reserved)      0
+   55       ``CONFIG``      configuration copy of the detection (release 2.2), 0 up to release 2.1
    56       ``EDGE``        peak at either end of the range, refinement 0
    57       ``LENGTH``      malformed packet, not swept
    58       ``ZERO_NOISE``  smallest noise estimate was 0, not swept
@@ -224,6 +224,19 @@ wraps from 15 to 0. Every result is counted, including ``LENGTH``,
 the beat while ``m_axis_tready`` is 0. Only ``rst_n`` clears the count. A
 ``ring_rst_n`` or ``trst_n`` alone and a memory BIST run leave it counting.
 In release 1.0 the field is reserved and always 0.
+
+From release 2.2, ``CONFIG`` is the configuration copy that the detection
+was marked with when its header was taken (section 5.3). The configuration
+that the core loads from the ring after a core reset (section 5.4) gives
+``CONFIG`` 1, whatever it was before the reset, and each later configuration
+that the core takes inverts it. A change of ``CONFIG`` between two results
+therefore shows that an odd number of configurations was taken between their
+headers, even where the ring wrote an equal value. A comparison across a core
+reset shows nothing, since ``sequence`` restarts there too. ``LENGTH``,
+``ZERO_NOISE`` and ``ABORTED`` results carry their detection's bit, and the
+abort of a queued result keeps it. The bit holds with the rest of the beat
+while ``m_axis_tready`` is 0. Up to release 2.1 the bit is reserved and
+always 0.
 
 With two lanes and every ratio at most 1, a detection is swept in 512 cycles.
 The block takes one detection per 540 cycles or fewer under sustained input,
@@ -312,7 +325,7 @@ Update-DR, and the instruction takes effect from the next state.
    ========  ================  =======  =========================================
    Code      Name              Length   Data register
    ========  ================  =======  =========================================
-   ``0001``  ``IDCODE``        32       0x1D1A0001, loaded in Capture-DR
+   ``0001``  ``IDCODE``        32       0x2D1A0001, loaded in Capture-DR
    ``1000``  ``MBIST_CTRL``    1        bit 0: run request
    ``1001``  ``MBIST_STATUS``  13       bit 0 done, bits 12:1 fail per memory
    ``1111``  ``BYPASS``        1        0 loaded in Capture-DR
@@ -321,8 +334,10 @@ Update-DR, and the instruction takes effect from the next state.
 
 Data registers shift towards bit 0, so bit 0 leaves on ``tdo`` first. The
 instruction register after ``trst_n`` or in Test-Logic-Reset is ``IDCODE``.
-The IDCODE holds version 1, part number 0xD1A0 and manufacturer field 0,
-which chip integration replaces with its own.
+The IDCODE holds version 2, part number 0xD1A0 and manufacturer field 0,
+which chip integration replaces with its own. Version 2 (0x2D1A0001) is
+release 2.2, the metal revision of release 2.1. Releases up to 2.1 read
+version 1 (0x1D1A0001).
 
 6.2 Memory BIST registers
 -------------------------
