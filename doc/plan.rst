@@ -1389,3 +1389,276 @@ of section 8.3. The ``scan_en`` tree's area is about 10,400 um2, more than
 the 4,600 um2 first estimated (section 8.4). Hold buffers grew from 168 to
 372 cells (0.59% of the cell area). The worst hold slack, +0.024 ns, is
 one functional path at the fast corner.
+
+9 Release 2.2: Metal-Only ECO
+=============================
+
+Release 2.2 is release 2.1 with two late changes, made in the metal
+layers alone with the spare cells of section 8.3. Result bit 55 becomes
+``CONFIG``, the configuration copy of the result's detection, and the
+IDCODE's version becomes 2 (Interface Specification, sections 4 and
+6.1). The base layers of release 2.1 are fixed: no cell is added,
+removed, moved or resized, and only wires and vias change. The RTL,
+testbench and flow scripts of release 2.1 stay as they are, so that
+``make`` still rebuilds its database (design commit 5f2fabb, RTL frozen
+at 69b2e0d), and the change is a patch in eco/config_bit/ that make
+applies to a copy of the sources, as for ECO 1 (section 6).
+
+.. table:: Targets of release 2.2
+
+   ====================  ======================  ===========================================
+   Figure                Limit                   Source
+   ====================  ======================  ===========================================
+   ``cells_added``       0                       metal-only change
+   ``cells_removed``     0                       metal-only change
+   ``cells_moved``       0                       metal-only change
+   ``cells_resized``     0                       metal-only change
+   ``nets_rerouted``     28                      section 9.4
+   ``cell_area_um2``     662,500 um2             section 7, unchanged
+   ``power_mw``          72.0 mW                 section 7, unchanged
+   base layers           unchanged               metal-only change
+   ====================  ======================  ===========================================
+
+9.1 Function
+------------
+
+``dlu_store`` keeps each stored detection's copy bit, and the register
+``head_copy`` holds the bit of the detection at the head of the store,
+which is the one that ``dlu_hyp`` launches. Every launch reserves one
+result entry in the same cycle (section 1.5), so the patch loads
+``head_copy`` into bit 55 of the entry that ``dlu_result`` reserves.
+The abort of a queued entry rewrites bits 59:56 and 38:0 and now keeps
+bit 55. The copy bit is 0 after a core reset and inverts on every
+configuration that the core takes, the first being the reload after the
+reset, so the first detection after a core reset carries 1. The ring
+and TAP resets do not reach the store, so they leave it as it is.
+
+The IDCODE is a constant loaded in Capture-DR. Version 2 changes bits
+28 and 29 of it (0001 to 0010) and no other bit.
+
+9.2 Cones and cells
+-------------------
+
+The patched copy is synthesized with the release's script, which keeps
+every register by name. Release 2.1 already holds bit 55 of the four
+record entries and of the output register as scan flops that load 0,
+with the read mux between them, as bits 63:60 were in ECO 1. Only six
+registers change their next state: the four record bits and IDCODE bits
+28 and 29 of the TAP's data register. The output register, its clock
+gate, the read mux and the chains are unchanged.
+
+.. table:: Changed registers
+
+   ===========================  ============================  ==============================  ======================
+   Register                     Release 2.1 loads             Patched netlist loads           Metal-only form
+   ===========================  ============================  ==============================  ======================
+   ``record[n][55]``, n = 0..3  own value AND NOT (reserve    ``head_copy`` when the entry    one MUX2 each
+                                or abort of entry n)          is reserved, else own value
+                                                              (AOI22 and inverter)
+   ``dr[28]``                   1 in Capture-DR under         0 in Capture-DR, else as        one pin moved
+                                IDCODE, shift, hold           before (AOI22 and inverter)
+   ``dr[29]``                   0 in Capture-DR, shift,       old load OR (Capture-DR AND     one AOI21 and one
+                                hold                          IDCODE) (NAND2 and OR3)         inverter
+   ===========================  ============================  ==============================  ======================
+
+The entry's reservation select (reserve AND tail = n) and its
+complement are already nets of release 2.1, since record bits 54:39 load
+the same way from the store's head. Each record bit therefore needs a
+select between ``head_copy`` and its own output, which is exactly a
+MUX2 with S on the entry's select, A0 on the flop's output and A1 on
+``head_copy``. The old next-state gate (an AND2) is left in place with
+its output open.
+
+Bit 28's next state is formed by an AOI21 whose OR input is an OAI21 of
+three terms. Its third term is NOT (Capture-DR AND NOT IDCODE), which
+clears the bit in Capture-DR under any other instruction. Moving that
+OAI21 input to NOT Capture-DR, a net of release 2.1, clears it under
+every instruction, and shift and hold are unchanged. Bit 29 needs the
+term Capture-DR AND IDCODE added to its load. An AOI21 with its AND
+inputs on the Capture-DR and IDCODE decode nets and its OR input on the
+old next state gives the complement, and an inverter drives the flop.
+
+``head_copy`` stands in the store at (283, 945) um and the record flops
+at the die's east edge near (2,090, 886) um, so the new net is about
+2.2 mm long. A drive-1 flop output would see about 0.4 pF (0.18 fF/um),
+over its 0.3 pF limit, so the group buffer (``sg13g2_buf_4``, 1.2 pF)
+nearest to ``head_copy`` drives it. With the LEF's 0.103 ohm per square
+on a 0.2 um Metal3 wire (1.1 kohm) the far end sees an estimated slew
+of about 1 ns at the slow corner, within the Liberty limit of 2.5 ns,
+so no second repeater is planned.
+
+.. table:: Spare cells used
+
+   ================  ======================  ======  ========  ============================
+   Use               Cell                    Count   Groups    Joins
+   ================  ======================  ======  ========  ============================
+   config buffer     ``sg13g2_buf_4``        1       13        ``head_copy`` to the records
+   record select     ``sg13g2_mux2_1``       4       54, 55,   record bit 55, entries 0 to 3
+                                                     46, 53
+   IDCODE bit 29     ``sg13g2_a21oi_1``      1       16        Capture-DR AND IDCODE term
+   IDCODE bit 29     ``sg13g2_inv_1``        1       16        drives ``dr[29]``
+   ================  ======================  ======  ========  ============================
+
+Seven cells of six groups are used, and no spare flop, since no change
+needs new state. 51 mux2 cells, 57 buffers, 57 AOI21, 115 inverters and
+all 58 flops, NAND2, NOR2 and OAI21 stay free.
+
+9.3 Groups and wire
+-------------------
+
+The ECO stage takes each cell from the nearest group with that cell free
+to the instance that it joins, in the order of its connection table
+(eco/config_bit/connections.tcl). The estimate below comes from
+``scripts/eco_estimate.py`` on the routed DEF of run 39, which makes the
+same choice, and gives each changed net's half-perimeter after the
+change against its routed length before.
+
+.. table:: Distance of each used cell from the logic it joins
+
+   =================  ======================  ========  =============
+   Cell               Joins                   Group     Distance (um)
+   =================  ======================  ========  =============
+   config buffer      ``head_copy``           13        79
+   select, entry 0    ``record[0][55]``       54        83
+   select, entry 1    ``record[1][55]``       55        144
+   select, entry 2    ``record[2][55]``       46        297
+   select, entry 3    ``record[3][55]``       53        284
+   AOI21, bit 29      ``dr[29]``              16        95
+   inverter, bit 29   ``dr[29]``              16        103
+   =================  ======================  ========  =============
+
+The result queue stands against the east edge of the core, so its
+groups lie on one side of it only, and entries 2 and 3 reach groups
+about 290 um away, past the 250 um reach of section 8.3 but far inside
+the period (section 9.5). The new net from the config buffer is about
+2,190 um in half-perimeter. All 28 changed nets together grow from
+1,300 um of routed wire to an estimated 6,170 um in half-perimeter, so
+the ECO adds about 4.9 mm of wire, and up to 6 mm with the usual detours.
+
+9.4 Routing
+-----------
+
+A net is changed when a pin joins or leaves it. The change touches 28
+nets, and only these are rerouted.
+
+.. table:: Changed nets
+
+   ====================================  =====  ==========================================
+   Nets                                  Count  Change
+   ====================================  =====  ==========================================
+   ``head_copy``                         1      gains the config buffer
+   config net                            1      new, buffer to four selects
+   entry selects                         4      gain a MUX2 select input
+   record bit 55 outputs                 4      gain a MUX2 data input
+   record bit 55 next state              4      driven by the MUX2 in place of the AND2
+   spare tie-low nets of groups 13, 46,  7      lose the used cells' inputs
+   53, 54, 55 and 16 (two)
+   Capture-DR, IDCODE decode, old bit    3      gain the AOI21's inputs
+   29 next state
+   AOI21 to inverter, inverter to        2      new
+   ``dr[29]``
+   bit 28 term, NOT Capture-DR           2      the moved OAI21 input
+   total                                 28
+   ====================================  =====  ==========================================
+
+The router's incremental mode also moves neighbours and clock trunks,
+which a wire type of FIXED does not prevent. The ECO stage therefore
+destroys the wires of the changed nets, and in a session of its own
+turns every other net's wires and vias into special wiring, which the
+router keeps as obstacles. It routes the changed nets there and splices
+their wiring into the patched database, so that every other net keeps
+its wires, the clock nets included.
+
+The new wires use Metal2 (vertical) and Metal3 (horizontal), with Metal1
+only at pins. A straight run of 2.2 mm needs no higher layer, and the
+old wires of the changed nets lie on Metal1 to Metal4. Metal4 and Via3
+change only where three rerouted nets lose old segments, and Metal5,
+Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2 are not touched. The
+masks to be remade are therefore expected to be Metal1, Via1, Metal2,
+Via2, Metal3, Via3 and Metal4, and no base layer. A committed script
+compares the GDS of release 2.1 and 2.2 layer by layer, and the digests
+of release 2.1's layers are kept in runs/, so that a rebuild of release
+2.1 that differs stops the ECO before the change.
+
+9.5 Timing without new cells
+----------------------------
+
+Every new path must meet setup and hold in all four modes at both
+corners with release 2.1's cells. Release 2.1's worst paths do not pass
+through the changed nets (setup +0.181 ns, hold +0.024 ns at the fast
+corner).
+
+.. table:: New and changed paths
+
+   ===============================  ==============================  =================================
+   Path                             Setup (clk 7.518 ns)            Hold
+   ===============================  ==============================  =================================
+   ``head_copy`` to its sweep       +0.63 ns without derates in     unchanged
+   loads                            release 2.1, about 0.1 ns of
+                                    load added
+   ``head_copy`` to record bit 55   about 2 ns of 7.5               long, no risk
+   record bit 55 to itself          about 0.5 ns                    flop, 170 to 600 um of wire and a
+   through the MUX2                                                 MUX2 on one clock leaf
+   entry select to record bit 55    select logic plus the MUX2,     select logic is several gates
+                                    +1.5 ns on bit 54 today         deep
+   TAP decode to ``dr[28]``,        within 50 ns                    decode gates, 100 to 200 um of
+   ``dr[29]``                                                       wire, on the ``tck`` tree
+   ===============================  ==============================  =================================
+
+The shortest new path, a record flop through the MUX2 of group 54 back
+to its own input, has no clock skew, since launch and capture are the
+same flop, and about 170 um of wire with a MUX2, which is longer than
+the AND2 path it replaces. Where a new path still misses hold, it is
+mended with a spare buffer, a longer route or another group, in that
+order. No cell may be resized or added.
+
+9.6 Scan and test
+-----------------
+
+The chains' order and lengths are release 2.1's, since no flop is added
+or moved and the scan inputs and enables are not touched. In capture
+the four record flops load their new function, and ``dr[28]`` and
+``dr[29]`` the new IDCODE bits. The chain view of the hand-off is
+therefore unchanged, and the BIST description gives the new IDCODE.
+
+9.7 Macro power in sign-off
+---------------------------
+
+Sign-off counts the twelve macros at 0.55 mW, where their reads and
+writes counted in the same workload window draw 4.24 mW (section 8.6).
+Sign-off's ``[power] macro_mw`` adds a figure to each instance of a
+macro, and all twelve memories are one macro, so the difference is
+spread evenly: (4.24 - 0.55) / 12 = 0.3075 mW, set as 0.31 mW per
+instance in the configurations of release 2.1 and 2.2. Sign-off's power
+and its static drop then count the memories on the workload window's
+basis, like every other group, and the chip budget takes sign-off's
+figure as it is.
+
+At the sustained input rate of section 8.6 the macros draw about 5.2 mW,
+or (5.2 - 0.55) / 12 = 0.39 mW per instance above sign-off's own. The
+banks are not read evenly: over the workload run each bank of
+sub-frame 0 is read 1,820 times, sub-frame 1 1,484 and sub-frame 2
+1,260, so the busiest bank takes 10.0% of the reads against 8.3% for an
+even share. At the sustained rate it draws about 0.49 mW (0.37 mW of
+reads, 0.12 mW of writes), against the even 0.43 mW. The drop at 0.39
+mW per instance is estimated beside sign-off's by ``make ir-sustained``.
+
+9.8 What could go wrong
+-----------------------
+
+* A rebuild of release 2.1 that differs from run 39 would put the
+  change on another layout. The ECO stage compares release 2.1's GDS
+  with the digests in runs/ first and stops on a difference.
+* A wrong select net would load the wrong entry. The connection table
+  is proved by sign-off's register-by-register equivalence with the
+  resynthesized patch, and the testbench checks ``CONFIG`` on every
+  result on the ECO's final netlist.
+* The router may not reach a pin with the other nets held. The changed
+  pins are all on cells whose old wires are destroyed with their nets,
+  and a pin it cannot reach fails the stage.
+* Special wiring copied from regular wires must keep their geometry,
+  width and end extension included, or the router may place a new wire
+  too close. Sign-off's routing check reruns the router's checker on
+  the final database.
+* Tie nets keep their remaining spare inputs. A spare input left
+  floating would fail sign-off's structure check.

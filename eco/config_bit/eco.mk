@@ -29,3 +29,21 @@ $(ECO2_SRC)/applied.txt: $(ECO2_PATCHES) $(shell find $(ECO2_BASE) -type f 2>/de
 # The patched model's self-test, run in the copy
 eco2-model: eco2-sources
 	cd $(ECO2_SRC) && python3 model/test_model.py
+
+# ==============================================================
+#  Synthesis of the patched copy
+# ==============================================================
+
+ECO2_FLOW = $(ECO2_DIR)/flow
+ECO2_RTL  = $(addprefix $(ECO2_SRC)/rtl/,$(notdir $(RTL_FILES)))
+
+.PHONY: eco2-synth
+
+# The release's own rule in a make of its own, whose flow folder is
+# the ECO's. Its netlist is the reference of the equivalence check.
+ifneq ($(FLOW_DIR),$(ECO2_FLOW))
+
+eco2-synth: $(ECO2_SRC)/applied.txt
+	@$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO2_FLOW) RTL_FILES="$(ECO2_RTL)"
+
+endif
