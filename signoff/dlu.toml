@@ -60,6 +60,13 @@ workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
+# Sign-off takes a memory's read and write energy only where the
+# product of its enable pins' duties holds, which counts 0.55 mW for the
+# twelve macros. Their accesses counted over the same window draw
+# 4.24 mW, and the difference is spread evenly over the instances
+# (Gapan-DLU Design Plan, section 9.7).
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 0.31
+
 # Five TopMetal2 taps per rail from the chip grid: the core centre and
 # each quadrant centre, on the straps that flow/pdn.tcl places there
 sources.VDD = [["TopMetal2", 1086.960, 739.360], ["TopMetal2", 548.280, 361.360], ["TopMetal2", 1625.640, 361.360], ["TopMetal2", 548.280, 1117.360], ["TopMetal2", 1625.640, 1117.360]]

@@ -13,6 +13,45 @@ def   = "build/eco2/flow/final.def"
 gds   = "build/eco2/flow/final.gds"
 
 # --------------------------------------------------------------
+#  Frozen layout
+# --------------------------------------------------------------
+
+# The ECO starts from release 2.1's routed layout, the database that
+# its GDS is streamed from, and changes wires and vias alone. The
+# layers listed hold no wire of a changed net before or after the
+# change (Gapan-DLU Design Plan, section 9.4).
+[frozen]
+start  = "build/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# --------------------------------------------------------------
+#  Targets
+# --------------------------------------------------------------
+
+# A metal-only change: spare cells are rewired, nothing else
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The 28 nets whose pins change, and no other (plan, section 9.4)
+[[goal]]
+figure = "nets_rerouted"
+max    = 28
+
+# --------------------------------------------------------------
 #  Modes
 # --------------------------------------------------------------
 
@@ -61,13 +100,20 @@ workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
+# Sign-off takes a memory's read and write energy only where the
+# product of its enable pins' duties holds, which counts 0.55 mW for the
+# twelve macros. Their accesses counted over the same window draw
+# 4.24 mW, and the difference is spread evenly over the instances
+# (Gapan-DLU Design Plan, section 9.7).
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 0.31
+
 # Five TopMetal2 taps per rail from the chip grid: the core centre and
 # each quadrant centre, on the straps that flow/pdn.tcl places there
 sources.VDD = [["TopMetal2", 1086.960, 739.360], ["TopMetal2", 548.280, 361.360], ["TopMetal2", 1625.640, 361.360], ["TopMetal2", 548.280, 1117.360], ["TopMetal2", 1625.640, 1117.360]]
 sources.VSS = [["TopMetal2", 1086.960, 701.560], ["TopMetal2", 548.280, 399.160], ["TopMetal2", 1625.640, 399.160], ["TopMetal2", 548.280, 1079.560], ["TopMetal2", 1625.640, 1079.560]]
 
 # --------------------------------------------------------------
-#  Goals of release 2.0
+#  Goals of release 2.0, unchanged
 # --------------------------------------------------------------
 
 # Release 1.1 less 10% (Gapan-DLU Design Plan, section 7)
@@ -124,3 +170,27 @@ scheme = "other"
 from   = ["tms", "tdi", "ring_si", "ring_en"]
 modes  = ["capture", "shift"]
 reason = "the tester holds the ring and TAP inputs steady while the chains shift and capture"
+
+# --------------------------------------------------------------
+#  Faults
+# --------------------------------------------------------------
+
+# CONFIG from the core's current copy at reservation in place of the
+# detection's own
+[[fault]]
+name  = "config_current_copy"
+build = "make eco2-sources && patch -p1 -s -d build/eco2/src < eco/config_bit/faults/current_copy.patch"
+fails = "bench"
+
+# One record entry's new select left with its data input on the tie
+[[fault]]
+name  = "config_select_on_tie"
+build = "python3 eco/config_bit/faults/select_on_tie.py"
+fails = "equiv"
+
+# A base layer of the ECO's GDS changed
+[[fault]]
+name    = "base_layer_changed"
+build   = "python3 eco/config_bit/faults/change_base_layer.py"
+command = "make eco2-gds-layers"
+says    = "FAIL gds-layers: base layers changed: Activ.drawing"
