@@ -59,6 +59,9 @@ CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 BLOCK_FLOW  = flow/$(DESIGN_TOP)
 FLOW_COMMON = flow/settings.tcl flow/common.tcl $(BLOCK_FLOW)/setup.tcl tools/tools.mk Makefile
 
+# Release 2.2, the metal-only ECO on release 2.1
+include eco/config_bit/eco.mk
+
 .PHONY: all synth floorplan pdn place cts grt route eco final handoff layout-signoff check-floorplan check-routed chain-crossings \
         hold-area clock-report check-design ci-flow equivalence early reset-check ci ci-model ci-signoff clean FORCE
 
@@ -158,7 +161,8 @@ OPENROAD        = openroad -no_splash -exit -threads $(THREADS)
 
 .PHONY: handoff-views
 
-handoff: handoff-views
+# Release 2.2's views in build/eco2/handoff, beside release 2.1's
+handoff: handoff-views eco2-handoff
 
 # Parasitics are extracted once with sign-off's rules and scaled to
 # each corner. Every timing view then comes from a session of its own
@@ -552,30 +556,75 @@ SIGNOFF_FLAGS ?=
 
 SIGNOFF_CHECKS = scan-check mbist-check reset-check reset-check-netlist check-routed hold-area scan-power clock-report \
                  chain-crossings check-views check-abstract reset-tree-report scan-enable-report area-report
+ECO2_CHECKS    = compare-abstract gds-layers spare-table
 
 .PHONY: signoff
 
-# The layout and its hand-off views are built first, and sign-off and
-# the checks that it does not make then run on them, each whatever the
-# one before gave. Every item counts once in the summary.
+# Release 2.1 and then release 2.2, its metal-only ECO. Each layout and
+# its hand-off views are built first, and sign-off and the checks that
+# it does not make then run on them, each whatever the one before gave.
+# Every item counts once in the summary, under its configuration.
 signoff:
 	@mkdir -p $(BUILD_DIR)/signoff_summary
 	@summary=$(BUILD_DIR)/signoff_summary/summary.txt; rm -f $$summary; failed=0; built=1; \
-	item() { printf '%-4s  %-19s  %5d s  %s\n' $$1 $$2 $$3 "$$4" >> $$summary; [ $$1 = PASS ] || failed=$$((failed + 1)); }; \
-	echo "==== layout"; start=$$(date +%s); \
-	if $(MAKE) --no-print-directory final handoff-views; then item PASS layout $$(( $$(date +%s) - start )) "final handoff-views"; \
-	else built=0; item FAIL layout $$(( $$(date +%s) - start )) "flow or hand-off failed"; fi; \
-	for step in sign-off $(SIGNOFF_CHECKS); do \
-	    echo "==== $$step"; start=$$(date +%s); \
-	    if [ $$built -eq 0 ]; then item FAIL $$step 0 "not run, the layout failed"; continue; fi; \
-	    if [ $$step = sign-off ]; then command="$(SIGNOFF) run signoff/dlu.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)"; \
-	    else command="$(MAKE) --no-print-directory $$step"; fi; \
-	    if $$command; then item PASS $$step $$(( $$(date +%s) - start )) ""; \
-	    else item FAIL $$step $$(( $$(date +%s) - start )) "see its output above"; fi; \
+	item() { printf '%-4s  %-8s  %-19s  %5d s  %s\n' $$1 $$2 $$3 $$4 "$$5" >> $$summary; [ $$1 = PASS ] || failed=$$((failed + 1)); }; \
+	for config in dlu dlu_eco2; do \
+	    if [ $$config = dlu ]; then layout="final handoff-views"; prefix=; out=$(SIGNOFF_DIR); extra=; \
+	    else layout="eco2-sources eco2 eco2-handoff"; prefix=eco2-; out=$(ECO2_SIGNOFF_DIR); extra="$(ECO2_CHECKS)"; fi; \
+	    echo "==== $$config layout"; start=$$(date +%s); \
+	    if [ $$built -eq 0 ]; then item FAIL $$config layout 0 "not run, the release layout failed"; \
+	    elif $(MAKE) --no-print-directory $$layout; then item PASS $$config layout $$(( $$(date +%s) - start )) "$$layout"; \
+	    else built=0; item FAIL $$config layout $$(( $$(date +%s) - start )) "flow or hand-off failed"; fi; \
+	    for step in sign-off $(SIGNOFF_CHECKS) $$extra; do \
+	        echo "==== $$config $$step"; start=$$(date +%s); \
+	        if [ $$built -eq 0 ]; then item FAIL $$config $$step 0 "not run, the layout failed"; continue; fi; \
+	        if [ $$step = sign-off ]; then command="$(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $$out"; \
+	        else command="$(MAKE) --no-print-directory $$prefix$$step"; fi; \
+	        if $$command; then item PASS $$config $$step $$(( $$(date +%s) - start )) ""; \
+	        else item FAIL $$config $$step $$(( $$(date +%s) - start )) "see its output above"; fi; \
+	    done; \
 	done; \
 	echo "==== summary"; cat $$summary; \
 	echo "$$failed of $$(wc -l < $$summary) items failed"; \
 	[ $$failed -eq 0 ]
+
+# ==============================================================
+#  Release 2.2
+# ==============================================================
+
+# The project's checks on the ECO layout, which the eco2 target of
+# eco/config_bit/eco.mk writes into ECO2_FLOW. Each check runs in a
+# make of its own with the ECO's folders, sources and configuration,
+# and waits for no stage of the release flow. Hold repair counts the
+# release's repair logs, since the ECO adds no cell.
+ECO2_HANDOFF      = $(ECO2_DIR)/handoff
+ECO2_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dlu_eco2
+
+ECO2_OVERRIDES = FLOW_DIR=$(ECO2_FLOW) NETLIST=$(ECO2_FLOW)/final.v ROUTED_DEF=$(ECO2_FLOW)/final.def \
+                 ROUTED_SPEF=$(ECO2_FLOW)/final.spef HANDOFF_DIR=$(ECO2_HANDOFF) SIGNOFF_DIR=$(ECO2_SIGNOFF_DIR) \
+                 SIGNOFF_CONFIG=signoff/dlu_eco2.toml SOURCE_ROOT=$(ECO2_SRC)/ DESIGN_JSON=eco/config_bit/design.json \
+                 NETCHECK_DIR=$(ECO2_DIR)/netcheck RESET_DIR=$(ECO2_DIR)/reset_check \
+                 VIEWS_CHECK_DIR=$(ECO2_DIR)/check_views AREA_NETLIST=$(FLOW_DIR)/synth.v \
+                 AREA_DIR=$(ECO2_FLOW)/reports/area HOLD_REPAIR_LOGS="$(HOLD_REPAIR_LOGS)" \
+                 SPARE_TABLE=$(ECO2_HANDOFF)/spare_cells.rst ROUTED_STAGE= HANDOFF_LAYOUT=
+
+ECO2_TARGETS = $(addprefix eco2-,$(SIGNOFF_CHECKS) spare-table)
+
+.PHONY: $(ECO2_TARGETS) eco2-handoff eco2-compare-abstract eco2-picture
+
+$(ECO2_TARGETS): eco2-%: eco2-sources
+	@$(MAKE) --no-print-directory $* $(ECO2_OVERRIDES)
+
+eco2-handoff: eco2-sources $(ECO2_FLOW)/final.gds
+	@$(MAKE) --no-print-directory handoff-views $(ECO2_OVERRIDES)
+
+eco2-check-routed eco2-hold-area eco2-clock-report: $(ECO2_FLOW)/final.gds
+
+# The ECO's abstract against the release's. The target builds nothing,
+# so that a damaged abstract is compared as it is.
+eco2-compare-abstract:
+	@python3 scripts/compare_abstract.py --reference $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef \
+	    --abstract $(ECO2_HANDOFF)/lef/$(DESIGN_TOP).lef --top $(DESIGN_TOP)
 
 # --------------------------------------------------------------
 #  Layout picture for the README
@@ -586,4 +635,9 @@ picture: runs/layout.png
 
 runs/layout.png: $(FLOW_DIR)/final.gds scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(FLOW_DIR)/final.gds -rd def=$(ROUTED_DEF) -rd png=$@
-include eco/config_bit/eco.mk
+
+# Release 2.2, with the spare groups that the ECO used marked
+eco2-picture: runs/eco2_layout.png
+
+runs/eco2_layout.png: $(ECO2_FLOW)/final.gds scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(ECO2_FLOW)/final.gds -rd def=$(ECO2_FLOW)/final.def -rd png=$@

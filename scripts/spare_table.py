@@ -217,6 +217,28 @@ def driving(owner, pin, instances, macros):
     return info is not None and info["direction"] in ("OUTPUT", "INOUT")
 
 
+def used_cells(group, cells, macros, pin_nets):
+    """Cells of a group that a change has taken: an input off the group's
+    own ties, or an output that drives a net."""
+    ties = {pin_nets.get((cells[cell][0], pin)) for cell in TIES for pin in ("L_LO", "L_HI")} - {None}
+    used = []
+    for cell, (name, master, _) in cells.items():
+        if cell in TIES:
+            continue
+        pins = macros[master]["pins"]
+        inputs = [pin for pin, info in pins.items() if info["direction"] == "INPUT" and info["use"] == "SIGNAL"]
+        outputs = [pin for pin, info in pins.items() if info["direction"] == "OUTPUT"]
+        if cell == "flop":
+            taken = any(pin_nets.get((name, pin)) not in ties for pin in ("D", "RESET_B"))
+        else:
+            taken = (any(pin_nets.get((name, pin)) not in ties for pin in inputs)
+                     or any((name, pin) in pin_nets for pin in outputs))
+        if taken:
+            nets = ", ".join(f"{pin} {pin_nets[(name, pin)]}" for pin in sorted(pins) if (name, pin) in pin_nets)
+            used.append((name, master, str(group), nets))
+    return used
+
+
 def group_box(cells, macros, origin):
     corners = []
     for _, master, (x, y, orientation) in cells.values():
@@ -240,7 +262,7 @@ def rst_table(headings, rows):
     return lines + [rule]
 
 
-def write_rst(path, def_path, rows, headings, macros, chained):
+def write_rst(path, def_path, rows, headings, macros, chained, used):
     cell_rows = []
     for cell, master in GROUP:
         width, height = macros[master]["size"]
@@ -291,6 +313,19 @@ def write_rst(path, def_path, rows, headings, macros, chained):
     ]
     lines += rst_table(headings, rows)
     lines.append("")
+    if used:
+        lines += [
+            "3 Used cells",
+            "------------",
+            "",
+            textwrap.fill(f"A metal-only change has taken the {len(used)} cells below, with the nets of their pins. "
+                          "The other cells of their groups stay tied.", 78),
+            "",
+            ".. table:: Used spare cells",
+            "",
+        ]
+        lines += rst_table(["Cell", "Master", "Group", "Nets"], [[f"``{n}``", f"``{m}``", g, t] for n, m, g, t in used])
+        lines.append("")
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
 
@@ -345,23 +380,28 @@ def main():
         return 1
 
     # Table rows
-    headings = ["Group", "X0 (um)", "Y0 (um)", "X1 (um)", "Y1 (um)", "Orientation", "Cells"]
-    csv_headings = ["group", "x0_um", "y0_um", "x1_um", "y1_um", "orientation", "cells"]
+    headings = ["Group", "X0 (um)", "Y0 (um)", "X1 (um)", "Y1 (um)", "Orientation", "Cells", "Used"]
+    csv_headings = ["group", "x0_um", "y0_um", "x1_um", "y1_um", "orientation", "cells", "used"]
     if chain_places is not None:
         headings += ["Chain", "Place"]
         csv_headings += ["chain", "place"]
     rows = []
+    used = []
     for group, cells in groups.items():
         box = group_box(cells, macros, origin)
-        row = [str(group)] + [f"{value:.3f}" for value in box] + [cells["flop"][2][2], str(len(cells))]
+        taken = used_cells(group, cells, macros, pin_nets)
+        used += taken
+        row = [str(group)] + [f"{value:.3f}" for value in box] + [cells["flop"][2][2], str(len(cells)),
+                                                                  " ".join(SPARE_NAME.match(name).group(2)
+                                                                           for name, _, _, _ in taken) or "-"]
         if chain_places is not None:
             row += [str(value) for value in chain_places[cells["flop"][0]]]
         rows.append(row)
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
-    write_rst(args.out, args.def_file, rows, headings, macros, chain_places is not None)
+    write_rst(args.out, args.def_file, rows, headings, macros, chain_places is not None, used)
     write_csv(csv_path, args.def_file, rows, csv_headings)
-    print(f"spare-table PASS: {len(groups)} groups of {len(GROUP)} cells from {args.def_file}, "
+    print(f"spare-table PASS: {len(groups)} groups of {len(GROUP)} cells from {args.def_file}, {len(used)} used, "
           f"written to {args.out} and {csv_path}")
     return 0
 

@@ -47,3 +47,70 @@ eco2-synth: $(ECO2_SRC)/applied.txt
 	@$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO2_FLOW) RTL_FILES="$(ECO2_RTL)"
 
 endif
+
+# ==============================================================
+#  Layout
+# ==============================================================
+
+ECO2_TABLE       = eco/config_bit/connections.tcl
+ECO2_DIGESTS     = runs/release21_gds_layers.txt
+LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+ECO2_STAGE       = flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal_eco_final.tcl scripts/splice_nets.py
+
+.PHONY: eco2 eco2-gds-layers release21-digests
+
+ifneq ($(FLOW_DIR),$(ECO2_FLOW))
+
+eco2: $(ECO2_FLOW)/final.gds
+
+# Release 2.1's GDS must equal the layout that the recorded digests
+# describe, or the change would land on another layout.
+$(ECO2_FLOW)/start.txt: $(FLOW_DIR)/final.gds $(ECO2_DIGESTS) scripts/gds_layers.py
+	@mkdir -p $(ECO2_FLOW)
+	@python3 scripts/gds_layers.py --gds $(FLOW_DIR)/final.gds --top $(DESIGN_TOP) --layers $(LAYER_PROPERTIES) \
+	    --against $(ECO2_DIGESTS) --expect none > $@.log; status=$$?; tail -2 $@.log; \
+	    [ $$status -eq 0 ] && mv $@.log $@
+
+# The ECO stage starts from the release's final database, which stays
+# as the release flow wrote it.
+$(ECO2_FLOW)/eco2.key: $(ECO2_FLOW)/start.txt eco2-synth FORCE
+	@$(KEY) $@ $(FLOW_DIR)/final.def $(ECO2_FLOW)/synth.v $(CONSTRAINTS) $(ECO2_TABLE) $(ECO2_STAGE) $(FLOW_COMMON)
+
+$(ECO2_FLOW)/final.odb: $(ECO2_FLOW)/eco2.key
+	@mkdir -p $(ECO2_FLOW)/reports/eco2
+	FLOW_DIR=$(ECO2_FLOW) ECO_START=$(FLOW_DIR)/final.odb ECO_TABLE=$(ECO2_TABLE) \
+	    $(LAYOUT) -log $(ECO2_FLOW)/eco2.log flow/metal_eco.tcl > /dev/null \
+	    || (grep -E "^(eco2|\[ERROR)" $(ECO2_FLOW)/eco2.log; tail -5 $(ECO2_FLOW)/eco2.log; rm -f $@; exit 1)
+	FLOW_DIR=$(ECO2_FLOW) $(LAYOUT) -log $(ECO2_FLOW)/eco2_route.log flow/metal_eco_route.tcl > /dev/null \
+	    || (grep -E "^(eco2|\[ERROR)" $(ECO2_FLOW)/eco2_route.log; tail -5 $(ECO2_FLOW)/eco2_route.log; rm -f $@; exit 1)
+	python3 scripts/splice_nets.py --patched $(ECO2_FLOW)/eco2/patched.def --routed $(ECO2_FLOW)/eco2/routed.def \
+	    --nets $(ECO2_FLOW)/eco2/changed_nets.txt --out $(ECO2_FLOW)/eco2/spliced.def
+	FLOW_DIR=$(ECO2_FLOW) RELEASE_DEF=$(FLOW_DIR)/final.def \
+	    $(LAYOUT) -log $(ECO2_FLOW)/eco2_final.log flow/metal_eco_final.tcl > /dev/null \
+	    || (grep -E "^(eco2|\[ERROR)" $(ECO2_FLOW)/eco2_final.log; tail -5 $(ECO2_FLOW)/eco2_final.log; rm -f $@; exit 1)
+	cp $(FLOW_DIR)/power_sources.txt $(ECO2_FLOW)/power_sources.txt
+	cp $(FLOW_DIR)/scan_chains.txt $(ECO2_FLOW)/scan_chains.txt
+	@cat $(ECO2_FLOW)/reports/eco2/summary.txt
+
+$(ECO2_FLOW)/final.gds: $(ECO2_FLOW)/final.odb scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(ECO2_FLOW)/final.def -rd out=$@ -rd top=$(DESIGN_TOP) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds="$(CELL_GDS) $(SRAM_GDS)" \
+	    -rd map=$(PLATFORM_DIR)/sg13g2.map > $(ECO2_FLOW)/final_gds.log 2>&1 \
+	    || (grep -v "No mapping" $(ECO2_FLOW)/final_gds.log | tail -5; rm -f $@; exit 1)
+	@grep "^merge_gds" $(ECO2_FLOW)/final_gds.log
+
+endif
+
+# The masks that the ECO changes: release 2.2's GDS against release
+# 2.1's digests, where only layers of the metal stack may differ. The
+# target builds nothing, so that a damaged GDS is compared as it is.
+eco2-gds-layers:
+	@mkdir -p $(ECO2_FLOW)/reports
+	@python3 scripts/gds_layers.py --gds $(ECO2_FLOW)/final.gds --top $(DESIGN_TOP) --layers $(LAYER_PROPERTIES) \
+	    --against $(ECO2_DIGESTS) --expect metal > $(ECO2_FLOW)/reports/gds_layers.txt; \
+	    status=$$?; cat $(ECO2_FLOW)/reports/gds_layers.txt; exit $$status
+
+# Digests of release 2.1's layers, kept in runs/
+release21-digests: $(FLOW_DIR)/final.gds
+	python3 scripts/gds_layers.py --gds $(FLOW_DIR)/final.gds --top $(DESIGN_TOP) --layers $(LAYER_PROPERTIES) \
+	    --write $(ECO2_DIGESTS) --source "build/flow/final.gds of run 39 (release 2.1, commit 5f2fabb); rebuild with make release21-digests"
