@@ -359,7 +359,53 @@ what covers each in the whole sign-off run 39, or says that it is open.
           database code.                                          2.0's inputs the placed DEF is unchanged.     run 31's
    =====  ============================================  ========  ============================================  =====================
 
-8 Results
+8 Release 2.2 Review
+====================
+
+Section 9 of the plan, the metal-only ECO of release 2.2, was reviewed
+before the ECO stage was written, by a reviewer given only the
+requirements and the plan. Its findings are R4-1 to R4-5. H1 to H5 are
+the findings of the release review of release 2.1. The last column
+names what covers each.
+
+.. table:: Findings of the release 2.2 review
+
+   =====  ============================================  ========  ============================================  =====================
+   ID     Failing case                                  Severity  Fix                                           Covered by
+   =====  ============================================  ========  ============================================  =====================
+   R4-1   ``head_copy`` and the record flops both lie   high      The config net goes round the macros          ECO route stage,
+          at the height of the banks 2 to 5 macro                 through a channel on Metal2 and Metal3.       make eco2-gds-layers
+          pair, which blocks Metal1 to Metal4, so no              Metal4, then Metal5, is allowed only if that  (masks), sign-off
+          straight Metal2 and Metal3 run joins them               fails, and the mask list is taken from the    frozen layers
+          and the mask list may be wrong.                         GDS compare (plan 9.2, 9.4).
+   R4-2   The bound of 28 rerouted nets leaves no       medium    The bound allows two hold mends by a spare    sign-off goal
+          room for a hold mend by a spare buffer,                 buffer, 32 nets (plan 9.4).                   nets_rerouted
+          which adds a net and a tie net.
+   R4-3   The workload window is not full rate, so      medium    The window's basis is stated. The chip        plan 9.7, README,
+          sign-off's 4.27 mW of macros is short of                budget takes sign-off's figure and adds       integration notes,
+          the 5.2 mW at sustained input, and two                  0.96 mW for the memories at sustained input.  make ir-sustained
+          sections gave different chip figures.
+   R4-4   ``make ir-sustained`` could add 0.39 mW to    low       0.39 mW replaces 0.31 mW. The run's macros    make ir-sustained
+          the configuration's 0.31 mW.                            must total about 5.2 mW.
+   R4-5   54 MUX2 stay free, not 51.                    low       Corrected.                                    make spare-table
+                                                                                                                (hand-off)
+   H1     The spare groups stand on a uniform grid,     low       The ECO's record gives each used cell's       runs/024, plan 9.3
+          so several lie in the die's empty top                   distance: 79 to 297 um, the result queue's
+          corners.                                                groups lying on one side of it.
+   H2     Fast-corner hold is +0.024 ns, and a          medium    New paths are long or on one flop (plan       sign-off slack,
+          metal-only change cannot add hold cells.                9.5). A miss is mended by a spare buffer,     runs/024 hold paths
+                                                                  a longer route or another group.
+   H3     Sign-off's power and drop leave out about     medium    ``[power] macro_mw`` adds 0.31 mW to each     sign-off power and
+          4.7 mW of memory access power.                          memory in both configurations (plan 9.7).     ir, both configs
+   H4     Repair put an inverter pair ahead of the      low       None. The base flow is frozen for the ECO.    open
+          ``scan_en`` port buffer.
+   H5     R3-1 and R3-2 stay open: no simulation        low       None in this release.                         open
+          with delays of ``scan_en`` around capture,
+          and unknown bank capture bits with no mask
+          list.
+   =====  ============================================  ========  ============================================  =====================
+
+9 Results
 =========
 
 Every test and run named in the first three tables passed in the whole

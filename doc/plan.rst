@@ -1413,7 +1413,7 @@ applies to a copy of the sources, as for ECO 1 (section 6).
    ``cells_removed``     0                       metal-only change
    ``cells_moved``       0                       metal-only change
    ``cells_resized``     0                       metal-only change
-   ``nets_rerouted``     28                      section 9.4
+   ``nets_rerouted``     32                      section 9.4
    ``cell_area_um2``     662,500 um2             section 7, unchanged
    ``power_mw``          72.0 mW                 section 7, unchanged
    base layers           unchanged               metal-only change
@@ -1478,14 +1478,19 @@ term Capture-DR AND IDCODE added to its load. An AOI21 with its AND
 inputs on the Capture-DR and IDCODE decode nets and its OR input on the
 old next state gives the complement, and an inverter drives the flop.
 
-``head_copy`` stands in the store at (283, 945) um and the record flops
-at the die's east edge near (2,090, 886) um, so the new net is about
-2.2 mm long. A drive-1 flop output would see about 0.4 pF (0.18 fF/um),
-over its 0.3 pF limit, so the group buffer (``sg13g2_buf_4``, 1.2 pF)
-nearest to ``head_copy`` drives it. With the LEF's 0.103 ohm per square
-on a 0.2 um Metal3 wire (1.1 kohm) the far end sees an estimated slew
-of about 1 ns at the slow corner, within the Liberty limit of 2.5 ns,
-so no second repeater is planned.
+``head_copy`` stands in the store at (283, 945) um, west of the macro
+columns, and the record flops at the die's east edge near (2,090, 886)
+um, east of them. Both lie at the height of the macro pair of banks 2
+to 5 (y 824 to 1,108 um), whose macros block Metal1 to Metal4, so the
+new net must go round them through the channel below (y 628 to 824 um)
+or above (y 1,108 to 1,304 um), or over them on Metal5. Through the
+lower channel it is about 1,810 um east and 380 um up and down, about
+2.4 mm in all. A drive-1 flop output would see about 0.44 pF (0.18
+fF/um), over its 0.3 pF limit, so the group buffer (``sg13g2_buf_4``,
+1.2 pF) nearest to ``head_copy`` drives it. With the LEF's 0.103 ohm
+per square on a 0.2 um Metal3 wire (1.2 kohm) the far end sees an
+estimated slew of about 1 ns at the slow corner, within the Liberty
+limit of 2.5 ns, so no second repeater is planned.
 
 .. table:: Spare cells used
 
@@ -1500,8 +1505,8 @@ so no second repeater is planned.
    ================  ======================  ======  ========  ============================
 
 Seven cells of six groups are used, and no spare flop, since no change
-needs new state. 51 mux2 cells, 57 buffers, 57 AOI21, 115 inverters and
-all 58 flops, NAND2, NOR2 and OAI21 stay free.
+needs new state. 54 MUX2, 57 buffers, 57 AOI21, 115 inverters and all
+58 flops, NAND2, NOR2 and OAI21 stay free.
 
 9.3 Groups and wire
 -------------------
@@ -1531,15 +1536,19 @@ The result queue stands against the east edge of the core, so its
 groups lie on one side of it only, and entries 2 and 3 reach groups
 about 290 um away, past the 250 um reach of section 8.3 but far inside
 the period (section 9.5). The new net from the config buffer is about
-2,190 um in half-perimeter. All 28 changed nets together grow from
-1,300 um of routed wire to an estimated 6,170 um in half-perimeter, so
-the ECO adds about 4.9 mm of wire, and up to 6 mm with the usual detours.
+2,190 um in half-perimeter, and about 2.4 mm round the macros. All 28
+changed nets together grow from 1,300 um of routed wire to an estimated
+6,170 um in half-perimeter, so the ECO adds about 4.9 mm of wire, and up
+to 6 mm with the detour round the macros and the usual detours.
 
 9.4 Routing
 -----------
 
 A net is changed when a pin joins or leaves it. The change touches 28
-nets, and only these are rerouted.
+nets, and only these are rerouted. A hold miss mended with a spare
+buffer (section 9.5) adds a net between the buffer and its load and
+changes the tie net of the buffer's group, so the bound allows two such
+mends: 28 + 2 x 2 = 32 nets.
 
 .. table:: Changed nets
 
@@ -1570,12 +1579,16 @@ their wiring into the patched database, so that every other net keeps
 its wires, the clock nets included.
 
 The new wires use Metal2 (vertical) and Metal3 (horizontal), with Metal1
-only at pins. A straight run of 2.2 mm needs no higher layer, and the
-old wires of the changed nets lie on Metal1 to Metal4. Metal4 and Via3
-change only where three rerouted nets lose old segments, and Metal5,
-Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2 are not touched. The
-masks to be remade are therefore expected to be Metal1, Via1, Metal2,
-Via2, Metal3, Via3 and Metal4, and no base layer. A committed script
+only at pins, and the config net goes round the macros through a
+channel. The old wires of the changed nets lie on Metal1 to Metal4
+(read from the routed DEF of run 39), so Metal4 and Via3 change where
+three rerouted nets lose old segments. If the router cannot complete
+the changed nets on Metal2 and Metal3 with every other net held, Metal4
+is allowed next, which adds no mask, and Metal5 last, over the macros,
+which adds Via4 and Metal5. With Metal2 and Metal3, Metal5, Via4,
+TopVia1, TopMetal1, TopVia2 and TopMetal2 are not touched, and the
+masks to be remade are expected to be Metal1, Via1, Metal2, Via2,
+Metal3, Via3 and Metal4, and no base layer. A committed script
 compares the GDS of release 2.1 and 2.2 layer by layer, and the digests
 of release 2.1's layers are kept in runs/, so that a rebuild of release
 2.1 that differs stops the ECO before the change.
@@ -1631,17 +1644,28 @@ macro, and all twelve memories are one macro, so the difference is
 spread evenly: (4.24 - 0.55) / 12 = 0.3075 mW, set as 0.31 mW per
 instance in the configurations of release 2.1 and 2.2. Sign-off's power
 and its static drop then count the memories on the workload window's
-basis, like every other group, and the chip budget takes sign-off's
-figure as it is.
+basis, like every other group, and the macros total 0.55 + 12 x 0.31 =
+4.27 mW in it.
+
+The workload window is not full rate throughout. It lasts 73,278 ns
+(9,747 cycles, 19 detection intervals), and the bench writes its last
+beat 19.5 us into it, so the window holds 6 detections' writes (1,152)
+and the intake idles for most of it. Sign-off's figure is therefore the
+power of that window and not of sustained input.
 
 At the sustained input rate of section 8.6 the macros draw about 5.2 mW,
-or (5.2 - 0.55) / 12 = 0.39 mW per instance above sign-off's own. The
+or (5.2 - 0.55) / 12 = 0.39 mW per instance above sign-off's own, which
+is 0.96 mW more than sign-off's 4.27 mW. The chip budget takes sign-off's
+figure and adds that 0.96 mW for the memories at sustained input, so
+that nothing is counted twice. The
 banks are not read evenly: over the workload run each bank of
 sub-frame 0 is read 1,820 times, sub-frame 1 1,484 and sub-frame 2
 1,260, so the busiest bank takes 10.0% of the reads against 8.3% for an
 even share. At the sustained rate it draws about 0.49 mW (0.37 mW of
 reads, 0.12 mW of writes), against the even 0.43 mW. The drop at 0.39
-mW per instance is estimated beside sign-off's by ``make ir-sustained``.
+mW per instance, which replaces the 0.31 mW of the configuration, is
+estimated beside sign-off's by ``make ir-sustained``, whose macros
+must then total about 5.2 mW.
 
 9.8 What could go wrong
 -----------------------
@@ -1662,3 +1686,15 @@ mW per instance is estimated beside sign-off's by ``make ir-sustained``.
   the final database.
 * Tie nets keep their remaining spare inputs. A spare input left
   floating would fail sign-off's structure check.
+
+9.9 Review
+----------
+
+Section 9 was reviewed before the ECO stage was written, by a reviewer
+given only the requirements and this plan. Its five findings are in the
+Gapan-DLU Design Review, section 8, with the test or run that covers
+each. The sections above were corrected for them: the config net's way
+round the macros and the order in which routing layers are allowed
+(sections 9.2 and 9.4), the net bound with two hold mends (section 9.4),
+the basis of sign-off's power and the chip budget (section 9.7), and
+the count of free MUX2 cells.

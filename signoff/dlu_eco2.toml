@@ -46,10 +46,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The 28 nets whose pins change, and no other (plan, section 9.4)
+# The 28 nets whose pins change, and two hold mends by a spare
+# buffer of two nets each (plan, section 9.4)
 [[goal]]
 figure = "nets_rerouted"
-max    = 28
+max    = 32
 
 # --------------------------------------------------------------
 #  Modes
