@@ -123,13 +123,17 @@ def main():
     # Spare cells, nearest free to the anchor
     print("cell             kind   spare               group  distance_um")
     used = set()
+    taken = {}
     for name, kind, anchor, connections in tables["eco_cells"]:
-        _, ax, ay = places[anchor]
+        anchors = [taken.get(item, item) for item in tcl_list(anchor)]
+        ax = sum(places[item][1] for item in anchors) / len(anchors)
+        ay = sum(places[item][2] for item in anchors) / len(anchors)
         free = [s for s in spares.get(kind, []) if s[0] not in used]
         if not free:
             sys.exit(f"eco-estimate: no free {kind}")
         spare, sx, sy = min(free, key=lambda s: (abs(s[1] - ax) + abs(s[2] - ay), s[0]))
         used.add(spare)
+        taken[name] = spare
         group = spare.split("_")[1]
         print(f"{name:16s} {kind:6s} {spare:19s} {group:>5s}  {abs(sx - ax) + abs(sy - ay):11.1f}")
         pairs = tcl_list(connections)

@@ -55,7 +55,8 @@ endif
 ECO2_TABLE       = eco/config_bit/connections.tcl
 ECO2_DIGESTS     = runs/release21_gds_layers.txt
 LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-ECO2_STAGE       = flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal_eco_final.tcl scripts/splice_nets.py
+ECO2_STAGE       = flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal_eco_final.tcl scripts/splice_nets.py \
+                   scripts/eco_timing.tcl $(BLOCK_FLOW)/eco.tcl
 
 .PHONY: eco2 eco2-gds-layers release21-digests
 
@@ -81,16 +82,24 @@ $(ECO2_FLOW)/final.odb: $(ECO2_FLOW)/eco2.key
 	FLOW_DIR=$(ECO2_FLOW) ECO_START=$(FLOW_DIR)/final.odb ECO_TABLE=$(ECO2_TABLE) \
 	    $(LAYOUT) -log $(ECO2_FLOW)/eco2.log flow/metal_eco.tcl > /dev/null \
 	    || (grep -E "^(eco2|\[ERROR)" $(ECO2_FLOW)/eco2.log; tail -5 $(ECO2_FLOW)/eco2.log; rm -f $@; exit 1)
-	FLOW_DIR=$(ECO2_FLOW) $(LAYOUT) -log $(ECO2_FLOW)/eco2_route.log flow/metal_eco_route.tcl > /dev/null \
+	FLOW_DIR=$(ECO2_FLOW) ECO_TABLE=$(ECO2_TABLE) \
+	    $(LAYOUT) -log $(ECO2_FLOW)/eco2_route.log flow/metal_eco_route.tcl > /dev/null \
 	    || (grep -E "^(eco2|\[ERROR)" $(ECO2_FLOW)/eco2_route.log; tail -5 $(ECO2_FLOW)/eco2_route.log; rm -f $@; exit 1)
 	python3 scripts/splice_nets.py --patched $(ECO2_FLOW)/eco2/patched.def --routed $(ECO2_FLOW)/eco2/routed.def \
-	    --nets $(ECO2_FLOW)/eco2/changed_nets.txt --out $(ECO2_FLOW)/eco2/spliced.def
-	FLOW_DIR=$(ECO2_FLOW) RELEASE_DEF=$(FLOW_DIR)/final.def \
-	    $(LAYOUT) -log $(ECO2_FLOW)/eco2_final.log flow/metal_eco_final.tcl > /dev/null \
+	    --nets $(ECO2_FLOW)/eco2/changed_nets.txt --start $(FLOW_DIR)/final.def --out $(ECO2_FLOW)/eco2/spliced.def
+	FLOW_DIR=$(ECO2_FLOW) $(LAYOUT) -log $(ECO2_FLOW)/eco2_final.log flow/metal_eco_final.tcl > /dev/null \
 	    || (grep -E "^(eco2|\[ERROR)" $(ECO2_FLOW)/eco2_final.log; tail -5 $(ECO2_FLOW)/eco2_final.log; rm -f $@; exit 1)
 	cp $(FLOW_DIR)/power_sources.txt $(ECO2_FLOW)/power_sources.txt
 	cp $(FLOW_DIR)/scan_chains.txt $(ECO2_FLOW)/scan_chains.txt
+	@for side in release eco2; do \
+	    if [ $$side = release ]; then dir=$(FLOW_DIR); else dir=$(ECO2_FLOW); fi; \
+	    CHECK_DEF=$$dir/final.def CHECK_SPEF=$$dir/final.spef TIMING_DIR=$(ECO2_FLOW)/reports/eco2/timing_$$side \
+	        FLOW_DIR=$(ECO2_FLOW) $(LAYOUT) -log $(ECO2_FLOW)/timing_$$side.log scripts/eco_timing.tcl > /dev/null \
+	        || { grep -E "^(FAIL|\[ERROR)" $(ECO2_FLOW)/timing_$$side.log; rm -f $@; exit 1; }; \
+	done
 	@cat $(ECO2_FLOW)/reports/eco2/summary.txt
+	@echo "release 2.1 and 2.2, worst slack by mode and corner:"
+	@paste $(ECO2_FLOW)/reports/eco2/timing_release/slack.txt $(ECO2_FLOW)/reports/eco2/timing_eco2/slack.txt
 
 $(ECO2_FLOW)/final.gds: $(ECO2_FLOW)/final.odb scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd def_file=$(ECO2_FLOW)/final.def -rd out=$@ -rd top=$(DESIGN_TOP) \
