@@ -59,9 +59,6 @@ CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 BLOCK_FLOW  = flow/$(DESIGN_TOP)
 FLOW_COMMON = flow/settings.tcl flow/common.tcl $(BLOCK_FLOW)/setup.tcl tools/tools.mk Makefile
 
-# Release 2.2, the metal-only ECO on release 2.1
-include eco/config_bit/eco.mk
-
 .PHONY: all synth floorplan pdn place cts grt route eco final handoff layout-signoff check-floorplan check-routed chain-crossings \
         hold-area clock-report check-design ci-flow equivalence early reset-check ci ci-model ci-signoff clean FORCE
 
@@ -588,44 +585,6 @@ signoff:
 	echo "$$failed of $$(wc -l < $$summary) items failed"; \
 	[ $$failed -eq 0 ]
 
-# ==============================================================
-#  Release 2.2
-# ==============================================================
-
-# The project's checks on the ECO layout, which the eco2 target of
-# eco/config_bit/eco.mk writes into ECO2_FLOW. Each check runs in a
-# make of its own with the ECO's folders, sources and configuration,
-# and waits for no stage of the release flow. Hold repair counts the
-# release's repair logs, since the ECO adds no cell.
-ECO2_HANDOFF      = $(ECO2_DIR)/handoff
-ECO2_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dlu_eco2
-
-ECO2_OVERRIDES = FLOW_DIR=$(ECO2_FLOW) NETLIST=$(ECO2_FLOW)/final.v ROUTED_DEF=$(ECO2_FLOW)/final.def \
-                 ROUTED_SPEF=$(ECO2_FLOW)/final.spef HANDOFF_DIR=$(ECO2_HANDOFF) SIGNOFF_DIR=$(ECO2_SIGNOFF_DIR) \
-                 SIGNOFF_CONFIG=signoff/dlu_eco2.toml SOURCE_ROOT=$(ECO2_SRC)/ DESIGN_JSON=eco/config_bit/design.json \
-                 NETCHECK_DIR=$(ECO2_DIR)/netcheck RESET_DIR=$(ECO2_DIR)/reset_check \
-                 VIEWS_CHECK_DIR=$(ECO2_DIR)/check_views AREA_NETLIST=$(FLOW_DIR)/synth.v \
-                 AREA_DIR=$(ECO2_FLOW)/reports/area HOLD_REPAIR_LOGS="$(HOLD_REPAIR_LOGS)" \
-                 SPARE_TABLE=$(ECO2_HANDOFF)/spare_cells.rst ROUTED_STAGE= HANDOFF_LAYOUT=
-
-ECO2_TARGETS = $(addprefix eco2-,$(SIGNOFF_CHECKS) spare-table)
-
-.PHONY: $(ECO2_TARGETS) eco2-handoff eco2-compare-abstract eco2-picture
-
-$(ECO2_TARGETS): eco2-%: eco2-sources
-	@$(MAKE) --no-print-directory $* $(ECO2_OVERRIDES)
-
-eco2-handoff: eco2-sources $(ECO2_FLOW)/final.gds
-	@$(MAKE) --no-print-directory handoff-views $(ECO2_OVERRIDES)
-
-eco2-check-routed eco2-hold-area eco2-clock-report: $(ECO2_FLOW)/final.gds
-
-# The ECO's abstract against the release's. The target builds nothing,
-# so that a damaged abstract is compared as it is.
-eco2-compare-abstract:
-	@python3 scripts/compare_abstract.py --reference $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef \
-	    --abstract $(ECO2_HANDOFF)/lef/$(DESIGN_TOP).lef --top $(DESIGN_TOP)
-
 # --------------------------------------------------------------
 #  Layout picture for the README
 # --------------------------------------------------------------
@@ -636,8 +595,9 @@ picture: runs/layout.png
 runs/layout.png: $(FLOW_DIR)/final.gds scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(FLOW_DIR)/final.gds -rd def=$(ROUTED_DEF) -rd png=$@
 
-# Release 2.2, with the spare groups that the ECO used marked
-eco2-picture: runs/eco2_layout.png
+# ==============================================================
+#  Release 2.2
+# ==============================================================
 
-runs/eco2_layout.png: $(ECO2_FLOW)/final.gds scripts/layout_picture.py
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(ECO2_FLOW)/final.gds -rd def=$(ECO2_FLOW)/final.def -rd png=$@
+# The metal-only ECO on release 2.1, its checks and views
+include eco/config_bit/eco.mk

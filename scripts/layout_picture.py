@@ -4,7 +4,9 @@
 #
 # Run by make picture. Signal wires are left out.
 # Given def, the spare cell groups that it places are outlined, and
-# given base_def as well, the cells that def adds are marked.
+# given base_def as well, the cells that def adds are marked. Given
+# used, the ECO's table of used spare cells, their groups are outlined
+# in red.
 
 import os
 import re
@@ -16,6 +18,7 @@ gds = globals().get("gds")
 png = globals().get("png")
 def_file = globals().get("def")
 base_def = globals().get("base_def")
+used_file = globals().get("used")
 width = int(globals().get("width", 600))
 
 
@@ -24,13 +27,15 @@ def fail(text):
     sys.exit(1)
 
 
-for path in (gds, def_file, base_def):
+for path in (gds, def_file, base_def, used_file):
     if path is not None and not os.path.isfile(path):
         fail(f"missing input {path}")
 if not gds or not png:
     fail("gds and png must be given")
 if base_def is not None and def_file is None:
     fail("base_def needs def")
+if used_file is not None and def_file is None:
+    fail("used needs def")
 
 # Masters left out of the cell area and of the added cells
 FILLERS = re.compile(r"^sg13g2_(fill|decap)")
@@ -88,6 +93,13 @@ if def_file:
         print(f"layout_picture: {len(spares)} spare groups in {def_file}")
     else:
         print(f"layout_picture: no spare cells in {def_file}")
+used_groups = set()
+if used_file:
+    for line in open(used_file):
+        used_groups.update(int(number) for number in re.findall(r"\bspare_(\d+)_\w+", line))
+    if not used_groups:
+        fail(f"{used_file} names no spare cell")
+    print(f"layout_picture: {len(used_groups)} used spare groups in {used_file}")
 if base_def:
     base = components(base_def)
     added = [value for name, value in sorted(current.items()) if name not in base and not FILLERS.match(value[0])]
@@ -147,7 +159,8 @@ add("added", marks)
 # holds its whole row of cells.
 line = int(SPARE_LINE_UM / dbu)
 frames = pya.Region()
-for group in spares.values():
+used_frames = pya.Region()
+for number, group in spares.items():
     boxes = pya.Box()
     for master, x, y in group:
         corner = pya.Point(int(x / dbu), int(y / dbu))
@@ -156,8 +169,13 @@ for group in spares.values():
         boxes += pya.Box(corner, corner + pya.Vector(size.width(), size.height()))
     half = max(int(SPARE_MARK_UM / dbu), boxes.width(), boxes.height()) // 2 + line
     square = pya.Box(boxes.center().x - half, boxes.center().y - half, boxes.center().x + half, boxes.center().y + half)
-    frames.insert(pya.Region(square) - pya.Region(square.enlarged(-line, -line)))
+    frame = pya.Region(square) - pya.Region(square.enlarged(-line, -line))
+    if number in used_groups:
+        used_frames.insert(frame)
+    else:
+        frames.insert(frame)
 add("spares", frames)
+add("used", used_frames)
 
 
 # --------------------------------------------------------------
@@ -173,6 +191,7 @@ styles = [
     ("TopMetal2", 0x6fbf7f, 0x6fbf7f),
     ("added",     0xe00000, 0x600000),
     ("spares",    0xd000d0, 0xd000d0),
+    ("used",      0xe00000, 0xe00000),
 ]
 
 view = pya.LayoutView()

@@ -123,3 +123,73 @@ eco2-gds-layers:
 release21-digests: $(FLOW_DIR)/final.gds
 	python3 scripts/gds_layers.py --gds $(FLOW_DIR)/final.gds --top $(DESIGN_TOP) --layers $(LAYER_PROPERTIES) \
 	    --write $(ECO2_DIGESTS) --source "build/flow/final.gds of run 39 (release 2.1, commit 5f2fabb); rebuild with make release21-digests"
+
+# ==============================================================
+#  Drop at the sustained input rate
+# ==============================================================
+
+# Sign-off's configuration with the memories at the sustained rate's
+# 0.39 mW an instance in place of the workload window's 0.31 mW
+# (Gapan-DLU Design Plan, section 9.7). The copy is written here and
+# never committed.
+SUSTAINED_DIR    = $(BUILD_DIR)/ir_sustained
+SUSTAINED_MACROS = 0.39
+
+.PHONY: ir-sustained
+
+ir-sustained:
+	@mkdir -p $(SUSTAINED_DIR)
+	@sed -e 's/^\(macro_mw\.[A-Za-z0-9_]* *= *\)0\.31$$/\1$(SUSTAINED_MACROS)/' signoff/dlu_eco2.toml \
+	    > $(SUSTAINED_DIR)/dlu_eco2_sustained.toml
+	@grep -q "= $(SUSTAINED_MACROS)$$" $(SUSTAINED_DIR)/dlu_eco2_sustained.toml \
+	    || { echo "FAIL ir-sustained: no macro_mw line of 0.31 in signoff/dlu_eco2.toml"; exit 1; }
+	$(SIGNOFF) run $(SUSTAINED_DIR)/dlu_eco2_sustained.toml --only power,ir --out $(SUSTAINED_DIR)/run
+
+# ==============================================================
+#  Checks and views
+# ==============================================================
+
+# The project's checks on the ECO layout, which the eco2 target of
+# eco/config_bit/eco.mk writes into ECO2_FLOW. Each check runs in a
+# make of its own with the ECO's folders, sources and configuration,
+# and waits for no stage of the release flow. Hold repair counts the
+# release's repair logs, since the ECO adds no cell.
+ECO2_HANDOFF      = $(ECO2_DIR)/handoff
+ECO2_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dlu_eco2
+
+ECO2_OVERRIDES = FLOW_DIR=$(ECO2_FLOW) NETLIST=$(ECO2_FLOW)/final.v ROUTED_DEF=$(ECO2_FLOW)/final.def \
+                 ROUTED_SPEF=$(ECO2_FLOW)/final.spef HANDOFF_DIR=$(ECO2_HANDOFF) SIGNOFF_DIR=$(ECO2_SIGNOFF_DIR) \
+                 SIGNOFF_CONFIG=signoff/dlu_eco2.toml SOURCE_ROOT=$(ECO2_SRC)/ DESIGN_JSON=eco/config_bit/design.json \
+                 NETCHECK_DIR=$(ECO2_DIR)/netcheck RESET_DIR=$(ECO2_DIR)/reset_check \
+                 VIEWS_CHECK_DIR=$(ECO2_DIR)/check_views AREA_NETLIST=$(FLOW_DIR)/synth.v \
+                 AREA_DIR=$(ECO2_FLOW)/reports/area HOLD_REPAIR_LOGS="$(HOLD_REPAIR_LOGS)" \
+                 SPARE_TABLE=$(ECO2_HANDOFF)/spare_cells.rst ROUTED_STAGE= HANDOFF_LAYOUT=
+
+ECO2_TARGETS = $(addprefix eco2-,$(SIGNOFF_CHECKS) spare-table)
+
+.PHONY: $(ECO2_TARGETS) eco2-handoff eco2-compare-abstract eco2-picture
+
+$(ECO2_TARGETS): eco2-%: eco2-sources
+	@$(MAKE) --no-print-directory $* $(ECO2_OVERRIDES)
+
+eco2-handoff: eco2-sources $(ECO2_FLOW)/final.gds
+	@$(MAKE) --no-print-directory handoff-views $(ECO2_OVERRIDES)
+
+eco2-check-routed eco2-hold-area eco2-clock-report: $(ECO2_FLOW)/final.gds
+
+# The ECO's abstract against the release's. The target builds nothing,
+# so that a damaged abstract is compared as it is.
+eco2-compare-abstract:
+	@python3 scripts/compare_abstract.py --reference $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef \
+	    --abstract $(ECO2_HANDOFF)/lef/$(DESIGN_TOP).lef --top $(DESIGN_TOP)
+
+# --------------------------------------------------------------
+#  Layout picture
+# --------------------------------------------------------------
+
+# Release 2.2, with the spare groups that the ECO used in red
+eco2-picture: runs/eco2_layout.png
+
+runs/eco2_layout.png: $(ECO2_FLOW)/final.gds scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(ECO2_FLOW)/final.gds -rd def=$(ECO2_FLOW)/final.def \
+	    -rd used=$(ECO2_FLOW)/reports/eco2/spares.txt -rd png=$@
