@@ -88,11 +88,58 @@ foreach mode $eco_modes {
 }
 close $summary
 
-# Ten worst endpoints over every scene, by kind
+# Ten worst paths over every scene, by kind, one an endpoint
 foreach {kind check} {setup max hold min} {
-    report_checks -path_delay $check -group_path_count 10 -endpoint_path_count 1 -format end -digits 3 \
-        > $report_dir/${kind}_endpoints.rpt
-    report_checks -path_delay $check -group_path_count 10 -endpoint_path_count 1 -digits 3 \
-        -fields {slew cap} > $report_dir/${kind}_paths.rpt
+    set rows {}
+    foreach mode $eco_modes {
+        foreach corner $eco_corners {
+            set scene ${mode}_$corner
+            foreach path [find_timing_paths -path_delay $check -scenes $scene -group_path_count 10 \
+                              -endpoint_path_count 1 -sort_by_slack] {
+                lappend rows [list [get_property $path slack] $mode $corner \
+                    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+            }
+        }
+    }
+    set report [open $report_dir/${kind}_worst.txt w]
+    puts $report [format "%9s  %-8s %-6s  %s" slack_ns mode corner "startpoint -> endpoint"]
+    set seen {}
+    foreach row [lsort -real -index 0 $rows] {
+        lassign $row slack mode corner from to
+        if {[dict exists $seen $to]} continue
+        dict set seen $to 1
+        puts $report [format "%9.3f  %-8s %-6s  %s -> %s" $slack $mode $corner $from $to]
+        if {[dict size $seen] == 10} break
+    }
+    close $report
+}
+# Slack at the pins that a change touches, worst over the scenes
+if {[info exists env(TIMING_PINS)] && $env(TIMING_PINS) ne ""} {
+    set report [open $report_dir/pins.txt w]
+    puts $report [format "%-36s %9s %-14s %9s %-14s" pin setup_ns scene hold_ns scene]
+    foreach name $env(TIMING_PINS) {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            puts "FAIL eco-timing: no pin $name"
+            exit 1
+        }
+        set worst {max {} min {}}
+        foreach mode $eco_modes {
+            foreach corner $eco_corners {
+                foreach check {max min} {
+                    set path [find_timing_paths -path_delay $check -to $pin -scenes ${mode}_$corner]
+                    if {$path eq ""} continue
+                    set slack [get_property $path slack]
+                    if {[dict get $worst $check] eq "" || $slack < [lindex [dict get $worst $check] 0]} {
+                        dict set worst $check [list $slack ${mode}_$corner]
+                    }
+                }
+            }
+        }
+        lassign [dict get $worst max] setup setup_scene
+        lassign [dict get $worst min] hold hold_scene
+        puts $report [format "%-36s %9.3f %-14s %9.3f %-14s" $name $setup $setup_scene $hold $hold_scene]
+    }
+    close $report
 }
 puts "PASS eco-timing: [file join $report_dir slack.txt]"

@@ -55,6 +55,9 @@ endif
 ECO2_TABLE       = eco/config_bit/connections.tcl
 ECO2_DIGESTS     = runs/release21_gds_layers.txt
 LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+# Data inputs of the registers that the change reloads
+ECO2_PINS        = $(foreach entry,0 1 2 3,u_result.record[$(entry)][55]$$_DFFE_PP_/D) \
+                   u_tap.dr[28]$$_DFFE_PN0P_/D u_tap.dr[29]$$_DFFE_PN0P_/D
 ECO2_STAGE       = flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal_eco_final.tcl scripts/splice_nets.py \
                    scripts/eco_timing.tcl $(BLOCK_FLOW)/eco.tcl
 
@@ -94,6 +97,7 @@ $(ECO2_FLOW)/final.odb: $(ECO2_FLOW)/eco2.key
 	@for side in release eco2; do \
 	    if [ $$side = release ]; then dir=$(FLOW_DIR); else dir=$(ECO2_FLOW); fi; \
 	    CHECK_DEF=$$dir/final.def CHECK_SPEF=$$dir/final.spef TIMING_DIR=$(ECO2_FLOW)/reports/eco2/timing_$$side \
+	        TIMING_PINS='$(ECO2_PINS)' \
 	        FLOW_DIR=$(ECO2_FLOW) $(LAYOUT) -log $(ECO2_FLOW)/timing_$$side.log scripts/eco_timing.tcl > /dev/null \
 	        || { grep -E "^(FAIL|\[ERROR)" $(ECO2_FLOW)/timing_$$side.log; rm -f $@; exit 1; }; \
 	done
