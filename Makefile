@@ -553,7 +553,6 @@ SIGNOFF_FLAGS ?=
 
 SIGNOFF_CHECKS = scan-check mbist-check reset-check reset-check-netlist check-routed hold-area scan-power clock-report \
                  chain-crossings check-views check-abstract reset-tree-report scan-enable-report area-report
-ECO2_CHECKS    = compare-abstract gds-layers spare-table
 
 .PHONY: signoff
 

@@ -171,7 +171,10 @@ ECO2_OVERRIDES = FLOW_DIR=$(ECO2_FLOW) NETLIST=$(ECO2_FLOW)/final.v ROUTED_DEF=$
 
 ECO2_TARGETS = $(addprefix eco2-,$(SIGNOFF_CHECKS) spare-table)
 
-.PHONY: $(ECO2_TARGETS) eco2-handoff eco2-compare-abstract eco2-picture
+# Checks of the ECO alone, after the release's list in make signoff
+ECO2_CHECKS  = compare-abstract compare-scan-view gds-layers spare-table
+
+.PHONY: $(ECO2_TARGETS) eco2-handoff eco2-compare-abstract eco2-compare-scan-view eco2-picture
 
 $(ECO2_TARGETS): eco2-%: eco2-sources
 	@$(MAKE) --no-print-directory $* $(ECO2_OVERRIDES)
@@ -186,6 +189,23 @@ eco2-check-routed eco2-hold-area eco2-clock-report: $(ECO2_FLOW)/final.gds
 eco2-compare-abstract:
 	@python3 scripts/compare_abstract.py --reference $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef \
 	    --abstract $(ECO2_HANDOFF)/lef/$(DESIGN_TOP).lef --top $(DESIGN_TOP)
+
+# The ECO's chain view against the release's, line for line below the
+# header, which names the files it was written from
+SCAN_VIEW = test/$(DESIGN_TOP)_scan_chains.txt
+
+eco2-compare-scan-view:
+	@for file in $(HANDOFF_DIR)/$(SCAN_VIEW) $(ECO2_HANDOFF)/$(SCAN_VIEW); do \
+	    test -s $$file || { echo "FAIL compare-scan-view: $$file missing"; exit 1; }; \
+	done
+	@grep -v '^#' $(HANDOFF_DIR)/$(SCAN_VIEW) > $(ECO2_DIR)/scan_view_release.txt
+	@grep -v '^#' $(ECO2_HANDOFF)/$(SCAN_VIEW) > $(ECO2_DIR)/scan_view_eco2.txt
+	@if cmp -s $(ECO2_DIR)/scan_view_release.txt $(ECO2_DIR)/scan_view_eco2.txt; then \
+	    echo "PASS compare-scan-view: $$(wc -l < $(ECO2_DIR)/scan_view_eco2.txt) lines equal to release 2.1's"; \
+	else \
+	    echo "FAIL compare-scan-view: $$(diff $(ECO2_DIR)/scan_view_release.txt $(ECO2_DIR)/scan_view_eco2.txt \
+	        | grep -c '^[<>]') lines differ from release 2.1's"; exit 1; \
+	fi
 
 # --------------------------------------------------------------
 #  Layout picture
