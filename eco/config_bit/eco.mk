@@ -217,3 +217,16 @@ eco2-picture: runs/eco2_layout.png
 runs/eco2_layout.png: $(ECO2_FLOW)/final.gds scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(ECO2_FLOW)/final.gds -rd def=$(ECO2_FLOW)/final.def \
 	    -rd used=$(ECO2_FLOW)/reports/eco2/spares.txt -rd png=$@
+
+# --------------------------------------------------------------
+#  Continuous integration
+# --------------------------------------------------------------
+
+# The front end of release 2.2: the patched model's self-test, and
+# sign-off's lock, design, bench, coverage and mutants on the copy
+.PHONY: ci-eco2
+
+CI_STEPS += ci-eco2
+
+ci-eco2: eco2-model
+	$(SIGNOFF) run signoff/dlu_eco2.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD_DIR)/signoff_eco2_ci
