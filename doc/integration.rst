@@ -14,8 +14,11 @@ behaviour are given in the Gapan-DLU Interface Specification, and its
 floorplan and budgets in the Gapan-DLU Design Plan. Unless a figure names
 another run, the measured figures below come from the whole sign-off run
 39 of the run table (runs/runs.rst) on commit 5f2fabb. Release 2.1 has the
-function, outline and pins of release 2.0. Section 14 lists what changed
-for the chip, section 13 what release 2.0 changed from release 1.1, and
+function, outline and pins of release 2.0. Release 2.2 is release 2.1
+with a change in the metal layers alone: result bit 55 carries
+``CONFIG`` and the IDCODE reads version 2. Its figures, and what it
+changes for the chip, are in section 16. Section 14 lists what release
+2.1 changed, section 13 what release 2.0 changed from release 1.1, and
 section 12 what release 1.1 changed from release 1.0.
 
 1 Outline and Pins
@@ -149,20 +152,27 @@ unfolding and random-fill scan shift, which is unfolding.
    ===========================================  ====================  ===========================
    Figure                                       Value                 Source
    ===========================================  ====================  ===========================
-   power, full-rate unfolding, slow corner      32.3 mW               sign-off power, workload
+   power, workload window, slow corner          36.1 mW               sign-off power, workload
    power, random-fill scan shift at 25 MHz      12.0 mW               make scan-power
-   current per rail at 1.25 times unfolding     37.4 mA               at 1.08 V
-   static IR drop per rail at unfolding power   0.48%                 sign-off ir, worst rail
-   static IR drop at 1.25 times that power      0.60%                 of the chip's 2% budget
+   current per rail at 1.25 times the workload  41.7 mA               at 1.08 V
+   static IR drop per rail at workload power    0.52%                 sign-off ir, worst rail
+   static IR drop at 1.25 times that power      0.65%                 of the chip's 2% budget
    ===========================================  ====================  ===========================
 
-Sign-off's power check counts the macros at 0.55 mW, because it takes the
-probability of a read or write condition of the memories' Liberty as the
-product of its pins' duties, while both enables of a port are one signal.
-The reads and writes counted in the workload give 4.24 mW over sign-off's
-window, and 5.2 mW at a sustained input rate (Gapan-DLU Design Plan,
-section 8.6). The chip's power budget should take the block at sign-off's
-figure plus 4.7 mW.
+The workload and drop figures are those of release 2.2 (section 16);
+release 2.1's are the same within 0.01 mW. Sign-off's power analysis
+alone counts the memories at 0.55 mW, because it takes the probability
+of a read or write condition of their Liberty as the product of its
+pins' duties, while both enables of a port are one signal. Their reads
+and writes counted over the same workload window draw 4.24 mW, so
+sign-off's configuration adds the difference, 0.31 mW, to each of the
+twelve memories (Gapan-DLU Design Plan, section 9.7), and the figures
+above count the memories at 4.27 mW. Without that addition release 2.1
+gave 32.3 mW and 0.48% (run 39). The workload window carries input for
+19.5 us of its 73.3 us, and at a sustained input rate the memories draw
+about 5.2 mW. The chip's power budget should take the block at sign-off's
+figure plus 0.96 mW for the memories at sustained input, and nothing
+more for them.
 
 The workload reads a memory only when its word changes. A memory test run
 draws more SRAM current than the workload, at most that of reading all
@@ -206,7 +216,9 @@ The block has its own IEEE 1149.1 TAP with a 4-bit instruction register
 (Interface Specification, section 6). It can be chained in series with other
 TAPs from ``tdi`` to ``tdo``. ``tdo`` is driven at all times and is 0
 outside Shift-IR and Shift-DR, so a chip that needs a tri-state output must
-add it. The manufacturer field of the IDCODE is 0 and is replaced by the
+add it. The IDCODE reads 0x2D1A0001 (version 2) in release 2.2 and
+0x1D1A0001 (version 1) up to release 2.1, so a tester can tell the metal
+revision. The manufacturer field of the IDCODE is 0 and is replaced by the
 chip's own. The value is a constant in the netlist, so it must be given to
 the block team before the netlist is handed off.
 
@@ -338,8 +350,10 @@ not stop it, and a ``rst_n`` does.
 9 Hand-off Views
 ================
 
-``make handoff`` builds the views below from a clean checkout into
-build/handoff, from the routed database after the ECO stage. The
+``make handoff`` builds the views below from a clean checkout, release
+2.1's into build/handoff from the routed database after the ECO stage,
+and release 2.2's into build/eco2/handoff from the database of its
+metal-only change. The
 parasitics are extracted once with the rules that sign-off uses and scaled
 as sign-off scales them (capacitance times 1.12 at the slow corner and 0.88
 at the fast one). Each timing view comes from a session of its own with one
@@ -371,7 +385,8 @@ DEF, the GDS and the supply taps.
    test/dlu_bist.rst     TAP instructions and codes, the run and read-out
                          sequence, the run length and the fail bit of each SRAM
    spare_cells.rst       place and orientation of each spare cell group and its
-                         flop's scan chain, also as spare_cells.csv
+                         flop's scan chain, also as spare_cells.csv, and in
+                         release 2.2 the used cells with their nets
    ====================  ==========================================================
 
 10 Estimates and Checks Not Run
@@ -579,3 +594,54 @@ follows.
 #. A change that uses a spare flop changes the scan view: the flop's
    position in its chain stays, but the test program must treat its
    captured value as new logic.
+
+Release 2.2 made such a change by script (``make eco2``): a short table
+of connections (eco/config_bit/connections.tcl) names the release pins
+that move and the spare cells that the change takes, each from the
+nearest group with that cell free. The changed nets are routed in a
+session where every other net's wires are held as special wiring, so
+that no other net is touched, and their wiring is spliced into the
+patched database. Seven cells of six groups were used (section 16).
+
+16 Release 2.2
+==============
+
+Release 2.2 is release 2.1 with a change in the metal layers alone
+(Gapan-DLU Design Plan, section 9). Result bit 55 carries ``CONFIG``, the
+configuration copy of the result's detection, and the IDCODE reads
+0x2D1A0001 (Interface Specification, sections 4 and 6.1). No cell was
+added, removed, moved or resized, and only wires and vias changed. The
+changes seen by the chip are listed below.
+
+.. table:: Changes from release 2.1 to 2.2
+
+   ======================  ======================================================
+   Item                    Release 2.2
+   ======================  ======================================================
+   result bit 55           ``CONFIG``: 1 for the first configuration after a core
+                           reset, inverted by each later one that the core takes
+   IDCODE                  0x2D1A0001 (version 2)
+   masks                   Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4
+                           change; every base layer and Via4, Metal5, TopVia1,
+                           TopMetal1, TopVia2 and TopMetal2 are unchanged
+                           (``make eco2-gds-layers``)
+   outline, pins, taps     unchanged; the LEF abstract equals release 2.1's
+   scan chains             unchanged, the chain view equals release 2.1's
+   spare cells             4 MUX2, 1 buffer, 1 AOI21 and 1 inverter of groups 13,
+                           16, 46, 53, 54 and 55 used (spare_cells.rst)
+   timing                  setup +0.181 ns and hold +0.024 ns, as release 2.1;
+                           views renewed, within 10 ps of the block
+   power and drop          36.1 mW at the workload, memories counted, 0.52%
+   netlist, GDS, SPEF,     renewed
+   timing views
+   ======================  ======================================================
+
+A design that reads ``CONFIG`` must compare it only between results with
+no core reset between them, since the bit restarts at 1 there, as
+``sequence`` restarts at 0. Tests written for release 2.1 that compare
+whole result beats must mask bit 55.
+
+Release 2.1 is rebuilt by ``make`` on any commit of release 2.2, since
+its RTL, testbench and flow are unchanged, and its GDS must equal the
+layer digests in runs/release21_gds_layers.txt, which the ECO checks
+before it starts.
