@@ -373,30 +373,32 @@ names what covers each.
    =====  ============================================  ========  ============================================  =====================
    ID     Failing case                                  Severity  Fix                                           Covered by
    =====  ============================================  ========  ============================================  =====================
-   R4-1   ``head_copy`` and the record flops both lie   high      The config net goes round the macros          ECO route stage,
-          at the height of the banks 2 to 5 macro                 through a channel on Metal2 and Metal3.       make eco2-gds-layers
-          pair, which blocks Metal1 to Metal4, so no              Metal4, then Metal5, is allowed only if that  (masks), sign-off
-          straight Metal2 and Metal3 run joins them               fails, and the mask list is taken from the    frozen layers
-          and the mask list may be wrong.                         GDS compare (plan 9.2, 9.4).
+   R4-1   ``head_copy`` and the record flops both lie   high      The config net goes round the macros          run 43: routed on
+          at the height of the banks 2 to 5 macro                 through a channel on Metal2 and Metal3.       Metal1 to Metal3,
+          pair, which blocks Metal1 to Metal4, so no              Metal4, then Metal5, is allowed only if that  7 masks in make
+          straight Metal2 and Metal3 run joins them               fails, and the mask list is taken from the    eco2-gds-layers,
+          and the mask list may be wrong.                         GDS compare (plan 9.2, 9.4).                  frozen layers pass
    R4-2   The bound of 28 rerouted nets leaves no       medium    The bound allows two hold mends by a spare    sign-off goal
-          room for a hold mend by a spare buffer,                 buffer, 32 nets (plan 9.4).                   nets_rerouted
+          room for a hold mend by a spare buffer,                 buffer, 32 nets (plan 9.4).                   nets_rerouted: 28,
+          which adds a net and a tie net.                                                                       no mend needed
           which adds a net and a tie net.
    R4-3   The workload window is not full rate, so      medium    The window's basis is stated. The chip        plan 9.7, README,
           sign-off's 4.27 mW of macros is short of                budget takes sign-off's figure and adds       integration notes,
           the 5.2 mW at sustained input, and two                  0.96 mW for the memories at sustained input.  make ir-sustained
           sections gave different chip figures.
-   R4-4   ``make ir-sustained`` could add 0.39 mW to    low       0.39 mW replaces 0.31 mW. The run's macros    make ir-sustained
-          the configuration's 0.31 mW.                            must total about 5.2 mW.
+   R4-4   ``make ir-sustained`` could add 0.39 mW to    low       0.39 mW replaces 0.31 mW. The run's macros    make ir-sustained:
+          the configuration's 0.31 mW.                            must total about 5.2 mW.                      5.23 mW, drop 0.53%
    R4-5   54 MUX2 stay free, not 51.                    low       Corrected.                                    make spare-table
                                                                                                                 (hand-off)
-   H1     The spare groups stand on a uniform grid,     low       The ECO's record gives each used cell's       runs/024, plan 9.3
-          so several lie in the die's empty top                   distance: 79 to 297 um, the result queue's
-          corners.                                                groups lying on one side of it.
-   H2     Fast-corner hold is +0.024 ns, and a          medium    New paths are long or on one flop (plan       sign-off slack,
-          metal-only change cannot add hold cells.                9.5). A miss is mended by a spare buffer,     runs/024 hold paths
-                                                                  a longer route or another group.
-   H3     Sign-off's power and drop leave out about     medium    ``[power] macro_mw`` adds 0.31 mW to each     sign-off power and
-          4.7 mW of memory access power.                          memory in both configurations (plan 9.7).     ir, both configs
+   H1     The spare groups stand on a uniform grid,     low       The ECO's record gives each used cell's       runs/024 section 4:
+          so several lie in the die's empty top                   distance: 8 to 297 um, the result queue's     the reach sufficed,
+          corners.                                                groups lying on one side of it.               two selects at 290 um
+   H2     Fast-corner hold is +0.024 ns, and a          medium    New paths are long or on one flop (plan       sign-off slack (hold
+          metal-only change cannot add hold cells.                9.5). A miss is mended by a spare buffer,     +0.024 ns, unchanged),
+                                                                  a longer route or another group.              runs/025 worst paths
+   H3     Sign-off's power and drop leave out about     medium    ``[power] macro_mw`` adds 0.31 mW to each     run 43: 36.05 mW,
+          4.7 mW of memory access power.                          memory in both configurations (plan 9.7).     memories 4.27 mW,
+                                                                                                                drop 0.52%
    H4     Repair put an inverter pair ahead of the      low       None. The base flow is frozen for the ECO.    open
           ``scan_en`` port buffer.
    H5     R3-1 and R3-2 stay open: no simulation        low       None in this release.                         open
@@ -433,6 +435,13 @@ column says. Before run 39, runs 33 to 38 failed on the net names of
 the new trees, a scan link three cells deep, the timing views of
 ``tck`` (10.6 ps) and the depth of the ``scan_en`` tree and the core
 reset tree, each mended in the flow (runs/022_release21_layout.rst).
+
+The whole sign-off run 43 (commit 162c55a) rebuilt release 2.1 and made
+release 2.2's metal-only ECO on it. Both passed sign-off and every
+check that ``make signoff`` adds, release 2.2 with its frozen table,
+its goals of no changed cell and at most 32 rerouted nets (28 were),
+and its three planted faults. The tests and runs that section 8 names
+passed, and H4 and H5 stay open as it says.
 
 .. table:: Figures behind the findings
 

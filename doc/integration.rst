@@ -172,7 +172,8 @@ gave 32.3 mW and 0.48% (run 39). The workload window carries input for
 19.5 us of its 73.3 us, and at a sustained input rate the memories draw
 about 5.2 mW. The chip's power budget should take the block at sign-off's
 figure plus 0.96 mW for the memories at sustained input, and nothing
-more for them.
+more for them. With the memories at that rate the drop is estimated at
+0.53% (``make ir-sustained``).
 
 The workload reads a memory only when its word changes. A memory test run
 draws more SRAM current than the workload, at most that of reading all

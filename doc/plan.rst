@@ -1317,9 +1317,9 @@ the RTL bench. The bench has written its last beat 19.5 us into the
 window, so at a sustained input rate, with 652 reads and 192 writes per
 514-cycle detection, the macros draw about 5.2 mW (3.70 mW of reads and
 1.39 mW of writes). With the counted figure the workload power of run 31
-would be 35.3 mW. The chip's power budget should take 5.2 mW for the
-macros, and sign-off's figure is given beside it in the README and the
-integration notes.
+would be 35.3 mW. From release 2.2 sign-off counts the memories on the
+workload window's basis, and the chip budget takes its figure with the
+addition for sustained input given in section 9.7.
 
 8.7 What could go wrong
 -----------------------
@@ -1698,3 +1698,46 @@ round the macros and the order in which routing layers are allowed
 (sections 9.2 and 9.4), the net bound with two hold mends (section 9.4),
 the basis of sign-off's power and the chip budget (section 9.7), and
 the count of free MUX2 cells.
+
+9.10 Results
+------------
+
+Run 43 of the run table is the whole ``make signoff`` from an empty
+build folder on commit 162c55a. It rebuilt release 2.1, whose GDS
+matched the recorded layer digests, made the ECO and gave SIGNOFF PASS
+for both configurations, with all 36 items of ``make signoff`` passed
+(runs/025_release22_signoff.rst). The table sets the outcome against the
+derivation of sections 9.2 to 9.4.
+
+.. table:: Release 2.2, planned and built
+
+   ============================  ==================================  ==================================
+   Figure                        Planned                             Run 43
+   ============================  ==================================  ==================================
+   spare cells                   4 MUX2, 1 buffer, 1 AOI21, 1        as planned, groups 13, 16, 46,
+                                 inverter, groups 13, 16, 46, 53,    53, 54 and 55
+                                 54, 55
+   cells added, removed,         0                                   0
+   moved, resized
+   changed nets                  28, bound 32                        28
+   wire of the changed nets      about 6,170 um, up to 6 mm          6,265 um on Metal1 to Metal3
+   added wire                    about 4.9 mm                        4,931 um over all nets
+   masks                         Metal1, Via1, Metal2, Via2,         as planned
+                                 Metal3, Via3, Metal4
+   setup / hold, worst           unchanged                           +0.181 / +0.024 ns, as release
+                                                                     2.1
+   reloaded registers            setup about 1 to 2 ns, hold         at least +1.010 ns and +0.263 ns
+                                 longer than the AND2 loop
+   power, memories counted       4.27 mW of macros                   36.05 mW, 4.27 mW of macros
+   ============================  ==================================  ==================================
+
+Two choices of the derivation changed on the first runs of the stage
+(runs/024_release22_eco.rst). The inverter of bit 29 is anchored on its
+AOI21, so both come from group 16, and each record select takes the copy
+of its entry's select with the most setup slack, since the copy that
+the plan named for entry 3 lay on release 2.1's worst path. No hold
+mend was needed.
+
+``make ir-sustained`` on the build of run 43 gave the memories 5.23 mW at
+0.39 mW an instance, 37.01 mW in all and a drop of 0.53%, against
+sign-off's 4.27 mW, 36.05 mW and 0.52%.

@@ -55,6 +55,10 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    38   reset tree    route  +0.085    0.0       +0.024     0         0    606,607      022_release21_layout
    39   release 2.1   sign   +0.181    0.0       +0.024     0         0    606,607      023_release21_signoff
    40   2.1 release   sign   +0.181    0.0       +0.024     0         0    606,607      023_release21_signoff
+   41   2.2 ECO       eco    -0.000    0.0       +0.024     0         0    606,607      024_release22_eco
+   42   2.2 selects   sign   +0.181    0.0       +0.024     0         0    606,607      024_release22_eco
+   43   release 2.2   sign   +0.181    0.0       +0.024     0         0    606,607      025_release22_signoff
+   44   2.2 release   sign   +0.181    0.0       +0.024     0         0    606,607      025_release22_signoff
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -115,3 +119,15 @@ project's checks and a sign-off subset without faults and record
 (runs/022_release21_layout.rst). Run 39 is the whole ``make signoff`` from
 an empty build folder on commit 5f2fabb, and run 40 the release run on
 the same build.
+
+Runs 41 and 42 are release 2.2's metal-only ECO on the rebuilt layout of
+release 2.1. Run 41's figures are the ECO stage's own timing, which lost
+86 ps of setup on one record select, and run 42 is judged by sign-off's
+logic, timing and layout groups and the project's checks
+(runs/024_release22_eco.rst). Run 43 is the whole ``make signoff`` from
+an empty build folder on commit 162c55a, which signs off release 2.1 and
+then release 2.2, and run 44 the release run of release 2.2 on the same
+build. Their figures are those of the ECO layout, and release 2.1 in run
+43 gave the figures of run 39 but for its power, which now counts the
+memories' access power.
+

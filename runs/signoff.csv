@@ -13,7 +13,7 @@ dlu,hold_slack_ns,0.024336
 dlu,max_delays_ns,47.518
 dlu,multicycles,3
 dlu,period_ns,7.518
-dlu,power_mw,32.3328
+dlu,power_mw,36.0528
 dlu,setup_slack_ns,0.181185
 dlu,synth_cells,34109
 dlu,timed_endpoints,43603
@@ -37,3 +37,22 @@ dlu_eco1,setup_slack_ns,1.0201
 dlu_eco1,synth_cells,41936
 dlu_eco1,timed_endpoints,50199
 dlu_eco1,wire_length_um,3.00967e+06
+dlu_eco2,bench_detection_cycles,514
+dlu_eco2,bench_mbist_cycles,5145
+dlu_eco2,bench_result_latency_cycles,536
+dlu_eco2,bench_workload_end_ns,106260
+dlu_eco2,bench_workload_start_ns,32982
+dlu_eco2,cell_area_um2,606607
+dlu_eco2,core_area_um2,3.09504e+06
+dlu_eco2,die_area_um2,3.15549e+06
+dlu_eco2,excepted_endpoints,3193
+dlu_eco2,exceptions,20
+dlu_eco2,hold_slack_ns,0.024336
+dlu_eco2,max_delays_ns,47.518
+dlu_eco2,multicycles,3
+dlu_eco2,period_ns,7.518
+dlu_eco2,power_mw,36.0543
+dlu_eco2,setup_slack_ns,0.181118
+dlu_eco2,synth_cells,34009
+dlu_eco2,timed_endpoints,43603
+dlu_eco2,wire_length_um,2.70415e+06
