@@ -58,6 +58,17 @@ kit's extra DRC rules there; run 43 included them.
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS dlu_eco2: 32 passed; not applicable: rebuilt, levels
 
+Run 45 is ``signoff run signoff/dlu.toml --release`` on the same build,
+which judges release 2.1 against its figures recorded in run 43, power
+with the memories included. It ended with SIGNOFF PASS, 31 checks
+passed, the record's 21 figures within 2% and its nine planted faults
+caught.
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS dlu: 31 passed; not applicable: frozen, rebuilt, levels
+
 3 Release 2.2 against Release 2.1
 =================================
 

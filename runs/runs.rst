@@ -59,6 +59,7 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    42   2.2 selects   sign   +0.181    0.0       +0.024     0         0    606,607      024_release22_eco
    43   release 2.2   sign   +0.181    0.0       +0.024     0         0    606,607      025_release22_signoff
    44   2.2 release   sign   +0.181    0.0       +0.024     0         0    606,607      025_release22_signoff
+   45   2.1 release   sign   +0.181    0.0       +0.024     0         0    606,607      025_release22_signoff
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -126,8 +127,8 @@ release 2.1. Run 41's figures are the ECO stage's own timing, which lost
 logic, timing and layout groups and the project's checks
 (runs/024_release22_eco.rst). Run 43 is the whole ``make signoff`` from
 an empty build folder on commit 162c55a, which signs off release 2.1 and
-then release 2.2, and run 44 the release run of release 2.2 on the same
-build. Their figures are those of the ECO layout, and release 2.1 in run
+then release 2.2, and runs 44 and 45 the release runs of release 2.2 and
+of release 2.1 on the same build. Their figures are those of the ECO layout, and release 2.1 in run
 43 gave the figures of run 39 but for its power, which now counts the
 memories' access power.
 
