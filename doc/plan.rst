@@ -1532,6 +1532,11 @@ change against its routed length before.
    inverter, bit 29   ``dr[29]``              16        103
    =================  ======================  ========  =============
 
+The inverter's distance was taken from ``dr[29]`` before the first
+run. The stage anchors the inverter on its AOI21 instead, 8 um away in
+the same group (section 9.10), and ``scripts/eco_estimate.py`` now gives
+that figure.
+
 The result queue stands against the east edge of the core, so its
 groups lie on one side of it only, and entries 2 and 3 reach groups
 about 290 um away, past the 250 um reach of section 8.3 but far inside
