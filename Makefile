@@ -158,8 +158,7 @@ OPENROAD        = openroad -no_splash -exit -threads $(THREADS)
 
 .PHONY: handoff-views
 
-# Release 2.2's views in build/eco2/handoff, beside release 2.1's
-handoff: handoff-views eco2-handoff
+handoff: handoff-views
 
 # Parasitics are extracted once with sign-off's rules and scaled to
 # each corner. Every timing view then comes from a session of its own
@@ -303,14 +302,16 @@ BENCH_SOURCES   = tb/dlu_ref_pkg.sv tb/dlu_tb.sv
 POWER_STAGE    ?= grt
 POWER_SPEF     ?= $(if $(filter final,$(POWER_STAGE)),$(ROUTED_SPEF),$(FLOW_DIR)/$(POWER_STAGE).spef)
 POWER_SDC       = constraints/func.sdc
+# The bench's core clock at the period of design.json
+CLOCK_PLUSARG   = +period_ns=$(shell python3 -c "import json; print([c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port'] == 'clk'][0])")
 
 .PHONY: power-estimate
 
-$(WORKLOAD_SAIF): $(RTL_FILES) $(RTL_HEADERS) $(BENCH_SOURCES) tb/sram_model.sv scripts/flat_saif.py
+$(WORKLOAD_SAIF): $(RTL_FILES) $(RTL_HEADERS) $(BENCH_SOURCES) tb/sram_model.sv scripts/flat_saif.py design.json
 	@mkdir -p $(ACTIVITY_DIR)
 	@printf '%s\n' +incdir+rtl +incdir+tb -DFUNCTIONAL $(RTL_FILES) $(CELL_MODELS) tb/sram_model.sv $(BENCH_SOURCES) \
 	    > $(ACTIVITY_DIR)/files.f
-	$(WORKLOAD_SIM) -f $(ACTIVITY_DIR)/files.f +test=workload > $(ACTIVITY_DIR)/workload.log 2>&1 \
+	$(WORKLOAD_SIM) -f $(ACTIVITY_DIR)/files.f +test=workload $(CLOCK_PLUSARG) > $(ACTIVITY_DIR)/workload.log 2>&1 \
 	    || { tail -5 $(ACTIVITY_DIR)/workload.log; exit 1; }
 	@start=$$(sed -n 's/^FIGURE workload_start_ns //p' $(ACTIVITY_DIR)/workload.log); \
 	end=$$(sed -n 's/^FIGURE workload_end_ns //p' $(ACTIVITY_DIR)/workload.log); \
@@ -318,7 +319,7 @@ $(WORKLOAD_SAIF): $(RTL_FILES) $(RTL_HEADERS) $(BENCH_SOURCES) tb/sram_model.sv 
 	echo "activity: workload window $$start to $$end ns"; \
 	rm -f $(ACTIVITY_DIR)/window.saif; \
 	$(call WORKLOAD_WINDOW,$$((start * 1000)),$$((end * 1000)),$(ACTIVITY_DIR)/window.saif) \
-	    -f $(ACTIVITY_DIR)/files.f +test=workload > $(ACTIVITY_DIR)/window.log 2>&1; \
+	    -f $(ACTIVITY_DIR)/files.f +test=workload $(CLOCK_PLUSARG) > $(ACTIVITY_DIR)/window.log 2>&1; \
 	python3 scripts/flat_saif.py --saif $(ACTIVITY_DIR)/window.saif --scope $(ACTIVITY_SCOPE) \
 	    --window-ps $$(( (end - start) * 1000 )) --out $@
 
@@ -556,29 +557,24 @@ SIGNOFF_CHECKS = scan-check mbist-check reset-check reset-check-netlist check-ro
 
 .PHONY: signoff
 
-# Release 2.1 and then release 2.2, its metal-only ECO. Each layout and
-# its hand-off views are built first, and sign-off and the checks that
-# it does not make then run on them, each whatever the one before gave.
-# Every item counts once in the summary, under its configuration.
+# The release layout and its hand-off views are built first, and
+# sign-off and the checks that it does not make then run on them, each
+# whatever the one before gave. Every item counts once in the summary.
 signoff:
 	@mkdir -p $(BUILD_DIR)/signoff_summary
 	@summary=$(BUILD_DIR)/signoff_summary/summary.txt; rm -f $$summary; failed=0; built=1; \
 	item() { printf '%-4s  %-8s  %-19s  %5d s  %s\n' $$1 $$2 $$3 $$4 "$$5" >> $$summary; [ $$1 = PASS ] || failed=$$((failed + 1)); }; \
-	for config in dlu dlu_eco2; do \
-	    if [ $$config = dlu ]; then layout="final handoff-views"; prefix=; out=$(SIGNOFF_DIR); extra=; \
-	    else layout="eco2-sources eco2 eco2-handoff"; prefix=eco2-; out=$(ECO2_SIGNOFF_DIR); extra="$(ECO2_CHECKS)"; fi; \
-	    echo "==== $$config layout"; start=$$(date +%s); \
-	    if [ $$built -eq 0 ]; then item FAIL $$config layout 0 "not run, the release layout failed"; \
-	    elif $(MAKE) --no-print-directory $$layout; then item PASS $$config layout $$(( $$(date +%s) - start )) "$$layout"; \
-	    else built=0; item FAIL $$config layout $$(( $$(date +%s) - start )) "flow or hand-off failed"; fi; \
-	    for step in sign-off $(SIGNOFF_CHECKS) $$extra; do \
-	        echo "==== $$config $$step"; start=$$(date +%s); \
-	        if [ $$built -eq 0 ]; then item FAIL $$config $$step 0 "not run, the layout failed"; continue; fi; \
-	        if [ $$step = sign-off ]; then command="$(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $$out"; \
-	        else command="$(MAKE) --no-print-directory $$prefix$$step"; fi; \
-	        if $$command; then item PASS $$config $$step $$(( $$(date +%s) - start )) ""; \
-	        else item FAIL $$config $$step $$(( $$(date +%s) - start )) "see its output above"; fi; \
-	    done; \
+	config=dlu; layout="final handoff-views"; \
+	echo "==== $$config layout"; start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $$layout; then item PASS $$config layout $$(( $$(date +%s) - start )) "$$layout"; \
+	else built=0; item FAIL $$config layout $$(( $$(date +%s) - start )) "flow or hand-off failed"; fi; \
+	for step in sign-off $(SIGNOFF_CHECKS); do \
+	    echo "==== $$config $$step"; start=$$(date +%s); \
+	    if [ $$built -eq 0 ]; then item FAIL $$config $$step 0 "not run, the layout failed"; continue; fi; \
+	    if [ $$step = sign-off ]; then command="$(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)"; \
+	    else command="$(MAKE) --no-print-directory $$step"; fi; \
+	    if $$command; then item PASS $$config $$step $$(( $$(date +%s) - start )) ""; \
+	    else item FAIL $$config $$step $$(( $$(date +%s) - start )) "see its output above"; fi; \
 	done; \
 	echo "==== summary"; cat $$summary; \
 	echo "$$failed of $$(wc -l < $$summary) items failed"; \
@@ -593,10 +589,3 @@ picture: runs/layout.png
 
 runs/layout.png: $(FLOW_DIR)/final.gds scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(FLOW_DIR)/final.gds -rd def=$(ROUTED_DEF) -rd png=$@
-
-# ==============================================================
-#  Release 2.2
-# ==============================================================
-
-# The metal-only ECO on release 2.1, its checks and views
-include eco/config_bit/eco.mk

@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.518,
-      "target_ns": 7.518
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "ring_clk",
@@ -75,14 +75,14 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=mbist+seq_mbist",
+      "+test=mbist+seq_mbist+copy_mbist",
       "+test=mbist_fault +fault_memory=g_bank[7].u_bank +fault_index=7",
       "+test=stalls",
       "+test=edges",
       "+test=backpressure+seq_hold",
-      "+test=config+seq_ring_reset",
-      "+test=resets+seq_core_reset",
-      "+test=malformed+seq_wrap",
+      "+test=config+seq_ring_reset+copy_ring_reset",
+      "+test=resets+seq_core_reset+copy_core_reset",
+      "+test=malformed+seq_wrap+copy_unswept",
       "+test=tap+seq_tap_reset",
       "+test=cases"
     ]

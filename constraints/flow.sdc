@@ -6,7 +6,7 @@ set sdc_mode        flow
 set test_mode_value ""
 set scan_en_value   ""
 
-set clk_period  7.518
+set clk_period  6.666
 set ring_period 50.0
 set tck_period  50.0
 

@@ -6,7 +6,7 @@ set sdc_mode        func
 set test_mode_value 0
 set scan_en_value   0
 
-set clk_period  7.518
+set clk_period  6.666
 set ring_period 50.0
 set tck_period  50.0
 

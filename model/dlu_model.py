@@ -53,6 +53,10 @@ SEQUENCE_SHIFT = 60
 SEQUENCE_MODULO = 16
 SEQUENCE_MASK = (SEQUENCE_MODULO - 1) << SEQUENCE_SHIFT
 
+# Release 2.2: bit 55 carries the configuration copy of the detection.
+CONFIG_SHIFT = 55
+CONFIG_MASK = 1 << CONFIG_SHIFT
+
 RATIO_ONE = 0x10000
 
 
@@ -89,7 +93,7 @@ class Config:
         return cls(ratios, (value >> 60) & 0x3FF, (value >> 70) & 0x3FF)
 
     def __eq__(self, other):
-        return self.pack() == other.pack()
+        return isinstance(other, Config) and self.pack() == other.pack()
 
     def __repr__(self):
         ratios = ", ".join(f"0x{r:05X}" for r in self.ratios)
@@ -215,16 +219,20 @@ def find_peak(values, config):
 #  Result beat
 # ------------------------------------------------------------
 
-def pack_result(velocity=0, peak=0, range_index=0, angle=0, flags=0, sequence=0):
+def pack_result(velocity=0, peak=0, range_index=0, angle=0, flags=0, sequence=0, config=0):
     assert -(1 << 19) <= velocity < 1 << 19 and 0 <= peak < 1 << 19
-    assert 0 <= sequence < SEQUENCE_MODULO
+    assert 0 <= sequence < SEQUENCE_MODULO and config in (0, 1)
     return ((velocity & 0xFFFFF) | (peak << 20) | (range_index << 39)
-            | (angle << 49) | flags | (sequence << SEQUENCE_SHIFT))
+            | (angle << 49) | (config << CONFIG_SHIFT) | flags | (sequence << SEQUENCE_SHIFT))
 
 
 def with_sequence(beat, taken_before):
     """The beat as it leaves after taken_before beats since the last core reset."""
     return (beat & ~SEQUENCE_MASK) | (taken_before % SEQUENCE_MODULO) << SEQUENCE_SHIFT
+
+
+def with_config(beat, bit):
+    return (beat & ~CONFIG_MASK) | bit << CONFIG_SHIFT
 
 
 def number_results(results, taken_before=0):
@@ -247,21 +255,22 @@ def unpack_result(beat):
         "zero_noise": (beat >> 58) & 1,
         "aborted": (beat >> 59) & 1,
         "sequence": (beat >> SEQUENCE_SHIFT) & (SEQUENCE_MODULO - 1),
-        "reserved": (beat >> 55) & 1,
+        "config": (beat >> CONFIG_SHIFT) & 1,
     }
 
 
-def aborted_result(header, sequence=0):
+def aborted_result(header, sequence=0, config=0):
     _, range_index, angle = parse_header(header)
-    return pack_result(range_index=range_index, angle=angle, flags=FLAG_ABORTED, sequence=sequence)
+    return pack_result(range_index=range_index, angle=angle, flags=FLAG_ABORTED,
+                       sequence=sequence, config=config)
 
 
 # ------------------------------------------------------------
 #  Detection
 # ------------------------------------------------------------
 
-# The result of one detection, with sequence 0: its place in the stream
-# gives the sequence (number_results).
+# The result of one detection, with sequence and CONFIG 0: its place in
+# the stream gives the sequence (number_results), and its copy CONFIG.
 def process_detection(beats, config):
     noise, range_index, angle = parse_header(beats[0])
 
@@ -290,10 +299,81 @@ def split_packets(stream):
     return packets
 
 
-# Results of a stream sent after a core reset, numbered from taken_before
+# Results of a stream sent after a core reset, numbered from taken_before.
+# The configuration is the one reloaded by that reset, so CONFIG is 1.
 def process_stream(stream, config, taken_before=0):
-    return number_results([process_detection(packet, config) for packet in split_packets(stream)],
-                          taken_before)
+    return number_results([with_config(process_detection(packet, config), 1)
+                           for packet in split_packets(stream)], taken_before)
+
+
+# ------------------------------------------------------------
+#  Configuration copies (release 2.2)
+# ------------------------------------------------------------
+
+class Core:
+    """The ring's offers and the core's two configuration copies, event by
+    event. A packet is stored at its header, and leaves the store when its
+    sweep ends (sweep) or when a memory BIST run is granted (abort). Results
+    collect in port order in results."""
+
+    def __init__(self):
+        self.offered_last = RESET_CONFIG
+        self.offer = None
+        self.kept = None
+        self.results = []
+        self.core_reset()
+
+    # rst_n: the ring offers its kept update, else the one it offered last
+    def core_reset(self):
+        if self.kept is not None:
+            self.offered_last = self.kept
+        self.current = self.offered_last
+        self.bit = 1
+        self.offer = None
+        self.kept = None
+        self.stored = []
+        self.taken = 0
+
+    # ring_rst_n: the offer is withdrawn and the core keeps its copies
+    def ring_reset(self):
+        self.offered_last = RESET_CONFIG
+        self.offer = None
+        self.kept = None
+
+    def update(self, config):
+        if self.offer is None:
+            self.offer = config
+            self.offered_last = config
+        else:
+            self.kept = config
+        self.take()
+
+    def take(self):
+        while self.offer is not None and all(bit == self.bit for bit, _, _ in self.stored):
+            self.current = self.offer
+            self.bit ^= 1
+            self.offer = self.kept
+            self.kept = None
+            if self.offer is not None:
+                self.offered_last = self.offer
+
+    def packet(self, beats):
+        self.stored.append((self.bit, self.current, beats))
+
+    def sweep(self):
+        bit, config, beats = self.stored.pop(0)
+        self.emit(with_config(process_detection(beats, config), bit))
+        self.take()
+
+    def abort(self):
+        for bit, _, beats in self.stored:
+            self.emit(aborted_result(beats[0], config=bit))
+        self.stored = []
+        self.take()
+
+    def emit(self, beat):
+        self.results.append(with_sequence(beat, self.taken))
+        self.taken += 1
 
 
 # ------------------------------------------------------------

@@ -13,7 +13,7 @@ sys.path.insert(0, HERE)
 import dlu_model as model
 import gen_cases
 import gen_rom
-from dlu_model import Config
+from dlu_model import RESET_CONFIG, Config
 
 ROOT = os.path.join(HERE, "..")
 ONE = model.RATIO_ONE
@@ -77,10 +77,10 @@ def test_result_packing():
     assert beat == 0x017FFFFFFFFFFFFF
     fields = model.unpack_result(model.pack_result(-33000, 1234, 5, 6, model.FLAG_LENGTH))
     assert (fields["velocity"], fields["peak"], fields["range"], fields["angle"]) == (-33000, 1234, 5, 6)
-    assert fields["length"] == 1 and fields["edge"] == 0 and fields["reserved"] == 0
+    assert fields["length"] == 1 and fields["edge"] == 0 and fields["config"] == 0
     assert fields["sequence"] == 0
     fields = model.unpack_result(model.pack_result(5, 6, 7, 8, model.FLAG_ABORTED, sequence=15))
-    assert fields["sequence"] == 15 and fields["aborted"] == 1 and fields["reserved"] == 0
+    assert fields["sequence"] == 15 and fields["aborted"] == 1 and fields["config"] == 0
     assert (fields["velocity"], fields["peak"], fields["range"], fields["angle"]) == (5, 6, 7, 8)
 
 
@@ -118,10 +118,175 @@ def test_sequence_counts_every_result():
         for n, (beat, alone) in enumerate(zip(results, plain)):
             fields = model.unpack_result(beat)
             assert fields["sequence"] == (taken_before + n) % 16
-            assert beat & ~model.SEQUENCE_MASK == alone
+            assert beat & ~model.SEQUENCE_MASK == model.with_config(alone, 1)
             assert model.unpack_result(alone)["sequence"] == 0
     assert [model.unpack_result(b)["sequence"] for b in model.number_results(plain[:18])] \
         == list(range(16)) + [0, 1]
+
+
+# ------------------------------------------------------------
+#  Configuration copies (release 2.2)
+# ------------------------------------------------------------
+
+NARROW = Config(h_lo=500, h_hi=530)
+WIDE = Config(h_lo=300, h_hi=700)
+
+
+def configs(results):
+    return [model.unpack_result(beat)["config"] for beat in results]
+
+
+def swept_with(config, bit):
+    beats = detection((50, 50, 50), hand_spectra())
+    return model.with_config(model.process_detection(beats, config), bit)
+
+
+def test_config_field():
+    beat = model.pack_result(-1, 0x7FFFF, 0x3FF, 0x3F, model.FLAG_EDGE, sequence=15, config=1)
+    assert beat == 0xF1FFFFFFFFFFFFFF
+    assert model.with_config(beat, 0) == 0xF17FFFFFFFFFFFFF
+    assert model.with_config(model.with_config(beat, 0), 1) == beat
+    assert model.unpack_result(beat)["config"] == 1
+    header = model.make_header((1, 2, 3), 0x155, 0x2A)
+    assert model.aborted_result(header, 9, 1) == model.with_config(model.aborted_result(header, 9), 1)
+
+
+def test_config_after_reset():
+    # The reload gives 1, and every configuration taken later inverts it,
+    # an equal value too.
+    core = model.Core()
+    good = detection((50, 50, 50), hand_spectra())
+    core.update(HAND_CONFIG)
+    for config in (NARROW, NARROW, WIDE):
+        core.packet(good)
+        core.sweep()
+        core.update(config)
+    core.packet(good)
+    core.sweep()
+    assert configs(core.results) == [0, 1, 0, 1]
+    assert core.results[0] == swept_with(HAND_CONFIG, 0)
+    assert core.results[3] & ~model.SEQUENCE_MASK == swept_with(WIDE, 1)
+
+    # rst_n at either value restarts at 1 with the ring's value
+    for updates in (0, 1):
+        for _ in range(updates):
+            core.update(NARROW)
+        core.core_reset()
+        core.packet(good)
+        core.sweep()
+        assert core.results[-1] == swept_with(NARROW if updates else WIDE, 1)
+
+
+def test_update_waits_for_previous_copy():
+    core = model.Core()
+    good = detection((50, 50, 50), hand_spectra())
+
+    # Stored detections all on the current copy: taken at once
+    for _ in range(3):
+        core.packet(good)
+    core.update(NARROW)
+    assert core.current == NARROW and core.bit == 0
+
+    # The next waits until the three on the reset copy have left, and of
+    # the two written behind it only the later is taken.
+    core.packet(good)
+    core.update(WIDE)
+    core.update(HAND_CONFIG)
+    core.update(WIDE)
+    core.packet(good)
+    for _ in range(2):
+        core.sweep()
+        assert core.current == NARROW
+    core.sweep()
+    assert core.current == WIDE and core.bit == 1 and core.offer == WIDE and core.kept is None
+
+    # The second WIDE waits in turn for the two on NARROW.
+    core.packet(good)
+    core.sweep()
+    assert core.bit == 1
+    core.sweep()
+    assert core.bit == 0 and core.offer is None
+    core.packet(good)
+    core.sweep()
+    core.sweep()
+    assert configs(core.results) == [1, 1, 1, 0, 0, 1, 0]
+    want = [(RESET_CONFIG, 1)] * 3 + [(NARROW, 0), (NARROW, 0), (WIDE, 1), (WIDE, 0)]
+    assert [beat & ~model.SEQUENCE_MASK for beat in core.results] \
+        == [swept_with(config, bit) for config, bit in want]
+    assert [model.unpack_result(beat)["sequence"] for beat in core.results] == list(range(7))
+
+
+def test_config_resets():
+    core = model.Core()
+    good = detection((50, 50, 50), hand_spectra())
+
+    # ring_rst_n withdraws the waiting offer, and the core keeps its copies.
+    core.packet(good)
+    core.update(NARROW)
+    core.update(WIDE)
+    core.ring_reset()
+    core.sweep()
+    core.packet(good)
+    core.sweep()
+    assert core.current == NARROW and configs(core.results) == [1, 0]
+
+    # rst_n then reloads the reset value.
+    core.core_reset()
+    assert core.current == RESET_CONFIG and core.bit == 1 and core.taken == 0
+
+    # rst_n with an offer waiting reloads the kept update, else the offer.
+    core.packet(good)
+    core.update(WIDE)
+    core.update(NARROW)
+    assert core.offer == NARROW
+    core.core_reset()
+    assert core.current == NARROW and core.bit == 1
+    core.packet(good)
+    core.update(WIDE)
+    core.update(NARROW)
+    core.update(HAND_CONFIG)
+    core.core_reset()
+    assert core.current == HAND_CONFIG and core.bit == 1
+    assert core.offer is None and core.kept is None
+
+
+def test_config_unswept_results():
+    core = model.Core()
+    good = detection((50, 50, 50), hand_spectra())
+    zero = detection((50, 0, 50), hand_spectra(), 7, 3)
+
+    # LENGTH and ZERO_NOISE carry their copy.
+    core.packet(good[:40])
+    core.update(NARROW)
+    core.packet(zero)
+    core.sweep()
+    core.sweep()
+    fields = [model.unpack_result(beat) for beat in core.results]
+    assert [(f["length"], f["zero_noise"], f["config"]) for f in fields] == [(1, 0, 1), (0, 1, 0)]
+
+    # A memory BIST abort with both copies stored keeps each one's bit.
+    core.packet(good)
+    core.update(WIDE)
+    core.packet(zero)
+    core.packet(good[:1])
+    core.abort()
+    assert core.current == WIDE and core.bit == 1
+    fields = [model.unpack_result(beat) for beat in core.results[2:]]
+    assert [(f["aborted"], f["config"], f["sequence"]) for f in fields] == [(1, 0, 2), (1, 1, 3), (1, 1, 4)]
+    assert core.results[3] == model.aborted_result(zero[0], 3, 1)
+
+
+def test_stream_config():
+    good = detection((50, 50, 50), hand_spectra())
+    stream = stream_of(good) + stream_of(good[:20])
+    results = model.process_stream(stream, HAND_CONFIG)
+    core = model.Core()
+    core.update(HAND_CONFIG)
+    core.core_reset()
+    for beats in model.split_packets(stream):
+        core.packet(beats)
+        core.sweep()
+    assert results == core.results and configs(results) == [1, 1]
 
 
 # ------------------------------------------------------------
@@ -223,11 +388,13 @@ def test_case_files_current():
 
 
 def test_case_sequences():
-    # Each case starts after a core reset: result n carries n mod 16.
+    # Each case starts after a core reset that loads its configuration:
+    # result n carries n mod 16, and CONFIG 1.
     wraps = 0
     for name in gen_cases.CASES:
         results = [int(line, 16) for line in gen_cases.render(name)[f"{name}.results.hex"].split()]
         assert [r >> model.SEQUENCE_SHIFT for r in results] == [n % 16 for n in range(len(results))], name
+        assert configs(results) == [1] * len(results), name
         wraps += len(results) // 16
     assert wraps >= 4
     flags = [model.unpack_result(int(line, 16))

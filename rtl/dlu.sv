@@ -147,6 +147,7 @@ module dlu #(
   logic [9:0]  head_first;
   logic [9:0]  head_last;
   logic        head_short;
+  logic        head_config;
   logic        release_slot;
   logic        abort;
   logic        reading;
@@ -206,6 +207,7 @@ module dlu #(
     .head_first      (head_first),
     .head_last       (head_last),
     .head_short      (head_short),
+    .head_config     (head_config),
     .release_slot    (release_slot),
     .port_idle_next  (port_idle_next),
     .input_open_next (input_open_next),
@@ -427,6 +429,7 @@ module dlu #(
     .reserve_flags     (reserve_flags),
     .reserve_range     (head_range),
     .reserve_angle     (head_angle),
+    .reserve_config    (head_config),
     .room              (room),
     .complete          (refine_complete),
     .complete_velocity (refine_velocity),

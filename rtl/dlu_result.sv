@@ -12,6 +12,7 @@ module dlu_result (
   input  logic [2:0]  reserve_flags,
   input  logic [9:0]  reserve_range,
   input  logic [5:0]  reserve_angle,
+  input  logic        reserve_config,
   output logic        room,
 
   input  logic        complete,
@@ -112,7 +113,7 @@ module dlu_result (
   always_ff @(posedge clk) begin
     for (int n = 0; n < DEPTH; n++) begin
       if (abort && used[n] && !finished[n]) begin
-        record[n] <= {record[n][63:60], 4'b1000, 1'b0, record[n][54:39], 39'd0};
+        record[n] <= {record[n][63:60], 4'b1000, record[n][55:39], 39'd0};
       end
     end
     if (complete && !abort) begin
@@ -120,7 +121,8 @@ module dlu_result (
       record[target][56]   <= complete_edge;
     end
     if (reserve) begin
-      record[tail] <= {sequence_number, reserve_flags[2], reserve_flags[1], reserve_flags[0], 2'b00, reserve_angle, reserve_range, 39'd0};
+      record[tail] <= {sequence_number, reserve_flags[2], reserve_flags[1], reserve_flags[0], 1'b0, reserve_config,
+                       reserve_angle, reserve_range, 39'd0};
     end
   end
 

@@ -34,6 +34,7 @@ module dlu_store (
   output logic [9:0]  head_first,
   output logic [9:0]  head_last,
   output logic        head_short,
+  output logic        head_config,
   input  logic        release_slot,
 
   input  logic        port_idle_next,
@@ -216,6 +217,9 @@ module dlu_store (
   assign head_first = first[head_copy];
   assign head_last = last[head_copy];
   assign head_short = short_range[head_copy];
+
+  // The head's copy leaves with its result as CONFIG (release 2.2)
+  assign head_config = head_copy;
 
   // Memory BIST grant
   logic request_delayed;

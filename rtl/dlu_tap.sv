@@ -16,7 +16,8 @@ module dlu_tap (
   input  logic [11:0] mbist_fail
 );
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1D1A0001;
+  // Version 2 from release 2.2, the metal revision of release 2.1
+  localparam logic [31:0] IDCODE_VALUE = 32'h2D1A0001;
 
   localparam logic [3:0] IR_IDCODE       = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL   = 4'b1000;

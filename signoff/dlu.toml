@@ -186,6 +186,13 @@ name    = "read_every_cycle"
 patch   = "tests/cases/faults/read_every_cycle.patch"
 fails   = "bench"
 
+# CONFIG from the core's current copy at reservation in place of the
+# detection's own
+[[fault]]
+name  = "config_current_copy"
+patch = "tests/cases/faults/config_current_copy.patch"
+fails = "bench"
+
 [[fault]]
 name    = "gates_on_test_mode"
 build   = "python3 tests/cases/faults/gates_on_test_mode.py"

@@ -17,6 +17,9 @@ package dlu_ref_pkg;
   // the end of the last core reset, modulo 16.
   localparam int SEQUENCE_LSB    = 60;
 
+  // Release 2.2: bit 55 carries the configuration copy of the detection.
+  localparam int CONFIG_BIT      = 55;
+
   localparam logic [79:0] RESET_CONFIG = {10'd1023, 10'd0, 20'h10000, 20'h10000, 20'h10000};
 
   typedef logic [63:0] beat_t;
@@ -182,10 +185,19 @@ package dlu_ref_pkg;
   //  Sequence of a result beat (release 1.1)
   // ----------------------------------------------------------
 
-  // unfold and flagged give the beat of one detection with sequence 0;
-  // its place at the port gives the sequence.
+  // unfold and flagged give the beat of one detection with sequence and
+  // CONFIG 0; its place at the port gives the sequence.
   function automatic beat_t with_sequence(beat_t result, longint taken_before);
     result[SEQUENCE_LSB +: 4] = 4'(taken_before);
+    return result;
+  endfunction
+
+  // ----------------------------------------------------------
+  //  Configuration copy of a result beat (release 2.2)
+  // ----------------------------------------------------------
+
+  function automatic beat_t with_config(beat_t result, bit copy);
+    result[CONFIG_BIT] = copy;
     return result;
   endfunction
 
