@@ -10,9 +10,10 @@ RTL_HEADERS ?= $(sort $(wildcard rtl/*.svh))
 LANES       ?= 2
 THREADS     ?= 8
 SDC_FILE    ?= constraints/flow.sdc
-# Release 2.0's core, which the chip is planned around
-CORE_WIDTH  ?= 2154.72
-CORE_HEIGHT ?= 1436.40
+# Release 3.0's core at 56% utilization and 1.5:1 (Gapan-DLU Design
+# Plan, section 10.5)
+CORE_WIDTH  ?= 2177.28
+CORE_HEIGHT ?= 1451.52
 
 # Cells come from the flow's platform, whose LEFs and Liberty are the
 # ones sign-off reads. The two-port memory is only in the kit.
@@ -219,7 +220,7 @@ pin-table: $(FLOW_DIR)/final.gds
 
 # The floorplan's pin script, regenerated from the committed pin table
 pin-places:
-	python3 scripts/pin_places.py --table doc/pins.rst --out $(BLOCK_FLOW)/pins.tcl \
+	python3 scripts/pin_places.py --table doc/pins.rst --out $(BLOCK_FLOW)/pins.tcl --reference-die 2173.92 1451.52 \
 	    --source "doc/pins.rst of commit a9a9485, the layout of release 2.0 (run 31)"
 
 # The spare cell groups of the routed DEF, as a table and a CSV beside

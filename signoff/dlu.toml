@@ -61,22 +61,23 @@ from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
 # Sign-off takes a memory's read and write energy only where the
-# product of its enable pins' duties holds, which counts 0.55 mW for the
-# twelve macros. Their accesses counted over the same window draw
-# 4.24 mW, and the difference is spread evenly over the instances
-# (Gapan-DLU Design Plan, section 9.7).
-macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 0.31
+# product of its enable pins' duties holds. The workload window at
+# 6.666 ns holds the same 12,388 reads and 1,152 writes as at 7.518 ns
+# in 64,973 ns, which draw 4.78 mW with the other pins; sign-off's own
+# 0.55 mW at 7.518 ns becomes 0.62 mW, and the difference is spread
+# evenly over the instances (Gapan-DLU Design Plan, section 10.7).
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 0.35
 
 # Five TopMetal2 taps per rail from the chip grid: the core centre and
 # each quadrant centre, on the straps that flow/pdn.tcl places there
-sources.VDD = [["TopMetal2", 1086.960, 739.360], ["TopMetal2", 548.280, 361.360], ["TopMetal2", 1625.640, 361.360], ["TopMetal2", 548.280, 1117.360], ["TopMetal2", 1625.640, 1117.360]]
-sources.VSS = [["TopMetal2", 1086.960, 701.560], ["TopMetal2", 548.280, 399.160], ["TopMetal2", 1625.640, 399.160], ["TopMetal2", 548.280, 1079.560], ["TopMetal2", 1625.640, 1079.560]]
+sources.VDD = [["TopMetal2", 1098.240, 739.360], ["TopMetal2", 553.920, 361.360], ["TopMetal2", 1642.560, 361.360], ["TopMetal2", 553.920, 1117.360], ["TopMetal2", 1642.560, 1117.360]]
+sources.VSS = [["TopMetal2", 1098.240, 701.560], ["TopMetal2", 553.920, 399.160], ["TopMetal2", 1642.560, 399.160], ["TopMetal2", 553.920, 1079.560], ["TopMetal2", 1642.560, 1079.560]]
 
 # --------------------------------------------------------------
-#  Goals of release 2.0
+#  Goals of release 3.0 (Gapan-DLU Design Plan, section 10)
 # --------------------------------------------------------------
 
-# Release 1.1 less 10% (Gapan-DLU Design Plan, section 7)
+# Release 1.1 less 10%, kept from release 2.0
 [[goal]]
 figure = "cell_area_um2"
 max    = 662500
@@ -84,6 +85,21 @@ max    = 662500
 [[goal]]
 figure = "power_mw"
 max    = 72.0
+
+# Outline at 56% utilization and 1.5:1 from release 3.0's synthesis:
+# 553,511 um2 of scan-swapped cells grown by the routed trial's 10.72%
+# and 1,155,200 um2 of memories give a core of 2,177.28 x 1,451.52 um
+# and, with the core margins, a die of 2,196.48 x 1,466.64 um
+# (3,221,445 um2).
+[[goal]]
+figure = "die_area_um2"
+max    = 3222000
+
+# Fast-corner hold beyond the 50 ps hold uncertainty, so that a later
+# metal-only change can move loads without a hold cell
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.030
 
 # --------------------------------------------------------------
 #  Structure

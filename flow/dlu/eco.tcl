@@ -31,7 +31,7 @@ set eco_capacitance    {slow 1.12 fast 0.88}
 # than sign-off and hold within 1 ps of it. Setup therefore gets no
 # margin, and hold a small one for the gap between the two timers.
 set eco_setup_margin   0.0
-set eco_hold_margin    0.02
+set eco_hold_margin    0.06
 
 # --------------------------------------------------------------
 #  Repairs

@@ -146,6 +146,24 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 #  Pins
 # --------------------------------------------------------------
 
-# The chip is planned around release 2.0's pins, so every signal pin
-# stands at the layer and centre of its pin table.
+# Every signal pin keeps the side, layer and order of its pin table.
+# A pin moves with its edge onto this die: west and east pins by half
+# the change in die height (on the 0.84 um pin pitch), east pins with
+# the east edge, and south pins under the spine with the west macro
+# column, whose place the table's die gives by the rule above. South
+# pins under the west strip keep their places.
+proc pin_at {side x y} {
+    global pin_reference_die die_width die_height die_margin_x macro_width spine_width west_share site_width
+    lassign $pin_reference_die reference_width reference_height
+    set reference_free [expr {$reference_width - 2 * $die_margin_x - 2 * $macro_width - $spine_width}]
+    set reference_column [expr {$die_margin_x + [snap_down [expr {$reference_free * $west_share}] $site_width]}]
+    set dy [snap [expr {($die_height - $reference_height) / 2.0}] 0.84]
+    set dx [expr {$::column_west - $reference_column}]
+    switch $side {
+        west    { return [list $x [format %.3f [expr {$y + $dy}]]] }
+        east    { return [list [format %.3f [expr {$die_width - ($reference_width - $x)}]] [format %.3f [expr {$y + $dy}]]] }
+        south   { return [list [format %.3f [expr {$x > $reference_column ? $x + $dx : $x}]] $y] }
+        default { error "pin_at: no pins on the $side side" }
+    }
+}
 source [file join [file dirname [info script]] pins.tcl]

@@ -7,10 +7,11 @@
 # --------------------------------------------------------------
 
 set core_aspect        1.5
-# Clock tree, repair and hold cells added 4.9% to the scan-swapped
-# netlist's cell area on the routed layout.
+# Clock tree, repair, hold cells, spare groups and the scan_en tree
+# added 10.72% to the scan-swapped netlist's cell area on the routed
+# trial of release 2.2's function at 6.666 ns (run 46).
 set core_utilization   0.56
-set cell_growth        0.05
+set cell_growth        0.1072
 set core_width         $env(CORE_WIDTH)
 set core_height        $env(CORE_HEIGHT)
 set die_margin_x       9.60
@@ -78,7 +79,7 @@ set spare_ties {
 set place_density      0.55
 set setup_margin       0.05
 set recover_margin     0.25
-set hold_margin        0.05
+set hold_margin        0.08
 set sram_hold_margin   0.1
 set tie_span           20.0
 
