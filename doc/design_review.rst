@@ -468,3 +468,28 @@ passed, and H4 and H5 stay open as it says.
    R2-4     static IR drop, worst rail, workload        n/a                             0.48% at 31.6 mW
    R2-5     reset tree sinks (reset pins)               n/a                             206 (201)
    =======  ==========================================  ==============================  ==============================
+
+9 Release 3.0: Findings Carried In
+==================================
+
+The plan's section 10 was not reviewed by a fresh reviewer: no RTL change
+was made, and the review of such changes stays open. The findings carried
+into release 3.0 stand as below, each with the run that covers it.
+
+.. table:: Findings carried into release 3.0
+
+   =====  ========================================  ==========================================================  =========================
+   ID     Finding                                   State in release 3.0                                        Run
+   =====  ========================================  ==========================================================  =========================
+   H1     spare groups on a uniform grid, some in   open: the grid's 200 um pitch meets the reach of 222 um     run 47
+          corners with no logic                     at 6.666 ns, but the groups are not moved to the cells
+   H2     fast hold +0.024 ns on the west inputs    closed by the hold goal of +0.030 ns: the flow repairs      run 47 (+0.110 ns)
+                                                    to 0.08 ns and the ECO stage to 0.06 ns
+   H4     two inverters ahead of the ``scan_en``    open: not yet changed in the flow                           none
+          port buffer
+   M1     README opens with release 2.1             closed: it opens with release 3.0 and its picture           README
+   M2     README targets table of seven columns     closed: limit, release 3.0 and release 2.2                  README
+   R3-1,  no back-annotated capture simulation,     open, as in release 2.2                                     none
+   R3-2,  no capture mask list
+   H5
+   =====  ========================================  ==========================================================  =========================

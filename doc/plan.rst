@@ -1746,3 +1746,124 @@ mend was needed.
 ``make ir-sustained`` on the build of run 43 gave the memories 5.23 mW at
 0.39 mW an instance, 37.01 mW in all and a drop of 0.53%, against
 sign-off's 4.27 mW, 36.05 mW and 0.52%.
+
+10 Release 3.0: 150 MHz Speed Grade
+===================================
+
+Release 3.0 implements release 2.2's function (result bit 55 ``CONFIG``,
+IDCODE 0x2D1A0001) again with the core clock at 6.666 ns in the
+functional, capture and memory test modes. ``ring_clk`` and ``tck``
+keep 7.518 ns in capture and 50 ns in function, and shift stays at 40 ns
+on every clock. The port budgets stay in ns, so the block's share of the
+period falls to 3.266 ns on the west port and 2.866 ns on the east port.
+Releases 2.1 and 2.2 are rebuilt from commit 72416bb in a clone of its
+own (README, section 3.2).
+
+10.1 The fold at 6.666 ns (run 46)
+----------------------------------
+
+Run 46 is release 2.2's function, folded into rtl/, on release 2.1's
+flow, floorplan and outline at 6.666 ns (the RTL and constraints of
+commit 24787b4). The flow's own timing at the slow corner was:
+
+.. table:: Run 46, the flow's timing by stage (slow corner, ns)
+
+   =========  ========  ========  =========
+   Stage      WNS       TNS       Hold WNS
+   =========  ========  ========  =========
+   place      -0.047    -0.100    -0.331
+   cts        -0.056    -0.112    +0.050
+   grt        -0.010    -0.010    +0.051
+   route      +0.207    0.000     +0.048
+   eco        +0.003    0.000     +0.050
+   =========  ========  ========  =========
+
+The ECO stage mended the last setup misses (-0.006 ns in func and mbist
+and -0.840 ns in capture before it) with 8 added and 4 resized cells.
+The timing repair of the release flow therefore meets the 6.666 ns
+period on release 2.2's RTL, and the per-class path report that the
+release's method asks for before any RTL change was not made: no path
+class was left failing to be judged. The routed layout's standard cells
+grew to 612,839 um2 against 553,511 um2 of scan-swapped synthesis cells
+(+10.72%), so release 2.0's core held them at 57.12%, over the 55-57%
+band of ``make check-routed``. Hold cells took 2,447.6 um2 (0.40%).
+
+10.2 RTL changes
+----------------
+
+None. Run 46 and the sign-off run 47 (section 10.8) meet setup in every
+mode at both corners with the release flow's own repair, so no pipeline
+register, replication or restructuring is justified by a failing path,
+and the latency (536 cycles from the first beat to the result in the
+bench) and the detection interval (514 cycles) are release 2.2's. The
+plan's fresh review of this section before an RTL change was not held,
+since no RTL change was made; it stays open (design review, section 9).
+
+10.3 Outline
+------------
+
+The outline is derived as in section 7 from release 3.0's own synthesis
+(34,429 cells, 490,559 um2 of standard cells and 4,337 flops, whose scan
+swap adds 62,952 um2) with the growth of run 46, 10.72%, above release
+2.1's measured 9.75%:
+
+* standard cells on the routed layout: 553,511 x 1.1072 = 612,847 um2;
+* with the twelve memories (1,155,200 um2), at 56%: 3,157,228 um2 of core;
+* at 1.5:1 on the row (3.78 um) and site (0.48 um) grids: a core of
+  2,177.28 x 1,451.52 um (3,160,365 um2) and, with the core margins of
+  9.60 and 7.56 um, a die of 2,196.48 x 1,466.64 um (3,221,445 um2).
+
+The goal ``die_area_um2`` is at most 3,222,000 in signoff/dlu.toml.
+The macro columns and rows follow the rule of section 7; each channel
+between a group's rows grows from 195.67 to 199.45 um.
+
+10.4 Pins and taps
+------------------
+
+Every pin keeps its side, layer and order. ``pin_at`` in
+flow/dlu/floorplan.tcl moves west and east pins up by half the growth
+in die height (7.56 um), east pins with the east edge (+22.56 um), and
+``clk`` and ``rst_n``, which stand under the spine, with the west macro
+column (+12.00 um). The other south pins stay under the west strip.
+
+The five taps per rail stay at the core centre and at the quadrant
+centres, on the TopMetal2 straps there: VDD at (1,098.24, 739.36),
+(553.92, 361.36), (1,642.56, 361.36), (553.92, 1,117.36) and
+(1,642.56, 1,117.36) um, VSS 37.80 um below or above each of them.
+
+10.5 Macro power
+----------------
+
+The bench's workload window is set in cycles, so at 6.666 ns it holds the
+same 12,388 reads and 1,152 writes as in section 8.6 in 64,973 ns in
+place of 73,278 ns. They draw (12,388 x 21.9513 + 1,152 x 28.0075) pJ /
+64,973 ns = 4.68 mW, and 4.78 mW with the other pins. Sign-off's own
+0.55 mW scales with the clock to 0.62 mW, so ``[power] macro_mw`` is
+(4.78 - 0.62) / 12 = 0.347, set as 0.35 mW per instance.
+
+10.6 Hold margin
+----------------
+
+Release 2.2's fast hold was +0.024 ns on the west inputs
+(``s_axis_tdata`` into ``u_intake.skid_data``, H2) where the flow's own
+timing read its hold margin of 0.05 ns, 26 ps more. The goal
+``hold_slack_ns`` is at least 0.030 ns, so the flow repairs hold to
+0.08 ns and the ECO stage to 0.06 ns (in place of 0.02 ns). Hold cells
+stay far under 8% of the cell area (0.40% in run 46).
+
+10.7 Not done in this release step
+----------------------------------
+
+* H1: the spare groups stay on the 200 um grid of section 8, whose
+  worst reach (200 um by the grid, less than the 222 um that 5% of the
+  period allows at 0.75 ps/um for a wire out and back) meets the rule,
+  but they are not yet moved to where the standard cells are.
+* H4: the port buffer is not yet made the first cell of the ``scan_en``
+  net.
+* The per-class path report of section 3 of the release's method and
+  the fresh review of this section.
+
+10.8 Results
+------------
+
+See runs/026_release30_start.rst (runs 46 and 47).

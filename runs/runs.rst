@@ -60,6 +60,8 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    43   release 2.2   sign   +0.181    0.0       +0.024     0         0    606,607      025_release22_signoff
    44   2.2 release   sign   +0.181    0.0       +0.024     0         0    606,607      025_release22_signoff
    45   2.1 release   sign   +0.181    0.0       +0.024     0         0    606,607      025_release22_signoff
+   46   3.0 fold      eco    +0.003    0.0       +0.050     0         0    612,839      026_release30_start
+   47   release 3.0   sign   +0.138    0.0       +0.110     0         0    612,070      026_release30_start
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -132,3 +134,10 @@ of release 2.1 on the same build. Their figures are those of the ECO layout, and
 43 gave the figures of run 39 but for its power, which now counts the
 memories' access power.
 
+Run 46 is release 2.2's function at 6.666 ns on release 2.1's flow,
+floorplan and outline, judged by the flow's own timing (the ECO stage's
+row above) and ``make check-routed``, whose utilization of 57.12% gave
+release 3.0's growth of 10.72%. Run 47 is the whole ``make signoff`` of
+release 3.0 from an empty build folder on commit 2856ce1, which gave
+SIGNOFF FAIL on the bench's race at 6.666 ns and two project checks
+(runs/026_release30_start.rst).
