@@ -290,6 +290,24 @@ area-report:
 	python3 scripts/area_breakdown.py --synth $(AREA_NETLIST) --def $(ROUTED_DEF) --lef $(CELL_LEF) $(SRAM_LEF) \
 	    --out $(AREA_DIR)
 
+# Worst setup path of each named path class and the failing
+# endpoints by unit, on a placed or later stage with placement
+# parasitics. The target builds no stage.
+PATH_STAGE ?= place
+PATH_DIR   ?= $(FLOW_DIR)/reports
+
+.PHONY: path-classes
+
+path-classes:
+	@mkdir -p $(PATH_DIR); status=0; for mode in func capture mbist; do \
+	    PATH_STAGE=$(PATH_STAGE) PATH_MODE=$$mode PATH_REPORT=$(PATH_DIR)/path_classes_$$mode.txt \
+	    SDC_FILE=constraints/$$mode.sdc $(LAYOUT) -log $(PATH_DIR)/path_classes_$$mode.log \
+	        scripts/path_classes.tcl > /dev/null || status=1; \
+	    grep -E "^(FAIL|PASS)" $(PATH_DIR)/path_classes_$$mode.log; \
+	    grep -q "^PASS path-classes" $(PATH_DIR)/path_classes_$$mode.log || status=1; \
+	    grep -q "^FAIL" $(PATH_DIR)/path_classes_$$mode.log && status=1; \
+	done; exit $$status
+
 # Workload power of a layout stage at sign-off's power corner and mode,
 # with the activity of the RTL bench over the workload window that the
 # bench announces. Place and cts take placement parasitics, grt its
