@@ -62,11 +62,12 @@ balance_memory_branch $root_net $root_x $root_y $sram_pins
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-restore_scan_links $flow_dir/scan_chains.txt $fanout_limit
+restore_scan_links $flow_dir/scan_chains.txt $fanout_limit $scan_room_buffer $scan_room_slack
 estimate_parasitics -placement
 set area_before_hold [rsz::design_area]
 repair_hold
-fold_scan_links $flow_dir/scan_chains.txt $scan_link_depth $scan_hold_cell $hold_margin $fanout_limit
+fold_scan_links $flow_dir/scan_chains.txt $scan_link_depth $scan_hold_cell $hold_margin $fanout_limit \
+    $scan_room_buffer $scan_room_slack
 set hold_area [expr {[rsz::design_area] - $area_before_hold}]
 detailed_placement
 check_placement -verbose

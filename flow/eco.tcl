@@ -176,10 +176,11 @@ if {![llength $repairs]} {
     if {"setup" in $repairs} {
         repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
     }
-    restore_scan_links $flow_dir/scan_chains.txt $fanout_limit
+    restore_scan_links $flow_dir/scan_chains.txt $fanout_limit $scan_room_buffer $scan_room_slack
     if {"hold" in $repairs} {
         repair_timing -hold -hold_margin $eco_hold_margin
-        fold_scan_links $flow_dir/scan_chains.txt $scan_link_depth $scan_hold_cell $eco_hold_margin $fanout_limit
+        fold_scan_links $flow_dir/scan_chains.txt $scan_link_depth $scan_hold_cell $eco_hold_margin $fanout_limit \
+            $scan_room_buffer $scan_room_slack
     }
 
     # Only new and resized cells are legalized: every other cell is

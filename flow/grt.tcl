@@ -31,9 +31,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -recover_power 100 -setup_margin $recover_margin
-restore_scan_links $flow_dir/scan_chains.txt $fanout_limit
+restore_scan_links $flow_dir/scan_chains.txt $fanout_limit $scan_room_buffer $scan_room_slack
 repair_hold
-fold_scan_links $flow_dir/scan_chains.txt $scan_link_depth $scan_hold_cell $hold_margin $fanout_limit
+fold_scan_links $flow_dir/scan_chains.txt $scan_link_depth $scan_hold_cell $hold_margin $fanout_limit \
+    $scan_room_buffer $scan_room_slack
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/grt/congestion.rpt
 estimate_parasitics -global_routing

@@ -31,16 +31,11 @@ set scan_en_buffer [[[lindex [[scan_port_net scan_en] getITerms] 0] getInst] get
 set_dont_touch [get_cells $scan_en_buffer]
 set_dont_touch $scan_en_net
 
-# --------------------------------------------------------------
-#  Spare cells
-# --------------------------------------------------------------
-
-place_spare_groups $spare_pitch $spare_clearance $spare_cells $spare_ties clk
-
 # The scan enable and the core reset get trees of their own after
 # stitching, so timing driven placement must not buffer them first.
 set scan_en_loads [get_nets [[buffered_input_net scan_en] getName]]
 set_dont_touch $scan_en_loads
+bypass_reset_inverters $reset_source
 set core_reset [get_nets -of_objects [get_pins $reset_source/X]]
 set_dont_touch $core_reset
 
@@ -51,6 +46,12 @@ set_dont_touch $core_reset
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 unset_dont_touch $scan_en_loads
 unset_dont_touch $core_reset
+
+# --------------------------------------------------------------
+#  Spare cells
+# --------------------------------------------------------------
+
+place_spare_groups $spare_pitch $spare_clearance $spare_reach $spare_cells $spare_ties clk
 
 # --------------------------------------------------------------
 #  Scan chains
@@ -175,7 +176,7 @@ foreach memory $memories {
 }
 puts "ties: $shared_ties memory tie cells removed"
 repair_timing -setup -setup_margin $setup_margin
-restore_scan_links $flow_dir/scan_chains.txt $fanout_limit
+restore_scan_links $flow_dir/scan_chains.txt $fanout_limit $scan_room_buffer $scan_room_slack
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring

@@ -306,7 +306,7 @@ proc scan_link_source {source} {
 # area, and repair still moved such dont_touch loads when it split a
 # fanout. Cells that serve the link alone, such as hold buffers and
 # repeaters, stay with it.
-proc restore_scan_links {order_file fanout_limit} {
+proc restore_scan_links {order_file fanout_limit {room_buffer ""} {room_slack 0.5}} {
     set restored 0
     set full 0
     foreach link [read_scan_links $order_file] {
@@ -335,9 +335,11 @@ proc restore_scan_links {order_file fanout_limit} {
         }
         if {$move eq ""} continue
 
-        # The source net keeps to the fanout limit: a link whose
-        # source is full stays where repair put it, and is counted.
-        if {[llength [$source_net getITerms]] - 1 >= $fanout_limit} {
+        # The source net keeps to the fanout limit. Where it is full,
+        # two of its functional loads with setup slack to spare are
+        # put behind one buffer so that the link can take the slot.
+        if {[llength [$source_net getITerms]] - 1 >= $fanout_limit
+            && ![make_source_room $source_net $room_buffer $room_slack]} {
             incr full
             continue
         }
@@ -356,6 +358,38 @@ proc restore_scan_links {order_file fanout_limit} {
     puts "scan: $restored links put back on their source, $full left behind a full source net"
 }
 
+# A load that is a scan input or a dont_touch cell stays on the net.
+proc make_source_room {net buffer slack_limit} {
+    if {$buffer eq ""} { return 0 }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set candidates {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set cell [$iterm getInst]
+        set pin_name [[$iterm getMTerm] getName]
+        if {$pin_name in {SCD SCE} || [$cell isDoNotTouch]} continue
+        set pin [get_pins -quiet "[$cell getName]/$pin_name"]
+        if {![llength $pin]} continue
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack < $slack_limit} continue
+        lappend candidates [list $slack $pin $cell]
+    }
+    if {[llength $candidates] < 2} { return 0 }
+
+    set chosen [lrange [lsort -real -decreasing -index 0 $candidates] 0 1]
+    set x 0.0
+    set y 0.0
+    foreach item $chosen {
+        lassign [[lindex $item 2] getLocation] cell_x cell_y
+        set x [expr {$x + $cell_x / 2.0 / $dbu}]
+        set y [expr {$y + $cell_y / 2.0 / $dbu}]
+    }
+    insert_buffer -buffer_cell $buffer -load_pins [lmap item $chosen {lindex $item 1}] \
+        -buffer_name scan_room -location [list $x $y]
+    return 1
+}
+
 # Hold repair can string three or more buffers of sg13g2_buf_1 on one
 # link, each worth 0.04 to 0.1 ns at the fast corner, or put one in
 # front of both a link and other loads. Where a link passes its depth
@@ -363,7 +397,7 @@ proc restore_scan_links {order_file fanout_limit} {
 # back on its source, and up to two delay cells are added in front of
 # the scan input, the second only while it still misses the hold
 # margin. Repeaters of long links stay.
-proc fold_scan_links {order_file depth_limit delay_cell hold_margin fanout_limit} {
+proc fold_scan_links {order_file depth_limit delay_cell hold_margin fanout_limit {room_buffer ""} {room_slack 0.5}} {
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
     set folded 0
@@ -397,7 +431,8 @@ proc fold_scan_links {order_file depth_limit delay_cell hold_margin fanout_limit
         lassign [scan_link_path $sink_pin $source_net] own depth
         set top [expr {[llength $own] ? [[lindex $own end] findITerm A] : $sink_pin}]
         if {[$top getNet] ne $source_net} {
-            if {[llength [$source_net getITerms]] - 1 >= $fanout_limit} { incr stuck; continue }
+            if {[llength [$source_net getITerms]] - 1 >= $fanout_limit
+                && ![make_source_room $source_net $room_buffer $room_slack]} { incr stuck; continue }
             set old_net [$top getNet]
             $top disconnect
             $top connect $source_net

@@ -216,6 +216,41 @@ proc hold_scan_enable_tree {} {
     [[lindex [[scan_port_net scan_en] getITerms] 0] getInst] setDoNotTouch 1
 }
 
+# Synthesis drives most reset pins through two inverters in series
+# behind the bypass mux, and the tree would then only reach the first
+# inverter. The loads behind each such pair go onto the mux's net.
+proc bypass_reset_inverters {source_pattern} {
+    set block [ord::get_db_block]
+    set mux [$block findInst $source_pattern]
+    if {$mux eq "NULL"} { error "reset tree: no $source_pattern" }
+    set root_net [[$mux findITerm X] getNet]
+    set pairs {}
+    foreach first [$root_net getITerms] {
+        if {![$first isInputSignal]} continue
+        set inverter [$first getInst]
+        if {![string match sg13g2_inv_* [[$inverter getMaster] getName]]} continue
+        foreach second [[[$inverter findITerm Y] getNet] getITerms] {
+            set next [$second getInst]
+            if {[$second isInputSignal] && [string match sg13g2_inv_* [[$next getMaster] getName]]} {
+                lappend pairs [[$next findITerm Y] getNet]
+            }
+        }
+    }
+
+    set moved 0
+    foreach net $pairs {
+        if {[llength [$net getBTerms]]} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            $load disconnect
+            $load connect $root_net
+            incr moved
+        }
+        remove_dead_drivers $net
+    }
+    puts "reset tree: $moved loads of [llength $pairs] inverter pairs moved onto the reset source"
+}
+
 # The core reset leaves the synchronizer's bypass mux for every reset
 # pin of the core domain through a tree of fanout 8 below one root
 # buffer beside the mux. Repair leaves it as built.

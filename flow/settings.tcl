@@ -33,6 +33,8 @@ set scan_port_buffer   sg13g2_buf_16
 set tie_high           {sg13g2_tiehi L_HI}
 set scan_link_depth    2
 set scan_hold_cell     sg13g2_dlygate4sd3_1
+set scan_room_buffer   sg13g2_buf_2
+set scan_room_slack    0.5
 
 # Liberty's default_max_fanout
 set fanout_limit       8

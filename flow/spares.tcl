@@ -2,17 +2,21 @@
 #  spares.tcl   Spare cell groups for metal-only changes
 # ==============================================================
 
-# Group centres on a square grid over the core. A centre that falls
-# on a macro, or within the clearance above or below it where its pins
-# are, moves up or down its column to the nearest point with
-# standard-cell rows, and one that lands within half a pitch of an
-# earlier centre is dropped.
-proc spare_centres {pitch clearance} {
+# Group centres on a square grid over the core, each moved to the
+# middle of the globally placed cells of its square. A square without
+# cells gets no group. A centre that falls on a macro, or within the
+# clearance above or below it where its pins are, moves up or down its
+# column to the nearest point with standard-cell rows, and one that
+# lands within half a pitch of an earlier centre is dropped. Then,
+# while a cell lies farther than the reach from every centre, a centre
+# is added at the nearest free point to the farthest cell.
+proc spare_centres {pitch clearance reach cells} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set core  [$block getCoreArea]
     set step  [expr {round($pitch * $dbu)}]
     set keep  [expr {round($clearance * $dbu)}]
+    set limit [expr {round($reach * $dbu)}]
 
     set blocked {}
     foreach inst [$block getInsts] {
@@ -28,11 +32,28 @@ proc spare_centres {pitch clearance} {
     set x0 [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $step) / 2}]
     set y0 [expr {[$core yMin] + ([$core dy] - ($rows - 1) * $step) / 2}]
 
+    # Extent of the cells in each square
+    array set extent {}
+    foreach cell $cells {
+        lassign $cell cell_x cell_y
+        set column [expr {max(0, min($columns - 1, int(round(double($cell_x - $x0) / $step))))}]
+        set row    [expr {max(0, min($rows - 1, int(round(double($cell_y - $y0) / $step))))}]
+        if {![info exists extent($column,$row)]} {
+            set extent($column,$row) [list $cell_x $cell_y $cell_x $cell_y]
+        }
+        lassign $extent($column,$row) left bottom right top
+        set extent($column,$row) [list [expr {min($left, $cell_x)}] [expr {min($bottom, $cell_y)}] \
+                                       [expr {max($right, $cell_x)}] [expr {max($top, $cell_y)}]]
+    }
+
     set centres {}
+    set empty 0
     for {set column 0} {$column < $columns} {incr column} {
         for {set row 0} {$row < $rows} {incr row} {
-            set x [expr {$x0 + $column * $step}]
-            set y [expr {$y0 + $row * $step}]
+            if {![info exists extent($column,$row)]} { incr empty; continue }
+            lassign $extent($column,$row) left bottom right top
+            set x [expr {($left + $right) / 2}]
+            set y [expr {($bottom + $top) / 2}]
             set y [spare_free_y $x $y $blocked $low_y $high_y $keep $step]
             if {$y eq ""} continue
             set near 0
@@ -43,6 +64,44 @@ proc spare_centres {pitch clearance} {
             if {!$near} { lappend centres [list $x $y] }
         }
     }
+    puts "spares: $empty grid squares without cells, [llength $centres] centres"
+
+    # Cover the farthest cells
+    set distances {}
+    foreach cell $cells {
+        lassign $cell cell_x cell_y
+        set nearest ""
+        foreach centre $centres {
+            lassign $centre cx cy
+            set distance [expr {abs($cell_x - $cx) + abs($cell_y - $cy)}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+        lappend distances $nearest
+    }
+    set added 0
+    while {1} {
+        set farthest 0
+        set index -1
+        set position 0
+        foreach distance $distances {
+            if {$distance > $farthest} { set farthest $distance; set index $position }
+            incr position
+        }
+        if {$farthest <= $limit} break
+        lassign [lindex $cells $index] x y
+        set y [spare_free_y $x $y $blocked $low_y $high_y $keep 0]
+        if {$y eq "" || abs([lindex $cells $index 1] - $y) > $limit} {
+            error "spares: no free point within reach of the cell at $x [lindex $cells $index 1]"
+        }
+        lappend centres [list $x $y]
+        incr added
+        set distances [lmap cell $cells distance $distances {
+            lassign $cell cell_x cell_y
+            expr {min($distance, abs($cell_x - $x) + abs($cell_y - $y))}
+        }]
+    }
+    puts [format "spares: %d centres added for reach, farthest cell %.1f um from a centre" \
+        $added [expr {$farthest / double($dbu)}]]
     return $centres
 }
 
@@ -178,7 +237,7 @@ proc spare_group {index row left cells ties clock_net enable_net} {
     return $flop
 }
 
-proc place_spare_groups {pitch clearance cells ties clock_port} {
+proc place_spare_groups {pitch clearance reach cells ties clock_port} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
     set dbu   [$block getDbUnitsPerMicron]
@@ -188,10 +247,18 @@ proc place_spare_groups {pitch clearance cells ties clock_port} {
     foreach {name master} [concat $cells $ties] {
         incr width [expr {[[$db findMaster $master] getWidth] + 2 * $site}]
     }
+    # Macros, taps and other fixed cells block a span. The globally
+    # placed cells do not, since legalization moves them round the
+    # groups, but they give the squares their centres.
     set placed {}
+    set logic {}
     foreach inst [$block getInsts] {
         if {![$inst isPlaced]} continue
         set box [$inst getBBox]
+        if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+            lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            continue
+        }
         lappend placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 
@@ -199,7 +266,7 @@ proc place_spare_groups {pitch clearance cells ties clock_port} {
     set enable_net [buffered_input_net scan_en]
     set index 0
     set flops {}
-    foreach centre [spare_centres $pitch $clearance] {
+    foreach centre [spare_centres $pitch $clearance $reach $logic] {
         lassign $centre x y
         set span [spare_span $x $y $width $placed]
         if {![llength $span]} {
@@ -213,5 +280,23 @@ proc place_spare_groups {pitch clearance cells ties clock_port} {
         incr index
     }
     puts "spares: $index groups placed"
+
+    # Reach: the farthest placed cell from its nearest group
+    set groups {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_*_flop [$inst getName]]} { lappend groups [$inst getLocation] }
+    }
+    set farthest 0
+    foreach cell $logic {
+        lassign $cell cell_x cell_y
+        set nearest ""
+        foreach group $groups {
+            lassign $group group_x group_y
+            set distance [expr {abs($cell_x - $group_x) + abs($cell_y - $group_y)}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest ne "" && $nearest > $farthest} { set farthest $nearest }
+    }
+    puts [format "spares: farthest placed cell %.1f um from a group" [expr {$farthest / double($dbu)}]]
     return $flops
 }

@@ -40,6 +40,12 @@ if {[llength $port_loads] != 1} {
     exit 1
 }
 set port_buffer [get_cells -of_objects $port_loads]
+set port_master [get_property $port_buffer ref_name]
+if {![string match sg13g2_buf_* $port_master]} {
+    puts "FAIL scan-enable-tree: the first cell on scan_en is [get_full_name $port_buffer] ($port_master), not a buffer"
+    exit 1
+}
+puts [format "scan enable tree (%s): first cell %s (%s)" $corner [get_full_name $port_buffer] $port_master]
 set root [get_pins -of_objects $port_buffer -filter "direction == output"]
 
 proc arrival {pin kind} {

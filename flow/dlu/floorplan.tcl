@@ -146,18 +146,31 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 #  Pins
 # --------------------------------------------------------------
 
+# Middle of the middle channel on a die of the given height, by the
+# rule above
+proc middle_channel {height} {
+    global macro_height group_gap row_height die_margin_y
+    set core_height [expr {$height - 2 * $die_margin_y}]
+    set channel [expr {($core_height - 6 * $macro_height - 2 * $group_gap) / 3.0}]
+    while {[lindex [stack_groups $channel] end 1] < 0} {
+        set channel [expr {$channel - $row_height / 3.0}]
+    }
+    set rows [stack_groups $channel]
+    expr {$die_margin_y + ([lindex $rows 3 1] + $macro_height + [lindex $rows 2 1]) / 2.0}
+}
+
 # Every signal pin keeps the side, layer and order of its pin table.
-# A pin moves with its edge onto this die: west and east pins by half
-# the change in die height (on the 0.84 um pin pitch), east pins with
-# the east edge, and south pins under the spine with the west macro
-# column, whose place the table's die gives by the rule above. South
-# pins under the west strip keep their places.
+# A pin moves with its edge onto this die: west and east pins with the
+# middle of the middle channel (on the 0.42 um track pitch), east pins
+# with the east edge, and south pins under the spine with the west
+# macro column, whose place the table's die gives by the rule above.
+# South pins under the west strip keep their places.
 proc pin_at {side x y} {
     global pin_reference_die die_width die_height die_margin_x macro_width spine_width west_share site_width
     lassign $pin_reference_die reference_width reference_height
     set reference_free [expr {$reference_width - 2 * $die_margin_x - 2 * $macro_width - $spine_width}]
     set reference_column [expr {$die_margin_x + [snap_down [expr {$reference_free * $west_share}] $site_width]}]
-    set dy [snap [expr {($die_height - $reference_height) / 2.0}] 0.84]
+    set dy [snap [expr {[middle_channel $die_height] - [middle_channel $reference_height]}] 0.42]
     set dx [expr {$::column_west - $reference_column}]
     switch $side {
         west    { return [list $x [format %.3f [expr {$y + $dy}]]] }
@@ -167,3 +180,5 @@ proc pin_at {side x y} {
     }
 }
 source [file join [file dirname [info script]] pins.tcl]
+puts [format "floorplan: middle channel centred at %.3f um, %.3f um on the pin table's die" \
+    [middle_channel $die_height] [middle_channel [lindex $pin_reference_die 1]]]

@@ -51,9 +51,12 @@ set reset_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 #  Spare cells
 # --------------------------------------------------------------
 
-# A group every 200 um keeps an added wire under 500 um. The names
-# flop, tiehi and the tielo cells are used by flow/spares.tcl.
+# A fix may spend 5% of the 6.666 ns period at 0.75 ps/um of added
+# wire, out to a group and back, so every cell stays within 222 um of
+# a group. The names flop, tiehi and the tielo cells are used by
+# flow/spares.tcl.
 set spare_pitch        200.0
+set spare_reach        222.0
 set spare_clearance    15.0
 set spare_cells {
     inv_1  sg13g2_inv_1
