@@ -291,17 +291,20 @@ area-report:
 	    --out $(AREA_DIR)
 
 # Worst setup path of each named path class and the failing
-# endpoints by unit, on a placed or later stage with placement
-# parasitics. The target builds no stage.
-PATH_STAGE ?= place
-PATH_DIR   ?= $(FLOW_DIR)/reports
+# endpoints by unit, on a placed stage with placement parasitics, or
+# on a routed stage with its SPEF (PATH_SPEF). The target builds no
+# stage.
+PATH_STAGE   ?= place
+PATH_SPEF    ?=
+PATH_SDC_DIR ?= constraints
+PATH_DIR     ?= $(FLOW_DIR)/reports
 
 .PHONY: path-classes
 
 path-classes:
 	@mkdir -p $(PATH_DIR); status=0; for mode in func capture mbist; do \
-	    PATH_STAGE=$(PATH_STAGE) PATH_MODE=$$mode PATH_REPORT=$(PATH_DIR)/path_classes_$$mode.txt \
-	    SDC_FILE=constraints/$$mode.sdc $(LAYOUT) -log $(PATH_DIR)/path_classes_$$mode.log \
+	    PATH_STAGE=$(PATH_STAGE) PATH_SPEF=$(PATH_SPEF) PATH_MODE=$$mode PATH_REPORT=$(PATH_DIR)/path_classes_$$mode.txt \
+	    SDC_FILE=$(PATH_SDC_DIR)/$$mode.sdc $(LAYOUT) -log $(PATH_DIR)/path_classes_$$mode.log \
 	        scripts/path_classes.tcl > /dev/null || status=1; \
 	    grep -E "^(FAIL|PASS)" $(PATH_DIR)/path_classes_$$mode.log; \
 	    grep -q "^PASS path-classes" $(PATH_DIR)/path_classes_$$mode.log || status=1; \

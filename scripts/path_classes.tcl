@@ -14,8 +14,23 @@ if {![file readable $flow_dir/$stage.odb]} {
     exit 1
 }
 
-load_stage $stage
-estimate_parasitics -placement
+# A routed stage is timed with its extracted parasitics and the built
+# clock tree, a placed one with placement parasitics and ideal clocks.
+set spef [expr {[info exists env(PATH_SPEF)] ? $env(PATH_SPEF) : ""}]
+if {$spef ne ""} {
+    if {![file readable $spef]} {
+        puts "FAIL path-classes: $spef missing"
+        exit 1
+    }
+    set ::clock_tree_built 1
+    load_stage $stage
+    read_spef $spef
+    set parasitics "extracted parasitics"
+} else {
+    load_stage $stage
+    estimate_parasitics -placement
+    set parasitics "placement parasitics"
+}
 
 # --------------------------------------------------------------
 #  Classes
@@ -66,7 +81,7 @@ set classes {
 }
 
 set out [open $report w]
-puts $out "stage $stage, mode $mode, slow corner, placement parasitics"
+puts $out "stage $stage, mode $mode, slow corner, $parasitics"
 puts $out [format "%-42s %9s  %s" "class" "slack_ns" "start -> end"]
 
 foreach class $classes {
