@@ -3,20 +3,20 @@ dlu,bench_detection_cycles,514
 dlu,bench_result_latency_cycles,536
 dlu,bench_workload_end_ns,94724
 dlu,bench_workload_start_ns,29751
-dlu,cell_area_um2,612070
+dlu,cell_area_um2,612472
 dlu,core_area_um2,3.16037e+06
 dlu,die_area_um2,3.22145e+06
 dlu,excepted_endpoints,3189
 dlu,exceptions,20
-dlu,hold_slack_ns,0.110418
+dlu,hold_slack_ns,0.097477
 dlu,max_delays_ns,54.184
 dlu,multicycles,3
 dlu,period_ns,6.666
-dlu,power_mw,40.2556
-dlu,setup_slack_ns,0.137522
+dlu,power_mw,40.184
+dlu,setup_slack_ns,0.072769
 dlu,synth_cells,34417
-dlu,timed_endpoints,43601
-dlu,wire_length_um,2.67381e+06
+dlu,timed_endpoints,43651
+dlu,wire_length_um,2.67494e+06
 dlu_eco1,bench_detection_cycles,514
 dlu_eco1,bench_mbist_cycles,5145
 dlu_eco1,bench_result_latency_cycles,538
