@@ -469,27 +469,67 @@ passed, and H4 and H5 stay open as it says.
    R2-5     reset tree sinks (reset pins)               n/a                             206 (201)
    =======  ==========================================  ==============================  ==============================
 
-9 Release 3.0: Findings Carried In
-==================================
+9 Release 3.0: Review of the Plan's Section 10
+==============================================
 
-The plan's section 10 was not reviewed by a fresh reviewer: no RTL change
-was made, and the review of such changes stays open. The findings carried
-into release 3.0 stand as below, each with the run that covers it.
+Section 10 of the plan was reviewed against the requirements and the
+targets of release 3.0 by a reviewer who had no part in it and got only
+those and the plan. The reviewer worked the period budgets at both
+corners, the memory clock branch against the SRAM input hold, the mode
+changes into capture and memory test, the reset and the cycle counts,
+and the outline, pin, tap and power figures through the section, and
+recomputed them. Five faults were shown, and the section was corrected
+for each. The one fix that changes the layout, the stream pins' move
+(R30-5), is in commit e55618d, which run 49 built.
+
+.. table:: Findings on release 3.0
+
+   ======  ==========================================  ========  ==============================================  ==============================
+   ID      Failing case                                Severity  Fix or reason                                   Test or run
+   ======  ==========================================  ========  ==============================================  ==============================
+   R30-1   Capture at 6.666 ns on clk and 7.518 ns on  high      Plan 10.7: the core domain and the ring and     Run 49: the capture
+           ring_clk and tck cannot share the single              TAP domains are pulsed in capture procedures    constraints and sign-off's
+           waveform of section 2.3. A crossing                   of their own, and the capture constraints       crossings check. A simulation
+           captured by both pulses, 0.852 ns apart,              already time every crossing as asynchronous,    with delays and skew stays
+           is undetermined under 1.0 ns of pin skew.             as in func. Timed alone at the slow corner,     open (R3-1).
+           The -0.840 ns capture miss of run 46 was              run 46's routed database misses in capture
+           taken for such a crossing.                            only on the TAP's own tck paths (state[2] to
+                                                                 dr[4], -0.383 ns), and no crossing fails.
+   R30-2   The decision on RTL changes rests on run    medium    Plan 10.1 gains the per-class report of run 46  Runs 46 and 49 (runs/027_relea
+           46, release 2.1's core at 57.12%                      and the calibration of the flow against sign-   se30_closure.rst).
+           utilization, with +0.003 ns of setup and              off. Plan 10.13 gives run 49, on release 3.0's
+           hold near the goal. Run 47's figures are              own outline, by mode and corner.
+           not in the plan.
+   R30-3   Latency of 536 cycles from the first beat   low       Counted from the last input beat, as section    The bench's latency check, 536
+           cannot hold: the 97 beats, the 512-cycle              5.4 and the requirements count it (plan 10.2).  cycles.
+           sweep, the pipeline and refinement need
+           631 cycles.
+   R30-4   Sustained memory power was not derived      low       Plan 10.5: 5.85 mW sustained, 0.44 mW an        Derivation only. The drop at
+           again at 6.666 ns: 5.85 mW, not 5.2 mW, so            instance, 1.03 mW above sign-off's count for    the sustained rate is not
+           the chip budget's addition is about 1.0               the chip budget (integration notes, section     analysed for release 3.0.
+           mW.                                                   17).
+   R30-5   West and east pins move 7.56 um while the   low       pin_at moves them with the channel centre       Run 49: the floorplan log
+           middle channel's centre rises 9.45 um, so             computed by the channel rule, 9.66 um on the    gives both centres (735.655
+           they end 1.89 um below it.                            0.42 um track pitch (plan 10.4).                and 726.205 um).
+   ======  ==========================================  ========  ==============================================  ==============================
+
+The findings carried into release 3.0 from earlier reviews stand as below.
 
 .. table:: Findings carried into release 3.0
 
-   =====  ========================================  ==========================================================  =========================
-   ID     Finding                                   State in release 3.0                                        Run
-   =====  ========================================  ==========================================================  =========================
-   H1     spare groups on a uniform grid, some in   open: the grid's 200 um pitch meets the reach of 222 um     run 47
-          corners with no logic                     at 6.666 ns, but the groups are not moved to the cells
-   H2     fast hold +0.024 ns on the west inputs    closed by the hold goal of +0.030 ns: the flow repairs      run 47 (+0.110 ns)
-                                                    to 0.08 ns and the ECO stage to 0.06 ns
-   H4     two inverters ahead of the ``scan_en``    open: not yet changed in the flow                           none
-          port buffer
-   M1     README opens with release 2.1             closed: it opens with release 3.0 and its picture           README
-   M2     README targets table of seven columns     closed: limit, release 3.0 and release 2.2                  README
-   R3-1,  no back-annotated capture simulation,     open, as in release 2.2                                     none
-   R3-2,  no capture mask list
-   H5
-   =====  ========================================  ==========================================================  =========================
+   ======  ========================================  ========================================================  ======================
+   ID      Finding                                   State in release 3.0                                      Run
+   ======  ========================================  ========================================================  ======================
+   H1      Spare groups on a uniform grid, some in   Closed: groups are placed from the placed cells, none in  Run 49
+           corners with no logic.                    a square without cells, and every cell lies within 222
+                                                     um of a group (plan 10.9).
+   H2      Fast hold +0.024 ns on the west inputs.   Closed by the hold goal of +0.030 ns: the flow repairs    Run 49 (+0.097 ns)
+                                                     to 0.08 ns and the ECO stage to 0.06 ns.
+   H4      Two inverters ahead of the scan_en port   Closed: the port buffer is the first cell in every        Run 49, scan-enable-
+           buffer.                                   stage, and make scan-enable-report checks it (plan        report
+                                                     10.11).
+   M1      README opens with release 2.1.            Closed: it opens with release 3.0 and its picture.        README
+   M2      README targets table of seven columns.    Closed: limit, release 3.0 and release 2.2.               README
+   R3-1    No back-annotated capture simulation.     Open, as in release 2.2.                                  None
+   R3-2    No capture mask list (also H5).           Open, as in release 2.2.                                  None
+   ======  ========================================  ========================================================  ======================

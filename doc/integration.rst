@@ -652,34 +652,47 @@ before it starts.
 
 Release 3.0 is release 2.2's function with the core clock at 6.666 ns
 (150 MHz) in the functional, capture and memory test modes. It is not
-signed off (README, section 2); the figures below are those of run 47,
-commit 2856ce1 (runs/026_release30_start.rst), and the views that its
-``make handoff`` wrote are for planning only.
+signed off (README, section 2): every limit of the specification is
+met, but the locked testbench's memory test run fails by a race in the
+bench, so sign-off gives SIGNOFF OPEN. The figures below are those of
+run 50, commit d509810 (runs/027_release30_closure.rst), and the views
+that its ``make handoff`` wrote are for planning until the bench is
+mended.
 
 .. table:: What changes for the chip from release 2.2 to release 3.0
 
-   ======================  ======================================================
-   Item                    Release 3.0 (run 47)
-   ======================  ======================================================
-   core clock              6.666 ns in func, capture and mbist; ``ring_clk`` and
-                           ``tck`` 50 ns in func and mbist, 7.518 ns in capture;
-                           40 ns in shift
-   port budgets            unchanged in ns (3.4 ns west, 3.8 ns east), so the
-                           block's share is 3.266 ns west and 2.866 ns east
-   outline                 die 2,196.48 x 1,466.64 um (3,221,445 um2), core
-                           2,177.28 x 1,451.52 um at 9.60 / 7.56 um margins
-   pins                    same sides, layers and order; west and east pins
-                           7.56 um higher, east pins on the new east edge
-                           (+22.56 um), ``clk`` and ``rst_n`` 12.00 um east
+   ======================  ==============================================================
+   Item                    Release 3.0 (run 50)
+   ======================  ==============================================================
+   core clock              6.666 ns in func, capture and mbist. ``ring_clk`` and ``tck``
+                           run at 50 ns in func and mbist and at 7.518 ns in capture, and
+                           every clock at 40 ns in shift.
+   capture procedures      The core domain is pulsed at 6.666 ns in capture procedures of
+                           its own, and ``ring_clk`` and ``tck`` at 7.518 ns in others.
+                           Captures across the domains are not used (plan, section 10.7).
+   port budgets            Unchanged in ns (3.4 ns west, 3.8 ns east), so the block's
+                           share is 3.266 ns west and 2.866 ns east.
+   outline                 Die 2,196.48 x 1,466.64 um (3,221,445 um2), core 2,177.28 x
+                           1,451.52 um at 9.60 / 7.56 um margins.
+   pins                    Same sides, layers and order (doc/pins.rst). West and east
+                           pins 9.66 um higher, centred on the middle channel, east pins
+                           on the new east edge (+22.56 um), ``clk`` and ``rst_n`` 12.00
+                           um east.
    supply taps             TopMetal2: VDD (1,098.24, 739.36), (553.92, 361.36),
-                           (1,642.56, 361.36), (553.92, 1,117.36),
-                           (1,642.56, 1,117.36) um; VSS 37.80 um below the
-                           centre tap and the two lower ones, above the two
-                           upper ones
-   latency                 536 cycles (3.573 us, against 4.030 us at 7.518 ns),
-                           detection interval 514 cycles; unchanged in cycles
-   chains                  8 chains of 549 to 550 flops, as in release 2.2
-   power                   40.26 mW at the workload with the memories counted
-                           (0.35 mW added to each), drop 0.59%
-   result bit 55, IDCODE   ``CONFIG`` and 0x2D1A0001, as in release 2.2
-   ======================  ======================================================
+                           (1,642.56, 361.36), (553.92, 1,117.36), (1,642.56, 1,117.36)
+                           um. VSS 37.80 um below the centre tap and the two lower ones,
+                           above the two upper ones.
+   latency                 536 cycles from the last input beat (3.573 us, against 4.030
+                           us at 7.518 ns), detection interval 514 cycles, unchanged in
+                           cycles.
+   chains                  8 chains of 550 to 551 flops with 68 spare flops and the same
+                           2 lockup latches.
+   spare cells             68 groups, each cell of the layout within 222 um of one, with
+                           a table in the hand-off.
+   ``scan_en`` tree        658 buffers, 7 levels, 0.969 to 2.476 ns from the pin at the
+                           slow corner.
+   power                   40.18 mW at the workload with the memories counted (4.82 mW,
+                           0.35 mW added to each), drop 0.59%. The chip budget adds 1.03
+                           mW for the memories at sustained input (5.85 mW).
+   result bit 55, IDCODE   ``CONFIG`` and 0x2D1A0001, as in release 2.2.
+   ======================  ==============================================================

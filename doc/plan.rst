@@ -1778,26 +1778,66 @@ commit 24787b4). The flow's own timing at the slow corner was:
    eco        +0.003    0.000     +0.050
    =========  ========  ========  =========
 
+``make path-classes`` on run 46's placed database gives the worst path
+of each class at the slow corner with placement parasitics and ideal
+clocks. The table below is the basis for the RTL decision of section
+10.2.
+
+.. table:: Run 46 after placement, worst setup path by class (ns)
+
+   ================================================  =======  ========  ==============================================
+   Class                                             Mode     Slack     Worst path
+   ================================================  =======  ========  ==============================================
+   store read pointer to hypothesis positions        func     +0.268    ``read_pointer[1]`` to ``position[1][1][17]``
+   intake noise scaling to bank write data           func     +0.181    ``factor_current[5]`` to ``wr_data_even[13]``
+   intake beat to bank write data (worst path)       func     -0.047    ``out_data[13]`` to ``wr_data_even[13]``
+   crossbar coefficients to inner products           func     +0.257    sub-frame 2, lane 0
+   ``m_axis_tready`` to ``u_result.room``            func     +0.637    share of 2.866 ns
+   west inputs to registers                          func     +0.282    ``s_axis_tvalid`` to ``s_axis_tready``
+   registers to east outputs                         func     +1.612    ``m_axis_tdata[57]``
+   SRAM read to bank read registers                  func     +0.274    bank 1, ``B_DOUT[31]``
+   registers to SRAM inputs                          func     +1.748    ``bist_addr[6]`` to bank 0
+   running maximum compare and update                func     +5.293    ``peak_hypothesis[9]``
+   TAP state to data register                        capture  -0.463    ``state[2]`` to ``dr[5]``, ``tck`` 7.518 ns
+   bank read register to BIST compare                mbist    +3.606    bank 1
+   BIST expect to BIST compare                       mbist    +2.234    bank 1
+   ================================================  =======  ========  ==============================================
+
+Three endpoints were below 0 ns in func (all in the intake, the worst
+-0.047 ns) and none below -0.5 ns; capture added five of the TAP's data
+register. The worst intake path starts at a drive-1 flop with 0.17 pF
+of load (1.09 ns of slew), which the later stages' repair resizes. The
+TAP path is slow only at the capture rate of ``tck``: the flow times
+``tck`` at its functional 50 ns, so the ECO stage repairs it (-0.840 ns
+before that stage in run 46, a chain of drive-1 buffers with 0.9 ns of
+slew). The flow reported 603,581 um2 of standard cells after placement
+(57%) and 99.7 mW with its default activity (40.1 mW sequential,
+50.4 mW combinational, 8.6 mW macros, ideal clocks), which is not the
+workload figure of sign-off.
+
 The ECO stage mended the last setup misses (-0.006 ns in func and mbist
 and -0.840 ns in capture before it) with 8 added and 4 resized cells.
-The timing repair of the release flow therefore meets the 6.666 ns
-period on release 2.2's RTL, and the per-class path report that the
-release's method asks for before any RTL change was not made: no path
-class was left failing to be judged. The routed layout's standard cells
-grew to 612,839 um2 against 553,511 um2 of scan-swapped synthesis cells
-(+10.72%), so release 2.0's core held them at 57.12%, over the 55-57%
-band of ``make check-routed``. Hold cells took 2,447.6 um2 (0.40%).
+The routed layout's standard cells grew to 612,839 um2 against
+553,511 um2 of scan-swapped synthesis cells (+10.72%), so release 2.0's
+core held them at 57.12%, over the 55-57% band of ``make check-routed``.
+Hold cells took 2,447.6 um2 (0.40%).
+
+The flow's own setup figure after the ECO stage lies below sign-off's:
+by 96 ps in release 2.2 (run 43, +0.085 against +0.181 ns) and by 72 ps
+in run 47 (+0.066 against +0.138 ns). Changes are judged on the flow's
+figures with this offset.
 
 10.2 RTL changes
 ----------------
 
-None. Run 46 and the sign-off run 47 (section 10.8) meet setup in every
-mode at both corners with the release flow's own repair, so no pipeline
-register, replication or restructuring is justified by a failing path,
-and the latency (536 cycles from the first beat to the result in the
-bench) and the detection interval (514 cycles) are release 2.2's. The
-plan's fresh review of this section before an RTL change was not held,
-since no RTL change was made; it stays open (design review, section 9).
+None. No class misses by more than the repair of the later stages
+recovers: run 46 and the sign-off runs 47 and 49 (section 10.13) meet
+setup in every mode at both corners with the release flow's own repair,
+so no pipeline register, replication or restructuring is justified by a
+failing path. The latency (536 cycles from the last input beat to the
+result in the bench, with the block otherwise idle) and the detection
+interval (514 cycles) are release 2.2's. The RTL is frozen at commit
+24787b4 for release 3.0.
 
 10.3 Outline
 ------------
@@ -1820,11 +1860,16 @@ between a group's rows grows from 195.67 to 199.45 um.
 10.4 Pins and taps
 ------------------
 
-Every pin keeps its side, layer and order. ``pin_at`` in
-flow/dlu/floorplan.tcl moves west and east pins up by half the growth
-in die height (7.56 um), east pins with the east edge (+22.56 um), and
-``clk`` and ``rst_n``, which stand under the spine, with the west macro
-column (+12.00 um). The other south pins stay under the west strip.
+Every pin keeps its side, layer and order. The stream pins of the west
+and east edges are centred on the middle channel, whose centre rises by
+9.45 um on the new die (from 726.205 to 735.655 um), because the top
+macro row stays at the north edge and each channel grows by one row.
+``pin_at`` in flow/dlu/floorplan.tcl computes both centres by the
+channel rule and moves west and east pins by their difference on the
+0.42 um track pitch (+9.66 um), east pins with the east edge
+(+22.56 um), and ``clk`` and ``rst_n``, which stand under the spine,
+with the west macro column (+12.00 um). The other south pins stay
+under the west strip. The pins span 175.56 um of the 199.45 um channel, 12.13 um from its lower edge and 11.76 um from its upper edge.
 
 The five taps per rail stay at the core centre and at the quadrant
 centres, on the TopMetal2 straps there: VDD at (1,098.24, 739.36),
@@ -1839,7 +1884,19 @@ same 12,388 reads and 1,152 writes as in section 8.6 in 64,973 ns in
 place of 73,278 ns. They draw (12,388 x 21.9513 + 1,152 x 28.0075) pJ /
 64,973 ns = 4.68 mW, and 4.78 mW with the other pins. Sign-off's own
 0.55 mW scales with the clock to 0.62 mW, so ``[power] macro_mw`` is
-(4.78 - 0.62) / 12 = 0.347, set as 0.35 mW per instance.
+(4.78 - 0.62) / 12 = 0.347, set as 0.35 mW per instance, and sign-off
+counts the memories at 0.62 + 12 x 0.35 = 4.82 mW.
+
+At the sustained input rate of section 8.6 (652 reads and 192 writes in
+each 514-cycle detection) the memories draw (652 x 21.9513 + 192 x
+28.0075) pJ / (514 x 6.666 ns) = 5.75 mW, 5.85 mW with the other pins,
+against 5.2 mW at 7.518 ns. That is (5.85 - 0.62) / 12 = 0.44 mW an
+instance above sign-off's own, and 5.85 - 4.82 = 1.03 mW above
+sign-off's count, which the chip's power budget adds to the block's
+sign-off figure. The busiest bank draws about 0.55 mW at that rate. The
+drop with the memories at the sustained rate was not analysed for
+release 3.0: the target that estimated it left main with release 2.2's
+ECO, and the workload drop (section 10.13) is under half the limit.
 
 10.6 Hold margin
 ----------------
@@ -1851,19 +1908,118 @@ timing read its hold margin of 0.05 ns, 26 ps more. The goal
 0.08 ns and the ECO stage to 0.06 ns (in place of 0.02 ns). Hold cells
 stay far under 8% of the cell area (0.40% in run 46).
 
-10.7 Not done in this release step
-----------------------------------
+10.7 Capture at two clock periods
+---------------------------------
 
-* H1: the spare groups stay on the 200 um grid of section 8, whose
-  worst reach (200 um by the grid, less than the 222 um that 5% of the
-  period allows at 0.75 ps/um for a wire out and back) meets the rule,
-  but they are not yet moved to where the standard cells are.
-* H4: the port buffer is not yet made the first cell of the ``scan_en``
-  net.
-* The per-class path report of section 3 of the release's method and
-  the fresh review of this section.
+In capture ``clk`` runs at 6.666 ns while ``ring_clk`` and ``tck`` keep
+7.518 ns, so the three can no longer share one capture waveform as in
+section 2.3. The tester pulses the core domain in capture procedures of
+its own and the ring and TAP domains in others, as the shift
+constraints already state for the crossings. The capture constraints
+treat every crossing between ``clk`` and ``ring_clk`` or ``tck`` as
+asynchronous, as in func: the wire from the launching register is
+bounded by one core period and the hold check across the unrelated
+edges is removed, because each crossing passes a ``dlu_sync`` pair or a
+register that one qualifies. No capture path between the domains is
+therefore timed as synchronous. A simulation of capture with delays
+and the tester's pin skew is not made (R3-1).
 
-10.8 Results
+10.8 Core reset tree
+--------------------
+
+Synthesis drives 202 of the core domain's reset pins through two
+inverters in series behind the reset bypass mux, so the tree of section
+7.3 was built over three loads and repair buffered the rest. In run 47
+the reset took 2.017 ns from the synchronizer's second stage to its
+farthest pin (92 buffers, 16 levels), over the 2.0 ns of the plan. The
+placement stage now moves the loads of each such pair onto the mux's
+net before global placement, and the tree is built over all 205 pins:
+at fanout 8 it is four levels deep including the root.
+
+10.9 Spare groups
+-----------------
+
+A fix may spend 5% of the 6.666 ns period, 0.333 ns, in added wire. At
+0.75 ps/um that is 444 um out to a group and back, so every standard
+cell must lie within 222 um (Manhattan) of a group. The groups are now
+placed after global placement, from the placed cells: the core is cut
+into squares on the 200 um grid of section 8.3, a square without cells
+gets no group, and a square's group stands at the middle of the extent
+of its cells, moved off a macro and its pin clearance as before. While
+a cell lies farther than 222 um from every group, a group is added at
+the free point nearest that cell. The cell mix, the spare flop on the
+chains and the ``dont_touch`` marks are those of section 8.3. On the
+trial of this rule 19 squares had no cells, 52 groups came from the
+squares and 16 were added for reach, 68 in all (10,981 um2, 1.8% of the
+cells), and the farthest placed cell lay 212.9 um from a group. One
+group stands at the south-west corner for the eight ``scan_in`` port
+buffers and a lockup latch there, and the other corners have no cells.
+The first trial, without the added groups, left a cell 318.1 um from
+any group with 53 groups.
+
+10.10 Scan links at a full source
+---------------------------------
+
+A scan link must reach its scan input through at most two cells
+(section 4). In run 47 the link from ``u_mbist.bist_expect`` to bank 9's
+``rd_data[16]`` passed three cells of the functional buffer tree that
+the ECO stage's setup repair built on that net (two inverters and a
+buffer), because the flop's own net already drove eight loads, the
+fanout limit, and the link could not be put back on it. Where a
+source net is full, the flow now puts two of its loads that have at
+least 0.5 ns of setup slack behind one new buffer (``scan_room``), and
+the link takes the freed place. The same applies when the hold repair's
+cells are folded.
+
+10.11 ``scan_en`` port buffer
+-----------------------------
+
+The placement stage keeps the ``scan_en`` port buffer and its net
+``dont_touch`` until the chains are stitched, and the tree is built
+behind it and held from then on. In release 3.0 the buffer
+(``input72``, ``sg13g2_buf_16``) is the only load of the port in every
+stage from placement to the ECO (H4), and ``make scan-enable-report``
+now fails when the first cell on the port's net is not a buffer.
+Release 2.2's layout fails it (``rebuffer8129``, ``sg13g2_inv_8``).
+
+10.12 Review
 ------------
 
-See runs/026_release30_start.rst (runs 46 and 47).
+This section was reviewed by a reviewer who had no part in it and got
+only the requirements, the targets of release 3.0 and the plan. The five
+faults shown are listed in the Gapan-DLU Design Review, section 9, with
+the test or run that covers each. The sections above were corrected for
+them: the capture procedures (section 10.7), the per-class report and
+the calibration (section 10.1), the latency's starting beat (section
+10.2), the sustained memory power (section 10.5) and the stream pins'
+move with the middle channel (section 10.4).
+
+10.13 Results
+-------------
+
+Run 49 is the whole ``make signoff`` from an empty build folder on
+commit e55618d, and run 50 the same on commit d509810, whose design is
+the same (runs/027_release30_closure.rst). The table sets run 49 against
+the plan of this section.
+
+.. table:: Release 3.0, planned and built (run 49)
+
+   ===================================  =============================  =============================
+   Figure                               Planned                        Run 49
+   ===================================  =============================  =============================
+   setup, slow, func / capture / mbist  slack >= 0 at 6.666 ns         +0.073 ns
+   hold, fast, every mode               at least +0.030 ns (goal)      +0.097 ns (shift), +0.108 ns
+   standard cells                       612,847 um2 (growth 10.72%)    612,472 um2
+   utilization, routed                  56%, band 55% to 57%           55.93%
+   die                                  3,221,445 um2                  3,221,445 um2
+   hold cells                           well under 8%                  2,600.0 um2 (0.425%)
+   memory branch lead, slow             0.8 to 1.0 ns                  0.80 ns (means 1.449 and
+                                                                       0.645 ns)
+   core reset, stage2 to farthest pin   2.0 ns                         1.275 ns, 33 buffers, depth 4
+   spare groups                         every cell within 222 um       68 groups, farthest 212.9 um
+   stream pins, channel centre          on the centre                  0.185 um above it
+   power, workload, memories counted    macros 4.82 mW                 40.18 mW, macros 4.82 mW
+   static IR drop                       under 1.6%                     0.59%
+   latency / detection interval         at most 560 / 540 cycles       536 / 514 cycles
+   memory BIST, final netlist           at most 6,000 cycles           5,177 cycles
+   ===================================  =============================  =============================

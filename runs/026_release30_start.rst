@@ -120,10 +120,11 @@ failed:
 
 * ``check-routed``: one scan link, ``u_mbist.bist_expect`` to
   ``g_bank[9].u_bank.rd_data[16]`` SCD, passes through 3 cells against
-  the plan's limit of 2. The ECO stage's hold repair (now to 0.06 ns)
-  put a hold buffer on it, and ``fold_scan_links`` could not put it back
-  on its source, whose net is at the fanout limit ("1 could not" in the
-  ECO log). Utilization (55.92%) and every other item pass.
+  the plan's limit of 2. It could not be put back on its source, whose
+  net is at the fanout limit ("1 could not" in the ECO log). The cells
+  are two inverters and a buffer of the functional tree on that net, not
+  a hold buffer (run record 027). Utilization (55.92%) and every other
+  item pass.
 * ``reset-tree-report``: the core reset reaches its farthest pin
   2.017 ns after the synchronizer's second stage, over the plan's
   2.0 ns; the tree has 92 buffers in 16 levels. Sign-off's recovery and

@@ -62,6 +62,9 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    45   2.1 release   sign   +0.181    0.0       +0.024     0         0    606,607      025_release22_signoff
    46   3.0 fold      eco    +0.003    0.0       +0.050     0         0    612,839      026_release30_start
    47   release 3.0   sign   +0.138    0.0       +0.110     0         0    612,070      026_release30_start
+   48   3.0 repairs   eco    +0.105    0.0       +0.108     0         0    n/a          027_release30_closure
+   49   release 3.0   sign   +0.073    0.0       +0.097     0         0    612,472      027_release30_closure
+   50   release 3.0   sign   +0.073    0.0       +0.097     0         0    612,472      027_release30_closure
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -141,3 +144,10 @@ release 3.0's growth of 10.72%. Run 47 is the whole ``make signoff`` of
 release 3.0 from an empty build folder on commit 2856ce1, which gave
 SIGNOFF FAIL on the bench's race at 6.666 ns and two project checks
 (runs/026_release30_start.rst).
+
+Run 48 is the first trial of the layout repairs of release 3.0 (reset
+inverters, spare groups from the placed cells, room on a full scan
+source), judged by the ECO stage's own timing and its spare reach.
+Runs 49 and 50 are the whole ``make signoff`` from an empty build folder
+on commits e55618d and d509810, whose layouts are the same
+(runs/027_release30_closure.rst).
