@@ -1,9 +1,9 @@
 .. ============================================================
-..  027_release30_closure.rst   Release 3.0: runs 46 (classes) and 48 to 50
+..  027_release30_closure.rst   Release 3.0: runs 46 (classes) and 48 to 51
 .. ============================================================
 
 ===================================================================
-Run Record 027: Release 3.0, Path Classes and Layout Repairs, 48-50
+Run Record 027: Release 3.0, Path Classes and Layout Repairs, 48-51
 ===================================================================
 
 Path classes of run 46
@@ -146,6 +146,18 @@ One spare group stands at the south-west corner of the core, where the
 eight ``scan_in`` port buffers and a lockup latch lie farther than
 222 um from every other group; the other corners have no cells and no
 group.
+
+Run 51: release run on run 50's build
+=====================================
+
+Run 51 is ``signoff run signoff/dlu.toml --release`` on run 50's build,
+with its own output folder (about 17 minutes). It gave SIGNOFF FAIL with
+26 checks passed, the ten planted faults and the 20 recorded figures
+within their bars among them. The release bars take no pending row, so
+the bench race failed bench and gatesim, and coverage, mutants and goals
+could not run::
+
+    SIGNOFF FAIL dlu (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim, goals; ...
 
 Release 3.0 against release 2.2
 ===============================

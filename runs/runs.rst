@@ -65,6 +65,7 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    48   3.0 repairs   eco    +0.105    0.0       +0.108     0         0    n/a          027_release30_closure
    49   release 3.0   sign   +0.073    0.0       +0.097     0         0    612,472      027_release30_closure
    50   release 3.0   sign   +0.073    0.0       +0.097     0         0    612,472      027_release30_closure
+   51   3.0 release   sign   +0.073    0.0       +0.097     0         0    612,472      027_release30_closure
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -149,5 +150,6 @@ Run 48 is the first trial of the layout repairs of release 3.0 (reset
 inverters, spare groups from the placed cells, room on a full scan
 source), judged by the ECO stage's own timing and its spare reach.
 Runs 49 and 50 are the whole ``make signoff`` from an empty build folder
-on commits e55618d and d509810, whose layouts are the same
+on commits e55618d and d509810, whose layouts are the same, and run 51
+the release run on run 50's build, which fails on the bench race alone
 (runs/027_release30_closure.rst).
