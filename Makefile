@@ -290,6 +290,23 @@ area-report:
 	python3 scripts/area_breakdown.py --synth $(AREA_NETLIST) --def $(ROUTED_DEF) --lef $(CELL_LEF) $(SRAM_LEF) \
 	    --out $(AREA_DIR)
 
+# Sign-off's power and drop with the memories at the sustained input
+# rate's 0.44 mW an instance in place of the workload window's 0.35 mW
+# (Gapan-DLU Design Plan, section 10.5). The copy of the configuration
+# is written here and never committed. The target builds no stage.
+SUSTAINED_DIR    ?= $(BUILD_DIR)/ir_sustained
+SUSTAINED_MACROS  = 0.44
+
+.PHONY: ir-sustained
+
+ir-sustained:
+	@mkdir -p $(SUSTAINED_DIR)
+	@sed -e 's/^\(macro_mw\.[A-Za-z0-9_]* *= *\)0\.35$$/\1$(SUSTAINED_MACROS)/' signoff/dlu.toml \
+	    > $(SUSTAINED_DIR)/dlu_sustained.toml
+	@grep -q "= $(SUSTAINED_MACROS)$$" $(SUSTAINED_DIR)/dlu_sustained.toml \
+	    || { echo "FAIL ir-sustained: no macro_mw line of 0.35 in signoff/dlu.toml"; exit 1; }
+	$(SIGNOFF) run $(SUSTAINED_DIR)/dlu_sustained.toml --only power,ir --out $(SUSTAINED_DIR)/run
+
 # Worst setup path of each named path class and the failing
 # endpoints by unit, on a placed stage with placement parasitics, or
 # on a routed stage with its SPEF (PATH_SPEF). The target builds no

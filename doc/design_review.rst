@@ -504,9 +504,9 @@ for each. The one fix that changes the layout, the stream pins' move
            cannot hold: the 97 beats, the 512-cycle              5.4 and the requirements count it (plan 10.2).  cycles.
            sweep, the pipeline and refinement need
            631 cycles.
-   R30-4   Sustained memory power was not derived      low       Plan 10.5: 5.85 mW sustained, 0.44 mW an        Derivation only. The drop at
-           again at 6.666 ns: 5.85 mW, not 5.2 mW, so            instance, 1.03 mW above sign-off's count for    the sustained rate is not
-           the chip budget's addition is about 1.0               the chip budget (integration notes, section     analysed for release 3.0.
+   R30-4   Sustained memory power was not derived      low       Plan 10.5: 5.85 mW sustained, 0.44 mW an        make ir-sustained on run 50's
+           again at 6.666 ns: 5.85 mW, not 5.2 mW, so            instance, 1.03 mW above sign-off's count for    build: 41.26 mW, drop 0.60%.
+           the chip budget's addition is about 1.0               the chip budget (integration notes, section
            mW.                                                   17).
    R30-5   West and east pins move 7.56 um while the   low       pin_at moves them with the channel centre       Run 49: the floorplan log
            middle channel's centre rises 9.45 um, so             computed by the channel rule, 9.66 um on the    gives both centres (735.655

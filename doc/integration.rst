@@ -693,6 +693,8 @@ mended.
                            slow corner.
    power                   40.18 mW at the workload with the memories counted (4.82 mW,
                            0.35 mW added to each), drop 0.59%. The chip budget adds 1.03
-                           mW for the memories at sustained input (5.85 mW).
+                           mW for the memories at sustained input (5.85 mW). With the
+                           memories at that rate sign-off's analysis gives 41.26 mW and a
+                           drop of 0.60% (make ir-sustained).
    result bit 55, IDCODE   ``CONFIG`` and 0x2D1A0001, as in release 2.2.
    ======================  ==============================================================

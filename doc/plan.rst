@@ -1893,10 +1893,10 @@ each 514-cycle detection) the memories draw (652 x 21.9513 + 192 x
 against 5.2 mW at 7.518 ns. That is (5.85 - 0.62) / 12 = 0.44 mW an
 instance above sign-off's own, and 5.85 - 4.82 = 1.03 mW above
 sign-off's count, which the chip's power budget adds to the block's
-sign-off figure. The busiest bank draws about 0.55 mW at that rate. The
-drop with the memories at the sustained rate was not analysed for
-release 3.0: the target that estimated it left main with release 2.2's
-ECO, and the workload drop (section 10.13) is under half the limit.
+sign-off figure. The busiest bank draws about 0.55 mW at that rate.
+``make ir-sustained`` runs sign-off's power and drop with the memories at
+0.44 mW an instance: on the build of run 50 it gave 5.90 mW of memories,
+41.26 mW in all and a drop of 0.60% (0.59% at the workload).
 
 10.6 Hold margin
 ----------------

@@ -233,7 +233,10 @@ Not run or not met
   428,182. The request thus lands in the intake's stall after a
   packet's first beat, and the design grants at that packet's end as the
   interface specification gives.
-* The drop with the memories at the sustained input rate was not
-  analysed (plan, section 10.5).
+* ``make ir-sustained`` (sign-off's power and drop with the memories at
+  the sustained rate's 0.44 mW an instance) on run 50's build gave
+  5.90 mW of memories, 41.26 mW in all and a drop of 0.60%, against
+  4.82 mW, 40.18 mW and 0.59% at the workload; it is an estimate
+  outside sign-off.
 * No simulation of capture with delays and tester skew (R3-1), no
   capture mask list (R3-2, H5).
