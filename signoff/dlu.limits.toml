@@ -104,3 +104,9 @@ max    = 560
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max    = 6000
+
+# Release 3.0's outline at 56% utilization and 1.5:1, fixed at its RTL
+# freeze (Gapan-DLU Design Plan, section 10.3)
+[[goal]]
+figure = "die_area_um2"
+max    = 3222000
