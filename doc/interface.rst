@@ -392,13 +392,52 @@ the run overwrites the store. The run starts once these results have been
 handed to the result queue and no read is in flight. When it ends the done
 bit is set and ``s_axis_tready`` returns to 1.
 
+The TAP drives the request from the rising edge of ``tck`` that leaves
+Update-DR. IEEE 1149.1 updates a data register on the falling edge of ``tck``
+in Update-DR, so the request changes half a ``tck`` period later than the
+standard gives (25 ns at 50 ns). No other step of the request's path departs
+from the standard. The request reaches the core through a two-stage
+synchronizer on ``clk``. Where that ``tck`` edge falls in ``clk`` cycle C, clear
+of both ``clk`` edges by more than a setup and a hold time, the first stage
+takes it at the edge that starts cycle C + 1 and the second stage at the edge
+that starts cycle R = C + 2. The table below gives the cycles that follow.
+Cycle numbers count rising ``clk`` edges, and a cycle begins at its edge.
+
+.. table:: From the request to the grant
+
+   ==============  ================================================================
+   Cycle           ``s_axis_tready``
+   ==============  ================================================================
+   up to R + 1     follows the traffic as in section 2.3, because it is registered
+   ..              and was computed before the core saw the request; a header
+   ..              taken in any of these cycles makes a packet in progress
+   R + 2           0 where no packet is in progress after the beats of cycle R + 1:
+   ..              this edge is the grant
+   later           with a packet in progress, follows the traffic up to the beat
+   ..              with ``s_axis_tlast``, and is 0 from the next cycle, whose edge is
+   ..              the grant
+   ==============  ================================================================
+
+The grant decides, at its edge, which results are aborted. A result that is
+complete before the grant keeps its value, however long it waits at the
+result port. Every other detection taken before the grant, whether stored,
+being swept or in the sweep's pipeline, gives ``ABORTED``. With
+``m_axis_tready`` at 1, a kept result is offered by the cycle after the grant
+(the next in line one cycle later each), and an ``ABORTED`` result from the
+second cycle after it. The result queue holds four results ahead of the
+output register, so at most five kept results wait behind a stalled result
+port, and the last ``ABORTED`` result enters the queue at most five cycles
+before it is taken while ``m_axis_tready`` is 1. The run takes at most 6,000
+cycles from the request's ``tck`` edge when the block is idle, and from the
+cycle in which the last ``ABORTED`` result enters the queue otherwise.
+
 A ``trst_n`` during a run does not stop it, and the status can be read once
 the TAP is out of reset. A ``rst_n`` during a run stops it, and clears the
 done and fail bits. The BIST reads and writes stop at once, and the memories
 leave BIST mode at the next ``clk`` edge, so that no access falls in the
 cycle before that change, as the macro's datasheet requires. A run request
 that is still 1 when ``rst_n`` is released is seen as rising and starts a
-new run.
+new run, as if its ``tck`` edge fell in the cycle of the release.
 
 8 Internal Behaviour Seen at the Ports
 ======================================
@@ -417,21 +456,39 @@ in the next cycle. Stalls change the cycle count only, never a result.
 -----------------------------
 
 The table below lists every resource where two requests can meet, and the
-outcome.
+outcome. The rows that name cycle R are memory BIST requests against
+traffic, with R the cycle in which the request's synchronizer gives 1
+(section 7.3).
 
 .. table:: Requests on one resource
 
-   ==================================  =================================================================
-   Meeting                             Outcome
-   ==================================  =================================================================
-   write and read on one SRAM address  cannot occur: a slot is never written and read at once (7.1)
-   ring update against a sweep         the sweep keeps its detection's copy; the update waits (5.3)
-   ring update against another update  the latest one wins (5.3)
-   MBIST request against traffic       granted at the packet boundary, stored detections aborted (7.3)
-   MBIST request against a run         a request that rises during a run starts nothing; the request
-                                       must fall and rise again after done
-   header against a full store         the header waits with ``s_axis_tready`` at 0 (2.3)
-   ==================================  =================================================================
+   ====================================  =================================================================
+   Meeting                               Outcome
+   ====================================  =================================================================
+   write and read on one SRAM address    cannot occur: a slot is never written and read at once (7.1)
+   ring update against a sweep           the sweep keeps its detection's copy; the update waits (5.3)
+   ring update against another update    the latest one wins (5.3)
+   MBIST request against traffic         granted at the packet boundary, stored detections aborted (7.3)
+   header in cycle R - 1, R or R + 1     the header is taken and its packet completes; the grant follows
+   ..                                    its last beat, and its detection is ``ABORTED``
+   header offered in cycle R + 2         the header waits; the grant is R + 2, and the header is taken in
+   ..                                    the cycle in which ``s_axis_tready`` returns to 1
+   request in the scale-factor stall     the packet is in progress; the grant follows its last beat, and
+   ..                                    its detection is ``ABORTED``
+   request mid-packet                    the grant follows the packet's last beat
+   last beat in cycle R - 1 or R         a next header offered at once is taken in the cycle after the
+   ..                                    last beat; the grant follows that packet's last beat
+   last beat in cycle R + 1              the grant is R + 2; a next header offered at once waits for the
+   ..                                    end of the run
+   request between packets, source idle  the grant is R + 2; detections being swept or stored are
+   ..                                    ``ABORTED``
+   header at a full store, sink stalled  the grant is R + 2; the 16 stored detections are ``ABORTED``,
+   ..                                    results complete before the grant keep their values, and the
+   ..                                    header is taken when the run ends
+   MBIST request against a run           a request that rises during a run starts nothing; the request
+   ..                                    must fall and rise again after done
+   header against a full store           the header waits with ``s_axis_tready`` at 0 (2.3)
+   ====================================  =================================================================
 
 9 Resets
 ========
