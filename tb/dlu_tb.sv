@@ -130,6 +130,7 @@ module dlu_tb;
     bit          header;
     int          gap;
     int          packet;
+    longint      at_cycle;
   } source_beat_t;
 
   typedef struct {
@@ -146,6 +147,8 @@ module dlu_tb;
   bit           packet_fixed [$];
   beat_t        packet_fixed_result [$];
   longint       packet_last_cycle [$];
+  longint       packet_header_take [$];
+  longint       packet_last_take [$];
 
   source_beat_t source_queue [$];
   expect_t      expect_queue [$];
@@ -169,6 +172,7 @@ module dlu_tb;
 
   beat_t        result_log [$];
   longint       result_cycle_log [$];
+  longint       result_ready_log [$];
   realtime      result_time_log [$];
   int           result_config_log [$];
   int           aborted_count;
@@ -206,6 +210,8 @@ module dlu_tb;
   bit     taken_before;
   int     ready_low_run;
   bit     in_packet;
+  longint sink_ready_from;
+  realtime clk_edge_period;
 
   localparam int SINK_READY  = 0;
   localparam int SINK_STOP   = 1;
@@ -317,6 +323,7 @@ module dlu_tb;
     result_log.push_back(data);
     results_seen++;
     result_cycle_log.push_back(cycle);
+    result_ready_log.push_back(sink_ready_from);
     result_time_log.push_back($realtime);
 
     // Every beat counts, whatever its flags and whether or not one was
@@ -414,7 +421,8 @@ module dlu_tb;
       beat_taken(source_queue.pop_front());
       s_axis_tvalid = 1'b0;
     end
-    if (s_axis_tvalid !== 1'b1 && source_enabled && source_queue.size() > 0) begin
+    if (s_axis_tvalid !== 1'b1 && source_enabled && source_queue.size() > 0
+        && cycle >= source_queue[0].at_cycle) begin
       if (gap_left < 0)
         gap_left = source_queue[0].gap;
       if (gap_left > 0) begin
@@ -497,10 +505,15 @@ module dlu_tb;
     hold_pending = (rst_n === 1'b1 && m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1);
     held_data    = m_axis_tdata;
     ready_low_run = (s_axis_tready === 1'b1) ? 0 : ready_low_run + 1;
+    if (m_axis_tready !== 1'b1)
+      sink_ready_from = cycle + 1;
+    grant_step();
   endtask
 
   always @(posedge clk) begin
     cycle++;
+    if (edge_time >= 0.0)
+      clk_edge_period = $realtime - edge_time;
     edge_time = $realtime;
     #(0.2 * period_ns);
     source_step();
@@ -704,6 +717,8 @@ module dlu_tb;
     packet_fixed.push_back(1'b0);
     packet_fixed_result.push_back('0);
     packet_last_cycle.push_back(-1);
+    packet_header_take.push_back(-1);
+    packet_last_take.push_back(-1);
     return index;
   endfunction
 
@@ -715,6 +730,7 @@ module dlu_tb;
       beat.header = (k == 0);
       beat.gap    = (k == 0) ? gap : 0;
       beat.packet = packet;
+      beat.at_cycle = 0;
       source_queue.push_back(beat);
     end
   endtask
@@ -843,7 +859,14 @@ module dlu_tb;
   tap_state_t tap_state;
   realtime    tap_update_time;
   realtime    tck_fall_time;
+  realtime    tck_rise_time;
   bit         tdo_checking;
+
+  // The registers that decide the run request, as the TAP holds them
+  logic [3:0] tap_ir_shift;
+  logic [3:0] tap_ir;
+  bit         tap_dr_bit;
+  bit         request_bit;
 
   function automatic tap_state_t tap_next(tap_state_t state, bit mode);
     case (state)
@@ -882,12 +905,27 @@ module dlu_tb;
     tap_state = tap_next(tap_state, mode);
     if (tap_state == UPD_DR)
       tap_update_time = $realtime;
+    tap_model_edge(earlier, data);
     #(TAP_DRIVE_NS);
     out = tdo;
     if (earlier != SHIFT_DR && earlier != SHIFT_IR && tdo !== 1'b0)
       fail($sformatf("tdo %b outside Shift-IR and Shift-DR (state %s)", tdo, earlier.name()));
     if ($isunknown(tdo))
       fail("tdo unknown");
+  endtask
+
+  // The request register loads on the rising edge that leaves Update-DR
+  task automatic tap_model_edge(tap_state_t earlier, bit data);
+    case (earlier)
+      TLR:      tap_ir = 4'b0001;
+      CAP_IR:   tap_ir_shift = 4'b0001;
+      SHIFT_IR: tap_ir_shift = {data, tap_ir_shift[3:1]};
+      UPD_IR:   tap_ir = tap_ir_shift;
+      CAP_DR:   tap_dr_bit = request_bit;
+      SHIFT_DR: tap_dr_bit = data;
+      UPD_DR:   if (tap_ir == 4'b1000) request_update(tap_dr_bit);
+      default:  ;
+    endcase
   endtask
 
   task automatic tap_moves(bit [15:0] modes, int count);
@@ -928,10 +966,28 @@ module dlu_tb;
       fail($sformatf("Capture-IR pattern %b, expected 0001", captured));
   endtask
 
+  // The update edge is the sixth rising edge of tck in tap_shift_dr
   task automatic mbist_request(bit value);
     logic [63:0] captured;
     tap_instruction(4'b1000);
+    while (!request_edge_clear(tck_rise_time + 6 * tck_period_ns))
+      tap_moves(16'b0, 1);
     tap_shift_dr(64'(value), 1, captured);
+  endtask
+
+  // The request is shifted in and held in Pause-DR, so that its update
+  // edge can be placed at a chosen cycle by mbist_fire.
+  task automatic mbist_arm(bit value);
+    bit out;
+    tap_instruction(4'b1000);
+    tap_moves(16'b001, 3);
+    tap_cycle(1'b1, value, out);
+    tap_cycle(1'b0, 1'b0, out);
+  endtask
+
+  task automatic mbist_fire(int waits);
+    tap_moves(16'b0, waits);
+    tap_moves(16'b011, 3);
   endtask
 
   task automatic mbist_status(output logic [12:0] status);
@@ -943,6 +999,9 @@ module dlu_tb;
 
   always @(negedge tck)
     tck_fall_time = $realtime;
+
+  always @(posedge tck)
+    tck_rise_time = $realtime;
 
   always @(tdo) begin
     if (tdo_checking && trst_n === 1'b1 && $realtime != tck_fall_time && $realtime > 0)
@@ -964,6 +1023,7 @@ module dlu_tb;
     in_packet    = 1'b0;
     hold_pending = 1'b0;
     aborting     = 1'b0;
+    run_reset();
     clk_wait(length);
     foreach (config_bit[j]) begin
       config_bit[j]   = -1;
@@ -976,6 +1036,8 @@ module dlu_tb;
     config_floor               = reload_index;
     last_config_used           = reload_index;
     rst_n = 1'b1;
+    if (request_bit)
+      run_arm(cycle, 1'b1);
   endtask
 
   task automatic ring_reset(int length);
@@ -991,6 +1053,9 @@ module dlu_tb;
     tap_align();
     trst_n    = 1'b0;
     tap_state = TLR;
+    tap_ir      = 4'b0001;
+    tap_dr_bit  = 1'b0;
+    request_bit = 1'b0;
     repeat (length) tap_align();
     trst_n = 1'b1;
     tap_state = TLR;
@@ -1715,6 +1780,307 @@ module dlu_tb;
   localparam int MARCH_CYCLES = 2 * 10 * 256;
   localparam int MBIST_LIMIT  = 6000;
 
+  // The grant is found from the bench's own clocks and ports. The TAP
+  // loads the request at the rising tck edge that leaves Update-DR, in
+  // cycle C. The synchronizer's second stage is 1 from edge C + 2, and
+  // s_axis_tready still follows the traffic in cycles C + 2 and C + 3.
+  // The grant is the edge after the first cycle from C + 3 that ends with
+  // no packet in progress, and s_axis_tready is 0 from it until the run
+  // has ended. A request edge must lie at least REQUEST_CLEAR_NS from both
+  // clk edges, so that the synchronizer's outcome is decided.
+  localparam real REQUEST_CLEAR_NS = 1.0;
+
+  // Result queue and output register (interface specification 7.3)
+  localparam int QUEUE_RESULTS = 5;
+
+  // A well-formed detection is swept in 512 cycles or more
+  localparam int SWEEP_CYCLES = 512;
+
+  typedef enum int {RUN_IDLE, RUN_PENDING, RUN_GRANTED, RUN_ENDED} run_state_t;
+
+  run_state_t run_state;
+  bit         run_judged;
+  bit         run_after_reset;
+  bit         rise_in_run;
+  bit         port_in_packet;
+  int         port_beat;
+  int         port_packet;
+  bit         run_ready [8];
+  string      run_port_at_first;
+  longint     run_request;
+  realtime    request_offset;
+  longint     run_grant;
+  longint     run_end;
+  realtime    run_end_time;
+  longint     run_first_low;
+  int         run_base;
+  int         run_packets [$];
+
+  function automatic longint cycle_at(realtime moment);
+    return cycle + longint'($floor((moment - edge_time) / clk_edge_period));
+  endfunction
+
+  function automatic realtime cycle_offset(realtime moment);
+    realtime span;
+    span = moment - edge_time;
+    return span - $floor(span / clk_edge_period) * clk_edge_period;
+  endfunction
+
+  function automatic bit request_edge_clear(realtime moment);
+    realtime offset;
+    offset = cycle_offset(moment);
+    return offset >= REQUEST_CLEAR_NS && clk_edge_period - offset >= REQUEST_CLEAR_NS;
+  endfunction
+
+  // Called at the update edge of MBIST_CTRL
+  task automatic request_update(bit value);
+    realtime offset;
+    offset = $realtime - edge_time;
+    request_offset = offset;
+    if (value && !request_bit && (offset < REQUEST_CLEAR_NS || clk_edge_period - offset < REQUEST_CLEAR_NS))
+      fail($sformatf("request update edge %0.3f ns after a clk edge, closer than %0.1f ns to one",
+                     offset, REQUEST_CLEAR_NS));
+    if (value && !request_bit && rst_n === 1'b1) begin
+      if (run_state == RUN_PENDING || run_state == RUN_GRANTED)
+        rise_in_run = 1'b1;
+      else
+        run_arm(cycle, 1'b0);
+    end
+    request_bit = value;
+  endtask
+
+  task automatic run_arm(longint request_cycle, bit after_reset);
+    if (!run_judged)
+      fail($sformatf("memory BIST request at cycle %0d before the last run was judged", request_cycle));
+    run_state       = RUN_PENDING;
+    run_judged      = 1'b0;
+    run_after_reset = after_reset;
+    rise_in_run     = 1'b0;
+    run_request     = request_cycle;
+    run_grant       = -1;
+    run_end         = -1;
+    run_first_low   = -1;
+    run_packets.delete();
+    if (verbose)
+      $display("mbist: request edge in cycle %0d", request_cycle);
+  endtask
+
+  // A core reset stops the run; with the request still 1 the core sees
+  // it rise as if its edge fell in the cycle of the release.
+  task automatic run_reset();
+    run_state  = RUN_IDLE;
+    run_judged = 1'b1;
+  endtask
+
+  task automatic grant_step();
+    bit take;
+    if (rst_n !== 1'b1) begin
+      port_in_packet = 1'b0;
+      return;
+    end
+
+    take = (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1);
+    if (take) begin
+      port_packet = source_queue[0].packet;
+      if (!port_in_packet) begin
+        packet_header_take[port_packet] = cycle;
+        port_beat = 0;
+      end else begin
+        port_beat++;
+      end
+      if (s_axis_tlast === 1'b1)
+        packet_last_take[port_packet] = cycle;
+      port_in_packet = (s_axis_tlast !== 1'b1);
+    end
+
+    if ((run_state == RUN_PENDING || run_state == RUN_GRANTED) && cycle >= run_request
+        && cycle < run_request + 8)
+      run_ready[cycle - run_request] = (s_axis_tready === 1'b1);
+    if (run_state == RUN_PENDING && cycle == run_request + 2) begin
+      if (take)
+        run_port_at_first = $sformatf("beat %0d of packet %0d taken", port_beat, port_packet);
+      else if (port_in_packet)
+        run_port_at_first = $sformatf("packet %0d in progress after beat %0d, s_axis_tready %b",
+                                      port_packet, port_beat, s_axis_tready);
+      else
+        run_port_at_first = $sformatf("no packet in progress, s_axis_tready %b", s_axis_tready);
+    end
+
+    if (run_state != RUN_IDLE && run_state != RUN_ENDED && run_first_low < 0
+        && cycle >= run_request && s_axis_tready !== 1'b1)
+      run_first_low = cycle;
+
+    case (run_state)
+      RUN_PENDING: begin
+        if (cycle >= run_request + 3 && !port_in_packet) begin
+          run_grant = cycle + 1;
+          run_state = RUN_GRANTED;
+        end
+      end
+      RUN_GRANTED: begin
+        if (cycle == run_grant) begin
+          run_base = results_seen;
+          foreach (expect_queue[k]) begin
+            expect_queue[k].may_abort = 1'b1;
+            run_packets.push_back(expect_queue[k].packet);
+          end
+        end
+        if (s_axis_tready === 1'b1) begin
+          if (cycle == run_grant)
+            fail($sformatf("s_axis_tready 1 at the memory BIST grant, cycle %0d (request edge in cycle %0d)",
+                           cycle, run_request));
+          run_end      = cycle;
+          run_end_time = edge_time + 0.3 * period_ns;
+          run_state    = RUN_ENDED;
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Waiting and judging run in a process of their own, since the
+  // simulator inlines a task at every call and the copies add up.
+  event  run_wait_event;
+  bit    run_wait_busy = 1'b0;
+  bit    run_wait_judge;
+  string run_wait_what;
+
+  always @(run_wait_event) begin
+    mbist_wait_body(run_wait_what);
+    if (run_wait_judge)
+      mbist_judge_body(run_wait_what);
+    run_wait_busy = 1'b0;
+  end
+
+  task automatic run_wait_call(string what, bit judge);
+    run_wait_what  = what;
+    run_wait_judge = judge;
+    run_wait_busy  = 1'b1;
+    -> run_wait_event;
+    wait (!run_wait_busy);
+  endtask
+
+  // Waits for the end of the run from the request
+  task automatic mbist_wait_run(string what);
+    run_wait_call(what, 1'b0);
+  endtask
+
+  task automatic mbist_judge(string what);
+    run_wait_call(what, 1'b1);
+  endtask
+
+  task automatic mbist_wait_body(string what);
+    longint start;
+    if (run_judged) begin
+      fail($sformatf("no memory BIST request rose for %s", what));
+      finish_run();
+    end
+    start = cycle;
+    while (run_state == RUN_PENDING) begin
+      clk_wait(1);
+      if (cycle - start > 2000) begin
+        fail($sformatf("no memory BIST grant within 2000 cycles of the request (%s)", what));
+        finish_run();
+      end
+    end
+    start = cycle;
+    while (run_state == RUN_GRANTED) begin
+      clk_wait(1);
+      if (cycle - start > 3 * MBIST_LIMIT) begin
+        fail($sformatf("s_axis_tready did not return after the memory BIST run (%s)", what));
+        finish_run();
+      end
+    end
+    if (run_state != RUN_ENDED) begin
+      fail($sformatf("no memory BIST run after the request (%s)", what));
+      finish_run();
+    end
+  endtask
+
+  // Judges the last run once the results of the detections that it found
+  // in the block have been taken. Results complete before the grant keep
+  // their values, and with the sink ready they leave by the cycle after
+  // it. The others are ABORTED and leave from the second cycle after it.
+  // The run starts once the last ABORTED result is in the result queue,
+  // which is at most QUEUE_RESULTS cycles before that result is taken
+  // with the sink ready.
+  task automatic mbist_judge_body(string what);
+    int      count;
+    int      kept;
+    int      aborted;
+    longint  handed;
+    longint  from;
+    string   measured;
+
+    count = run_packets.size();
+    if (results_seen < run_base + count) begin
+      fail($sformatf("%s: %0d results of the detections at the grant not taken", what,
+                     run_base + count - results_seen));
+      finish_run();
+    end
+
+    kept    = 0;
+    aborted = 0;
+    handed  = run_grant;
+    for (int k = 0; k < count; k++) begin
+      int          packet;
+      logic [63:0] data;
+      bit          well_formed;
+      data   = result_log[run_base + k];
+      packet = run_packets[k];
+      well_formed = !packet_length_flag[packet] && packet_data[97 * packet][15:0] != 0
+                    && packet_data[97 * packet][31:16] != 0 && packet_data[97 * packet][47:32] != 0;
+      if (data[FLAG_ABORTED] === 1'b1) begin
+        aborted++;
+        handed = result_cycle_log[run_base + k];
+        if (handed < run_grant + 2)
+          fail($sformatf("%s: packet %0d ABORTED at cycle %0d, before the grant at %0d had acted",
+                         what, packet, handed, run_grant));
+      end else begin
+        if (aborted > 0)
+          fail($sformatf("%s: packet %0d not ABORTED after an ABORTED one", what, packet));
+        kept++;
+        if (result_ready_log[run_base + k] <= run_grant) begin
+          if (result_cycle_log[run_base + k] > run_grant + kept)
+            fail($sformatf("%s: packet %0d kept its result but left at cycle %0d, the sink ready from the grant at %0d",
+                           what, packet, result_cycle_log[run_base + k], run_grant));
+        end else if (kept > QUEUE_RESULTS) begin
+          fail($sformatf("%s: %0d results kept at the grant, more than the queue and output register hold",
+                         what, kept));
+        end
+        if (well_formed && packet_last_take[packet] >= run_grant - SWEEP_CYCLES)
+          fail($sformatf("%s: packet %0d, last beat at cycle %0d, kept its result at the grant at %0d",
+                         what, packet, packet_last_take[packet], run_grant));
+      end
+    end
+
+    if (aborted > 0) begin
+      from = handed - QUEUE_RESULTS;
+      if (result_ready_log[run_base + count - 1] > from)
+        fail($sformatf("%s: the sink was stopped after cycle %0d, so the run's start is not known", what, from));
+      measured = $sformatf("from the last ABORTED result at %0d", handed);
+      if (run_end - handed < MARCH_CYCLES)
+        fail($sformatf("%s: run ended %0d cycles after the last ABORTED result, a March C- run needs %0d",
+                       what, run_end - handed, MARCH_CYCLES));
+      if (run_end - from > MBIST_LIMIT)
+        fail($sformatf("%s: run ended %0d cycles after the last ABORTED result entered the queue, limit %0d",
+                       what, run_end - from, MBIST_LIMIT));
+    end else begin
+      measured = $sformatf("from the request edge in cycle %0d", run_request);
+      if (run_end - run_grant < MARCH_CYCLES)
+        fail($sformatf("%s: s_axis_tready low for %0d cycles from the grant, a March C- run needs %0d",
+                       what, run_end - run_grant, MARCH_CYCLES));
+      if (run_end - run_request > MBIST_LIMIT)
+        fail($sformatf("%s: run ended %0d cycles after the request edge, limit %0d",
+                       what, run_end - run_request, MBIST_LIMIT));
+    end
+    $display("mbist %s: request edge in cycle %0d, grant at %0d, end at %0d, %0d of %0d ABORTED, %0d cycles %s",
+             what, run_request, run_grant, run_end, aborted, count,
+             run_end - ((aborted > 0) ? handed : run_request), measured);
+    run_judged = 1'b1;
+  endtask
+
+
   task automatic mbist_check_status(bit done, logic [11:0] fails, string when);
     logic [12:0] status;
     mbist_status(status);
@@ -1722,29 +2088,12 @@ module dlu_tb;
       fail($sformatf("MBIST_STATUS %013b %s, expected %013b", status, when, {fails, done}));
   endtask
 
-  // Waits for s_axis_tready to fall and rise again with a header waiting;
-  // returns the clk cycles from the request's Update-DR edge.
+  // Returns the clk cycles from the tck edge that enters Update-DR to the
+  // end of the run, and those from the grant.
   task automatic mbist_run_cycles(realtime update_time, output longint cycles, output longint low_cycles);
-    longint start;
-    longint fell;
-    start = cycle;
-    while (s_axis_tready === 1'b1) begin
-      clk_wait(1);
-      if (cycle - start > 2000) begin
-        fail("s_axis_tready did not fall for the memory BIST run");
-        finish_run();
-      end
-    end
-    fell = cycle;
-    while (s_axis_tready !== 1'b1) begin
-      clk_wait(1);
-      if (cycle - fell > 3 * MBIST_LIMIT) begin
-        fail("s_axis_tready did not return after the memory BIST run");
-        finish_run();
-      end
-    end
-    cycles     = longint'(($realtime - update_time) / period_ns);
-    low_cycles = cycle - fell;
+    mbist_wait_run("memory BIST run");
+    cycles     = longint'((run_end_time - update_time) / period_ns);
+    low_cycles = run_end - run_grant;
   endtask
 
   task automatic test_mbist();
@@ -1773,6 +2122,7 @@ module dlu_tb;
       fail($sformatf("s_axis_tready low for %0d cycles, a March C- run needs %0d", low_cycles, MARCH_CYCLES));
     if (cycles > MBIST_LIMIT + 100)
       fail($sformatf("memory BIST took %0d cycles from the request, limit %0d", cycles, MBIST_LIMIT));
+    mbist_judge("idle run");
     mbist_check_status(1'b1, 12'd0, "after a run on good memories");
 
     // The request stays high: no second run, and traffic flows.
@@ -1787,15 +2137,11 @@ module dlu_tb;
     wait_for(headers_taken, 20, 30000, "a full store");
     while (s_axis_tready !== 1'b1 || beats_taken % 97 < 30)
       clk_wait(1);
-    for (int k = 0; k < expect_queue.size(); k++)
-      expect_queue[k].may_abort = 1'b1;
     aborted_count = 0;
     mbist_request(1'b1);
     request_cycle  = cycle;
     lasts_before   = lasts_taken;
     headers_before = headers_taken;
-    for (int k = 0; k < expect_queue.size(); k++)
-      expect_queue[k].may_abort = 1'b1;
     mbist_run_cycles(tap_update_time, cycles, low_cycles);
     if (lasts_taken > lasts_before + 1)
       fail($sformatf("%0d packets ended after the request", lasts_taken - lasts_before));
@@ -1805,6 +2151,7 @@ module dlu_tb;
       fail($sformatf("s_axis_tready low for %0d cycles, a March C- run needs %0d", low_cycles, MARCH_CYCLES));
     drain(30 * 700);
     aborting = 1'b0;
+    mbist_judge("run in mid-traffic");
     if (aborted_count == 0)
       fail("no stored detection was aborted by the memory BIST run");
     $display("mbist: %0d detections aborted", aborted_count);
@@ -1823,6 +2170,7 @@ module dlu_tb;
     join
     if (low_cycles < MARCH_CYCLES)
       fail($sformatf("run after trst_n lasted %0d cycles", low_cycles));
+    mbist_judge("run with trst_n");
     mbist_check_status(1'b1, 12'd0, "after trst_n during a run");
     tap_instruction(4'b1000);
     tap_shift_dr(64'h0, 1, captured);
@@ -1839,12 +2187,17 @@ module dlu_tb;
         mbist_request(1'b1);
       end
     join
+    if (!rise_in_run)
+      fail("the request written during the run did not rise during it");
+    mbist_judge("run with a request raised in it");
     request_cycle = cycle;
     send_random(4, CONFIG_WORKLOAD);
     drain(4 * 700 + 2 * MBIST_LIMIT);
     if (cycle - request_cycle > 4 * 600 + 600)
       fail($sformatf("4 detections took %0d cycles after a run: a request raised during the run started another",
                      cycle - request_cycle));
+    if (run_state != RUN_ENDED || !run_judged)
+      fail("a request raised during a run started another");
 
     // rst_n during a run stops it and clears the status.
     mbist_request(1'b0);
@@ -1889,6 +2242,7 @@ module dlu_tb;
     if (status !== {fails, 1'b1})
       fail($sformatf("MBIST_STATUS %013b after the run that follows rst_n, expected %013b", status, {fails, 1'b1}));
     wait_ready(400, "the end of the run that follows rst_n");
+    mbist_judge("run that follows rst_n");
   endtask
 
   task automatic test_mbist_fault();
@@ -1901,6 +2255,7 @@ module dlu_tb;
     tap_reset_by_tms();
     mbist_request(1'b1);
     mbist_run_cycles(tap_update_time, cycles, low_cycles);
+    mbist_judge("run with a stuck bit");
     mbist_check_status(1'b1, 12'(1) << index, "with a stuck bit planted");
 
     // A second run clears done and the fail bits while it runs.
@@ -1913,6 +2268,7 @@ module dlu_tb;
         mbist_check_status(1'b0, 12'd0, "during a second run");
       end
     join
+    mbist_judge("second run with a stuck bit");
     mbist_check_status(1'b1, 12'(1) << index, "after a second run");
 
     // The request is still 1 at the release of rst_n.
@@ -1922,6 +2278,227 @@ module dlu_tb;
     core_reset(4);
     wait_ready(400, "configuration reload");
     mbist_check_status(1'b0, 12'd0, "after rst_n");
+  endtask
+
+  // ==========================================================
+  //  mbist_phases
+  // ==========================================================
+
+  // Each phase places the request's update edge in cycle C, so that the
+  // synchronizer's second stage is 1 from cycle R = C + 2, and sets the
+  // traffic around R. Every edge lies in the middle half of a clk cycle,
+  // the band of the idle phase that checks the computed cycles.
+  typedef enum int {
+    PHASE_IDLE, PHASE_HEADER, PHASE_STALL, PHASE_LAST, PHASE_MID_PACKET,
+    PHASE_BETWEEN, PHASE_FULL_STORE, PHASE_RISE_IN_RUN
+  } phase_t;
+
+  task automatic phase_plan(int lead, output int waits, output longint request);
+    realtime moment;
+    realtime offset;
+    waits = 0;
+    forever begin
+      moment = tck_rise_time + (3 + waits) * tck_period_ns;
+      offset = cycle_offset(moment);
+      if (cycle_at(moment) >= cycle + lead && offset >= 0.25 * clk_edge_period
+          && offset <= 0.75 * clk_edge_period)
+        break;
+      waits++;
+    end
+    request = cycle_at(moment);
+  endtask
+
+  // The newest packet's header and last beat wait for the given cycles
+  task automatic hold_newest(longint header_at, longint last_at);
+    source_queue[source_queue.size() - 97].at_cycle = header_at;
+    source_queue[source_queue.size() - 1].at_cycle  = last_at;
+  endtask
+
+  function automatic string relative(longint at, longint first);
+    return $sformatf("R%s%0d", (at >= first) ? "+" : "-", (at >= first) ? at - first : first - at);
+  endfunction
+
+  task automatic phase_expect(string what, string event_name, longint seen, longint wanted, longint first);
+    if (seen != wanted)
+      fail($sformatf("phase %s: %s at cycle %0d (%s), placed at %0d (%s)", what, event_name, seen,
+                     relative(seen, first), wanted, relative(wanted, first)));
+  endtask
+
+  task automatic mbist_phase(phase_t kind, int offset);
+    string   what;
+    int      waits;
+    int      lead;
+    longint  request;
+    longint  first;
+    longint  headers_before;
+    longint  lasts_before;
+    int      packet;
+    int      next_packet;
+    beat_t   words [0:96];
+
+    case (kind)
+      PHASE_IDLE:        what = "idle";
+      PHASE_HEADER:      what = $sformatf("header at R%s%0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+      PHASE_STALL:       what = "scale-factor stall";
+      PHASE_LAST:        what = $sformatf("last beat at R%s%0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+      PHASE_MID_PACKET:  what = "mid-packet";
+      PHASE_BETWEEN:     what = "between packets";
+      PHASE_FULL_STORE:  what = "full store";
+      default:           what = "rise in a run";
+    endcase
+
+    mbist_request(1'b0);
+    aborted_count  = 0;
+    headers_before = headers_taken;
+    mbist_arm(1'b1);
+
+    // Traffic ahead of the plan
+    if (kind == PHASE_BETWEEN) begin
+      send_random(3, CONFIG_WORKLOAD);
+      wait_for(lasts_taken, lasts_taken + 3, 3000, "three packets");
+      clk_wait(30);
+    end
+    if (kind == PHASE_FULL_STORE) begin
+      sink_mode = SINK_STOP;
+      send_random(22, CONFIG_WORKLOAD);
+      wait_for(headers_taken, headers_before + 21, 30000, "a full store");
+      while (ready_low_run < 40)
+        clk_wait(1);
+    end
+
+    case (kind)
+      PHASE_HEADER:     lead = 8;
+      PHASE_STALL:      lead = 16;
+      PHASE_LAST:       lead = 160;
+      PHASE_MID_PACKET: lead = 80;
+      default:          lead = 4;
+    endcase
+    phase_plan(lead, waits, request);
+    first = request + 2;
+
+    // Traffic placed against R
+    packet = packet_length_flag.size();
+    case (kind)
+      PHASE_HEADER: begin
+        send_random(1, CONFIG_WORKLOAD);
+        hold_newest(first + offset, 0);
+      end
+      PHASE_STALL: begin
+        send_random(1, CONFIG_WORKLOAD);
+        hold_newest(first - 8, 0);
+      end
+      PHASE_LAST: begin
+        send_random(2, CONFIG_WORKLOAD);
+        source_queue[0].at_cycle  = first + offset - 150;
+        source_queue[96].at_cycle = first + offset;
+      end
+      PHASE_MID_PACKET: begin
+        send_random(1, CONFIG_WORKLOAD);
+        hold_newest(first - 60, 0);
+      end
+      default: ;
+    endcase
+    lasts_before = lasts_taken;
+
+    mbist_fire(waits);
+    if (run_request != request)
+      fail($sformatf("phase %s: request edge in cycle %0d, computed %0d", what, run_request, request));
+
+    // A request that rises in the run, and a sink that is ready again
+    // 300 cycles after the grant
+    if (kind == PHASE_RISE_IN_RUN || kind == PHASE_FULL_STORE) begin
+      while (run_state == RUN_PENDING)
+        clk_wait(1);
+      while (cycle < run_grant + 300)
+        clk_wait(1);
+      if (kind == PHASE_FULL_STORE)
+        sink_mode = SINK_READY;
+      else begin
+        mbist_request(1'b0);
+        mbist_request(1'b1);
+      end
+    end
+    mbist_wait_run(what);
+
+    $display("mbist_phases %s: request edge %0.3f ns into cycle %0d, R = %0d, at R %s; grant at %0d (%s), s_axis_tready 0 from %0d",
+             what, request_offset, request, first, run_port_at_first, run_grant, relative(run_grant, first),
+             run_first_low);
+
+    // The placed event and its outcome
+    case (kind)
+      PHASE_IDLE, PHASE_BETWEEN, PHASE_RISE_IN_RUN: begin
+        phase_expect(what, "grant", run_grant, first + 2, first);
+        phase_expect(what, "first cycle with s_axis_tready 0", run_first_low, first + 2, first);
+      end
+      PHASE_FULL_STORE: begin
+        phase_expect(what, "grant", run_grant, first + 2, first);
+        if (run_ready[2] || run_ready[3])
+          fail($sformatf("phase %s: s_axis_tready %b%b at R and R+1 with a header waiting", what,
+                         run_ready[2], run_ready[3]));
+      end
+      PHASE_HEADER: begin
+        if (offset <= 1) begin
+          phase_expect(what, "header", packet_header_take[packet], first + offset, first);
+          phase_expect(what, "grant", run_grant, packet_last_take[packet] + 1, first);
+        end else begin
+          phase_expect(what, "header", packet_header_take[packet], run_end, first);
+          phase_expect(what, "grant", run_grant, first + 2, first);
+        end
+      end
+      PHASE_STALL: begin
+        phase_expect(what, "header", packet_header_take[packet], first - 8, first);
+        if (run_ready[2] || run_ready[3])
+          fail($sformatf("phase %s: s_axis_tready %b%b at R and R+1, outside the stall", what, run_ready[2], run_ready[3]));
+        phase_expect(what, "grant", run_grant, packet_last_take[packet] + 1, first);
+      end
+      PHASE_LAST: begin
+        next_packet = packet + 1;
+        phase_expect(what, "last beat", packet_last_take[packet], first + offset, first);
+        phase_expect(what, "next header", packet_header_take[next_packet],
+                     (offset <= 0) ? first + offset + 1 : run_end, first);
+        phase_expect(what, "grant", run_grant,
+                     (offset <= 0) ? packet_last_take[next_packet] + 1 : first + 2, first);
+      end
+      PHASE_MID_PACKET: begin
+        phase_expect(what, "header", packet_header_take[packet], first - 60, first);
+        phase_expect(what, "grant", run_grant, packet_last_take[packet] + 1, first);
+      end
+      default: ;
+    endcase
+    if (kind == PHASE_FULL_STORE)
+      phase_expect(what, "waiting header", packet_header_take[headers_before + 21], run_end, first);
+    if (kind == PHASE_RISE_IN_RUN) begin
+      if (!rise_in_run)
+        fail($sformatf("phase %s: the request did not rise in the run", what));
+      repeat (100) begin
+        clk_wait(1);
+        if (s_axis_tready !== 1'b1 || run_state != RUN_ENDED)
+          fail($sformatf("phase %s: s_axis_tready %b after the run with the request still 1", what, s_axis_tready));
+      end
+    end
+
+    // The first packet after the run
+    send_random(1, CONFIG_WORKLOAD);
+    drain(30 * 700 + 2000);
+    aborting = 1'b0;
+    mbist_judge(what);
+    mbist_check_status(1'b1, 12'd0, {"after phase ", what});
+  endtask
+
+  task automatic test_mbist_phases();
+    phase_t kinds   [13] = '{PHASE_IDLE, PHASE_HEADER, PHASE_HEADER, PHASE_HEADER, PHASE_HEADER,
+                             PHASE_STALL, PHASE_LAST, PHASE_LAST, PHASE_LAST, PHASE_MID_PACKET,
+                             PHASE_BETWEEN, PHASE_FULL_STORE, PHASE_RISE_IN_RUN};
+    int     offsets [13] = '{0, -1, 0, 1, 2, 0, -1, 0, 1, 0, 0, 0, 0};
+    configure(CONFIG_WORKLOAD);
+    tap_reset_by_tms();
+    foreach (kinds[k])
+      mbist_phase(kinds[k], offsets[k]);
+
+    // The tests after this one start with no run since the core reset
+    mbist_request(1'b0);
+    core_reset(4);
+    wait_ready(400, "configuration reload after the phases");
   endtask
 
   // ==========================================================
@@ -2011,6 +2588,7 @@ module dlu_tb;
         beat.header = (k == start);
         beat.gap    = 0;
         beat.packet = packet;
+        beat.at_cycle = 0;
         source_queue.push_back(beat);
       end
       result_index++;
@@ -2227,29 +2805,22 @@ module dlu_tb;
   // results count like any other.
   task automatic mbist_abort_run(int count, int stored, bit hold_sink);
     longint headers_before;
-    longint start;
     headers_before = headers_taken;
     send_random(count, CONFIG_WORKLOAD);
     wait_for(headers_taken, headers_before + stored, 30000, "stored detections");
-    for (int k = 0; k < expect_queue.size(); k++)
-      expect_queue[k].may_abort = 1'b1;
     aborted_count = 0;
     if (hold_sink)
       sink_mode = SINK_STOP;
     mbist_request(1'b1);
-    for (int k = 0; k < expect_queue.size(); k++)
-      expect_queue[k].may_abort = 1'b1;
     if (hold_sink) begin
       wait_valid(2000, "a result held at the request");
       clk_wait(300);
       sink_mode = SINK_READY;
     end
-    start = cycle;
-    while (s_axis_tready === 1'b1 && cycle - start < 2000)
-      clk_wait(1);
-    wait_ready(3 * MBIST_LIMIT, "the end of the memory BIST run");
+    mbist_wait_run("the end of the memory BIST run");
     drain(count * 700 + 2000);
     aborting = 1'b0;
+    mbist_judge($sformatf("run with %0d of %0d detections stored", stored, count));
     mbist_request(1'b0);
     $display("seq_mbist: %0d of %0d detections aborted, sequence %0d after the run",
              aborted_count, count, sequence_count[3:0]);
@@ -2271,6 +2842,7 @@ module dlu_tb;
     sequence_off_zero("a count away from 0");
     mbist_request(1'b1);
     mbist_run_cycles(tap_update_time, cycles, low_cycles);
+    mbist_judge("idle run with the count away from 0");
     mbist_request(1'b0);
     send_random(2, CONFIG_WORKLOAD);
     drain(2 * 700);
@@ -2410,7 +2982,6 @@ module dlu_tb;
   // is swept and detections of both copies are stored
   task automatic test_copy_mbist();
     longint headers_before;
-    longint start;
     int     first;
     core_reset(4);
     wait_ready(400, "configuration reload");
@@ -2423,18 +2994,12 @@ module dlu_tb;
     ring_write(config_history[config_history.size() - 1]);
     ring_settle();
     wait_for(headers_taken, headers_taken + 2, 3000, "detections on the new copy");
-    for (int k = 0; k < expect_queue.size(); k++)
-      expect_queue[k].may_abort = 1'b1;
     aborted_count = 0;
     mbist_request(1'b1);
-    for (int k = 0; k < expect_queue.size(); k++)
-      expect_queue[k].may_abort = 1'b1;
-    start = cycle;
-    while (s_axis_tready === 1'b1 && cycle - start < 2000)
-      clk_wait(1);
-    wait_ready(3 * MBIST_LIMIT, "the end of the memory BIST run");
+    mbist_wait_run("the end of the memory BIST run");
     drain(30 * 700 + 2000);
     aborting = 1'b0;
+    mbist_judge("run on both copies");
     mbist_request(1'b0);
     config_report(first, "memory BIST abort");
     if (checked_with(first, FLAG_ABORTED, 1) == 0 || checked_with(first, FLAG_ABORTED, 0) == 0)
@@ -2470,33 +3035,76 @@ module dlu_tb;
   //  Run selection
   // ==========================================================
 
+  // Each test runs in a process of its own, since the simulator inlines
+  // every task that a process calls and one process holding them all
+  // compiles for far too long.
+  event  test_event;
+  string test_running;
+  bit    test_busy = 1'b0;
+
+  always @(test_event) if (test_running == "workload")        begin test_workload();        test_busy = 1'b0; end
+  always @(test_event) if (test_running == "latency")         begin test_latency();         test_busy = 1'b0; end
+  always @(test_event) if (test_running == "mbist")           begin test_mbist();           test_busy = 1'b0; end
+  always @(test_event) if (test_running == "mbist_fault")     begin test_mbist_fault();     test_busy = 1'b0; end
+  always @(test_event) if (test_running == "mbist_phases")    begin test_mbist_phases();    test_busy = 1'b0; end
+  always @(test_event) if (test_running == "stalls")          begin test_stalls();          test_busy = 1'b0; end
+  always @(test_event) if (test_running == "edges")           begin test_edges();           test_busy = 1'b0; end
+  always @(test_event) if (test_running == "backpressure")    begin test_backpressure();    test_busy = 1'b0; end
+  always @(test_event) if (test_running == "config")          begin test_config();          test_busy = 1'b0; end
+  always @(test_event) if (test_running == "resets")          begin test_resets();          test_busy = 1'b0; end
+  always @(test_event) if (test_running == "malformed")       begin test_malformed();       test_busy = 1'b0; end
+  always @(test_event) if (test_running == "tap")             begin test_tap();             test_busy = 1'b0; end
+  always @(test_event) if (test_running == "cases")           begin test_cases();           test_busy = 1'b0; end
+  always @(test_event) if (test_running == "seq_wrap")        begin test_seq_wrap();        test_busy = 1'b0; end
+  always @(test_event) if (test_running == "seq_core_reset")  begin test_seq_core_reset();  test_busy = 1'b0; end
+  always @(test_event) if (test_running == "seq_ring_reset")  begin test_seq_ring_reset();  test_busy = 1'b0; end
+  always @(test_event) if (test_running == "seq_tap_reset")   begin test_seq_tap_reset();   test_busy = 1'b0; end
+  always @(test_event) if (test_running == "seq_hold")        begin test_seq_hold();        test_busy = 1'b0; end
+  always @(test_event) if (test_running == "seq_mbist")       begin test_seq_mbist();       test_busy = 1'b0; end
+  always @(test_event) if (test_running == "copy_core_reset") begin test_copy_core_reset(); test_busy = 1'b0; end
+  always @(test_event) if (test_running == "copy_ring_reset") begin test_copy_ring_reset(); test_busy = 1'b0; end
+  always @(test_event) if (test_running == "copy_mbist")      begin test_copy_mbist();      test_busy = 1'b0; end
+  always @(test_event) if (test_running == "copy_unswept")    begin test_copy_unswept();    test_busy = 1'b0; end
+
   task automatic run_test(string name);
-    case (name)
-      "workload":        test_workload();
-      "latency":         test_latency();
-      "mbist":           test_mbist();
-      "mbist_fault":     test_mbist_fault();
-      "stalls":          test_stalls();
-      "edges":           test_edges();
-      "backpressure":    test_backpressure();
-      "config":          test_config();
-      "resets":          test_resets();
-      "malformed":       test_malformed();
-      "tap":             test_tap();
-      "cases":           test_cases();
-      "seq_wrap":        test_seq_wrap();
-      "seq_core_reset":  test_seq_core_reset();
-      "seq_ring_reset":  test_seq_ring_reset();
-      "seq_tap_reset":   test_seq_tap_reset();
-      "seq_hold":        test_seq_hold();
-      "seq_mbist":       test_seq_mbist();
-      "copy_core_reset": test_copy_core_reset();
-      "copy_ring_reset": test_copy_ring_reset();
-      "copy_mbist":      test_copy_mbist();
-      "copy_unswept":    test_copy_unswept();
-      default:           fail($sformatf("unknown test %s", name));
-    endcase
+    if (!test_known(name)) begin
+      fail($sformatf("unknown test %s", name));
+      return;
+    end
+    test_running = name;
+    test_busy    = 1'b1;
+    -> test_event;
+    wait (!test_busy);
   endtask
+
+  function automatic bit test_known(string name);
+    case (name)
+      "workload":        return 1'b1;
+      "latency":         return 1'b1;
+      "mbist":           return 1'b1;
+      "mbist_fault":     return 1'b1;
+      "mbist_phases":    return 1'b1;
+      "stalls":          return 1'b1;
+      "edges":           return 1'b1;
+      "backpressure":    return 1'b1;
+      "config":          return 1'b1;
+      "resets":          return 1'b1;
+      "malformed":       return 1'b1;
+      "tap":             return 1'b1;
+      "cases":           return 1'b1;
+      "seq_wrap":        return 1'b1;
+      "seq_core_reset":  return 1'b1;
+      "seq_ring_reset":  return 1'b1;
+      "seq_tap_reset":   return 1'b1;
+      "seq_hold":        return 1'b1;
+      "seq_mbist":       return 1'b1;
+      "copy_core_reset": return 1'b1;
+      "copy_ring_reset": return 1'b1;
+      "copy_mbist":      return 1'b1;
+      "copy_unswept":    return 1'b1;
+      default:           return 1'b0;
+    endcase
+  endfunction
 
   // +test=A+B runs A and then B in one run, since a sign-off bench has
   // twelve runs at most.
@@ -2546,6 +3154,8 @@ module dlu_tb;
     taken_before         = 1'b0;
     ready_low_run        = 0;
     in_packet            = 1'b0;
+    sink_ready_from      = 0;
+    clk_edge_period      = period_ns;
     config_floor         = 0;
     last_config_used     = 0;
     aborted_count        = 0;
@@ -2563,6 +3173,17 @@ module dlu_tb;
     tap_state            = TLR;
     tap_update_time      = 0;
     tck_fall_time        = 0;
+    tck_rise_time        = 0;
+    tap_ir               = 4'b0001;
+    tap_ir_shift         = 4'b0001;
+    tap_dr_bit           = 1'b0;
+    request_bit          = 1'b0;
+    port_in_packet       = 1'b0;
+    port_beat            = 0;
+    port_packet          = 0;
+    run_state            = RUN_IDLE;
+    run_judged           = 1'b1;
+    rise_in_run          = 1'b0;
     config_checked       = 0;
     config_unchecked     = 0;
     ring_was_reset       = 1'b0;
