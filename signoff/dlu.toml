@@ -209,6 +209,13 @@ name  = "config_current_copy"
 patch = "tests/cases/faults/config_current_copy.patch"
 fails = "bench"
 
+# The memory BIST request seen one cycle late, so that a header offered
+# in cycle R + 2 is taken and the grant follows one cycle late
+[[fault]]
+name  = "mbist_grant_late"
+patch = "tests/cases/faults/mbist_grant_late.patch"
+fails = "bench"
+
 [[fault]]
 name    = "gates_on_test_mode"
 build   = "python3 tests/cases/faults/gates_on_test_mode.py"
