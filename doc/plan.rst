@@ -1924,6 +1924,19 @@ register that one qualifies. No capture path between the domains is
 therefore timed as synchronous. A simulation of capture with delays
 and the tester's pin skew is not made (R3-1).
 
+Placement, the clock tree and routing take one set of constraints,
+func's, and so see ``tck`` at its functional 50 ns. The capture rate of
+``tck`` (7.518 ns) is first timed by the ECO stage, which loads all four
+modes at both corners. Run 46's TAP path (``state[2]`` to ``dr[5]``,
+-0.463 ns after placement when timed in capture) was therefore first
+repaired there. In run 50 the ECO stage found two setup endpoints, both
+in the interpolator in func (-0.029 ns), and none on ``tck``. This order
+is kept because capture's ``tck`` bears only on the TAP's 48 flops,
+whose paths are a few cells long and change no placement of the core.
+Giving the earlier stages a second constraint set would let their
+repairs act on capture's view of every core path as well, which func
+already bounds at the same 6.666 ns.
+
 10.8 Core reset tree
 --------------------
 
