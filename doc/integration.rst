@@ -652,12 +652,21 @@ before it starts.
 
 Release 3.0 is release 2.2's function with the core clock at 6.666 ns
 (150 MHz) in the functional, capture and memory test modes. It is not
-signed off (README, section 2): every limit of the specification is
-met, but the locked testbench's memory test run fails by a race in the
-bench, so sign-off gives SIGNOFF OPEN. The figures below are those of
-run 50, commit d509810 (runs/027_release30_closure.rst), and the views
-that its ``make handoff`` wrote are for planning until the bench is
-mended.
+yet signed off (README, section 2). Every limit of the specification is
+met, and the testbench's memory test runs, whose waits for the grant
+were mended, pass on the RTL and on both netlists (runs/028_release30_bench.rst).
+Sign-off waits for the amended testbench to rejoin the locked files.
+The figures below are those of run 50, commit d509810
+(runs/027_release30_closure.rst), whose layout run 52 rebuilt byte for
+byte, and the views that its ``make handoff`` wrote are for planning
+until release 3.0 is signed off.
+
+A chip-level test that starts memory BIST through the TAP can take the
+grant's timing from the Interface Specification, section 7.3: the
+request is updated at the rising ``tck`` edge that leaves Update-DR, and
+the core grants two or more ``clk`` cycles after the synchronizer, at
+the next packet boundary. ``s_axis_tready`` can still take a header in
+the two cycles after the synchronizer's second stage rises.
 
 .. table:: What changes for the chip from release 2.2 to release 3.0
 
