@@ -664,9 +664,9 @@ until release 3.0 is signed off.
 A chip-level test that starts memory BIST through the TAP can take the
 grant's timing from the Interface Specification, section 7.3: the
 request is updated at the rising ``tck`` edge that leaves Update-DR, and
-the core grants two or more ``clk`` cycles after the synchronizer, at
-the next packet boundary. ``s_axis_tready`` can still take a header in
-the two cycles after the synchronizer's second stage rises.
+the grant comes at the next packet boundary, two ``clk`` cycles after the
+synchronizer's second stage rises at the earliest. ``s_axis_tready`` can
+still take a header in those two cycles.
 
 .. table:: What changes for the chip from release 2.2 to release 3.0
 
