@@ -1,5 +1,6 @@
 name,figure,value
 dlu,bench_detection_cycles,514
+dlu,bench_mbist_cycles,5146
 dlu,bench_result_latency_cycles,536
 dlu,bench_workload_end_ns,94724
 dlu,bench_workload_start_ns,29751
