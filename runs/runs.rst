@@ -66,6 +66,8 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    49   release 3.0   sign   +0.073    0.0       +0.097     0         0    612,472      027_release30_closure
    50   release 3.0   sign   +0.073    0.0       +0.097     0         0    612,472      027_release30_closure
    51   3.0 release   sign   +0.073    0.0       +0.097     0         0    612,472      027_release30_closure
+   52   3.0 rebuild   final  n/a       n/a       n/a        0         n/a  n/a          028_release30_bench
+   53   3.0 trial     sign   +0.073    0.0       +0.097     0         0    612,472      028_release30_bench
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -153,3 +155,10 @@ Runs 49 and 50 are the whole ``make signoff`` from an empty build folder
 on commits e55618d and d509810, whose layouts are the same, and run 51
 the release run on run 50's build, which fails on the bench race alone
 (runs/027_release30_closure.rst).
+
+Run 52 is ``make final handoff-views`` of release 3.0 from an empty build
+folder on commit 23f8f2d, whose routed DEF and netlist equal run 50's,
+judged check by check by sign-off with the mended testbench. Run 53 is a
+trial ``make signoff`` from an empty build folder on commit 402f459,
+which gave SIGNOFF PASS with run 50's figures before the testbench had
+rejoined the locked files (runs/028_release30_bench.rst).
