@@ -271,5 +271,17 @@ What stays open
 ===============
 
 R3-1 and R3-2/H5 stand: no simulation of capture with back-annotated
-delays, and no capture mask list. Survivors 8 and 18 and mutant 106 keep
+delays, and no capture mask list.
+
+The grant checks have known limits. With the sink stalled at the grant
+the testbench only bounds the kept results (at most five), since it
+cannot see which queued results were complete. The run's start against
+traffic is bounded from the port, five cycles before the last
+``ABORTED`` result is taken, not seen. The order check (no kept result
+after an ``ABORTED`` one) holds for well-formed traffic; a malformed
+packet queued behind a sweep at the grant, whose ``LENGTH`` result would
+rightly follow an ``ABORTED`` one, is not placed by any phase. Requests
+are placed only in the middle of a ``clk`` cycle in ``mbist_phases`` and
+at least 1.0 ns from an edge elsewhere, so the synchronizer's outcome for
+an edge near a ``clk`` edge is not simulated. Survivors 8 and 18 and mutant 106 keep
 their rows. No row of section 8.2 departs from the design in these runs.
