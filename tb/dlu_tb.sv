@@ -1037,7 +1037,7 @@ module dlu_tb;
     last_config_used           = reload_index;
     rst_n = 1'b1;
     if (request_bit)
-      run_arm(cycle, 1'b1);
+      run_arm(cycle);
   endtask
 
   task automatic ring_reset(int length);
@@ -1800,7 +1800,6 @@ module dlu_tb;
 
   run_state_t run_state;
   bit         run_judged;
-  bit         run_after_reset;
   bit         rise_in_run;
   bit         port_in_packet;
   int         port_beat;
@@ -1844,17 +1843,16 @@ module dlu_tb;
       if (run_state == RUN_PENDING || run_state == RUN_GRANTED)
         rise_in_run = 1'b1;
       else
-        run_arm(cycle, 1'b0);
+        run_arm(cycle);
     end
     request_bit = value;
   endtask
 
-  task automatic run_arm(longint request_cycle, bit after_reset);
+  task automatic run_arm(longint request_cycle);
     if (!run_judged)
       fail($sformatf("memory BIST request at cycle %0d before the last run was judged", request_cycle));
     run_state       = RUN_PENDING;
     run_judged      = 1'b0;
-    run_after_reset = after_reset;
     rise_in_run     = 1'b0;
     run_request     = request_cycle;
     run_grant       = -1;
@@ -2331,7 +2329,6 @@ module dlu_tb;
     longint  request;
     longint  first;
     longint  headers_before;
-    longint  lasts_before;
     int      packet;
     int      next_packet;
     beat_t   words [0:96];
@@ -2398,7 +2395,6 @@ module dlu_tb;
       end
       default: ;
     endcase
-    lasts_before = lasts_taken;
 
     mbist_fire(waits);
     if (run_request != request)
