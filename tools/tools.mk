@@ -10,6 +10,9 @@ SIGNOFF     = signoff
 RESET_CHECK = poppy sim -f $(RESET_DIR)/files.f --top dlu_reset_check_tb --seed 1
 RESET_CHECK_NETLIST = poppy sim -nospecify -f $(RESET_DIR)/netlist.f --top dlu_reset_check_tb --seed 1
 
+# The TAP's steps against IEEE 1149.1 and the request's cycle after rst_n
+TAP_CHECK = poppy sim -f $(TAP_DIR)/files.f --top dlu_tap_timing_tb --seed 1
+
 # --------------------------------------------------------------
 #  Workload activity
 # --------------------------------------------------------------
