@@ -54,6 +54,7 @@ CELL_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 SRAM_MODELS = $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
               $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 RESET_DIR  ?= $(BUILD_DIR)/reset_check
+TAP_DIR    ?= $(BUILD_DIR)/tap_check
 
 KEY         = scripts/update_key
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
@@ -61,7 +62,7 @@ BLOCK_FLOW  = flow/$(DESIGN_TOP)
 FLOW_COMMON = flow/settings.tcl flow/common.tcl $(BLOCK_FLOW)/setup.tcl tools/tools.mk Makefile
 
 .PHONY: all synth floorplan pdn place cts grt route eco final handoff layout-signoff check-floorplan check-routed chain-crossings \
-        hold-area clock-report check-design ci-flow equivalence early reset-check ci ci-model ci-signoff clean FORCE
+        hold-area clock-report check-design ci-flow equivalence early reset-check tap-check ci ci-model ci-signoff clean FORCE
 
 all: final
 
@@ -504,6 +505,17 @@ reset-check:
 	$(RESET_CHECK) > $(RESET_DIR)/sim.log 2>&1; status=$$?; tail -3 $(RESET_DIR)/sim.log; \
 	    [ $$status -eq 0 ] && [ "$$(tail -1 $(RESET_DIR)/sim.log)" = "XCHECK PASS" ]
 
+# The TAP's steps that depart from IEEE 1149.1 (Interface Specification,
+# section 6.3) and the cycle of a request still at 1 after rst_n (section
+# 7.3), on the RTL, whose TAP registers the bench reads by hierarchy
+tap-check:
+	@mkdir -p $(TAP_DIR)
+	@python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); \
+	    print('\n'.join(['+incdir+' + i for i in d['inc']] + ['-DFUNCTIONAL'] + d['files']))" > $(TAP_DIR)/files.f
+	@printf '%s\n' $(SOURCE_ROOT)tests/tap/dlu_tap_timing_tb.sv $(CELL_MODELS) $(SRAM_MODELS) >> $(TAP_DIR)/files.f
+	$(TAP_CHECK) > $(TAP_DIR)/sim.log 2>&1; status=$$?; grep -E "^(FAIL|INFO)" $(TAP_DIR)/sim.log; tail -1 $(TAP_DIR)/sim.log; \
+	    [ $$status -eq 0 ] && tail -1 $(TAP_DIR)/sim.log | grep -q "^TAP CHECK PASS: 49 checks$$"
+
 # The same check on a netlist, with the kit's cell models
 reset-check-netlist:
 	@mkdir -p $(RESET_DIR)
@@ -519,7 +531,7 @@ reset-check-netlist:
 
 SIGNOFF_CI_CHECKS     ?= lock,design,bench,coverage,mutants
 SIGNOFF_LAYOUT_CHECKS ?= slack,electrical,clocks,placement,macros,grid,routing,antenna
-CI_STEPS = ci-model ci-signoff reset-check ci-flow equivalence early scan-check mbist-check reset-check-netlist
+CI_STEPS = ci-model ci-signoff reset-check tap-check ci-flow equivalence early scan-check mbist-check reset-check-netlist
 
 ci-model:
 	python3 model/test_model.py
