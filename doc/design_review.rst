@@ -469,12 +469,12 @@ passed, and H4 and H5 stay open as it says.
    R2-5     reset tree sinks (reset pins)               n/a                             206 (201)
    =======  ==========================================  ==============================  ==============================
 
-9 Release 3.0: Review of the Plan's Section 10
-==============================================
+10 Release 3.0: Review of the Plan's Section 10
+===============================================
 
 Section 10 of the plan was reviewed against the requirements and the
-targets of release 3.0 by a reviewer who had no part in it and got only
-those and the plan. The reviewer worked the period budgets at both
+targets of release 3.0 in a review independent of its writing, given
+only those and the plan. The review worked the period budgets at both
 corners, the memory clock branch against the SRAM input hold, the mode
 changes into capture and memory test, the reset and the cycle counts,
 and the outline, pin, tap and power figures through the section, and
@@ -533,3 +533,79 @@ The findings carried into release 3.0 from earlier reviews stand as below.
    R3-1    No back-annotated capture simulation.     Open, as in release 2.2.                                  None
    R3-2    No capture mask list (also H5).           Open, as in release 2.2.                                  None
    ======  ========================================  ========================================================  ======================
+
+11 Release 3.0: Testbench Before Its Lock
+=========================================
+
+The testbench of commit 1dd76ad, with the memory BIST grant checks of
+commits bcd5359 and d6f9eb6, was read against its locked predecessor
+and the Interface Specification, sections 2.3, 7.3 and 8.2, before it
+rejoined the locked files, and the TAP's RTL was read state by state
+against IEEE 1149.1. The table holds each point found. The testbench is
+locked for release 3.0, so no point that concerns it is fixed in the
+testbench; each is listed in the README's status, and the RTL is frozen.
+B-points concern the testbench, D-points the documents.
+
+.. table:: Findings on the testbench and the TAP's documents
+
+   ======  ==========================================  ========  ==============================================  ==============================
+   ID      Failing case                                Severity  Fix or reason for none                          Test or run
+   ======  ==========================================  ========  ==============================================  ==============================
+   B1      The full-store phase bounds the kept        medium    None in release 3.0: the locked testbench       mbist_phases, full-store
+           results at five but does not require                  would need a model of the result queue at the   phase (16 of 21 aborted, 5
+           exactly the five that were complete at                grant. With the sink ready, the other phases    kept, run 52 and the sign-off
+           the grant. A design that aborted queued               check that a result complete before the grant   run of record 029).
+           complete results would pass it.                       is offered by the cycle after it.
+   B2      The check that no grant follows a request   low       None: locked. The run's effect is still         mbist_phases, rise in a run;
+           that rises in a run is decided by the                 checked by the unchanged cycle count of four    seq_mbist.
+           testbench's own state and cannot fail.                detections after that run.
+   B3      The grant after a core reset with the       low       None in the testbench: the configuration        ``make tap-check`` on the RTL
+           request at 1 is not checked, because the              reload already holds ``s_axis_tready`` at 0.    (grant after edge K + 6, not
+           configuration reload already holds                    The specification now gives the cycle           before), outside sign-off's
+           ``s_axis_tready`` at 0.                               (section 7.3, R = K + 4, grant K + 6).          bench and not on a netlist.
+   B4      The run against traffic must end at least   low       None: locked. A design meeting the              Every memory BIST run on the
+           5,120 cycles after the last ``ABORTED``               specification with a run of exactly 5,120       RTL and both netlists (run 52
+           result is taken, up to five cycles                    cycles from the queue could fail it; this       and record 029).
+           stricter than the specification, which                design's runs pass.
+           counts from its entry into the queue.
+   B5      The stall phase assumes a scale-factor      low       None: locked. The specification allows a stall  mbist_phases, scale-factor
+           stall of at least 10 cycles; the                      of up to 20 cycles and sets no minimum; this    stall phase (grant at R + 106).
+           specification sets no minimum.                        design's stall passes the phase.
+   B6      ``+seed`` reaches the tests only in a       low       None: locked. Each test runs in a process of    The twelve runs of design.json
+           simulator that shares one random                      its own, and the seed is set in another; a      at their default seed.
+           generator across processes.                           simulator with a generator per process runs
+                                                                 every seed alike.
+   B7      The full-store phase finds its waiting      low       None: locked. design.json runs mbist_phases     design.json, run
+           packet by header count, so it holds only              first in its chain.                             ``+test=mbist_phases+mbist+...``.
+           while it runs first in its chain.
+   B8      The run's start against traffic is          low       None: locked. The start is not visible at the   The traffic phases of
+           bounded from the port, five cycles before             ports; the bound follows section 7.3.           mbist_phases.
+           the last ``ABORTED`` result is taken, not
+           seen.
+   B9      The ``ABORTED`` order check assumes         low       None: locked. No phase places a malformed       mbist_phases, with well-formed
+           well-formed traffic: a malformed packet               packet behind a sweep at the grant, whose       traffic only.
+           queued behind a sweep at the grant would              ``LENGTH`` result rightly follows an
+           rightly give a kept result after an                   ``ABORTED`` one.
+           ``ABORTED`` one.
+   B10     No request edge near a ``clk`` edge is      low       None: the synchronizer's outcome there is one   Sign-off's crossings check on
+           simulated; requests are placed at least               cycle either way (section 7.3 states its        the request synchronizer.
+           1.0 ns from a ``clk`` edge.                           cycles only for edges clear of both).
+   D1      Section 7.3 said that no other step of      low       Section 6.3 of the specification lists every    Reading of rtl/dlu_tap.sv;
+           the request's path departs from IEEE                  departure with its effect at the ports, and     each step simulated by
+           1149.1, but the instruction also loads on             sections 7.3 and 9 refer to it.                 ``make tap-check``.
+           the rising edge that leaves Update-IR,
+           and in Test-Logic-Reset at its first
+           rising edge.
+   D2      Section 7.3 gave the cycle of a request     medium    Section 7.3 counts from the release through     ``make tap-check``: request
+           still at 1 at a core reset's release as               both synchronizers: R = K + 4 with the release  seen after edge K + 4, grant
+           if its ``tck`` edge fell in that cycle;               in cycle K, grant K + 6; section 9 agrees.      after K + 6.
+           the core sees it two cycles later.
+   D3      Test-Logic-Reset reached through ``tms``    medium    Listed in specification section 6.3 and the     ``make tap-check``: request
+           keeps a run request at 1, so a later                  integration notes, section 7: the chip writes   still 1 after Test-Logic-
+           ``rst_n`` starts a run. No document said              0 to ``MBIST_CTRL`` or pulses ``trst_n``. The   Reset through ``tms``, and a
+           so.                                                   RTL is frozen.                                  run granted after ``rst_n``.
+   D4      With ``test_mode`` at 1, ``tdo`` changes    low       Listed in specification section 6.3 and the     ``make tap-check``: bit 0 on
+           on the rising ``tck`` edge, half a period             integration notes, section 7.                   ``tdo`` only after the rising
+           after the standard; no document gave its                                                              edge that ends the first
+           effect on reading the TAP.                                                                            Shift-DR cycle.
+   ======  ==========================================  ========  ==============================================  ==============================

@@ -223,6 +223,40 @@ revision. The manufacturer field of the IDCODE is 0 and is replaced by the
 chip's own. The value is a constant in the netlist, so it must be given to
 the block team before the netlist is handed off.
 
+The TAP departs from IEEE 1149.1 in the steps below (Interface
+Specification, section 6.3, which gives each with its effect at the
+ports). A chip-level test program and the chip's BSDL must allow for
+them.
+
+* The run request loads on the rising ``tck`` edge that leaves Update-DR,
+  half a period after the standard's falling edge in Update-DR. The
+  memory BIST grant counts from that rising edge (section 7.3 of the
+  specification).
+* The instruction loads on the rising edge that leaves Update-IR, and in
+  Test-Logic-Reset reached through ``tms`` it becomes ``IDCODE`` at the
+  first rising edge there. Neither shows at the ports, since no
+  instruction acts before the next Capture-DR.
+* Test-Logic-Reset reached through ``tms`` keeps the run request. A chip
+  test that resets the TAPs with ``tms`` alone must write 0 to
+  ``MBIST_CTRL`` or pulse ``trst_n``, or a later ``rst_n`` starts a memory
+  BIST run with ``s_axis_tready`` at 0 for up to 6,000 cycles.
+* ``tdo`` is driven 0 outside Shift-IR and Shift-DR instead of being
+  inactive. With ``test_mode`` at 1 it changes on the rising edge of
+  ``tck``, half a period later than the standard, so the TAP is read
+  there only with a strobe before the next rising edge and not through a
+  chain. In a series chain read with ``test_mode`` at 0 neither matters.
+* There is no boundary-scan register and no ``SAMPLE/PRELOAD`` or
+  ``EXTEST``: every code but ``0001``, ``1000`` and ``1001`` selects the
+  1-bit bypass. The chip's own TAP carries the boundary register and
+  the chip's BSDL.
+
+For a BSDL or a test program that describes this TAP in a chain: the
+instruction length is 4, Capture-IR loads ``0001``, the opcodes are
+``IDCODE`` ``0001``, ``MBIST_CTRL`` ``1000`` (1 bit), ``MBIST_STATUS``
+``1001`` (13 bits) and ``BYPASS`` ``1111``, and the IDCODE register reads
+the value above. These are read from the RTL and the specification; no
+BSDL file is part of the hand-off.
+
 8 Test
 ======
 

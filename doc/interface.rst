@@ -317,8 +317,10 @@ must therefore run for ``s_axis_tready`` to rise after ``rst_n``.
 The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. TDI
 and TMS are sampled on the rising edge of ``tck``, and ``tdo`` changes on the
 falling edge. ``tdo`` is 0 outside Shift-IR and Shift-DR. Capture-IR loads
-``0001``. The instruction and the data registers are updated in Update-IR and
-Update-DR, and the instruction takes effect from the next state.
+``0001``. The instruction register loads on the rising edge of ``tck`` that
+leaves Update-IR, and the run request on the one that leaves Update-DR.
+Section 6.3 lists where this and the rest of the TAP's timing depart from
+IEEE 1149.1.
 
 .. table:: Instructions
 
@@ -333,7 +335,9 @@ Update-DR, and the instruction takes effect from the next state.
    ========  ================  =======  =========================================
 
 Data registers shift towards bit 0, so bit 0 leaves on ``tdo`` first. The
-instruction register after ``trst_n`` or in Test-Logic-Reset is ``IDCODE``.
+instruction register is ``IDCODE`` at once when ``trst_n`` falls, and from
+the first rising edge of ``tck`` in Test-Logic-Reset when that state is
+reached through ``tms``.
 The IDCODE holds version 2, part number 0xD1A0 and manufacturer field 0,
 which chip integration replaces with its own. Version 2 (0x2D1A0001) is
 release 2.2, the metal revision of release 2.1. Releases up to 2.1 read
@@ -342,7 +346,8 @@ version 1 (0x1D1A0001).
 6.2 Memory BIST registers
 -------------------------
 
-``MBIST_CTRL`` captures the present run request and sets it in Update-DR.
+``MBIST_CTRL`` captures the present run request and sets it on the rising
+``tck`` edge that leaves Update-DR (section 6.3).
 A run starts when the core sees the request rise (section 7.3). Writing 0
 clears the request and has no other effect.
 
@@ -354,6 +359,58 @@ reaches the TAP through a synchronizer and follows the core by up to three
 ``tck`` cycles, so a status read within three ``tck`` cycles of a run request
 or of a core reset can show a mix of old and new bits. A run lasts far
 longer than that.
+
+6.3 Departures from IEEE 1149.1
+-------------------------------
+
+The table lists every step, read state by state from the TAP's RTL
+(``rtl/dlu_tap.sv``), where the TAP departs from IEEE 1149.1, with its effect
+at the ports. ``make tap-check`` simulates each of them on the RTL, with the
+request's cycles after ``rst_n`` of section 7.3. Every other step follows the standard: the controller moves
+on the rising edge of ``tck``, ``trst_n`` resets it asynchronously to
+Test-Logic-Reset, Capture-IR and Capture-DR load on the rising edge that
+leaves them, Shift-IR and Shift-DR shift on the rising edge in them, and
+``tdo`` changes on the falling edge with ``test_mode`` at 0.
+
+.. table:: Departures from IEEE 1149.1
+
+   ==================  ===================================  ======================================================
+   State or pin        This TAP                             Effect at the ports
+   ==================  ===================================  ======================================================
+   Update-DR           The run request loads on the rising  The request changes half a ``tck`` period later than
+   ..                  edge that leaves Update-DR; the      the standard gives (25 ns at 50 ns). The grant's
+   ..                  standard updates on the falling      cycles in section 7.3 count from this rising edge.
+   ..                  edge in Update-DR.                   No other data register has an update stage.
+   Update-IR           The instruction loads on the rising  None: the instruction steers only Capture-DR,
+   ..                  edge that leaves Update-IR; the      Shift-DR, Update-DR and ``tdo`` in Shift-DR, and
+   ..                  standard updates on the falling      Capture-DR ends at least two rising edges after that
+   ..                  edge in Update-IR.                   load (Select-DR-Scan, then Capture-DR).
+   Test-Logic-Reset    Instruction: ``IDCODE`` from the     None: Capture-DR ends at least three rising edges
+   ..                  first rising edge in the state,      after that edge (Run-Test/Idle, Select-DR-Scan,
+   ..                  whether it leaves or stays; the      Capture-DR), and ``tdo`` is 0 meanwhile. With
+   ..                  standard sets it on entering the     ``trst_n`` the instruction is ``IDCODE`` at once.
+   ..                  state.
+   Test-Logic-Reset    Run request: cleared only by         A request at 1 stays 1 through a reset made with
+   ..                  ``trst_n``, not in Test-Logic-Reset  ``tms`` alone. It starts no run there, since a run
+   ..                  reached through ``tms``. The         starts on a rise, but a later ``rst_n`` released
+   ..                  standard keeps test logic from       with the request still at 1 starts one (section
+   ..                  acting on the system logic in that   7.3), with ``s_axis_tready`` at 0 for up to 6,000
+   ..                  state.                               cycles. A chip that resets the TAP with ``tms`` must
+   ..                                                       write 0 to ``MBIST_CTRL`` or pulse ``trst_n``.
+   ``tdo``             Driven 0 outside Shift-IR and        None in a series chain. A chip that joins ``tdo``
+   ..                  Shift-DR; the standard sets it       pins in parallel, or needs a tri-state output, must
+   ..                  inactive (high impedance).           add the enable.
+   ``tdo``             With ``test_mode`` at 1, changes on  Each bit comes half a period later than the standard
+   ..                  the rising edge of ``tck``, so that  gives, from the rising edge that ends its Shift cycle.
+   ..                  scan shifts every flop on one edge   A tester strobes it before the next rising edge; a TAP
+   ..                  (section 10).                        behind this one in a chain would take it one edge
+   ..                                                       late. In the func and memory test modes
+   ..                                                       ``test_mode`` is 0.
+   Instructions        No boundary-scan register and no     A chip's ``SAMPLE/PRELOAD``, ``EXTEST`` or any other
+   ..                  ``SAMPLE/PRELOAD`` or ``EXTEST``,    code outside ``0001``, ``1000`` and ``1001`` selects
+   ..                  which the standard requires of a     this TAP's 1-bit bypass register. The chip's own TAP
+   ..                  chip's TAP.                          and boundary register provide them.
+   ==================  ===================================  ======================================================
 
 7 Memories and Memory BIST
 ==========================
@@ -395,8 +452,11 @@ bit is set and ``s_axis_tready`` returns to 1.
 The TAP drives the request from the rising edge of ``tck`` that leaves
 Update-DR. IEEE 1149.1 updates a data register on the falling edge of ``tck``
 in Update-DR, so the request changes half a ``tck`` period later than the
-standard gives (25 ns at 50 ns). No other step of the request's path departs
-from the standard. The request reaches the core through a two-stage
+standard gives (25 ns at 50 ns). Section 6.3 lists this with the TAP's other
+departures from the standard, two of which also concern the request: the
+instruction ``MBIST_CTRL`` loads on the rising edge that leaves Update-IR, and
+Test-Logic-Reset reached through ``tms`` does not clear the request. The
+request reaches the core through a two-stage
 synchronizer on ``clk``. Where that ``tck`` edge falls in ``clk`` cycle C, clear
 of both ``clk`` edges by more than a setup and a hold time, the first stage
 takes it at the edge that starts cycle C + 1 and the second stage at the edge
@@ -437,7 +497,17 @@ done and fail bits. The BIST reads and writes stop at once, and the memories
 leave BIST mode at the next ``clk`` edge, so that no access falls in the
 cycle before that change, as the macro's datasheet requires. A run request
 that is still 1 when ``rst_n`` is released is seen as rising and starts a
-new run, as if its ``tck`` edge fell in the cycle of the release.
+new run. The core reset clears the request's synchronizer, and ends only
+when the reset synchronizer (section 9) has taken the release through its
+two stages. Where ``rst_n`` rises in ``clk`` cycle K, clear of both ``clk``
+edges by more than a recovery and a removal time, the reset synchronizer's
+stages take the release at the edges that start cycles K + 1 and K + 2, the
+core reset ends after the edge of K + 2, and the request's synchronizer
+takes the 1 at the edges of K + 3 and R = K + 4. The core thus sees the
+request as if its ``tck`` edge fell in cycle K + 2, and the table above
+applies from R. The configuration reload (section 5.4) holds
+``s_axis_tready`` at 0 beyond R + 1, so no packet is in progress and the
+grant is R + 2 = K + 6.
 
 8 Internal Behaviour Seen at the Ports
 ======================================
@@ -509,11 +579,16 @@ after release.
    ..                                      result ``sequence`` back to 0 (release 1.1)
    ..                                      ``s_axis_tready`` and ``m_axis_tvalid`` at 0
    ..                                      MBIST run stopped, done and fail bits cleared
+   ..                                      a request still at 1 is seen at R = K + 4, with
+   ..                                      the release in cycle K, and starts a run (7.3)
    ..                                      configuration reloaded from the ring (5.4)
    ``ring_rst_n``   2 ``ring_clk`` cycles  shift register and kept update back to reset values
    ..                                      offer in progress withdrawn, core copies kept
    ``trst_n``       2 ``tck`` cycles       TAP in Test-Logic-Reset with instruction ``IDCODE``
    ..                                      run request cleared, a running MBIST continues
+   ..                                      (Test-Logic-Reset through ``tms``: ``IDCODE`` from
+   ..                                      the first rising ``tck`` edge there, request kept,
+   ..                                      section 6.3)
    ===============  =====================  ================================================================
 
 The ring and TAP lengths let the core's synchronizers see the withdrawn

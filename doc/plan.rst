@@ -1998,9 +1998,9 @@ Release 2.2's layout fails it (``rebuffer8129``, ``sg13g2_inv_8``).
 10.12 Review
 ------------
 
-This section was reviewed by a reviewer who had no part in it and got
+This section was reviewed in a review independent of its writing, given
 only the requirements, the targets of release 3.0 and the plan. The five
-faults shown are listed in the Gapan-DLU Design Review, section 9, with
+faults shown are listed in the Gapan-DLU Design Review, section 10, with
 the test or run that covers each. The sections above were corrected for
 them: the capture procedures (section 10.7), the per-class report and
 the calibration (section 10.1), the latency's starting beat (section
