@@ -681,31 +681,79 @@ its RTL, testbench and flow are unchanged, and its GDS must equal the
 layer digests in runs/release21_gds_layers.txt, which the ECO checks
 before it starts.
 
-17 Release 3.0 (150 MHz grade), not yet signed off
-==================================================
+17 Release 3.0 (150 MHz grade)
+==============================
 
 Release 3.0 is release 2.2's function with the core clock at 6.666 ns
-(150 MHz) in the functional, capture and memory test modes. It is not
-yet signed off (README, section 2). Every limit of the specification is
-met, and the testbench's memory test runs, whose waits for the grant
-were mended, pass on the RTL and on both netlists (runs/028_release30_bench.rst).
-Sign-off waits for the amended testbench to rejoin the locked files.
-The figures below are those of run 50, commit d509810
-(runs/027_release30_closure.rst), whose layout run 52 rebuilt byte for
-byte, and the views that its ``make handoff`` wrote are for planning
-until release 3.0 is signed off.
+(150 MHz) in the functional, capture and memory test modes. It is signed
+off by run 55, ``make signoff`` from an empty build folder on a clean
+clone of commit c2c27a4, with SIGNOFF PASS for ``dlu`` (every goal met,
+every planted fault caught) and all 16 items of ``make signoff`` passed,
+and by run 56, the release run on the same build
+(runs/029_release30_signoff.rst). The RTL is frozen at 24787b4, and the
+routed layout is byte-equal to run 50's, so the figures below are run
+55's and equal run 50's.
+
+The views of the hand-off are those that run 55 wrote into
+build/handoff, and ``make check-views``, an item of ``make signoff``,
+passed on them. Each is listed with its sha256 digest. The GDS and the
+SPEF files carry the date of writing, so a rebuild from c2c27a4 gives
+other digests for those four files alone; the GDS then differs only in
+the time stamps of its headers, and the SPEF files in their ``*DATE``
+line. The func and mbist SDC are the same file, as both modes hold
+``test_mode`` and ``scan_en`` at 0 and their constraints are the same.
+
+.. table:: Hand-off views of release 3.0, run 55 (sha256)
+
+   ===================================  ================================================================
+   File                                 sha256
+   ===================================  ================================================================
+   gds/dlu.gds                          3b8678ef46430d99d800271ca7589ce82671d5d72993eb502958900831537c26
+   lef/dlu.lef                          356b9a723310540ecbd60638d0f52d8484d0b86963fc0d75a4f4d7c5f672088a
+   netlist/dlu.v                        6018fa9698d339b72be43b939f591c831abd4d7306f59cb6d0e27ded638b2e2f
+   lib/dlu_func_slow_1p08V_125C.lib     2cbe661238609b87dbc67798fcc634df0329d370c33d1eb18450d3b09935a4be
+   lib/dlu_func_typ_1p20V_25C.lib       1de4f0f32669a0b4e2bc2e3f9e33f3532c4785ad6f2f7083b19df37f4132646a
+   lib/dlu_func_fast_1p32V_m40C.lib     cd0f007cb4bb43b77a1ee7ea075a588d416a40e149e607af2ac445abb9d82078
+   lib/dlu_shift_slow_1p08V_125C.lib    b54b7298fffc12de28768a687e99fabff0d0ec66c066281736f411ad914ba764
+   lib/dlu_shift_typ_1p20V_25C.lib      6f04cde93aa1572d57c8fccd0cf9cc19cbc33e2d74a5cf84d3fa22c187ceafaf
+   lib/dlu_shift_fast_1p32V_m40C.lib    6932fc6fae013f345cc484b859118b5fef0d2bbb96146bd1e565f74c324cb991
+   lib/dlu_capture_slow_1p08V_125C.lib  78194ab1d36fd3e3a76701dcfeec5a0feb4a71f373209ddb083e3fb748469202
+   lib/dlu_capture_typ_1p20V_25C.lib    3e4045ceecb370a1260692a2cec0cd0578e4cc7be9230f3e581360aca2b4845a
+   lib/dlu_capture_fast_1p32V_m40C.lib  477fbd3f2aa7d74a6d3e645c52fb0e8befaa3848e85ce7e403717804f8948c3b
+   lib/dlu_mbist_slow_1p08V_125C.lib    50a31b3f52c3e487c584b4eb385491f7061c2c1dc9a19ad107cd24e182e86b6b
+   lib/dlu_mbist_typ_1p20V_25C.lib      4f757d361fecea16d0a7cc85ef73e82d93a1b0d08dca57cb58339f5083e43c1a
+   lib/dlu_mbist_fast_1p32V_m40C.lib    d8ef5440095a318318e276bd4ae88955a6c8a8fa826f059d10b27e18f8e307c0
+   spef/dlu_slow_1p08V_125C.spef        dd96efdda8fa620311148b34c5216b6d2274d586933494a332bf05cc04c47e38
+   spef/dlu_typ_1p20V_25C.spef          38c50499b9860607845285a51741c6211e8ffc9e94e43ebf802229b20921ca79
+   spef/dlu_fast_1p32V_m40C.spef        01fef148e0731dbc286d6f53e9806e144f6c600f17bf457b1091c11ef458cdb1
+   sdc/dlu_func.sdc                     5e4662d87a8df79bc4a16bb650aafa7e5d050748231a45f3eb7483de1ed640e1
+   sdc/dlu_shift.sdc                    750396bcc4383e296f6b77a2a0e2645aabffc2f28e642fa8885f471f09c9dd2b
+   sdc/dlu_capture.sdc                  ae881b5a220ee72cfdb2f8a86441116f7c68d279e365d6a36bbf634eb99ae21b
+   sdc/dlu_mbist.sdc                    5e4662d87a8df79bc4a16bb650aafa7e5d050748231a45f3eb7483de1ed640e1
+   test/dlu_scan_chains.txt             9ebd0abbc52825de1160438b69c5c489c8218ddf41918e6879d0baba6f367c34
+   test/dlu_bist.rst                    2cd25e33348d46ed6f0738a1e78265409e05eaf3e34b03916cbd48924dfb7a6c
+   spare_cells.rst                      a6040d727e6b9a094154fd3eb848627c4fb9f46d034678dd8159437ff18ecd64
+   spare_cells.csv                      f673ebed92b89910c4ac67d4ebd2d85834083786ddcc8f9c88660aaeb009502e
+   doc/pins.rst (pin table)             79622e39c7ec4eb7b7fedc4bc2e284001e97916ad44b1120fb742ab3f5f4f5dc
+   ===================================  ================================================================
+
+The pin table is the committed doc/pins.rst, which scripts/pin_table.py
+gave again byte for byte from run 55's routed DEF. The digests were
+taken with ``sha256sum`` on run 55's build folder.
 
 A chip-level test that starts memory BIST through the TAP can take the
 grant's timing from the Interface Specification, section 7.3: the
 request is updated at the rising ``tck`` edge that leaves Update-DR, and
 the grant comes at the next packet boundary, two ``clk`` cycles after the
 synchronizer's second stage rises at the earliest. ``s_axis_tready`` can
-still take a header in those two cycles.
+still take a header in those two cycles. Section 7 lists the TAP's
+departures from IEEE 1149.1, which a chip-level test and the chip's BSDL
+must allow for, and ``make tap-check`` simulates them on the RTL.
 
 .. table:: What changes for the chip from release 2.2 to release 3.0
 
    ======================  ==============================================================
-   Item                    Release 3.0 (run 50)
+   Item                    Release 3.0 (run 55)
    ======================  ==============================================================
    core clock              6.666 ns in func, capture and mbist. ``ring_clk`` and ``tck``
                            run at 50 ns in func and mbist and at 7.518 ns in capture, and

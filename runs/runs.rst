@@ -68,6 +68,9 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    51   3.0 release   sign   +0.073    0.0       +0.097     0         0    612,472      027_release30_closure
    52   3.0 rebuild   final  n/a       n/a       n/a        0         n/a  n/a          028_release30_bench
    53   3.0 trial     sign   +0.073    0.0       +0.097     0         0    612,472      028_release30_bench
+   54   3.0 trial     sign   +0.073    0.0       +0.097     0         0    612,472      029_release30_signoff
+   55   release 3.0   sign   +0.073    0.0       +0.097     0         0    612,472      029_release30_signoff
+   56   3.0 release   sign   +0.073    0.0       +0.097     0         0    612,472      029_release30_signoff
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -162,3 +165,10 @@ judged check by check by sign-off with the mended testbench. Run 53 is a
 trial ``make signoff`` from an empty build folder on commit 402f459,
 which gave SIGNOFF PASS with run 50's figures before the testbench had
 rejoined the locked files (runs/028_release30_bench.rst).
+
+Run 54 is a trial ``make signoff`` from an empty build folder on commit
+1dd76ad with the testbench back in the locked files. Run 55 is the whole
+``make signoff`` with sign-off's ``--record`` from an empty build folder
+on a clean clone of commit c2c27a4, which signed off release 3.0, and run
+56 the release run on run 55's build, in a folder of its own. The routed
+DEF of runs 54 and 55 equals run 50's (runs/029_release30_signoff.rst).
