@@ -692,7 +692,8 @@ every planted fault caught) and all 16 items of ``make signoff`` passed,
 and by run 56, the release run on the same build
 (runs/029_release30_signoff.rst). The RTL is frozen at 24787b4, and the
 routed layout is byte-equal to run 50's, so the figures below are run
-55's and equal run 50's.
+55's and equal run 50's, but for the power at sustained input, which
+``make ir-sustained`` gave on run 50's build.
 
 The views of the hand-off are those that run 55 wrote into
 build/handoff, and ``make check-views``, an item of ``make signoff``,

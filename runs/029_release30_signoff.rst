@@ -286,9 +286,10 @@ What was not run, or ran only on an abstract or typical-only model
 * The crossings check judges structure only: Gray coding, pulse widths
   and the data's stability are left to the testbench; ``rst_n`` and
   ``tms`` are listed with a reason and not proved.
-* The two multicycle paths of constraints/dlu.sdc lines 146 and 147 are
-  not proved by sign-off, and stand on the project's own proof or
-  assertion (plan, section 10).
+* The multicycle path of constraints/dlu.sdc, lines 146 and 147
+  (``scan_en`` to the scan outputs in shift), is not proved by sign-off;
+  it stands on the scan testbench's assertion at every strobe, as the
+  comment above it says.
 * ``make tap-check`` runs on the RTL only. The grant after ``rst_n`` with
   the request at 1 is checked there, not in the locked testbench.
 * The TAP's timing is not changed to follow IEEE 1149.1; its departures
