@@ -508,13 +508,15 @@ reset-check:
 # The TAP's steps that depart from IEEE 1149.1 (Interface Specification,
 # section 6.3) and the cycle of a request still at 1 after rst_n (section
 # 7.3), on the RTL, whose TAP registers the bench reads by hierarchy
+TAP_CHECKS ?= 49
+
 tap-check:
 	@mkdir -p $(TAP_DIR)
 	@python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); \
 	    print('\n'.join(['+incdir+' + i for i in d['inc']] + ['-DFUNCTIONAL'] + d['files']))" > $(TAP_DIR)/files.f
 	@printf '%s\n' $(SOURCE_ROOT)tests/tap/dlu_tap_timing_tb.sv $(CELL_MODELS) $(SRAM_MODELS) >> $(TAP_DIR)/files.f
 	$(TAP_CHECK) > $(TAP_DIR)/sim.log 2>&1; status=$$?; grep -E "^(FAIL|INFO)" $(TAP_DIR)/sim.log; tail -1 $(TAP_DIR)/sim.log; \
-	    [ $$status -eq 0 ] && tail -1 $(TAP_DIR)/sim.log | grep -q "^TAP CHECK PASS: 49 checks$$"
+	    [ $$status -eq 0 ] && tail -1 $(TAP_DIR)/sim.log | grep -q "^TAP CHECK PASS: $(TAP_CHECKS) checks$$"
 
 # The same check on a netlist, with the kit's cell models
 reset-check-netlist:
@@ -640,3 +642,10 @@ picture: runs/layout.png
 
 runs/layout.png: $(FLOW_DIR)/final.gds scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(FLOW_DIR)/final.gds -rd def=$(ROUTED_DEF) -rd png=$@
+
+# ==============================================================
+#  Release 3.1
+# ==============================================================
+
+# The metal-only ECO on release 3.0, its checks and views
+include eco/tap_update/eco.mk

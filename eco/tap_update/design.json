@@ -1,0 +1,110 @@
+{
+  "top": "dlu",
+  "files": [
+    "build/eco3/src/rtl/dlu_sync.sv",
+    "build/eco3/src/rtl/dlu_reset_sync.sv",
+    "build/eco3/src/rtl/dlu_clock_gate.sv",
+    "build/eco3/src/rtl/dlu_clock_mux.sv",
+    "build/eco3/src/rtl/dlu_sram_2p.sv",
+    "build/eco3/src/rtl/dlu_bank.sv",
+    "build/eco3/src/rtl/dlu_ring.sv",
+    "build/eco3/src/rtl/dlu_tap.sv",
+    "build/eco3/src/rtl/dlu_mbist.sv",
+    "build/eco3/src/rtl/dlu_intake.sv",
+    "build/eco3/src/rtl/dlu_store.sv",
+    "build/eco3/src/rtl/dlu_hyp.sv",
+    "build/eco3/src/rtl/dlu_xbar.sv",
+    "build/eco3/src/rtl/dlu_interp.sv",
+    "build/eco3/src/rtl/dlu_likelihood.sv",
+    "build/eco3/src/rtl/dlu_peak.sv",
+    "build/eco3/src/rtl/dlu_refine.sv",
+    "build/eco3/src/rtl/dlu_result.sv",
+    "build/eco3/src/rtl/dlu.sv"
+  ],
+  "inc": [
+    "build/eco3/src/rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.666,
+      "target_ns": 6.666
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dlu_tb",
+    "files": [
+      "build/eco3/src/tb/dlu_ref_pkg.sv",
+      "build/eco3/src/tb/dlu_tb.sv"
+    ],
+    "inc": [
+      "build/eco3/src/tb"
+    ],
+    "data": [
+      "build/eco3/src/tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=mbist_phases+mbist+seq_mbist+copy_mbist",
+      "+test=mbist_fault +fault_memory=g_bank[7].u_bank +fault_index=7",
+      "+test=stalls",
+      "+test=edges",
+      "+test=backpressure+seq_hold",
+      "+test=config+seq_ring_reset+copy_ring_reset",
+      "+test=resets+seq_core_reset+copy_core_reset",
+      "+test=malformed+seq_wrap+copy_unswept",
+      "+test=tap+seq_tap_reset",
+      "+test=cases"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco3/src/model/dlu_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_detection_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
