@@ -64,7 +64,7 @@ ECO3_PINS        = $(foreach reg,u_tap.ir[0]$$_DFFE_PN1P_ u_tap.ir[1]$$_DFFE_PN0
 ECO3_STAGE       = flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal_eco_final.tcl scripts/splice_nets.py \
                    scripts/cut_branches.py scripts/eco_timing.tcl $(BLOCK_FLOW)/eco.tcl
 
-.PHONY: eco3 eco3-gds-layers release30-digests eco3-estimate
+.PHONY: eco3 eco3-gds-layers release30-digests release30-views eco3-estimate
 
 ifneq ($(FLOW_DIR),$(ECO3_FLOW))
 
@@ -78,7 +78,7 @@ $(ECO3_FLOW)/start.txt: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(ECO3_DIGES
 	@python3 scripts/gds_layers.py --gds $(FLOW_DIR)/final.gds --top $(DESIGN_TOP) --layers $(LAYER_PROPERTIES) \
 	    --against $(ECO3_DIGESTS) --expect none > $@.log; status=$$?; tail -2 $@.log; \
 	    [ $$status -eq 0 ] || exit 1
-	@cd $(dir $(FLOW_DIR)final.def) && sha256sum --quiet -c $(CURDIR)/$(ECO3_DEF_DIGEST) \
+	@cd $(FLOW_DIR) && sha256sum --quiet -c $(CURDIR)/$(ECO3_DEF_DIGEST) \
 	    && echo "PASS start: final.def equal to $(ECO3_DEF_DIGEST)" >> $(CURDIR)/$@.log \
 	    || { echo "FAIL start: $(FLOW_DIR)/final.def differs from $(ECO3_DEF_DIGEST)"; exit 1; }
 	@tail -1 $@.log
@@ -159,8 +159,15 @@ ECO3_DIGEST_SOURCE ?= build/flow/final.gds of a rebuild of release 3.0 (commit c
 release30-digests: $(FLOW_DIR)/final.gds
 	python3 scripts/gds_layers.py --gds $(FLOW_DIR)/final.gds --top $(DESIGN_TOP) --layers $(LAYER_PROPERTIES) \
 	    --write $(ECO3_DIGESTS) --source "$(ECO3_DIGEST_SOURCE); rebuild with make release30-digests"
-	cd $(dir $(FLOW_DIR)final.def) && sha256sum final.def > $(CURDIR)/$(ECO3_DEF_DIGEST)
+	cd $(FLOW_DIR) && sha256sum final.def > $(CURDIR)/$(ECO3_DEF_DIGEST)
 	@cat $(ECO3_DEF_DIGEST)
+
+# Release 3.0's undated hand-off views against the digests of the
+# integration notes, section 17. The GDS and SPEF carry dates. The
+# target builds nothing.
+release30-views:
+	@python3 scripts/check_digests.py --doc doc/integration.rst --heading "17 Release 3.0 (150 MHz grade)" \
+	    --dir $(HANDOFF_DIR) --skip 'gds/.*' 'spef/.*'
 
 # ==============================================================
 #  Checks and views
