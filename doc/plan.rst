@@ -2036,3 +2036,293 @@ the plan of this section.
    latency / detection interval         at most 560 / 540 cycles       536 / 514 cycles
    memory BIST, final netlist           at most 6,000 cycles           5,177 cycles
    ===================================  =============================  =============================
+
+11 Release 3.1: TAP Update Edges, Metal-Only ECO
+================================================
+
+Release 3.1 is release 3.0 with the TAP brought closer to IEEE 1149.1
+in the metal layers alone, with the spare cells of section 8.3. The
+instruction register and the memory BIST request load on the falling
+edge of ``tck`` in Update-IR and Update-DR, Test-Logic-Reset clears the
+request as well as loading ``IDCODE``, and the IDCODE's version becomes
+3 (0x3D1A0001). Release 3.0's base layers are fixed: no cell is added,
+removed, moved or resized, and only wires and vias change. Its RTL,
+testbench and flow stay as they are, so that ``make`` still rebuilds it
+(run 57 gave the undated hand-off views of run 55 byte for byte), and
+the change is a patch in eco/tap_update/ that make applies to a copy.
+
+.. table:: Targets of release 3.1
+
+   ====================  ======================  ===========================================
+   Figure                Limit                   Source
+   ====================  ======================  ===========================================
+   ``cells_added``       0                       metal-only change
+   ``cells_removed``     0                       metal-only change
+   ``cells_moved``       0                       metal-only change
+   ``cells_resized``     0                       metal-only change
+   ``nets_rerouted``     29                      section 11.5
+   ``cell_area_um2``     662,500 um2             section 7, unchanged
+   ``power_mw``          72.0 mW                 section 7, unchanged
+   ``hold_slack_ns``     at least +0.030 ns      section 10, unchanged
+   clock-pin slew        150 ps at typical       sign-off's clocks check
+   base layers           unchanged               metal-only change
+   ====================  ======================  ===========================================
+
+11.1 Function
+-------------
+
+The falling-edge clock exists in release 3.0: ``u_tap.u_tdo_clock``, an
+inverter and a MUX2 that give inverted ``tck`` with ``test_mode`` at 0
+and ``tck`` itself with ``test_mode`` at 1. It clocks the ``tdo`` flop.
+The patch clocks the four instruction flops and the request flop from
+it as well. With ``test_mode`` at 1 all five take the rising edge, so
+scan shifts every flop on one edge. The request's next state gains the
+Test-Logic-Reset term that the instruction already has. A run that has
+started is held by the memory BIST controller, not by the request, so it
+goes on through Test-Logic-Reset, and its status stays readable.
+
+11.2 Cones and cells
+--------------------
+
+The patched copy is synthesized with the release's script. Its netlist
+clocks the five flops from the MUX2's output, and only the request and
+bit 28 of the data register change their next state. The metal-only
+form of each change is taken from release 3.0's netlist.
+
+.. table:: Changed registers
+
+   =========================  ==============================  ===============================  ========================
+   Register                   Release 3.0 loads               Patched netlist loads            Metal-only form
+   =========================  ==============================  ===============================  ========================
+   ``ir[3:0]``                rising ``tck``, from the        falling ``tck`` (the MUX2's      five clock pins moved
+                              state decode                    output), the same next state
+   ``request``                rising ``tck``, ``dr[0]`` in    falling ``tck``, and 0 in        clock pin moved, one
+                              Update-DR under MBIST_CTRL      Test-Logic-Reset                 inverter and one AOI21
+   ``dr[28]``                 0 in Capture-DR                 1 in Capture-DR under IDCODE     one NOR2 and one
+                                                                                               inverter
+   =========================  ==============================  ===============================  ========================
+
+The request's old next state (net ``_29512_``) is inverted and fed to
+the B1 input of an AOI21 whose A inputs are the two halves of the
+Test-Logic-Reset decode, ``_03156_`` (state bits 1:0 at 0) and
+``_03157_`` (state bits 3:2 at 0). These are the inputs of the AOI21
+that holds the instruction's own Test-Logic-Reset term. The AOI21
+gives the old next state AND NOT Test-Logic-Reset at the flop's data
+input. The asynchronous reset pin is not used, because a decoded state
+glitches.
+
+Bit 28's old next state (``_29504_``) and the net that loads bit 29 in
+Capture-DR under IDCODE (``_25570_``) feed a NOR2, and an inverter drives
+the flop, so bit 28 loads 1 where bit 29 does and keeps its shift and
+hold terms.
+
+11.3 The moved flops' clock
+---------------------------
+
+The MUX2 stands at the south edge beside the ``tdo`` pin, at (377, 19)
+um, and the TAP's flops near (860, 260) um, some 750 um away. A
+``sg13g2_mux2_1`` driving that wire and six clock pins would give the
+``tdo`` flop a clock slew far above sign-off's 150 ps at the typical
+corner, so a spare ``sg13g2_buf_4`` of group 6, 91 um from the MUX2,
+drives the five flops and the MUX2 keeps the ``tdo`` flop and the
+buffer's input. The slew at the typical corner was estimated on
+release 3.0's layout with the changed nets as spanning trees at the
+flow's per-layer RC (``make eco3-estimate``):
+
+.. table:: Clock-pin slew at the typical corner, estimated
+
+   ======================================  ===========  ================
+   Trunk of the new clock net              Five flops   ``tdo`` flop
+   ======================================  ===========  ================
+   buffer, Metal3 across, Metal4 up        209 ps       104 ps
+   buffer, Metal5 across, Metal4 up        123 ps       91 ps
+   buffer and a repeater near the flops    under 60 ps  91 ps
+   ======================================  ===========  ================
+
+A repeater near the flops meets the slew on Metal3 and Metal4, but
+makes the clock of the five flops 0.72 ns later than their old leaf at
+the slow corner, and the scan links into them then miss hold by up to
+0.337 ns, which a link of at most two cells from the nearby groups
+cannot mend. The new clock net is therefore routed on Metal4 and Metal5
+alone, with one buffer. This adds the masks Via4 and Metal5 (section
+11.6).
+
+11.4 Groups and wire
+--------------------
+
+The ECO stage takes each cell from the nearest group with that cell free
+to its anchor, in the order of the connection table
+(eco/tap_update/connections.tcl), and a row may name the group. The
+estimate below is ``scripts/eco_estimate.py`` on the routed DEF of run
+57, which makes the same choice.
+
+.. table:: Spare cells used and their distance from the logic they join
+
+   ====================  ======================  =====  =============  ===============================
+   Use                   Cell                    Group  Distance (um)  Joins
+   ====================  ======================  =====  =============  ===============================
+   clock buffer          ``sg13g2_buf_4``        6      91             ``u_tdo_clock.u_select``
+   request clear         ``sg13g2_inv_1``        19     47             ``request``
+   request clear         ``sg13g2_a21oi_1``      19     9              its inverter
+   IDCODE bit 28         ``sg13g2_nor2_1``       19     48             ``dr[28]``
+   IDCODE bit 28         ``sg13g2_inv_1``        19     8              its NOR2
+   hold, scan link       ``sg13g2_mux2_1``       19     17             ``ir[0]``
+   hold, scan link       ``sg13g2_buf_4``        19     33             ``ir[1]``
+   hold, scan link       ``sg13g2_mux2_1``       56     79             ``ir[3]``
+   hold, scan link       ``sg13g2_buf_4``        56     70             ``request``
+   ====================  ======================  =====  =============  ===============================
+
+A MUX2 with its select and A1 input left on the group's tie-low net is a
+buffer from A0 to X. Nine cells of three groups are used. Group 19
+keeps its NAND2, OAI21 and flop, group 56 all but its MUX2 and buffer,
+and group 6 all but its buffer. 65 buffers, 66 MUX2, 67 AOI21, 67 NOR2,
+134 inverters and all 68 NAND2, OAI21 and flops stay free.
+
+The 23 changed nets grow from 632 um of routed wire to an estimated
+2,100 um in spanning trees, so the ECO adds about 1.5 mm of wire, of
+which the new clock net takes about 775 um on Metal4 and Metal5. The
+other new wires use Metal2 (up) and Metal3 (across), with Metal1 and
+Via1 at pins.
+
+11.5 Routing and the net bound
+------------------------------
+
+A net is changed when a pin joins or leaves it, and only changed nets
+are routed again. The three ``tck`` leaf nets that lose the five clock
+pins are not changed nets: their wiring stays as fixed wiring but for
+the branches to the five pins, which ``scripts/cut_branches.py`` cuts
+back to the first point where the leaf branches or reaches another pin,
+so that every other TAP flop keeps release 3.0's clock arrival. Every
+other net, the clock nets included, is held as special wiring while the
+changed nets are routed, as in release 2.2 (section 9.4).
+
+.. table:: Changed nets
+
+   ========================================  =====  ==========================================
+   Nets                                      Count  Change
+   ========================================  =====  ==========================================
+   ``_00818_``, the MUX2's output            1      gains the clock buffer
+   new clock net                             1      buffer to the five clock pins
+   request old next state, request clear     3      inverter input, inverter to AOI21, AOI21
+                                                    to the flop
+   Test-Logic-Reset halves                   2      gain the AOI21's A inputs
+   bit 28 old next state, Capture-DR and     4      NOR2 inputs, NOR2 to inverter, inverter
+   IDCODE term, bit 28 new nets                     to the flop
+   scan link sources and new links           8      four sources gain a buffer, four new
+                                                    links to the SCD pins
+   tie-low nets of groups 6, 19 (two), 56    4      lose the used cells' inputs
+   total                                     23
+   ========================================  =====  ==========================================
+
+A further hold miss mended with a spare buffer changes the net it
+splits, adds one, and changes the buffer's tie net, so the bound allows
+two such mends: 23 + 2 x 3 = 29 nets.
+
+11.6 Mask set
+-------------
+
+The mask set is read from run 57's routed DEF, whose netlist and views
+equal run 55's. ``make eco3-estimate`` cuts the five branches from it:
+they lie on Metal1, Via1, Metal2, Via2 and Metal3 (3 branch nets, 24
+pieces). The new signal wires add Metal1 to Metal3 with Via1 and Via2,
+and the new clock net adds Via3, Metal4, Via4 and Metal5. The masks to
+be remade are therefore Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4,
+Via4 and Metal5, and no base layer. TopVia1, TopMetal1, TopVia2 and
+TopMetal2 are held by ``[frozen] layers`` in signoff/dlu_eco3.toml, and
+``make eco3-gds-layers`` fails unless the layers that differ from
+release 3.0's digests (runs/release30_gds_layers.txt) are exactly the
+nine planned ones.
+
+``[frozen]`` keeps ports, pins, pin order, outline and base layers. It
+leaves out ``clock_tree``, because the change moves five sinks from the
+``tck`` tree to the falling-edge clock and puts a spare buffer on it,
+so the tree's sinks change by design. The tree's own cells and places
+stay under ``base_layers``, and ``make eco3-clock-report`` reports both
+trees.
+
+11.7 Timing
+-----------
+
+The table gives worst slack by mode and corner from ``make
+eco3-estimate``, which times release 3.0's database with the change
+applied and the changed nets estimated, beside the same timer on release
+3.0 (runs/030_release31_eco.rst gives the runs). This timer read setup
+about 0.07 ns worse than sign-off on release 3.0 and hold within a few
+picoseconds.
+
+.. table:: Worst slack before and after, estimated (ns)
+
+   ========  ======  ===============  ===============  ===============  ===============
+   Mode      Corner  Setup, 3.0       Setup, 3.1       Hold, 3.0        Hold, 3.1
+   ========  ======  ===============  ===============  ===============  ===============
+   func      slow    +0.001           +0.001           +0.338           +0.338
+   func      fast    +1.789           +1.789           +0.108           +0.108
+   shift     slow    +13.617          +13.617          +0.272           +0.231
+   shift     fast    +15.815          +15.815          +0.096           +0.075
+   capture   slow    +0.001           +0.001           +0.338           +0.231
+   capture   fast    +1.738           +1.738           +0.108           +0.075
+   mbist     slow    +0.001           +0.001           +0.338           +0.242
+   mbist     fast    +1.789           +1.789           +0.108           +0.069
+   ========  ======  ===============  ===============  ===============  ===============
+
+In shift and capture the five flops take ``tck`` through the MUX2, the
+buffer and 750 um of wire, about 0.18 ns later than their old leaf at
+the fast corner and 0.27 ns at the slow one. Without mends, hold into
+them from the rising-edge flops of the TAP would read:
+
+.. table:: Hold into the moved flops, estimated (ns)
+
+   ========================================  ============  ==========  ===============
+   Path, worst of the five or of one link    Release 3.0   No mend     With the table
+   ========================================  ============  ==========  ===============
+   ``ir_shift[n]`` to ``ir[n]``, D           +0.239        +0.075      +0.075
+   ``dr[0]`` to ``request``, D               +0.273        +0.144      +0.144
+   ``ir_shift[3]`` to ``ir[0]``, scan link   +0.184        +0.018      +0.110
+   ``dr[21]`` to ``ir[1]``, scan link        +0.209        +0.027      +0.083
+   ``dr[27]`` to ``ir[3]``, scan link        +0.184        -0.000      +0.150
+   ``done_sync`` to ``request``, scan link   +0.191        -0.007      +0.076
+   ``scan_en`` to the five SCE pins          +0.292        +0.121      +0.121
+   ========================================  ============  ==========  ===============
+
+Each scan link into a moved flop is mended with one spare cell, so each
+link stays one cell deep. ``ir[1]`` to ``ir[2]`` is a link between two
+moved flops and keeps its +0.195 ns. The ``trst_n`` removal check at the
+``tdo`` flop falls from +0.108 to +0.069 ns at the fast corner in mbist,
+because the MUX2 now also drives the buffer.
+
+Setup in capture (``tck`` at 7.518 ns) from the moved flops into the
+data register and the request loses the same delay: the worst path from
+them falls from +2.553 to +2.084 ns, and its class missed before repair
+only in release 3.0's first layouts (section 10.1). Setup into them gains
+it. In func and mbist their paths to and from the rising-edge flops
+become half-period paths, worst in capture at every corner. The worst
+setup of the block, the interpolator's product, does not pass the
+change.
+
+11.8 Scan and test
+------------------
+
+No flop is added or moved and the chains keep their order, so the chain
+view of the hand-off is unchanged. The four mended links are one cell
+deep, within the two-cell rule of the scan links. In capture the five
+flops capture on the rising edge through the MUX2, with ``test_mode`` at
+1. The memory BIST description gives the new IDCODE and the request's
+update edge.
+
+11.9 What could go wrong
+------------------------
+
+* The cut could remove a branch that another pin needs. The cut stops
+  where the remaining route branches or reaches another pin, and
+  sign-off's routing check and the equivalence check with the patched
+  synthesis see an open pin.
+* The router might take Metal3 for the clock net's long run, where the
+  slew would exceed 150 ps. The clock layers of the ECO route are Metal4
+  and Metal5, and sign-off's clocks check reads the slew.
+* Estimated wire differs from routed wire. The stage times the routed
+  result with the same timer before sign-off, and a miss is mended with
+  a spare buffer, a longer route or another group.
+* A request loaded on the wrong edge would still pass a slow test. The
+  bench counts the grant from the falling edge (Interface Specification,
+  section 7.3), and a planted fault that loads on the rising edge must
+  fail it.

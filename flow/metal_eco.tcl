@@ -57,7 +57,7 @@ proc move_pin {inst pin net_name} {
     $net setDoNotTouch 0
     $iterm connect $net
     $net setDoNotTouch $kept
-    dict set ::changed $net_name 1
+    dict set ::changed [$net getName] 1
 }
 
 # A spare cell is free while every input is on a tie net of its own
@@ -76,8 +76,11 @@ proc spare_free {inst} {
 }
 
 # The nearest free spare of a kind to the mean place of the anchors,
-# which are instances or cells of the table taken before
+# which are instances or cells of the table taken before. A kind may
+# name its group (aoi21/23).
 proc nearest_spare {kind anchors} {
+    set group {\d+}
+    if {[regexp {^(\w+)/(\d+)$} $kind -> kind group]} {}
     set x 0
     set y 0
     foreach name $anchors {
@@ -90,7 +93,7 @@ proc nearest_spare {kind anchors} {
     set y [expr {$y / [llength $anchors]}]
     set best ""
     foreach inst [$::block getInsts] {
-        if {![regexp "^spare_\\d+_${kind}(_\\d)?\$" [$inst getName]] || ![spare_free $inst]} continue
+        if {![regexp "^spare_${group}_${kind}(_\\d)?\$" [$inst getName]] || ![spare_free $inst]} continue
         lassign [$inst getLocation] sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
         if {$best eq "" || $distance < [lindex $best 0] ||
@@ -112,6 +115,34 @@ foreach row $eco_pins {
     lassign $row name pin net
     move_pin [find_instance $name] $pin $net
     puts "eco3: pin $name/$pin to [expr {$net eq "" ? "no net" : $net}]"
+}
+
+# --------------------------------------------------------------
+#  Clock pins
+# --------------------------------------------------------------
+
+# A clock pin leaves its leaf net, whose wiring stays for the other
+# sinks. The branch to the pin is cut from the DEF afterwards, so the
+# leaf is listed apart from the nets that are routed again.
+set cut [dict create]
+if {[info exists eco_clock_pins]} {
+    foreach row $eco_clock_pins {
+        lassign $row name pin net_name
+        set iterm [[find_instance $name] findITerm $pin]
+        set old [$iterm getNet]
+        if {$old eq "NULL" || [$old getSigType] ne "CLOCK"} { error "eco3: $name/$pin is not on a clock net" }
+        dict set cut [$old getName] 1
+        $iterm disconnect
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            if {![string match eco3_* $net_name]} { error "eco3: no net $net_name" }
+            set net [odb::dbNet_create $block $net_name]
+        }
+        $net setSigType CLOCK
+        $iterm connect $net
+        dict set changed [$net getName] 1
+        puts "eco3: clock pin $name/$pin from [$old getName] to $net_name"
+    }
 }
 
 # --------------------------------------------------------------
@@ -158,6 +189,14 @@ foreach name $names {
 }
 close $list
 puts "eco3: [llength $names] changed nets"
+
+set list [open $work_dir/cut_nets.txt w]
+foreach name [lsort [dict keys $cut]] {
+    if {[dict exists $changed $name]} { error "eco3: $name is both cut and routed again" }
+    puts $list $name
+}
+close $list
+puts "eco3: [dict size $cut] clock nets lose branches"
 
 write_db  $work_dir/patched.odb
 write_def $work_dir/patched.def

@@ -10,7 +10,7 @@ set report_dir $flow_dir/reports/eco3
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_def $work_dir/patched.def
+read_def $work_dir/cut.def
 source $env(ECO_TABLE)
 
 set block [ord::get_db_block]
@@ -50,7 +50,7 @@ proc hold_net {net} {
 # from the DEF keep its escapes, which the list does not.
 set held 0
 set is_changed [dict create]
-foreach name $changed { dict set is_changed $name 1 }
+foreach name $changed { dict set is_changed [string map {\\ {}} $name] 1 }
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $is_changed [string map {\\ {}} [$net getName]]]} continue
     if {[$net getWire] eq "NULL"} {
@@ -69,9 +69,14 @@ puts "eco3: $held nets held as special wiring, $routed to route"
 # --------------------------------------------------------------
 
 set layers [join [list [lindex $eco_route_layers 0] [lindex $eco_route_layers end]] -]
-set_routing_layers -signal $layers -clock $layers
+set clock_layers $layers
+if {[info exists eco_clock_layers]} {
+    set clock_layers [join [list [lindex $eco_clock_layers 0] [lindex $eco_clock_layers end]] -]
+}
+set top_layer [lindex [lsort [list [lindex $eco_route_layers end] [lindex [split $clock_layers -] end]]] end]
+set_routing_layers -signal $layers -clock $clock_layers
 global_route -allow_congestion
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer [lindex $eco_route_layers end] \
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $top_layer \
     -output_drc $report_dir/drc.rpt -droute_time_limit $route_time_limit
 
 set handle [open $report_dir/drc.rpt]

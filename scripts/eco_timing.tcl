@@ -28,6 +28,22 @@ foreach corner $eco_corners {
 }
 read_def $layout
 
+# Pin moves of a connection table, applied to the start layout so that
+# it can be timed with the change before the change is routed
+if {[info exists env(ECO_CONNECT)] && $env(ECO_CONNECT) ne ""} {
+    set block [ord::get_db_block]
+    proc eco_connect {name pin net_name} {
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} { error "eco-timing: no instance $name" }
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+        set net [$::block findNet $net_name]
+        if {$net eq "NULL"} { set net [odb::dbNet_create $::block $net_name] }
+        $iterm connect $net
+    }
+    source $env(ECO_CONNECT)
+}
+
 # --------------------------------------------------------------
 #  Parasitics by corner
 # --------------------------------------------------------------
@@ -128,6 +144,54 @@ if {[info exists env(TIMING_PINS)] && $env(TIMING_PINS) ne ""} {
             foreach corner $eco_corners {
                 foreach check {max min} {
                     set path [find_timing_paths -path_delay $check -to $pin -scenes ${mode}_$corner]
+                    if {$path eq ""} continue
+                    set slack [get_property $path slack]
+                    if {[dict get $worst $check] eq "" || $slack < [lindex [dict get $worst $check] 0]} {
+                        dict set worst $check [list $slack ${mode}_$corner]
+                    }
+                }
+            }
+        }
+        lassign [dict get $worst max] setup setup_scene
+        lassign [dict get $worst min] hold hold_scene
+        puts $report [format "%-36s %9.3f %-14s %9.3f %-14s" $name $setup $setup_scene $hold $hold_scene]
+    }
+    close $report
+}
+# Whole paths with their clocks at the pins that a change moves, at
+# the scene where each is worst
+if {[info exists env(TIMING_DETAIL)] && $env(TIMING_DETAIL) ne ""} {
+    set report [open $report_dir/detail.txt w]
+    close $report
+    foreach name $env(TIMING_DETAIL) {
+        foreach check {max min} {
+            set worst ""
+            foreach mode $eco_modes {
+                foreach corner $eco_corners {
+                    set path [find_timing_paths -path_delay $check -to [get_pins $name] -scenes ${mode}_$corner]
+                    if {$path eq ""} continue
+                    set slack [get_property $path slack]
+                    if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack ${mode}_$corner] }
+                }
+            }
+            if {$worst eq ""} continue
+            report_checks -path_delay $check -to [get_pins $name] -scenes [lindex $worst 1] \
+                -format full_clock_expanded -fields {slew cap} -digits 3 >> $report_dir/detail.txt
+        }
+    }
+}
+
+# Worst slack of the paths that start at the listed registers
+if {[info exists env(TIMING_FROM)] && $env(TIMING_FROM) ne ""} {
+    set report [open $report_dir/from.txt w]
+    puts $report [format "%-36s %9s %-14s %9s %-14s" register setup_ns scene hold_ns scene]
+    foreach name $env(TIMING_FROM) {
+        set worst {max {} min {}}
+        foreach mode $eco_modes {
+            foreach corner $eco_corners {
+                foreach check {max min} {
+                    set path [lindex [find_timing_paths -path_delay $check -from [get_cells $name] -scenes ${mode}_$corner \
+                                          -sort_by_slack] 0]
                     if {$path eq ""} continue
                     set slack [get_property $path slack]
                     if {[dict get $worst $check] eq "" || $slack < [lindex [dict get $worst $check] 0]} {

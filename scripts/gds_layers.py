@@ -90,6 +90,7 @@ def main():
     parser.add_argument("--expect", choices=["metal", "none"], default="metal",
                         help="changes allowed: metal stack only, or none at all")
     parser.add_argument("--source", default="", help="what the digests describe, for the file's header")
+    parser.add_argument("--planned", nargs="*", help="masks that must change, and no other")
     args = parser.parse_args()
 
     names = layer_names(args.layers)
@@ -123,7 +124,14 @@ def main():
             print(f"FAIL gds-layers: base layers changed: "
                   f"{', '.join(names.get(key, f'{key[0]}/{key[1]}') for key in base)}")
             sys.exit(1)
-        print(f"PASS gds-layers: {'no layer differs' if not changed else 'only metal layers differ'}")
+        if args.planned is not None and masks != sorted(set(args.planned)):
+            extra = sorted(set(masks) - set(args.planned))
+            missing = sorted(set(args.planned) - set(masks))
+            print(f"FAIL gds-layers: masks differ from the plan: changed but not planned "
+                  f"{', '.join(extra) or 'none'}; planned but unchanged {', '.join(missing) or 'none'}")
+            sys.exit(1)
+        print(f"PASS gds-layers: {'no layer differs' if not changed else 'only metal layers differ'}"
+              f"{', as planned' if args.planned is not None else ''}")
 
 
 if __name__ == "__main__":

@@ -48,7 +48,7 @@ def main():
     parser.add_argument("--start", help="DEF whose components must be the patched DEF's, line for line")
     args = parser.parse_args()
 
-    wanted = [line.strip() for line in open(args.nets) if line.strip()]
+    wanted = [unescape(line.strip()) for line in open(args.nets) if line.strip()]
     patched = open(args.patched).read().splitlines(keepends=True)
     routed = open(args.routed).read().splitlines(keepends=True)
     _, _, patched_nets, _ = net_section(patched, args.patched)

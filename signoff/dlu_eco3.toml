@@ -24,7 +24,7 @@ gds   = "build/eco3/flow/final.gds"
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # --------------------------------------------------------------
 #  Targets

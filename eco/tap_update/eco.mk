@@ -61,6 +61,12 @@ LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 # moves onto the falling-edge clock
 ECO3_PINS        = $(foreach reg,u_tap.ir[0]$$_DFFE_PN1P_ u_tap.ir[1]$$_DFFE_PN0P_ u_tap.ir[2]$$_DFFE_PN0P_ \
                        u_tap.ir[3]$$_DFFE_PN0P_ u_tap.request$$_DFFE_PN0P_ u_tap.dr[28]$$_DFFE_PN0P_,$(reg)/D)
+ECO3_CLOCK_PINS  = $(foreach reg,u_tap.ir[0]$$_DFFE_PN1P_ u_tap.ir[1]$$_DFFE_PN0P_ u_tap.ir[2]$$_DFFE_PN0P_ \
+                       u_tap.ir[3]$$_DFFE_PN0P_ u_tap.request$$_DFFE_PN0P_,$(reg)/SCD $(reg)/SCE $(reg)/RESET_B) \
+                   u_tap.tdo$$_DFF_PN0_/RESET_B
+ECO3_REGISTERS   = u_tap.ir[0]$$_DFFE_PN1P_ u_tap.ir[1]$$_DFFE_PN0P_ u_tap.ir[2]$$_DFFE_PN0P_ u_tap.ir[3]$$_DFFE_PN0P_ \
+                   u_tap.request$$_DFFE_PN0P_
+ECO3_DETAIL      = u_tap.request$$_DFFE_PN0P_/SCD u_tap.ir[0]$$_DFFE_PN1P_/D
 ECO3_STAGE       = flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal_eco_final.tcl scripts/splice_nets.py \
                    scripts/cut_branches.py scripts/eco_timing.tcl $(BLOCK_FLOW)/eco.tcl
 
@@ -134,18 +140,32 @@ ECO3_ESTIMATE_DIR = $(ECO3_DIR)/estimate
 
 eco3-estimate:
 	@mkdir -p $(ECO3_ESTIMATE_DIR)
-	python3 scripts/eco_estimate.py --table $(ECO3_TABLE) --def $(FLOW_DIR)/final.def \
-	    --lef $(TECH_LEF) --spef-out $(ECO3_ESTIMATE_DIR)/changed.spef | tee $(ECO3_ESTIMATE_DIR)/estimate.txt
-	CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SPEF=$(FLOW_DIR)/final.spef TIMING_DIR=$(ECO3_ESTIMATE_DIR)/timing \
-	    TIMING_PINS='$(ECO3_PINS)' ECO_TABLE=$(ECO3_TABLE) ECO_SPEF=$(ECO3_ESTIMATE_DIR)/changed.spef \
-	    FLOW_DIR=$(ECO3_FLOW) $(LAYOUT) -log $(ECO3_ESTIMATE_DIR)/timing.log scripts/eco_timing.tcl > /dev/null \
-	    || { grep -E "^(FAIL|\[ERROR)" $(ECO3_ESTIMATE_DIR)/timing.log; exit 1; }
-	@cat $(ECO3_ESTIMATE_DIR)/timing/slack.txt $(ECO3_ESTIMATE_DIR)/timing/pins.txt
+	python3 scripts/eco_estimate.py --table $(ECO3_TABLE) --def $(FLOW_DIR)/final.def --lef $(CELL_LEF) \
+	    --spef $(FLOW_DIR)/final.spef --spef-out $(ECO3_ESTIMATE_DIR)/estimated.spef \
+	    --connect $(ECO3_ESTIMATE_DIR)/connect.tcl --cut $(ECO3_ESTIMATE_DIR)/cut_pins.txt > $(ECO3_ESTIMATE_DIR)/estimate.txt
+	@cat $(ECO3_ESTIMATE_DIR)/estimate.txt
+	@cut -d ' ' -f 1 $(ECO3_ESTIMATE_DIR)/cut_pins.txt | sort -u > $(ECO3_ESTIMATE_DIR)/cut_nets.txt
+	python3 scripts/cut_branches.py --def $(FLOW_DIR)/final.def --start $(FLOW_DIR)/final.def \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --nets $(ECO3_ESTIMATE_DIR)/cut_nets.txt \
+	    --gone $(ECO3_ESTIMATE_DIR)/cut_pins.txt --out $(ECO3_ESTIMATE_DIR)/cut.def --report $(ECO3_ESTIMATE_DIR)/cut.txt
+	@for side in release estimate; do \
+	    if [ $$side = release ]; then spef=$(FLOW_DIR)/final.spef; connect=; \
+	    else spef=$(ECO3_ESTIMATE_DIR)/estimated.spef; connect=$(ECO3_ESTIMATE_DIR)/connect.tcl; fi; \
+	    CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SPEF=$$spef TIMING_DIR=$(ECO3_ESTIMATE_DIR)/timing_$$side \
+	        TIMING_PINS='$(ECO3_PINS) $(ECO3_CLOCK_PINS)' ECO_CONNECT=$$connect \
+	        TIMING_DETAIL='$(ECO3_DETAIL)' TIMING_FROM='$(ECO3_REGISTERS)' \
+	        FLOW_DIR=$(ECO3_FLOW) $(LAYOUT) -log $(ECO3_ESTIMATE_DIR)/timing_$$side.log scripts/eco_timing.tcl > /dev/null \
+	        || { grep -E "^(FAIL|\[ERROR)" $(ECO3_ESTIMATE_DIR)/timing_$$side.log; exit 1; }; \
+	done
+	@echo "release 3.0 and the estimate of release 3.1, worst slack by mode and corner:"
+	@paste $(ECO3_ESTIMATE_DIR)/timing_release/slack.txt $(ECO3_ESTIMATE_DIR)/timing_estimate/slack.txt
+	@paste -d '\n' $(ECO3_ESTIMATE_DIR)/timing_release/pins.txt $(ECO3_ESTIMATE_DIR)/timing_estimate/pins.txt
+	@paste -d '\n' $(ECO3_ESTIMATE_DIR)/timing_release/from.txt $(ECO3_ESTIMATE_DIR)/timing_estimate/from.txt
 
 # The masks that the ECO changes: release 3.1's GDS against release
 # 3.0's digests, where only the planned layers may differ. The target
 # builds nothing, so that a damaged GDS is compared as it is.
-ECO3_MASKS = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+ECO3_MASKS = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 
 eco3-gds-layers:
 	@mkdir -p $(ECO3_FLOW)/reports
