@@ -160,7 +160,8 @@ OPENROAD        = openroad -no_splash -exit -threads $(THREADS)
 
 .PHONY: handoff-views
 
-handoff: handoff-views
+# Release 3.1's views in build/eco3/handoff, beside release 3.0's
+handoff: handoff-views eco3-handoff
 
 # Parasitics are extracted once with sign-off's rules and scaled to
 # each corner. Every timing view then comes from a session of its own
@@ -610,24 +611,30 @@ SIGNOFF_CHECKS = scan-check mbist-check reset-check reset-check-netlist check-ro
 
 .PHONY: signoff
 
-# The release layout and its hand-off views are built first, and
-# sign-off and the checks that it does not make then run on them, each
-# whatever the one before gave. Every item counts once in the summary.
+# Release 3.0 and then release 3.1, its metal-only ECO. Each layout and
+# its hand-off views are built first, and sign-off and the checks that
+# it does not make then run on them, each whatever the one before gave.
+# Every item counts once in the summary, under its configuration.
 signoff:
 	@mkdir -p $(BUILD_DIR)/signoff_summary
 	@summary=$(BUILD_DIR)/signoff_summary/summary.txt; rm -f $$summary; failed=0; built=1; \
 	item() { printf '%-4s  %-8s  %-19s  %5d s  %s\n' $$1 $$2 $$3 $$4 "$$5" >> $$summary; [ $$1 = PASS ] || failed=$$((failed + 1)); }; \
-	config=dlu; layout="final handoff-views"; \
-	echo "==== $$config layout"; start=$$(date +%s); \
-	if $(MAKE) --no-print-directory $$layout; then item PASS $$config layout $$(( $$(date +%s) - start )) "$$layout"; \
-	else built=0; item FAIL $$config layout $$(( $$(date +%s) - start )) "flow or hand-off failed"; fi; \
-	for step in sign-off $(SIGNOFF_CHECKS); do \
-	    echo "==== $$config $$step"; start=$$(date +%s); \
-	    if [ $$built -eq 0 ]; then item FAIL $$config $$step 0 "not run, the layout failed"; continue; fi; \
-	    if [ $$step = sign-off ]; then command="$(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)"; \
-	    else command="$(MAKE) --no-print-directory $$step"; fi; \
-	    if $$command; then item PASS $$config $$step $$(( $$(date +%s) - start )) ""; \
-	    else item FAIL $$config $$step $$(( $$(date +%s) - start )) "see its output above"; fi; \
+	for config in dlu dlu_eco3; do \
+	    if [ $$config = dlu ]; then layout="final handoff-views"; prefix=; out=$(SIGNOFF_DIR); extra="release30-views"; \
+	    else layout="eco3-sources eco3 eco3-handoff"; prefix=eco3-; out=$(ECO3_SIGNOFF_DIR); extra="$(ECO3_CHECKS)"; fi; \
+	    echo "==== $$config layout"; start=$$(date +%s); \
+	    if [ $$built -eq 0 ]; then item FAIL $$config layout 0 "not run, the release layout failed"; \
+	    elif $(MAKE) --no-print-directory $$layout; then item PASS $$config layout $$(( $$(date +%s) - start )) "$$layout"; \
+	    else built=0; item FAIL $$config layout $$(( $$(date +%s) - start )) "flow or hand-off failed"; fi; \
+	    for step in sign-off $(SIGNOFF_CHECKS) $$extra; do \
+	        echo "==== $$config $$step"; start=$$(date +%s); \
+	        if [ $$built -eq 0 ]; then item FAIL $$config $$step 0 "not run, the layout failed"; continue; fi; \
+	        if [ $$step = sign-off ]; then command="$(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $$out"; \
+	        elif [ $$step = release30-views ]; then command="$(MAKE) --no-print-directory $$step"; \
+	        else command="$(MAKE) --no-print-directory $$prefix$$step"; fi; \
+	        if $$command; then item PASS $$config $$step $$(( $$(date +%s) - start )) ""; \
+	        else item FAIL $$config $$step $$(( $$(date +%s) - start )) "see its output above"; fi; \
+	    done; \
 	done; \
 	echo "==== summary"; cat $$summary; \
 	echo "$$failed of $$(wc -l < $$summary) items failed"; \

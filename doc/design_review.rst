@@ -609,3 +609,101 @@ B-points concern the testbench, D-points the documents.
            after the standard; no document gave its                                                              edge that ends the first
            effect on reading the TAP.                                                                            Shift-DR cycle.
    ======  ==========================================  ========  ==============================================  ==============================
+
+12 Release 3.1: Review of the Plan's Section 11
+===============================================
+
+Section 11 of the plan was reviewed in a review independent of its
+writing, given only the requirements and the plan, which hunted faults
+across the change at resets and mode changes, in hold in capture and
+shift with no new cell, and in the frozen layers and the mask set. The
+estimate tooling and the connection table had been written before the
+review, and the first ECO build came after it. Twelve findings were
+made. The plan was corrected for those that hold, and each row gives
+the test or run that covers it.
+
+.. table:: Findings on release 3.1
+
+   ======  ==========================================  ========  ==============================================  ==============================
+   ID      Failing case                                Severity  Fix or reason                                   Test or run
+   ======  ==========================================  ========  ==============================================  ==============================
+   R31-1   The slew table of 11.3 mixes trunks: the    high      The figures compare unlike trunks (the          Sign-off's clocks check on
+           repeater's 0.72 ns was timed with a                   repeater's on Metal3 and Metal4, the chosen     the routed ECO: clock-pin
+           Metal3 and Metal4 trunk, the chosen                   one on Metal5 and Metal4). Plan 11.3 now says   slew at typical within
+           buffer's with Metal5, and the ``tdo``                 so, and that the ``tdo`` figure moves because   150 ps (run 59).
+           figure moves with the trunk layer.                    the MUX2's own net is estimated on the same
+                                                                 layers. The routed, extracted result decides.
+   R31-2   The three ``tck`` leaves lose pins and      medium    Right: sign-off counts a net whose wiring       ``nets_rerouted`` at most 32
+           wire, so sign-off may count them as                   changed. Plan 11.5 counts 26 nets and bounds    in signoff/dlu_eco3.toml
+           rerouted: 26 nets, and 32 with two mends,             them at 26 + 2 x 3 = 32.                        (run 59).
+           over the bound of 29.
+   R31-3   ``test_mode`` switching gives the moved     medium    The MUX2 passes ``tck`` or its inverse, so a    Interface Specification 6.3
+           flops an extra rising edge (1 to 0 with               change of ``test_mode`` is an edge on its       and integration notes 18
+           ``tck`` low, 0 to 1 with ``tck`` high),               output. Release 3.0 had the hazard on the       state the rule. No simulation
+           which can load a request of 1.                        ``tdo`` flop alone. ``test_mode`` must change   of the rule was run; it is
+                                                                 with ``trst_n`` low, or 1 to 0 with ``tck``     listed open.
+                                                                 high and 0 to 1 with ``tck`` low.
+   R31-4   ``trst_n`` recovery and removal at the      medium    They are in the flow timer's hold report with   make eco3-estimate and the
+           five moved flops are not in 11.7.                     the ``RESET_B`` pins listed (plan 11.7).        ECO stage's pin report;
+                                                                                                                 sign-off's slack check.
+   R31-5   func hold stays +0.108 ns while mbist       medium    The ``tdo`` flop's ``trst_n`` removal is timed  make eco3-estimate, worst
+           falls to +0.069 ns, though both have                  in mbist but not in func, where the TAP's       paths by mode (plan 11.7).
+           ``test_mode`` at 0.                                   ports take no hold check against the falling
+                                                                 edge's flop; plan 11.7 says so.
+   R31-6   Test-Logic-Reset soon after a request       medium    The core's grant starts from the request's      The bench's new TAP test
+           clears it before the grant, with no                   rising edge (``dlu_store``), and Test-Logic-    (Test-Logic-Reset during a
+           stated outcome.                                       Reset comes at least three ``tck`` periods      run).
+                                                                 after Update-DR, far longer than the two-flop
+                                                                 synchronizer needs, so a request once loaded
+                                                                 is always seen and its run goes ahead (plan
+                                                                 11.1).
+   R31-7   ``rst_n`` during a run with the request     medium    Specified in Interface Specification 7.3, as    tap-check and the bench's
+           still 1 restarts a run after release.                 in release 3.0: a request still 1 at the        reset runs.
+                                                                 release starts a run. It can now only be one
+                                                                 written since the last Test-Logic-Reset.
+   R31-8   Leaving ``clock_tree`` out of [frozen]      medium    Taken: [frozen] keeps ``clock_tree`` with an    Sign-off's frozen check
+           drops the guard on the ``clk`` and                    ``except`` entry naming the five moved sinks    (run 59).
+           ``ring_clk`` trees; the other TAP flops'              and the clock buffer. The lighter leaves move
+           arrival moves by a few ps.                            the other TAP flops by a few ps, which the
+                                                                 plan now says.
+   R31-9   Group 56's MUX2 and buffer may hang on two  low       Read from run 57's DEF: both are on             make eco3-estimate, 23
+           tie nets.                                             ``spare_56_tielo_2_out``.                       changed nets.
+   R31-10  An antenna miss on the 775 um clock net     low       The ECO route takes no diode. A miss would be   Sign-off's antenna check
+           cannot take a diode.                                  mended by a layer change (plan 11.9).           (run 59).
+   R31-11  ``_25570_`` must be exactly Capture-DR      low       It is the AND2 of the IDCODE decode and NOT     Equivalence with the patched
+           AND IDCODE.                                           Capture-DR in release 3.0's netlist (plan       synthesis (run 59).
+                                                                 11.2).
+   R31-12  Scan shift, BIST run and views must be      low       They are items of ``make signoff`` for          Run 59.
+           rerun on the ECO netlist.                             ``dlu_eco3``: scan-check, mbist-check and
+                                                                 check-views.
+   ======  ==========================================  ========  ==============================================  ==============================
+
+The findings of the release's own brief are covered as follows.
+
+.. table:: Findings U1 to U3 and V1 to V5
+
+   ======  ==========================================  ========  ==============================================  ==============================
+   ID      Failing case                                Severity  Fix or reason                                   Test or run
+   ======  ==========================================  ========  ==============================================  ==============================
+   U1      Test-Logic-Reset through ``tms`` keeps a    medium    Fixed: the request clears at the falling edge   Bench TAP test and the
+           request, so a later ``rst_n`` starts a                in Test-Logic-Reset (plan 11.1).                request_kept fault.
+           run.
+   U2      The instruction and the request load on     low       Fixed on the existing falling-edge clock        tap-check, the bench's grant
+           the rising edge leaving Update-IR and                 (plan 11.3).                                    count and the
+           Update-DR.                                                                                            request_rising_edge fault.
+   U3      The +0.073 ns product path limits a faster  low       No action: the ECO changes no core path.        Sign-off's slack check (run
+           grade.                                                                                                59).
+   V1      Cut ``tck`` branches change layers, so a    high      The mask set counts the cut segments' layers,   make eco3-gds-layers against
+           mask set of the new wires alone would                 and no clock net is rerouted (plan 11.5 and     the planned nine masks.
+           fail.                                                 11.6).
+   V2      The MUX2 may not drive six clock pins,      high      A spare buffer behind the MUX2 drives the five  Sign-off's clocks and slack
+           and its delay exceeds the worst fast hold             flops, and four scan links take one spare       checks (run 59).
+           slack.                                                each (plan 11.3 and 11.7).
+   V3      A bench opened in this job would judge      high      The bench stays locked, and release 3.1's       signoff lock.
+           both sign-offs unread.                                tests are a patch on a copy.
+   V4      Mending B2, B4 and B5 moves checks.         medium    Deferred with the bench's weaknesses            Design Review, section 11.
+                                                                 (section 11).
+   V5      No digest of run 55's DEF or GDS layers is  medium    The rebuild is shown equal by the undated view  make release30-views, and
+           committed, and the GDS and SPEF carry                 digests, and its layer and DEF digests are in   the ECO's start check.
+           dates.                                                runs/.
+   ======  ==========================================  ========  ==============================================  ==============================

@@ -75,6 +75,15 @@ if {[info exists eco_clock_layers]} {
 }
 set top_layer [lindex [lsort [list [lindex $eco_route_layers end] [lindex [split $clock_layers -] end]]] end]
 set_routing_layers -signal $layers -clock $clock_layers
+
+# The new clock's trunk keeps its neighbours a track away, which
+# lowers its coupling and so the slew at its far pins.
+if {[info exists eco_clock_rule]} {
+    create_ndr -name eco_clock {*}$eco_clock_rule
+    foreach name $eco_clock_nets {
+        assign_ndr -ndr eco_clock -net $name
+    }
+}
 global_route -allow_congestion
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $top_layer \
     -output_drc $report_dir/drc.rpt -droute_time_limit $route_time_limit

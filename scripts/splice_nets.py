@@ -79,6 +79,19 @@ def main():
             sys.exit(f"splice-nets: net {name} has no wiring in {args.routed}")
         replacements[first] = (last, new)
 
+    # A spliced net that names a non-default rule needs the routed DEF's
+    # rules, which hold the patched DEF's and the new ones.
+    rules = re.compile(r"^NONDEFAULTRULES \d+ ;.*?^END NONDEFAULTRULES\n", re.S | re.M)
+    if any("NONDEFAULTRULE" in text for _, text in replacements.values()):
+        new_rules = rules.search("".join(routed))
+        old_rules = rules.search("".join(patched))
+        if not new_rules or not old_rules:
+            sys.exit("splice-nets: a spliced net names a non-default rule that the DEFs do not both define")
+        old_lines = old_rules.group(0).splitlines(keepends=True)
+        first = next(i for i, line in enumerate(patched) if line == old_lines[0])
+        replacements[first] = (first + len(old_lines) - 1, new_rules.group(0))
+        print(f"splice-nets: non-default rules taken from {args.routed}")
+
     with open(args.out, "w") as output:
         index = 0
         while index < len(patched):
@@ -89,7 +102,7 @@ def main():
             else:
                 output.write(patched[index])
                 index += 1
-    print(f"splice-nets: {len(replacements)} nets of {args.routed} spliced into {args.out}")
+    print(f"splice-nets: {len(wanted)} nets of {args.routed} spliced into {args.out}")
 
 
 if __name__ == "__main__":

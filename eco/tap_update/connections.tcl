@@ -45,3 +45,8 @@ set eco_clock_pins {
 # of the release flow (Gapan-DLU Design Plan, section 11.4).
 set eco_route_layers {Metal2 Metal3}
 set eco_clock_layers {Metal4 Metal5}
+
+# The trunk's rule: the minimum width, and spacing that keeps
+# its neighbours a track away (Gapan-DLU Design Plan, section 11.3)
+set eco_clock_nets {eco3_tck_update}
+set eco_clock_rule {-width {Metal4 0.2 Metal5 0.2} -spacing {Metal4 0.6 Metal5 0.6}}

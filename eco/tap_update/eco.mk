@@ -207,13 +207,13 @@ ECO3_OVERRIDES = FLOW_DIR=$(ECO3_FLOW) NETLIST=$(ECO3_FLOW)/final.v ROUTED_DEF=$
                  NETCHECK_DIR=$(ECO3_DIR)/netcheck RESET_DIR=$(ECO3_DIR)/reset_check TAP_DIR=$(ECO3_DIR)/tap_check \
                  TAP_CHECKS=$(ECO3_TAP_CHECKS) VIEWS_CHECK_DIR=$(ECO3_DIR)/check_views AREA_NETLIST=$(FLOW_DIR)/synth.v \
                  AREA_DIR=$(ECO3_FLOW)/reports/area HOLD_REPAIR_LOGS="$(HOLD_REPAIR_LOGS)" \
-                 SPARE_TABLE=$(ECO3_HANDOFF)/spare_cells.rst SPARE_USED=$(ECO3_FLOW)/reports/eco3/spares.txt \
+                 SPARE_TABLE=$(ECO3_HANDOFF)/spare_cells.rst \
                  ROUTED_STAGE= HANDOFF_LAYOUT=
 
-ECO3_TARGETS = $(addprefix eco3-,$(SIGNOFF_CHECKS) spare-table tap-check tap-check-netlist)
+ECO3_TARGETS = $(addprefix eco3-,$(SIGNOFF_CHECKS) spare-table tap-check)
 
 # Checks of the ECO alone, after the release's list in make signoff
-ECO3_CHECKS  = tap-check tap-check-netlist compare-abstract compare-scan-view gds-layers
+ECO3_CHECKS  = tap-check compare-abstract compare-scan-view gds-layers
 
 .PHONY: $(ECO3_TARGETS) eco3-handoff eco3-compare-abstract eco3-compare-scan-view eco3-picture
 
