@@ -12,6 +12,7 @@ RESET_CHECK_NETLIST = poppy sim -nospecify -f $(RESET_DIR)/netlist.f --top dlu_r
 
 # The TAP's steps against IEEE 1149.1 and the request's cycle after rst_n
 TAP_CHECK = poppy sim -f $(TAP_DIR)/files.f --top dlu_tap_timing_tb --seed 1
+TAP_CHECK_NETLIST = poppy sim -nospecify -f $(TAP_DIR)/netlist.f --top dlu_tap_timing_tb --seed 1
 
 # --------------------------------------------------------------
 #  Workload activity
