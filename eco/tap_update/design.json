@@ -76,14 +76,14 @@
       "+test=workload",
       "+test=latency",
       "+test=mbist_phases+mbist+seq_mbist+copy_mbist",
-      "+test=mbist_fault +fault_memory=g_bank[7].u_bank +fault_index=7",
+      "+test=mbist_fault+mbist_tap_reset +fault_memory=g_bank[7].u_bank +fault_index=7",
       "+test=stalls",
       "+test=edges",
       "+test=backpressure+seq_hold",
       "+test=config+seq_ring_reset+copy_ring_reset",
       "+test=resets+seq_core_reset+copy_core_reset",
       "+test=malformed+seq_wrap+copy_unswept",
-      "+test=tap+seq_tap_reset",
+      "+test=tap+seq_tap_reset+tap_idcode+tap_update+request_clear",
       "+test=cases"
     ]
   },
