@@ -210,10 +210,15 @@ ECO3_OVERRIDES = FLOW_DIR=$(ECO3_FLOW) NETLIST=$(ECO3_FLOW)/final.v ROUTED_DEF=$
                  SPARE_TABLE=$(ECO3_HANDOFF)/spare_cells.rst \
                  ROUTED_STAGE= HANDOFF_LAYOUT=
 
-ECO3_TARGETS = $(addprefix eco3-,$(SIGNOFF_CHECKS) spare-table tap-check)
+# Checks of release 3.1's TAP check in each mode. The netlist mode
+# reads the ports alone.
+ECO3_TAP_CHECKS         ?= 109
+ECO3_TAP_NETLIST_CHECKS ?= 35
+
+ECO3_TARGETS = $(addprefix eco3-,$(SIGNOFF_CHECKS) spare-table tap-check tap-check-netlist)
 
 # Checks of the ECO alone, after the release's list in make signoff
-ECO3_CHECKS  = tap-check compare-abstract compare-scan-view gds-layers
+ECO3_CHECKS  = tap-check tap-check-netlist compare-abstract compare-scan-view gds-layers
 
 .PHONY: $(ECO3_TARGETS) eco3-handoff eco3-compare-abstract eco3-compare-scan-view eco3-picture
 
@@ -247,6 +252,26 @@ eco3-compare-scan-view:
 	    echo "FAIL compare-scan-view: $$(diff $(ECO3_DIR)/scan_view_release.txt $(ECO3_DIR)/scan_view_eco3.txt \
 	        | grep -c '^[<>]') lines differ from release 3.0's"; exit 1; \
 	fi
+
+# --------------------------------------------------------------
+#  TAP check on a netlist
+# --------------------------------------------------------------
+
+# The patched TAP check with NETLIST defined, on a netlist with the
+# kit's cell and memory models. The synthesized netlist of the copy is
+# checked with NETLIST=$(ECO3_FLOW)/synth.v SOURCE_ROOT=$(ECO3_SRC)/.
+TAP_NETLIST_CHECKS ?= $(ECO3_TAP_NETLIST_CHECKS)
+
+.PHONY: tap-check-netlist
+
+tap-check-netlist:
+	@mkdir -p $(TAP_DIR)
+	@test -f $(NETLIST) || { echo "tap-check-netlist: missing $(NETLIST)"; exit 1; }
+	@printf '%s\n' -DFUNCTIONAL -DNETLIST $(NETLIST) $(SOURCE_ROOT)tests/tap/dlu_tap_timing_tb.sv \
+	    $(CELL_MODELS) $(SRAM_MODELS) > $(TAP_DIR)/netlist.f
+	$(TAP_CHECK_NETLIST) > $(TAP_DIR)/netlist.log 2>&1; status=$$?; grep -E "^(FAIL|INFO)" $(TAP_DIR)/netlist.log; \
+	    tail -1 $(TAP_DIR)/netlist.log; \
+	    [ $$status -eq 0 ] && tail -1 $(TAP_DIR)/netlist.log | grep -q "^TAP CHECK PASS: $(TAP_NETLIST_CHECKS) checks$$"
 
 # --------------------------------------------------------------
 #  Layout picture
