@@ -47,8 +47,8 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The changed nets and two hold mends by a spare buffer (plan, section
-# 11.5)
+# The 23 changed nets, the three tck leaves that lose branches, and two
+# hold mends by a spare buffer of three nets each (plan, section 11.5)
 [[goal]]
 figure = "nets_rerouted"
 max    = 32
@@ -192,6 +192,24 @@ reason = "the tester holds the ring and TAP inputs steady while the chains shift
 # --------------------------------------------------------------
 #  Faults
 # --------------------------------------------------------------
+
+# The request kept through Test-Logic-Reset, as in release 3.0
+[[fault]]
+name  = "request_kept"
+build = "make eco3-sources && patch -p1 -s -d build/eco3/src < eco/tap_update/faults/request_kept.patch"
+fails = "bench"
+
+# The request loaded on the rising edge that leaves Update-DR
+[[fault]]
+name  = "request_rising_edge"
+build = "make eco3-sources && patch -p1 -s -d build/eco3/src < eco/tap_update/faults/request_rising_edge.patch"
+fails = "bench"
+
+# One moved flop left on its tck leaf in the ECO's connections
+[[fault]]
+name  = "flop_left_on_tck"
+build = "python3 eco/tap_update/faults/flop_on_tck.py"
+fails = "equiv"
 
 # A base layer of the ECO's GDS changed
 [[fault]]
