@@ -627,16 +627,16 @@ the test or run that covers it.
    ======  ==========================================  ========  ==============================================  ==============================
    ID      Failing case                                Severity  Fix or reason                                   Test or run
    ======  ==========================================  ========  ==============================================  ==============================
-   R31-1   The slew table of 11.3 mixes trunks: the    high      The figures compare unlike trunks (the          Sign-off's clocks check on
-           repeater's 0.72 ns was timed with a                   repeater's on Metal3 and Metal4, the chosen     the routed ECO: clock-pin
-           Metal3 and Metal4 trunk, the chosen                   one on Metal5 and Metal4). Plan 11.3 now says   slew at typical within
-           buffer's with Metal5, and the ``tdo``                 so, and that the ``tdo`` figure moves because   150 ps (run 59).
-           figure moves with the trunk layer.                    the MUX2's own net is estimated on the same
-                                                                 layers. The routed, extracted result decides.
-   R31-2   The three ``tck`` leaves lose pins and      medium    Right: sign-off counts a net whose wiring       ``nets_rerouted`` at most 32
-           wire, so sign-off may count them as                   changed. Plan 11.5 counts 26 nets and bounds    in signoff/dlu_eco3.toml
-           rerouted: 26 nets, and 32 with two mends,             them at 26 + 2 x 3 = 32.                        (run 59).
-           over the bound of 29.
+   R31-1   The slew table of 11.3 mixes trunks: the    high      Borne out: routed and extracted, one buffer     Runs 58 and 59: sign-off's
+           repeater's 0.72 ns was timed with a                   gave 156.06 ps, and trunk rules 152.64 and      clocks check, 150.44 ps with
+           Metal3 and Metal4 trunk, the chosen                   150.44 ps, so the buffer's drive sets the       one buffer, passed with the
+           buffer's with Metal5, and the ``tdo``                 slew. A repeater of group 19 now drives the     repeater.
+           figure moves with the trunk layer.                    five pins, and the hold mends were sized on
+                                                                 the routed result (plan 11.3 and 11.7).
+   R31-2   The three ``tck`` leaves lose pins and      medium    Right: plan 11.5 counts the cut leaves with     ``nets_rerouted`` at most 57
+           wire, so sign-off may count them as                   the rerouted nets. With the repeater and the    in signoff/dlu_eco3.toml
+           rerouted: 26 nets, and 32 with two mends,             mends the count is 51, bounded at 51 + 2 x 3    (run 59).
+           over the bound of 29.                                 = 57.
    R31-3   ``test_mode`` switching gives the moved     medium    The MUX2 passes ``tck`` or its inverse, so a    Interface Specification 6.3
            flops an extra rising edge (1 to 0 with               change of ``test_mode`` is an edge on its       and integration notes 18
            ``tck`` low, 0 to 1 with ``tck`` high),               output. Release 3.0 had the hazard on the       state the rule. No simulation
@@ -646,10 +646,12 @@ the test or run that covers it.
    R31-4   ``trst_n`` recovery and removal at the      medium    They are in the flow timer's hold report with   make eco3-estimate and the
            five moved flops are not in 11.7.                     the ``RESET_B`` pins listed (plan 11.7).        ECO stage's pin report;
                                                                                                                  sign-off's slack check.
-   R31-5   func hold stays +0.108 ns while mbist       medium    The ``tdo`` flop's ``trst_n`` removal is timed  make eco3-estimate, worst
-           falls to +0.069 ns, though both have                  in mbist but not in func, where the TAP's       paths by mode (plan 11.7).
-           ``test_mode`` at 0.                                   ports take no hold check against the falling
-                                                                 edge's flop; plan 11.7 says so.
+   R31-5   func hold stays +0.108 ns while mbist       medium    Measured, not explained: the flow's timer       make eco3-estimate, the
+           falls to +0.069 ns, though both have                  reads the ``tdo`` flop's ``trst_n`` removal     ``RESET_B`` pin report. The
+           ``test_mode`` at 0.                                   at +0.069 ns in mbist and +25.087 ns in func,   cause of the difference
+                                                                 though the two modes' constraints differ only   between the modes was not
+                                                                 in the mode's name. Sign-off's slack check      found; it is listed open.
+                                                                 reads the same worst hold in every mode.
    R31-6   Test-Logic-Reset soon after a request       medium    The core's grant starts from the request's      The bench's new TAP test
            clears it before the grant, with no                   rising edge (``dlu_store``), and Test-Logic-    (Test-Logic-Reset during a
            stated outcome.                                       Reset comes at least three ``tck`` periods      run).
@@ -663,11 +665,13 @@ the test or run that covers it.
                                                                  written since the last Test-Logic-Reset.
    R31-8   Leaving ``clock_tree`` out of [frozen]      medium    Taken: [frozen] keeps ``clock_tree`` with an    Sign-off's frozen check
            drops the guard on the ``clk`` and                    ``except`` entry naming the five moved sinks    (run 59).
-           ``ring_clk`` trees; the other TAP flops'              and the clock buffer. The lighter leaves move
-           arrival moves by a few ps.                            the other TAP flops by a few ps, which the
-                                                                 plan now says.
-   R31-9   Group 56's MUX2 and buffer may hang on two  low       Read from run 57's DEF: both are on             make eco3-estimate, 23
-           tie nets.                                             ``spare_56_tielo_2_out``.                       changed nets.
+           ``ring_clk`` trees; the other TAP flops'              and the two spare buffers. The lighter leaves
+           arrival moves by a few ps.                            move the other TAP flops by a few ps, which
+                                                                 the plan now says.
+   R31-9   Group 56's MUX2 and buffer may hang on two  low       Read from run 57's DEF: both are on             make eco3-estimate, the
+           tie nets.                                             ``spare_56_tielo_2_out``. The final table       nets of plan 11.5.
+                                                                 uses more cells and all nine tie nets of the
+                                                                 five groups are counted.
    R31-10  An antenna miss on the 775 um clock net     low       The ECO route takes no diode. A miss would be   Sign-off's antenna check
            cannot take a diode.                                  mended by a layer change (plan 11.9).           (run 59).
    R31-11  ``_25570_`` must be exactly Capture-DR      low       It is the AND2 of the IDCODE decode and NOT     Equivalence with the patched
@@ -696,9 +700,11 @@ The findings of the release's own brief are covered as follows.
    V1      Cut ``tck`` branches change layers, so a    high      The mask set counts the cut segments' layers,   make eco3-gds-layers against
            mask set of the new wires alone would                 and no clock net is rerouted (plan 11.5 and     the planned nine masks.
            fail.                                                 11.6).
-   V2      The MUX2 may not drive six clock pins,      high      A spare buffer behind the MUX2 drives the five  Sign-off's clocks and slack
-           and its delay exceeds the worst fast hold             flops, and four scan links take one spare       checks (run 59).
-           slack.                                                each (plan 11.3 and 11.7).
+   V2      The MUX2 may not drive six clock pins,      high      A spare buffer behind the MUX2 and a repeater   Sign-off's clocks and slack
+           and its delay exceeds the worst fast hold             near the flops drive the five flops, and the    checks (run 59).
+           slack.                                                hold into them is mended with spare cells,
+                                                                 at most two to a scan link (plan 11.3 and
+                                                                 11.7).
    V3      A bench opened in this job would judge      high      The bench stays locked, and release 3.1's       signoff lock.
            both sign-offs unread.                                tests are a patch on a copy.
    V4      Mending B2, B4 and B5 moves checks.         medium    Deferred with the bench's weaknesses            Design Review, section 11.

@@ -217,13 +217,24 @@ The block has its own IEEE 1149.1 TAP with a 4-bit instruction register
 (Interface Specification, section 6). It can be chained in series with other
 TAPs from ``tdi`` to ``tdo``. ``tdo`` is driven at all times and is 0
 outside Shift-IR and Shift-DR, so a chip that needs a tri-state output must
-add it. The IDCODE reads 0x2D1A0001 (version 2) in release 2.2 and
-0x1D1A0001 (version 1) up to release 2.1, so a tester can tell the metal
-revision. The manufacturer field of the IDCODE is 0 and is replaced by the
+add it. The IDCODE reads 0x3D1A0001 (version 3) in release 3.1,
+0x2D1A0001 (version 2) in releases 2.2 and 3.0, and 0x1D1A0001 (version
+1) up to release 2.1, so a tester can tell the metal revision. The manufacturer field of the IDCODE is 0 and is replaced by the
 chip's own. The value is a constant in the netlist, so it must be given to
 the block team before the netlist is handed off.
 
-The TAP departs from IEEE 1149.1 in the steps below (Interface
+In release 3.1 the instruction and the run request load on the falling
+edge of ``tck`` in Update-IR and Update-DR, and Test-Logic-Reset,
+whether reached through ``tms`` or ``trst_n``, sets ``IDCODE`` and clears
+the request. Release 3.1 keeps three departures from IEEE 1149.1, each
+of which needs a port or a new cell: ``tdo`` is driven 0 outside the
+shift states, it changes on the rising edge with ``test_mode`` at 1, and
+there is no boundary register. ``test_mode`` clocks the instruction, the
+request and ``tdo`` through the TAP's clock select, so a chip test must
+change ``test_mode`` with ``trst_n`` low, or from 1 to 0 with ``tck``
+high and from 0 to 1 with ``tck`` low, or the change loads them once.
+
+Release 3.0's TAP departs from IEEE 1149.1 in the steps below (Interface
 Specification, section 6.3, which gives each with its effect at the
 ports). A chip-level test program and the chip's BSDL must allow for
 them.
@@ -255,7 +266,9 @@ instruction length is 4, Capture-IR loads ``0001``, the opcodes are
 ``IDCODE`` ``0001``, ``MBIST_CTRL`` ``1000`` (1 bit), ``MBIST_STATUS``
 ``1001`` (13 bits) and ``BYPASS`` ``1111``, and the IDCODE register reads
 the value above. These are read from the RTL and the specification; no
-BSDL file is part of the hand-off.
+BSDL file is part of the hand-off. A BSDL for release 3.1 differs from
+one for release 3.0 in the IDCODE's version field alone, since BSDL
+does not describe the update edges.
 
 8 Test
 ======

@@ -317,9 +317,10 @@ must therefore run for ``s_axis_tready`` to rise after ``rst_n``.
 The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. TDI
 and TMS are sampled on the rising edge of ``tck``, and ``tdo`` changes on the
 falling edge. ``tdo`` is 0 outside Shift-IR and Shift-DR. Capture-IR loads
-``0001``. The instruction register loads on the rising edge of ``tck`` that
-leaves Update-IR, and the run request on the one that leaves Update-DR.
-Section 6.3 lists where this and the rest of the TAP's timing depart from
+``0001``. In release 3.1 the instruction register loads on the falling edge
+of ``tck`` in Update-IR, and the run request on the falling edge in
+Update-DR, as IEEE 1149.1 gives. Release 3.0 loads both on the rising edge
+that leaves those states. Section 6.3 lists where each release departs from
 IEEE 1149.1.
 
 .. table:: Instructions
@@ -327,7 +328,7 @@ IEEE 1149.1.
    ========  ================  =======  =========================================
    Code      Name              Length   Data register
    ========  ================  =======  =========================================
-   ``0001``  ``IDCODE``        32       0x2D1A0001, loaded in Capture-DR
+   ``0001``  ``IDCODE``        32       0x3D1A0001, loaded in Capture-DR
    ``1000``  ``MBIST_CTRL``    1        bit 0: run request
    ``1001``  ``MBIST_STATUS``  13       bit 0 done, bits 12:1 fail per memory
    ``1111``  ``BYPASS``        1        0 loaded in Capture-DR
@@ -335,19 +336,22 @@ IEEE 1149.1.
    ========  ================  =======  =========================================
 
 Data registers shift towards bit 0, so bit 0 leaves on ``tdo`` first. The
-instruction register is ``IDCODE`` at once when ``trst_n`` falls, and from
-the first rising edge of ``tck`` in Test-Logic-Reset when that state is
-reached through ``tms``.
-The IDCODE holds version 2, part number 0xD1A0 and manufacturer field 0,
-which chip integration replaces with its own. Version 2 (0x2D1A0001) is
-release 2.2, the metal revision of release 2.1. Releases up to 2.1 read
-version 1 (0x1D1A0001).
+instruction register is ``IDCODE`` and the run request 0 at once when
+``trst_n`` falls. In release 3.1 both are also set so at the falling edge of
+``tck`` in Test-Logic-Reset reached through ``tms``. Release 3.0 sets the
+instruction from the first rising edge there and keeps the request (section
+6.3).
+The IDCODE holds version 3, part number 0xD1A0 and manufacturer field 0,
+which chip integration replaces with its own. Version 3 (0x3D1A0001) is
+release 3.1, the metal revision of release 3.0. Releases 2.2 and 3.0 read
+version 2 (0x2D1A0001), and releases up to 2.1 version 1 (0x1D1A0001).
 
 6.2 Memory BIST registers
 -------------------------
 
-``MBIST_CTRL`` captures the present run request and sets it on the rising
-``tck`` edge that leaves Update-DR (section 6.3).
+``MBIST_CTRL`` captures the present run request and sets it on the falling
+``tck`` edge in Update-DR (release 3.0: the rising edge that leaves
+Update-DR, section 6.3). Test-Logic-Reset clears it in release 3.1.
 A run starts when the core sees the request rise (section 7.3). Writing 0
 clears the request and has no other effect.
 
@@ -363,16 +367,43 @@ longer than that.
 6.3 Departures from IEEE 1149.1
 -------------------------------
 
-The table lists every step, read state by state from the TAP's RTL
-(``rtl/dlu_tap.sv``), where the TAP departs from IEEE 1149.1, with its effect
-at the ports. ``make tap-check`` simulates each of them on the RTL, with the
-request's cycles after ``rst_n`` of section 7.3. Every other step follows the standard: the controller moves
+Release 3.1 keeps three of release 3.0's departures, each of which needs a
+port or a new cell that a metal-only change cannot give. ``make
+eco3-tap-check`` simulates release 3.1's TAP on the patched RTL, and ``make
+eco3-tap-check-netlist`` what its ports show on the final netlist.
+
+.. table:: Departures from IEEE 1149.1, release 3.1
+
+   ==================  ===================================  ======================================================
+   State or pin        This TAP                             Effect at the ports, and why it stays
+   ==================  ===================================  ======================================================
+   ``tdo``             Driven 0 outside Shift-IR and        As in release 3.0. An output enable needs a port.
+   ..                  Shift-DR; the standard sets it
+   ..                  inactive.
+   ``tdo``             With ``test_mode`` at 1, changes on  As in release 3.0. A falling-edge ``tdo`` in test
+   ..                  the rising edge of ``tck``.          mode needs a second clock select, a new cell.
+   Instructions        No boundary-scan register, no        As in release 3.0. A boundary register needs new
+   ..                  ``SAMPLE/PRELOAD`` or ``EXTEST``.    cells and ports.
+   ``test_mode``       The instruction, the request and     A change of ``test_mode`` is an edge on that clock:
+   ..                  ``tdo`` take inverted ``tck`` with   1 to 0 with ``tck`` low, or 0 to 1 with ``tck``
+   ..                  ``test_mode`` at 0 and ``tck`` with  high, is a rising edge, which can load the
+   ..                  it at 1.                             instruction or a request. ``test_mode`` must change
+   ..                                                       with ``trst_n`` low, or 1 to 0 with ``tck`` high and 0
+   ..                                                       to 1 with ``tck`` low. In test mode the clear in
+   ..                                                       Test-Logic-Reset comes at the rising edge in it.
+   ==================  ===================================  ======================================================
+
+The rest of this section is release 3.0's. The table lists every step, read
+state by state from release 3.0's RTL (``rtl/dlu_tap.sv``), where the TAP
+departs from IEEE 1149.1, with its effect at the ports. ``make tap-check``
+simulates each of them on the RTL, with the request's cycles after ``rst_n``
+of section 7.3. Every other step follows the standard: the controller moves
 on the rising edge of ``tck``, ``trst_n`` resets it asynchronously to
 Test-Logic-Reset, Capture-IR and Capture-DR load on the rising edge that
 leaves them, Shift-IR and Shift-DR shift on the rising edge in them, and
 ``tdo`` changes on the falling edge with ``test_mode`` at 0.
 
-.. table:: Departures from IEEE 1149.1
+.. table:: Departures from IEEE 1149.1, release 3.0
 
    ==================  ===================================  ======================================================
    State or pin        This TAP                             Effect at the ports
@@ -449,15 +480,15 @@ the run overwrites the store. The run starts once these results have been
 handed to the result queue and no read is in flight. When it ends the done
 bit is set and ``s_axis_tready`` returns to 1.
 
-The TAP drives the request from the rising edge of ``tck`` that leaves
-Update-DR. IEEE 1149.1 updates a data register on the falling edge of ``tck``
-in Update-DR, so the request changes half a ``tck`` period later than the
-standard gives (25 ns at 50 ns). Section 6.3 lists this with the TAP's other
-departures from the standard, two of which also concern the request: the
-instruction ``MBIST_CTRL`` loads on the rising edge that leaves Update-IR, and
+In release 3.1 the TAP drives the request from the falling edge of ``tck``
+in Update-DR, as IEEE 1149.1 gives, and that edge is the request edge below.
+Release 3.0 drives it from the rising edge that leaves Update-DR, half a
+``tck`` period later (25 ns at 50 ns), and that rising edge is its request
+edge. Section 6.3 lists release 3.0's other departures that concern the
+request: ``MBIST_CTRL`` loads on the rising edge that leaves Update-IR, and
 Test-Logic-Reset reached through ``tms`` does not clear the request. The
 request reaches the core through a two-stage
-synchronizer on ``clk``. Where that ``tck`` edge falls in ``clk`` cycle C, clear
+synchronizer on ``clk``. Where the request edge falls in ``clk`` cycle C, clear
 of both ``clk`` edges by more than a setup and a hold time, the first stage
 takes it at the edge that starts cycle C + 1 and the second stage at the edge
 that starts cycle R = C + 2. The table below gives the cycles that follow.
@@ -488,16 +519,21 @@ second cycle after it. The result queue holds four results ahead of the
 output register, so at most five kept results wait behind a stalled result
 port, and the last ``ABORTED`` result enters the queue at most five cycles
 before it is taken while ``m_axis_tready`` is 1. The run takes at most 6,000
-cycles from the request's ``tck`` edge when the block is idle, and from the
+cycles from the request edge when the block is idle, and from the
 cycle in which the last ``ABORTED`` result enters the queue otherwise.
 
 A ``trst_n`` during a run does not stop it, and the status can be read once
-the TAP is out of reset. A ``rst_n`` during a run stops it, and clears the
+the TAP is out of reset. In release 3.1 the same holds for Test-Logic-Reset
+reached through ``tms``, which clears the request at its falling edge. The
+core starts a run on the request's rise, and Test-Logic-Reset comes at least
+three ``tck`` periods after Update-DR, so a request once loaded is seen and
+its run goes ahead. A ``rst_n`` during a run stops it, and clears the
 done and fail bits. The BIST reads and writes stop at once, and the memories
 leave BIST mode at the next ``clk`` edge, so that no access falls in the
 cycle before that change, as the macro's datasheet requires. A run request
 that is still 1 when ``rst_n`` is released is seen as rising and starts a
-new run. The core reset clears the request's synchronizer, and ends only
+new run. In release 3.1 it can only be one written since the last
+Test-Logic-Reset. The core reset clears the request's synchronizer, and ends only
 when the reset synchronizer (section 9) has taken the release through its
 two stages. Where ``rst_n`` rises in ``clk`` cycle K, clear of both ``clk``
 edges by more than a recovery and a removal time, the reset synchronizer's
@@ -586,9 +622,10 @@ after release.
    ..                                      offer in progress withdrawn, core copies kept
    ``trst_n``       2 ``tck`` cycles       TAP in Test-Logic-Reset with instruction ``IDCODE``
    ..                                      run request cleared, a running MBIST continues
-   ..                                      (Test-Logic-Reset through ``tms``: ``IDCODE`` from
-   ..                                      the first rising ``tck`` edge there, request kept,
-   ..                                      section 6.3)
+   ..                                      (Test-Logic-Reset through ``tms``, release 3.1:
+   ..                                      ``IDCODE`` and request 0 at the falling ``tck`` edge
+   ..                                      there; release 3.0: ``IDCODE`` from the first rising
+   ..                                      edge there, request kept, section 6.3)
    ===============  =====================  ================================================================
 
 The ring and TAP lengths let the core's synchronizers see the withdrawn

@@ -2060,7 +2060,7 @@ the change is a patch in eco/tap_update/ that make applies to a copy.
    ``cells_removed``     0                       metal-only change
    ``cells_moved``       0                       metal-only change
    ``cells_resized``     0                       metal-only change
-   ``nets_rerouted``     29                      section 11.5
+   ``nets_rerouted``     57                      section 11.5
    ``cell_area_um2``     662,500 um2             section 7, unchanged
    ``power_mw``          72.0 mW                 section 7, unchanged
    ``hold_slack_ns``     at least +0.030 ns      section 10, unchanged
@@ -2077,9 +2077,25 @@ and ``tck`` itself with ``test_mode`` at 1. It clocks the ``tdo`` flop.
 The patch clocks the four instruction flops and the request flop from
 it as well. With ``test_mode`` at 1 all five take the rising edge, so
 scan shifts every flop on one edge. The request's next state gains the
-Test-Logic-Reset term that the instruction already has. A run that has
-started is held by the memory BIST controller, not by the request, so it
-goes on through Test-Logic-Reset, and its status stays readable.
+Test-Logic-Reset term that the instruction already has.
+
+The core starts a run on the request's rise (``dlu_store``), and a run
+that has started is held by the memory BIST controller, so it goes on
+through Test-Logic-Reset and its status stays readable. Test-Logic-Reset
+comes at least three ``tck`` periods after Update-DR, far longer than
+the two-flop synchronizer needs, so a request once loaded is always seen
+and its run goes ahead. A ``rst_n`` with the request still 1 restarts a
+run after its release, as in release 3.0 (Interface Specification,
+section 7.3), but the request can now only be one written since the
+last Test-Logic-Reset.
+
+A change of ``test_mode`` is an edge on the falling-edge clock, since
+the MUX2 switches between ``tck`` and its inverse: 1 to 0 with ``tck``
+low, or 0 to 1 with ``tck`` high, is a rising edge. Release 3.0 had this
+hazard on the ``tdo`` flop alone; release 3.1 has it on the instruction
+and the request too, so ``test_mode`` must change with ``trst_n`` low, or
+1 to 0 with ``tck`` high and 0 to 1 with ``tck`` low. The Interface
+Specification, section 6.3, states the rule.
 
 11.2 Cones and cells
 --------------------
@@ -2111,10 +2127,10 @@ gives the old next state AND NOT Test-Logic-Reset at the flop's data
 input. The asynchronous reset pin is not used, because a decoded state
 glitches.
 
-Bit 28's old next state (``_29504_``) and the net that loads bit 29 in
-Capture-DR under IDCODE (``_25570_``) feed a NOR2, and an inverter drives
-the flop, so bit 28 loads 1 where bit 29 does and keeps its shift and
-hold terms.
+Bit 28's old next state (``_29504_``) and ``_25570_``, the AND2 of the
+IDCODE decode and the Capture-DR decode, which loads bit 29 in
+Capture-DR under IDCODE, feed a NOR2, and an inverter drives the flop.
+Bit 28 so loads 1 where bit 29 does and keeps its shift and hold terms.
 
 11.3 The moved flops' clock
 ---------------------------
@@ -2124,28 +2140,21 @@ um, and the TAP's flops near (860, 260) um, some 750 um away. A
 ``sg13g2_mux2_1`` driving that wire and six clock pins would give the
 ``tdo`` flop a clock slew far above sign-off's 150 ps at the typical
 corner, so a spare ``sg13g2_buf_4`` of group 6, 91 um from the MUX2,
-drives the five flops and the MUX2 keeps the ``tdo`` flop and the
-buffer's input. The slew at the typical corner was estimated on
-release 3.0's layout with the changed nets as spanning trees at the
-flow's per-layer RC (``make eco3-estimate``):
+drives the trunk, and the MUX2 keeps the ``tdo`` flop and the buffer's
+input. A second spare ``sg13g2_buf_4``, of group 19 near the flops,
+repeats the trunk and drives the five clock pins.
 
-.. table:: Clock-pin slew at the typical corner, estimated
-
-   ======================================  ===========  ================
-   Trunk of the new clock net              Five flops   ``tdo`` flop
-   ======================================  ===========  ================
-   buffer, Metal3 across, Metal4 up        209 ps       104 ps
-   buffer, Metal5 across, Metal4 up        123 ps       91 ps
-   buffer and a repeater near the flops    under 60 ps  91 ps
-   ======================================  ===========  ================
-
-A repeater near the flops meets the slew on Metal3 and Metal4, but
-makes the clock of the five flops 0.72 ns later than their old leaf at
-the slow corner, and the scan links into them then miss hold by up to
-0.337 ns, which a link of at most two cells from the nearby groups
-cannot mend. The new clock net is therefore routed on Metal4 and Metal5
-alone, with one buffer. This adds the masks Via4 and Metal5 (section
-11.6).
+The repeater was not in the first plan. Without it the trunk drives the
+five pins directly, which ``make eco3-estimate`` gave 123 ps of slew on
+Metal5 and Metal4 at the flow's per-layer RC. Routed and extracted as
+sign-off extracts, the trunk read 107 fF and 963 ohm, and sign-off's
+clocks check read 156.06 ps at the five pins (runs/030_release31_eco.rst).
+A trunk of twice the width with a track of space read 152.64 ps, and of
+the minimum width with a track of space 150.44 ps (90 fF, of which 37 fF
+coupling), so the buffer's own drive sets the slew and no routing rule
+meets the limit. With the repeater the five pins are estimated at 45 ps.
+The trunk keeps Metal5 across and Metal4 up, and the spacing rule, which
+lower its delay and so the hold lost into the moved flops.
 
 11.4 Groups and wire
 --------------------
@@ -2154,91 +2163,101 @@ The ECO stage takes each cell from the nearest group with that cell free
 to its anchor, in the order of the connection table
 (eco/tap_update/connections.tcl), and a row may name the group. The
 estimate below is ``scripts/eco_estimate.py`` on the routed DEF of run
-57, which makes the same choice.
+57, which makes the same choice. A MUX2 with its select and A1 input left
+on the group's tie-low net is a buffer from A0 to X, and an AOI21 with
+its A inputs, or a NOR2 with its B input, left there is an inverter.
 
 .. table:: Spare cells used and their distance from the logic they join
 
-   ====================  ======================  =====  =============  ===============================
-   Use                   Cell                    Group  Distance (um)  Joins
-   ====================  ======================  =====  =============  ===============================
-   clock buffer          ``sg13g2_buf_4``        6      91             ``u_tdo_clock.u_select``
-   request clear         ``sg13g2_inv_1``        19     47             ``request``
-   request clear         ``sg13g2_a21oi_1``      19     9              its inverter
-   IDCODE bit 28         ``sg13g2_nor2_1``       19     48             ``dr[28]``
-   IDCODE bit 28         ``sg13g2_inv_1``        19     8              its NOR2
-   hold, scan link       ``sg13g2_mux2_1``       19     17             ``ir[0]``
-   hold, scan link       ``sg13g2_buf_4``        19     33             ``ir[1]``
-   hold, scan link       ``sg13g2_mux2_1``       56     79             ``ir[3]``
-   hold, scan link       ``sg13g2_buf_4``        56     70             ``request``
-   ====================  ======================  =====  =============  ===============================
+   ======================  ===========================  =====  =============  ===============================
+   Use                     Cells                        Group  Distance (um)  Joins
+   ======================  ===========================  =====  =============  ===============================
+   clock buffer            ``sg13g2_buf_4``             6      91             ``u_tdo_clock.u_select``
+   clock repeater          ``sg13g2_buf_4``             19     65             the five flops
+   request clear           inverter, AOI21              19     42, 11         ``request``
+   IDCODE bit 28           NOR2, inverter               19     40, 5          ``dr[28]``
+   hold, ``ir[0]`` D       ``sg13g2_buf_4``             16     186            ``ir[0]``
+   hold, ``ir[1]`` D       MUX2                         19     55             ``ir[1]``
+   hold, ``ir[2]`` D       AOI21, NOR2                  56     79, 3          ``ir[2]``
+   hold, ``ir[3]`` D       two inverters                56     110, 2         ``ir[3]``
+   hold, ``request`` D     MUX2                         56     70             ``request``
+   hold, scan link         two inverters                16     207, 2         ``ir[0]``
+   hold, scan link         two inverters                23     246, 2         ``ir[1]``
+   hold, scan link         two inverters                66     385, 2         ``ir[3]``
+   hold, scan link         ``sg13g2_buf_4``             13     418            ``request``
+   hold, scan enable       AOI21, NOR2                  16     231, 3         the five SCE pins
+   ======================  ===========================  =====  =============  ===============================
 
-A MUX2 with its select and A1 input left on the group's tie-low net is a
-buffer from A0 to X. Nine cells of three groups are used. Group 19
-keeps its NAND2, OAI21 and flop, group 56 all but its MUX2 and buffer,
-and group 6 all but its buffer. 65 buffers, 66 MUX2, 67 AOI21, 67 NOR2,
-134 inverters and all 68 NAND2, OAI21 and flops stay free.
+22 cells of seven groups are used. 64 buffers, 66 MUX2, 65 AOI21, 65
+NOR2, 126 inverters and all 68 NAND2, OAI21 and flops stay free. A scan
+link passes buffers and inverters only, as the scan-link check of
+``make check-routed`` traces them. Group 16's MUX2 is not used: its A0
+input lies under a held Metal2 wire of another net, and the router
+shorted the rerouted tie net to it.
 
-The 23 changed nets grow from 632 um of routed wire to an estimated
-2,100 um in spanning trees, so the ECO adds about 1.5 mm of wire, of
-which the new clock net takes about 775 um on Metal4 and Metal5. The
-other new wires use Metal2 (up) and Metal3 (across), with Metal1 and
+The 48 nets that are routed again grow from 1,201 um of routed wire to
+an estimated 5,995 um in spanning trees, so the ECO adds about 4.8 mm of
+wire, of which the clock trunk takes about 725 um on Metal4 and Metal5.
+The other new wires use Metal2 (up) and Metal3 (across), with Metal1 and
 Via1 at pins.
 
 11.5 Routing and the net bound
 ------------------------------
 
-A net is changed when a pin joins or leaves it, and only changed nets
-are routed again. The three ``tck`` leaf nets that lose the five clock
-pins are not changed nets: their wiring stays as fixed wiring but for
-the branches to the five pins, which ``scripts/cut_branches.py`` cuts
-back to the first point where the leaf branches or reaches another pin,
-so that every other TAP flop keeps release 3.0's clock arrival. Every
-other net, the clock nets included, is held as special wiring while the
-changed nets are routed, as in release 2.2 (section 9.4).
+A net that gains or loses a pin is routed again, but for the three
+``tck`` leaf nets that lose the five clock pins: their wiring stays as
+fixed wiring but for the branches to the five pins, which
+``scripts/cut_branches.py`` cuts back to the first point where the leaf
+branches or reaches another pin, so that no other TAP flop moves more
+than the few picoseconds that the lighter leaves give. Every other net,
+the clock nets included, is held as special wiring while the changed
+nets are routed, as in release 2.2 (section 9.4). A tie net is routed
+again rather than cut, because one Metal1 strap often serves a removed
+input and a kept one of the same cell, and the cut script stops on such
+a net.
 
-.. table:: Changed nets
+.. table:: Nets whose wiring changes
 
    ========================================  =====  ==========================================
    Nets                                      Count  Change
    ========================================  =====  ==========================================
-   ``_00818_``, the MUX2's output            1      gains the clock buffer
-   new clock net                             1      buffer to the five clock pins
-   request old next state, request clear     3      inverter input, inverter to AOI21, AOI21
-                                                    to the flop
+   ``_00818_``, trunk, new clock net         3      gains the clock buffer; buffer to repeater;
+                                                    repeater to the five clock pins
+   request next state and clear              4      inverter, AOI21 and MUX2 in series
    Test-Logic-Reset halves                   2      gain the AOI21's A inputs
-   bit 28 old next state, Capture-DR and     4      NOR2 inputs, NOR2 to inverter, inverter
-   IDCODE term, bit 28 new nets                     to the flop
-   scan link sources and new links           8      four sources gain a buffer, four new
-                                                    links to the SCD pins
-   tie-low nets of groups 6, 19 (two), 56    4      lose the used cells' inputs
-   total                                     23
+   bit 28 next state and new nets            4      NOR2 inputs and the inverter to the flop
+   instruction next states and new nets      10     four sources, six nets through the mends
+   scan link sources and new links           11     four sources, seven nets through the mends
+   ``scan_en`` leaves and new nets           4      two leaves, two nets through the mend
+   tie-low nets of the seven groups          10     lose the used cells' inputs
+   ``tck`` leaves 2, 7 and 8                 3      branches to the five clock pins cut
+   total                                     51
    ========================================  =====  ==========================================
 
 A further hold miss mended with a spare buffer changes the net it
 splits, adds one, and changes the buffer's tie net, so the bound allows
-two such mends: 23 + 2 x 3 = 29 nets.
+two such mends: 51 + 2 x 3 = 57 nets.
 
 11.6 Mask set
 -------------
 
 The mask set is read from run 57's routed DEF, whose netlist and views
 equal run 55's. ``make eco3-estimate`` cuts the five branches from it:
-they lie on Metal1, Via1, Metal2, Via2 and Metal3 (3 branch nets, 24
-pieces). The new signal wires add Metal1 to Metal3 with Via1 and Via2,
-and the new clock net adds Via3, Metal4, Via4 and Metal5. The masks to
-be remade are therefore Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4,
-Via4 and Metal5, and no base layer. TopVia1, TopMetal1, TopVia2 and
-TopMetal2 are held by ``[frozen] layers`` in signoff/dlu_eco3.toml, and
-``make eco3-gds-layers`` fails unless the layers that differ from
-release 3.0's digests (runs/release30_gds_layers.txt) are exactly the
-nine planned ones.
+they lie on Metal1, Via1, Metal2, Via2 and Metal3 (3 nets, 24 pieces).
+The rerouted signal and tie nets add and remove Metal1 to Metal3 with
+Via1 and Via2, and the clock trunk adds Via3, Metal4, Via4 and Metal5.
+The masks to be remade are therefore Metal1, Via1, Metal2, Via2, Metal3,
+Via3, Metal4, Via4 and Metal5, and no base layer. TopVia1, TopMetal1,
+TopVia2 and TopMetal2 are held by ``[frozen] layers`` in
+signoff/dlu_eco3.toml, and ``make eco3-gds-layers`` fails unless the
+layers that differ from release 3.0's digests
+(runs/release30_gds_layers.txt) are exactly the nine planned ones.
 
-``[frozen]`` keeps ports, pins, pin order, outline and base layers. It
-leaves out ``clock_tree``, because the change moves five sinks from the
-``tck`` tree to the falling-edge clock and puts a spare buffer on it,
-so the tree's sinks change by design. The tree's own cells and places
-stay under ``base_layers``, and ``make eco3-clock-report`` reports both
-trees.
+``[frozen]`` keeps ports, pins, pin order, outline, base layers and the
+clock tree. Its ``except`` entry names exactly the tree's planned
+changes: the five flops, which move from the ``tck`` leaves onto the
+falling-edge clock, and the two spare buffers that drive them. The
+``clk`` and ``ring_clk`` trees and every other ``tck`` sink stay frozen.
 
 11.7 Timing
 -----------
@@ -2246,9 +2265,11 @@ trees.
 The table gives worst slack by mode and corner from ``make
 eco3-estimate``, which times release 3.0's database with the change
 applied and the changed nets estimated, beside the same timer on release
-3.0 (runs/030_release31_eco.rst gives the runs). This timer read setup
-about 0.07 ns worse than sign-off on release 3.0 and hold within a few
-picoseconds.
+3.0. This timer read setup about 0.07 ns worse than sign-off on release
+3.0 and hold within a few picoseconds. On the routed ECO it read hold
+about 0.05 ns worse than estimated, because the extracted trunk is
+slower than the estimate, and the mends were sized on the routed
+reading.
 
 .. table:: Worst slack before and after, estimated (ns)
 
@@ -2257,68 +2278,72 @@ picoseconds.
    ========  ======  ===============  ===============  ===============  ===============
    func      slow    +0.001           +0.001           +0.338           +0.338
    func      fast    +1.789           +1.789           +0.108           +0.108
-   shift     slow    +13.617          +13.617          +0.272           +0.231
-   shift     fast    +15.815          +15.815          +0.096           +0.075
-   capture   slow    +0.001           +0.001           +0.338           +0.231
-   capture   fast    +1.738           +1.738           +0.108           +0.075
+   shift     slow    +13.617          +13.323          +0.272           +0.272
+   shift     fast    +15.815          +15.728          +0.096           +0.096
+   capture   slow    +0.001           +0.001           +0.338           +0.338
+   capture   fast    +1.738           +1.738           +0.108           +0.102
    mbist     slow    +0.001           +0.001           +0.338           +0.242
    mbist     fast    +1.789           +1.789           +0.108           +0.069
    ========  ======  ===============  ===============  ===============  ===============
 
-In shift and capture the five flops take ``tck`` through the MUX2, the
-buffer and 750 um of wire, about 0.18 ns later than their old leaf at
-the fast corner and 0.27 ns at the slow one. Without mends, hold into
-them from the rising-edge flops of the TAP would read:
+In shift and capture the five flops take ``tck`` through the MUX2, two
+buffers and 800 um of wire, later than their old leaf. Without mends,
+hold into them from the rising-edge flops of the TAP would miss:
 
-.. table:: Hold into the moved flops, estimated (ns)
+.. table:: Hold into the moved flops, estimated and routed (ns)
 
-   ========================================  ============  ==========  ===============
-   Path, worst of the five or of one link    Release 3.0   No mend     With the table
-   ========================================  ============  ==========  ===============
-   ``ir_shift[n]`` to ``ir[n]``, D           +0.239        +0.075      +0.075
-   ``dr[0]`` to ``request``, D               +0.273        +0.144      +0.144
-   ``ir_shift[3]`` to ``ir[0]``, scan link   +0.184        +0.018      +0.110
-   ``dr[21]`` to ``ir[1]``, scan link        +0.209        +0.027      +0.083
-   ``dr[27]`` to ``ir[3]``, scan link        +0.184        -0.000      +0.150
-   ``done_sync`` to ``request``, scan link   +0.191        -0.007      +0.076
-   ``scan_en`` to the five SCE pins          +0.292        +0.121      +0.121
-   ========================================  ============  ==========  ===============
+   ========================================  ============  ==========  ==========  ==========
+   Path                                      Release 3.0   No mend     Mended      Routed
+   ========================================  ============  ==========  ==========  ==========
+   ``ir_shift[n]`` to ``ir[n]``, D           +0.239        +0.007      +0.127      +0.112
+   ``dr[0]`` to ``request``, D               +0.273        +0.080      +0.205      +0.170
+   ``ir_shift[3]`` to ``ir[0]``, scan link   +0.184        -0.075      +0.124      above 0.096
+   ``dr[21]`` to ``ir[1]``, scan link        +0.209        -0.039      +0.102      +0.054
+   ``dr[27]`` to ``ir[3]``, scan link        +0.184        -0.113      +0.238      above 0.096
+   ``done_sync`` to ``request``, scan link   +0.191        -0.122      +0.190      above 0.096
+   ``scan_en`` to the five SCE pins          +0.292        +0.055      +0.239      above 0.1
+   ========================================  ============  ==========  ==========  ==========
 
-Each scan link into a moved flop is mended with one spare cell, so each
-link stays one cell deep. ``ir[1]`` to ``ir[2]`` is a link between two
-moved flops and keeps its +0.195 ns. The ``trst_n`` removal check at the
-``tdo`` flop falls from +0.108 to +0.069 ns at the fast corner in mbist,
-because the MUX2 now also drives the buffer.
+The "Routed" column is the flow's timer on the first routed build of
+this table (runs/030_release31_eco.rst). Each scan link into a moved flop
+passes at most two spare cells, within the two-cell rule of the scan
+links. ``ir[1]`` to ``ir[2]`` is a link between two moved flops and
+keeps its slack. The ``trst_n`` removal check at the ``tdo`` flop falls
+from +0.108 to +0.069 ns at the fast corner in mbist, because the MUX2
+now also drives the buffer. ``trst_n`` recovery and removal at the five
+moved flops keep more than +0.35 ns.
 
 Setup in capture (``tck`` at 7.518 ns) from the moved flops into the
-data register and the request loses the same delay: the worst path from
-them falls from +2.553 to +2.084 ns, and its class missed before repair
-only in release 3.0's first layouts (section 10.1). Setup into them gains
-it. In func and mbist their paths to and from the rising-edge flops
-become half-period paths, worst in capture at every corner. The worst
-setup of the block, the interpolator's product, does not pass the
-change.
+data register loses the clock's delay, about 0.5 ns at the slow corner,
+and keeps more than 1.9 ns. Setup into them gains it. In func and mbist
+their paths to and from the rising-edge flops become half-period paths,
+worst in capture at every corner. The worst setup of the block, the
+interpolator's product, does not pass the change.
 
 11.8 Scan and test
 ------------------
 
 No flop is added or moved and the chains keep their order, so the chain
-view of the hand-off is unchanged. The four mended links are one cell
-deep, within the two-cell rule of the scan links. In capture the five
-flops capture on the rising edge through the MUX2, with ``test_mode`` at
-1. The memory BIST description gives the new IDCODE and the request's
-update edge.
+view of the hand-off is unchanged. In capture the five flops capture on
+the rising edge through the MUX2, with ``test_mode`` at 1. The netlist
+scan shift check, the memory BIST run, the reset check and the TAP check
+on ports are rerun on the ECO's final netlist as items of ``make
+signoff``, and the hand-off views are written and checked again.
 
 11.9 What could go wrong
 ------------------------
 
-* The cut could remove a branch that another pin needs. The cut stops
-  where the remaining route branches or reaches another pin, and
-  sign-off's routing check and the equivalence check with the patched
-  synthesis see an open pin.
-* The router might take Metal3 for the clock net's long run, where the
-  slew would exceed 150 ps. The clock layers of the ECO route are Metal4
-  and Metal5, and sign-off's clocks check reads the slew.
+* The cut could remove a branch that another pin needs, or leave one on a
+  removed pin. The cut stops where the remaining route branches or
+  reaches another pin, and fails when a removed pin still touches the
+  net. Sign-off's routing check and the equivalence check with the
+  patched synthesis would see an open pin.
+* The router might take Metal3 for the trunk's long run. The clock layers
+  of the ECO route are Metal4 and Metal5, and sign-off's clocks check
+  reads the slew.
+* An antenna miss on the trunk cannot take a diode, since no cell may be
+  added. It would be mended by a layer change, and sign-off's antenna
+  check reads it.
 * Estimated wire differs from routed wire. The stage times the routed
   result with the same timer before sign-off, and a miss is mended with
   a spare buffer, a longer route or another group.
@@ -2326,3 +2351,18 @@ update edge.
   bench counts the grant from the falling edge (Interface Specification,
   section 7.3), and a planted fault that loads on the rising edge must
   fail it.
+
+11.10 Review
+------------
+
+Section 11 was reviewed, given only the requirements and this plan,
+after the estimate tooling and the connection table were written and
+before the first ECO build. Its twelve findings are in the Gapan-DLU
+Design Review, section 12, with the test or run that covers each. The
+sections above were corrected for them: the net bound counts the cut
+leaves (section 11.5), the ``test_mode`` rule and the request cleared
+before its grant (section 11.1), ``clock_tree`` kept with the planned
+sinks excepted (section 11.6), the reset pins of the moved flops
+(section 11.7) and the function of ``_25570_`` (section 11.2). Its
+first finding, that the slew table compared unlike trunks, was borne out
+by the routed builds, which led to the repeater (section 11.3).

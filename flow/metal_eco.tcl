@@ -22,6 +22,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # --------------------------------------------------------------
 
 set changed [dict create]
+set cut     [dict create]
 
 proc find_instance {name} {
     set inst [$::block findInst $name]
@@ -29,9 +30,9 @@ proc find_instance {name} {
     return $inst
 }
 
-# Moves one pin to a net, or off every net for an empty name. Both
-# the net it leaves and the net it joins are changed nets. The spare
-# groups' tie nets are dont_touch, which is lifted for the move only.
+# Moves one pin to a net, or off every net for an empty name. The
+# spare groups' tie nets are dont_touch, which is lifted for the move
+# only.
 proc move_pin {inst pin net_name} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "eco3: [$inst getName] has no pin $pin" }
@@ -40,7 +41,7 @@ proc move_pin {inst pin net_name} {
         if {[$old isSpecial] || [$old getSigType] in {POWER GROUND CLOCK}} {
             error "eco3: [$inst getName]/$pin is on [$old getName], which the ECO may not change"
         }
-        dict set ::changed [$old getName] 1
+        dict set ::cut [$old getName] 1
         set kept [$old isDoNotTouch]
         $old setDoNotTouch 0
         $iterm disconnect
@@ -122,9 +123,7 @@ foreach row $eco_pins {
 # --------------------------------------------------------------
 
 # A clock pin leaves its leaf net, whose wiring stays for the other
-# sinks. The branch to the pin is cut from the DEF afterwards, so the
-# leaf is listed apart from the nets that are routed again.
-set cut [dict create]
+# sinks. The branch to the pin is cut from the DEF afterwards.
 if {[info exists eco_clock_pins]} {
     foreach row $eco_clock_pins {
         lassign $row name pin net_name
@@ -175,8 +174,16 @@ if {[llength [$block getInsts]] != $cells_before} { error "eco3: the instance co
 #  Changed nets
 # --------------------------------------------------------------
 
-# Their wires are destroyed here and routed again with every other net
-# held.
+# A net that gains or loses a pin is routed again with every other net
+# held, and its wires are destroyed here. A clock net that only loses
+# pins keeps its wiring but for the branches to them, so that no other
+# sink moves.
+foreach name [dict keys $cut] {
+    if {[dict exists $changed $name] || [[$block findNet $name] getSigType] ne "CLOCK"} {
+        dict set changed $name 1
+        dict unset cut $name
+    }
+}
 set names [lsort [dict keys $changed]]
 set list [open $work_dir/changed_nets.txt w]
 foreach name $names {
@@ -192,7 +199,6 @@ puts "eco3: [llength $names] changed nets"
 
 set list [open $work_dir/cut_nets.txt w]
 foreach name [lsort [dict keys $cut]] {
-    if {[dict exists $changed $name]} { error "eco3: $name is both cut and routed again" }
     puts $list $name
 }
 close $list

@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 #  Checks of the routed change
 # --------------------------------------------------------------
 
-set changed [split [string trim [read [set handle [open $work_dir/changed_nets.txt]]][close $handle]] \n]
+set changed [split [string trim [read [set handle [open $work_dir/routed_nets.txt]]][close $handle]] \n]
 set unrouted {}
 foreach name $changed {
     set net [$block findNet $name]

@@ -14,7 +14,7 @@ read_def $work_dir/cut.def
 source $env(ECO_TABLE)
 
 set block [ord::get_db_block]
-set changed [split [string trim [read [set handle [open $work_dir/changed_nets.txt]]][close $handle]] \n]
+set changed [split [string trim [read [set handle [open $work_dir/routed_nets.txt]]][close $handle]] \n]
 
 # --------------------------------------------------------------
 #  Held nets
@@ -44,6 +44,13 @@ proc hold_net {net} {
     }
     odb::dbWire_destroy $wire
     $net setSpecial
+}
+
+# A net that lost a pin sharing an access strap with a kept one still
+# has its wiring, which goes with the routing.
+foreach name $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 
 # A net without wires, whose pins abut, is only marked. Names read

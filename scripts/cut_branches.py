@@ -4,7 +4,8 @@
 # ==============================================================
 """For each listed net, finds the pins that the start DEF connects and
 the patched DEF no longer does, and removes the wiring that leads only
-to them: from each such pin's access points, wires, vias and patches
+to them: from each such pin's access points on its Metal1 shapes
+(read from the cells' LEF), wires, vias and patches
 are taken away back to the first point where the remaining route
 branches or reaches another pin. Every other line of the patched DEF
 is kept as it is, and a segment is rewritten only where it is cut
@@ -24,32 +25,57 @@ def unescape(name):
 #  DEF and LEF reading
 # --------------------------------------------------------------
 
-def read_sizes(lefs):
-    sizes = {}
+def read_macros(lefs):
+    """Each macro's size and the Metal1 rectangles of each pin, in um."""
+    sizes, pins = {}, {}
     for path in lefs:
-        macro = None
+        macro = pin = layer = None
         for line in open(path):
             words = line.split()
             if words[:1] == ["MACRO"]:
-                macro = words[1]
+                macro, pin = words[1], None
             elif macro and words[:1] == ["SIZE"]:
                 sizes[macro] = (float(words[1]), float(words[3]))
-            elif words[:1] == ["END"] and len(words) > 1 and words[1] == macro:
-                macro = None
-    return sizes
+            elif macro and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif pin and words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif pin and layer == "Metal1" and words[:1] == ["RECT"]:
+                pins.setdefault((macro, pin), []).append(tuple(float(w) for w in words[1:5]))
+            elif words[:1] == ["END"] and len(words) > 1:
+                if words[1] == pin:
+                    pin = layer = None
+                elif words[1] == macro:
+                    macro = None
+    return sizes, pins
 
 
-def read_components(text, units, sizes):
-    boxes = {}
+def read_components(text):
+    places = {}
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     for match in re.finditer(r"-\s+(\S+)\s+(\S+)[^;]*?(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
                              section.group(1)):
         name, master, x, y, orient = match.groups()
-        width, height = sizes[master]
-        width, height = round(width * units), round(height * units)
-        if orient in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        boxes[unescape(name)] = (int(x), int(y), int(x) + width, int(y) + height)
+        places[unescape(name)] = (master, int(x), int(y), orient)
+    return places
+
+
+def pin_boxes(instance, pin, places, sizes, pins, units):
+    """The pin's Metal1 rectangles in DEF units, for rows of orientation N, S, FN or FS."""
+    master, x, y, orient = places[instance]
+    width, height = (round(v * units) for v in sizes[master])
+    boxes = []
+    for x1, y1, x2, y2 in pins.get((master, pin), []):
+        x1, y1, x2, y2 = (round(v * units) for v in (x1, y1, x2, y2))
+        if orient in ("S", "FN"):
+            x1, x2 = width - x2, width - x1
+        if orient in ("S", "FS"):
+            y1, y2 = height - y2, height - y1
+        if orient not in ("N", "S", "FN", "FS"):
+            sys.exit(f"cut-branches: orientation {orient} of {instance} is not handled")
+        boxes.append((x + x1, y + y1, x + x2, y + y2))
+    if not boxes:
+        sys.exit(f"cut-branches: no Metal1 shape of {master}/{pin}")
     return boxes
 
 
@@ -167,13 +193,13 @@ def cut(lines, removed_boxes, kept_boxes, net):
 
     def inside(node, boxes):
         layer, x, y = node
-        return layer == "Metal1" and any(x0 < x < x1 and y0 < y < y1 for x0, y0, x1, y1 in boxes)
+        return layer == "Metal1" and any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in boxes)
 
     # Walk back from each access point inside a removed cell
     removed = set()
     start_nodes = [node for node in adjacent if inside(node, removed_boxes)]
     if not start_nodes:
-        sys.exit(f"cut-branches: {net} has no access point inside the removed cells")
+        sys.exit(f"cut-branches: {net} has no access point on the removed pins")
     queue = list(start_nodes)
     while queue:
         node = queue.pop()
@@ -189,6 +215,13 @@ def cut(lines, removed_boxes, kept_boxes, net):
             other = b if a == node else a
             if other != node:
                 queue.append(other)
+
+    # A removed pin that the remaining route passes through would short
+    # its new net to this one.
+    left = {node for key, pair in edges.items() if key not in removed for node in pair}
+    touching = sorted(node for node in left if inside(node, removed_boxes))
+    if touching:
+        return None, touching[0], 0
 
     # Rewrite: untouched elements keep their lines, a cut wire keeps the
     # pieces that remain, joined where they touch.
@@ -230,13 +263,14 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--gone", help="lines of net, instance and pin that leave, for a dry run on the start DEF")
+    parser.add_argument("--reroute", required=True, help="nets left whole, to be routed again, one a line")
     args = parser.parse_args()
 
-    sizes = read_sizes(args.lef)
+    sizes, pin_shapes = read_macros(args.lef)
     patched_text = open(args.def_file).read()
     start_text = open(args.start).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", patched_text).group(1))
-    boxes = read_components(patched_text, units, sizes)
+    places = read_components(patched_text)
     patched = patched_text.splitlines(keepends=True)
     start = start_text.splitlines(keepends=True)
     patched_nets = net_blocks(patched)
@@ -251,6 +285,7 @@ def main():
                 leaving.setdefault(net, set()).add((instance, pin))
     replacements = {}
     report = []
+    rerouted = []
     for net in wanted:
         if net not in patched_nets or net not in start_nets:
             sys.exit(f"cut-branches: net {net} missing")
@@ -263,9 +298,15 @@ def main():
         gone = before - after
         if not gone or after - before:
             sys.exit(f"cut-branches: {net} must only lose pins ({len(gone)} lost, {len(after - before)} gained)")
-        removed_boxes = [boxes[instance] for instance, _ in gone]
-        kept_boxes = [boxes[instance] for instance, _ in after]
+        removed_boxes = [box for instance, pin in gone for box in pin_boxes(instance, pin, places, sizes, pin_shapes, units)]
+        kept_boxes = [box for instance, pin in after for box in pin_boxes(instance, pin, places, sizes, pin_shapes, units)]
         body, dropped, count = cut(lines, removed_boxes, kept_boxes, net)
+        if body is None:
+            # One access strap serves a removed pin and a kept one, so the
+            # net cannot keep its wiring and is routed again whole.
+            rerouted.append(net)
+            report.append(f"{net}: the route to a kept pin passes the removed pin at {dropped[1:]}; routed again")
+            continue
         replacements[first] = (last, body)
         layers = ", ".join(f"{layer} {number}" for layer, number in sorted(dropped.items()))
         report.append(f"{net}: {len(gone)} pins removed ({', '.join(sorted(i for i, _ in gone))}); "
@@ -281,10 +322,12 @@ def main():
             else:
                 output.write(patched[index])
                 index += 1
+    with open(args.reroute, "w") as handle:
+        handle.write("".join(f"{net}\n" for net in rerouted))
     with open(args.report, "w") as handle:
         handle.write("\n".join(report) + "\n")
     print("\n".join(report))
-    print(f"cut-branches: {len(replacements)} nets cut in {args.out}")
+    print(f"cut-branches: {len(replacements)} nets cut in {args.out}, {len(rerouted)} left to be routed again")
 
 
 if __name__ == "__main__":

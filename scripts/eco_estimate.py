@@ -206,6 +206,8 @@ def main():
     args = parser.parse_args()
 
     tables = read_table(args.table)
+    trunks = re.search(r"^set eco_clock_nets \{(.*?)\}", open(args.table).read(), re.M)
+    trunk_nets = set(trunks.group(1).split()) if trunks else set()
     places, nets, lengths = read_def(args.def_file)
     sizes = read_sizes(args.lef)
     masters = {name: master for name, (master, _, _) in places.items()}
@@ -237,7 +239,7 @@ def main():
     clock_nets = set()
     for instance, pin, net in tables["eco_clock_pins"]:
         old = old_net(instance, pin)
-        cut.setdefault(old, []).append(instance)
+        cut.setdefault(old, []).append((instance, pin))
         touch(net, instance, pin, True)
         clock_nets.add(net)
         moves.append((instance, pin, net))
@@ -279,6 +281,7 @@ def main():
             if net in clock_nets and pin_name in OUTPUTS:
                 pass
 
+
     # Wire of each changed net: half-perimeter and spanning tree of its
     # pins after the change
     print()
@@ -299,10 +302,10 @@ def main():
         tree_total += tree
         print(f"{net:28s} {len(pins):5d}  {routed:9.1f}  {estimate:11.1f}  {tree:7.1f}")
     print()
-    for net, instances in sorted(cut.items()):
-        print(f"cut: {net} loses the branches to {', '.join(sorted(instances))}")
-    print(f"eco-estimate: {len(tables['eco_cells'])} spare cells, {len(changed)} changed nets, "
-          f"{len(cut)} cut clock nets, {routed_total:.1f} um routed before, {estimate_total:.1f} um in "
+    for net, pins in sorted(cut.items()):
+        print(f"cut: {net} loses the branches to {', '.join(sorted(f'{i}/{p}' for i, p in pins))}")
+    print(f"eco-estimate: {len(tables['eco_cells'])} spare cells, {len(changed)} nets routed again, "
+          f"{len(cut)} nets cut, {routed_total:.1f} um routed before, {estimate_total:.1f} um in "
           f"half-perimeter and {tree_total:.1f} um in spanning trees after")
 
     if args.spef_out:
@@ -312,13 +315,15 @@ def main():
         for net, pins in after.items():
             if len(pins) < 2 or not any(p[1] in OUTPUTS for p in pins):
                 continue
-            estimated[net] = ("clock" if net in clock_nets or any(p == "CLK" for _, p in pins) else "signal", pins)
+            clock = net in clock_nets or net in trunk_nets or any(p == "CLK" for _, p in pins)
+            estimated[net] = ("clock" if clock else "signal", pins)
         write_spef(args.spef, args.spef_out, estimated, places, masters)
         print(f"eco-estimate: {len(estimated)} nets estimated in {args.spef_out}")
     if args.cut:
         with open(args.cut, "w") as handle:
-            for instance, pin, net in tables["eco_clock_pins"]:
-                handle.write(f"{old_net(instance, pin)} {instance} {pin}\n")
+            for net, pins in sorted(cut.items()):
+                for instance, pin in pins:
+                    handle.write(f"{net} {instance} {pin}\n")
     if args.connect:
         with open(args.connect, "w") as handle:
             for instance, pin, net in moves:

@@ -102,12 +102,14 @@ $(ECO3_FLOW)/final.odb: $(ECO3_FLOW)/eco3.key
 	    || (grep -E "^(eco3|\[ERROR)" $(ECO3_FLOW)/eco3.log; tail -5 $(ECO3_FLOW)/eco3.log; rm -f $@; exit 1)
 	python3 scripts/cut_branches.py --def $(ECO3_FLOW)/eco3/patched.def --start $(FLOW_DIR)/final.def \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --nets $(ECO3_FLOW)/eco3/cut_nets.txt \
-	    --out $(ECO3_FLOW)/eco3/cut.def --report $(ECO3_FLOW)/reports/eco3/cut_branches.txt
+	    --out $(ECO3_FLOW)/eco3/cut.def --report $(ECO3_FLOW)/reports/eco3/cut_branches.txt \
+	    --reroute $(ECO3_FLOW)/eco3/reroute_nets.txt
+	cat $(ECO3_FLOW)/eco3/changed_nets.txt $(ECO3_FLOW)/eco3/reroute_nets.txt > $(ECO3_FLOW)/eco3/routed_nets.txt
 	FLOW_DIR=$(ECO3_FLOW) ECO_TABLE=$(ECO3_TABLE) \
 	    $(LAYOUT) -log $(ECO3_FLOW)/eco3_route.log flow/metal_eco_route.tcl > /dev/null \
 	    || (grep -E "^(eco3|\[ERROR)" $(ECO3_FLOW)/eco3_route.log; tail -5 $(ECO3_FLOW)/eco3_route.log; rm -f $@; exit 1)
 	python3 scripts/splice_nets.py --patched $(ECO3_FLOW)/eco3/cut.def --routed $(ECO3_FLOW)/eco3/routed.def \
-	    --nets $(ECO3_FLOW)/eco3/changed_nets.txt --start $(FLOW_DIR)/final.def --out $(ECO3_FLOW)/eco3/spliced.def
+	    --nets $(ECO3_FLOW)/eco3/routed_nets.txt --start $(FLOW_DIR)/final.def --out $(ECO3_FLOW)/eco3/spliced.def
 	FLOW_DIR=$(ECO3_FLOW) $(LAYOUT) -log $(ECO3_FLOW)/eco3_final.log flow/metal_eco_final.tcl > /dev/null \
 	    || (grep -E "^(eco3|\[ERROR)" $(ECO3_FLOW)/eco3_final.log; tail -5 $(ECO3_FLOW)/eco3_final.log; rm -f $@; exit 1)
 	cp $(FLOW_DIR)/power_sources.txt $(ECO3_FLOW)/power_sources.txt
@@ -147,7 +149,8 @@ eco3-estimate:
 	@cut -d ' ' -f 1 $(ECO3_ESTIMATE_DIR)/cut_pins.txt | sort -u > $(ECO3_ESTIMATE_DIR)/cut_nets.txt
 	python3 scripts/cut_branches.py --def $(FLOW_DIR)/final.def --start $(FLOW_DIR)/final.def \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --nets $(ECO3_ESTIMATE_DIR)/cut_nets.txt \
-	    --gone $(ECO3_ESTIMATE_DIR)/cut_pins.txt --out $(ECO3_ESTIMATE_DIR)/cut.def --report $(ECO3_ESTIMATE_DIR)/cut.txt
+	    --gone $(ECO3_ESTIMATE_DIR)/cut_pins.txt --out $(ECO3_ESTIMATE_DIR)/cut.def --report $(ECO3_ESTIMATE_DIR)/cut.txt \
+	    --reroute $(ECO3_ESTIMATE_DIR)/reroute_nets.txt
 	@for side in release estimate; do \
 	    if [ $$side = release ]; then spef=$(FLOW_DIR)/final.spef; connect=; \
 	    else spef=$(ECO3_ESTIMATE_DIR)/estimated.spef; connect=$(ECO3_ESTIMATE_DIR)/connect.tcl; fi; \
