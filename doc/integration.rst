@@ -17,8 +17,9 @@ another run, the measured figures below come from the whole sign-off run
 function, outline and pins of release 2.0. Release 2.2 is release 2.1
 with a change in the metal layers alone: result bit 55 carries
 ``CONFIG`` and the IDCODE reads version 2. Its figures, and what it
-changes for the chip, are in section 16. Section 14 lists what release
-2.1 changed, section 13 what release 2.0 changed from release 1.1, and
+changes for the chip, are in section 16. Release 3.0, the 150 MHz grade,
+is in section 17, and release 3.1, its metal revision, in section 18.
+Section 14 lists what release 2.1 changed, section 13 what release 2.0 changed from release 1.1, and
 section 12 what release 1.1 changed from release 1.0.
 
 1 Outline and Pins
@@ -803,3 +804,90 @@ must allow for, and ``make tap-check`` simulates them on the RTL.
                            drop of 0.60% (make ir-sustained).
    result bit 55, IDCODE   ``CONFIG`` and 0x2D1A0001, as in release 2.2.
    ======================  ==============================================================
+
+18 Release 3.1 (metal revision of 3.0)
+======================================
+
+Release 3.1 is release 3.0 with the TAP's update stages and
+Test-Logic-Reset brought to IEEE 1149.1, changed in the metal layers
+alone. It is signed off by run 60, ``make signoff`` from an empty build
+folder on a clean clone of commit 0adc72a, which rebuilt release 3.0
+(shown equal to run 55 by the digests of section 17 and of runs/) and
+gave SIGNOFF PASS for ``dlu`` and ``dlu_eco3`` with all 38 items passed,
+and by run 61, the release run of ``dlu_eco3`` on the same build
+(runs/030_release31_eco.rst). Its figures are run 60's.
+
+.. table:: What changes for the chip from release 3.0 to release 3.1
+
+   ======================  ==============================================================
+   Item                    Release 3.1 (run 60)
+   ======================  ==============================================================
+   TAP update edges        The instruction loads on the falling ``tck`` edge in
+                           Update-IR and the run request on the falling edge in
+                           Update-DR. The memory BIST grant counts from that falling
+                           edge (Interface Specification, section 7.3).
+   Test-Logic-Reset        Through ``tms`` or ``trst_n`` it sets ``IDCODE`` and clears
+                           the run request. A TAP reset with ``tms`` alone no longer
+                           leaves a request for a later ``rst_n``. A run in progress
+                           goes on, and its status can be read afterwards.
+   ``test_mode`` changes   With ``trst_n`` low, or 1 to 0 with ``tck`` high and 0 to 1
+                           with ``tck`` low (section 7).
+   IDCODE                  0x3D1A0001, version 3.
+   masks                   Metal1 to Metal5 and Via1 to Via4 are new. The base layers,
+                           TopVia1, TopMetal1, TopVia2 and TopMetal2 are release 3.0's.
+   cells                   None added, removed, moved or resized. 22 spare cells of
+                           seven groups are used; the hand-off's spare table marks
+                           them.
+   timing                  Setup +0.073 ns as release 3.0; hold +0.058 ns (shift and
+                           capture, fast), against +0.097 ns.
+   power and drop          40.19 mW at the workload, drop 0.59%.
+   views                   The LEF, pins, outline and chain view are release 3.0's.
+                           Liberty, netlist, SPEF and SDC are new.
+   ======================  ==============================================================
+
+The views of the hand-off are those that run 60 wrote into
+build/eco3/handoff, beside release 3.0's in build/handoff, and ``make
+eco3-check-views``, an item of ``make signoff``, passed on them. The LEF
+is byte-equal to release 3.0's (``make eco3-compare-abstract``), and the
+chain view equals release 3.0's below its header, which names the files
+it was written from (``make eco3-compare-scan-view``). The GDS and SPEF
+files carry the date of writing. The digests were taken with
+``sha256sum`` on run 60's build folder.
+
+.. table:: Hand-off views of release 3.1, run 60 (sha256)
+
+   ===================================  ================================================================
+   File                                 sha256
+   ===================================  ================================================================
+   gds/dlu.gds                          25bb06e35d5da0b7fe72b1de5edc6875a6bc16fbd0aaf34fc1aafd3006fd2a42
+   lef/dlu.lef                          356b9a723310540ecbd60638d0f52d8484d0b86963fc0d75a4f4d7c5f672088a
+   lib/dlu_capture_fast_1p32V_m40C.lib  292d20d7dd24391ec5c431ab66b7f7186e7b2215919f9030ae1d15bab492996d
+   lib/dlu_capture_slow_1p08V_125C.lib  929ba7fa299151d118e74df208700789126b0844eede9050abc5cf4ec878a608
+   lib/dlu_capture_typ_1p20V_25C.lib    2363e1e55b4a4e7c2d005dad1ad90e3668d3130a327e7530dc1501353dadca4d
+   lib/dlu_func_fast_1p32V_m40C.lib     1611fd94eea3e9d8d6486637ca4fe6a77c20146c56f52bdc38c5b3c2fd09c2f3
+   lib/dlu_func_slow_1p08V_125C.lib     3e7948714b5fa2aef15c5a19f5d97184d6273bf10192a9737a350e25e97a85c6
+   lib/dlu_func_typ_1p20V_25C.lib       56628f58d2c4f104b3ad36477c18282fd8af8061be8ce2b35da50f7e4f2b729f
+   lib/dlu_mbist_fast_1p32V_m40C.lib    5b1f152d955a202b47564a057dd9fdca99e2c77c09fbfba7a9a17d654a0e21db
+   lib/dlu_mbist_slow_1p08V_125C.lib    0133751c0543fd5ec7b2f5fcf7120cf699fb2b3bfaef99be1c2c8ceae6bb5471
+   lib/dlu_mbist_typ_1p20V_25C.lib      e0ccd41463f732a053f92dd667a06ee60a2e97ca65037022c1c826986fa7fffd
+   lib/dlu_shift_fast_1p32V_m40C.lib    f5b8d33e67adb3659bf54a076b876024107b135566982844e071726a3da26898
+   lib/dlu_shift_slow_1p08V_125C.lib    97ba73a604a62bc2dc7197dabbdf3c5d125ccac6db993f52c70d71717364be8c
+   lib/dlu_shift_typ_1p20V_25C.lib      c6f05c359009462f31449a1c68839a5ba657b30f654658e8173975149fa29487
+   netlist/dlu.v                        62027bb3cac9752e0b6ee744ee64d1cf7c4d141d887c7c7886ab4eff73c5045f
+   sdc/dlu_capture.sdc                  1df93c8f5ef337c558198fc5f75f3f737771b3fcd0a38f039dbb942706174630
+   sdc/dlu_func.sdc                     7385282a9e20bf683ec8fccb16e1b97cc2892c7a3c99f6748c3cd3051af4f281
+   sdc/dlu_mbist.sdc                    7385282a9e20bf683ec8fccb16e1b97cc2892c7a3c99f6748c3cd3051af4f281
+   sdc/dlu_shift.sdc                    6b7be8c387906b16e5b7708f24ae414ead1428dc987cff499b40145753ee1954
+   spare_cells.csv                      3b5141eb2de096f12da84e45d89fc7a229ebbe833c7ed13f3ff1e36d3cac3746
+   spare_cells.rst                      5f8deb7962cda954722ea3314a45a26c40ee50b0cc29d42d0d9e2d2d447980d5
+   spef/dlu_fast_1p32V_m40C.spef        ed280bb14d386c6b5b0ce6a07b7ab666432b4b614b585288daba383aae193243
+   spef/dlu_slow_1p08V_125C.spef        89e00d7f1b4549aacb107db65ea94773f2cbbe99e4e7af83d4b1df5689a30225
+   spef/dlu_typ_1p20V_25C.spef          c6ebfab2a8e0536e9bdc1567e664c9c3d2bc063fde328a8051cf94ae278c2c0a
+   test/dlu_bist.rst                    999ee2794200cd9783e5463390d145194721a630f235ca9ceecedffaa944c49f
+   test/dlu_scan_chains.txt             51108cc22e7ddbcc08e5725b5294674ff45aa58d169509170769ca4edffc71ac
+   ===================================  ================================================================
+
+A BSDL for release 3.1 gives the IDCODE above. The memory BIST
+description of the hand-off gives the sequence of release 3.0, which
+still starts a run on release 3.1, and the run's length on release
+3.1's netlist (5,174 cycles).

@@ -2314,7 +2314,7 @@ now also drives the buffer. ``trst_n`` recovery and removal at the five
 moved flops keep more than +0.35 ns.
 
 Setup in capture (``tck`` at 7.518 ns) from the moved flops into the
-data register loses the clock's delay, about 0.5 ns at the slow corner,
+data register loses the clock's delay, about 0.6 ns at the slow corner,
 and keeps more than 1.9 ns. Setup into them gains it. In func and mbist
 their paths to and from the rising-edge flops become half-period paths,
 worst in capture at every corner. The worst setup of the block, the

@@ -71,6 +71,11 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    54   3.0 trial     sign   +0.073    0.0       +0.097     0         0    612,472      029_release30_signoff
    55   release 3.0   sign   +0.073    0.0       +0.097     0         0    612,472      029_release30_signoff
    56   3.0 release   sign   +0.073    0.0       +0.097     0         0    612,472      029_release30_signoff
+   57   3.0 rebuild   final  n/a       n/a       n/a        0         n/a  n/a          030_release31_eco
+   58   3.1 one buf   sign   +0.073    0.0       +0.071     0         0    612,472      030_release31_eco
+   59   3.1 repeater  eco    +0.001    0.0       +0.054     0         0    612,472      030_release31_eco
+   60   release 3.1   sign   +0.073    0.0       +0.058     0         0    612,472      030_release31_eco
+   61   3.1 release   sign   +0.073    0.0       +0.058     0         0    612,472      030_release31_eco
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -172,3 +177,16 @@ Run 54 is a trial ``make signoff`` from an empty build folder on commit
 on a clean clone of commit c2c27a4, which signed off release 3.0, and run
 56 the release run on run 55's build, in a folder of its own. The routed
 DEF of runs 54 and 55 equals run 50's (runs/029_release30_signoff.rst).
+
+Run 57 is ``make final handoff-views`` of release 3.0 from an empty
+build folder on commit 60eed51, whose undated views equal run 55's and
+whose GDS layer and DEF digests release 3.1 starts from. Run 58 is the
+first ECO table of release 3.1, with one clock buffer, built three times
+and judged by sign-off, which failed its clocks check at 156.06 to
+150.44 ps. Run 59 is the table with a repeater, built in a clone of its
+own, judged by the ECO stage's timer (its row) and sign-off's frozen,
+electrical, slack and clocks checks. Run 60 is the whole ``make
+signoff`` with ``--record`` from an empty build folder on a clean clone
+of commit 0adc72a, which signed off release 3.1 with release 3.0
+rebuilt, and run 61 the release run of ``dlu_eco3`` on its build
+(runs/030_release31_eco.rst).

@@ -56,3 +56,22 @@ dlu_eco2,setup_slack_ns,0.181118
 dlu_eco2,synth_cells,34009
 dlu_eco2,timed_endpoints,43603
 dlu_eco2,wire_length_um,2.70415e+06
+dlu_eco3,bench_detection_cycles,514
+dlu_eco3,bench_mbist_cycles,5143
+dlu_eco3,bench_result_latency_cycles,536
+dlu_eco3,bench_workload_end_ns,94724
+dlu_eco3,bench_workload_start_ns,29751
+dlu_eco3,cell_area_um2,612472
+dlu_eco3,core_area_um2,3.16037e+06
+dlu_eco3,die_area_um2,3.22145e+06
+dlu_eco3,excepted_endpoints,3189
+dlu_eco3,exceptions,20
+dlu_eco3,hold_slack_ns,0.05781
+dlu_eco3,max_delays_ns,54.184
+dlu_eco3,multicycles,3
+dlu_eco3,period_ns,6.666
+dlu_eco3,power_mw,40.1933
+dlu_eco3,setup_slack_ns,0.072769
+dlu_eco3,synth_cells,34765
+dlu_eco3,timed_endpoints,43651
+dlu_eco3,wire_length_um,2.67972e+06
