@@ -223,8 +223,6 @@ Not run or open
 * The flow's timer reads the ``tdo`` flop's ``trst_n`` removal at
   +0.069 ns in mbist and +25.087 ns in func though the two modes'
   constraints differ only in name; the cause was not found (R31-5).
-* The instruction's update edge cannot be seen at the ports; the TAP
-  check on the RTL and equivalence's clock-edge item cover it.
 * The instruction's update edge cannot be seen at the ports, since
   Capture-DR comes at least two rising edges later: the testbench and
   the port-only TAP check would pass a TAP that loads it on the rising

@@ -76,6 +76,7 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    59   3.1 repeater  eco    +0.001    0.0       +0.054     0         0    612,472      030_release31_eco
    60   release 3.1   sign   +0.073    0.0       +0.058     0         0    612,472      030_release31_eco
    61   3.1 release   sign   +0.073    0.0       +0.058     0         0    612,472      030_release31_eco
+   62   3.1 rebuild   final  n/a       n/a       n/a        0         n/a  n/a          031_release32_test
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -190,3 +191,11 @@ signoff`` with ``--record`` from an empty build folder on a clean clone
 of commit 0adc72a, which signed off release 3.1 with release 3.0
 rebuilt, and run 61 the release run of ``dlu_eco3`` on its build
 (runs/030_release31_eco.rst).
+
+Run 62 is ``make final handoff-views eco3-sources eco3 eco3-handoff``
+from an empty build folder on commit 52a76fe, which rebuilt release 3.0
+and release 3.1. Release 3.1's 22 undated views equal integration notes
+section 18 and release 3.0's 23 equal section 17. Its ECO GDS layer
+digests and routed DEF digest are runs/release31_gds_layers.txt and
+runs/release31_def.sha256, which release 3.2's build must give again
+(runs/031_release32_test.rst).

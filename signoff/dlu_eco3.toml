@@ -140,7 +140,7 @@ max    = 72.0
 # (3,221,445 um2).
 [[goal]]
 figure = "die_area_um2"
-max    = 5722000
+max    = 3222000
 
 # Fast-corner hold beyond the 50 ps hold uncertainty, so that a later
 # metal-only change can move loads without a hold cell

@@ -192,6 +192,37 @@ release30-views:
 	@python3 scripts/check_digests.py --doc doc/integration.rst --heading "17 Release 3.0 (150 MHz grade)" \
 	    --dir $(HANDOFF_DIR) --skip 'gds/.*' 'spef/.*'
 
+# Digests of release 3.1's layers and its routed DEF, kept in runs/.
+# The closing build of a later release on the unchanged layout must
+# give both again.
+RELEASE31_DIGESTS    = runs/release31_gds_layers.txt
+RELEASE31_DEF_DIGEST = runs/release31_def.sha256
+RELEASE31_SOURCE    ?= build/eco3/flow/final.gds of a rebuild of release 3.1
+
+.PHONY: release31-digests eco3-release31-views eco3-release31-layout
+
+release31-digests: $(ECO3_FLOW)/final.gds
+	python3 scripts/gds_layers.py --gds $(ECO3_FLOW)/final.gds --top $(DESIGN_TOP) --layers $(LAYER_PROPERTIES) \
+	    --write $(RELEASE31_DIGESTS) --source "$(RELEASE31_SOURCE); rebuild with make release31-digests"
+	cd $(ECO3_FLOW) && sha256sum final.def > $(CURDIR)/$(RELEASE31_DEF_DIGEST)
+	@cat $(RELEASE31_DEF_DIGEST)
+
+# Release 3.1's undated hand-off views against the digests of the
+# integration notes, section 18. The target builds nothing.
+eco3-release31-views:
+	@python3 scripts/check_digests.py --doc doc/integration.rst --heading "18 Release 3.1 (metal revision of 3.0)" \
+	    --dir $(ECO3_HANDOFF) --skip 'gds/.*' 'spef/.*'
+
+# The ECO's GDS, layer by layer, and its routed DEF against release
+# 3.1's digests. The target builds nothing.
+eco3-release31-layout:
+	@python3 scripts/gds_layers.py --gds $(ECO3_FLOW)/final.gds --top $(DESIGN_TOP) --layers $(LAYER_PROPERTIES) \
+	    --against $(RELEASE31_DIGESTS) --expect none > $(ECO3_DIR)/release31_layers.txt; \
+	    status=$$?; tail -2 $(ECO3_DIR)/release31_layers.txt; [ $$status -eq 0 ] || exit 1
+	@cd $(ECO3_FLOW) && sha256sum --quiet -c $(CURDIR)/$(RELEASE31_DEF_DIGEST) \
+	    && echo "PASS release31-layout: final.def equal to $(RELEASE31_DEF_DIGEST)" \
+	    || { echo "FAIL release31-layout: $(ECO3_FLOW)/final.def differs from $(RELEASE31_DEF_DIGEST)"; exit 1; }
+
 # ==============================================================
 #  Checks and views
 # ==============================================================
@@ -221,7 +252,7 @@ ECO3_TAP_NETLIST_CHECKS ?= 35
 ECO3_TARGETS = $(addprefix eco3-,$(SIGNOFF_CHECKS) spare-table tap-check tap-check-netlist)
 
 # Checks of the ECO alone, after the release's list in make signoff
-ECO3_CHECKS  = tap-check tap-check-netlist compare-abstract compare-scan-view gds-layers
+ECO3_CHECKS  = tap-check tap-check-netlist compare-abstract compare-scan-view gds-layers release31-views release31-layout
 
 .PHONY: $(ECO3_TARGETS) eco3-handoff eco3-compare-abstract eco3-compare-scan-view eco3-picture
 
@@ -300,3 +331,25 @@ CI_STEPS += ci-eco3 eco3-tap-check
 
 ci-eco3: eco3-model
 	$(SIGNOFF) run signoff/dlu_eco3.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD_DIR)/signoff_eco3_ci
+
+# --------------------------------------------------------------
+#  trst_n removal at tdo by the order of the modes
+# --------------------------------------------------------------
+
+# The ECO stage's session of four modes against one mode alone, on the
+# ECO layout. The order is the stage's, then each mode of the pair
+# func and mbist by itself.
+REMOVAL_ORDERS = "func shift capture mbist" "func" "mbist" "mbist shift capture func"
+
+.PHONY: eco3-removal-by-mode
+
+eco3-removal-by-mode:
+	@mkdir -p $(ECO3_DIR)/removal_by_mode
+	@for order in $(REMOVAL_ORDERS); do \
+	    name=$$(echo $$order | tr ' ' _); \
+	    CHECK_DEF=$(ECO3_FLOW)/final.def CHECK_SPEF=$(ECO3_FLOW)/final.spef REMOVAL_MODES="$$order" \
+	        REMOVAL_DIR=$(ECO3_DIR)/removal_by_mode FLOW_DIR=$(ECO3_FLOW) \
+	        $(LAYOUT) -log $(ECO3_DIR)/removal_by_mode/$$name.log scripts/removal_by_mode.tcl > /dev/null \
+	        || { grep -E "^(FAIL|\[ERROR)" $(ECO3_DIR)/removal_by_mode/$$name.log; exit 1; }; \
+	    grep "^removal-by-mode:" $(ECO3_DIR)/removal_by_mode/$$name.log; \
+	done
