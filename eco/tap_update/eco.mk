@@ -197,6 +197,8 @@ release30-views:
 # give both again.
 RELEASE31_DIGESTS    = runs/release31_gds_layers.txt
 RELEASE31_DEF_DIGEST = runs/release31_def.sha256
+# The SPEF files' digests leave out their *DATE line
+RELEASE31_SPEF_DIGESTS = runs/release31_spef.sha256
 RELEASE31_SOURCE    ?= build/eco3/flow/final.gds of a rebuild of release 3.1
 
 .PHONY: release31-digests eco3-release31-views eco3-release31-layout
@@ -206,12 +208,24 @@ release31-digests: $(ECO3_FLOW)/final.gds
 	    --write $(RELEASE31_DIGESTS) --source "$(RELEASE31_SOURCE); rebuild with make release31-digests"
 	cd $(ECO3_FLOW) && sha256sum final.def > $(CURDIR)/$(RELEASE31_DEF_DIGEST)
 	@cat $(RELEASE31_DEF_DIGEST)
+	@for file in $(ECO3_HANDOFF)/spef/*.spef; do \
+	    echo "$$(grep -v '^\*DATE' $$file | sha256sum | cut -d ' ' -f 1)  spef/$$(basename $$file)"; \
+	done > $(RELEASE31_SPEF_DIGESTS)
+	@cat $(RELEASE31_SPEF_DIGESTS)
 
 # Release 3.1's undated hand-off views against the digests of the
 # integration notes, section 18. The target builds nothing.
 eco3-release31-views:
 	@python3 scripts/check_digests.py --doc doc/integration.rst --heading "18 Release 3.1 (metal revision of 3.0)" \
 	    --dir $(ECO3_HANDOFF) --skip 'gds/.*' 'spef/.*'
+	@test -s $(RELEASE31_SPEF_DIGESTS) || { echo "FAIL release31-views: $(RELEASE31_SPEF_DIGESTS) missing"; exit 1; }
+	@failed=0; while read digest name; do \
+	    file=$(ECO3_HANDOFF)/$$name; \
+	    if [ ! -s $$file ]; then echo "FAIL release31-views: $$file missing"; failed=1; \
+	    elif [ "$$(grep -v '^\*DATE' $$file | sha256sum | cut -d ' ' -f 1)" != "$$digest" ]; then \
+	        echo "FAIL release31-views: $$name differs below its date line"; failed=1; \
+	    else echo "PASS release31-views: $$name equal below its date line"; fi; \
+	done < $(RELEASE31_SPEF_DIGESTS); [ $$failed -eq 0 ]
 
 # The ECO's GDS, layer by layer, and its routed DEF against release
 # 3.1's digests. The target builds nothing.
