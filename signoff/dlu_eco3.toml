@@ -210,6 +210,21 @@ name  = "request_rising_edge"
 build = "make eco3-sources && patch -p1 -s -d build/eco3/src < eco/tap_update/faults/request_rising_edge.patch"
 fails = "bench"
 
+# The request kept through Test-Logic-Reset while test_mode is 1
+[[fault]]
+name    = "request_clear_test_mode"
+build   = "make eco3-sources && patch -p1 -s -d build/eco3/src < eco/tap_update/faults/request_clear_test_mode.patch"
+command = "make eco3-tap-check"
+says    = "FAIL tap: MBIST_CTRL after Test-Logic-Reset through tms with test_mode 1: 0001, expected 0000"
+
+# Neither trst_n nor Test-Logic-Reset clears the instruction or the
+# request while test_mode is 1
+[[fault]]
+name    = "clears_off_in_test_mode"
+build   = "make eco3-sources && patch -p1 -s -d build/eco3/src < eco/tap_update/faults/clears_off_in_test_mode.patch"
+command = "make eco3-tap-check"
+says    = "FAIL tap: MBIST_CTRL after trst_n with test_mode 1: 0001, expected 0000"
+
 # One moved flop left on its tck leaf in the ECO's connections
 [[fault]]
 name  = "flop_left_on_tck"

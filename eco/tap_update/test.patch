@@ -455,7 +455,7 @@
    // One TAP step: tms and tdi change at the falling edge, as a tester
    // drives them (at once where tck is already low), and the step ends
    // 1 ns after the rising edge.
-@@ -80,23 +108,96 @@
+@@ -80,23 +108,95 @@
      #1;
    endtask
  
@@ -555,14 +555,13 @@
 +  int          k;
 +  int          c;
 +  int          low;
-+  int          fall_edges;
 +  bit          early;
 +  logic [31:0] read;
 +  logic [12:0] status;
  
    initial begin
      rst_n = 1'b0;
-@@ -110,64 +211,162 @@
+@@ -110,64 +210,162 @@
      @(posedge clk);
      rst_n <= 1'b1;
      step(1'b0, 1'b0);  // Run-Test/Idle
@@ -749,7 +748,7 @@
      step(1'b1, 1'b0);  // Select-DR-Scan
      step(1'b0, 1'b0);  // Capture-DR
      step(1'b0, 1'b0);  // Shift-DR
-@@ -182,8 +381,14 @@
+@@ -182,8 +380,17 @@
      step(1'b1, 1'b0);  // Update-DR
      step(1'b0, 1'b0);  // Run-Test/Idle
  
@@ -757,54 +756,102 @@
 -    // first Shift-DR cycle
 +    // test_mode 1, with the request at 0 and the core held in reset so
 +    // that no run starts: tdo, the instruction and the request take the
-+    // rising edge of tck
++    // rising edge of tck. test_mode rises with tck low and falls with
++    // tck high (section 6.3).
 +    scan_ir(IR_MBIST_CTRL);
 +    scan_dr(1, 32'd0, read);
 +    @(posedge clk);
 +    rst_n <= 1'b0;
 +    scan_ir(IR_IDCODE);
++    @(negedge tck);
++    #1;
      test_mode = 1'b1;
      step(1'b1, 1'b0);  // Select-DR-Scan
      step(1'b0, 1'b0);  // Capture-DR
-@@ -196,19 +401,76 @@
+@@ -196,19 +403,121 @@
      step(1'b1, 1'b0);  // Exit1-DR
      step(1'b1, 1'b0);  // Update-DR
      step(1'b0, 1'b0);  // Run-Test/Idle
-+`ifndef NETLIST
 +    ir_to_update(IR_MBIST_CTRL);
 +    @(negedge tck);
 +    #1;
++`ifndef NETLIST
 +    expect_value("test_mode 1: instruction at the falling edge in Update-IR", dut.u_tap.ir, IR_IDCODE);
++`endif
 +    step(1'b1, 1'b0);  // Select-DR-Scan
++`ifndef NETLIST
 +    expect_value("test_mode 1: instruction after the rising edge that leaves Update-IR", dut.u_tap.ir,
 +                 IR_MBIST_CTRL);
++`endif
 +    step(1'b0, 1'b0);  // Capture-DR
 +    step(1'b0, 1'b0);  // Shift-DR
 +    step(1'b1, 1'b1);  // Exit1-DR, bit 0 = 1
 +    step(1'b1, 1'b0);  // Update-DR
 +    @(negedge tck);
 +    #1;
++`ifndef NETLIST
 +    expect_value("test_mode 1: request at the falling edge in Update-DR", {3'b0, dut.u_tap.request}, 4'd0);
++`endif
 +    step(1'b0, 1'b0);  // Run-Test/Idle
++`ifndef NETLIST
 +    expect_value("test_mode 1: request after the rising edge that leaves Update-DR",
 +                 {3'b0, dut.u_tap.request}, 4'd1);
++`endif
 +    step(1'b1, 1'b0);  // Select-DR-Scan
 +    step(1'b1, 1'b0);  // Select-IR-Scan
 +    step(1'b1, 1'b0);  // Test-Logic-Reset
 +    @(negedge tck);
 +    #1;
++`ifndef NETLIST
 +    expect_value("test_mode 1: instruction at the first falling edge in Test-Logic-Reset", dut.u_tap.ir,
 +                 IR_MBIST_CTRL);
 +    expect_value("test_mode 1: request at the first falling edge in Test-Logic-Reset",
 +                 {3'b0, dut.u_tap.request}, 4'd1);
++`endif
 +    step(1'b1, 1'b0);  // stays
++`ifndef NETLIST
 +    expect_value("test_mode 1: instruction after the first rising edge in Test-Logic-Reset", dut.u_tap.ir,
 +                 IR_IDCODE);
 +    expect_value("test_mode 1: request after the first rising edge in Test-Logic-Reset",
 +                 {3'b0, dut.u_tap.request}, 4'd0);
-+    step(1'b0, 1'b0);  // Run-Test/Idle
 +`endif
++    step(1'b0, 1'b0);  // Run-Test/Idle
      test_mode = 1'b0;
+ 
++    // The same clear at the ports. The IDCODE read shifts every bit back
++    // in, so that a TAP left on MBIST_CTRL keeps its request for the
++    // read that follows.
++    scan_dr(32, 32'd0, read, 1'b1);
++    expect_word("IDCODE after Test-Logic-Reset through tms with test_mode 1", read, IDCODE_VALUE);
++    scan_ir(IR_MBIST_CTRL);
++    scan_dr(1, 32'd0, read, 1'b1);
++    expect_value("MBIST_CTRL after Test-Logic-Reset through tms with test_mode 1", {3'b0, read[0]}, 4'd0);
++
++    // trst_n with test_mode 1 and a request of 1 loaded in test mode.
++    // test_mode stays 1 until Run-Test/Idle, so the rising edge in
++    // Test-Logic-Reset clears too, and the ports see either clear.
++    @(negedge tck);
++    #1;
++    test_mode = 1'b1;
++    scan_dr(1, 32'd1, read);
++    #10;
++    trst_n = 1'b0;
++    #1;
++`ifndef NETLIST
++    expect_value("test_mode 1: instruction 1 ns after trst_n falls", dut.u_tap.ir, IR_IDCODE);
++    expect_value("test_mode 1: request 1 ns after trst_n falls", {3'b0, dut.u_tap.request}, 4'd0);
++`endif
++    repeat (2) @(posedge tck);
++    @(negedge tck);
++    trst_n <= 1'b1;
++    step(1'b0, 1'b0);  // Run-Test/Idle
++    test_mode = 1'b0;
++    scan_dr(32, 32'd0, read, 1'b1);
++    expect_word("IDCODE after trst_n with test_mode 1", read, IDCODE_VALUE);
++    scan_ir(IR_MBIST_CTRL);
++    scan_dr(1, 32'd0, read, 1'b1);
++    expect_value("MBIST_CTRL after trst_n with test_mode 1", {3'b0, read[0]}, 4'd0);
++
 +    @(posedge clk);
 +    rst_n <= 1'b1;
 +    wait_ready("s_axis_tready after test_mode 1");
@@ -815,7 +862,7 @@
 +    step(1'b0, 1'b0);  // Run-Test/Idle
 +    scan_dr(32, 32'd0, read);
 +    expect_word("IDCODE after Test-Logic-Reset through tms from BYPASS", read, IDCODE_VALUE);
- 
++
      // trst_n: instruction and request cleared at once, between edges
 -    load_ctrl_to_update_ir();
 -    step(1'b0, 1'b0);  // Run-Test/Idle, MBIST_CTRL
