@@ -225,6 +225,14 @@ build   = "make eco3-sources && patch -p1 -s -d build/eco3/src < eco/tap_update/
 command = "make eco3-tap-check"
 says    = "FAIL tap: MBIST_CTRL after trst_n with test_mode 1: 0001, expected 0000"
 
+# The clock mux's inputs swapped, so that a change of test_mode at the
+# stated tck level is a rising edge of the moved flops' clock
+[[fault]]
+name    = "clock_mux_swapped"
+build   = "make eco3-sources && patch -p1 -s -d build/eco3/src < eco/tap_update/faults/clock_mux_swapped.patch"
+command = "make eco3-tap-check"
+says    = "FAIL tap: test_mode case 6: 1 to 0 with tck high in Update-DR with bit 1: instruction 1000, request 1, 1 rising edges, expected 1000, 0, 0"
+
 # One moved flop left on its tck leaf in the ECO's connections
 [[fault]]
 name  = "flop_left_on_tck"

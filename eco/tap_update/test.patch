@@ -388,7 +388,7 @@
  
  `timescale 1ns/1ps
  
-@@ -42,20 +39,41 @@
+@@ -42,20 +39,47 @@
    int          errors = 0;
    int          checks = 0;
    int          edges = 0;
@@ -435,10 +435,16 @@
 +    edges <= edges + 1;
 +    clk_rise_time = $realtime;
 +  end
++
++  // Rising edges of the moved flops' clock
++  int clock_rises = 0;
++`ifndef NETLIST
++  always @(posedge dut.u_tap.tck_out) clock_rises++;
++`endif
  
    task automatic expect_value(input string name, input logic [3:0] got, input logic [3:0] want);
      checks++;
-@@ -67,6 +85,16 @@
+@@ -67,6 +91,16 @@
      end
    endtask
  
@@ -455,7 +461,7 @@
    // One TAP step: tms and tdi change at the falling edge, as a tester
    // drives them (at once where tck is already low), and the step ends
    // 1 ns after the rising edge.
-@@ -80,23 +108,95 @@
+@@ -80,23 +114,225 @@
      #1;
    endtask
  
@@ -478,10 +484,8 @@
 +    end
      step(1'b1, 1'b0);  // Update-IR
 -    @(negedge tck);
--    #1;
-   endtask
- 
--  int k;
++  endtask
++
 +  task automatic scan_ir(input logic [3:0] code);
 +    ir_to_update(code);
 +    step(1'b0, 1'b0);  // Run-Test/Idle
@@ -558,10 +562,141 @@
 +  bit          early;
 +  logic [31:0] read;
 +  logic [12:0] status;
++
++  // ============================================================
++  //  test_mode changes
++  // ============================================================
++
++  // Instruction and request that the TAP must hold, and the case number
++  logic [3:0]  ir_now;
++  logic        request_now;
++  int          rule_case = 0;
++
++  // A change of test_mode to the level of tck is a rising edge of the
++  // moved flops' clock (section 6.3). The check is made 1 ns later.
++  task automatic change_test_mode(input logic value, input string where);
++    int    rises;
++    string name;
++    rises = clock_rises;
++    name  = $sformatf("test_mode case %0d: %0d to %0d with tck %s %s", rule_case, !value, value,
++                      tck ? "high" : "low", where);
++    test_mode = value;
+     #1;
++`ifndef NETLIST
++    checks++;
++    if (dut.u_tap.ir !== ir_now || dut.u_tap.request !== request_now
++        || clock_rises - rises != (value === tck)) begin
++      errors++;
++      $display("FAIL tap: %s: instruction %b, request %b, %0d rising edges, expected %b, %b, %0d", name,
++               dut.u_tap.ir, dut.u_tap.request, clock_rises - rises, ir_now, request_now, value === tck);
++    end else begin
++      $display("PASS tap: %s: instruction %b, request %b, %0d rising edges", name, ir_now, request_now,
++               clock_rises - rises);
++    end
++`endif
+   endtask
+ 
+-  int k;
++  // Watches edges C + 1 to C + 6 from the present cycle C and gives the
++  // first n with s_axis_tready 0 after it, 0 for none, or 15 where tck
++  // moved meanwhile
++  task automatic grant_edge(output int first);
++    logic level;
++    level = tck;
++    first = 0;
++    for (int n = 1; n <= 6; n++) begin
++      @(posedge clk);
++      #1;
++      if (tck !== level)
++        first = 15;
++      else if (first == 0 && s_axis_tready !== 1'b1)
++        first = n;
++    end
++  endtask
++
++  // From Run-Test/Idle, the TAP goes to Update-IR or Update-DR with
++  // value and test_mode at mode, and tck is held at level there while
++  // test_mode changes. The update is pending unless the falling edge has
++  // loaded it (test_mode 0, tck low). A change to the level of tck loads
++  // it at once, and a request of 1 so loaded is granted at C + 4 with tck
++  // still held.
++  task automatic rule_run(input bit on_dr, input logic mode, input logic level, input logic [3:0] value);
++    string where;
++    bit    loaded;
++    int    first;
++
++    rule_case++;
++    where = on_dr ? $sformatf("in Update-DR with bit %b", value[0]) : $sformatf("in Update-IR with %b", value);
++    if (mode) begin
++      @(negedge tck);
++      #1;
++      change_test_mode(1'b1, "in Run-Test/Idle");
++    end
++    if (on_dr) begin
++      step(1'b1, 1'b0);      // Select-DR-Scan
++      step(1'b0, 1'b0);      // Capture-DR
++      step(1'b0, 1'b0);      // Shift-DR
++      step(1'b1, value[0]);  // Exit1-DR
++      step(1'b1, 1'b0);      // Update-DR
++    end else begin
++      ir_to_update(value);
++    end
++    if (!level) begin
++      @(negedge tck);
++      #1;
++    end
++    tck_held = hold_clear_of_clk();
++    @(posedge clk);
++    #3.0;
++    c = edges;
++
++    loaded = !(mode && level);
++    if (loaded && on_dr)
++      request_now = value[0];
++    else if (loaded)
++      ir_now = value;
++    change_test_mode(!mode, where);
++
++    // Back to test_mode 0 with tck high. After 0 to 1 with tck high the
++    // return waits two clk edges, so that a load at the return instead
++    // of the change would move the grant.
++    if (!mode && level) begin
++      fork
++        if (on_dr)
++          grant_edge(first);
++        begin
++          repeat (2) @(posedge clk);
++          #3.0;
++          change_test_mode(1'b0, {where, ", back"});
++        end
++      join
++    end else if (on_dr && value[0]) begin
++      grant_edge(first);
++    end
++    if (on_dr && value[0])
++      expect_value($sformatf("test_mode case %0d: first edge C + n with s_axis_tready 0, tck held %s (0 for none)",
++                             rule_case, level ? "high" : "low"), 4'(first), loaded ? 4'd4 : 4'd0);
++
++    step(1'b0, 1'b0);  // Run-Test/Idle
++    if (!loaded && on_dr)
++      request_now = value[0];
++    else if (!loaded)
++      ir_now = value;
++    if (!mode && !level)
++      change_test_mode(1'b0, "in Run-Test/Idle");
++
++    // A request of 1 starts a run, which ends before the next case
++    if (on_dr && value[0]) begin
++      repeat (10) @(posedge clk);
++      wait_run(low);
++      scan_dr(1, 32'd0, read);
++      request_now = 1'b0;
++    end
++  endtask
  
    initial begin
      rst_n = 1'b0;
-@@ -110,64 +210,162 @@
+@@ -110,64 +346,162 @@
      @(posedge clk);
      rst_n <= 1'b1;
      step(1'b0, 1'b0);  // Run-Test/Idle
@@ -699,9 +834,9 @@
      k = edges;
 -    $display("INFO tap: rst_n released in cycle K = %0d", k);
 +    $display("INFO tap: rst_n released in cycle K = %0d, request 0", k);
-+    for (int n = 1; n <= 7; n++) begin
-+      @(posedge clk);
-+      #1;
+     for (int n = 1; n <= 7; n++) begin
+       @(posedge clk);
+       #1;
 +`ifndef NETLIST
 +      expect_value($sformatf("request 0: mbist_request after edge K + %0d", n), {3'b0, dut.mbist_request}, 4'd0);
 +      expect_value($sformatf("request 0: grant after edge K + %0d", n),
@@ -723,9 +858,9 @@
 +    rst_n = 1'b1;
 +    k = edges;
 +    $display("INFO tap: rst_n released in cycle K = %0d, request 1", k);
-     for (int n = 1; n <= 7; n++) begin
-       @(posedge clk);
-       #1;
++    for (int n = 1; n <= 7; n++) begin
++      @(posedge clk);
++      #1;
 +`ifndef NETLIST
        expect_value($sformatf("core reset released after edge K + %0d", n), {3'b0, dut.core_rst_n},
                     (n >= 2) ? 4'd1 : 4'd0);
@@ -748,7 +883,7 @@
      step(1'b1, 1'b0);  // Select-DR-Scan
      step(1'b0, 1'b0);  // Capture-DR
      step(1'b0, 1'b0);  // Shift-DR
-@@ -182,8 +380,17 @@
+@@ -182,8 +516,17 @@
      step(1'b1, 1'b0);  // Update-DR
      step(1'b0, 1'b0);  // Run-Test/Idle
  
@@ -768,7 +903,7 @@
      test_mode = 1'b1;
      step(1'b1, 1'b0);  // Select-DR-Scan
      step(1'b0, 1'b0);  // Capture-DR
-@@ -196,19 +403,121 @@
+@@ -196,19 +539,153 @@
      step(1'b1, 1'b0);  // Exit1-DR
      step(1'b1, 1'b0);  // Update-DR
      step(1'b0, 1'b0);  // Run-Test/Idle
@@ -889,6 +1024,38 @@
 +    scan_ir(IR_MBIST_CTRL);
 +    scan_dr(1, 32'd0, read);
 +    expect_value("MBIST_CTRL after trst_n", {3'b0, read[0]}, 4'd0);
++
++    // test_mode changes with an update pending (section 6.3): 1 to 0
++    // with tck high and 0 to 1 with tck low leave the instruction and the
++    // request as they were, and the other two load them at once. The
++    // run of the request written before trst_n ends first.
++    wait_run(low);
++    ir_now      = IR_MBIST_CTRL;
++    request_now = 1'b0;
++    rule_run(1'b0, 1'b0, 1'b1, IR_MBIST_STATUS);
++    rule_run(1'b0, 1'b1, 1'b1, IR_MBIST_CTRL);
++    rule_run(1'b0, 1'b1, 1'b0, IR_MBIST_STATUS);
++    rule_run(1'b0, 1'b0, 1'b0, IR_MBIST_CTRL);
++    rule_run(1'b1, 1'b0, 1'b1, 4'd1);
++    rule_run(1'b1, 1'b1, 1'b1, 4'd1);
++    rule_run(1'b1, 1'b1, 1'b0, 4'd1);
++    rule_run(1'b1, 1'b0, 1'b0, 4'd0);
++
++    // With trst_n low both levels are allowed: the rising edges reach the
++    // moved flops, and the reset holds them
++    rule_case++;
++    tck_held = 4;
++    #10;
++    trst_n = 1'b0;
++    ir_now = IR_IDCODE;
++    #10;
++    change_test_mode(1'b1, "and trst_n low");
++    @(negedge tck);
++    tck_held = 2;
++    #10;
++    change_test_mode(1'b0, "and trst_n low");
++    trst_n = 1'b1;
++    step(1'b0, 1'b0);  // Run-Test/Idle
  
      if (errors == 0) begin
        $display("TAP CHECK PASS: %0d checks", checks);
