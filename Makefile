@@ -386,6 +386,26 @@ chain-crossings:
 	    grep -q "^PASS chain-crossings" $$log || status=1; \
 	done; exit $$status
 
+# Scan flops that can capture an unknown in a capture cycle, traced on
+# the routed netlist with the ports below held and every scan cell's
+# output free. Each unknown source must stand in the table with the
+# plan section that names it, and the bank capture registers fed by a
+# memory must number the 384 of the plan, section 7.1. The target
+# builds nothing.
+CAPTURE_NETLIST  ?= $(FLOW_DIR)/final.v
+CAPTURE_HELD      = test_mode=1 scan_en=0
+CAPTURE_SOURCES   = scripts/capture_mask_sources.txt
+CAPTURE_REGISTERS = g_bank\[[0-9]+\]\.u_bank\.rd_data\[
+CAPTURE_BANK_BITS = 384
+
+.PHONY: capture-mask
+
+capture-mask:
+	@python3 scripts/capture_mask.py --netlist $(CAPTURE_NETLIST) --chains $(HANDOFF_DIR)/test/$(DESIGN_TOP)_scan_chains.txt \
+	    --liberty $(CELL_LIB_SLOW) --memory $(SRAM_LIB_SLOW) --sources $(CAPTURE_SOURCES) --held $(CAPTURE_HELD) \
+	    --bank-registers '$(CAPTURE_REGISTERS)' --bank-bits $(CAPTURE_BANK_BITS) \
+	    --out $(HANDOFF_DIR)/test/$(DESIGN_TOP)_capture_mask.txt
+
 # The core reset from the synchronizer's second stage, timed at the
 # slow corner in func: buffer depth, worst slew and the delay to the
 # farthest reset pin, which must stay within the limit below.

@@ -218,7 +218,7 @@ ECO3_OVERRIDES = FLOW_DIR=$(ECO3_FLOW) NETLIST=$(ECO3_FLOW)/final.v ROUTED_DEF=$
 ECO3_TAP_CHECKS         ?= 109
 ECO3_TAP_NETLIST_CHECKS ?= 35
 
-ECO3_TARGETS = $(addprefix eco3-,$(SIGNOFF_CHECKS) spare-table tap-check tap-check-netlist)
+ECO3_TARGETS = $(addprefix eco3-,$(SIGNOFF_CHECKS) spare-table tap-check tap-check-netlist capture-mask)
 
 # Checks of the ECO alone, after the release's list in make signoff
 ECO3_CHECKS  = tap-check tap-check-netlist compare-abstract compare-scan-view gds-layers
