@@ -222,3 +222,12 @@ name    = "base_layer_changed"
 build   = "python3 eco/tap_update/faults/change_base_layer.py"
 command = "make eco3-gds-layers"
 says    = "FAIL gds-layers: base layers changed: Activ.drawing"
+
+# A flop's data input taken from an undriven net, an unknown source
+# that the capture mask's table does not name
+[[fault]]
+name    = "undriven_capture"
+build   = "python3 eco/tap_update/faults/undriven_capture.py"
+command = "make eco3-capture-mask"
+says    = "FAIL capture-mask: source undriven fault_floating is not in scripts/capture_mask_sources.txt"
+needs   = ["build/eco3/flow/final.v"]
