@@ -390,8 +390,8 @@ chain-crossings:
 # the routed netlist with the ports below held and every scan cell's
 # output free. Each unknown source must stand in the table with the
 # plan section that names it, and the bank capture registers fed by a
-# memory must number the 384 of the plan, section 7.1. The target
-# builds nothing.
+# memory must number 384, 12 x 32 bits (Gapan-DLU Design Plan,
+# sections 7.1 and 8.7). The target builds nothing.
 CAPTURE_NETLIST  ?= $(FLOW_DIR)/final.v
 CAPTURE_HELD      = test_mode=1 scan_en=0
 CAPTURE_SOURCES   = scripts/capture_mask_sources.txt
