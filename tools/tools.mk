@@ -76,3 +76,24 @@ tools-present:
 # Four-state netlist simulation with the kit's cell models and no
 # timing. Each check appends its own file list, which names the top.
 NETLIST_SIM = poppy sim -nospecify --threads 2 --build-threads 2 --seed $(NETCHECK_SEED) -f
+
+# --------------------------------------------------------------
+#  Scan patterns with delays
+# --------------------------------------------------------------
+
+# A zero-delay run of the netlist, and a run with one corner's SDF on
+# the bench's instance dut, the cell models' timing checks with their
+# negative limits and with notifiers that set a flop unknown, the
+# wires to the output ports, and every violation in a report. The
+# check fills in {mtm}, {sdf} and {violations} and appends the run's
+# file list.
+PATTERN_SIM_ZERO  = poppy sim -nospecify --threads 4 --build-threads 4 --seed 1 -f
+PATTERN_SIM_TIMED = poppy sim +neg_tchk -tchk_xgen -sdf_port_wires --threads 4 --build-threads 4 --seed 1 \
+                    -sdf_mtm {mtm} -sdf dlu_pattern_tb.dut={sdf} -tchk_report {violations} -f
+
+# Log lines that the check reads: the SDF summary (cells matched,
+# cells in the file, not found, of another type, parse errors), the
+# violation count, and the report's column of each miss in ps
+PATTERN_SDF_LINE       = ^\[sdf\] .* cells ([0-9]+)/([0-9]+) matched \(([0-9]+) not found, ([0-9]+) CELLTYPE mismatch\).* parse errors ([0-9]+)
+PATTERN_VIOLATION_LINE = ^\[tchk\] timing checks .*: ([0-9]+) violation
+PATTERN_MARGIN_COLUMN  = short_by
