@@ -654,5 +654,8 @@ runs/layout.png: $(FLOW_DIR)/final.gds scripts/layout_picture.py
 #  Release 3.1
 # ==============================================================
 
+# SDF views and the timed scan patterns
+include tests/patterns/patterns.mk
+
 # The metal-only ECO on release 3.0, its checks and views
 include eco/tap_update/eco.mk
