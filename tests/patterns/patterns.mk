@@ -26,8 +26,51 @@ sdf-views:
 	done
 
 # --------------------------------------------------------------
+#  Scan patterns with delays
+# --------------------------------------------------------------
+
+CAPTURE_MASK          ?= $(HANDOFF_DIR)/test/$(DESIGN_TOP)_capture_mask.txt
+PATTERN_DIR           ?= $(FLOW_DIR)/patterns
+PATTERN_COUNT         ?= 12
+PATTERN_SEED          ?= 1
+PATTERN_CORNERS       ?= $(SDF_CORNERS)
+PATTERN_TIMEOUT       ?= 3600
+# ns after the capture edge of the first pattern at which scan_en
+# rises, in place of the tester's sequence; empty for the sequence
+SCAN_EN_AFTER_CAPTURE ?=
+
+# The launch pulse would load the memories' unknown output into the
+# bank capture registers where the scanned read flag is 1, and the
+# capture pulse would carry it on into their loads. The read flags
+# are loaded 0, so that it stays in the registers that the mask names.
+PATTERN_FILL_ZERO       = g_bank*.u_bank.read_pending*
+PATTERN_FILL_ZERO_COUNT = 12
+
+.PHONY: pattern-sim eco3-pattern-sim
+
+# The crossing endpoints come from the shift constraints as the timer
+# loads them. The target builds no stage.
+pattern-sim:
+	@mkdir -p $(PATTERN_DIR)
+	@ENDPOINT_NETLIST=$(NETLIST) ENDPOINT_OUT=$(PATTERN_DIR)/crossing_endpoints.txt \
+	    $(LAYOUT) -log $(PATTERN_DIR)/crossing_endpoints.log scripts/crossing_endpoints.tcl > /dev/null \
+	    || { grep -hE "^(FAIL|\[ERROR)" $(PATTERN_DIR)/crossing_endpoints.log; \
+	         echo "FAIL pattern-sim: no crossing endpoints"; exit 1; }
+	@python3 tests/patterns/pattern_sim.py --netlist $(NETLIST) --chains $(HANDOFF_DIR)/test/$(DESIGN_TOP)_scan_chains.txt \
+	    --mask $(CAPTURE_MASK) --endpoints $(PATTERN_DIR)/crossing_endpoints.txt --bench tests/patterns/dlu_pattern_tb.sv \
+	    --cell-models $(CELL_MODELS) --sram-models $(SRAM_MODELS) \
+	    $(foreach corner,$(PATTERN_CORNERS),--sdf $(corner)=$(SDF_DIR)/$(DESIGN_TOP)_$(corner).sdf) \
+	    --patterns $(PATTERN_COUNT) --seed $(PATTERN_SEED) --timeout $(PATTERN_TIMEOUT) \
+	    --fill-zero '$(PATTERN_FILL_ZERO)' --fill-zero-count $(PATTERN_FILL_ZERO_COUNT) \
+	    $(if $(SCAN_EN_AFTER_CAPTURE),--scan-en-after-capture $(SCAN_EN_AFTER_CAPTURE)) \
+	    --zero-delay "$(PATTERN_SIM_ZERO)" --timed "$(PATTERN_SIM_TIMED)" \
+	    --sdf-line '$(PATTERN_SDF_LINE)' --violation-line '$(PATTERN_VIOLATION_LINE)' \
+	    --margin-column $(PATTERN_MARGIN_COLUMN) --out $(PATTERN_DIR) > $(PATTERN_DIR)/report.txt; \
+	    status=$$?; cat $(PATTERN_DIR)/report.txt; exit $$status
+
+# --------------------------------------------------------------
 #  Release 3.1
 # --------------------------------------------------------------
 
-eco3-sdf-views: eco3-%:
+eco3-sdf-views eco3-pattern-sim: eco3-%:
 	@$(MAKE) --no-print-directory $* $(ECO3_OVERRIDES)
