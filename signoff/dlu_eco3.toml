@@ -222,3 +222,31 @@ name    = "base_layer_changed"
 build   = "python3 eco/tap_update/faults/change_base_layer.py"
 command = "make eco3-gds-layers"
 says    = "FAIL gds-layers: base layers changed: Activ.drawing"
+
+# scan_en rises 0.05 ns after the first capture edge of the timed
+# scan patterns, within that edge's hold window
+[[fault]]
+name    = "scan_en_in_capture_hold"
+build   = "sed -i 's/^SCAN_EN_AFTER_CAPTURE ?=$/SCAN_EN_AFTER_CAPTURE ?= 0.05/' tests/patterns/patterns.mk && grep -q '?= 0.05$' tests/patterns/patterns.mk"
+command = "make eco3-pattern-sim THREADS=4 PATTERN_COUNT=3"
+says    = "FAIL pattern-sim: slow_1p08V_125C timing-check violations"
+needs   = ["build/eco3/flow/final.v", "build/eco3/handoff/sdf/dlu_slow_1p08V_125C.sdf",
+           "build/eco3/handoff/sdf/dlu_fast_1p32V_m40C.sdf"]
+
+# The scan link from u_tap.dr[21] into u_tap.ir[1], whose clock comes
+# later through the ECO's trunk, without delay in the fast SDF view
+[[fault]]
+name    = "scan_link_without_delay"
+build   = "python3 tests/patterns/faults/cut_scan_link.py --netlist build/eco3/flow/final.v --sdf build/eco3/handoff/sdf/dlu_fast_1p32V_m40C.sdf --flop 'u_tap.ir[1]$_DFFE_PN0P_'"
+command = "make eco3-pattern-sim THREADS=4 PATTERN_COUNT=3 PATTERN_CORNERS=fast_1p32V_m40C"
+says    = "FAIL pattern-sim: fast_1p32V_m40C mismatches"
+needs   = ["build/eco3/flow/final.v", "build/eco3/handoff/sdf/dlu_fast_1p32V_m40C.sdf"]
+
+# Bank 0's rd_data[0] left out of the capture mask
+[[fault]]
+name    = "capture_mask_short"
+build   = "grep -q ' g_bank.0..u_bank.rd_data.0.._DFF_P_ ' build/eco3/handoff/test/dlu_capture_mask.txt && sed -i '/ g_bank.0..u_bank.rd_data.0.._DFF_P_ /d' build/eco3/handoff/test/dlu_capture_mask.txt"
+command = "make eco3-pattern-sim THREADS=4 PATTERN_COUNT=3"
+says    = "FAIL pattern-sim: slow_1p08V_125C unknown bits outside the mask"
+needs   = ["build/eco3/flow/final.v", "build/eco3/handoff/sdf/dlu_slow_1p08V_125C.sdf",
+           "build/eco3/handoff/sdf/dlu_fast_1p32V_m40C.sdf"]
