@@ -267,17 +267,18 @@ ECO3_TARGETS = $(addprefix eco3-,$(SIGNOFF_CHECKS) spare-table tap-check tap-che
 
 # Checks of the ECO alone, after the release's list in make signoff
 ECO3_CHECKS  = tap-check tap-check-netlist compare-abstract compare-scan-view gds-layers release31-views release31-layout \
-               capture-mask
+               capture-mask pattern-sim
 
 .PHONY: $(ECO3_TARGETS) eco3-handoff eco3-compare-abstract eco3-compare-scan-view eco3-picture
 
 $(ECO3_TARGETS): eco3-%: eco3-sources
 	@$(MAKE) --no-print-directory $* $(ECO3_OVERRIDES)
 
-# Release 3.2 adds the capture mask to release 3.1's views
+# Release 3.2 adds the SDF views and the capture mask to release 3.1's
+# views
 eco3-handoff: eco3-sources $(ECO3_FLOW)/final.gds
 	@$(MAKE) --no-print-directory handoff-views $(ECO3_OVERRIDES)
-	@$(MAKE) --no-print-directory capture-mask $(ECO3_OVERRIDES)
+	@$(MAKE) --no-print-directory sdf-views capture-mask $(ECO3_OVERRIDES)
 
 eco3-check-routed eco3-hold-area eco3-clock-report: $(ECO3_FLOW)/final.gds
 

@@ -99,20 +99,16 @@ module dlu_pattern_tb;
   //  Capture
   // ----------------------------------------------------------
 
-  // A launch and a capture pulse of one domain, one capture period
-  // apart. scan_en changes with every clock low, at least 20 ns before
-  // the next rising edge, and scan_out is strobed only after a whole
-  // shift cycle of steady scan_en.
+  // One cycle of the domain's capture waveform: a single pulse, high
+  // for half the capture period. scan_en falls with every clock low, a
+  // whole shift cycle before the pulse, and scan_out is strobed only
+  // after a whole shift cycle of steady scan_en.
   task automatic capture(int domain, bit early_enable);
     real period;
     period = CAPTURE_PERIOD[domain];
     #(2.0 * SKEW_LIMIT);
     scan_en = 1'b0;
-    #(HALF);
-    clocks[domain] = 1'b1;
-    #(period / 2.0);
-    clocks[domain] = 1'b0;
-    #(period / 2.0);
+    #(SHIFT_PERIOD);
     clocks[domain] = 1'b1;
     if (early_enable) begin
       #(scan_en_after_capture);

@@ -6,7 +6,6 @@
 import argparse
 import collections
 import concurrent.futures
-import fnmatch
 import os
 import random
 import re
@@ -26,8 +25,6 @@ parser.add_argument("--sdf", action="append", default=[], metavar="CORNER=FILE")
 parser.add_argument("--out", required=True)
 parser.add_argument("--patterns", type=int, required=True)
 parser.add_argument("--seed", type=int, default=1)
-parser.add_argument("--fill-zero", default="", metavar="GLOB")
-parser.add_argument("--fill-zero-count", type=int, default=0)
 parser.add_argument("--scan-en-after-capture", default="")
 parser.add_argument("--timeout", type=int, default=3600)
 parser.add_argument("--zero-delay", required=True, help="simulator command; the file list is appended")
@@ -239,21 +236,13 @@ for corner, path in corners:
 #  Patterns
 # --------------------------------------------------------------
 
-# Every chain gets a random fill, except the flops that --fill-zero
-# names, and each pattern captures one domain with one skew setting,
-# so that twelve patterns take every pair once.
-zero_fill = [(index, number + 1) for index, chain in enumerate(chains)
-             for number, name in enumerate(chain["flops"]) if args.fill_zero and fnmatch.fnmatchcase(name, args.fill_zero)]
-if args.fill_zero and len(zero_fill) != args.fill_zero_count:
-    verdict(False, f"{len(zero_fill)} flops match {args.fill_zero}, {args.fill_zero_count} expected")
-
+# Every chain gets a random fill, and each pattern captures one domain
+# with one skew setting, so that twelve patterns take every pair once.
 generator = random.Random(args.seed)
 schedule = [(pattern % len(DOMAINS), pattern % len(SKEWS)) for pattern in range(args.patterns)]
 loads = []
 for pattern in range(args.patterns):
     load = [generator.getrandbits(CHAINS) for _ in range(cycles)]
-    for chain, flop in zero_fill:
-        load[cycles - flop] &= ~(1 << chain)
     loads.append(load)
 
 load_path = os.path.join(args.out, "load.txt")
@@ -387,12 +376,16 @@ problems += [f"zero delay: {problem}" for problem in zero["problems"]]
 # domain whose pulses reach no flop is seen
 changed = collections.Counter()
 zero_unknown = 0
+masked_unknown = 0
 for (pattern, cycle), bits in zero["unload"].items():
     for chain in range(CHAINS):
         flop = chains[chain]["length"] - cycle
-        if flop < 1 or (chain, flop) in mask:
+        if flop < 1:
             continue
         bit = bits[CHAINS - 1 - chain]
+        if (chain, flop) in mask:
+            masked_unknown += bit not in "01"
+            continue
         if bit not in "01":
             zero_unknown += 1
         elif bit != loaded_bit(pattern, chain, flop):
@@ -455,11 +448,10 @@ print(f"pattern-sim: skew settings {', '.join(f'{index} {text}' for index, text 
 print(f"pattern-sim: mask of {len(mask)} flops from {args.mask}")
 print(f"pattern-sim: {len(endpoints)} crossing endpoints with D checks only at SCE 0, "
       + ", ".join(f"{name} {count}" for name, count in sorted(per_collection.items())))
-if zero_fill:
-    print(f"pattern-sim: {len(zero_fill)} flops loaded 0 ({args.fill_zero})")
 print("pattern-sim: unmasked bits changed by the captures in the zero-delay run, "
       + ", ".join(f"{domain} {changed[domain]}" for domain in DOMAINS)
       + f", {zero_unknown} unknown, {zero['seconds']:.0f} s")
+print(f"pattern-sim: masked bits unknown in the zero-delay run, {masked_unknown}")
 if args.scan_en_after_capture:
     print(f"pattern-sim: scan_en rises {args.scan_en_after_capture} ns after the capture edge of pattern 0")
 print()

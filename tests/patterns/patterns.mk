@@ -39,13 +39,6 @@ PATTERN_TIMEOUT       ?= 3600
 # rises, in place of the tester's sequence; empty for the sequence
 SCAN_EN_AFTER_CAPTURE ?=
 
-# The launch pulse would load the memories' unknown output into the
-# bank capture registers where the scanned read flag is 1, and the
-# capture pulse would carry it on into their loads. The read flags
-# are loaded 0, so that it stays in the registers that the mask names.
-PATTERN_FILL_ZERO       = g_bank*.u_bank.read_pending*
-PATTERN_FILL_ZERO_COUNT = 12
-
 .PHONY: pattern-sim eco3-pattern-sim
 
 # The crossing endpoints come from the shift constraints as the timer
@@ -61,7 +54,6 @@ pattern-sim:
 	    --cell-models $(CELL_MODELS) --sram-models $(SRAM_MODELS) \
 	    $(foreach corner,$(PATTERN_CORNERS),--sdf $(corner)=$(SDF_DIR)/$(DESIGN_TOP)_$(corner).sdf) \
 	    --patterns $(PATTERN_COUNT) --seed $(PATTERN_SEED) --timeout $(PATTERN_TIMEOUT) \
-	    --fill-zero '$(PATTERN_FILL_ZERO)' --fill-zero-count $(PATTERN_FILL_ZERO_COUNT) \
 	    $(if $(SCAN_EN_AFTER_CAPTURE),--scan-en-after-capture $(SCAN_EN_AFTER_CAPTURE)) \
 	    --zero-delay "$(PATTERN_SIM_ZERO)" --timed "$(PATTERN_SIM_TIMED)" \
 	    --sdf-line '$(PATTERN_SDF_LINE)' --violation-line '$(PATTERN_VIOLATION_LINE)' \
