@@ -216,6 +216,12 @@ name  = "mbist_grant_late"
 patch = "tests/cases/faults/mbist_grant_late.patch"
 fails = "bench"
 
+# The newest complete result in the queue aborted at the grant
+[[fault]]
+name  = "abort_kept_result"
+patch = "tests/cases/faults/abort_kept_result.patch"
+fails = "bench"
+
 [[fault]]
 name    = "gates_on_test_mode"
 build   = "python3 tests/cases/faults/gates_on_test_mode.py"

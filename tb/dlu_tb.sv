@@ -407,6 +407,7 @@ module dlu_tb;
       result_copy_log.push_back(-1);
     end else begin
       last_config_used = matched;
+      result_learn(entry, cycle);
       check_config(entry, (match_count == 1 && copy < 0) ? -1 : copy, data);
       if (match_count == 1) begin
         config_taken[matched] = 1;
@@ -606,6 +607,8 @@ module dlu_tb;
     end
 
     restart = (&reading) && (reads_before == '0);
+    if (restart)
+      queue_sweep_seen(sram_access_pkg::read_address[0][7:4]);
     if (restart && !(sweep_open && sram_access_pkg::read_address[0][7:4] == sweep_slot)) begin
       sweep_end();
       sweep_open = 1'b1;
@@ -1815,6 +1818,128 @@ module dlu_tb;
   int         run_base;
   int         run_packets [$];
 
+  // ----------------------------------------------------------
+  //  Result queue model
+  // ----------------------------------------------------------
+
+  // At the grant every result not yet taken is judged complete, open or
+  // undecided. A sweep's start is its first read at the memory pins, and
+  // its result is complete as many cycles later as the quickest result
+  // of the same configuration took to reach the port. A detection that
+  // is not swept is complete once the sweep ahead of it has run its
+  // SWEEP_CYCLES. Within QUEUE_MARGIN cycles of either edge the model
+  // does not decide, and the queue and output register hold at most
+  // QUEUE_RESULTS results.
+  typedef enum int {QUEUE_OPEN, QUEUE_COMPLETE, QUEUE_UNDECIDED} queue_state_t;
+
+  localparam int QUEUE_MARGIN = 4;
+
+  int           header_slot;
+  int           packet_slot    [int];
+  longint       sweep_start    [int];
+  int           sweep_waiting  [$];
+  longint       result_delay   [string];
+  queue_state_t queue_state    [int];
+  int           run_complete;
+  int           run_undecided;
+
+  function automatic bit swept(int packet);
+    return !packet_length_flag[packet] && packet_data[97 * packet][15:0] != 0
+           && packet_data[97 * packet][31:16] != 0 && packet_data[97 * packet][47:32] != 0;
+  endfunction
+
+  // The configuration's value where every copy that the detection may
+  // use holds the same, else an empty string
+  function automatic string queue_key(expect_t entry);
+    string key;
+    string other;
+    key = "";
+    for (int j = entry.config_low; j <= entry.config_high; j++)
+      if (j >= last_config_used && config_taken[j] != 0) begin
+        other = $sformatf("%020h", config_history[j]);
+        if (key != "" && other != key)
+          return "";
+        key = other;
+      end
+    return key;
+  endfunction
+
+  function automatic void result_learn(expect_t entry, longint taken);
+    string key;
+    key = queue_key(entry);
+    if (key != "" && sweep_start.exists(entry.packet)
+        && (!result_delay.exists(key) || taken - sweep_start[entry.packet] < result_delay[key]))
+      result_delay[key] = taken - sweep_start[entry.packet];
+  endfunction
+
+  // A read of every bank after a cycle without reads, on the slot of the
+  // next detection to be swept
+  function automatic void queue_sweep_seen(logic [3:0] slot);
+    if (sweep_waiting.size() > 0 && packet_slot[sweep_waiting[0]] == int'(slot)) begin
+      sweep_start[sweep_waiting[0]] = cycle;
+      void'(sweep_waiting.pop_front());
+    end
+  endfunction
+
+  function automatic queue_state_t swept_state(expect_t entry);
+    longint start;
+    longint done;
+    string  key;
+    if (!sweep_start.exists(entry.packet))
+      return QUEUE_OPEN;
+    start = sweep_start[entry.packet];
+    if (run_grant <= start + SWEEP_CYCLES - QUEUE_MARGIN)
+      return QUEUE_OPEN;
+    key = queue_key(entry);
+    if (key == "" || !result_delay.exists(key))
+      return QUEUE_UNDECIDED;
+    done = start + result_delay[key] - 1;
+    if (run_grant >= done + QUEUE_MARGIN)
+      return QUEUE_COMPLETE;
+    if (run_grant <= done - QUEUE_MARGIN)
+      return QUEUE_OPEN;
+    return QUEUE_UNDECIDED;
+  endfunction
+
+  // sweep_end is the end of the latest sweep ahead, -1 for none and -2
+  // for one not started
+  function automatic queue_state_t unswept_state(int packet, longint sweep_end);
+    longint last;
+    last = packet_last_take[packet];
+    if (sweep_end == -2 || last < 0 || run_grant <= last)
+      return QUEUE_OPEN;
+    if (sweep_end >= 0 && run_grant <= sweep_end - QUEUE_MARGIN)
+      return QUEUE_OPEN;
+    if (run_grant >= sweep_end + QUEUE_MARGIN && run_grant >= last + 2 * QUEUE_MARGIN)
+      return QUEUE_COMPLETE;
+    return QUEUE_UNDECIDED;
+  endfunction
+
+  // Detections still waiting for a sweep are aborted with the store.
+  function automatic void queue_model();
+    longint       sweep_end;
+    queue_state_t state;
+    run_complete  = 0;
+    run_undecided = 0;
+    sweep_end     = -1;
+    foreach (expect_queue[k]) begin
+      int packet;
+      packet = expect_queue[k].packet;
+      if (k >= QUEUE_RESULTS)
+        state = QUEUE_OPEN;
+      else if (swept(packet))
+        state = swept_state(expect_queue[k]);
+      else
+        state = unswept_state(packet, sweep_end);
+      if (swept(packet))
+        sweep_end = sweep_start.exists(packet) ? sweep_start[packet] + SWEEP_CYCLES : -2;
+      queue_state[packet] = state;
+      run_complete  += (state == QUEUE_COMPLETE);
+      run_undecided += (state == QUEUE_UNDECIDED);
+    end
+    sweep_waiting.delete();
+  endfunction
+
   function automatic longint cycle_at(realtime moment);
     return cycle + longint'($floor((moment - edge_time) / clk_edge_period));
   endfunction
@@ -1874,6 +1999,8 @@ module dlu_tb;
     bit take;
     if (rst_n !== 1'b1) begin
       port_in_packet = 1'b0;
+      header_slot    = 0;
+      sweep_waiting.delete();
       return;
     end
 
@@ -1883,6 +2010,10 @@ module dlu_tb;
       if (!port_in_packet) begin
         packet_header_take[port_packet] = cycle;
         port_beat = 0;
+        packet_slot[port_packet] = header_slot;
+        header_slot = (header_slot + 1) % 16;
+        if (swept(port_packet))
+          sweep_waiting.push_back(port_packet);
       end else begin
         port_beat++;
       end
@@ -1922,6 +2053,7 @@ module dlu_tb;
             expect_queue[k].may_abort = 1'b1;
             run_packets.push_back(expect_queue[k].packet);
           end
+          queue_model();
         end
         if (s_axis_tready === 1'b1) begin
           if (cycle == run_grant)
@@ -2034,9 +2166,15 @@ module dlu_tb;
         if (handed < run_grant + 2)
           fail($sformatf("%s: packet %0d ABORTED at cycle %0d, before the grant at %0d had acted",
                          what, packet, handed, run_grant));
+        if (queue_state[packet] == QUEUE_COMPLETE)
+          fail($sformatf("%s: packet %0d ABORTED, though its result was complete at the grant at %0d",
+                         what, packet, run_grant));
       end else begin
         if (aborted > 0)
           fail($sformatf("%s: packet %0d not ABORTED after an ABORTED one", what, packet));
+        if (queue_state[packet] == QUEUE_OPEN)
+          fail($sformatf("%s: packet %0d kept its result, which was not complete at the grant at %0d",
+                         what, packet, run_grant));
         kept++;
         if (result_ready_log[run_base + k] <= run_grant) begin
           if (result_cycle_log[run_base + k] > run_grant + kept)
@@ -2075,6 +2213,8 @@ module dlu_tb;
     $display("mbist %s: request edge in cycle %0d, grant at %0d, end at %0d, %0d of %0d ABORTED, %0d cycles %s",
              what, run_request, run_grant, run_end, aborted, count,
              run_end - ((aborted > 0) ? handed : run_request), measured);
+    $display("mbist %s: queue model at the grant, %0d of %0d complete, %0d undecided",
+             what, run_complete, count, run_undecided);
     run_judged = 1'b1;
   endtask
 
@@ -2463,6 +2603,8 @@ module dlu_tb;
     endcase
     if (kind == PHASE_FULL_STORE)
       phase_expect(what, "waiting header", packet_header_take[headers_before + 21], run_end, first);
+    if (kind == PHASE_FULL_STORE && run_undecided > 0)
+      fail($sformatf("phase %s: %0d results undecided by the queue model at the grant", what, run_undecided));
     if (kind == PHASE_RISE_IN_RUN) begin
       if (!rise_in_run)
         fail($sformatf("phase %s: the request did not rise in the run", what));
@@ -3180,6 +3322,7 @@ module dlu_tb;
     run_state            = RUN_IDLE;
     run_judged           = 1'b1;
     rise_in_run          = 1'b0;
+    header_slot          = 0;
     config_checked       = 0;
     config_unchecked     = 0;
     ring_was_reset       = 1'b0;
