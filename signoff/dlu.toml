@@ -222,6 +222,12 @@ name  = "abort_kept_result"
 patch = "tests/cases/faults/abort_kept_result.patch"
 fails = "bench"
 
+# A complete LENGTH result in the queue aborted at the grant
+[[fault]]
+name  = "abort_length_result"
+patch = "tests/cases/faults/abort_length_result.patch"
+fails = "bench"
+
 [[fault]]
 name    = "gates_on_test_mode"
 build   = "python3 tests/cases/faults/gates_on_test_mode.py"

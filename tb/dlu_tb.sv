@@ -344,7 +344,7 @@ module dlu_tb;
     end
     entry = expect_queue.pop_front();
 
-    if (entry.may_abort && aborting) begin
+    if (entry.may_abort && aborting && !queue_kept(entry.packet)) begin
       want = with_sequence(flagged(packet_data[97 * entry.packet], 1'b0, 1'b1), taken_before);
       if (with_config(data, 1'b0) !== want)
         fail($sformatf("packet %0d: expected ABORTED %016h after an earlier abort, got %016h",
@@ -1843,6 +1843,10 @@ module dlu_tb;
   int           run_complete;
   int           run_undecided;
 
+  function automatic bit queue_kept(int packet);
+    return queue_state.exists(packet) && queue_state[packet] == QUEUE_COMPLETE;
+  endfunction
+
   function automatic bit swept(int packet);
     return !packet_length_flag[packet] && packet_data[97 * packet][15:0] != 0
            && packet_data[97 * packet][31:16] != 0 && packet_data[97 * packet][47:32] != 0;
@@ -2130,10 +2134,10 @@ module dlu_tb;
   // Judges the last run once the results of the detections that it found
   // in the block have been taken. Results complete before the grant keep
   // their values, and with the sink ready they leave by the cycle after
-  // it. The others are ABORTED and leave from the second cycle after it.
-  // The run starts once the last ABORTED result is in the result queue,
-  // which is at most QUEUE_RESULTS cycles before that result is taken
-  // with the sink ready.
+  // it, or after the result ahead. The others are ABORTED and leave from
+  // the second cycle after it. The run starts once the last ABORTED
+  // result is in the result queue, which is at most QUEUE_RESULTS cycles
+  // before that result is taken with the sink ready.
   task automatic mbist_judge_body(string what);
     int      count;
     int      kept;
@@ -2170,14 +2174,15 @@ module dlu_tb;
           fail($sformatf("%s: packet %0d ABORTED, though its result was complete at the grant at %0d",
                          what, packet, run_grant));
       end else begin
-        if (aborted > 0)
+        if (aborted > 0 && queue_state[packet] != QUEUE_COMPLETE)
           fail($sformatf("%s: packet %0d not ABORTED after an ABORTED one", what, packet));
         if (queue_state[packet] == QUEUE_OPEN)
           fail($sformatf("%s: packet %0d kept its result, which was not complete at the grant at %0d",
                          what, packet, run_grant));
         kept++;
         if (result_ready_log[run_base + k] <= run_grant) begin
-          if (result_cycle_log[run_base + k] > run_grant + kept)
+          if (result_cycle_log[run_base + k] > run_grant + kept
+              && (k == 0 || result_cycle_log[run_base + k] > result_cycle_log[run_base + k - 1] + 1))
             fail($sformatf("%s: packet %0d kept its result but left at cycle %0d, the sink ready from the grant at %0d",
                            what, packet, result_cycle_log[run_base + k], run_grant));
         end else if (kept > QUEUE_RESULTS) begin
@@ -2428,8 +2433,12 @@ module dlu_tb;
   // the band of the idle phase that checks the computed cycles.
   typedef enum int {
     PHASE_IDLE, PHASE_HEADER, PHASE_STALL, PHASE_LAST, PHASE_MID_PACKET,
-    PHASE_BETWEEN, PHASE_FULL_STORE, PHASE_RISE_IN_RUN
+    PHASE_BETWEEN, PHASE_FULL_STORE, PHASE_BEHIND_SWEEP, PHASE_RISE_IN_RUN
   } phase_t;
+
+  // The grant behind a sweep falls this many cycles before the swept
+  // packet's result would reach the port, while it is in the pipeline
+  localparam int BEHIND_CYCLES = 10;
 
   task automatic phase_plan(int lead, output int waits, output longint request);
     realtime moment;
@@ -2471,17 +2480,19 @@ module dlu_tb;
     longint  headers_before;
     int      packet;
     int      next_packet;
+    longint  latency;
     beat_t   words [0:96];
 
     case (kind)
-      PHASE_IDLE:        what = "idle";
-      PHASE_HEADER:      what = $sformatf("header at R%s%0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
-      PHASE_STALL:       what = "scale-factor stall";
-      PHASE_LAST:        what = $sformatf("last beat at R%s%0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
-      PHASE_MID_PACKET:  what = "mid-packet";
-      PHASE_BETWEEN:     what = "between packets";
-      PHASE_FULL_STORE:  what = "full store";
-      default:           what = "rise in a run";
+      PHASE_IDLE:         what = "idle";
+      PHASE_HEADER:       what = $sformatf("header at R%s%0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+      PHASE_STALL:        what = "scale-factor stall";
+      PHASE_LAST:         what = $sformatf("last beat at R%s%0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+      PHASE_MID_PACKET:   what = "mid-packet";
+      PHASE_BETWEEN:      what = "between packets";
+      PHASE_FULL_STORE:   what = "full store";
+      PHASE_BEHIND_SWEEP: what = "malformed behind a sweep";
+      default:            what = "rise in a run";
     endcase
 
     mbist_request(1'b0);
@@ -2502,13 +2513,19 @@ module dlu_tb;
       while (ready_low_run < 40)
         clk_wait(1);
     end
+    if (kind == PHASE_BEHIND_SWEEP) begin
+      send_random(1, CONFIG_WORKLOAD);
+      drain(2000);
+      latency = result_cycle_log[result_cycle_log.size() - 1] - packet_last_take[packet_length_flag.size() - 1];
+    end
 
     case (kind)
-      PHASE_HEADER:     lead = 8;
-      PHASE_STALL:      lead = 16;
-      PHASE_LAST:       lead = 160;
-      PHASE_MID_PACKET: lead = 80;
-      default:          lead = 4;
+      PHASE_HEADER:       lead = 8;
+      PHASE_STALL:        lead = 16;
+      PHASE_LAST:         lead = 160;
+      PHASE_MID_PACKET:   lead = 80;
+      PHASE_BEHIND_SWEEP: lead = latency + 200;
+      default:            lead = 4;
     endcase
     phase_plan(lead, waits, request);
     first = request + 2;
@@ -2532,6 +2549,12 @@ module dlu_tb;
       PHASE_MID_PACKET: begin
         send_random(1, CONFIG_WORKLOAD);
         hold_newest(first - 60, 0);
+      end
+      PHASE_BEHIND_SWEEP: begin
+        send_random(1, CONFIG_WORKLOAD);
+        hold_newest(first + 2 - latency + BEHIND_CYCLES - 150, first + 2 - latency + BEHIND_CYCLES);
+        random_detection(words, CONFIG_WORKLOAD);
+        send_malformed(words, 1, 0);
       end
       default: ;
     endcase
@@ -2599,11 +2622,17 @@ module dlu_tb;
         phase_expect(what, "header", packet_header_take[packet], first - 60, first);
         phase_expect(what, "grant", run_grant, packet_last_take[packet] + 1, first);
       end
+      PHASE_BEHIND_SWEEP: begin
+        phase_expect(what, "grant", run_grant, first + 2, first);
+        if (queue_state[packet] != QUEUE_OPEN || queue_state[packet + 1] != QUEUE_COMPLETE)
+          fail($sformatf("phase %s: grant at %0d not between the end of packet %0d's sweep and its result",
+                         what, run_grant, packet));
+      end
       default: ;
     endcase
     if (kind == PHASE_FULL_STORE)
       phase_expect(what, "waiting header", packet_header_take[headers_before + 21], run_end, first);
-    if (kind == PHASE_FULL_STORE && run_undecided > 0)
+    if ((kind == PHASE_FULL_STORE || kind == PHASE_BEHIND_SWEEP) && run_undecided > 0)
       fail($sformatf("phase %s: %0d results undecided by the queue model at the grant", what, run_undecided));
     if (kind == PHASE_RISE_IN_RUN) begin
       if (!rise_in_run)
@@ -2621,13 +2650,22 @@ module dlu_tb;
     aborting = 1'b0;
     mbist_judge(what);
     mbist_check_status(1'b1, 12'd0, {"after phase ", what});
+
+    // LENGTH after the ABORTED result of the sweep ahead
+    if (kind == PHASE_BEHIND_SWEEP)
+      foreach (run_packets[k])
+        if (run_packets[k] == packet + 1
+            && (k == 0 || result_log[run_base + k - 1][FLAG_ABORTED] !== 1'b1
+                || result_log[run_base + k][FLAG_LENGTH] !== 1'b1 || result_log[run_base + k][FLAG_ABORTED] !== 1'b0))
+          fail($sformatf("phase %s: packet %0d gave %016h, expected LENGTH after an ABORTED result",
+                         what, packet + 1, result_log[run_base + k]));
   endtask
 
   task automatic test_mbist_phases();
-    phase_t kinds   [13] = '{PHASE_IDLE, PHASE_HEADER, PHASE_HEADER, PHASE_HEADER, PHASE_HEADER,
+    phase_t kinds   [14] = '{PHASE_IDLE, PHASE_HEADER, PHASE_HEADER, PHASE_HEADER, PHASE_HEADER,
                              PHASE_STALL, PHASE_LAST, PHASE_LAST, PHASE_LAST, PHASE_MID_PACKET,
-                             PHASE_BETWEEN, PHASE_FULL_STORE, PHASE_RISE_IN_RUN};
-    int     offsets [13] = '{0, -1, 0, 1, 2, 0, -1, 0, 1, 0, 0, 0, 0};
+                             PHASE_BETWEEN, PHASE_FULL_STORE, PHASE_BEHIND_SWEEP, PHASE_RISE_IN_RUN};
+    int     offsets [14] = '{0, -1, 0, 1, 2, 0, -1, 0, 1, 0, 0, 0, 0, 0};
     configure(CONFIG_WORKLOAD);
     tap_reset_by_tms();
     foreach (kinds[k])
