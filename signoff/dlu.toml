@@ -222,6 +222,12 @@ name  = "abort_kept_result"
 patch = "tests/cases/faults/abort_kept_result.patch"
 fails = "bench"
 
+# A scale-factor stall of 21 cycles after the header
+[[fault]]
+name  = "factor_stall_long"
+patch = "tests/cases/faults/factor_stall_long.patch"
+fails = "bench"
+
 # A complete LENGTH result in the queue aborted at the grant
 [[fault]]
 name  = "abort_length_result"

@@ -1799,6 +1799,9 @@ module dlu_tb;
   // A well-formed detection is swept in 512 cycles or more
   localparam int SWEEP_CYCLES = 512;
 
+  // Scale-factor stall after a header (interface specification 2.3)
+  localparam int STALL_CYCLES = 20;
+
   typedef enum int {RUN_IDLE, RUN_PENDING, RUN_GRANTED, RUN_ENDED} run_state_t;
 
   run_state_t run_state;
@@ -1842,6 +1845,7 @@ module dlu_tb;
   queue_state_t queue_state    [int];
   int           run_complete;
   int           run_undecided;
+  longint       stall_last     [int];
 
   function automatic bit queue_kept(int packet);
     return queue_state.exists(packet) && queue_state[packet] == QUEUE_COMPLETE;
@@ -2025,6 +2029,8 @@ module dlu_tb;
         packet_last_take[port_packet] = cycle;
       port_in_packet = (s_axis_tlast !== 1'b1);
     end
+    if (port_in_packet && s_axis_tready !== 1'b1)
+      stall_last[port_packet] = cycle;
 
     if ((run_state == RUN_PENDING || run_state == RUN_GRANTED) && cycle >= run_request
         && cycle < run_request + 8)
@@ -2481,6 +2487,7 @@ module dlu_tb;
     int      packet;
     int      next_packet;
     longint  latency;
+    longint  stall;
     beat_t   words [0:96];
 
     case (kind)
@@ -2606,8 +2613,11 @@ module dlu_tb;
       end
       PHASE_STALL: begin
         phase_expect(what, "header", packet_header_take[packet], first - 8, first);
-        if (run_ready[2] || run_ready[3])
-          fail($sformatf("phase %s: s_axis_tready %b%b at R and R+1, outside the stall", what, run_ready[2], run_ready[3]));
+        stall = stall_last.exists(packet) ? stall_last[packet] - packet_header_take[packet] : 0;
+        $display("mbist_phases %s: s_axis_tready 0 up to %0d cycles after the header", what, stall);
+        if (stall > STALL_CYCLES)
+          fail($sformatf("phase %s: s_axis_tready 0 %0d cycles after the header, beyond the scale-factor stall of %0d",
+                         what, stall, STALL_CYCLES));
         phase_expect(what, "grant", run_grant, packet_last_take[packet] + 1, first);
       end
       PHASE_LAST: begin
