@@ -222,6 +222,12 @@ name  = "abort_kept_result"
 patch = "tests/cases/faults/abort_kept_result.patch"
 fails = "bench"
 
+# A second memory BIST run from a request that rose during the first
+[[fault]]
+name  = "mbist_second_run"
+patch = "tests/cases/faults/mbist_second_run.patch"
+fails = "bench"
+
 # A scale-factor stall of 21 cycles after the header
 [[fault]]
 name  = "factor_stall_long"

@@ -336,6 +336,11 @@ module dlu_tb;
       sequence_wraps++;
     sequence_count++;
 
+    if (second_run_watch && data[FLAG_ABORTED] === 1'b1) begin
+      fail($sformatf("ABORTED result %016h after the run with a request raised in it: a second run", data));
+      second_run_watch = 1'b0;
+    end
+
     if (expect_queue.size() == 0) begin
       fail($sformatf("result %016h beyond the expected count", data));
       result_config_log.push_back(-1);
@@ -1820,6 +1825,7 @@ module dlu_tb;
   longint     run_first_low;
   int         run_base;
   int         run_packets [$];
+  bit         second_run_watch;
 
   // ----------------------------------------------------------
   //  Result queue model
@@ -1978,6 +1984,8 @@ module dlu_tb;
       else
         run_arm(cycle);
     end
+    if (!value)
+      second_run_watch = 1'b0;
     request_bit = value;
   endtask
 
@@ -1987,6 +1995,7 @@ module dlu_tb;
     run_state       = RUN_PENDING;
     run_judged      = 1'b0;
     rise_in_run     = 1'b0;
+    second_run_watch = 1'b0;
     run_request     = request_cycle;
     run_grant       = -1;
     run_end         = -1;
@@ -2001,6 +2010,7 @@ module dlu_tb;
   task automatic run_reset();
     run_state  = RUN_IDLE;
     run_judged = 1'b1;
+    second_run_watch = 1'b0;
   endtask
 
   task automatic grant_step();
@@ -2031,6 +2041,15 @@ module dlu_tb;
     end
     if (port_in_packet && s_axis_tready !== 1'b1)
       stall_last[port_packet] = cycle;
+
+    // After a run with a request raised in it, s_axis_tready falls only in
+    // a scale-factor stall or at a store that may be full.
+    if (second_run_watch && s_axis_tready !== 1'b1 && cycle - last_header_cycle > STALL_CYCLES
+        && headers_taken - results_seen < 16) begin
+      fail($sformatf("s_axis_tready 0 at cycle %0d, %0d cycles after the last header, after the run with a request raised in it: a second run",
+                     cycle, cycle - last_header_cycle));
+      second_run_watch = 1'b0;
+    end
 
     if ((run_state == RUN_PENDING || run_state == RUN_GRANTED) && cycle >= run_request
         && cycle < run_request + 8)
@@ -2072,6 +2091,7 @@ module dlu_tb;
           run_end      = cycle;
           run_end_time = edge_time + 0.3 * period_ns;
           run_state    = RUN_ENDED;
+          second_run_watch = rise_in_run;
         end
       end
       default: ;
@@ -2230,6 +2250,30 @@ module dlu_tb;
   endtask
 
 
+  // With the source idle after a run whose request rose again in it,
+  // neither s_axis_tready nor the status shows a second run.
+  localparam int SECOND_RUN_CYCLES = 300;
+
+  task automatic no_second_run(string what);
+    fork
+      begin
+        bit low;
+        low = 1'b0;
+        repeat (SECOND_RUN_CYCLES) begin
+          clk_wait(1);
+          if (s_axis_tready !== 1'b1 && !low)
+            fail($sformatf("%s: s_axis_tready %b at cycle %0d with the source idle: a second run",
+                           what, s_axis_tready, cycle));
+          low |= (s_axis_tready !== 1'b1);
+        end
+      end
+      begin
+        tap_align();
+        mbist_check_status(1'b1, 12'd0, {"after ", what, ", a second run"});
+      end
+    join
+  endtask
+
   task automatic mbist_check_status(bit done, logic [11:0] fails, string when);
     logic [12:0] status;
     mbist_status(status);
@@ -2339,14 +2383,13 @@ module dlu_tb;
     if (!rise_in_run)
       fail("the request written during the run did not rise during it");
     mbist_judge("run with a request raised in it");
+    no_second_run("the run with a request raised in it");
     request_cycle = cycle;
     send_random(4, CONFIG_WORKLOAD);
     drain(4 * 700 + 2 * MBIST_LIMIT);
     if (cycle - request_cycle > 4 * 600 + 600)
       fail($sformatf("4 detections took %0d cycles after a run: a request raised during the run started another",
                      cycle - request_cycle));
-    if (run_state != RUN_ENDED || !run_judged)
-      fail("a request raised during a run started another");
 
     // rst_n during a run stops it and clears the status.
     mbist_request(1'b0);
@@ -2647,11 +2690,7 @@ module dlu_tb;
     if (kind == PHASE_RISE_IN_RUN) begin
       if (!rise_in_run)
         fail($sformatf("phase %s: the request did not rise in the run", what));
-      repeat (100) begin
-        clk_wait(1);
-        if (s_axis_tready !== 1'b1 || run_state != RUN_ENDED)
-          fail($sformatf("phase %s: s_axis_tready %b after the run with the request still 1", what, s_axis_tready));
-      end
+      no_second_run({"phase ", what});
     end
 
     // The first packet after the run
@@ -3370,6 +3409,7 @@ module dlu_tb;
     run_state            = RUN_IDLE;
     run_judged           = 1'b1;
     rise_in_run          = 1'b0;
+    second_run_watch     = 1'b0;
     header_slot          = 0;
     config_checked       = 0;
     config_unchecked     = 0;
