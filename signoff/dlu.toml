@@ -228,6 +228,12 @@ name  = "mbist_second_run"
 patch = "tests/cases/faults/mbist_second_run.patch"
 fails = "bench"
 
+# The run started at the grant, ahead of its ABORTED results
+[[fault]]
+name  = "mbist_start_early"
+patch = "tests/cases/faults/mbist_start_early.patch"
+fails = "bench"
+
 # A scale-factor stall of 21 cycles after the header
 [[fault]]
 name  = "factor_stall_long"

@@ -2226,9 +2226,9 @@ module dlu_tb;
       if (result_ready_log[run_base + count - 1] > from)
         fail($sformatf("%s: the sink was stopped after cycle %0d, so the run's start is not known", what, from));
       measured = $sformatf("from the last ABORTED result at %0d", handed);
-      if (run_end - handed < MARCH_CYCLES)
-        fail($sformatf("%s: run ended %0d cycles after the last ABORTED result, a March C- run needs %0d",
-                       what, run_end - handed, MARCH_CYCLES));
+      if (run_end - from < MARCH_CYCLES)
+        fail($sformatf("%s: run ended %0d cycles after the last ABORTED result entered the queue, a March C- run needs %0d",
+                       what, run_end - from, MARCH_CYCLES));
       if (run_end - from > MBIST_LIMIT)
         fail($sformatf("%s: run ended %0d cycles after the last ABORTED result entered the queue, limit %0d",
                        what, run_end - from, MBIST_LIMIT));
