@@ -75,7 +75,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=mbist_phases+mbist+seq_mbist+copy_mbist",
+      "+test=mbist+mbist_phases+seq_mbist+copy_mbist",
       "+test=mbist_fault +fault_memory=g_bank[7].u_bank +fault_index=7",
       "+test=stalls",
       "+test=edges",

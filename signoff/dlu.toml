@@ -240,6 +240,12 @@ name  = "factor_stall_long"
 patch = "tests/cases/faults/factor_stall_long.patch"
 fails = "bench"
 
+# A header taken at a full store between the request and the grant
+[[fault]]
+name  = "header_at_full_store"
+patch = "tests/cases/faults/header_at_full_store.patch"
+fails = "bench"
+
 # A complete LENGTH result in the queue aborted at the grant
 [[fault]]
 name  = "abort_length_result"

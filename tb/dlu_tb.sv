@@ -2529,6 +2529,7 @@ module dlu_tb;
     longint  headers_before;
     int      packet;
     int      next_packet;
+    int      waiting;
     longint  latency;
     longint  stall;
     beat_t   words [0:96];
@@ -2558,6 +2559,7 @@ module dlu_tb;
     end
     if (kind == PHASE_FULL_STORE) begin
       sink_mode = SINK_STOP;
+      waiting   = packet_length_flag.size() + 21;
       send_random(22, CONFIG_WORKLOAD);
       wait_for(headers_taken, headers_before + 21, 30000, "a full store");
       while (ready_low_run < 40)
@@ -2684,7 +2686,7 @@ module dlu_tb;
       default: ;
     endcase
     if (kind == PHASE_FULL_STORE)
-      phase_expect(what, "waiting header", packet_header_take[headers_before + 21], run_end, first);
+      phase_expect(what, "waiting header", packet_header_take[waiting], run_end, first);
     if ((kind == PHASE_FULL_STORE || kind == PHASE_BEHIND_SWEEP) && run_undecided > 0)
       fail($sformatf("phase %s: %0d results undecided by the queue model at the grant", what, run_undecided));
     if (kind == PHASE_RISE_IN_RUN) begin
