@@ -216,6 +216,42 @@ name  = "mbist_grant_late"
 patch = "tests/cases/faults/mbist_grant_late.patch"
 fails = "bench"
 
+# The newest complete result in the queue aborted at the grant
+[[fault]]
+name  = "abort_kept_result"
+patch = "tests/cases/faults/abort_kept_result.patch"
+fails = "bench"
+
+# A second memory BIST run from a request that rose during the first
+[[fault]]
+name  = "mbist_second_run"
+patch = "tests/cases/faults/mbist_second_run.patch"
+fails = "bench"
+
+# The run started at the grant, ahead of its ABORTED results
+[[fault]]
+name  = "mbist_start_early"
+patch = "tests/cases/faults/mbist_start_early.patch"
+fails = "bench"
+
+# A scale-factor stall of 21 cycles after the header
+[[fault]]
+name  = "factor_stall_long"
+patch = "tests/cases/faults/factor_stall_long.patch"
+fails = "bench"
+
+# A header taken at a full store between the request and the grant
+[[fault]]
+name  = "header_at_full_store"
+patch = "tests/cases/faults/header_at_full_store.patch"
+fails = "bench"
+
+# A complete LENGTH result in the queue aborted at the grant
+[[fault]]
+name  = "abort_length_result"
+patch = "tests/cases/faults/abort_length_result.patch"
+fails = "bench"
+
 [[fault]]
 name    = "gates_on_test_mode"
 build   = "python3 tests/cases/faults/gates_on_test_mode.py"

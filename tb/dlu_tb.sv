@@ -336,6 +336,11 @@ module dlu_tb;
       sequence_wraps++;
     sequence_count++;
 
+    if (second_run_watch && data[FLAG_ABORTED] === 1'b1) begin
+      fail($sformatf("ABORTED result %016h after the run with a request raised in it: a second run", data));
+      second_run_watch = 1'b0;
+    end
+
     if (expect_queue.size() == 0) begin
       fail($sformatf("result %016h beyond the expected count", data));
       result_config_log.push_back(-1);
@@ -344,7 +349,7 @@ module dlu_tb;
     end
     entry = expect_queue.pop_front();
 
-    if (entry.may_abort && aborting) begin
+    if (entry.may_abort && aborting && !queue_kept(entry.packet)) begin
       want = with_sequence(flagged(packet_data[97 * entry.packet], 1'b0, 1'b1), taken_before);
       if (with_config(data, 1'b0) !== want)
         fail($sformatf("packet %0d: expected ABORTED %016h after an earlier abort, got %016h",
@@ -407,6 +412,7 @@ module dlu_tb;
       result_copy_log.push_back(-1);
     end else begin
       last_config_used = matched;
+      result_learn(entry, cycle);
       check_config(entry, (match_count == 1 && copy < 0) ? -1 : copy, data);
       if (match_count == 1) begin
         config_taken[matched] = 1;
@@ -606,6 +612,8 @@ module dlu_tb;
     end
 
     restart = (&reading) && (reads_before == '0);
+    if (restart)
+      queue_sweep_seen(sram_access_pkg::read_address[0][7:4]);
     if (restart && !(sweep_open && sram_access_pkg::read_address[0][7:4] == sweep_slot)) begin
       sweep_end();
       sweep_open = 1'b1;
@@ -1796,6 +1804,9 @@ module dlu_tb;
   // A well-formed detection is swept in 512 cycles or more
   localparam int SWEEP_CYCLES = 512;
 
+  // Scale-factor stall after a header (interface specification 2.3)
+  localparam int STALL_CYCLES = 20;
+
   typedef enum int {RUN_IDLE, RUN_PENDING, RUN_GRANTED, RUN_ENDED} run_state_t;
 
   run_state_t run_state;
@@ -1814,6 +1825,134 @@ module dlu_tb;
   longint     run_first_low;
   int         run_base;
   int         run_packets [$];
+  bit         second_run_watch;
+
+  // ----------------------------------------------------------
+  //  Result queue model
+  // ----------------------------------------------------------
+
+  // At the grant every result not yet taken is judged complete, open or
+  // undecided. A sweep's start is its first read at the memory pins, and
+  // its result is complete as many cycles later as the quickest result
+  // of the same configuration took to reach the port. A detection that
+  // is not swept is complete once the sweep ahead of it has run its
+  // SWEEP_CYCLES. Within QUEUE_MARGIN cycles of either edge the model
+  // does not decide, and the queue and output register hold at most
+  // QUEUE_RESULTS results.
+  typedef enum int {QUEUE_OPEN, QUEUE_COMPLETE, QUEUE_UNDECIDED} queue_state_t;
+
+  localparam int QUEUE_MARGIN = 4;
+
+  int           header_slot;
+  int           packet_slot    [int];
+  longint       sweep_start    [int];
+  int           sweep_waiting  [$];
+  longint       result_delay   [string];
+  queue_state_t queue_state    [int];
+  int           run_complete;
+  int           run_undecided;
+  longint       stall_last     [int];
+
+  function automatic bit queue_kept(int packet);
+    return queue_state.exists(packet) && queue_state[packet] == QUEUE_COMPLETE;
+  endfunction
+
+  function automatic bit swept(int packet);
+    return !packet_length_flag[packet] && packet_data[97 * packet][15:0] != 0
+           && packet_data[97 * packet][31:16] != 0 && packet_data[97 * packet][47:32] != 0;
+  endfunction
+
+  // The configuration's value where every copy that the detection may
+  // use holds the same, else an empty string
+  function automatic string queue_key(expect_t entry);
+    string key;
+    string other;
+    key = "";
+    for (int j = entry.config_low; j <= entry.config_high; j++)
+      if (j >= last_config_used && config_taken[j] != 0) begin
+        other = $sformatf("%020h", config_history[j]);
+        if (key != "" && other != key)
+          return "";
+        key = other;
+      end
+    return key;
+  endfunction
+
+  function automatic void result_learn(expect_t entry, longint taken);
+    string key;
+    key = queue_key(entry);
+    if (key != "" && sweep_start.exists(entry.packet)
+        && (!result_delay.exists(key) || taken - sweep_start[entry.packet] < result_delay[key]))
+      result_delay[key] = taken - sweep_start[entry.packet];
+  endfunction
+
+  // A read of every bank after a cycle without reads, on the slot of the
+  // next detection to be swept
+  function automatic void queue_sweep_seen(logic [3:0] slot);
+    if (sweep_waiting.size() > 0 && packet_slot[sweep_waiting[0]] == int'(slot)) begin
+      sweep_start[sweep_waiting[0]] = cycle;
+      void'(sweep_waiting.pop_front());
+    end
+  endfunction
+
+  function automatic queue_state_t swept_state(expect_t entry);
+    longint start;
+    longint done;
+    string  key;
+    if (!sweep_start.exists(entry.packet))
+      return QUEUE_OPEN;
+    start = sweep_start[entry.packet];
+    if (run_grant <= start + SWEEP_CYCLES - QUEUE_MARGIN)
+      return QUEUE_OPEN;
+    key = queue_key(entry);
+    if (key == "" || !result_delay.exists(key))
+      return QUEUE_UNDECIDED;
+    done = start + result_delay[key] - 1;
+    if (run_grant >= done + QUEUE_MARGIN)
+      return QUEUE_COMPLETE;
+    if (run_grant <= done - QUEUE_MARGIN)
+      return QUEUE_OPEN;
+    return QUEUE_UNDECIDED;
+  endfunction
+
+  // sweep_end is the end of the latest sweep ahead, -1 for none and -2
+  // for one not started
+  function automatic queue_state_t unswept_state(int packet, longint sweep_end);
+    longint last;
+    last = packet_last_take[packet];
+    if (sweep_end == -2 || last < 0 || run_grant <= last)
+      return QUEUE_OPEN;
+    if (sweep_end >= 0 && run_grant <= sweep_end - QUEUE_MARGIN)
+      return QUEUE_OPEN;
+    if (run_grant >= sweep_end + QUEUE_MARGIN && run_grant >= last + 2 * QUEUE_MARGIN)
+      return QUEUE_COMPLETE;
+    return QUEUE_UNDECIDED;
+  endfunction
+
+  // Detections still waiting for a sweep are aborted with the store.
+  function automatic void queue_model();
+    longint       sweep_end;
+    queue_state_t state;
+    run_complete  = 0;
+    run_undecided = 0;
+    sweep_end     = -1;
+    foreach (expect_queue[k]) begin
+      int packet;
+      packet = expect_queue[k].packet;
+      if (k >= QUEUE_RESULTS)
+        state = QUEUE_OPEN;
+      else if (swept(packet))
+        state = swept_state(expect_queue[k]);
+      else
+        state = unswept_state(packet, sweep_end);
+      if (swept(packet))
+        sweep_end = sweep_start.exists(packet) ? sweep_start[packet] + SWEEP_CYCLES : -2;
+      queue_state[packet] = state;
+      run_complete  += (state == QUEUE_COMPLETE);
+      run_undecided += (state == QUEUE_UNDECIDED);
+    end
+    sweep_waiting.delete();
+  endfunction
 
   function automatic longint cycle_at(realtime moment);
     return cycle + longint'($floor((moment - edge_time) / clk_edge_period));
@@ -1845,6 +1984,8 @@ module dlu_tb;
       else
         run_arm(cycle);
     end
+    if (!value)
+      second_run_watch = 1'b0;
     request_bit = value;
   endtask
 
@@ -1854,6 +1995,7 @@ module dlu_tb;
     run_state       = RUN_PENDING;
     run_judged      = 1'b0;
     rise_in_run     = 1'b0;
+    second_run_watch = 1'b0;
     run_request     = request_cycle;
     run_grant       = -1;
     run_end         = -1;
@@ -1868,12 +2010,15 @@ module dlu_tb;
   task automatic run_reset();
     run_state  = RUN_IDLE;
     run_judged = 1'b1;
+    second_run_watch = 1'b0;
   endtask
 
   task automatic grant_step();
     bit take;
     if (rst_n !== 1'b1) begin
       port_in_packet = 1'b0;
+      header_slot    = 0;
+      sweep_waiting.delete();
       return;
     end
 
@@ -1883,12 +2028,27 @@ module dlu_tb;
       if (!port_in_packet) begin
         packet_header_take[port_packet] = cycle;
         port_beat = 0;
+        packet_slot[port_packet] = header_slot;
+        header_slot = (header_slot + 1) % 16;
+        if (swept(port_packet))
+          sweep_waiting.push_back(port_packet);
       end else begin
         port_beat++;
       end
       if (s_axis_tlast === 1'b1)
         packet_last_take[port_packet] = cycle;
       port_in_packet = (s_axis_tlast !== 1'b1);
+    end
+    if (port_in_packet && s_axis_tready !== 1'b1)
+      stall_last[port_packet] = cycle;
+
+    // After a run with a request raised in it, s_axis_tready falls only in
+    // a scale-factor stall or at a store that may be full.
+    if (second_run_watch && s_axis_tready !== 1'b1 && cycle - last_header_cycle > STALL_CYCLES
+        && headers_taken - results_seen < 16) begin
+      fail($sformatf("s_axis_tready 0 at cycle %0d, %0d cycles after the last header, after the run with a request raised in it: a second run",
+                     cycle, cycle - last_header_cycle));
+      second_run_watch = 1'b0;
     end
 
     if ((run_state == RUN_PENDING || run_state == RUN_GRANTED) && cycle >= run_request
@@ -1922,6 +2082,7 @@ module dlu_tb;
             expect_queue[k].may_abort = 1'b1;
             run_packets.push_back(expect_queue[k].packet);
           end
+          queue_model();
         end
         if (s_axis_tready === 1'b1) begin
           if (cycle == run_grant)
@@ -1930,6 +2091,7 @@ module dlu_tb;
           run_end      = cycle;
           run_end_time = edge_time + 0.3 * period_ns;
           run_state    = RUN_ENDED;
+          second_run_watch = rise_in_run;
         end
       end
       default: ;
@@ -1998,10 +2160,10 @@ module dlu_tb;
   // Judges the last run once the results of the detections that it found
   // in the block have been taken. Results complete before the grant keep
   // their values, and with the sink ready they leave by the cycle after
-  // it. The others are ABORTED and leave from the second cycle after it.
-  // The run starts once the last ABORTED result is in the result queue,
-  // which is at most QUEUE_RESULTS cycles before that result is taken
-  // with the sink ready.
+  // it, or after the result ahead. The others are ABORTED and leave from
+  // the second cycle after it. The run starts once the last ABORTED
+  // result is in the result queue, which is at most QUEUE_RESULTS cycles
+  // before that result is taken with the sink ready.
   task automatic mbist_judge_body(string what);
     int      count;
     int      kept;
@@ -2034,12 +2196,19 @@ module dlu_tb;
         if (handed < run_grant + 2)
           fail($sformatf("%s: packet %0d ABORTED at cycle %0d, before the grant at %0d had acted",
                          what, packet, handed, run_grant));
+        if (queue_state[packet] == QUEUE_COMPLETE)
+          fail($sformatf("%s: packet %0d ABORTED, though its result was complete at the grant at %0d",
+                         what, packet, run_grant));
       end else begin
-        if (aborted > 0)
+        if (aborted > 0 && queue_state[packet] != QUEUE_COMPLETE)
           fail($sformatf("%s: packet %0d not ABORTED after an ABORTED one", what, packet));
+        if (queue_state[packet] == QUEUE_OPEN)
+          fail($sformatf("%s: packet %0d kept its result, which was not complete at the grant at %0d",
+                         what, packet, run_grant));
         kept++;
         if (result_ready_log[run_base + k] <= run_grant) begin
-          if (result_cycle_log[run_base + k] > run_grant + kept)
+          if (result_cycle_log[run_base + k] > run_grant + kept
+              && (k == 0 || result_cycle_log[run_base + k] > result_cycle_log[run_base + k - 1] + 1))
             fail($sformatf("%s: packet %0d kept its result but left at cycle %0d, the sink ready from the grant at %0d",
                            what, packet, result_cycle_log[run_base + k], run_grant));
         end else if (kept > QUEUE_RESULTS) begin
@@ -2057,9 +2226,9 @@ module dlu_tb;
       if (result_ready_log[run_base + count - 1] > from)
         fail($sformatf("%s: the sink was stopped after cycle %0d, so the run's start is not known", what, from));
       measured = $sformatf("from the last ABORTED result at %0d", handed);
-      if (run_end - handed < MARCH_CYCLES)
-        fail($sformatf("%s: run ended %0d cycles after the last ABORTED result, a March C- run needs %0d",
-                       what, run_end - handed, MARCH_CYCLES));
+      if (run_end - from < MARCH_CYCLES)
+        fail($sformatf("%s: run ended %0d cycles after the last ABORTED result entered the queue, a March C- run needs %0d",
+                       what, run_end - from, MARCH_CYCLES));
       if (run_end - from > MBIST_LIMIT)
         fail($sformatf("%s: run ended %0d cycles after the last ABORTED result entered the queue, limit %0d",
                        what, run_end - from, MBIST_LIMIT));
@@ -2075,9 +2244,35 @@ module dlu_tb;
     $display("mbist %s: request edge in cycle %0d, grant at %0d, end at %0d, %0d of %0d ABORTED, %0d cycles %s",
              what, run_request, run_grant, run_end, aborted, count,
              run_end - ((aborted > 0) ? handed : run_request), measured);
+    $display("mbist %s: queue model at the grant, %0d of %0d complete, %0d undecided",
+             what, run_complete, count, run_undecided);
     run_judged = 1'b1;
   endtask
 
+
+  // With the source idle after a run whose request rose again in it,
+  // neither s_axis_tready nor the status shows a second run.
+  localparam int SECOND_RUN_CYCLES = 300;
+
+  task automatic no_second_run(string what);
+    fork
+      begin
+        bit low;
+        low = 1'b0;
+        repeat (SECOND_RUN_CYCLES) begin
+          clk_wait(1);
+          if (s_axis_tready !== 1'b1 && !low)
+            fail($sformatf("%s: s_axis_tready %b at cycle %0d with the source idle: a second run",
+                           what, s_axis_tready, cycle));
+          low |= (s_axis_tready !== 1'b1);
+        end
+      end
+      begin
+        tap_align();
+        mbist_check_status(1'b1, 12'd0, {"after ", what, ", a second run"});
+      end
+    join
+  endtask
 
   task automatic mbist_check_status(bit done, logic [11:0] fails, string when);
     logic [12:0] status;
@@ -2188,14 +2383,13 @@ module dlu_tb;
     if (!rise_in_run)
       fail("the request written during the run did not rise during it");
     mbist_judge("run with a request raised in it");
+    no_second_run("the run with a request raised in it");
     request_cycle = cycle;
     send_random(4, CONFIG_WORKLOAD);
     drain(4 * 700 + 2 * MBIST_LIMIT);
     if (cycle - request_cycle > 4 * 600 + 600)
       fail($sformatf("4 detections took %0d cycles after a run: a request raised during the run started another",
                      cycle - request_cycle));
-    if (run_state != RUN_ENDED || !run_judged)
-      fail("a request raised during a run started another");
 
     // rst_n during a run stops it and clears the status.
     mbist_request(1'b0);
@@ -2288,8 +2482,12 @@ module dlu_tb;
   // the band of the idle phase that checks the computed cycles.
   typedef enum int {
     PHASE_IDLE, PHASE_HEADER, PHASE_STALL, PHASE_LAST, PHASE_MID_PACKET,
-    PHASE_BETWEEN, PHASE_FULL_STORE, PHASE_RISE_IN_RUN
+    PHASE_BETWEEN, PHASE_FULL_STORE, PHASE_BEHIND_SWEEP, PHASE_RISE_IN_RUN
   } phase_t;
+
+  // The grant behind a sweep falls this many cycles before the swept
+  // packet's result would reach the port, while it is in the pipeline
+  localparam int BEHIND_CYCLES = 10;
 
   task automatic phase_plan(int lead, output int waits, output longint request);
     realtime moment;
@@ -2331,17 +2529,21 @@ module dlu_tb;
     longint  headers_before;
     int      packet;
     int      next_packet;
+    int      waiting;
+    longint  latency;
+    longint  stall;
     beat_t   words [0:96];
 
     case (kind)
-      PHASE_IDLE:        what = "idle";
-      PHASE_HEADER:      what = $sformatf("header at R%s%0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
-      PHASE_STALL:       what = "scale-factor stall";
-      PHASE_LAST:        what = $sformatf("last beat at R%s%0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
-      PHASE_MID_PACKET:  what = "mid-packet";
-      PHASE_BETWEEN:     what = "between packets";
-      PHASE_FULL_STORE:  what = "full store";
-      default:           what = "rise in a run";
+      PHASE_IDLE:         what = "idle";
+      PHASE_HEADER:       what = $sformatf("header at R%s%0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+      PHASE_STALL:        what = "scale-factor stall";
+      PHASE_LAST:         what = $sformatf("last beat at R%s%0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+      PHASE_MID_PACKET:   what = "mid-packet";
+      PHASE_BETWEEN:      what = "between packets";
+      PHASE_FULL_STORE:   what = "full store";
+      PHASE_BEHIND_SWEEP: what = "malformed behind a sweep";
+      default:            what = "rise in a run";
     endcase
 
     mbist_request(1'b0);
@@ -2357,18 +2559,25 @@ module dlu_tb;
     end
     if (kind == PHASE_FULL_STORE) begin
       sink_mode = SINK_STOP;
+      waiting   = packet_length_flag.size() + 21;
       send_random(22, CONFIG_WORKLOAD);
       wait_for(headers_taken, headers_before + 21, 30000, "a full store");
       while (ready_low_run < 40)
         clk_wait(1);
     end
+    if (kind == PHASE_BEHIND_SWEEP) begin
+      send_random(1, CONFIG_WORKLOAD);
+      drain(2000);
+      latency = result_cycle_log[result_cycle_log.size() - 1] - packet_last_take[packet_length_flag.size() - 1];
+    end
 
     case (kind)
-      PHASE_HEADER:     lead = 8;
-      PHASE_STALL:      lead = 16;
-      PHASE_LAST:       lead = 160;
-      PHASE_MID_PACKET: lead = 80;
-      default:          lead = 4;
+      PHASE_HEADER:       lead = 8;
+      PHASE_STALL:        lead = 16;
+      PHASE_LAST:         lead = 160;
+      PHASE_MID_PACKET:   lead = 80;
+      PHASE_BEHIND_SWEEP: lead = latency + 200;
+      default:            lead = 4;
     endcase
     phase_plan(lead, waits, request);
     first = request + 2;
@@ -2392,6 +2601,12 @@ module dlu_tb;
       PHASE_MID_PACKET: begin
         send_random(1, CONFIG_WORKLOAD);
         hold_newest(first - 60, 0);
+      end
+      PHASE_BEHIND_SWEEP: begin
+        send_random(1, CONFIG_WORKLOAD);
+        hold_newest(first + 2 - latency + BEHIND_CYCLES - 150, first + 2 - latency + BEHIND_CYCLES);
+        random_detection(words, CONFIG_WORKLOAD);
+        send_malformed(words, 1, 0);
       end
       default: ;
     endcase
@@ -2443,8 +2658,11 @@ module dlu_tb;
       end
       PHASE_STALL: begin
         phase_expect(what, "header", packet_header_take[packet], first - 8, first);
-        if (run_ready[2] || run_ready[3])
-          fail($sformatf("phase %s: s_axis_tready %b%b at R and R+1, outside the stall", what, run_ready[2], run_ready[3]));
+        stall = stall_last.exists(packet) ? stall_last[packet] - packet_header_take[packet] : 0;
+        $display("mbist_phases %s: s_axis_tready 0 up to %0d cycles after the header", what, stall);
+        if (stall > STALL_CYCLES)
+          fail($sformatf("phase %s: s_axis_tready 0 %0d cycles after the header, beyond the scale-factor stall of %0d",
+                         what, stall, STALL_CYCLES));
         phase_expect(what, "grant", run_grant, packet_last_take[packet] + 1, first);
       end
       PHASE_LAST: begin
@@ -2459,18 +2677,22 @@ module dlu_tb;
         phase_expect(what, "header", packet_header_take[packet], first - 60, first);
         phase_expect(what, "grant", run_grant, packet_last_take[packet] + 1, first);
       end
+      PHASE_BEHIND_SWEEP: begin
+        phase_expect(what, "grant", run_grant, first + 2, first);
+        if (queue_state[packet] != QUEUE_OPEN || queue_state[packet + 1] != QUEUE_COMPLETE)
+          fail($sformatf("phase %s: grant at %0d not between the end of packet %0d's sweep and its result",
+                         what, run_grant, packet));
+      end
       default: ;
     endcase
     if (kind == PHASE_FULL_STORE)
-      phase_expect(what, "waiting header", packet_header_take[headers_before + 21], run_end, first);
+      phase_expect(what, "waiting header", packet_header_take[waiting], run_end, first);
+    if ((kind == PHASE_FULL_STORE || kind == PHASE_BEHIND_SWEEP) && run_undecided > 0)
+      fail($sformatf("phase %s: %0d results undecided by the queue model at the grant", what, run_undecided));
     if (kind == PHASE_RISE_IN_RUN) begin
       if (!rise_in_run)
         fail($sformatf("phase %s: the request did not rise in the run", what));
-      repeat (100) begin
-        clk_wait(1);
-        if (s_axis_tready !== 1'b1 || run_state != RUN_ENDED)
-          fail($sformatf("phase %s: s_axis_tready %b after the run with the request still 1", what, s_axis_tready));
-      end
+      no_second_run({"phase ", what});
     end
 
     // The first packet after the run
@@ -2479,13 +2701,22 @@ module dlu_tb;
     aborting = 1'b0;
     mbist_judge(what);
     mbist_check_status(1'b1, 12'd0, {"after phase ", what});
+
+    // LENGTH after the ABORTED result of the sweep ahead
+    if (kind == PHASE_BEHIND_SWEEP)
+      foreach (run_packets[k])
+        if (run_packets[k] == packet + 1
+            && (k == 0 || result_log[run_base + k - 1][FLAG_ABORTED] !== 1'b1
+                || result_log[run_base + k][FLAG_LENGTH] !== 1'b1 || result_log[run_base + k][FLAG_ABORTED] !== 1'b0))
+          fail($sformatf("phase %s: packet %0d gave %016h, expected LENGTH after an ABORTED result",
+                         what, packet + 1, result_log[run_base + k]));
   endtask
 
   task automatic test_mbist_phases();
-    phase_t kinds   [13] = '{PHASE_IDLE, PHASE_HEADER, PHASE_HEADER, PHASE_HEADER, PHASE_HEADER,
+    phase_t kinds   [14] = '{PHASE_IDLE, PHASE_HEADER, PHASE_HEADER, PHASE_HEADER, PHASE_HEADER,
                              PHASE_STALL, PHASE_LAST, PHASE_LAST, PHASE_LAST, PHASE_MID_PACKET,
-                             PHASE_BETWEEN, PHASE_FULL_STORE, PHASE_RISE_IN_RUN};
-    int     offsets [13] = '{0, -1, 0, 1, 2, 0, -1, 0, 1, 0, 0, 0, 0};
+                             PHASE_BETWEEN, PHASE_FULL_STORE, PHASE_BEHIND_SWEEP, PHASE_RISE_IN_RUN};
+    int     offsets [14] = '{0, -1, 0, 1, 2, 0, -1, 0, 1, 0, 0, 0, 0, 0};
     configure(CONFIG_WORKLOAD);
     tap_reset_by_tms();
     foreach (kinds[k])
@@ -3180,6 +3411,8 @@ module dlu_tb;
     run_state            = RUN_IDLE;
     run_judged           = 1'b1;
     rise_in_run          = 1'b0;
+    second_run_watch     = 1'b0;
+    header_slot          = 0;
     config_checked       = 0;
     config_unchecked     = 0;
     ring_was_reset       = 1'b0;
