@@ -512,6 +512,8 @@ module dlu_tb;
 
   always @(posedge clk) begin
     cycle++;
+    if (cycle == 1)
+      seed_process("driver");
     if (edge_time >= 0.0)
       clk_edge_period = $realtime - edge_time;
     edge_time = $realtime;
@@ -3038,29 +3040,41 @@ module dlu_tb;
   string test_running;
   bit    test_busy = 1'b0;
 
-  always @(test_event) if (test_running == "workload")        begin test_workload();        test_busy = 1'b0; end
-  always @(test_event) if (test_running == "latency")         begin test_latency();         test_busy = 1'b0; end
-  always @(test_event) if (test_running == "mbist")           begin test_mbist();           test_busy = 1'b0; end
-  always @(test_event) if (test_running == "mbist_fault")     begin test_mbist_fault();     test_busy = 1'b0; end
-  always @(test_event) if (test_running == "mbist_phases")    begin test_mbist_phases();    test_busy = 1'b0; end
-  always @(test_event) if (test_running == "stalls")          begin test_stalls();          test_busy = 1'b0; end
-  always @(test_event) if (test_running == "edges")           begin test_edges();           test_busy = 1'b0; end
-  always @(test_event) if (test_running == "backpressure")    begin test_backpressure();    test_busy = 1'b0; end
-  always @(test_event) if (test_running == "config")          begin test_config();          test_busy = 1'b0; end
-  always @(test_event) if (test_running == "resets")          begin test_resets();          test_busy = 1'b0; end
-  always @(test_event) if (test_running == "malformed")       begin test_malformed();       test_busy = 1'b0; end
-  always @(test_event) if (test_running == "tap")             begin test_tap();             test_busy = 1'b0; end
-  always @(test_event) if (test_running == "cases")           begin test_cases();           test_busy = 1'b0; end
-  always @(test_event) if (test_running == "seq_wrap")        begin test_seq_wrap();        test_busy = 1'b0; end
-  always @(test_event) if (test_running == "seq_core_reset")  begin test_seq_core_reset();  test_busy = 1'b0; end
-  always @(test_event) if (test_running == "seq_ring_reset")  begin test_seq_ring_reset();  test_busy = 1'b0; end
-  always @(test_event) if (test_running == "seq_tap_reset")   begin test_seq_tap_reset();   test_busy = 1'b0; end
-  always @(test_event) if (test_running == "seq_hold")        begin test_seq_hold();        test_busy = 1'b0; end
-  always @(test_event) if (test_running == "seq_mbist")       begin test_seq_mbist();       test_busy = 1'b0; end
-  always @(test_event) if (test_running == "copy_core_reset") begin test_copy_core_reset(); test_busy = 1'b0; end
-  always @(test_event) if (test_running == "copy_ring_reset") begin test_copy_ring_reset(); test_busy = 1'b0; end
-  always @(test_event) if (test_running == "copy_mbist")      begin test_copy_mbist();      test_busy = 1'b0; end
-  always @(test_event) if (test_running == "copy_unswept")    begin test_copy_unswept();    test_busy = 1'b0; end
+  // Some simulators give each process a generator of its own, so every
+  // test process and the driver seed theirs from +seed. The generator is
+  // seeded again after the logged draw, so that the stimulus starts with
+  // the value logged.
+  task automatic seed_process(string name);
+    int unsigned first;
+    void'($urandom(seed));
+    first = $urandom;
+    void'($urandom(seed));
+    $display("seed: %s, seed %0d, first draw %08h", name, seed, first);
+  endtask
+
+  always @(test_event) if (test_running == "workload")        begin seed_process(test_running); test_workload();        test_busy = 1'b0; end
+  always @(test_event) if (test_running == "latency")         begin seed_process(test_running); test_latency();         test_busy = 1'b0; end
+  always @(test_event) if (test_running == "mbist")           begin seed_process(test_running); test_mbist();           test_busy = 1'b0; end
+  always @(test_event) if (test_running == "mbist_fault")     begin seed_process(test_running); test_mbist_fault();     test_busy = 1'b0; end
+  always @(test_event) if (test_running == "mbist_phases")    begin seed_process(test_running); test_mbist_phases();    test_busy = 1'b0; end
+  always @(test_event) if (test_running == "stalls")          begin seed_process(test_running); test_stalls();          test_busy = 1'b0; end
+  always @(test_event) if (test_running == "edges")           begin seed_process(test_running); test_edges();           test_busy = 1'b0; end
+  always @(test_event) if (test_running == "backpressure")    begin seed_process(test_running); test_backpressure();    test_busy = 1'b0; end
+  always @(test_event) if (test_running == "config")          begin seed_process(test_running); test_config();          test_busy = 1'b0; end
+  always @(test_event) if (test_running == "resets")          begin seed_process(test_running); test_resets();          test_busy = 1'b0; end
+  always @(test_event) if (test_running == "malformed")       begin seed_process(test_running); test_malformed();       test_busy = 1'b0; end
+  always @(test_event) if (test_running == "tap")             begin seed_process(test_running); test_tap();             test_busy = 1'b0; end
+  always @(test_event) if (test_running == "cases")           begin seed_process(test_running); test_cases();           test_busy = 1'b0; end
+  always @(test_event) if (test_running == "seq_wrap")        begin seed_process(test_running); test_seq_wrap();        test_busy = 1'b0; end
+  always @(test_event) if (test_running == "seq_core_reset")  begin seed_process(test_running); test_seq_core_reset();  test_busy = 1'b0; end
+  always @(test_event) if (test_running == "seq_ring_reset")  begin seed_process(test_running); test_seq_ring_reset();  test_busy = 1'b0; end
+  always @(test_event) if (test_running == "seq_tap_reset")   begin seed_process(test_running); test_seq_tap_reset();   test_busy = 1'b0; end
+  always @(test_event) if (test_running == "seq_hold")        begin seed_process(test_running); test_seq_hold();        test_busy = 1'b0; end
+  always @(test_event) if (test_running == "seq_mbist")       begin seed_process(test_running); test_seq_mbist();       test_busy = 1'b0; end
+  always @(test_event) if (test_running == "copy_core_reset") begin seed_process(test_running); test_copy_core_reset(); test_busy = 1'b0; end
+  always @(test_event) if (test_running == "copy_ring_reset") begin seed_process(test_running); test_copy_ring_reset(); test_busy = 1'b0; end
+  always @(test_event) if (test_running == "copy_mbist")      begin seed_process(test_running); test_copy_mbist();      test_busy = 1'b0; end
+  always @(test_event) if (test_running == "copy_unswept")    begin seed_process(test_running); test_copy_unswept();    test_busy = 1'b0; end
 
   task automatic run_test(string name);
     if (!test_known(name)) begin

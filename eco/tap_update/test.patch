@@ -347,13 +347,13 @@
    // ==========================================================
  
 @@ -3061,6 +3319,10 @@
-   always @(test_event) if (test_running == "copy_ring_reset") begin test_copy_ring_reset(); test_busy = 1'b0; end
-   always @(test_event) if (test_running == "copy_mbist")      begin test_copy_mbist();      test_busy = 1'b0; end
-   always @(test_event) if (test_running == "copy_unswept")    begin test_copy_unswept();    test_busy = 1'b0; end
-+  always @(test_event) if (test_running == "tap_idcode")      begin test_tap_idcode();      test_busy = 1'b0; end
-+  always @(test_event) if (test_running == "tap_update")      begin test_tap_update();      test_busy = 1'b0; end
-+  always @(test_event) if (test_running == "request_clear")   begin test_request_clear();   test_busy = 1'b0; end
-+  always @(test_event) if (test_running == "mbist_tap_reset") begin test_mbist_tap_reset(); test_busy = 1'b0; end
+   always @(test_event) if (test_running == "copy_ring_reset") begin seed_process(test_running); test_copy_ring_reset(); test_busy = 1'b0; end
+   always @(test_event) if (test_running == "copy_mbist")      begin seed_process(test_running); test_copy_mbist();      test_busy = 1'b0; end
+   always @(test_event) if (test_running == "copy_unswept")    begin seed_process(test_running); test_copy_unswept();    test_busy = 1'b0; end
++  always @(test_event) if (test_running == "tap_idcode")      begin seed_process(test_running); test_tap_idcode();      test_busy = 1'b0; end
++  always @(test_event) if (test_running == "tap_update")      begin seed_process(test_running); test_tap_update();      test_busy = 1'b0; end
++  always @(test_event) if (test_running == "request_clear")   begin seed_process(test_running); test_request_clear();   test_busy = 1'b0; end
++  always @(test_event) if (test_running == "mbist_tap_reset") begin seed_process(test_running); test_mbist_tap_reset(); test_busy = 1'b0; end
  
    task automatic run_test(string name);
      if (!test_known(name)) begin
