@@ -216,6 +216,12 @@ name  = "mbist_grant_late"
 patch = "tests/cases/faults/mbist_grant_late.patch"
 fails = "bench"
 
+# The request's synchronizer released with rst_n, so the grant after it is K + 4
+[[fault]]
+name  = "request_sync_port_reset"
+patch = "tests/cases/faults/request_sync_port_reset.patch"
+fails = "bench"
+
 [[fault]]
 name    = "gates_on_test_mode"
 build   = "python3 tests/cases/faults/gates_on_test_mode.py"

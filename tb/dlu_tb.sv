@@ -1039,7 +1039,7 @@ module dlu_tb;
     last_config_used           = reload_index;
     rst_n = 1'b1;
     if (request_bit)
-      run_arm(cycle);
+      run_arm(cycle + 2);
   endtask
 
   task automatic ring_reset(int length);
@@ -1865,8 +1865,9 @@ module dlu_tb;
       $display("mbist: request edge in cycle %0d", request_cycle);
   endtask
 
-  // A core reset stops the run; with the request still 1 the core sees
-  // it rise as if its edge fell in the cycle of the release.
+  // A core reset stops the run. With the request still 1 and the release
+  // in cycle K, the core sees it rise as if its edge fell in cycle K + 2,
+  // so the grant is K + 6 (interface specification 7.3).
   task automatic run_reset();
     run_state  = RUN_IDLE;
     run_judged = 1'b1;
@@ -2123,6 +2124,7 @@ module dlu_tb;
     if (cycles > MBIST_LIMIT + 100)
       fail($sformatf("memory BIST took %0d cycles from the request, limit %0d", cycles, MBIST_LIMIT));
     mbist_judge("idle run");
+    note_idle_run("idle run");
     mbist_check_status(1'b1, 12'd0, "after a run on good memories");
 
     // The request stays high: no second run, and traffic flows.
@@ -2222,8 +2224,23 @@ module dlu_tb;
     drain(2 * 700);
   endtask
 
+  // Cycles from the grant to the end of the last idle run whose grant the
+  // ports showed, with s_axis_tready 1 in the cycle before it and 0 from it
+  longint idle_run_cycles = -1;
+
+  task automatic note_idle_run(string what);
+    if (run_packets.size() != 0 || run_grant != run_request + 4 || !run_ready[3] || run_first_low != run_grant)
+      fail($sformatf("%s: the ports did not show the grant at %0d (s_axis_tready 0 from %0d)", what,
+                     run_grant, run_first_low));
+    else
+      idle_run_cycles = run_end - run_grant;
+  endtask
+
   // Status reads start four tck cycles after the release, clear of the
   // synchronizer, and poll until done. No traffic is sent meanwhile.
+  // The configuration reload hides the grant at K + 6, so the check is
+  // on the end of the run, which must follow it by as many cycles as the
+  // idle run noted before.
   task automatic mbist_run_after_reset(logic [11:0] fails);
     logic [12:0] status;
     longint      released;
@@ -2243,6 +2260,15 @@ module dlu_tb;
       fail($sformatf("MBIST_STATUS %013b after the run that follows rst_n, expected %013b", status, {fails, 1'b1}));
     wait_ready(400, "the end of the run that follows rst_n");
     mbist_judge("run that follows rst_n");
+    if (idle_run_cycles < 0) begin
+      fail("run that follows rst_n: no idle run whose grant the ports showed");
+      return;
+    end
+    if (run_grant != released + 6 || run_end != run_grant + idle_run_cycles)
+      fail($sformatf("run that follows rst_n: s_axis_tready back at cycle %0d, expected K + 6 + %0d = %0d with rst_n released in cycle K = %0d",
+                     run_end, idle_run_cycles, released + 6 + idle_run_cycles, released));
+    $display("mbist run that follows rst_n: released in cycle K = %0d, s_axis_tready back at K + %0d, grant K + 6 and %0d cycles as in the idle run",
+             released, run_end - released, idle_run_cycles);
   endtask
 
   task automatic test_mbist_fault();
@@ -2256,6 +2282,7 @@ module dlu_tb;
     mbist_request(1'b1);
     mbist_run_cycles(tap_update_time, cycles, low_cycles);
     mbist_judge("run with a stuck bit");
+    note_idle_run("run with a stuck bit");
     mbist_check_status(1'b1, 12'(1) << index, "with a stuck bit planted");
 
     // A second run clears done and the fail bits while it runs.
