@@ -222,6 +222,12 @@ name  = "request_sync_port_reset"
 patch = "tests/cases/faults/request_sync_port_reset.patch"
 fails = "bench"
 
+# trst_n resets the TAP controller to Run-Test/Idle
+[[fault]]
+name  = "tap_reset_idle"
+patch = "tests/cases/faults/tap_reset_idle.patch"
+fails = "bench"
+
 [[fault]]
 name    = "gates_on_test_mode"
 build   = "python3 tests/cases/faults/gates_on_test_mode.py"

@@ -1051,9 +1051,12 @@ module dlu_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // tms stays 1, so that the TAP keeps Test-Logic-Reset after the release
+  // until the next operation, as the tracker has it.
   task automatic tap_reset(int length);
     tap_align();
     trst_n    = 1'b0;
+    tms       = 1'b1;
     tap_state = TLR;
     tap_ir      = 4'b0001;
     tap_dr_bit  = 1'b0;
@@ -1773,6 +1776,35 @@ module dlu_tb;
     for (int k = 0; k < 4; k++)
       tap_shift_dr(64'h0, 32, captured);
     drain(2 * 700);
+  endtask
+
+  // ==========================================================
+  //  tap_after_reset
+  // ==========================================================
+
+  // A 1 on tms keeps Test-Logic-Reset alone, so the IDCODE read that
+  // follows is right only where the TAP and the tracker both stand there.
+  task automatic tap_idcode_in_reset(string when);
+    logic [31:0] captured;
+    bit          out;
+    tap_moves(16'b00101, 5);
+    for (int k = 0; k < 32; k++) begin
+      tap_cycle(k == 31, 1'b0, out);
+      captured[k] = out;
+    end
+    tap_moves(16'b01, 2);
+    if (captured !== IDCODE_VALUE)
+      fail($sformatf("IDCODE %08h read from Test-Logic-Reset %s, expected %08h", captured, when, IDCODE_VALUE));
+  endtask
+
+  // The TAP after trst_n, once with tck running on and once from the
+  // first rising edge after the release
+  task automatic test_tap_after_reset();
+    tap_reset(2);
+    repeat (8) tap_align();
+    tap_idcode_in_reset("eight tck cycles after trst_n");
+    tap_reset(2);
+    tap_idcode_in_reset("in the first tck cycle after trst_n");
   endtask
 
   // ==========================================================
@@ -3102,6 +3134,7 @@ module dlu_tb;
   always @(test_event) if (test_running == "copy_ring_reset") begin seed_process(test_running); test_copy_ring_reset(); test_busy = 1'b0; end
   always @(test_event) if (test_running == "copy_mbist")      begin seed_process(test_running); test_copy_mbist();      test_busy = 1'b0; end
   always @(test_event) if (test_running == "copy_unswept")    begin seed_process(test_running); test_copy_unswept();    test_busy = 1'b0; end
+  always @(test_event) if (test_running == "tap_after_reset") begin seed_process(test_running); test_tap_after_reset(); test_busy = 1'b0; end
 
   task automatic run_test(string name);
     if (!test_known(name)) begin
@@ -3139,6 +3172,7 @@ module dlu_tb;
       "copy_ring_reset": return 1'b1;
       "copy_mbist":      return 1'b1;
       "copy_unswept":    return 1'b1;
+      "tap_after_reset": return 1'b1;
       default:           return 1'b0;
     endcase
   endfunction
