@@ -83,7 +83,7 @@
       "+test=config+seq_ring_reset+copy_ring_reset",
       "+test=resets+seq_core_reset+copy_core_reset",
       "+test=malformed+seq_wrap+copy_unswept",
-      "+test=tap+seq_tap_reset+tap_after_reset",
+      "+test=tap+seq_tap_reset+tap_after_reset+request_edges",
       "+test=cases"
     ]
   },

@@ -228,6 +228,12 @@ name  = "tap_reset_idle"
 patch = "tests/cases/faults/tap_reset_idle.patch"
 fails = "bench"
 
+# A one-flop request synchronizer, so that every grant comes a cycle early
+[[fault]]
+name  = "request_sync_one_stage"
+patch = "tests/cases/faults/request_sync_one_stage.patch"
+fails = "bench"
+
 [[fault]]
 name    = "gates_on_test_mode"
 build   = "python3 tests/cases/faults/gates_on_test_mode.py"

@@ -1821,7 +1821,8 @@ module dlu_tb;
   // The grant is the edge after the first cycle from C + 3 that ends with
   // no packet in progress, and s_axis_tready is 0 from it until the run
   // has ended. A request edge must lie at least REQUEST_CLEAR_NS from both
-  // clk edges, so that the synchronizer's outcome is decided.
+  // clk edges, so that the synchronizer's outcome is decided, except in
+  // request_edges, which accepts either outcome.
   localparam real REQUEST_CLEAR_NS = 1.0;
 
   // Result queue and output register (interface specification 7.3)
@@ -1865,18 +1866,29 @@ module dlu_tb;
     return offset >= REQUEST_CLEAR_NS && clk_edge_period - offset >= REQUEST_CLEAR_NS;
   endfunction
 
+  // request_edges places update edges within REQUEST_CLEAR_NS of a clk
+  // edge E on purpose. The synchronizer's first stage may take such an
+  // edge at E or at E + 1 (section 7.3 for an edge just before E and just
+  // after it), so the run is armed for E and may move on by one cycle.
+  bit request_near   = 1'b0;
+  bit grant_may_slip = 1'b0;
+
   // Called at the update edge of MBIST_CTRL
   task automatic request_update(bit value);
     realtime offset;
     offset = $realtime - edge_time;
     request_offset = offset;
-    if (value && !request_bit && (offset < REQUEST_CLEAR_NS || clk_edge_period - offset < REQUEST_CLEAR_NS))
+    if (value && !request_bit && !request_near
+        && (offset < REQUEST_CLEAR_NS || clk_edge_period - offset < REQUEST_CLEAR_NS))
       fail($sformatf("request update edge %0.3f ns after a clk edge, closer than %0.1f ns to one",
                      offset, REQUEST_CLEAR_NS));
     if (value && !request_bit && rst_n === 1'b1) begin
       if (run_state == RUN_PENDING || run_state == RUN_GRANTED)
         rise_in_run = 1'b1;
-      else
+      else if (request_near) begin
+        run_arm((offset < clk_edge_period / 2.0) ? cycle - 1 : cycle);
+        grant_may_slip = 1'b1;
+      end else
         run_arm(cycle);
     end
     request_bit = value;
@@ -1886,6 +1898,7 @@ module dlu_tb;
     if (!run_judged)
       fail($sformatf("memory BIST request at cycle %0d before the last run was judged", request_cycle));
     run_state       = RUN_PENDING;
+    grant_may_slip  = 1'b0;
     run_judged      = 1'b0;
     rise_in_run     = 1'b0;
     run_request     = request_cycle;
@@ -1942,6 +1955,15 @@ module dlu_tb;
     if (run_state != RUN_IDLE && run_state != RUN_ENDED && run_first_low < 0
         && cycle >= run_request && s_axis_tready !== 1'b1)
       run_first_low = cycle;
+
+    // A near edge that E + 1 took leaves s_axis_tready 1 at the grant for E
+    if (grant_may_slip && run_state == RUN_GRANTED && cycle == run_grant) begin
+      grant_may_slip = 1'b0;
+      if (s_axis_tready === 1'b1 && run_grant == run_request + 4) begin
+        run_request++;
+        run_state = RUN_PENDING;
+      end
+    end
 
     case (run_state)
       RUN_PENDING: begin
@@ -2337,6 +2359,67 @@ module dlu_tb;
     core_reset(4);
     wait_ready(400, "configuration reload");
     mbist_check_status(1'b0, 12'd0, "after rst_n");
+  endtask
+
+  // ==========================================================
+  //  request_edges
+  // ==========================================================
+
+  localparam int EDGE_SEARCH_TCK = 2000;
+
+  // An idle run whose request's update edge lies within REQUEST_CLEAR_NS
+  // before or after the clk edge that starts cycle E. The grant is E + 3
+  // or E + 4, the first cycle with s_axis_tready 0.
+  task automatic near_edge_request(bit after);
+    int      waits;
+    realtime moment;
+    realtime distance;
+    realtime seen;
+    longint  nearest;
+    string   side;
+    string   what;
+
+    side = after ? "after" : "before";
+    mbist_request(1'b0);
+    mbist_arm(1'b1);
+    waits = 0;
+    forever begin
+      moment   = tck_rise_time + (3 + waits) * tck_period_ns;
+      distance = after ? cycle_offset(moment) : clk_edge_period - cycle_offset(moment);
+      if (distance >= 0.05 && distance < REQUEST_CLEAR_NS)
+        break;
+      waits++;
+      if (waits > EDGE_SEARCH_TCK) begin
+        fail($sformatf("no update edge within %0.1f ns %s a clk edge in %0d tck cycles", REQUEST_CLEAR_NS, side,
+                       EDGE_SEARCH_TCK));
+        finish_run();
+      end
+    end
+    nearest = cycle_at(moment) + (after ? 0 : 1);
+    what    = $sformatf("update edge %0.3f ns %s the clk edge of cycle E = %0d", distance, side, nearest);
+
+    request_near = 1'b1;
+    mbist_fire(waits);
+    request_near = 1'b0;
+    seen = after ? request_offset : clk_edge_period - request_offset;
+    if (seen >= REQUEST_CLEAR_NS || (request_offset < clk_edge_period / 2.0) != after)
+      fail($sformatf("%s: the edge fell %0.3f ns into its cycle", what, request_offset));
+    mbist_wait_run(what);
+
+    if ((run_grant != nearest + 3 && run_grant != nearest + 4) || run_first_low != run_grant)
+      fail($sformatf("%s: grant at cycle %0d and s_axis_tready 0 from %0d, expected both at E + 3 = %0d or E + 4 = %0d",
+                     what, run_grant, run_first_low, nearest + 3, nearest + 4));
+    $display("request_edges: %s, grant at E + %0d, s_axis_tready 0 from E + %0d", what, run_grant - nearest,
+             run_first_low - nearest);
+    mbist_judge(what);
+    mbist_check_status(1'b1, 12'd0, {"after the run of the ", what});
+  endtask
+
+  task automatic test_request_edges();
+    configure(CONFIG_WORKLOAD);
+    near_edge_request(1'b0);
+    near_edge_request(1'b1);
+    mbist_request(1'b0);
   endtask
 
   // ==========================================================
@@ -3135,6 +3218,7 @@ module dlu_tb;
   always @(test_event) if (test_running == "copy_mbist")      begin seed_process(test_running); test_copy_mbist();      test_busy = 1'b0; end
   always @(test_event) if (test_running == "copy_unswept")    begin seed_process(test_running); test_copy_unswept();    test_busy = 1'b0; end
   always @(test_event) if (test_running == "tap_after_reset") begin seed_process(test_running); test_tap_after_reset(); test_busy = 1'b0; end
+  always @(test_event) if (test_running == "request_edges")   begin seed_process(test_running); test_request_edges();   test_busy = 1'b0; end
 
   task automatic run_test(string name);
     if (!test_known(name)) begin
@@ -3173,6 +3257,7 @@ module dlu_tb;
       "copy_mbist":      return 1'b1;
       "copy_unswept":    return 1'b1;
       "tap_after_reset": return 1'b1;
+      "request_edges":   return 1'b1;
       default:           return 1'b0;
     endcase
   endfunction

@@ -346,10 +346,10 @@
    //  cases
    // ==========================================================
  
-@@ -3062,6 +3320,10 @@
-   always @(test_event) if (test_running == "copy_mbist")      begin seed_process(test_running); test_copy_mbist();      test_busy = 1'b0; end
+@@ -3063,6 +3321,10 @@
    always @(test_event) if (test_running == "copy_unswept")    begin seed_process(test_running); test_copy_unswept();    test_busy = 1'b0; end
    always @(test_event) if (test_running == "tap_after_reset") begin seed_process(test_running); test_tap_after_reset(); test_busy = 1'b0; end
+   always @(test_event) if (test_running == "request_edges")   begin seed_process(test_running); test_request_edges();   test_busy = 1'b0; end
 +  always @(test_event) if (test_running == "tap_idcode")      begin seed_process(test_running); test_tap_idcode();      test_busy = 1'b0; end
 +  always @(test_event) if (test_running == "tap_update")      begin seed_process(test_running); test_tap_update();      test_busy = 1'b0; end
 +  always @(test_event) if (test_running == "request_clear")   begin seed_process(test_running); test_request_clear();   test_busy = 1'b0; end
@@ -357,10 +357,10 @@
  
    task automatic run_test(string name);
      if (!test_known(name)) begin
-@@ -3099,6 +3361,10 @@
-       "copy_mbist":      return 1'b1;
+@@ -3100,6 +3362,10 @@
        "copy_unswept":    return 1'b1;
        "tap_after_reset": return 1'b1;
+       "request_edges":   return 1'b1;
 +      "tap_idcode":      return 1'b1;
 +      "tap_update":      return 1'b1;
 +      "request_clear":   return 1'b1;
