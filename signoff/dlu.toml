@@ -252,6 +252,24 @@ name  = "abort_length_result"
 patch = "tests/cases/faults/abort_length_result.patch"
 fails = "bench"
 
+# The request's synchronizer released with rst_n, so the grant after it is K + 4
+[[fault]]
+name  = "request_sync_port_reset"
+patch = "tests/cases/faults/request_sync_port_reset.patch"
+fails = "bench"
+
+# trst_n resets the TAP controller to Run-Test/Idle
+[[fault]]
+name  = "tap_reset_idle"
+patch = "tests/cases/faults/tap_reset_idle.patch"
+fails = "bench"
+
+# A one-flop request synchronizer, so that every grant comes a cycle early
+[[fault]]
+name  = "request_sync_one_stage"
+patch = "tests/cases/faults/request_sync_one_stage.patch"
+fails = "bench"
+
 [[fault]]
 name    = "gates_on_test_mode"
 build   = "python3 tests/cases/faults/gates_on_test_mode.py"

@@ -518,6 +518,8 @@ module dlu_tb;
 
   always @(posedge clk) begin
     cycle++;
+    if (cycle == 1)
+      seed_process("driver");
     if (edge_time >= 0.0)
       clk_edge_period = $realtime - edge_time;
     edge_time = $realtime;
@@ -1045,7 +1047,7 @@ module dlu_tb;
     last_config_used           = reload_index;
     rst_n = 1'b1;
     if (request_bit)
-      run_arm(cycle);
+      run_arm(cycle + 2);
   endtask
 
   task automatic ring_reset(int length);
@@ -1057,9 +1059,12 @@ module dlu_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // tms stays 1, so that the TAP keeps Test-Logic-Reset after the release
+  // until the next operation, as the tracker has it.
   task automatic tap_reset(int length);
     tap_align();
     trst_n    = 1'b0;
+    tms       = 1'b1;
     tap_state = TLR;
     tap_ir      = 4'b0001;
     tap_dr_bit  = 1'b0;
@@ -1782,6 +1787,35 @@ module dlu_tb;
   endtask
 
   // ==========================================================
+  //  tap_after_reset
+  // ==========================================================
+
+  // A 1 on tms keeps Test-Logic-Reset alone, so the IDCODE read that
+  // follows is right only where the TAP and the tracker both stand there.
+  task automatic tap_idcode_in_reset(string when);
+    logic [31:0] captured;
+    bit          out;
+    tap_moves(16'b00101, 5);
+    for (int k = 0; k < 32; k++) begin
+      tap_cycle(k == 31, 1'b0, out);
+      captured[k] = out;
+    end
+    tap_moves(16'b01, 2);
+    if (captured !== IDCODE_VALUE)
+      fail($sformatf("IDCODE %08h read from Test-Logic-Reset %s, expected %08h", captured, when, IDCODE_VALUE));
+  endtask
+
+  // The TAP after trst_n, once with tck running on and once from the
+  // first rising edge after the release
+  task automatic test_tap_after_reset();
+    tap_reset(2);
+    repeat (8) tap_align();
+    tap_idcode_in_reset("eight tck cycles after trst_n");
+    tap_reset(2);
+    tap_idcode_in_reset("in the first tck cycle after trst_n");
+  endtask
+
+  // ==========================================================
   //  mbist
   // ==========================================================
 
@@ -1795,7 +1829,8 @@ module dlu_tb;
   // The grant is the edge after the first cycle from C + 3 that ends with
   // no packet in progress, and s_axis_tready is 0 from it until the run
   // has ended. A request edge must lie at least REQUEST_CLEAR_NS from both
-  // clk edges, so that the synchronizer's outcome is decided.
+  // clk edges, so that the synchronizer's outcome is decided, except in
+  // request_edges, which accepts either outcome.
   localparam real REQUEST_CLEAR_NS = 1.0;
 
   // Result queue and output register (interface specification 7.3)
@@ -1970,18 +2005,29 @@ module dlu_tb;
     return offset >= REQUEST_CLEAR_NS && clk_edge_period - offset >= REQUEST_CLEAR_NS;
   endfunction
 
+  // request_edges places update edges within REQUEST_CLEAR_NS of a clk
+  // edge E on purpose. The synchronizer's first stage may take such an
+  // edge at E or at E + 1 (section 7.3 for an edge just before E and just
+  // after it), so the run is armed for E and may move on by one cycle.
+  bit request_near   = 1'b0;
+  bit grant_may_slip = 1'b0;
+
   // Called at the update edge of MBIST_CTRL
   task automatic request_update(bit value);
     realtime offset;
     offset = $realtime - edge_time;
     request_offset = offset;
-    if (value && !request_bit && (offset < REQUEST_CLEAR_NS || clk_edge_period - offset < REQUEST_CLEAR_NS))
+    if (value && !request_bit && !request_near
+        && (offset < REQUEST_CLEAR_NS || clk_edge_period - offset < REQUEST_CLEAR_NS))
       fail($sformatf("request update edge %0.3f ns after a clk edge, closer than %0.1f ns to one",
                      offset, REQUEST_CLEAR_NS));
     if (value && !request_bit && rst_n === 1'b1) begin
       if (run_state == RUN_PENDING || run_state == RUN_GRANTED)
         rise_in_run = 1'b1;
-      else
+      else if (request_near) begin
+        run_arm((offset < clk_edge_period / 2.0) ? cycle - 1 : cycle);
+        grant_may_slip = 1'b1;
+      end else
         run_arm(cycle);
     end
     if (!value)
@@ -1993,6 +2039,7 @@ module dlu_tb;
     if (!run_judged)
       fail($sformatf("memory BIST request at cycle %0d before the last run was judged", request_cycle));
     run_state       = RUN_PENDING;
+    grant_may_slip  = 1'b0;
     run_judged      = 1'b0;
     rise_in_run     = 1'b0;
     second_run_watch = 1'b0;
@@ -2005,8 +2052,9 @@ module dlu_tb;
       $display("mbist: request edge in cycle %0d", request_cycle);
   endtask
 
-  // A core reset stops the run; with the request still 1 the core sees
-  // it rise as if its edge fell in the cycle of the release.
+  // A core reset stops the run. With the request still 1 and the release
+  // in cycle K, the core sees it rise as if its edge fell in cycle K + 2,
+  // so the grant is K + 6 (interface specification 7.3).
   task automatic run_reset();
     run_state  = RUN_IDLE;
     run_judged = 1'b1;
@@ -2067,6 +2115,15 @@ module dlu_tb;
     if (run_state != RUN_IDLE && run_state != RUN_ENDED && run_first_low < 0
         && cycle >= run_request && s_axis_tready !== 1'b1)
       run_first_low = cycle;
+
+    // A near edge that E + 1 took leaves s_axis_tready 1 at the grant for E
+    if (grant_may_slip && run_state == RUN_GRANTED && cycle == run_grant) begin
+      grant_may_slip = 1'b0;
+      if (s_axis_tready === 1'b1 && run_grant == run_request + 4) begin
+        run_request++;
+        run_state = RUN_PENDING;
+      end
+    end
 
     case (run_state)
       RUN_PENDING: begin
@@ -2316,6 +2373,7 @@ module dlu_tb;
     if (cycles > MBIST_LIMIT + 100)
       fail($sformatf("memory BIST took %0d cycles from the request, limit %0d", cycles, MBIST_LIMIT));
     mbist_judge("idle run");
+    note_idle_run("idle run");
     mbist_check_status(1'b1, 12'd0, "after a run on good memories");
 
     // The request stays high: no second run, and traffic flows.
@@ -2414,8 +2472,23 @@ module dlu_tb;
     drain(2 * 700);
   endtask
 
+  // Cycles from the grant to the end of the last idle run whose grant the
+  // ports showed, with s_axis_tready 1 in the cycle before it and 0 from it
+  longint idle_run_cycles = -1;
+
+  task automatic note_idle_run(string what);
+    if (run_packets.size() != 0 || run_grant != run_request + 4 || !run_ready[3] || run_first_low != run_grant)
+      fail($sformatf("%s: the ports did not show the grant at %0d (s_axis_tready 0 from %0d)", what,
+                     run_grant, run_first_low));
+    else
+      idle_run_cycles = run_end - run_grant;
+  endtask
+
   // Status reads start four tck cycles after the release, clear of the
   // synchronizer, and poll until done. No traffic is sent meanwhile.
+  // The configuration reload hides the grant at K + 6, so the check is
+  // on the end of the run, which must follow it by as many cycles as the
+  // idle run noted before.
   task automatic mbist_run_after_reset(logic [11:0] fails);
     logic [12:0] status;
     longint      released;
@@ -2435,6 +2508,15 @@ module dlu_tb;
       fail($sformatf("MBIST_STATUS %013b after the run that follows rst_n, expected %013b", status, {fails, 1'b1}));
     wait_ready(400, "the end of the run that follows rst_n");
     mbist_judge("run that follows rst_n");
+    if (idle_run_cycles < 0) begin
+      fail("run that follows rst_n: no idle run whose grant the ports showed");
+      return;
+    end
+    if (run_grant != released + 6 || run_end != run_grant + idle_run_cycles)
+      fail($sformatf("run that follows rst_n: s_axis_tready back at cycle %0d, expected K + 6 + %0d = %0d with rst_n released in cycle K = %0d",
+                     run_end, idle_run_cycles, released + 6 + idle_run_cycles, released));
+    $display("mbist run that follows rst_n: released in cycle K = %0d, s_axis_tready back at K + %0d, grant K + 6 and %0d cycles as in the idle run",
+             released, run_end - released, idle_run_cycles);
   endtask
 
   task automatic test_mbist_fault();
@@ -2448,6 +2530,7 @@ module dlu_tb;
     mbist_request(1'b1);
     mbist_run_cycles(tap_update_time, cycles, low_cycles);
     mbist_judge("run with a stuck bit");
+    note_idle_run("run with a stuck bit");
     mbist_check_status(1'b1, 12'(1) << index, "with a stuck bit planted");
 
     // A second run clears done and the fail bits while it runs.
@@ -2470,6 +2553,67 @@ module dlu_tb;
     core_reset(4);
     wait_ready(400, "configuration reload");
     mbist_check_status(1'b0, 12'd0, "after rst_n");
+  endtask
+
+  // ==========================================================
+  //  request_edges
+  // ==========================================================
+
+  localparam int EDGE_SEARCH_TCK = 2000;
+
+  // An idle run whose request's update edge lies within REQUEST_CLEAR_NS
+  // before or after the clk edge that starts cycle E. The grant is E + 3
+  // or E + 4, the first cycle with s_axis_tready 0.
+  task automatic near_edge_request(bit after);
+    int      waits;
+    realtime moment;
+    realtime distance;
+    realtime seen;
+    longint  nearest;
+    string   side;
+    string   what;
+
+    side = after ? "after" : "before";
+    mbist_request(1'b0);
+    mbist_arm(1'b1);
+    waits = 0;
+    forever begin
+      moment   = tck_rise_time + (3 + waits) * tck_period_ns;
+      distance = after ? cycle_offset(moment) : clk_edge_period - cycle_offset(moment);
+      if (distance >= 0.05 && distance < REQUEST_CLEAR_NS)
+        break;
+      waits++;
+      if (waits > EDGE_SEARCH_TCK) begin
+        fail($sformatf("no update edge within %0.1f ns %s a clk edge in %0d tck cycles", REQUEST_CLEAR_NS, side,
+                       EDGE_SEARCH_TCK));
+        finish_run();
+      end
+    end
+    nearest = cycle_at(moment) + (after ? 0 : 1);
+    what    = $sformatf("update edge %0.3f ns %s the clk edge of cycle E = %0d", distance, side, nearest);
+
+    request_near = 1'b1;
+    mbist_fire(waits);
+    request_near = 1'b0;
+    seen = after ? request_offset : clk_edge_period - request_offset;
+    if (seen >= REQUEST_CLEAR_NS || (request_offset < clk_edge_period / 2.0) != after)
+      fail($sformatf("%s: the edge fell %0.3f ns into its cycle", what, request_offset));
+    mbist_wait_run(what);
+
+    if ((run_grant != nearest + 3 && run_grant != nearest + 4) || run_first_low != run_grant)
+      fail($sformatf("%s: grant at cycle %0d and s_axis_tready 0 from %0d, expected both at E + 3 = %0d or E + 4 = %0d",
+                     what, run_grant, run_first_low, nearest + 3, nearest + 4));
+    $display("request_edges: %s, grant at E + %0d, s_axis_tready 0 from E + %0d", what, run_grant - nearest,
+             run_first_low - nearest);
+    mbist_judge(what);
+    mbist_check_status(1'b1, 12'd0, {"after the run of the ", what});
+  endtask
+
+  task automatic test_request_edges();
+    configure(CONFIG_WORKLOAD);
+    near_edge_request(1'b0);
+    near_edge_request(1'b1);
+    mbist_request(1'b0);
   endtask
 
   // ==========================================================
@@ -3269,29 +3413,43 @@ module dlu_tb;
   string test_running;
   bit    test_busy = 1'b0;
 
-  always @(test_event) if (test_running == "workload")        begin test_workload();        test_busy = 1'b0; end
-  always @(test_event) if (test_running == "latency")         begin test_latency();         test_busy = 1'b0; end
-  always @(test_event) if (test_running == "mbist")           begin test_mbist();           test_busy = 1'b0; end
-  always @(test_event) if (test_running == "mbist_fault")     begin test_mbist_fault();     test_busy = 1'b0; end
-  always @(test_event) if (test_running == "mbist_phases")    begin test_mbist_phases();    test_busy = 1'b0; end
-  always @(test_event) if (test_running == "stalls")          begin test_stalls();          test_busy = 1'b0; end
-  always @(test_event) if (test_running == "edges")           begin test_edges();           test_busy = 1'b0; end
-  always @(test_event) if (test_running == "backpressure")    begin test_backpressure();    test_busy = 1'b0; end
-  always @(test_event) if (test_running == "config")          begin test_config();          test_busy = 1'b0; end
-  always @(test_event) if (test_running == "resets")          begin test_resets();          test_busy = 1'b0; end
-  always @(test_event) if (test_running == "malformed")       begin test_malformed();       test_busy = 1'b0; end
-  always @(test_event) if (test_running == "tap")             begin test_tap();             test_busy = 1'b0; end
-  always @(test_event) if (test_running == "cases")           begin test_cases();           test_busy = 1'b0; end
-  always @(test_event) if (test_running == "seq_wrap")        begin test_seq_wrap();        test_busy = 1'b0; end
-  always @(test_event) if (test_running == "seq_core_reset")  begin test_seq_core_reset();  test_busy = 1'b0; end
-  always @(test_event) if (test_running == "seq_ring_reset")  begin test_seq_ring_reset();  test_busy = 1'b0; end
-  always @(test_event) if (test_running == "seq_tap_reset")   begin test_seq_tap_reset();   test_busy = 1'b0; end
-  always @(test_event) if (test_running == "seq_hold")        begin test_seq_hold();        test_busy = 1'b0; end
-  always @(test_event) if (test_running == "seq_mbist")       begin test_seq_mbist();       test_busy = 1'b0; end
-  always @(test_event) if (test_running == "copy_core_reset") begin test_copy_core_reset(); test_busy = 1'b0; end
-  always @(test_event) if (test_running == "copy_ring_reset") begin test_copy_ring_reset(); test_busy = 1'b0; end
-  always @(test_event) if (test_running == "copy_mbist")      begin test_copy_mbist();      test_busy = 1'b0; end
-  always @(test_event) if (test_running == "copy_unswept")    begin test_copy_unswept();    test_busy = 1'b0; end
+  // Some simulators give each process a generator of its own, so every
+  // test process and the driver seed theirs from +seed. The generator is
+  // seeded again after the logged draw, so that the stimulus starts with
+  // the value logged.
+  task automatic seed_process(string name);
+    int unsigned first;
+    void'($urandom(seed));
+    first = $urandom;
+    void'($urandom(seed));
+    $display("seed: %s, seed %0d, first draw %08h", name, seed, first);
+  endtask
+
+  always @(test_event) if (test_running == "workload")        begin seed_process(test_running); test_workload();        test_busy = 1'b0; end
+  always @(test_event) if (test_running == "latency")         begin seed_process(test_running); test_latency();         test_busy = 1'b0; end
+  always @(test_event) if (test_running == "mbist")           begin seed_process(test_running); test_mbist();           test_busy = 1'b0; end
+  always @(test_event) if (test_running == "mbist_fault")     begin seed_process(test_running); test_mbist_fault();     test_busy = 1'b0; end
+  always @(test_event) if (test_running == "mbist_phases")    begin seed_process(test_running); test_mbist_phases();    test_busy = 1'b0; end
+  always @(test_event) if (test_running == "stalls")          begin seed_process(test_running); test_stalls();          test_busy = 1'b0; end
+  always @(test_event) if (test_running == "edges")           begin seed_process(test_running); test_edges();           test_busy = 1'b0; end
+  always @(test_event) if (test_running == "backpressure")    begin seed_process(test_running); test_backpressure();    test_busy = 1'b0; end
+  always @(test_event) if (test_running == "config")          begin seed_process(test_running); test_config();          test_busy = 1'b0; end
+  always @(test_event) if (test_running == "resets")          begin seed_process(test_running); test_resets();          test_busy = 1'b0; end
+  always @(test_event) if (test_running == "malformed")       begin seed_process(test_running); test_malformed();       test_busy = 1'b0; end
+  always @(test_event) if (test_running == "tap")             begin seed_process(test_running); test_tap();             test_busy = 1'b0; end
+  always @(test_event) if (test_running == "cases")           begin seed_process(test_running); test_cases();           test_busy = 1'b0; end
+  always @(test_event) if (test_running == "seq_wrap")        begin seed_process(test_running); test_seq_wrap();        test_busy = 1'b0; end
+  always @(test_event) if (test_running == "seq_core_reset")  begin seed_process(test_running); test_seq_core_reset();  test_busy = 1'b0; end
+  always @(test_event) if (test_running == "seq_ring_reset")  begin seed_process(test_running); test_seq_ring_reset();  test_busy = 1'b0; end
+  always @(test_event) if (test_running == "seq_tap_reset")   begin seed_process(test_running); test_seq_tap_reset();   test_busy = 1'b0; end
+  always @(test_event) if (test_running == "seq_hold")        begin seed_process(test_running); test_seq_hold();        test_busy = 1'b0; end
+  always @(test_event) if (test_running == "seq_mbist")       begin seed_process(test_running); test_seq_mbist();       test_busy = 1'b0; end
+  always @(test_event) if (test_running == "copy_core_reset") begin seed_process(test_running); test_copy_core_reset(); test_busy = 1'b0; end
+  always @(test_event) if (test_running == "copy_ring_reset") begin seed_process(test_running); test_copy_ring_reset(); test_busy = 1'b0; end
+  always @(test_event) if (test_running == "copy_mbist")      begin seed_process(test_running); test_copy_mbist();      test_busy = 1'b0; end
+  always @(test_event) if (test_running == "copy_unswept")    begin seed_process(test_running); test_copy_unswept();    test_busy = 1'b0; end
+  always @(test_event) if (test_running == "tap_after_reset") begin seed_process(test_running); test_tap_after_reset(); test_busy = 1'b0; end
+  always @(test_event) if (test_running == "request_edges")   begin seed_process(test_running); test_request_edges();   test_busy = 1'b0; end
 
   task automatic run_test(string name);
     if (!test_known(name)) begin
@@ -3329,6 +3487,8 @@ module dlu_tb;
       "copy_ring_reset": return 1'b1;
       "copy_mbist":      return 1'b1;
       "copy_unswept":    return 1'b1;
+      "tap_after_reset": return 1'b1;
+      "request_edges":   return 1'b1;
       default:           return 1'b0;
     endcase
   endfunction
