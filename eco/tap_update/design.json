@@ -75,7 +75,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=mbist_phases+mbist+seq_mbist+copy_mbist",
+      "+test=mbist+mbist_phases+seq_mbist+copy_mbist",
       "+test=mbist_fault+mbist_tap_reset +fault_memory=g_bank[7].u_bank +fault_index=7",
       "+test=stalls",
       "+test=edges",
@@ -83,7 +83,7 @@
       "+test=config+seq_ring_reset+copy_ring_reset",
       "+test=resets+seq_core_reset+copy_core_reset",
       "+test=malformed+seq_wrap+copy_unswept",
-      "+test=tap+seq_tap_reset+tap_idcode+tap_update+request_clear",
+      "+test=tap+seq_tap_reset+tap_after_reset+request_edges+tap_idcode+tap_update+request_clear",
       "+test=cases"
     ]
   },

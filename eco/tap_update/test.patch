@@ -20,7 +20,7 @@
    end
  
    // ==========================================================
-@@ -853,8 +862,8 @@
+@@ -863,8 +872,8 @@
  
    localparam real TAP_DRIVE_NS = 10.0;
  
@@ -31,7 +31,7 @@
  
    tap_state_t tap_state;
    realtime    tap_update_time;
-@@ -914,20 +923,33 @@
+@@ -924,20 +933,33 @@
        fail("tdo unknown");
    endtask
  
@@ -69,7 +69,7 @@
    task automatic tap_moves(bit [15:0] modes, int count);
      bit out;
      for (int k = 0; k < count; k++)
-@@ -966,11 +988,12 @@
+@@ -976,11 +998,12 @@
        fail($sformatf("Capture-IR pattern %b, expected 0001", captured));
    endtask
  
@@ -84,7 +84,7 @@
        tap_moves(16'b0, 1);
      tap_shift_dr(64'(value), 1, captured);
    endtask
-@@ -1781,8 +1804,8 @@
+@@ -1823,8 +1846,8 @@
    localparam int MBIST_LIMIT  = 6000;
  
    // The grant is found from the bench's own clocks and ports. The TAP
@@ -95,7 +95,16 @@
    // s_axis_tready still follows the traffic in cycles C + 2 and C + 3.
    // The grant is the edge after the first cycle from C + 3 that ends with
    // no packet in progress, and s_axis_tready is 0 from it until the run
-@@ -2296,7 +2319,7 @@
+@@ -2578,7 +2601,7 @@
+     mbist_arm(1'b1);
+     waits = 0;
+     forever begin
+-      moment   = tck_rise_time + (3 + waits) * tck_period_ns;
++      moment   = tck_rise_time + (2.5 + waits) * tck_period_ns;
+       distance = after ? cycle_offset(moment) : clk_edge_period - cycle_offset(moment);
+       if (distance >= 0.05 && distance < REQUEST_CLEAR_NS)
+         break;
+@@ -2638,7 +2661,7 @@
      realtime offset;
      waits = 0;
      forever begin
@@ -104,7 +113,7 @@
        offset = cycle_offset(moment);
        if (cycle_at(moment) >= cycle + lead && offset >= 0.25 * clk_edge_period
            && offset <= 0.75 * clk_edge_period)
-@@ -2498,6 +2521,241 @@
+@@ -2873,6 +2896,241 @@
    endtask
  
    // ==========================================================
@@ -346,7 +355,7 @@
    //  cases
    // ==========================================================
  
-@@ -3063,6 +3321,10 @@
+@@ -3450,6 +3708,10 @@
    always @(test_event) if (test_running == "copy_unswept")    begin seed_process(test_running); test_copy_unswept();    test_busy = 1'b0; end
    always @(test_event) if (test_running == "tap_after_reset") begin seed_process(test_running); test_tap_after_reset(); test_busy = 1'b0; end
    always @(test_event) if (test_running == "request_edges")   begin seed_process(test_running); test_request_edges();   test_busy = 1'b0; end
@@ -357,7 +366,7 @@
  
    task automatic run_test(string name);
      if (!test_known(name)) begin
-@@ -3100,6 +3362,10 @@
+@@ -3489,6 +3751,10 @@
        "copy_unswept":    return 1'b1;
        "tap_after_reset": return 1'b1;
        "request_edges":   return 1'b1;
