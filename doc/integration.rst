@@ -363,7 +363,8 @@ list in the test program.
 The SRAMs are disabled in test mode, so the twelve bank capture registers
 (``g_bank[*].u_bank.rd_data``, 12 x 32 bits) load the memories' held
 output in a capture where their enable ``read_pending`` is 1. The test
-program must treat their captured values as unknown.
+program must treat their captured values as unknown. From release 3.2
+the hand-off lists these cells in the capture mask (section 19.2).
 
 8.5 Reset order in test
 -----------------------
@@ -436,6 +437,11 @@ DEF, the GDS and the supply taps.
    spare_cells.rst       place and orientation of each spare cell group and its
                          flop's scan chain, also as spare_cells.csv, and in
                          release 2.2 the used cells with their nets
+   sdf/dlu_CORNER        from release 3.2, delays and timing checks of the final
+                         netlist at the slow and fast corners, for simulation of
+                         test patterns (section 19)
+   test/dlu_capture_     from release 3.2, the scan cells that can capture an
+   mask.txt              unknown, with their chain, place and source (section 19)
    ====================  ==========================================================
 
 10 Estimates and Checks Not Run
@@ -482,6 +488,20 @@ level.
   is started.
 * The input stays closed after ``rst_n`` until ``ring_clk`` has carried the
   configuration into the core.
+* A ``rst_n`` asserted while the ring still holds an offer that the core
+  has just taken can make the core take two configurations, so that
+  ``CONFIG`` is inverted from then on (Interface Specification, sections
+  4 and 5.4). ``rst_n`` clears the core's side of the handshake but not the
+  ring's, so after its release the core takes the offer again and the
+  reload request that the reset set starts a second offer. The hazard
+  lasts from the core's take until the core sees the ring withdraw its
+  request, about three ``ring_clk`` periods. A ``rst_n`` of the minimum length
+  asserted in the cycle after ``s_axis_tready`` rises from a reload shows
+  it in simulation of release 3.0's RTL, which release 3.1 does not
+  change. A further ``rst_n`` should therefore wait at least 200 ns after
+  ``s_axis_tready`` rises from a reload. The core's take of a ring update
+  shows at no port, so a ``rst_n`` soon after a ring write can meet the
+  same hazard.
 * The throughput of the Interface Specification, section 4, holds with every
   ratio at most 1. Larger ratios are legal but can stall a lane and lengthen
   the sweep.
@@ -891,3 +911,119 @@ A BSDL for release 3.1 gives the IDCODE above. The memory BIST
 description of the hand-off gives the sequence of release 3.0, which
 still starts a run on release 3.1, and the run's length on release
 3.1's netlist (5,174 cycles).
+
+19 Release 3.2 (test hand-off of 3.1)
+=====================================
+
+Release 3.2 is release 3.1's layout, unchanged, with a mended testbench
+and a complete test hand-off: SDF timing views for pattern simulation
+and the list of scan cells that can capture an unknown. No cell, wire,
+pin or constraint differs from release 3.1, and the chip integrates it
+as release 3.1 (section 18). It is signed off by run @SIGN@, ``make
+signoff`` from an empty build folder on a clean clone of commit
+@COMMIT@, and by run @RELEASE@, the release run of ``dlu_eco3`` on the
+same build (runs/031_release32_test.rst).
+
+19.1 Views
+----------
+
+The views of release 3.2 are release 3.1's, which run @SIGN@ wrote into
+build/eco3/handoff, with the two SDF files and the capture mask added.
+The undated views of release 3.1 equal the digests of section 18 (``make
+eco3-release31-views``), the SPEF files equal release 3.1's below their
+date line (runs/release31_spef.sha256), and the GDS equals release 3.1's
+layer by layer (runs/release31_gds_layers.txt, ``make
+eco3-release31-layout``), as does the routed DEF
+(runs/release31_def.sha256). The GDS and SPEF files carry the date of
+writing. The SDF files carry none, so their digests hold from build to
+build.
+
+Each SDF file is written in a session of its own from the routed
+database and the hand-off SPEF of its corner, with the shift mode's
+constraints but ``test_mode`` and ``scan_en`` left free, because case
+analysis would leave out the arcs of the unselected multiplexer inputs.
+The minimum and maximum values of each file are equal. Arcs that the
+timer does not time, from the flops' reset pins and from tie cells'
+constant outputs (5,871 in all), are written with a delay of 0.
+
+.. table:: Hand-off views of release 3.2, run @SIGN@ (sha256)
+
+@DIGESTS@
+
+19.2 Test program
+-----------------
+
+Every pattern is a load of all eight chains, a capture procedure of one
+clock domain and an unload, which shifts in the next pattern's load.
+Throughout the test, ``test_mode`` is 1 and ``rst_n``, ``ring_rst_n``
+and ``trst_n`` are held at 1 after the reset order of section 8.5. The
+tester holds the other inputs steady; the pattern simulation of run
+@SIGN@ held them at the values below.
+
+.. table:: Inputs held in shift and capture
+
+   ======================================================  =====
+   Input                                                   Value
+   ======================================================  =====
+   ``tms``                                                 1
+   ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``   0
+   ``m_axis_tready``, ``ring_en``, ``ring_si``, ``tdi``    0
+   ======================================================  =====
+
+Shift is as section 8.3: a 40 ns cycle on all three clocks, rising at
+its start and falling at 20 ns, with up to 1.0 ns of skew between the
+clock pins. ``scan_in`` changes with every clock low, and ``scan_out``
+is strobed before the next rising edge.
+
+A capture procedure is one cycle of its domain's capture waveform: one
+pulse of that clock, high for half of the capture period, while the
+other two clocks stay low. ``scan_en`` falls with every clock low at
+least one shift cycle before the pulse, and rises after the pulse with
+every clock low, at least one shift cycle before the first unload
+strobe.
+
+.. table:: Capture procedures
+
+   ============  ===========  ===============
+   Clock pulsed  Period (ns)  Pulse high (ns)
+   ============  ===========  ===============
+   ``clk``       6.666        3.333
+   ``ring_clk``  7.518        3.759
+   ``tck``       7.518        3.759
+   ============  ===========  ===============
+
+The memories are disabled in test mode and are tested by the memory
+BIST (section 8.6), so their outputs are unknown to a pattern. A bank
+capture register loads its memory's output where the bank's
+``read_pending``, itself a scan cell, is 1. The capture mask
+(test/dlu_capture_mask.txt) lists every scan cell that can capture an
+unknown, whatever a pattern loads. It is traced on the final netlist
+from each memory output through the logic, with ``test_mode`` at 1 and
+``scan_en`` at 0, to the first scan cells, and each line gives the
+chain, the cell's place in it counted from ``scan_in`` (flop 1 first),
+the instance and the memory pin. The test program must not compare the
+listed cells after a capture procedure of ``clk``. The ring and TAP
+procedures capture no listed cell.
+
+.. table:: Capture mask by source
+
+   ==========================================  =====  ===========
+   Source                                      Cells  Chains
+   ==========================================  =====  ===========
+   Memory read data ``B_DOUT``, 12 x 32 bits   384    2 to 6
+   ==========================================  =====  ===========
+
+The 384 cells are the bank capture registers, as planned (Gapan-DLU
+Design Plan, sections 7.1 and 8.7): 8 in chain 2, 111 in chain 3, 158
+in chain 4, 99 in chain 5 and 8 in chain 6. The memories' other data
+output, ``A_DOUT``, drives no logic. A second capture pulse in one
+procedure would carry these unknowns further, so the mask holds for
+procedures of one pulse only.
+
+Run @SIGN@ simulated twelve patterns on the final netlist with each SDF
+view and the kit's cell models with their timing checks, against the
+same patterns at zero delay (``make eco3-pattern-sim``). Each domain was
+captured four times, and the skew settings delayed ``ring_clk`` by 1.0
+ns, advanced it by 1.0 ns, and delayed ``tck`` and ``clk`` each by 1.0
+ns, so that every pair of clocks that chain 0 crosses was skewed at
+both signs. @PATTERNS@

@@ -1921,8 +1921,9 @@ asynchronous, as in func: the wire from the launching register is
 bounded by one core period and the hold check across the unrelated
 edges is removed, because each crossing passes a ``dlu_sync`` pair or a
 register that one qualifies. No capture path between the domains is
-therefore timed as synchronous. A simulation of capture with delays
-and the tester's pin skew is not made (R3-1).
+therefore timed as synchronous. Release 3.2 simulates these capture
+procedures on release 3.1's final netlist with SDF delays and the
+tester's pin skew (integration notes, section 19.2).
 
 Placement, the clock tree and routing take one set of constraints,
 func's, and so see ``tck`` at its functional 50 ns. The capture rate of
