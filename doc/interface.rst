@@ -308,6 +308,14 @@ update if there is one, else the configuration it offered last. After a ring
 reset the configuration offered last is the reset configuration. ``ring_clk``
 must therefore run for ``s_axis_tready`` to rise after ``rst_n``.
 
+Releases 3.0 and 3.1 depart from this section when ``rst_n`` is asserted
+while the ring still offers a configuration that the core has just taken.
+After the release the core takes that offer again, and the ring then
+offers the configuration a second time, so the core takes two and
+``CONFIG`` is inverted from then on (section 4). A ``rst_n`` asserted at
+least 200 ns after ``s_axis_tready`` rises from a reload is clear of this
+(integration notes, section 11).
+
 6 TAP
 =====
 
