@@ -260,8 +260,8 @@ ECO3_OVERRIDES = FLOW_DIR=$(ECO3_FLOW) NETLIST=$(ECO3_FLOW)/final.v ROUTED_DEF=$
 
 # Checks of release 3.1's TAP check in each mode. The netlist mode
 # reads the ports alone.
-ECO3_TAP_CHECKS         ?= 136
-ECO3_TAP_NETLIST_CHECKS ?= 42
+ECO3_TAP_CHECKS         ?= 138
+ECO3_TAP_NETLIST_CHECKS ?= 44
 
 ECO3_TARGETS = $(addprefix eco3-,$(SIGNOFF_CHECKS) spare-table tap-check tap-check-netlist capture-mask)
 

@@ -843,9 +843,9 @@
      k = edges;
 -    $display("INFO tap: rst_n released in cycle K = %0d", k);
 +    $display("INFO tap: rst_n released in cycle K = %0d, request 0", k);
-     for (int n = 1; n <= 7; n++) begin
-       @(posedge clk);
-       #1;
++    for (int n = 1; n <= 7; n++) begin
++      @(posedge clk);
++      #1;
 +`ifndef NETLIST
 +      expect_value($sformatf("request 0: mbist_request after edge K + %0d", n), {3'b0, dut.mbist_request}, 4'd0);
 +      expect_value($sformatf("request 0: grant after edge K + %0d", n),
@@ -867,9 +867,9 @@
 +    rst_n = 1'b1;
 +    k = edges;
 +    $display("INFO tap: rst_n released in cycle K = %0d, request 1", k);
-+    for (int n = 1; n <= 7; n++) begin
-+      @(posedge clk);
-+      #1;
+     for (int n = 1; n <= 7; n++) begin
+       @(posedge clk);
+       #1;
 +`ifndef NETLIST
        expect_value($sformatf("core reset released after edge K + %0d", n), {3'b0, dut.core_rst_n},
                     (n >= 2) ? 4'd1 : 4'd0);
@@ -912,7 +912,7 @@
      test_mode = 1'b1;
      step(1'b1, 1'b0);  // Select-DR-Scan
      step(1'b0, 1'b0);  // Capture-DR
-@@ -196,19 +539,153 @@
+@@ -196,19 +539,173 @@
      step(1'b1, 1'b0);  // Exit1-DR
      step(1'b1, 1'b0);  // Update-DR
      step(1'b0, 1'b0);  // Run-Test/Idle
@@ -941,6 +941,17 @@
 +    expect_value("test_mode 1: request after the rising edge that leaves Update-DR",
 +                 {3'b0, dut.u_tap.request}, 4'd1);
 +`endif
++
++    // Both loads at the ports before the clear. test_mode falls with tck
++    // high for the read and rises again with tck low. MBIST_CTRL read with
++    // echo gives all ones, which neither IDCODE nor BYPASS can give.
++    test_mode = 1'b0;
++    scan_dr(32, 32'd0, read, 1'b1);
++    expect_word("MBIST_CTRL loaded with test_mode 1, before Test-Logic-Reset", read, 32'hFFFFFFFF);
++    @(negedge tck);
++    #1;
++    test_mode = 1'b1;
++
 +    step(1'b1, 1'b0);  // Select-DR-Scan
 +    step(1'b1, 1'b0);  // Select-IR-Scan
 +    step(1'b1, 1'b0);  // Test-Logic-Reset
@@ -971,13 +982,22 @@
 +    scan_dr(1, 32'd0, read, 1'b1);
 +    expect_value("MBIST_CTRL after Test-Logic-Reset through tms with test_mode 1", {3'b0, read[0]}, 4'd0);
 +
-+    // trst_n with test_mode 1 and a request of 1 loaded in test mode.
-+    // test_mode stays 1 until Run-Test/Idle, so the rising edge in
-+    // Test-Logic-Reset clears too, and the ports see either clear.
++    // trst_n with test_mode 1, after MBIST_CTRL and a request of 1 were
++    // loaded in test mode and read at the ports as above. test_mode stays
++    // 1 until Run-Test/Idle, so the rising edge in Test-Logic-Reset clears
++    // too, and the ports see either clear.
++    scan_ir(IR_IDCODE);
 +    @(negedge tck);
 +    #1;
 +    test_mode = 1'b1;
++    scan_ir(IR_MBIST_CTRL);
 +    scan_dr(1, 32'd1, read);
++    test_mode = 1'b0;
++    scan_dr(32, 32'd0, read, 1'b1);
++    expect_word("MBIST_CTRL loaded with test_mode 1, before trst_n", read, 32'hFFFFFFFF);
++    @(negedge tck);
++    #1;
++    test_mode = 1'b1;
 +    #10;
 +    trst_n = 1'b0;
 +    #1;
