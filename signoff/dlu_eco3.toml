@@ -233,6 +233,14 @@ build   = "make eco3-sources && patch -p1 -s -d build/eco3/src < eco/tap_update/
 command = "make eco3-tap-check"
 says    = "FAIL tap: test_mode case 6: 1 to 0 with tck high in Update-DR with bit 1: instruction 1000, request 1, 1 rising edges, expected 1000, 0, 0"
 
+# The instruction and the request hold at every rising edge of tck
+# while test_mode is 1, so that only a change of test_mode loads them
+[[fault]]
+name    = "update_blocked_in_test_mode"
+build   = "make eco3-sources && patch -p1 -s -d build/eco3/src < eco/tap_update/faults/update_blocked_in_test_mode.patch"
+command = "make eco3-tap-check"
+says    = "FAIL tap: MBIST_CTRL loaded with test_mode 1, before Test-Logic-Reset: 3d1a0001, expected ffffffff"
+
 # One moved flop left on its tck leaf in the ECO's connections
 [[fault]]
 name  = "flop_left_on_tck"
