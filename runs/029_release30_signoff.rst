@@ -17,9 +17,8 @@ the final netlist of runs 54 and 55 are byte-equal to run 50's.
 The lock
 ========
 
-The first step of this job was ``rsync -rl --exclude pending
-../shared/lock/ .`` on main at commit 1dd76ad. It changed no file, so it
-made no commit. Before the counting run:
+The first step was to copy the locked files over main at commit
+1dd76ad. It changed no file, so it made no commit. Before the counting run:
 
 * the locked testbench was byte-equal to tb/dlu_tb.sv of commit 1dd76ad
   (``cmp``), sha256

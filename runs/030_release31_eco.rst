@@ -17,8 +17,7 @@ release 3.0's routed database.
 The lock
 ========
 
-``rsync -rl --exclude pending ../shared/lock/ .`` on main at 60eed51
-changed no file, so it made no commit, and ``signoff lock`` gave LOCK
+Copying the locked files over main at 60eed51 changed no file, so it made no commit, and ``signoff lock`` gave LOCK
 PASS with "0 of 67 locked files are missing or changed": the lock now
 also holds release 3.0's rtl/, equal to main's.
 
