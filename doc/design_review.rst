@@ -682,7 +682,7 @@ the test or run that covers it.
                                                                  check-views.
    ======  ==========================================  ========  ==============================================  ==============================
 
-The findings of the release's own brief are covered as follows.
+Findings U1 to U3 and V1 to V5, on the release's scope, are covered as follows.
 
 .. table:: Findings U1 to U3 and V1 to V5
 
