@@ -222,6 +222,13 @@ name  = "abort_kept_result"
 patch = "tests/cases/faults/abort_kept_result.patch"
 fails = "bench"
 
+# The oldest result in the queue aborted at the grant though complete,
+# so that complete swept results behind it keep their values
+[[fault]]
+name  = "abort_queue_head"
+patch = "tests/cases/faults/abort_queue_head.patch"
+fails = "bench"
+
 # A second memory BIST run from a request that rose during the first
 [[fault]]
 name  = "mbist_second_run"

@@ -349,7 +349,9 @@ module dlu_tb;
     end
     entry = expect_queue.pop_front();
 
-    if (entry.may_abort && aborting && !queue_kept(entry.packet)) begin
+    // Sweeps run in header order, so only a LENGTH or ZERO_NOISE result
+    // that was complete at the grant may follow an ABORTED one.
+    if (entry.may_abort && aborting && (swept(entry.packet) || !queue_kept(entry.packet))) begin
       want = with_sequence(flagged(packet_data[97 * entry.packet], 1'b0, 1'b1), taken_before);
       if (with_config(data, 1'b0) !== want)
         fail($sformatf("packet %0d: expected ABORTED %016h after an earlier abort, got %016h",
@@ -2217,10 +2219,12 @@ module dlu_tb;
   // Judges the last run once the results of the detections that it found
   // in the block have been taken. Results complete before the grant keep
   // their values, and with the sink ready they leave by the cycle after
-  // it, or after the result ahead. The others are ABORTED and leave from
-  // the second cycle after it. The run starts once the last ABORTED
-  // result is in the result queue, which is at most QUEUE_RESULTS cycles
-  // before that result is taken with the sink ready.
+  // it. A LENGTH or ZERO_NOISE result alone can be complete behind an
+  // ABORTED one, and it leaves by the cycle after the result ahead. The
+  // others are ABORTED and leave from the second cycle after it. The run
+  // starts once the last ABORTED result is in the result queue, which is
+  // at most QUEUE_RESULTS cycles before that result is taken with the
+  // sink ready.
   task automatic mbist_judge_body(string what);
     int      count;
     int      kept;
@@ -2257,7 +2261,7 @@ module dlu_tb;
           fail($sformatf("%s: packet %0d ABORTED, though its result was complete at the grant at %0d",
                          what, packet, run_grant));
       end else begin
-        if (aborted > 0 && queue_state[packet] != QUEUE_COMPLETE)
+        if (aborted > 0 && (well_formed || queue_state[packet] != QUEUE_COMPLETE))
           fail($sformatf("%s: packet %0d not ABORTED after an ABORTED one", what, packet));
         if (queue_state[packet] == QUEUE_OPEN)
           fail($sformatf("%s: packet %0d kept its result, which was not complete at the grant at %0d",
@@ -2265,7 +2269,7 @@ module dlu_tb;
         kept++;
         if (result_ready_log[run_base + k] <= run_grant) begin
           if (result_cycle_log[run_base + k] > run_grant + kept
-              && (k == 0 || result_cycle_log[run_base + k] > result_cycle_log[run_base + k - 1] + 1))
+              && (k == 0 || well_formed || result_cycle_log[run_base + k] > result_cycle_log[run_base + k - 1] + 1))
             fail($sformatf("%s: packet %0d kept its result but left at cycle %0d, the sink ready from the grant at %0d",
                            what, packet, result_cycle_log[run_base + k], run_grant));
         end else if (kept > QUEUE_RESULTS) begin
