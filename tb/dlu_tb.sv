@@ -2615,6 +2615,7 @@ module dlu_tb;
 
   task automatic test_request_edges();
     configure(CONFIG_WORKLOAD);
+    tap_reset_by_tms();
     near_edge_request(1'b0);
     near_edge_request(1'b1);
     mbist_request(1'b0);
