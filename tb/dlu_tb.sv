@@ -2231,6 +2231,7 @@ module dlu_tb;
     int      aborted;
     longint  handed;
     longint  from;
+    longint  latest;
     string   measured;
 
     count = run_packets.size();
@@ -2282,17 +2283,22 @@ module dlu_tb;
       end
     end
 
+    // The last ABORTED result entered the queue at most QUEUE_RESULTS
+    // cycles before it was taken, and at least one cycle before, since it
+    // passes the output register. The March C- minimum counts from the
+    // earliest of these cycles and the limit from the latest.
     if (aborted > 0) begin
-      from = handed - QUEUE_RESULTS;
+      from   = handed - QUEUE_RESULTS;
+      latest = handed - 1;
       if (result_ready_log[run_base + count - 1] > from)
         fail($sformatf("%s: the sink was stopped after cycle %0d, so the run's start is not known", what, from));
       measured = $sformatf("from the last ABORTED result at %0d", handed);
       if (run_end - from < MARCH_CYCLES)
         fail($sformatf("%s: run ended %0d cycles after the last ABORTED result entered the queue, a March C- run needs %0d",
                        what, run_end - from, MARCH_CYCLES));
-      if (run_end - from > MBIST_LIMIT)
-        fail($sformatf("%s: run ended %0d cycles after the last ABORTED result entered the queue, limit %0d",
-                       what, run_end - from, MBIST_LIMIT));
+      if (run_end - latest > MBIST_LIMIT)
+        fail($sformatf("%s: run ended %0d cycles after the last ABORTED result entered the queue at the latest, limit %0d",
+                       what, run_end - latest, MBIST_LIMIT));
     end else begin
       measured = $sformatf("from the request edge in cycle %0d", run_request);
       if (run_end - run_grant < MARCH_CYCLES)
