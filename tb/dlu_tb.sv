@@ -616,15 +616,14 @@ module dlu_tb;
     end
 
     restart = (&reading) && (reads_before == '0);
+    if (restart)
+      queue_sweep_seen(sram_access_pkg::read_address[0][7:4]);
     if (restart && !(sweep_open && sram_access_pkg::read_address[0][7:4] == sweep_slot)) begin
       sweep_end();
       sweep_open = 1'b1;
       sweep_count++;
       sweep_slot = sram_access_pkg::read_address[0][7:4];
-      queue_sweep_seen();
     end
-    if (|reading)
-      queue_sweep_read();
 
     for (int b = 0; b < BANKS; b++) begin
       if (!reading[b])
@@ -1870,28 +1869,22 @@ module dlu_tb;
   // ----------------------------------------------------------
 
   // At the grant every result not yet taken is judged complete, open or
-  // undecided. Sweeps run in header order, so each new sweep seen at the
-  // memory pins belongs to the oldest swept detection whose last beat
-  // was taken and whose sweep has not been seen, whatever slot the store
-  // gave it. A sweep's start is its first read and its end its last. Its
-  // result is complete as many cycles after the start as the quickest
-  // result of the same configuration took to reach the port. A detection
-  // that is not swept is complete once the sweep ahead of it has ended,
-  // which is known from the shortest and longest sweep seen for that
-  // configuration until a later sweep starts. Within QUEUE_MARGIN cycles
-  // of either edge the model does not decide, and the queue and output
-  // register hold at most QUEUE_RESULTS results.
+  // undecided. A sweep's start is its first read at the memory pins, and
+  // its result is complete as many cycles later as the quickest result
+  // of the same configuration took to reach the port. A detection that
+  // is not swept is complete once the sweep ahead of it has run its
+  // SWEEP_CYCLES. Within QUEUE_MARGIN cycles of either edge the model
+  // does not decide, and the queue and output register hold at most
+  // QUEUE_RESULTS results.
   typedef enum int {QUEUE_OPEN, QUEUE_COMPLETE, QUEUE_UNDECIDED} queue_state_t;
 
   localparam int QUEUE_MARGIN = 4;
 
+  int           header_slot;
+  int           packet_slot    [int];
   longint       sweep_start    [int];
-  longint       sweep_last     [int];
-  int           sweep_packet;
   int           sweep_waiting  [$];
   longint       result_delay   [string];
-  longint       sweep_shortest [string];
-  longint       sweep_longest  [string];
   queue_state_t queue_state    [int];
   int           run_complete;
   int           run_undecided;
@@ -1923,34 +1916,20 @@ module dlu_tb;
   endfunction
 
   function automatic void result_learn(expect_t entry, longint taken);
-    string  key;
-    longint length;
+    string key;
     key = queue_key(entry);
-    if (key == "" || !sweep_start.exists(entry.packet))
-      return;
-    if (!result_delay.exists(key) || taken - sweep_start[entry.packet] < result_delay[key])
+    if (key != "" && sweep_start.exists(entry.packet)
+        && (!result_delay.exists(key) || taken - sweep_start[entry.packet] < result_delay[key]))
       result_delay[key] = taken - sweep_start[entry.packet];
-    length = sweep_last[entry.packet] - sweep_start[entry.packet];
-    if (!sweep_shortest.exists(key) || length < sweep_shortest[key])
-      sweep_shortest[key] = length;
-    if (!sweep_longest.exists(key) || length > sweep_longest[key])
-      sweep_longest[key] = length;
   endfunction
 
-  // A new sweep at the memory pins
-  function automatic void queue_sweep_seen();
-    sweep_packet = -1;
-    if (sweep_waiting.size() > 0 && packet_last_take[sweep_waiting[0]] >= 0
-        && packet_last_take[sweep_waiting[0]] < cycle) begin
-      sweep_packet = sweep_waiting.pop_front();
-      sweep_start[sweep_packet] = cycle;
+  // A read of every bank after a cycle without reads, on the slot of the
+  // next detection to be swept
+  function automatic void queue_sweep_seen(logic [3:0] slot);
+    if (sweep_waiting.size() > 0 && packet_slot[sweep_waiting[0]] == int'(slot)) begin
+      sweep_start[sweep_waiting[0]] = cycle;
+      void'(sweep_waiting.pop_front());
     end
-  endfunction
-
-  // Every read cycle of the sweep
-  function automatic void queue_sweep_read();
-    if (sweep_packet >= 0)
-      sweep_last[sweep_packet] = cycle;
   endfunction
 
   function automatic queue_state_t swept_state(expect_t entry);
@@ -1973,59 +1952,27 @@ module dlu_tb;
     return QUEUE_UNDECIDED;
   endfunction
 
-  // Earliest and latest end of the sweep of a swept detection, -2 for
-  // both where the sweep has not started, and -1 for a latest end not
-  // known. A sweep has not ended before its latest read, and one that
-  // reads beyond the longest sweep seen has no known end.
-  function automatic void sweep_ends(expect_t entry, output longint earliest, output longint latest);
-    int     packet;
-    longint start;
-    string  key;
-    packet = entry.packet;
-    if (!sweep_start.exists(packet)) begin
-      earliest = -2;
-      latest   = -2;
-      return;
-    end
-    start = sweep_start[packet];
-    if (sweep_packet != packet) begin
-      earliest = sweep_last[packet];
-      latest   = sweep_last[packet];
-      return;
-    end
-    key      = queue_key(entry);
-    earliest = start + ((key != "" && sweep_shortest.exists(key)) ? sweep_shortest[key] : SWEEP_CYCLES);
-    latest   = (key != "" && sweep_longest.exists(key)) ? start + sweep_longest[key] : -1;
-    if (earliest < sweep_last[packet])
-      earliest = sweep_last[packet];
-    if (latest < sweep_last[packet])
-      latest = -1;
-  endfunction
-
-  // earliest and latest bound the end of the latest sweep ahead, as
-  // sweep_ends gives them, and are -3 where there is none
-  function automatic queue_state_t unswept_state(int packet, longint earliest, longint latest);
+  // sweep_end is the end of the latest sweep ahead, -1 for none and -2
+  // for one not started
+  function automatic queue_state_t unswept_state(int packet, longint sweep_end);
     longint last;
     last = packet_last_take[packet];
-    if (earliest == -2 || last < 0 || run_grant <= last)
+    if (sweep_end == -2 || last < 0 || run_grant <= last)
       return QUEUE_OPEN;
-    if (earliest >= 0 && run_grant <= earliest - QUEUE_MARGIN)
+    if (sweep_end >= 0 && run_grant <= sweep_end - QUEUE_MARGIN)
       return QUEUE_OPEN;
-    if ((earliest == -3 || (latest >= 0 && run_grant >= latest + QUEUE_MARGIN))
-        && run_grant >= last + 2 * QUEUE_MARGIN)
+    if (run_grant >= sweep_end + QUEUE_MARGIN && run_grant >= last + 2 * QUEUE_MARGIN)
       return QUEUE_COMPLETE;
     return QUEUE_UNDECIDED;
   endfunction
 
   // Detections still waiting for a sweep are aborted with the store.
   function automatic void queue_model();
-    longint       earliest;
-    longint       latest;
+    longint       sweep_end;
     queue_state_t state;
     run_complete  = 0;
     run_undecided = 0;
-    earliest      = -3;
-    latest        = -3;
+    sweep_end     = -1;
     foreach (expect_queue[k]) begin
       int packet;
       packet = expect_queue[k].packet;
@@ -2034,9 +1981,9 @@ module dlu_tb;
       else if (swept(packet))
         state = swept_state(expect_queue[k]);
       else
-        state = unswept_state(packet, earliest, latest);
+        state = unswept_state(packet, sweep_end);
       if (swept(packet))
-        sweep_ends(expect_queue[k], earliest, latest);
+        sweep_end = sweep_start.exists(packet) ? sweep_start[packet] + SWEEP_CYCLES : -2;
       queue_state[packet] = state;
       run_complete  += (state == QUEUE_COMPLETE);
       run_undecided += (state == QUEUE_UNDECIDED);
@@ -2120,7 +2067,7 @@ module dlu_tb;
     bit take;
     if (rst_n !== 1'b1) begin
       port_in_packet = 1'b0;
-      sweep_packet   = -1;
+      header_slot    = 0;
       sweep_waiting.delete();
       return;
     end
@@ -2131,6 +2078,8 @@ module dlu_tb;
       if (!port_in_packet) begin
         packet_header_take[port_packet] = cycle;
         port_beat = 0;
+        packet_slot[port_packet] = header_slot;
+        header_slot = (header_slot + 1) % 16;
         if (swept(port_packet))
           sweep_waiting.push_back(port_packet);
       end else begin
@@ -3634,7 +3583,7 @@ module dlu_tb;
     run_judged           = 1'b1;
     rise_in_run          = 1'b0;
     second_run_watch     = 1'b0;
-    sweep_packet         = -1;
+    header_slot          = 0;
     config_checked       = 0;
     config_unchecked     = 0;
     ring_was_reset       = 1'b0;
