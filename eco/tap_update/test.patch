@@ -20,7 +20,7 @@
    end
  
    // ==========================================================
-@@ -866,8 +875,8 @@
+@@ -865,8 +874,8 @@
  
    localparam real TAP_DRIVE_NS = 10.0;
  
@@ -31,7 +31,7 @@
  
    tap_state_t tap_state;
    realtime    tap_update_time;
-@@ -927,20 +936,33 @@
+@@ -926,20 +935,33 @@
        fail("tdo unknown");
    endtask
  
@@ -69,7 +69,7 @@
    task automatic tap_moves(bit [15:0] modes, int count);
      bit out;
      for (int k = 0; k < count; k++)
-@@ -979,11 +1001,12 @@
+@@ -978,11 +1000,12 @@
        fail($sformatf("Capture-IR pattern %b, expected 0001", captured));
    endtask
  
@@ -84,7 +84,7 @@
        tap_moves(16'b0, 1);
      tap_shift_dr(64'(value), 1, captured);
    endtask
-@@ -1826,8 +1849,8 @@
+@@ -1825,8 +1848,8 @@
    localparam int MBIST_LIMIT  = 6000;
  
    // The grant is found from the bench's own clocks and ports. The TAP
@@ -95,7 +95,7 @@
    // s_axis_tready still follows the traffic in cycles C + 2 and C + 3.
    // The grant is the edge after the first cycle from C + 3 that ends with
    // no packet in progress, and s_axis_tready is 0 from it until the run
-@@ -2639,7 +2662,7 @@
+@@ -2588,7 +2611,7 @@
      mbist_arm(1'b1);
      waits = 0;
      forever begin
@@ -104,7 +104,7 @@
        distance = after ? cycle_offset(moment) : clk_edge_period - cycle_offset(moment);
        if (distance >= 0.05 && distance < REQUEST_CLEAR_NS)
          break;
-@@ -2700,7 +2723,7 @@
+@@ -2649,7 +2672,7 @@
      realtime offset;
      waits = 0;
      forever begin
@@ -113,7 +113,7 @@
        offset = cycle_offset(moment);
        if (cycle_at(moment) >= cycle + lead && offset >= 0.25 * clk_edge_period
            && offset <= 0.75 * clk_edge_period)
-@@ -2935,6 +2958,241 @@
+@@ -2884,6 +2907,241 @@
    endtask
  
    // ==========================================================
@@ -355,7 +355,7 @@
    //  cases
    // ==========================================================
  
-@@ -3512,6 +3770,10 @@
+@@ -3461,6 +3719,10 @@
    always @(test_event) if (test_running == "copy_unswept")    begin seed_process(test_running); test_copy_unswept();    test_busy = 1'b0; end
    always @(test_event) if (test_running == "tap_after_reset") begin seed_process(test_running); test_tap_after_reset(); test_busy = 1'b0; end
    always @(test_event) if (test_running == "request_edges")   begin seed_process(test_running); test_request_edges();   test_busy = 1'b0; end
@@ -366,7 +366,7 @@
  
    task automatic run_test(string name);
      if (!test_known(name)) begin
-@@ -3551,6 +3813,10 @@
+@@ -3500,6 +3762,10 @@
        "copy_unswept":    return 1'b1;
        "tap_after_reset": return 1'b1;
        "request_edges":   return 1'b1;
