@@ -713,3 +713,185 @@ Findings U1 to U3 and V1 to V5, on the release's scope, are covered as follows.
            committed, and the GDS and SPEF carry                 digests, and its layer and DEF digests are in   the ECO's start check.
            dates.                                                runs/.
    ======  ==========================================  ========  ==============================================  ==============================
+
+13 Release 3.2: Testbench and Test Hand-off
+===========================================
+
+Release 3.2 mends the testbench's known weaknesses of section 11 and
+release 3.1's own, and adds the pattern simulation with delays and the
+capture mask, on release 3.1's unchanged layout. Every mend makes a
+check that can fail, and each is shown by a planted fault, listed with
+its name in signoff/dlu.toml or signoff/dlu_eco3.toml, except B6 and B8,
+which change no checked outcome. Checks B4 and B5, and F4, bring a bound
+to the specification; each gives its old and new value.
+
+.. table:: Mends of the testbench and findings of release 3.2
+
+   ======  ==========================================  ========  ==============================================  ==============================
+   ID      Failing case                                Severity  Mend, old and new value                         Planted fault or run
+   ======  ==========================================  ========  ==============================================  ==============================
+   B1      The full-store phase bounded the kept       medium    The bench models the result queue at the grant  abort_kept_result
+           results at five and did not require the               from the memory pins and the result port, and
+           five complete at the grant.                           requires exactly the results it finds complete
+                                                                 to be kept, in order and with their fields,
+                                                                 and every open one to be ABORTED (section
+                                                                 7.3).
+   B2      No grant after a request that rises in a    low       Checked at the ports: s_axis_tready stays 1     mbist_second_run
+           run was decided by the bench's own state.             for 300 cycles (was 100, by state), no ABORTED
+                                                                 result follows, and MBIST_STATUS read through
+                                                                 the TAP keeps done at 1 (sections 7.3 and
+                                                                 8.2).
+   B3      The grant after rst_n with the request at   low       The run is armed for K + 2, so its grant is K   request_sync_port_reset; make
+           1 was not checked.                                    + 6 (was K + 4 in the bench's model). The       tap-check stays the check of
+                                                                 reload hides the grant itself, so the check is  the cycle
+                                                                 the end of the run at K + 6 plus the idle
+                                                                 run's length, at the ports of the RTL and both
+                                                                 netlists (section 7.3).
+   B4      The run against traffic was bounded from    low       The 5,120-cycle minimum counts from its         mbist_start_early
+           the last ABORTED result's hand-over.                  earliest entry into the queue, five cycles
+                                                                 before it is taken: old 5,120 cycles after the
+                                                                 hand-over, new 5,115 (section 7.3).
+   B5      The stall phase assumed a scale-factor      low       Every 0 on s_axis_tready inside the packet      factor_stall_long
+           stall of at least 10 cycles.                          must lie within 20 cycles of the header: old
+                                                                 at least 10 cycles (0 at R and R + 1, header
+                                                                 at R - 8), new from none to 20 (section 2.3).
+   B6      +seed reached the tests only in a           low       Each test process and the driver seed from      Run: seeds 1 and 2 of workload
+           simulator with one random generator.                  +seed and log the seed and first draw. Changes  give draws 24800459 and
+                                                                 no checked outcome.                             516497e1 and different first
+                                                                                                                 results
+   B7      The full-store phase found its waiting      low       It finds the packet by its number, and run 3    header_at_full_store
+           packet by header count.                               places mbist_phases after mbist.
+   B8      The run's start against traffic is bounded  low       Kept: no port shows the start to the cycle      Review of section 13
+           from the port, not seen.                              (s_axis_tready is 0 from the grant, and the
+                                                                 status reaches the TAP through a
+                                                                 synchronizer). Changes no checked outcome.
+   B9      No phase placed a malformed packet behind   low       A phase places one there and expects its        abort_length_result
+           a sweep at the grant.                                 LENGTH result after the ABORTED one, in header
+                                                                 order (sections 2.4 and 7.3). A result the
+                                                                 queue model finds complete may follow an
+                                                                 ABORTED one, one cycle after it: old every
+                                                                 result after an ABORTED one was ABORTED.
+   B10     No request edge near a clk edge was         low       request_edges places update edges 0.515 ns      request_sync_one_stage
+           simulated.                                            before and 0.057 ns after a clk edge E and
+                                                                 accepts a grant at E + 3 or E + 4 and no other
+                                                                 (section 7.3).
+   T1      tap_reset left the bench's TAP model out    low       tap_reset holds tms at 1, so the TAP stays in   tap_reset_idle
+           of step with the TAP.                                 Test-Logic-Reset as the model has it, and
+                                                                 tap_after_reset reads IDCODE from there.
+   T2      The clear in Test-Logic-Reset with          low       Tested on the patched RTL and at the final      request_clear_test_mode,
+           test_mode at 1 was not tested.                        netlist's ports, through tms and through        clears_off_in_test_mode
+                                                                 trst_n, by IDCODE and MBIST_CTRL reads.
+   T3      The instruction's update edge is visible    low       Listed: the RTL mode of the TAP check and       make eco3-tap-check
+           only inside the design.                               equivalence's clock-edge item stand, and no
+                                                                 port shows the edge.
+   R31-3   No simulation of the test_mode change       medium    Simulated on the patched RTL: changes at the    clock_mux_swapped
+           rule.                                                 stated tck level or with trst_n low leave the
+                                                                 instruction and request, and changes at the
+                                                                 other level give the extra edge. Three cases
+                                                                 are also read at the netlist's ports.
+   R31-5   The flow's timer read the tdo flop's        medium    Cause found: in the ECO stage's session of      make eco3-removal-by-mode
+           trst_n removal at +0.069 ns in mbist and              four modes, the budget helper picks its
+           +25.087 ns in func.                                   reference register from every scene loaded.
+                                                                 Read after shift and capture, mbist takes the
+                                                                 tdo flop, reached by tck's falling edge there,
+                                                                 so its TAP budgets count from that edge.
+                                                                 Alone, each mode reads +25.060 ns (fast). No
+                                                                 constraint is wrong; sign-off and the views
+                                                                 load one mode a session.
+   W1      dlu_eco3.toml stated a die goal of          medium    Restored to 3,222,000 um2. The other goals and  Sign-off's goals check
+           5,722,000 um2.                                        sections equal dlu.toml's.
+   W2      The README gave 40,051 placed instances     low       It gives sign-off's placed_cells of run 60,     Run 60's report
+           for release 3.1.                                      40,039, as release 3.0's.
+   W3      Record 030 listed the instruction's update  low       The shorter item was removed.                   None
+           edge twice.
+   R3-1    No simulation of capture with delays and    high      SDF views of the final netlist at the slow and  scan_en_in_capture_hold,
+           tester skew.                                          fast corners, and a pattern simulation with     scan_link_without_delay,
+                                                                 the kit's timing checks, pin skew at both       capture_mask_short
+                                                                 signs and the mask, against zero delay.
+   R3-2,   No capture mask list.                       medium    The mask is traced on the final netlist from    undriven_capture
+   H5                                                            the memories' outputs with test_mode 1 and
+                                                                 scan_en 0: 384 bank capture registers, as
+                                                                 planned.
+   N1      A rst_n of the minimum length asserted in   medium    Open: the RTL is frozen. Found when run 3 was   None in the bench runs
+           the cycle after s_axis_tready rises from a            tried in another order (mbist, seq_mbist,
+           reload makes the core take two                        mbist_phases, copy_mbist). Interface
+           configurations.                                       Specification 5.4 and integration notes
+                                                                 section 11 state the departure and a 200 ns
+                                                                 spacing.
+   ======  ==========================================  ========  ==============================================  ==============================
+
+The mended testbench and release 3.1's test patch were read three times
+in reviews independent of their writing, each given only the locked and
+mended testbenches, the old and new patches, the Interface Specification
+and the release's requirements, and asked for a check removed, loosened
+or unable to fail. The first reading gave F1 to F6, and the second, of
+the mends, gave G1 to G5. The third reading found the taking back of
+F2's change exact. The files as read are given below.
+
+.. table:: Files as read
+
+   =======  ================================================================  ================================================================
+   Reading  tb/dlu_tb.sv (sha256)                                             eco/tap_update/test.patch (sha256)
+   =======  ================================================================  ================================================================
+   first    deeee5d86f0fb01069ae8eb53f47fb4cdc2b3d2cb303fa4e0717113f6c2fa4ec  fa51ec65de33f5cda7ff8cff4bf63292063591a7bd62996bc3672660d92a7b3a
+   second   4fbcfe657854c73056905f26c9bfc7a4a3adb8bb9469839f058263bfb0ced9bb  d7a111bc61b39e90d2f27ac540b3671393077f4f198997c06f38fcca970d9e27
+   third    981e031d9673d9afd0ecfc2ba7e1c228df642a2837bbe245a68224489aa279dd  675078309ad2b4e138903e06e3594b88222ba9daf27fe43585b9496b5df8232c
+   =======  ================================================================  ================================================================
+
+.. table:: Findings of the readings
+
+   ======  ==========================================  ========  ==============================================  ==============================
+   ID      Failing case                                Severity  Mend, old and new value                         Planted fault or run
+   ======  ==========================================  ========  ==============================================  ==============================
+   F1      For B9 a kept result could follow an        medium    Both relaxations hold for LENGTH and            abort_queue_head
+           ABORTED one, and a kept result leave after            ZERO_NOISE results only. A swept result after
+           grant + kept, for swept results too.                  an ABORTED one must be ABORTED, and a kept
+                                                                 swept result leaves by grant + kept, as in the
+                                                                 locked bench (section 7.3).
+   F2      The queue model takes slots round-robin in  medium    Open. A model that took each new sweep from a   None
+           header order from 0 after rst_n, which                change of slot at the memory pins was tried
+           section 7.1 does not state, and an unswept            and taken back (G1). A store giving slots in
+           result as complete 512 cycles after the               another order would fail the bench although it
+           sweep ahead starts, whatever the                      meets the specification, and a LENGTH result
+           configuration or its stalls.                          behind a stalled sweep could be judged
+                                                                 complete early. No memory BIST phase uses a
+                                                                 stalled or narrow configuration.
+   F3      B3's check assumes the run after rst_n is   low       Listed: old bound K + 6,000, new K + 2 +        None
+           as long as the idle run, and arming at K +            6,000, as section 7.3 counts a request held at
+           2 moves that run's 6,000-cycle bound by               1 through rst_n. The equal-length assumption
+           two cycles.                                           stays.
+   F4      The 6,000-cycle limit counted from five     low       It counts from the latest possible entry, one   A run started 870 cycles late
+           cycles before the last ABORTED result is              cycle before the result is taken: old 5,995     fails (not committed as a
+           taken, up to four cycles stricter than                cycles after it is taken, new 5,999 (section    fault)
+           section 7.3.                                          7.3).
+   F5      At the netlist's ports the clear in Test-   low       Before each clear, test_mode returns to 0 with  update_blocked_in_test_mode
+           Logic-Reset with test_mode at 1 was not               tck high and MBIST_CTRL is read at the ports,
+           shown to follow a load.                               all ones.
+   F6      request_edges depended on its place in the  low       It brings the TAP to Run-Test/Idle through tms  request_edges alone and after
+           chain.                                                first.                                          seq_tap_reset pass
+   ======  ==========================================  ========  ==============================================  ==============================
+
+.. table:: Findings of the second reading
+
+   ======  ==========================================  ========  ==============================================  ==============================
+   ID      Failing case                                Severity  Mend, old and new value                         Planted fault or run
+   ======  ==========================================  ========  ==============================================  ==============================
+   G1      The sweep tracking tried for F2 took a      medium    The change was taken back and the first         Third reading
+           sweep in the slot of the one before as its            reading's model restored, so F2 stays open.
+           resume, so later sweeps matched one
+           detection late.
+   G2      The tried model kept a fixed 512-cycle      low       Gone with G1's change.                          Third reading
+           sweep as its default.
+   G3      The tried model learned sweep lengths with  low       Gone with G1's change.                          Third reading
+           back-pressure pauses.
+   G4      Sweeps in header order, and an unswept      low       Listed here and under F2. Sections 7.1 and 7.3  None
+           result complete once the sweep ahead has              give the header order of results, not of
+           ended, are the bench's assumptions.                   sweeps.
+   G5      The 5,120-cycle minimum counts from five    low       As B4: old 5,120 cycles after it is taken, new  mbist_start_early
+           cycles before the last ABORTED result is              5,115, sound under section 7.3 because the run
+           taken.                                                starts after the entry.
+   ======  ==========================================  ========  ==============================================  ==============================
+
+
+The mended testbench is to be read again, and locked, before a later
+release changes the design.

@@ -440,7 +440,7 @@ DEF, the GDS and the supply taps.
    sdf/dlu_CORNER        from release 3.2, delays and timing checks of the final
                          netlist at the slow and fast corners, for simulation of
                          test patterns (section 19)
-   test/dlu_capture_     from release 3.2, the scan cells that can capture an
+   test/dlu_capture\_    from release 3.2, the scan cells that can capture an
    mask.txt              unknown, with their chain, place and source (section 19)
    ====================  ==========================================================
 
