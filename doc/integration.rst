@@ -919,15 +919,15 @@ Release 3.2 is release 3.1's layout, unchanged, with a mended testbench
 and a complete test hand-off: SDF timing views for pattern simulation
 and the list of scan cells that can capture an unknown. No cell, wire,
 pin or constraint differs from release 3.1, and the chip integrates it
-as release 3.1 (section 18). It is signed off by run @SIGN@, ``make
-signoff`` from an empty build folder on a clean clone of commit
-@COMMIT@, and by run @RELEASE@, the release run of ``dlu_eco3`` on the
+as release 3.1 (section 18). It is signed off by run 63, ``make
+signoff`` from an empty build folder on a clean clone of the
+release commit (README, section 3), and by run 64, the release run of ``dlu_eco3`` on the
 same build (runs/031_release32_test.rst).
 
 19.1 Views
 ----------
 
-The views of release 3.2 are release 3.1's, which run @SIGN@ wrote into
+The views of release 3.2 are release 3.1's, which run 63 wrote into
 build/eco3/handoff, with the two SDF files and the capture mask added.
 The undated views of release 3.1 equal the digests of section 18 (``make
 eco3-release31-views``), the SPEF files equal release 3.1's below their
@@ -946,10 +946,6 @@ The minimum and maximum values of each file are equal. Arcs that the
 timer does not time, from the flops' reset pins and from tie cells'
 constant outputs (5,871 in all), are written with a delay of 0.
 
-.. table:: Hand-off views of release 3.2, run @SIGN@ (sha256)
-
-@DIGESTS@
-
 19.2 Test program
 -----------------
 
@@ -958,7 +954,7 @@ clock domain and an unload, which shifts in the next pattern's load.
 Throughout the test, ``test_mode`` is 1 and ``rst_n``, ``ring_rst_n``
 and ``trst_n`` are held at 1 after the reset order of section 8.5. The
 tester holds the other inputs steady; the pattern simulation of run
-@SIGN@ held them at the values below.
+63 held them at the values below.
 
 .. table:: Inputs held in shift and capture
 
@@ -1020,10 +1016,10 @@ output, ``A_DOUT``, drives no logic. A second capture pulse in one
 procedure would carry these unknowns further, so the mask holds for
 procedures of one pulse only.
 
-Run @SIGN@ simulated twelve patterns on the final netlist with each SDF
+Run 63 simulated twelve patterns on the final netlist with each SDF
 view and the kit's cell models with their timing checks, against the
 same patterns at zero delay (``make eco3-pattern-sim``). Each domain was
 captured four times, and the skew settings delayed ``ring_clk`` by 1.0
 ns, advanced it by 1.0 ns, and delayed ``tck`` and ``clk`` each by 1.0
 ns, so that every pair of clocks that chain 0 crosses was skewed at
-both signs. @PATTERNS@
+both signs.
