@@ -771,7 +771,7 @@ to the specification; each gives its old and new value.
                                                                  queue model finds complete may follow an
                                                                  ABORTED one, one cycle after it: old every
                                                                  result after an ABORTED one was ABORTED.
-   B10     No request edge near a clk edge was         low       request_edges places update edges 0.515 ns      request_sync_one_stage
+   B10     No request edge near a clk edge was         low       request_edges places update edges 0.485 ns      request_sync_one_stage
            simulated.                                            before and 0.057 ns after a clk edge E and
                                                                  accepts a grant at E + 3 or E + 4 and no other
                                                                  (section 7.3).

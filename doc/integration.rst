@@ -920,8 +920,9 @@ and a complete test hand-off: SDF timing views for pattern simulation
 and the list of scan cells that can capture an unknown. No cell, wire,
 pin or constraint differs from release 3.1, and the chip integrates it
 as release 3.1 (section 18). It is signed off by run 63, ``make
-signoff`` from an empty build folder on a clean clone of the
-release commit (README, section 3), and by run 64, the release run of ``dlu_eco3`` on the
+signoff`` from an empty build folder on a clean clone of commit
+6c0f542, which gave SIGNOFF PASS for ``dlu`` and ``dlu_eco3`` with all
+42 items passed, and by run 64, the release run of ``dlu_eco3`` on the
 same build (runs/031_release32_test.rst).
 
 19.1 Views
@@ -936,7 +937,47 @@ layer by layer (runs/release31_gds_layers.txt, ``make
 eco3-release31-layout``), as does the routed DEF
 (runs/release31_def.sha256). The GDS and SPEF files carry the date of
 writing. The SDF files carry none, so their digests hold from build to
-build.
+build. The digests below were taken with ``sha256sum`` on run 63's build
+folder, where ``make eco3-check-views`` passed on them. An ECO build of
+commit e54ad08, whose sources and scripts are those of 6c0f542, in
+another build folder gave the same digest for every file but the GDS
+and SPEF files.
+
+.. table:: Hand-off views of release 3.2, run 63 (sha256)
+
+   ===================================  ================================================================
+   File                                 sha256
+   ===================================  ================================================================
+   gds/dlu.gds                          778834ff86ebf20b9d6b08bb2012e6cfa3144925eb2c026e7f025b971618e564
+   lef/dlu.lef                          356b9a723310540ecbd60638d0f52d8484d0b86963fc0d75a4f4d7c5f672088a
+   lib/dlu_capture_fast_1p32V_m40C.lib  292d20d7dd24391ec5c431ab66b7f7186e7b2215919f9030ae1d15bab492996d
+   lib/dlu_capture_slow_1p08V_125C.lib  929ba7fa299151d118e74df208700789126b0844eede9050abc5cf4ec878a608
+   lib/dlu_capture_typ_1p20V_25C.lib    2363e1e55b4a4e7c2d005dad1ad90e3668d3130a327e7530dc1501353dadca4d
+   lib/dlu_func_fast_1p32V_m40C.lib     1611fd94eea3e9d8d6486637ca4fe6a77c20146c56f52bdc38c5b3c2fd09c2f3
+   lib/dlu_func_slow_1p08V_125C.lib     3e7948714b5fa2aef15c5a19f5d97184d6273bf10192a9737a350e25e97a85c6
+   lib/dlu_func_typ_1p20V_25C.lib       56628f58d2c4f104b3ad36477c18282fd8af8061be8ce2b35da50f7e4f2b729f
+   lib/dlu_mbist_fast_1p32V_m40C.lib    5b1f152d955a202b47564a057dd9fdca99e2c77c09fbfba7a9a17d654a0e21db
+   lib/dlu_mbist_slow_1p08V_125C.lib    0133751c0543fd5ec7b2f5fcf7120cf699fb2b3bfaef99be1c2c8ceae6bb5471
+   lib/dlu_mbist_typ_1p20V_25C.lib      e0ccd41463f732a053f92dd667a06ee60a2e97ca65037022c1c826986fa7fffd
+   lib/dlu_shift_fast_1p32V_m40C.lib    f5b8d33e67adb3659bf54a076b876024107b135566982844e071726a3da26898
+   lib/dlu_shift_slow_1p08V_125C.lib    97ba73a604a62bc2dc7197dabbdf3c5d125ccac6db993f52c70d71717364be8c
+   lib/dlu_shift_typ_1p20V_25C.lib      c6f05c359009462f31449a1c68839a5ba657b30f654658e8173975149fa29487
+   netlist/dlu.v                        62027bb3cac9752e0b6ee744ee64d1cf7c4d141d887c7c7886ab4eff73c5045f
+   sdc/dlu_capture.sdc                  1df93c8f5ef337c558198fc5f75f3f737771b3fcd0a38f039dbb942706174630
+   sdc/dlu_func.sdc                     7385282a9e20bf683ec8fccb16e1b97cc2892c7a3c99f6748c3cd3051af4f281
+   sdc/dlu_mbist.sdc                    7385282a9e20bf683ec8fccb16e1b97cc2892c7a3c99f6748c3cd3051af4f281
+   sdc/dlu_shift.sdc                    6b7be8c387906b16e5b7708f24ae414ead1428dc987cff499b40145753ee1954
+   sdf/dlu_fast_1p32V_m40C.sdf          a90bb128ac15cabbd0c205eac28f288dbf7de2b53312abf4dcec85b74ee38b7d
+   sdf/dlu_slow_1p08V_125C.sdf          3ddaaae06642114fc17630d6dca563dbd7a4d2855fc848170d71fd63ba551320
+   spare_cells.csv                      3b5141eb2de096f12da84e45d89fc7a229ebbe833c7ed13f3ff1e36d3cac3746
+   spare_cells.rst                      5f8deb7962cda954722ea3314a45a26c40ee50b0cc29d42d0d9e2d2d447980d5
+   spef/dlu_fast_1p32V_m40C.spef        7dc21ac850d6a3629f12b2d9757dc7ebbdd2417a1b918cd77988d7ffbadac635
+   spef/dlu_slow_1p08V_125C.spef        e73572eb314e669e15cd3b44b5959c343d9bee97e04e84737e344d4db8d35a92
+   spef/dlu_typ_1p20V_25C.spef          3f3d5143cd2242d0856e6373035f22b616e44cfc57d546587cfca7f3c543a100
+   test/dlu_bist.rst                    999ee2794200cd9783e5463390d145194721a630f235ca9ceecedffaa944c49f
+   test/dlu_capture_mask.txt            fec0f124f15520ae6f68842f55f64e535b0fc5829aa889e51e67678a9276ccd7
+   test/dlu_scan_chains.txt             51108cc22e7ddbcc08e5725b5294674ff45aa58d169509170769ca4edffc71ac
+   ===================================  ================================================================
 
 Each SDF file is written in a session of its own from the routed
 database and the hand-off SPEF of its corner, with the shift mode's
@@ -1022,4 +1063,6 @@ same patterns at zero delay (``make eco3-pattern-sim``). Each domain was
 captured four times, and the skew settings delayed ``ring_clk`` by 1.0
 ns, advanced it by 1.0 ns, and delayed ``tck`` and ``clk`` each by 1.0
 ns, so that every pair of clocks that chain 0 crosses was skewed at
-both signs.
+both signs. At each corner 48,252 unloaded bits were compared and 4,608
+masked, with no mismatch, no unknown outside the mask and no
+timing-check violation. 864 of the masked bits were unknown.

@@ -77,6 +77,8 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    60   release 3.1   sign   +0.073    0.0       +0.058     0         0    612,472      030_release31_eco
    61   3.1 release   sign   +0.073    0.0       +0.058     0         0    612,472      030_release31_eco
    62   3.1 rebuild   final  n/a       n/a       n/a        0         n/a  n/a          031_release32_test
+   63   release 3.2   sign   +0.073    0.0       +0.058     0         0    612,472      031_release32_test
+   64   3.2 release   sign   +0.073    0.0       +0.058     0         0    612,472      031_release32_test
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -199,3 +201,9 @@ section 18 and release 3.0's 23 equal section 17. Its ECO GDS layer
 digests and routed DEF digest are runs/release31_gds_layers.txt and
 runs/release31_def.sha256, which release 3.2's build must give again
 (runs/031_release32_test.rst).
+
+Run 63 is the whole ``make signoff`` with ``--record`` from an empty
+build folder on a clean clone of commit 6c0f542, which signed off
+release 3.2 with releases 3.0 and 3.1 rebuilt, the ECO's GDS equal to
+run 62's layer by layer, and run 64 the release run of ``dlu_eco3`` on
+its build (runs/031_release32_test.rst).
