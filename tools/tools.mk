@@ -34,7 +34,7 @@ WORKLOAD_WINDOW = $(WORKLOAD_SIM) +vcd_arrays --activity-scope $(subst /,.,$(ACT
 
 # The reference is the RTL as word-level cells, written beside the
 # netlist copy one folder below the folder the check runs in.
-REFERENCE = gatesyn ref --top $(DESIGN_TOP) $(addprefix -G ,$(TOP_PARAMETERS)) -I rtl \
+REFERENCE = gatesyn ref --top $(DESIGN_TOP) $(addprefix -G ,$(TOP_PARAMETERS)) -I $(SOURCE_DIR)/rtl \
             --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) $(addprefix --remove-port ,$(INSERTED_OUTPUTS)) \
             --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES)
 
