@@ -5,8 +5,13 @@
 BUILD_DIR   ?= build
 FLOW_DIR    ?= $(BUILD_DIR)/flow
 DESIGN_TOP  ?= dlu
-RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
-RTL_HEADERS ?= $(sort $(wildcard rtl/*.svh))
+# The sources are the frozen RTL and testbench of release 3.0 with the
+# patches of releases 3.1 and 3.3, applied in order to a copy
+SOURCE_DIR     = $(BUILD_DIR)/src
+SOURCE_BASE    = rtl tb model tests design.json
+SOURCE_PATCHES = eco/tap_update/rtl.patch eco/tap_update/test.patch eco/handshake/rtl.patch eco/handshake/test.patch
+RTL_FILES   ?= $(addprefix $(SOURCE_DIR)/,$(sort $(wildcard rtl/*.sv)))
+RTL_HEADERS ?= $(addprefix $(SOURCE_DIR)/,$(sort $(wildcard rtl/*.svh)))
 LANES       ?= 2
 THREADS     ?= 8
 SDC_FILE    ?= constraints/flow.sdc
@@ -61,10 +66,28 @@ CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 BLOCK_FLOW  = flow/$(DESIGN_TOP)
 FLOW_COMMON = flow/settings.tcl flow/common.tcl $(BLOCK_FLOW)/setup.tcl tools/tools.mk Makefile
 
-.PHONY: all synth floorplan pdn place cts grt route eco final handoff layout-signoff check-floorplan check-routed chain-crossings \
+.PHONY: all sources synth floorplan pdn place cts grt route eco final handoff layout-signoff check-floorplan check-routed chain-crossings \
         hold-area clock-report check-design ci-flow equivalence early reset-check tap-check ci ci-model ci-signoff clean FORCE
 
 all: final
+
+# --------------------------------------------------------------
+#  Sources
+# --------------------------------------------------------------
+
+# rtl/, tb/, model/ and tests/ stay as released. The copy is made again
+# whenever a patch or a released file changes.
+sources: $(SOURCE_DIR)/applied.txt
+
+$(SOURCE_DIR)/applied.txt: $(SOURCE_PATCHES) $(shell find $(SOURCE_BASE) -type f 2>/dev/null)
+	rm -rf $(SOURCE_DIR)
+	mkdir -p $(SOURCE_DIR)
+	cp -r $(SOURCE_BASE) $(SOURCE_DIR)/
+	@for patch in $(SOURCE_PATCHES); do \
+	    echo "apply $$patch"; \
+	    patch -p1 --no-backup-if-mismatch -s -d $(SOURCE_DIR) < $$patch || exit 1; \
+	done
+	@printf '%s\n' $(SOURCE_PATCHES) > $@
 
 # --------------------------------------------------------------
 #  Stages
@@ -80,7 +103,7 @@ route:     $(FLOW_DIR)/route.odb
 eco:       $(FLOW_DIR)/eco.odb
 final:     $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/synth.key: FORCE
+$(FLOW_DIR)/synth.key: $(SOURCE_DIR)/applied.txt FORCE
 	@$(KEY) $@ $(RTL_FILES) $(RTL_HEADERS) $(CONSTRAINTS) tools/synth.tcl $(FLOW_COMMON) -- $(TOP_PARAMETERS) $(DESIGN_TOP)
 
 $(SYNTH_DIR)/dlu.v: $(FLOW_DIR)/synth.key
@@ -160,8 +183,9 @@ OPENROAD        = openroad -no_splash -exit -threads $(THREADS)
 
 .PHONY: handoff-views
 
-# Release 3.1's views in build/eco3/handoff, beside release 3.0's
-handoff: handoff-views eco3-handoff
+# The timing and test views, the SDF views and the capture mask
+handoff: handoff-views
+	@$(MAKE) --no-print-directory sdf-views capture-mask
 
 # Parasitics are extracted once with sign-off's rules and scaled to
 # each corner. Every timing view then comes from a session of its own
@@ -170,7 +194,7 @@ handoff: handoff-views eco3-handoff
 # every arc.
 # The BIST description takes the run length from the netlist BIST
 # check, so that check runs first.
-handoff-views: $(HANDOFF_LAYOUT)
+handoff-views: $(HANDOFF_LAYOUT) sources
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_SDC_DIR) $(addprefix $(HANDOFF_DIR)/,gds lef lib spef sdc netlist test)
 	sed '/set_driving_cell/d' constraints/dlu.sdc > $(HANDOFF_SDC_DIR)/dlu.sdc
@@ -339,7 +363,7 @@ ACTIVITY_DIR   ?= $(BUILD_DIR)/activity
 ACTIVITY_SCOPE  = dlu_tb/dut
 BENCH_TOP       = dlu_tb
 WORKLOAD_SAIF   = $(ACTIVITY_DIR)/workload.saif
-BENCH_SOURCES   = tb/dlu_ref_pkg.sv tb/dlu_tb.sv
+BENCH_SOURCES   = $(SOURCE_DIR)/tb/dlu_ref_pkg.sv $(SOURCE_DIR)/tb/dlu_tb.sv
 POWER_STAGE    ?= grt
 POWER_SPEF     ?= $(if $(filter final,$(POWER_STAGE)),$(ROUTED_SPEF),$(FLOW_DIR)/$(POWER_STAGE).spef)
 POWER_SDC       = constraints/func.sdc
@@ -348,9 +372,10 @@ CLOCK_PLUSARG   = +period_ns=$(shell python3 -c "import json; print([c['period_n
 
 .PHONY: power-estimate
 
-$(WORKLOAD_SAIF): $(RTL_FILES) $(RTL_HEADERS) $(BENCH_SOURCES) tb/sram_model.sv scripts/flat_saif.py design.json
+$(WORKLOAD_SAIF): $(SOURCE_DIR)/applied.txt scripts/flat_saif.py design.json
 	@mkdir -p $(ACTIVITY_DIR)
-	@printf '%s\n' +incdir+rtl +incdir+tb -DFUNCTIONAL $(RTL_FILES) $(CELL_MODELS) tb/sram_model.sv $(BENCH_SOURCES) \
+	@printf '%s\n' +incdir+$(SOURCE_DIR)/rtl +incdir+$(SOURCE_DIR)/tb -DFUNCTIONAL $(RTL_FILES) $(CELL_MODELS) \
+	    $(SOURCE_DIR)/tb/sram_model.sv $(BENCH_SOURCES) \
 	    > $(ACTIVITY_DIR)/files.f
 	$(WORKLOAD_SIM) -f $(ACTIVITY_DIR)/files.f +test=workload $(CLOCK_PLUSARG) > $(ACTIVITY_DIR)/workload.log 2>&1 \
 	    || { tail -5 $(ACTIVITY_DIR)/workload.log; exit 1; }
@@ -515,10 +540,10 @@ early: $(FLOW_DIR)/place.odb
 # The file list is the design's own RTL followed by the kit's models.
 # A patched copy of the sources is checked with SOURCE_ROOT set to its
 # folder, with a trailing slash, and DESIGN_JSON to its description.
-SOURCE_ROOT ?=
-DESIGN_JSON ?= design.json
+SOURCE_ROOT ?= $(SOURCE_DIR)/
+DESIGN_JSON ?= eco/handshake/design.json
 
-reset-check:
+reset-check: sources
 	@mkdir -p $(RESET_DIR)
 	@python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); \
 	    print('\n'.join(['+incdir+' + i for i in d['inc']] + ['-DFUNCTIONAL'] + d['files']))" > $(RESET_DIR)/files.f
@@ -527,11 +552,13 @@ reset-check:
 	    [ $$status -eq 0 ] && [ "$$(tail -1 $(RESET_DIR)/sim.log)" = "XCHECK PASS" ]
 
 # The TAP's steps that depart from IEEE 1149.1 (Interface Specification,
-# section 6.3) and the cycle of a request still at 1 after rst_n (section
-# 7.3), on the RTL, whose TAP registers the bench reads by hierarchy
-TAP_CHECKS ?= 49
+# section 6.3), its update edges and clears, and the cycle of a request
+# still at 1 after rst_n (section 7.3), on the RTL, whose TAP registers
+# the bench reads by hierarchy. The netlist mode reads the ports alone.
+TAP_CHECKS         ?= 138
+TAP_NETLIST_CHECKS ?= 44
 
-tap-check:
+tap-check: sources
 	@mkdir -p $(TAP_DIR)
 	@python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); \
 	    print('\n'.join(['+incdir+' + i for i in d['inc']] + ['-DFUNCTIONAL'] + d['files']))" > $(TAP_DIR)/files.f
@@ -539,8 +566,21 @@ tap-check:
 	$(TAP_CHECK) > $(TAP_DIR)/sim.log 2>&1; status=$$?; grep -E "^(FAIL|INFO)" $(TAP_DIR)/sim.log; tail -1 $(TAP_DIR)/sim.log; \
 	    [ $$status -eq 0 ] && tail -1 $(TAP_DIR)/sim.log | grep -q "^TAP CHECK PASS: $(TAP_CHECKS) checks$$"
 
-# The same check on a netlist, with the kit's cell models
-reset-check-netlist:
+# The TAP check with NETLIST defined, on a netlist with the kit's cell
+# and memory models
+.PHONY: tap-check-netlist
+
+tap-check-netlist: sources
+	@mkdir -p $(TAP_DIR)
+	@test -f $(NETLIST) || { echo "tap-check-netlist: missing $(NETLIST)"; exit 1; }
+	@printf '%s\n' -DFUNCTIONAL -DNETLIST $(NETLIST) $(SOURCE_ROOT)tests/tap/dlu_tap_timing_tb.sv \
+	    $(CELL_MODELS) $(SRAM_MODELS) > $(TAP_DIR)/netlist.f
+	$(TAP_CHECK_NETLIST) > $(TAP_DIR)/netlist.log 2>&1; status=$$?; grep -E "^(FAIL|INFO)" $(TAP_DIR)/netlist.log; \
+	    tail -1 $(TAP_DIR)/netlist.log; \
+	    [ $$status -eq 0 ] && tail -1 $(TAP_DIR)/netlist.log | grep -q "^TAP CHECK PASS: $(TAP_NETLIST_CHECKS) checks$$"
+
+# The reset check on a netlist, with the kit's cell models
+reset-check-netlist: sources
 	@mkdir -p $(RESET_DIR)
 	@test -f $(NETLIST) || { echo "reset-check-netlist: missing $(NETLIST)"; exit 1; }
 	@printf '%s\n' -DFUNCTIONAL $(NETLIST) $(SOURCE_ROOT)tests/reset/dlu_reset_check_tb.sv $(CELL_MODELS) $(SRAM_MODELS) \
@@ -554,12 +594,14 @@ reset-check-netlist:
 
 SIGNOFF_CI_CHECKS     ?= lock,design,bench,coverage,mutants
 SIGNOFF_LAYOUT_CHECKS ?= slack,electrical,clocks,placement,macros,grid,routing,antenna
-CI_STEPS = ci-model ci-signoff reset-check tap-check ci-flow equivalence early scan-check mbist-check reset-check-netlist
+CI_STEPS = ci-model ci-signoff reset-check tap-check ci-flow equivalence early scan-check mbist-check reset-check-netlist \
+           tap-check-netlist
 
-ci-model:
-	python3 model/test_model.py
+# The model's self-test, run in the copy
+ci-model: sources
+	cd $(SOURCE_DIR) && python3 model/test_model.py
 
-ci-signoff:
+ci-signoff: sources
 	$(SIGNOFF) run signoff/dlu.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD_DIR)/signoff_ci
 
 # Every step runs, whatever the one before gave, and counts once.
@@ -571,7 +613,7 @@ ci:
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; passed=$$((passed + 1)); \
 	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	    printf '%-4s  %-12s  %4d s\n' $$verdict $$step $$(( $$(date +%s) - start )) >> $(BUILD_DIR)/ci/summary.txt; \
+	    printf '%-4s  %-19s  %4d s\n' $$verdict $$step $$(( $$(date +%s) - start )) >> $(BUILD_DIR)/ci/summary.txt; \
 	done; \
 	echo "==== summary"; cat $(BUILD_DIR)/ci/summary.txt; \
 	echo "$$passed passed, $$failed failed"; \
@@ -598,12 +640,12 @@ POWER_SOURCES ?= $(FLOW_DIR)/power_sources.txt
 
 .PHONY: scan-check mbist-check scan-power reset-check-netlist
 
-scan-check:
+scan-check: sources
 	@python3 scripts/scan_shift_check.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) \
 	    --bench $(SOURCE_ROOT)tests/scan/dlu_scan_tb.sv --models $(CELL_MODELS) $(SOURCE_ROOT)tb/sram_model.sv \
 	    --out $(NETCHECK_DIR)/scan -- $(NETLIST_SIM)
 
-mbist-check:
+mbist-check: sources
 	@python3 scripts/mbist_netlist_check.py --netlist $(NETLIST) --bench $(SOURCE_ROOT)tests/mbist/dlu_mbist_tb.sv \
 	    --cell-models $(CELL_MODELS) --sram-models $(SRAM_MODELS) --fault-model $(SOURCE_ROOT)tb/sram_model.sv \
 	    --fault-memory $(MBIST_FAULT_MEMORY) --fault-path '$(MBIST_FAULT_PATH)' \
@@ -613,7 +655,7 @@ mbist-check:
 # shift mode at the slow corner, against the functional power of the
 # last whole sign-off run. Where shift draws more, its supply drop is
 # held to 1.6% a rail (2% at 1.25 times the power).
-scan-power:
+scan-power: sources
 	@python3 scripts/scan_power.py --netlist $(NETLIST) --def $(ROUTED_DEF) --spef $(ROUTED_SPEF) \
 	    --chains $(SCAN_CHAINS) --bench scripts/scan_power_tb.sv --models $(CELL_MODELS) $(SOURCE_ROOT)tb/sram_model.sv \
 	    --sources $(POWER_SOURCES) --functional $(SIGNOFF_DIR) --layout "$(LAYOUT)" \
@@ -631,30 +673,27 @@ SIGNOFF_CHECKS = scan-check mbist-check reset-check reset-check-netlist check-ro
 
 .PHONY: signoff
 
-# Release 3.0 and then release 3.1, its metal-only ECO. Each layout and
-# its hand-off views are built first, and sign-off and the checks that
-# it does not make then run on them, each whatever the one before gave.
-# Every item counts once in the summary, under its configuration.
+# The checks of the release that sign-off does not make, after the
+# list above
+SIGNOFF_RELEASE_CHECKS = tap-check tap-check-netlist capture-mask pattern-sim
+
+# The layout and its hand-off views are built first, and sign-off and
+# the checks that it does not make then run on them, each whatever the
+# one before gave. Every item counts once in the summary.
 signoff:
 	@mkdir -p $(BUILD_DIR)/signoff_summary
 	@summary=$(BUILD_DIR)/signoff_summary/summary.txt; rm -f $$summary; failed=0; built=1; \
-	item() { printf '%-4s  %-8s  %-19s  %5d s  %s\n' $$1 $$2 $$3 $$4 "$$5" >> $$summary; [ $$1 = PASS ] || failed=$$((failed + 1)); }; \
-	for config in dlu dlu_eco3; do \
-	    if [ $$config = dlu ]; then layout="final handoff-views"; prefix=; out=$(SIGNOFF_DIR); extra="release30-views"; \
-	    else layout="eco3-sources eco3 eco3-handoff"; prefix=eco3-; out=$(ECO3_SIGNOFF_DIR); extra="$(ECO3_CHECKS)"; fi; \
-	    echo "==== $$config layout"; start=$$(date +%s); \
-	    if [ $$built -eq 0 ]; then item FAIL $$config layout 0 "not run, the release layout failed"; \
-	    elif $(MAKE) --no-print-directory $$layout; then item PASS $$config layout $$(( $$(date +%s) - start )) "$$layout"; \
-	    else built=0; item FAIL $$config layout $$(( $$(date +%s) - start )) "flow or hand-off failed"; fi; \
-	    for step in sign-off $(SIGNOFF_CHECKS) $$extra; do \
-	        echo "==== $$config $$step"; start=$$(date +%s); \
-	        if [ $$built -eq 0 ]; then item FAIL $$config $$step 0 "not run, the layout failed"; continue; fi; \
-	        if [ $$step = sign-off ]; then command="$(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $$out"; \
-	        elif [ $$step = release30-views ]; then command="$(MAKE) --no-print-directory $$step"; \
-	        else command="$(MAKE) --no-print-directory $$prefix$$step"; fi; \
-	        if $$command; then item PASS $$config $$step $$(( $$(date +%s) - start )) ""; \
-	        else item FAIL $$config $$step $$(( $$(date +%s) - start )) "see its output above"; fi; \
-	    done; \
+	item() { printf '%-4s  %-19s  %5d s  %s\n' $$1 $$2 $$3 "$$4" >> $$summary; [ $$1 = PASS ] || failed=$$((failed + 1)); }; \
+	echo "==== layout"; start=$$(date +%s); \
+	if $(MAKE) --no-print-directory final handoff; then item PASS layout $$(( $$(date +%s) - start )) "final handoff"; \
+	else built=0; item FAIL layout $$(( $$(date +%s) - start )) "flow or hand-off failed"; fi; \
+	for step in sign-off $(SIGNOFF_CHECKS) $(SIGNOFF_RELEASE_CHECKS); do \
+	    echo "==== $$step"; start=$$(date +%s); \
+	    if [ $$built -eq 0 ]; then item FAIL $$step 0 "not run, the layout failed"; continue; fi; \
+	    if [ $$step = sign-off ]; then command="$(SIGNOFF) run signoff/dlu.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)"; \
+	    else command="$(MAKE) --no-print-directory $$step"; fi; \
+	    if $$command; then item PASS $$step $$(( $$(date +%s) - start )) ""; \
+	    else item FAIL $$step $$(( $$(date +%s) - start )) "see its output above"; fi; \
 	done; \
 	echo "==== summary"; cat $$summary; \
 	echo "$$failed of $$(wc -l < $$summary) items failed"; \
@@ -671,11 +710,8 @@ runs/layout.png: $(FLOW_DIR)/final.gds scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(FLOW_DIR)/final.gds -rd def=$(ROUTED_DEF) -rd png=$@
 
 # ==============================================================
-#  Release 3.1
+#  Test views
 # ==============================================================
 
 # SDF views and the timed scan patterns
 include tests/patterns/patterns.mk
-
-# The metal-only ECO on release 3.0, its checks and views
-include eco/tap_update/eco.mk

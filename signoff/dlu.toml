@@ -3,7 +3,7 @@
 # ==============================================================
 
 include = "signoff/dlu.limits.toml"
-design  = "design.json"
+design  = "eco/handshake/design.json"
 patience = 3
 
 [files]
@@ -38,7 +38,7 @@ sdc  = ["constraints/mbist.sdc"]
 # The bench plants memory faults through its own model of the macro
 [[macro]]
 name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/sram_model.sv"]
+model = ["build/src/tb/sram_model.sv"]
 
 # --------------------------------------------------------------
 #  Scan
@@ -122,7 +122,7 @@ reason = "handshake levels between the core and the ring or the TAP, each throug
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.hold"]
-reason = "the holding register stays steady while it is offered and is loaded on the synchronized request"
+reason = "the holding register is loaded only while req is 0 and the synchronized acknowledge shows that the core has seen it fall, and the core samples it only on a take, which needs the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -165,7 +165,7 @@ says    = "fail 000001000000, expected done 1 fail 000010000000"
 
 [[fault]]
 name    = "result_valid_reset_rtl"
-patch   = "tests/cases/faults/result_valid_reset.patch"
+build   = "make sources && patch -p1 -s -d build/src < tests/cases/faults/result_valid_reset.patch"
 command = "make reset-check"
 says    = "tvalid=x tlast=x"
 
@@ -199,82 +199,82 @@ says    = "FAIL chain 0 scan_lockup"
 
 [[fault]]
 name    = "read_every_cycle"
-patch   = "tests/cases/faults/read_every_cycle.patch"
+build   = "make sources && patch -p1 -s -d build/src < tests/cases/faults/read_every_cycle.patch"
 fails   = "bench"
 
 # CONFIG from the core's current copy at reservation in place of the
 # detection's own
 [[fault]]
 name  = "config_current_copy"
-patch = "tests/cases/faults/config_current_copy.patch"
+build = "make sources && patch -p1 -s -d build/src < tests/cases/faults/config_current_copy.patch"
 fails = "bench"
 
 # The memory BIST request seen one cycle late, so that a header offered
 # in cycle R + 2 is taken and the grant follows one cycle late
 [[fault]]
 name  = "mbist_grant_late"
-patch = "tests/cases/faults/mbist_grant_late.patch"
+build = "make sources && patch -p1 -s -d build/src < tests/cases/faults/mbist_grant_late.patch"
 fails = "bench"
 
 # The newest complete result in the queue aborted at the grant
 [[fault]]
 name  = "abort_kept_result"
-patch = "tests/cases/faults/abort_kept_result.patch"
+build = "make sources && patch -p1 -s -d build/src < tests/cases/faults/abort_kept_result.patch"
 fails = "bench"
 
 # The oldest result in the queue aborted at the grant though complete,
 # so that complete swept results behind it keep their values
 [[fault]]
 name  = "abort_queue_head"
-patch = "tests/cases/faults/abort_queue_head.patch"
+build = "make sources && patch -p1 -s -d build/src < tests/cases/faults/abort_queue_head.patch"
 fails = "bench"
 
 # A second memory BIST run from a request that rose during the first
 [[fault]]
 name  = "mbist_second_run"
-patch = "tests/cases/faults/mbist_second_run.patch"
+build = "make sources && patch -p1 -s -d build/src < tests/cases/faults/mbist_second_run.patch"
 fails = "bench"
 
 # The run started at the grant, ahead of its ABORTED results
 [[fault]]
 name  = "mbist_start_early"
-patch = "tests/cases/faults/mbist_start_early.patch"
+build = "make sources && patch -p1 -s -d build/src < tests/cases/faults/mbist_start_early.patch"
 fails = "bench"
 
 # A scale-factor stall of 21 cycles after the header
 [[fault]]
 name  = "factor_stall_long"
-patch = "tests/cases/faults/factor_stall_long.patch"
+build = "make sources && patch -p1 -s -d build/src < tests/cases/faults/factor_stall_long.patch"
 fails = "bench"
 
 # A header taken at a full store between the request and the grant
 [[fault]]
 name  = "header_at_full_store"
-patch = "tests/cases/faults/header_at_full_store.patch"
+build = "make sources && patch -p1 -s -d build/src < tests/cases/faults/header_at_full_store.patch"
 fails = "bench"
 
 # A complete LENGTH result in the queue aborted at the grant
 [[fault]]
 name  = "abort_length_result"
-patch = "tests/cases/faults/abort_length_result.patch"
+build = "make sources && patch -p1 -s -d build/src < tests/cases/faults/abort_length_result.patch"
 fails = "bench"
 
 # The request's synchronizer released with rst_n, so the grant after it is K + 4
 [[fault]]
 name  = "request_sync_port_reset"
-patch = "tests/cases/faults/request_sync_port_reset.patch"
+build = "make sources && patch -p1 -s -d build/src < tests/cases/faults/request_sync_port_reset.patch"
 fails = "bench"
 
 # trst_n resets the TAP controller to Run-Test/Idle
 [[fault]]
 name  = "tap_reset_idle"
-patch = "tests/cases/faults/tap_reset_idle.patch"
+build = "make sources && patch -p1 -s -d build/src < tests/cases/faults/tap_reset_idle.patch"
 fails = "bench"
 
 # A one-flop request synchronizer, so that every grant comes a cycle early
 [[fault]]
 name  = "request_sync_one_stage"
-patch = "tests/cases/faults/request_sync_one_stage.patch"
+build = "make sources && patch -p1 -s -d build/src < tests/cases/faults/request_sync_one_stage.patch"
 fails = "bench"
 
 [[fault]]
@@ -282,3 +282,99 @@ name    = "gates_on_test_mode"
 build   = "python3 tests/cases/faults/gates_on_test_mode.py"
 command = "make scan-check"
 says    = "u_result.m_axis_tdata kept 0 of 64 bits"
+
+# The request kept through Test-Logic-Reset, as in release 3.0
+[[fault]]
+name  = "request_kept"
+build = "make sources && patch -p1 -s -d build/src < eco/tap_update/faults/request_kept.patch"
+fails = "bench"
+
+# The request loaded on the rising edge that leaves Update-DR
+[[fault]]
+name  = "request_rising_edge"
+build = "make sources && patch -p1 -s -d build/src < eco/tap_update/faults/request_rising_edge.patch"
+fails = "bench"
+
+# The request kept through Test-Logic-Reset while test_mode is 1
+[[fault]]
+name    = "request_clear_test_mode"
+build   = "make sources && patch -p1 -s -d build/src < eco/tap_update/faults/request_clear_test_mode.patch"
+command = "make tap-check"
+says    = "FAIL tap: MBIST_CTRL after Test-Logic-Reset through tms with test_mode 1: 0001, expected 0000"
+
+# Neither trst_n nor Test-Logic-Reset clears the instruction or the
+# request while test_mode is 1
+[[fault]]
+name    = "clears_off_in_test_mode"
+build   = "make sources && patch -p1 -s -d build/src < eco/tap_update/faults/clears_off_in_test_mode.patch"
+command = "make tap-check"
+says    = "FAIL tap: MBIST_CTRL after trst_n with test_mode 1: 0001, expected 0000"
+
+# The clock mux's inputs swapped, so that a change of test_mode at the
+# stated tck level is a rising edge of the falling-edge flops' clock
+[[fault]]
+name    = "clock_mux_swapped"
+build   = "make sources && patch -p1 -s -d build/src < eco/tap_update/faults/clock_mux_swapped.patch"
+command = "make tap-check"
+says    = "FAIL tap: test_mode case 6: 1 to 0 with tck high in Update-DR with bit 1: instruction 1000, request 1, 1 rising edges, expected 1000, 0, 0"
+
+# The instruction and the request hold at every rising edge of tck
+# while test_mode is 1, so that only a change of test_mode loads them
+[[fault]]
+name    = "update_blocked_in_test_mode"
+build   = "make sources && patch -p1 -s -d build/src < eco/tap_update/faults/update_blocked_in_test_mode.patch"
+command = "make tap-check"
+says    = "FAIL tap: MBIST_CTRL loaded with test_mode 1, before Test-Logic-Reset: 4d1a0001, expected ffffffff"
+
+# A flop's data input taken from an undriven net, an unknown source
+# that the capture mask's table does not name
+[[fault]]
+name    = "undriven_capture"
+build   = "python3 eco/tap_update/faults/undriven_capture.py build/flow/final.v"
+command = "make capture-mask"
+says    = "FAIL capture-mask: source undriven fault_floating is not in scripts/capture_mask_sources.txt"
+needs   = ["build/flow/final.v"]
+
+# scan_en rises 0.05 ns after the first capture edge of the timed
+# scan patterns, within that edge's hold window
+[[fault]]
+name    = "scan_en_in_capture_hold"
+build   = "sed -i 's/^SCAN_EN_AFTER_CAPTURE ?=$/SCAN_EN_AFTER_CAPTURE ?= 0.05/' tests/patterns/patterns.mk && grep -q '?= 0.05$' tests/patterns/patterns.mk"
+command = "make pattern-sim THREADS=4 PATTERN_COUNT=3"
+says    = "FAIL pattern-sim: slow_1p08V_125C timing-check violations"
+needs   = ["build/flow/final.v", "build/handoff/sdf/dlu_slow_1p08V_125C.sdf", "build/handoff/sdf/dlu_fast_1p32V_m40C.sdf"]
+
+# Bank 0's rd_data[0] left out of the capture mask
+[[fault]]
+name    = "capture_mask_short"
+build   = "grep -q ' g_bank.0..u_bank.rd_data.0.._DFF_P_ ' build/handoff/test/dlu_capture_mask.txt && sed -i '/ g_bank.0..u_bank.rd_data.0.._DFF_P_ /d' build/handoff/test/dlu_capture_mask.txt"
+command = "make pattern-sim THREADS=4 PATTERN_COUNT=3"
+says    = "FAIL pattern-sim: slow_1p08V_125C unknown bits outside the mask"
+needs   = ["build/flow/final.v", "build/handoff/sdf/dlu_slow_1p08V_125C.sdf", "build/handoff/sdf/dlu_fast_1p32V_m40C.sdf"]
+
+# The core's acknowledge cleared by rst_n, as up to release 3.2, so that
+# the offer in progress is taken after the release
+[[fault]]
+name  = "ack_reset_clear"
+build = "make sources && patch -p1 -s -d build/src < eco/handshake/faults/ack_reset.patch"
+fails = "bench"
+
+# The core's request synchronizer reset to 0, as up to release 3.2, so
+# that the acknowledge falls at once after rst_n
+[[fault]]
+name  = "req_sync_reset_clear"
+build = "make sources && patch -p1 -s -d build/src < eco/handshake/faults/req_sync_reset.patch"
+fails = "bench"
+
+# The ring's acknowledge synchronizer reset to 0, as up to release 3.2,
+# so that a ring reset rewrites the holding register at once
+[[fault]]
+name  = "ack_sync_reset_clear"
+build = "make sources && patch -p1 -s -d build/src < eco/handshake/faults/ack_sync_reset.patch"
+fails = "bench"
+
+# IDCODE version 3 in place of 4
+[[fault]]
+name  = "idcode_version_3"
+build = "make sources && patch -p1 -s -d build/src < eco/handshake/faults/idcode_version.patch"
+fails = "bench"

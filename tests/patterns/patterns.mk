@@ -9,7 +9,7 @@
 SDF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 SDF_DIR     = $(HANDOFF_DIR)/sdf
 
-.PHONY: sdf-views eco3-sdf-views
+.PHONY: sdf-views
 
 # One session a corner, from the hand-off parasitics of that corner.
 # The target builds no stage.
@@ -39,7 +39,7 @@ PATTERN_TIMEOUT       ?= 3600
 # rises, in place of the tester's sequence; empty for the sequence
 SCAN_EN_AFTER_CAPTURE ?=
 
-.PHONY: pattern-sim eco3-pattern-sim
+.PHONY: pattern-sim
 
 # The crossing endpoints come from the shift constraints as the timer
 # loads them. The target builds no stage.
@@ -59,10 +59,3 @@ pattern-sim:
 	    --sdf-line '$(PATTERN_SDF_LINE)' --violation-line '$(PATTERN_VIOLATION_LINE)' \
 	    --margin-column $(PATTERN_MARGIN_COLUMN) --out $(PATTERN_DIR) > $(PATTERN_DIR)/report.txt; \
 	    status=$$?; cat $(PATTERN_DIR)/report.txt; exit $$status
-
-# --------------------------------------------------------------
-#  Release 3.1
-# --------------------------------------------------------------
-
-eco3-sdf-views eco3-pattern-sim: eco3-%:
-	@$(MAKE) --no-print-directory $* $(ECO3_OVERRIDES)

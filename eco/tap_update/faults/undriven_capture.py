@@ -3,14 +3,15 @@
 #  undriven_capture.py   Fault: a flop captures an undriven net
 # ==============================================================
 
-# Deliberate test bug. In release 3.1's routed netlist the data input
-# of the m_axis_tvalid flop is taken from a new net that nothing
-# drives, an unknown source that the plan does not name.
+# Deliberate test bug. In the routed netlist (release 3.1's unless a
+# path is given) the data input of the m_axis_tvalid flop is taken
+# from a new net that nothing drives, an unknown source that the plan
+# does not name.
 
 import re
 import sys
 
-netlist_path = "build/eco3/flow/final.v"
+netlist_path = sys.argv[1] if len(sys.argv) > 1 else "build/eco3/flow/final.v"
 pattern = r"\\u_result\.m_axis_tvalid\$\S* "
 
 text = open(netlist_path).read()
