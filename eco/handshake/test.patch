@@ -15,32 +15,65 @@
      #(1.3);
      forever #(period_ns / 2.0) clk = ~clk;
    end
-@@ -177,6 +183,11 @@
+@@ -177,6 +183,21 @@
    bit           ring_was_reset;
    int           result_copy_log [$];
    longint       config_checked;
-+  // Release 3.3: an update whose edge falls in a reload may be the value
-+  // reloaded or a take after it, so its CONFIG is learned from its first
-+  // result.
++  // Release 3.3: an update whose edge falls in a reload is either merged
++  // into the reload (CONFIG 1) or taken after it (inverted). The order of
++  // results tells which: reload_first is the first entry that a result
++  // used since the reload, and rise_header is set once a header is taken
++  // in the cycle after s_axis_tready rises, whose result must use the
++  // reload.
 +  bit           config_free [$];
++  bit           config_update [$];
++  int           reload_first = -1;
++  bit           rise_header;
++  longint       rise_cycle;
++  bit           rise_pending;
++  longint       rise_checked;
++  longint       rise_header_cycles [$];
 +  bit           reload_open;
    longint       config_unchecked;
  
    beat_t        result_log [$];
-@@ -264,6 +275,7 @@
+@@ -245,12 +266,17 @@
+       entry.config_high  = config_history.size() - 1;
+       entry.may_abort    = 1'b0;
+       expect_queue.push_back(entry);
++      if (rise_pending && cycle == rise_cycle + 1) begin
++        rise_header = 1'b1;
++        rise_header_cycles.push_back(cycle);
++      end
+       headers_taken++;
+       if (verbose)
+         $display("header of packet %0d taken at cycle %0d, configurations %0d to %0d",
+                  beat.packet, cycle, entry.config_low, entry.config_high);
+       last_header_cycle = cycle;
+     end
++    rise_pending = 1'b0;
+     in_packet = !beat.last;
+     if (beat.last) begin
+       lasts_taken++;
+@@ -264,6 +290,8 @@
      config_time.push_back($realtime);
      config_bit.push_back(-1);
      config_taken.push_back(-1);
 +    config_free.push_back(1'b0);
++    config_update.push_back(1'b0);
    endfunction
  
    // CONFIG of entry j: that of the latest earlier entry whose bit is
-@@ -273,11 +285,13 @@
+@@ -273,11 +301,17 @@
      int flips;
      if (config_bit[j] >= 0)
        return config_bit[j];
-+    if (config_free[j])
-+      return -1;
++    if (config_free[j]) begin
++      if (reload_first == j || (reload_first < 0 && rise_header))
++        return 1;
++      if (reload_first < 0 || reload_first > j)
++        return -1;
++    end
      flips = 1;
      for (int i = j - 1; i >= reload_index; i--) begin
        if (config_bit[i] >= 0)
@@ -50,7 +83,36 @@
          return -1;
        flips += config_taken[i];
      end
-@@ -657,6 +671,7 @@
+@@ -358,6 +392,19 @@
+     end
+     entry = expect_queue.pop_front();
+ 
++    // Headers lost to a core reset leave their cycles behind
++    while (rise_header_cycles.size() > 0 && rise_header_cycles[0] < entry.header_cycle)
++      void'(rise_header_cycles.pop_front());
++    if (rise_header_cycles.size() > 0 && rise_header_cycles[0] == entry.header_cycle) begin
++      void'(rise_header_cycles.pop_front());
++      if (data[FLAG_ABORTED] !== 1'b1) begin
++        rise_checked++;
++        if (data[CONFIG_BIT] !== 1'b1)
++          fail($sformatf("packet %0d (header cycle %0d, taken as s_axis_tready rose): CONFIG %b, expected 1 (beat %016h)",
++                         entry.packet, entry.header_cycle, data[CONFIG_BIT], data));
++      end
++    end
++
+     // Sweeps run in header order, so only a LENGTH or ZERO_NOISE result
+     // that was complete at the grant may follow an ABORTED one.
+     if (entry.may_abort && aborting && (swept(entry.packet) || !queue_kept(entry.packet))) begin
+@@ -423,6 +470,8 @@
+       result_copy_log.push_back(-1);
+     end else begin
+       last_config_used = matched;
++      if (reload_first < 0 && matched >= reload_index)
++        reload_first = matched;
+       result_learn(entry, cycle);
+       check_config(entry, (match_count == 1 && copy < 0) ? -1 : copy, data);
+       if (match_count == 1) begin
+@@ -657,6 +706,7 @@
    always @(memory_report) begin
      sweep_end();
      memory_totals();
@@ -58,7 +120,7 @@
      memory_reported = 1'b1;
    end
  
-@@ -837,12 +852,21 @@
+@@ -837,12 +887,22 @@
      ring_en = 1'b0;
      ring_si = 1'b0;
      @(posedge ring_clk);
@@ -71,6 +133,7 @@
 +    if (ring_rst_n !== 1'b1)
 +      return;
      config_entry(value);
++    config_update[config_history.size() - 1] = 1'b1;
      ring_was_reset = 1'b0;
 +    if (rst_n === 1'b1 && reload_open)
 +      config_free[config_history.size() - 1] = 1'b1;
@@ -82,7 +145,7 @@
  
    task automatic ring_write(logic [79:0] value);
      logic [79:0] shifted_out;
-@@ -874,8 +898,8 @@
+@@ -874,8 +934,8 @@
  
    localparam real TAP_DRIVE_NS = 10.0;
  
@@ -93,7 +156,7 @@
  
    tap_state_t tap_state;
    realtime    tap_update_time;
-@@ -1048,9 +1072,16 @@
+@@ -1048,9 +1108,16 @@
    // ==========================================================
  
    // The reload gives CONFIG 1 to the ring's latest write, or to the reset
@@ -112,7 +175,7 @@
      rst_n = 1'b0;
      sequence_count = 0;
      expect_queue.delete();
-@@ -1059,7 +1090,9 @@
+@@ -1059,7 +1126,9 @@
      hold_pending = 1'b0;
      aborting     = 1'b0;
      run_reset();
@@ -123,10 +186,13 @@
      foreach (config_bit[j]) begin
        config_bit[j]   = -1;
        config_taken[j] = -1;
-@@ -1070,14 +1103,23 @@
+@@ -1070,14 +1139,26 @@
      config_taken[reload_index] = 1;
      config_floor               = reload_index;
      last_config_used           = reload_index;
++    reload_first               = -1;
++    rise_header                = 1'b0;
++    rise_pending               = 1'b0;
 +    reload_open                = !request_bit;
      rst_n = 1'b1;
      if (request_bit)
@@ -148,7 +214,7 @@
      ring_rst_n = 1'b0;
      ring_en    = 1'b0;
      repeat (length) ring_align();
-@@ -1105,6 +1147,7 @@
+@@ -1105,6 +1186,7 @@
          clk_wait(2);
          checking = 1'b1;
          clk_wait(4);
@@ -156,7 +222,7 @@
          rst_n = 1'b1;
        end
        ring_reset(3);
-@@ -2061,6 +2104,7 @@
+@@ -2061,6 +2143,7 @@
    endtask
  
    task automatic run_arm(longint request_cycle);
@@ -164,7 +230,7 @@
      if (!run_judged)
        fail($sformatf("memory BIST request at cycle %0d before the last run was judged", request_cycle));
      run_state       = RUN_PENDING;
-@@ -3672,6 +3716,803 @@
+@@ -3672,6 +3755,920 @@
    endtask
  
    // ==========================================================
@@ -227,7 +293,9 @@
 +      edges  = ring_edges - ring_release_edges;
 +      cycles = cycle - ring_release_cycle;
 +    end
-+    reload_open = 1'b0;
++    reload_open  = 1'b0;
++    rise_cycle   = cycle;
++    rise_pending = 1'b1;
 +    reload_count++;
 +    if ($realtime - from > reload_worst) begin
 +      reload_worst        = $realtime - from;
@@ -243,6 +311,7 @@
 +  endtask
 +
 +  task automatic reload_totals();
++    $display("reload: %0d headers checked at CONFIG 1 as s_axis_tready rose", rise_checked);
 +    $display("reload: %0d timed, longest %0.1f ns after the later release (%0d ring_clk edges, %0d clk cycles) in %s at cycle %0d, limit %0d ring_clk periods and %0d clk cycles",
 +             reload_count, reload_worst, reload_worst_edges, reload_worst_cycles,
 +             reload_worst_test == "" ? "start-up" : reload_worst_test, reload_worst_at,
@@ -291,18 +360,29 @@
 +    #(RING_DRIVE_NS);
 +  endtask
 +
-+  // ring_rst_n from any moment, released at the first drive point
-+  // length ring_clk periods on
++  // Rising ring_clk edges that see ring_rst_n low, counted apart from
++  // the drivers
++  longint ring_low_edges = 0;
++
++  always @(posedge ring_clk)
++    if (ring_rst_n === 1'b0)
++      ring_low_edges++;
++
++  // ring_rst_n from any moment, released at the drive point after the
++  // length-th rising edge that sees it low
 +  task automatic ring_reset_now(int length);
-+    realtime release_at;
-+    release_at = $realtime + length * ring_period_ns;
++    longint low_before;
 +    ring_reset_model();
 +    ring_rst_n    = 1'b0;
 +    ring_en       = 1'b0;
 +    ring_register = RESET_CONFIG;
-+    while ($realtime < release_at)
-+      ring_align();
++    low_before    = ring_low_edges;
++    repeat (length) @(posedge ring_clk);
++    #(RING_DRIVE_NS);
 +    ring_rst_n = 1'b1;
++    if (ring_low_edges - low_before != length)
++      fail($sformatf("ring_rst_n meant to last %0d ring_clk edges spanned %0d",
++                     length, ring_low_edges - low_before));
 +  endtask
 +
 +  typedef enum int {RESETS_CORE, RESETS_RING, RESETS_CORE_RING, RESETS_RING_CORE} resets_t;
@@ -639,13 +719,17 @@
 +  localparam int SWEEP_UPDATE_FIRST = -8;
 +  localparam int SWEEP_UPDATE_LAST  = 56;
 +  localparam int SWEEP_RELOAD_LAST  = 72;
++  localparam int SWEEP_INSIDE_LAST  = 72;
++  localparam int SWEEP_LAG_FIRST    = -25;
++  localparam int SWEEP_LAG_LAST     = 10;
 +  localparam int SWEEP_REWRITE      = 12;
 +
 +  int sweep_points;
 +
 +  // The results of one point: rst_n alone leaves the latest update in
-+  // force, and two swept detections differ only where an update met the
-+  // reload. A short second packet shows CONFIG alone.
++  // force, and two swept detections differ only where the second used an
++  // update whose edge came after the rst_n release. A short second packet
++  // shows CONFIG alone.
 +  task automatic sweep_judge(resets_t kind, logic [79:0] latest, int first, string what);
 +    int index [2];
 +    bit swept;
@@ -661,7 +745,8 @@
 +    if (kind == RESETS_CORE && config_history[index[swept]] != latest)
 +      fail($sformatf("%s: the detection after the handshakes was unfolded with %020h, expected the latest update %020h",
 +                     what, config_history[index[swept]], latest));
-+    if (swept && config_history[index[0]] != config_history[index[1]] && !config_free[index[1]])
++    if (swept && config_history[index[0]] != config_history[index[1]]
++        && !(config_update[index[1]] && index[1] > index[0] && index[1] > reload_index))
 +      fail($sformatf("%s: the two detections were unfolded with %020h and %020h, though no update was taken between them",
 +                     what, config_history[index[0]], config_history[index[1]]));
 +  endtask
@@ -734,6 +819,42 @@
 +    point_end(errors_before, what);
 +  endtask
 +
++  // An update edge delay clk cycles after the rst_n release. The resets
++  // are placed against the edge, because the edge can only fall on a
++  // rising edge of ring_clk.
++  task automatic sweep_inside_point(resets_t kind, int delay);
++    logic [79:0] current;
++    logic [79:0] value;
++    realtime     edge_at;
++    longint      edge_cycle;
++    int          periods;
++    int          first;
++    int          errors_before;
++    string       what;
++    errors_before = errors;
++    sweep_base();
++    current = config_history[config_floor];
++    what    = $sformatf("update edge %0d cycles after the release of %s", delay, resets_name(kind));
++    ring_align();
++    periods    = $ceil((delay + 6) * period_ns / ring_period_ns);
++    edge_at    = ring_rise_time + (periods + 3) * ring_period_ns;
++    edge_cycle = cycle_at(edge_at);
++    fork
++      begin
++        repeat (periods) ring_align();
++        ring_write_bit(current, value);
++      end
++      begin
++        while (cycle < edge_cycle - delay - 4)
++          clk_wait(1);
++        resets_now(kind);
++      end
++    join
++    detections_after({value, current, RESET_CONFIG}, 900, what, first);
++    sweep_judge(kind, value, first, what);
++    point_end(errors_before, what);
++  endtask
++
 +  task automatic test_reset_sweep_update();
 +    longint start;
 +    start = cycle;
@@ -742,6 +863,9 @@
 +    for (int kind = RESETS_CORE; kind <= RESETS_RING_CORE; kind++)
 +      for (int offset = SWEEP_UPDATE_FIRST; offset <= SWEEP_UPDATE_LAST; offset++)
 +        sweep_update_point(resets_t'(kind), offset);
++    for (int kind = RESETS_CORE; kind <= RESETS_CORE_RING; kind += RESETS_CORE_RING - RESETS_CORE)
++      for (int delay = 0; delay <= SWEEP_INSIDE_LAST; delay++)
++        sweep_inside_point(resets_t'(kind), delay);
 +    configure(CONFIG_WORKLOAD);
 +    clocks_restore();
 +    $display("reset_sweep_update: %0d points in %0d cycles", sweep_points, cycle - start);
@@ -776,8 +900,53 @@
 +    reload_sweep("reset_sweep_reload", {RESETS_CORE, RESETS_CORE_RING}, 1);
 +  endtask
 +
++  // ring_rst_n released lag clk cycles after rst_n (before it where lag
++  // is negative). ring_rst_n is asserted at a drive point, so that it is
++  // released two ring_clk periods on, and rst_n is placed against that.
++  task automatic sweep_lag_point(int lag);
++    logic [79:0] current;
++    int          first;
++    int          errors_before;
++    string       what;
++    errors_before = errors;
++    if (ring_was_reset || config_history[config_floor] == RESET_CONFIG) begin
++      ring_write_bit(config_history[config_floor], current);
++      ring_settle();
++    end
++    current = config_history[config_floor];
++    what    = $sformatf("ring_rst_n released %0d cycles after rst_n", lag);
++    sweep_points++;
++    ring_align();
++    fork
++      ring_reset_now(2);
++      begin
++        #(2 * ring_period_ns - (lag + 4) * period_ns);
++        core_reset_now();
++      end
++    join
++    clk_wait(1);
++    detections_after({current, RESET_CONFIG}, 900, what, first, 1'b1);
++    sweep_judge(RESETS_RING_CORE, current, first, what);
++    if (result_log.size() - first == 2 && result_config_log[first] >= 0
++        && config_history[result_config_log[first]] != RESET_CONFIG)
++      fail($sformatf("%s: the first detection was unfolded with %020h, expected the reset value",
++                     what, config_history[result_config_log[first]]));
++    point_end(errors_before, what);
++  endtask
++
 +  task automatic test_reset_sweep_reload_ring();
++    longint start;
 +    reload_sweep("reset_sweep_reload_ring", {RESETS_RING, RESETS_RING_CORE}, 2);
++    start = cycle;
++    clocks_set(6.666, 50.26);
++    configure(CONFIG_SINGLE);
++    ring_register = CONFIG_SINGLE;
++    sweep_points  = 0;
++    for (int lag = SWEEP_LAG_FIRST; lag <= SWEEP_LAG_LAST; lag++)
++      sweep_lag_point(lag);
++    configure(CONFIG_WORKLOAD);
++    clocks_restore();
++    $display("reset_sweep_reload_ring: %0d lag points in %0d cycles", sweep_points, cycle - start);
 +  endtask
 +
 +  // ----------------------------------------------------------
@@ -899,6 +1068,11 @@
 +             take_due, period_ns, ring_period_ns);
 +  endtask
 +
++  // A take due this many cycles before the ring reset, or earlier, has
++  // completed, so only the offered copy may follow. The margin covers the
++  // spread of the calibration.
++  localparam int TAKE_DONE_OFFSET = -2;
++
 +  task automatic take_point(real phase, int offset, bit held_header);
 +    logic [79:0] held;
 +    logic [79:0] taken;
@@ -932,6 +1106,15 @@
 +      end
 +    join
 +    clk_wait(1);
++
++    // Offer taken before the reset
++    if (offset <= TAKE_DONE_OFFSET)
++      for (int j = config_history.size() - 1; j >= config_floor; j--)
++        if (config_history[j] == offered && config_update[j]) begin
++          config_floor = j;
++          break;
++        end
++
 +    fork
 +      detections_after({taken, offered, held, RESET_CONFIG}, 900, what, first);
 +      take_rewrite();
@@ -968,7 +1151,7 @@
    //  Run selection
    // ==========================================================
  
-@@ -3723,6 +4564,13 @@
+@@ -3723,6 +4720,13 @@
    always @(test_event) if (test_running == "tap_update")      begin seed_process(test_running); test_tap_update();      test_busy = 1'b0; end
    always @(test_event) if (test_running == "request_clear")   begin seed_process(test_running); test_request_clear();   test_busy = 1'b0; end
    always @(test_event) if (test_running == "mbist_tap_reset") begin seed_process(test_running); test_mbist_tap_reset(); test_busy = 1'b0; end
@@ -982,7 +1165,7 @@
  
    task automatic run_test(string name);
      if (!test_known(name)) begin
-@@ -3766,6 +4614,13 @@
+@@ -3766,6 +4770,13 @@
        "tap_update":      return 1'b1;
        "request_clear":   return 1'b1;
        "mbist_tap_reset": return 1'b1;
@@ -996,7 +1179,7 @@
        default:           return 1'b0;
      endcase
    endfunction
-@@ -3853,6 +4708,7 @@
+@@ -3853,6 +4864,7 @@
      config_checked       = 0;
      config_unchecked     = 0;
      ring_was_reset       = 1'b0;
