@@ -1,23 +1,23 @@
 name,figure,value
 dlu,bench_detection_cycles,514
-dlu,bench_mbist_cycles,5146
+dlu,bench_mbist_cycles,5142
 dlu,bench_result_latency_cycles,536
-dlu,bench_workload_end_ns,94724
-dlu,bench_workload_start_ns,29751
-dlu,cell_area_um2,612472
+dlu,bench_workload_end_ns,94778
+dlu,bench_workload_start_ns,29804
+dlu,cell_area_um2,622472
 dlu,core_area_um2,3.16037e+06
 dlu,die_area_um2,3.22145e+06
 dlu,excepted_endpoints,3189
 dlu,exceptions,20
-dlu,hold_slack_ns,0.097477
+dlu,hold_slack_ns,0.103668
 dlu,max_delays_ns,54.184
 dlu,multicycles,3
 dlu,period_ns,6.666
-dlu,power_mw,40.184
-dlu,setup_slack_ns,0.072769
-dlu,synth_cells,34417
-dlu,timed_endpoints,43651
-dlu,wire_length_um,2.67494e+06
+dlu,power_mw,40.7454
+dlu,setup_slack_ns,0.314182
+dlu,synth_cells,35776
+dlu,timed_endpoints,43641
+dlu,wire_length_um,2.70239e+06
 dlu_eco1,bench_detection_cycles,514
 dlu_eco1,bench_mbist_cycles,5145
 dlu_eco1,bench_result_latency_cycles,538

@@ -155,7 +155,7 @@ reason = "the tester holds the ring and TAP inputs steady while the chains shift
 name    = "scan_inputs_swapped"
 build   = "python3 tests/cases/faults/swap_scan_inputs.py"
 command = "make scan-check"
-says    = "chain 3: measured 550, listed 551"
+says    = "chain 3: measured 549, listed 550"
 
 [[fault]]
 name    = "error_lines_swapped"
