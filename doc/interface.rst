@@ -111,7 +111,10 @@ in these cases:
 * at a header beat while all 16 detection slots of the spectrum store are occupied;
 * from the grant of a memory BIST run until the run has ended (section 7.3).
 
-The source may present a beat in any cycle. No beat is lost or taken twice.
+A slot is freed when its sweep ends, and a flagged detection's slot when it
+is launched, so with ``m_axis_tready`` at 0 the input takes up to 21
+headers: 16 in the store and five results in the queue and the output
+register. The source may present a beat in any cycle. No beat is lost or taken twice.
 
 2.4 Malformed packets
 ---------------------
@@ -239,9 +242,9 @@ while ``m_axis_tready`` is 0. Up to release 2.1 the bit is reserved and
 always 0.
 
 With two lanes and every ratio at most 1, a detection is swept in 512 cycles.
-The block takes one detection per 540 cycles or fewer under sustained input,
-and with the block otherwise idle a result leaves at most 560 cycles after
-the last beat of its detection.
+Under sustained input there are at most 540 cycles between two results. With
+the block otherwise idle there are at most 560 cycles from the cycle in which
+the last beat is taken to the cycle in which the result is first offered.
 
 5 Configuration Ring
 ====================
@@ -303,18 +306,21 @@ so the latest write always takes effect and the ones between may be skipped.
 ---------------------------
 
 After ``rst_n`` the core asks the ring to offer its configuration again, and
-holds ``s_axis_tready`` at 0 until it has taken it. The ring offers its kept
-update if there is one, else the configuration it offered last. After a ring
-reset the configuration offered last is the reset configuration. ``ring_clk``
-must therefore run for ``s_axis_tready`` to rise after ``rst_n``.
+holds ``s_axis_tready`` at 0 until it has taken it. The core takes exactly
+one configuration before ``s_axis_tready`` rises, and ``CONFIG`` is 1 until
+the next ring write is taken (section 4). An offer in progress when
+``rst_n`` is asserted is withdrawn without a take, and the reload's offer
+starts after the release. The reload gives the
+ring's latest update whose update edge comes before the ``rst_n`` release,
+or the reset configuration where a ring reset came after that update. An
+update whose edge comes after the release, but before the ring starts the
+reload's offer, is loaded in its place and not taken again.
 
-Releases 3.0 and 3.1 depart from this section when ``rst_n`` is asserted
-while the ring still offers a configuration that the core has just taken.
-After the release the core takes that offer again, and the ring then
-offers the configuration a second time, so the core takes two and
-``CONFIG`` is inverted from then on (section 4). A ``rst_n`` asserted at
-least 200 ns after ``s_axis_tready`` rises from a reload is clear of this
-(integration notes, section 11).
+``s_axis_tready`` rises at most 8 ``ring_clk`` periods and
+20 ``clk`` cycles after the later of the ``rst_n`` and ``ring_rst_n``
+releases. ``ring_clk`` must therefore run for ``s_axis_tready`` to rise
+after ``rst_n``. No reset needs a spacing from another reset, from a ring
+write or from the core's take.
 
 6 TAP
 =====
@@ -325,7 +331,7 @@ least 200 ns after ``s_axis_tready`` rises from a reload is clear of this
 The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. TDI
 and TMS are sampled on the rising edge of ``tck``, and ``tdo`` changes on the
 falling edge. ``tdo`` is 0 outside Shift-IR and Shift-DR. Capture-IR loads
-``0001``. In release 3.1 the instruction register loads on the falling edge
+``0001``. From release 3.1 the instruction register loads on the falling edge
 of ``tck`` in Update-IR, and the run request on the falling edge in
 Update-DR, as IEEE 1149.1 gives. Release 3.0 loads both on the rising edge
 that leaves those states. Section 6.3 lists where each release departs from
@@ -336,7 +342,7 @@ IEEE 1149.1.
    ========  ================  =======  =========================================
    Code      Name              Length   Data register
    ========  ================  =======  =========================================
-   ``0001``  ``IDCODE``        32       0x3D1A0001, loaded in Capture-DR
+   ``0001``  ``IDCODE``        32       0x4D1A0001, loaded in Capture-DR
    ``1000``  ``MBIST_CTRL``    1        bit 0: run request
    ``1001``  ``MBIST_STATUS``  13       bit 0 done, bits 12:1 fail per memory
    ``1111``  ``BYPASS``        1        0 loaded in Capture-DR
@@ -345,21 +351,22 @@ IEEE 1149.1.
 
 Data registers shift towards bit 0, so bit 0 leaves on ``tdo`` first. The
 instruction register is ``IDCODE`` and the run request 0 at once when
-``trst_n`` falls. In release 3.1 both are also set so at the falling edge of
+``trst_n`` falls. From release 3.1 both are also set so at the falling edge of
 ``tck`` in Test-Logic-Reset reached through ``tms``. Release 3.0 sets the
 instruction from the first rising edge there and keeps the request (section
 6.3).
-The IDCODE holds version 3, part number 0xD1A0 and manufacturer field 0,
-which chip integration replaces with its own. Version 3 (0x3D1A0001) is
-release 3.1, the metal revision of release 3.0. Releases 2.2 and 3.0 read
-version 2 (0x2D1A0001), and releases up to 2.1 version 1 (0x1D1A0001).
+The IDCODE holds version 4, part number 0xD1A0 and manufacturer field 0,
+which chip integration replaces with its own. Version 4 (0x4D1A0001) is
+release 3.3. Releases 3.1 and 3.2 read version 3 (0x3D1A0001), releases
+2.2 and 3.0 version 2 (0x2D1A0001), and releases up to 2.1 version 1
+(0x1D1A0001).
 
 6.2 Memory BIST registers
 -------------------------
 
 ``MBIST_CTRL`` captures the present run request and sets it on the falling
 ``tck`` edge in Update-DR (release 3.0: the rising edge that leaves
-Update-DR, section 6.3). Test-Logic-Reset clears it in release 3.1.
+Update-DR, section 6.3). Test-Logic-Reset clears it from release 3.1.
 A run starts when the core sees the request rise (section 7.3). Writing 0
 clears the request and has no other effect.
 
@@ -375,12 +382,12 @@ longer than that.
 6.3 Departures from IEEE 1149.1
 -------------------------------
 
-Release 3.1 keeps three of release 3.0's departures, each of which needs a
-port or a new cell that a metal-only change cannot give. ``make
-eco3-tap-check`` simulates release 3.1's TAP on the patched RTL, and ``make
-eco3-tap-check-netlist`` what its ports show on the final netlist.
+Releases 3.1 to 3.3 keep three of release 3.0's departures, each of which
+needs a port or a new cell. ``make tap-check`` simulates the TAP on the
+RTL, and ``make tap-check-netlist`` what its ports show on the final
+netlist.
 
-.. table:: Departures from IEEE 1149.1, release 3.1
+.. table:: Departures from IEEE 1149.1, from release 3.1
 
    ==================  ===================================  ======================================================
    State or pin        This TAP                             Effect at the ports, and why it stays
@@ -488,7 +495,7 @@ the run overwrites the store. The run starts once these results have been
 handed to the result queue and no read is in flight. When it ends the done
 bit is set and ``s_axis_tready`` returns to 1.
 
-In release 3.1 the TAP drives the request from the falling edge of ``tck``
+From release 3.1 the TAP drives the request from the falling edge of ``tck``
 in Update-DR, as IEEE 1149.1 gives, and that edge is the request edge below.
 Release 3.0 drives it from the rising edge that leaves Update-DR, half a
 ``tck`` period later (25 ns at 50 ns), and that rising edge is its request
@@ -519,11 +526,15 @@ Cycle numbers count rising ``clk`` edges, and a cycle begins at its edge.
 
 The grant decides, at its edge, which results are aborted. A result that is
 complete before the grant keeps its value, however long it waits at the
-result port. Every other detection taken before the grant, whether stored,
-being swept or in the sweep's pipeline, gives ``ABORTED``. With
+result port. A ``LENGTH`` or ``ZERO_NOISE`` result is complete when its
+detection is launched, in header order once the sweep ahead of it has ended,
+so it can be kept behind an ``ABORTED`` result whose sweep had ended but was
+still in the pipeline. Every other detection taken before the grant, whether
+stored, being swept or in the sweep's pipeline, gives ``ABORTED``. With
 ``m_axis_tready`` at 1, a kept result is offered by the cycle after the grant
-(the next in line one cycle later each), and an ``ABORTED`` result from the
-second cycle after it. The result queue holds four results ahead of the
+or, behind an ``ABORTED`` result, by the cycle after it (the next in line one
+cycle later each), and an ``ABORTED`` result from the second cycle after the
+grant. The result queue holds four results ahead of the
 output register, so at most five kept results wait behind a stalled result
 port, and the last ``ABORTED`` result enters the queue at most five cycles
 before it is taken while ``m_axis_tready`` is 1. The run takes at most 6,000
@@ -531,7 +542,7 @@ cycles from the request edge when the block is idle, and from the
 cycle in which the last ``ABORTED`` result enters the queue otherwise.
 
 A ``trst_n`` during a run does not stop it, and the status can be read once
-the TAP is out of reset. In release 3.1 the same holds for Test-Logic-Reset
+the TAP is out of reset. From release 3.1 the same holds for Test-Logic-Reset
 reached through ``tms``, which clears the request at its falling edge. The
 core starts a run on the request's rise, and Test-Logic-Reset comes at least
 three ``tck`` periods after Update-DR, so a request once loaded is seen and
@@ -540,7 +551,7 @@ done and fail bits. The BIST reads and writes stop at once, and the memories
 leave BIST mode at the next ``clk`` edge, so that no access falls in the
 cycle before that change, as the macro's datasheet requires. A run request
 that is still 1 when ``rst_n`` is released is seen as rising and starts a
-new run. In release 3.1 it can only be one written since the last
+new run. From release 3.1 it can only be one written since the last
 Test-Logic-Reset. The core reset clears the request's synchronizer, and ends only
 when the reset synchronizer (section 9) has taken the release through its
 two stages. Where ``rst_n`` rises in ``clk`` cycle K, clear of both ``clk``
@@ -576,33 +587,34 @@ traffic, with R the cycle in which the request's synchronizer gives 1
 
 .. table:: Requests on one resource
 
-   ====================================  =================================================================
-   Meeting                               Outcome
-   ====================================  =================================================================
-   write and read on one SRAM address    cannot occur: a slot is never written and read at once (7.1)
-   ring update against a sweep           the sweep keeps its detection's copy; the update waits (5.3)
-   ring update against another update    the latest one wins (5.3)
-   MBIST request against traffic         granted at the packet boundary, stored detections aborted (7.3)
-   header in cycle R - 1, R or R + 1     the header is taken and its packet completes; the grant follows
-   ..                                    its last beat, and its detection is ``ABORTED``
-   header offered in cycle R + 2         the header waits; the grant is R + 2, and the header is taken in
-   ..                                    the cycle in which ``s_axis_tready`` returns to 1
-   request in the scale-factor stall     the packet is in progress; the grant follows its last beat, and
-   ..                                    its detection is ``ABORTED``
-   request mid-packet                    the grant follows the packet's last beat
-   last beat in cycle R - 1 or R         a next header offered at once is taken in the cycle after the
-   ..                                    last beat; the grant follows that packet's last beat
-   last beat in cycle R + 1              the grant is R + 2; a next header offered at once waits for the
-   ..                                    end of the run
-   request between packets, source idle  the grant is R + 2; detections being swept or stored are
-   ..                                    ``ABORTED``
-   header at a full store, sink stalled  the grant is R + 2; the 16 stored detections are ``ABORTED``,
-   ..                                    results complete before the grant keep their values, and the
-   ..                                    header is taken when the run ends
-   MBIST request against a run           a request that rises during a run starts nothing; the request
-   ..                                    must fall and rise again after done
-   header against a full store           the header waits with ``s_axis_tready`` at 0 (2.3)
-   ====================================  =================================================================
+   ===================================================  =================================================================
+   Meeting                                              Outcome
+   ===================================================  =================================================================
+   write and read on one SRAM address                   cannot occur: a slot is never written and read at once (7.1)
+   ring update against a sweep                          the sweep keeps its detection's copy; the update waits (5.3)
+   ring update against another update                   the latest one wins (5.3)
+   MBIST request against traffic                        granted at the packet boundary, stored detections aborted (7.3)
+   header in cycle R - 1, R or R + 1                    the header is taken and its packet completes; the grant follows
+   ..                                                   its last beat, and its detection is ``ABORTED``
+   header offered in cycle R + 2                        the header waits; the grant is R + 2, and the header is taken in
+   ..                                                   the cycle in which ``s_axis_tready`` returns to 1
+   request in the scale-factor stall                    the packet is in progress; the grant follows its last beat, and
+   ..                                                   its detection is ``ABORTED``
+   request mid-packet                                   the grant follows the packet's last beat
+   last beat in cycle R - 1 or R                        a next header offered at once is taken in the cycle after the
+   ..                                                   last beat; the grant follows that packet's last beat
+   last beat in cycle R + 1                             the grant is R + 2; a next header offered at once waits for the
+   ..                                                   end of the run
+   request between packets, source idle                 the grant is R + 2; detections being swept or stored are
+   ..                                                   ``ABORTED``
+   header at a full store, sink stalled                 the grant is R + 2; the 16 stored detections are ``ABORTED``,
+   ..                                                   results complete before the grant keep their values, and the
+   ..                                                   header is taken when the run ends
+   MBIST request against a run                          a request that rises during a run starts nothing; the request
+   ..                                                   must fall and rise again after done
+   request that falls and rises again before its grant  one run
+   header against a full store                          the header waits with ``s_axis_tready`` at 0 (2.3)
+   ===================================================  =================================================================
 
 9 Resets
 ========
@@ -626,11 +638,15 @@ after release.
    ..                                      a request still at 1 is seen at R = K + 4, with
    ..                                      the release in cycle K, and starts a run (7.3)
    ..                                      configuration reloaded from the ring (5.4)
-   ``ring_rst_n``   2 ``ring_clk`` cycles  shift register and kept update back to reset values
-   ..                                      offer in progress withdrawn, core copies kept
+   ``ring_rst_n``   2 ``ring_clk`` cycles  shift register and kept update back to reset values,
+   ..                                      shifts not yet updated are forgotten
+   ..                                      offer in progress withdrawn, core copies kept, or the
+   ..                                      offer taken whole where the core takes it as the reset
+   ..                                      comes
+   ..                                      the next reload gives the reset configuration (5.4)
    ``trst_n``       2 ``tck`` cycles       TAP in Test-Logic-Reset with instruction ``IDCODE``
    ..                                      run request cleared, a running MBIST continues
-   ..                                      (Test-Logic-Reset through ``tms``, release 3.1:
+   ..                                      (Test-Logic-Reset through ``tms``, from release 3.1:
    ..                                      ``IDCODE`` and request 0 at the falling ``tck`` edge
    ..                                      there; release 3.0: ``IDCODE`` from the first rising
    ..                                      edge there, request kept, section 6.3)
@@ -645,10 +661,12 @@ acts, and ``s_axis_tready`` rises only after the configuration reload.
 10 Test Modes
 =============
 
-With ``test_mode`` at 1 every clock gate is open, the core reset synchronizer
-is bypassed so that ``rst_n`` acts directly, the TAP's falling-edge output
-register is clocked on the rising edge of ``tck``, and the SRAM memory enables
-are held off. ``scan_en`` at 1 selects shift and at 0 capture. The RTL ties
+Every clock gate is open while ``scan_en`` is 1, so in capture a gated
+register loads only where its own enable is 1. With ``test_mode`` at 1 the
+core reset synchronizer is bypassed so that ``rst_n`` acts directly, the
+TAP's falling-edge registers are clocked on the rising edge of ``tck``, and
+the SRAM memory enables are held off. ``scan_en`` at 1 selects shift and at
+0 capture. The RTL ties
 ``scan_out`` to 0. In the netlist each bit is the last cell of its chain
 gated by ``scan_en``, so it is 0 whenever ``scan_en`` is 0.
 
