@@ -895,3 +895,78 @@ F2's change exact. The files as read are given below.
 
 The mended testbench is to be read again, and locked, before a later
 release changes the design.
+
+14 Release 3.3: Configuration Handshake across Resets
+=====================================================
+
+Release 3.3's tests of the configuration handshake (eco/handshake/
+test.patch) were written from the Interface Specification, sections 5.4
+and 9, and read afresh, given only the specification, the rules of the
+mend and the tests. The three faults that the release mends are the
+failing cases of the first table, each shown by a test on release 3.2's
+RTL and by a planted fault that reverts its part of the mend.
+
+.. table:: Faults mended in release 3.3
+
+   ======  ==========================================  ========  ==============================================  ==============================
+   ID      Failing case                                Severity  Mend                                            Test and planted fault
+   ======  ==========================================  ========  ==============================================  ==============================
+   C1      A ring write during ``rst_n`` and the       high      ``rst_n`` sets the core's acknowledge, so the   reload_power_up,
+           reload after it: the first results are                offer in progress is withdrawn and the reload   reload_kept_update;
+           swept with the reset configuration (or a              offer starts after the release with the latest  ack_reset_clear
+           superseded offer) and a later take                    update (Gapan-DLU Design Plan, section 12.1).
+           inverts ``CONFIG``.
+   C2      A second ``rst_n`` soon after a take:       high      The core's request synchronizer resets to 1,    reload_twice,
+           the same offer is taken twice and                     so the acknowledge falls only on a request      reset_sweep_update,
+           ``CONFIG`` is inverted (N1 of section 13).            seen low after the release.                     reset_sweep_reload;
+                                                                                                                 req_sync_reset_clear
+   C3      ``ring_rst_n`` alone while an update waits  high      The ring's acknowledge synchronizer resets to   ring_reset_take;
+           for a blocked take: the core loads the                1, so the holding register is rewritten only    ack_sync_reset_clear
+           reset configuration.                                  once the core's acknowledge has come through.
+   ======  ==========================================  ========  ==============================================  ==============================
+
+The fresh reading found the ten weaknesses below, none of which would
+fail a conforming design. H1, H2, H3, H5 and H6 were mended, and each
+mended check failed once on a planted fault or on a break of its own
+expectation, not committed. The rest stay open.
+
+.. table:: Findings of the reading of release 3.3's tests
+
+   ======  ==========================================  ========  ==============================================  ==============================
+   ID      Failing case                                Severity  Mend                                            Planted fault or run
+   ======  ==========================================  ========  ==============================================  ==============================
+   H1      An update edge inside a reload was placed   high      reset_sweep_update places a one-bit update      ack_reset_clear fails every
+           only 0 to 4 cycles after the ``rst_n``                edge 0 to 72 cycles after the release, alone    point
+           release.                                              and with a ring reset (146 points).
+   H2      An update inside a reload took its          high      Its ``CONFIG`` follows from the order of        ack_reset_clear; expectation
+           ``CONFIG`` from the design, so a second               results (merged: 1, taken after: inverted),     breaks at 32 and 29 points
+           take or a lost inversion passed.                      and the header taken as ``s_axis_tready``
+                                                                 rises must carry 1.
+   H3      ring_reset_take accepted the old copy       medium    A take due two or more cycles before the ring   Expectation break at the 42
+           where the take came before the ring                   reset must give the offered copy.               points of offsets -4 to -2
+           reset.
+   H4      The 7.5 ns part of ring_reset_take reached  medium    Open.                                           None
+           only one outcome.
+   H5      ``ring_rst_n`` was at its minimum length    medium    Minimum pulses end after the second edge that   Break of the release: "spanned
+           at about a fifth of the points.                       sees them, and a counter fails any other.       3"
+   H6      No test released the two resets within      medium    reset_sweep_reload_ring sweeps the ring         ack_reset_clear fails all 36
+           about 25 cycles of each other.                        release from -25 to +10 cycles of the core's.   points
+   H7      Every sweep value has ``h_hi`` below        low       Open.                                           None
+           ``h_lo``, so bits 79:70 are not seen.
+   H8      The reload sweeps' second packet is a       low       Open.                                           None
+           LENGTH packet, so the copy's value is
+           checked once.
+   H9      The reload bound is checked only when       low       Open.                                           None
+           ``s_axis_tready`` rises.
+   H10     ``rst_n`` at a waiting offer is tested at   low       Open.                                           None
+           one point, and not as a blocked take comes
+           due.
+   ======  ==========================================  ========  ==============================================  ==============================
+
+Further limits of the tests: reset_sweep_reload_ring and the 7.5 ns part
+of ring_reset_take were never seen to fail on release 3.2's RTL, the H1
+and H6 sweeps failed only on the planted fault that clears the
+acknowledge, the H1 sweep does not cover ``ring_rst_n`` before
+``rst_n``, the sweeps ran at one clock pair each and seed 1 only, and
+three lanes were simulated only in copies with the ``LANES`` default
+changed.

@@ -18,9 +18,35 @@ function, outline and pins of release 2.0. Release 2.2 is release 2.1
 with a change in the metal layers alone: result bit 55 carries
 ``CONFIG`` and the IDCODE reads version 2. Its figures, and what it
 changes for the chip, are in section 16. Release 3.0, the 150 MHz grade,
-is in section 17, and release 3.1, its metal revision, in section 18.
-Section 14 lists what release 2.1 changed, section 13 what release 2.0 changed from release 1.1, and
-section 12 what release 1.1 changed from release 1.0.
+is in section 17, release 3.1, its metal revision, in section 18,
+release 3.2 in section 19, and release 3.3, the current release, in
+section 20. Section 14 lists what release 2.1 changed, section 13 what
+release 2.0 changed from release 1.1, and section 12 what release 1.1
+changed from release 1.0.
+
+The table below lists every release.
+
+.. table:: Releases
+
+   =======  ==========================  ==========  ==============================================
+   Release  Layout                      IDCODE      Configuration reload after resets
+   =======  ==========================  ==========  ==============================================
+   1.0      first implementation        version 1   departs from the Interface Specification,
+   ..                                               sections 5.4 and 9
+   1.1      functional ECO of 1.0       version 1   departs, as 1.0
+   2.0      new implementation          version 1   departs, as 1.0
+   2.1      new implementation          version 1   departs, as 1.0
+   2.2      metal-only ECO of 2.1       version 2   departs, as 1.0
+   3.0      new implementation          version 2   departs, as 1.0
+   3.1      metal-only ECO of 3.0       version 3   departs, as 1.0
+   3.2      layout of 3.1               version 3   departs, as 1.0
+   3.3      new implementation          version 4   as specified
+   =======  ==========================  ==========  ==============================================
+
+In releases 1.0 to 3.2 a ``rst_n`` can make the core take a superseded
+configuration offer, or the same offer twice so that ``CONFIG`` is
+inverted, and a ``ring_rst_n`` alone while an update waits can load the
+reset configuration into the core.
 
 1 Outline and Pins
 ==================
@@ -119,9 +145,13 @@ in the block's constraints on that assumption.
    ``trst_n``       2 ``tck`` cycles
    ===============  =====================
 
-The resets may be released together or in any order. After ``rst_n`` the
-input stays closed until the configuration has been reloaded from the ring
-(Interface Specification, section 5.4). In test mode ``rst_n`` bypasses its
+The resets may be asserted and released together or in any order, in any
+cycle, and none needs a spacing from another, from a ring write or from
+the core's take of a configuration. After ``rst_n`` the input stays closed
+until the configuration has been reloaded from the ring, at most
+8 ``ring_clk`` periods and 20 ``clk`` cycles after the
+later of the ``rst_n`` and ``ring_rst_n`` releases (Interface
+Specification, section 5.4). In test mode ``rst_n`` bypasses its
 synchronizer and is controlled by the tester.
 
 4 Power
@@ -218,16 +248,17 @@ The block has its own IEEE 1149.1 TAP with a 4-bit instruction register
 (Interface Specification, section 6). It can be chained in series with other
 TAPs from ``tdi`` to ``tdo``. ``tdo`` is driven at all times and is 0
 outside Shift-IR and Shift-DR, so a chip that needs a tri-state output must
-add it. The IDCODE reads 0x3D1A0001 (version 3) in release 3.1,
-0x2D1A0001 (version 2) in releases 2.2 and 3.0, and 0x1D1A0001 (version
-1) up to release 2.1, so a tester can tell the metal revision. The manufacturer field of the IDCODE is 0 and is replaced by the
+add it. The IDCODE reads 0x4D1A0001 (version 4) in release 3.3,
+0x3D1A0001 (version 3) in releases 3.1 and 3.2, 0x2D1A0001 (version 2) in
+releases 2.2 and 3.0, and 0x1D1A0001 (version 1) up to release 2.1, so a
+tester can tell the revision. The manufacturer field of the IDCODE is 0 and is replaced by the
 chip's own. The value is a constant in the netlist, so it must be given to
 the block team before the netlist is handed off.
 
-In release 3.1 the instruction and the run request load on the falling
+From release 3.1 the instruction and the run request load on the falling
 edge of ``tck`` in Update-IR and Update-DR, and Test-Logic-Reset,
 whether reached through ``tms`` or ``trst_n``, sets ``IDCODE`` and clears
-the request. Release 3.1 keeps three departures from IEEE 1149.1, each
+the request. Releases 3.1 to 3.3 keep three departures from IEEE 1149.1, each
 of which needs a port or a new cell: ``tdo`` is driven 0 outside the
 shift states, it changes on the rising edge with ``test_mode`` at 1, and
 there is no boundary register. ``test_mode`` clocks the instruction, the
@@ -267,9 +298,9 @@ instruction length is 4, Capture-IR loads ``0001``, the opcodes are
 ``IDCODE`` ``0001``, ``MBIST_CTRL`` ``1000`` (1 bit), ``MBIST_STATUS``
 ``1001`` (13 bits) and ``BYPASS`` ``1111``, and the IDCODE register reads
 the value above. These are read from the RTL and the specification; no
-BSDL file is part of the hand-off. A BSDL for release 3.1 differs from
-one for release 3.0 in the IDCODE's version field alone, since BSDL
-does not describe the update edges.
+BSDL file is part of the hand-off. A BSDL for releases 3.1 to 3.3
+differs from one for release 3.0 in the IDCODE's version field alone,
+since BSDL does not describe the update edges.
 
 8 Test
 ======
@@ -488,20 +519,6 @@ level.
   is started.
 * The input stays closed after ``rst_n`` until ``ring_clk`` has carried the
   configuration into the core.
-* A ``rst_n`` asserted while the ring still holds an offer that the core
-  has just taken can make the core take two configurations, so that
-  ``CONFIG`` is inverted from then on (Interface Specification, sections
-  4 and 5.4). ``rst_n`` clears the core's side of the handshake but not the
-  ring's, so after its release the core takes the offer again and the
-  reload request that the reset set starts a second offer. The hazard
-  lasts from the core's take until the core sees the ring withdraw its
-  request, about three ``ring_clk`` periods. A ``rst_n`` of the minimum length
-  asserted in the cycle after ``s_axis_tready`` rises from a reload shows
-  it in simulation of release 3.0's RTL, which release 3.1 does not
-  change. A further ``rst_n`` should therefore wait at least 200 ns after
-  ``s_axis_tready`` rises from a reload. The core's take of a ring update
-  shows at no port, so a ``rst_n`` soon after a ring write can meet the
-  same hazard.
 * The throughput of the Interface Specification, section 4, holds with every
   ratio at most 1. Larger ratios are legal but can stall a lane and lengthen
   the sweep.
@@ -1066,3 +1083,91 @@ ns, so that every pair of clocks that chain 0 crosses was skewed at
 both signs. At each corner 48,252 unloaded bits were compared and 4,608
 masked, with no mismatch, no unknown outside the mask and no
 timing-check violation. 864 of the masked bits were unknown.
+
+20 Release 3.3 (handshake across resets)
+========================================
+
+Release 3.3 is a new implementation of the 150 MHz grade on release
+3.0's outline, pins, macro placement and power grid. The configuration
+reload after ``rst_n`` and the withdrawal of an offer by ``ring_rst_n``
+follow the Interface Specification, sections 5.4 and 9, in every cycle,
+and no reset needs a spacing (section 3). Release 3.1's TAP behaviour is
+kept, and the IDCODE reads version 4. It is signed off by run 66, ``make
+signoff`` from an empty build folder on a clean clone of commit d9747cd,
+and by run 67, the release run on commit 49d780e with run 66's build,
+whose layout inputs are unchanged (runs/032_release33_handshake.rst).
+Its figures are run 66's.
+
+.. table:: What changes for the chip from release 3.2 to release 3.3
+
+   ======================  ==============================================================
+   Item                    Release 3.3 (run 66)
+   ======================  ==============================================================
+   configuration reload    exactly one configuration after ``rst_n``, ``CONFIG`` 1, no
+   ..                      spacing on any reset; ``s_axis_tready`` within 8 ``ring_clk``
+   ..                      periods and 20 ``clk`` cycles of the later release
+   IDCODE                  0x4D1A0001 (version 4)
+   outline and pins        as release 3.0: 2,196.48 x 1,466.64 um, the pin table of
+   ..                      doc/pins.rst, equal to the one written from run 66's DEF
+   timing                  setup +0.314 ns (slow), hold +0.104 ns (fast), shift setup
+   ..                      +13.331 ns; every view is new and must be read again
+   cells                   41,239 placed instances, 622,472 um2 of standard cells, 0.594%
+   ..                      of it hold buffers
+   chains                  8 chains of 550 to 551 flops with 66 spare flops and the same
+   ..                      2 lockup latches; the chain order is new (scan view below)
+   spare cells             66 groups, farthest cell 228.5 um from a group (plan of
+   ..                      222 um missed by 6.5 um), with a table in the hand-off
+   ``scan_en`` tree        659 buffers, 8 levels, 1.063 to 2.556 ns from the pin at the
+   ..                      slow corner
+   power                   40.75 mW at the workload with the memories counted, drop
+   ..                      0.60%
+   ======================  ==============================================================
+
+The views of the hand-off are those that run 66 wrote into
+build/handoff, and ``make check-views``, an item of ``make signoff``,
+passed on them. The GDS and the SPEF files carry the date of writing, so
+a rebuild gives other digests for those four files alone. The SDF files
+carry none.
+
+.. table:: Hand-off views of release 3.3, run 66 (sha256)
+
+   ===================================  ================================================================
+   File                                 sha256
+   ===================================  ================================================================
+   gds/dlu.gds                          e04fa19a49f1de2096dc10ca1aae8c4362ab08df6265bb57ba2755cc644a83f5
+   lef/dlu.lef                          7ac058c1cce2b16e2b58f2b86eba73f8770f51dd1b75961d6901f6134e62d955
+   lib/dlu_capture_fast_1p32V_m40C.lib  1a401ab95075433c1db647d0e9b1c8c96475ae2e5e3c763cda795350a67f1d01
+   lib/dlu_capture_slow_1p08V_125C.lib  17047c677a9e282f29878a5b535dbbb8d1f56ae63d3133eff4c925750c81ce8f
+   lib/dlu_capture_typ_1p20V_25C.lib    74b83cbbd3b1808cc36418a71005d716a90dc26854b490e0f8febdd8ee1bcc74
+   lib/dlu_func_fast_1p32V_m40C.lib     f7642887f3154eaddf79ae34a90b2fd2d84627f81dccf188c159d526cf63517e
+   lib/dlu_func_slow_1p08V_125C.lib     18592028835226b96b2b84a63b2060eac4e4fe7a8c378ed4a45e2b6e0c6a1bc1
+   lib/dlu_func_typ_1p20V_25C.lib       1d4b6c0cb97c516f43a27021337dbd98a33846aea98f6ad50838e11ff48924ca
+   lib/dlu_mbist_fast_1p32V_m40C.lib    665d68d72ec733c322b59489d30cd26d5da504bf6bf65ba7d6623c3d7c95f610
+   lib/dlu_mbist_slow_1p08V_125C.lib    4931b2367968ecd50c8224aac80ac0fd4d3de01fa824dbc804456f7f994c3b21
+   lib/dlu_mbist_typ_1p20V_25C.lib      81c4b2e24e92f07df80d2d3ce1901798c41f39f7ab95d3687f5bffc9ba6f365b
+   lib/dlu_shift_fast_1p32V_m40C.lib    44b4ec4852b8cbe3c8489d6a94db586dfd9115ac54f8ae233672a45c8fc6e90c
+   lib/dlu_shift_slow_1p08V_125C.lib    827121d3d4644cb6a137a449a1b6d5faeaf1aa6f0e98dbc6e72277dec811d725
+   lib/dlu_shift_typ_1p20V_25C.lib      78e4225b6b2996c13d9ff0068bed1c3ca8e77554688059358e5e6904e7dd58be
+   netlist/dlu.v                        7a6fa6c2993b50578b479a4d75729a26ddd599609ec6557982a58c84968172ba
+   sdc/dlu_capture.sdc                  cb6eb1fb76d9b96f43e97a826adccdb8bd52ee5efdcde9a59378d2d4dde6de8b
+   sdc/dlu_func.sdc                     91bc81b1df65aac76c42b5b64020d401de00df5f950c4357599d4f50c01711af
+   sdc/dlu_mbist.sdc                    91bc81b1df65aac76c42b5b64020d401de00df5f950c4357599d4f50c01711af
+   sdc/dlu_shift.sdc                    20a12b4a3ef7575f5727602b8e7eca536d43fb7ada1b00480719e2f7aece68ba
+   sdf/dlu_fast_1p32V_m40C.sdf          8cbd3c05114e2438a74cc358c1f5618912961f33a44e875ffcd5f33c392951dd
+   sdf/dlu_slow_1p08V_125C.sdf          856bffbcac2cd8262cd384a2a0b54135e9876a3f4171f79ef8169cde756a78a2
+   spare_cells.csv                      849c98f573efc02aa1d53d781c1de66cfeb054caaafd696aa4eef8e9c45cea49
+   spare_cells.rst                      22be0e842262593b634aafc7cd7363b29bdc2f22ce96d98999a3ee204bf864ae
+   spef/dlu_fast_1p32V_m40C.spef        a32685fb21e3aa772df80ee52a1a6856d2bce22e584817ad514c0a9978ac9a4e
+   spef/dlu_slow_1p08V_125C.spef        e05a99fdb7eae1e1d6b796c850c293cb1b17945c59c1b15ae79479507dac5797
+   spef/dlu_typ_1p20V_25C.spef          bbc694176bcbb98478e9ba84b3d1a3c11c44048b826b6e1bbbfe8f09e47a89db
+   test/dlu_bist.rst                    3ea07aa070300c17c49b59964d1769d38f5822e9001cf379651cec177b466087
+   test/dlu_capture_mask.txt            8ade393aa77dedc36f754af391fde953404ea9b64090783cdc632a0aebc87b0f
+   test/dlu_scan_chains.txt             c59ff74cae0ee15f8ce6c74ac40e588618c1d4841d309160308155cc0e2d7c4e
+   ===================================  ================================================================
+
+The test program of section 19.2 holds for release 3.3 with its own scan
+view and capture mask. The mask holds the 384 bank capture registers, as
+planned, and run 66 simulated twelve patterns at each corner with the
+SDF views and 1.0 ns of pin skew: 48,228 bits compared and 4,608 masked,
+with no mismatch, no unknown outside the mask and no timing-check
+violation.
