@@ -79,6 +79,9 @@ uncertainty. Area is the standard-cell area without fill, decap and tap.
    62   3.1 rebuild   final  n/a       n/a       n/a        0         n/a  n/a          031_release32_test
    63   release 3.2   sign   +0.073    0.0       +0.058     0         0    612,472      031_release32_test
    64   3.2 release   sign   +0.073    0.0       +0.058     0         0    612,472      031_release32_test
+   65   3.3 trial     sign   +0.314    0.0       +0.104     0         0    622,472      032_release33_handshake
+   66   release 3.3   sign   +0.314    0.0       +0.104     0         0    622,472      032_release33_handshake
+   67   3.3 release   sign   +0.314    0.0       +0.104     0         0    622,472      032_release33_handshake
    ===  ============  =====  ========  ========  =========  ========  ===  ===========  ===============
 
 From run 3 on, hold is read at the fast corner and setup at the slow one,
@@ -207,3 +210,11 @@ build folder on a clean clone of commit 6c0f542, which signed off
 release 3.2 with releases 3.0 and 3.1 rebuilt, the ECO's GDS equal to
 run 62's layer by layer, and run 64 the release run of ``dlu_eco3`` on
 its build (runs/031_release32_test.rst).
+
+Run 65 is the trial implementation of release 3.3 from the patched copy,
+judged by sign-off's timing, layout and logic checks and the project's
+checks. Run 66 is the whole ``make signoff`` with ``--record`` from an
+empty build folder on a clean clone of commit d9747cd, whose routed DEF
+equals run 65's, and run 67 the release run on its build at commit
+49d780e, whose layout inputs are unchanged
+(runs/032_release33_handshake.rst).
